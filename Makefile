@@ -1,0 +1,18 @@
+# every target runs from the repository root; build/ holds all outputs
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+THREADS ?= 8
+
+.PHONY: all ci model bench signoff clean
+all: ci
+
+-include tools/tools.mk
+-include tb/bench.mk
+-include model/model.mk
+-include flow/part.mk
+-include flow/top.mk
+-include signoff/signoff.mk
+
+clean:
+	rm -rf $(BUILD)/*

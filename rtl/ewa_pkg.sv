@@ -1,0 +1,48 @@
+package ewa_pkg;
+
+  // directory and windows
+  localparam int DIR_DEPTH = 64;
+  localparam int DIR_BITS = 6;
+  localparam int BIN_WORDS = 8;
+  localparam int BIN_BITS = 3;
+  localparam int CLOSE_AGE_DEFAULT = 61;
+  localparam int LEAD = 2;
+  localparam int ANN_DELAY = 3;
+
+  // mapping and loop
+  localparam int MAP_STROBE_PERIOD = 4;
+  localparam int PHASE_BITS = 40;
+  localparam int BUCKET_BITS = 16;
+  localparam int FRACTION_BITS = 24;
+  localparam int RATE_BITS = 24;
+  localparam int TIME_BITS = 14;
+  localparam int STAMP_BITS = 18;
+  localparam logic [23:0] RATE_NOMINAL = 24'h57133D;
+
+  // link frames
+  localparam logic [7:0] HEADER_SYNC = 8'hBC;
+  localparam int MAX_FRAME_HITS = 14;
+  localparam logic [31:0] CRC_POLY = 32'h04C11DB7;
+  localparam logic [31:0] CRC_INIT = 32'hFFFFFFFF;
+
+  // link buffer stream kinds
+  localparam logic [1:0] KIND_HEADER = 2'd0;
+  localparam logic [1:0] KIND_HIT = 2'd1;
+  localparam logic [1:0] KIND_STATUS = 2'd2;
+
+  // output words
+  localparam logic [31:0] OUT_IDLE = 32'h8000_0000;
+  localparam logic [2:0] OUT_KIND_IDLE = 3'd0;
+  localparam logic [2:0] OUT_KIND_MARKER = 3'd1;
+  localparam logic [2:0] OUT_KIND_WINDOW = 3'd2;
+  localparam logic [2:0] OUT_KIND_DROP = 3'd3;
+
+  // merge
+  localparam int PARTITIONS = 4;
+  localparam int MERGE_HIT_BITS = 25;
+  localparam int BUFFER_WORDS = 2048;
+  localparam int BOUNDARY_DEPTH = 16;
+
+  localparam logic [15:0] CHIP_ID = 16'hE3A1;
+
+endpackage
