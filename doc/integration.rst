@@ -1,0 +1,101 @@
+===============================
+Newquay-EWA integration notes
+===============================
+
+Newquay-EWA is handed to chip integration as a signed-off die with its pad
+ring and seal ring. These notes list the hand-off views, the pads and the
+constraints. Figures that only the routed layout can give are marked as still
+open.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds both levels from the checkout and writes the views
+into ``build/handoff/``. The partition's own views stay under its level's
+build folder and are used only inside the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - ``ewa_top`` with the pad ring, bond pads, seal ring and the four
+       partitions merged
+   * - LEF
+     - abstract of ``ewa_top`` with its bond pad pins
+   * - Liberty
+     - timing model of ``ewa_top`` at the slow, typical and fast corners
+   * - Netlist
+     - Verilog of both levels after routing, with the scan chains stitched
+   * - SPEF
+     - extracted parasitics of each level at each corner
+   * - SDC
+     - the constraints of each mode, described below
+
+Pad list
+--------
+
+Pad instances are named ``u_pad_<port>`` or ``u_pad_<port>_<bit>``. Corner
+cells and fillers are added by the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Pads
+     - Signals, in order
+   * - west
+     - 28
+     - links 0 to 3 from north to south, each with its clock between its
+       lanes, and 8 supply pads
+   * - south
+     - 28
+     - links 4 to 7 from west to east, each with its clock between its lanes,
+       and 8 supply pads
+   * - east
+     - 42
+     - ``out_clk``, ``out_clk_fwd``, ``out_data[31:0]`` and 8 supply pads
+   * - north
+     - 26
+     - ``sys_clk``, ``rf_ref``, ``rst_n``, ``time_sync``, the four SPI
+       signals, the ten scan signals and 8 supply pads
+
+Each edge carries at least two core supply pairs (IOPadVdd, IOPadVss) and two
+I/O supply pairs (IOPadIOVdd, IOPadIOVss). The exact positions are taken from
+the routed database.
+
+Constraints by mode
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Content
+   * - ``func``
+     - All six clocks at their own periods, asynchronous to one another, with
+       out_clk_fwd generated on its output port. Port budgets for the link
+       data on both edges, ``out_data`` against ``out_clk_fwd``, ``spi_miso``
+       and ``time_sync``. The mapping words carry a multicycle of 2 for setup
+       and 1 for hold. Each crossing keeps a maximum delay without clock
+       latency and has its hold check removed.
+   * - ``shift``
+     - ``scan_mode`` set to 1, so every clock root carries sys_clk at 40 ns.
+       Only sys_clk, ``scan_en``, ``scan_in`` and ``scan_out`` are timed.
+
+Every exception carries its reason beside it in the SDC.
+
+Still open after layout
+-----------------------
+
+* the ``time_sync`` window referred to its pad, from the sys_clk insertion
+  delay at its capture register and the delay from the pad to that register
+* the measured sys_clk and lnk_clk insertion delays and skews
+* the output timing at 10 pF from the routed database
+* the pad positions and the bond pad coordinates
+* the static IR drop of each level and the idle and full-load power
+* the cell counts and the partition outline after the first synthesis

@@ -1,0 +1,772 @@
+=======================
+Newquay-EWA interface
+=======================
+
+This document defines what is seen at the ports of the chip top ``ewa_top``
+and of the partition ``ewa_part``, and the register map. The design is
+described in Newquay-EWA specification. Bit fields are written ``[msb:lsb]``,
+and a value in a field is unsigned unless it is called signed.
+
+Chip ports
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 9 16 16 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Pad cell
+     - Edge and use
+   * - ``sys_clk``
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - north, core clock, 8.5 ns (40 ns in shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - IOPadIn
+     - north, power-up reset, active low, asynchronous assert
+   * - ``time_sync``
+     - in
+     - 1
+     - sys_clk
+     - IOPadIn
+     - north, zeroes the local time counter
+   * - ``rf_ref``
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - north, accelerator RF divided on the board, 40 MHz nominal
+   * - ``lnk_clk[7:0]``
+     - in
+     - 8
+     - own
+     - IOPadIn
+     - links 0 to 3 west (north to south), 4 to 7 south (west to east),
+       50 MHz DDR forwarded clock
+   * - ``lnk_data[31:0]``
+     - in
+     - 32
+     - lnk_clk[i]
+     - IOPadIn
+     - beside its link's clock, lane j of link i is bit 4i+j
+   * - ``out_clk``
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - east, 100 MHz from the DAQ board
+   * - ``out_clk_fwd``
+     - out
+     - 1
+     - out_clk
+     - IOPadOut30mA
+     - east, forwarded clock, out_clk inverted
+   * - ``out_data[31:0]``
+     - out
+     - 32
+     - out_clk_fwd
+     - IOPadOut30mA
+     - east, output stream
+   * - ``spi_sck``
+     - in
+     - 1
+     - own
+     - IOPadIn
+     - north, 10 MHz
+   * - ``spi_cs_n``
+     - in
+     - 1
+     - spi_sck
+     - IOPadIn
+     - north, active low
+   * - ``spi_mosi``
+     - in
+     - 1
+     - spi_sck
+     - IOPadIn
+     - north
+   * - ``spi_miso``
+     - out
+     - 1
+     - spi_sck
+     - IOPadOut4mA
+     - north
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - IOPadIn
+     - north, selects the shift mode
+   * - ``scan_en``
+     - in
+     - 1
+     - sys_clk
+     - IOPadIn
+     - north, shift enable
+   * - ``scan_in[3:0]``
+     - in
+     - 4
+     - sys_clk
+     - IOPadIn
+     - north, chip chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - sys_clk
+     - IOPadOut4mA
+     - north, chip chain outputs
+
+Port timing at the pads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Timing
+   * - ``lnk_data``
+     - center-aligned, valid 2.0 ns before and after every edge of its
+       lnk_clk, board skew included
+   * - ``out_data``
+     - drives 10 pF, valid 3.5 ns before and 1.5 ns after every rise of
+       ``out_clk_fwd``
+   * - ``spi_miso``
+     - SPI mode 0, valid 30 ns after the falling edge of spi_sck
+   * - ``time_sync``
+     - see section Time synchronisation
+
+Link wire format
+----------------
+
+Each lnk_clk edge carries one bit on each of the four lanes of a link, so one
+lnk_clk cycle carries a byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Lanes 3, 2, 1, 0 carry
+   * - rising
+     - byte bits 7, 6, 5, 4
+   * - falling
+     - byte bits 3, 2, 1, 0
+
+A 32-bit word takes four lnk_clk cycles, most significant byte first, and
+starts on a rising edge. Frames follow one another without a gap, and idle
+frames fill the link.
+
+Frames
+~~~~~~
+
+A frame is a header, N hit words (N from 1 to 14) and a CRC word. An idle
+frame is a header with N = 0 and a CRC word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Word
+     - Bits
+     - Content
+   * - header
+     - [31:24]
+     - sync, 8'hBC
+   * -
+     - [23:20]
+     - N, 0 to 14 (15 is illegal)
+   * -
+     - [19:0]
+     - 0
+   * - hit
+     - [31:18]
+     - coarse timestamp, sys_clk periods in the shared epoch
+   * -
+     - [17:14]
+     - fine timestamp, 1/16 sys_clk period
+   * -
+     - [13:6]
+     - channel
+   * -
+     - [5:0]
+     - charge, never 0 from a front end
+   * - CRC
+     - [31:0]
+     - CRC-32 of the header and the hit words
+
+A hit word with charge 0 is a null word. Front ends never send one. A
+receiver uses null words to complete a frame cut by a reset, and the
+partition discards them without a count.
+
+The CRC uses the polynomial 0x04C11DB7 with initial value 0xFFFFFFFF, no
+reflection and no final XOR, over the header and hit words, most significant
+bit first. For each bit, the feedback is bit 31 of the register XOR the data
+bit, the register shifts left by one, and the polynomial is XORed in when the
+feedback is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Frame words
+     - CRC word
+   * - 32'hBC00_0000 (idle)
+     - 32'hF900_5F3B
+   * - 32'hBC10_0000, 32'h48D1_56A1 (timestamp 18'h12345, channel 8'h5A,
+       charge 6'h21)
+     - 32'h55ED_5245
+
+Receiver states
+~~~~~~~~~~~~~~~
+
+A receiver leaves reset hunting. While hunting it moves one byte at a time
+until it sees a header (sync 8'hBC and N at most 14), takes that frame and
+checks its CRC. A good CRC locks it. A bad one returns it to the byte after
+the false header. Frames taken while hunting are not forwarded. While locked,
+every frame is checked, and four frames in a row with a bad CRC or an illegal
+header return the receiver to hunting. Frames with N = 0 are dropped in the
+receiver. With its ``LINK_ENABLE`` bit low a receiver finishes the frame in
+progress and forwards no more.
+
+Partition ports
+---------------
+
+Every port of ``ewa_part`` is on sys_clk. Every output comes straight from a
+register and every input is registered on entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 8 57
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``sys_clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from ``reset_ctrl``
+   * - ``rx0_valid``, ``rx1_valid``
+     - in
+     - 1
+     - a word or a status this cycle, link 2p or 2p+1
+   * - ``rx0_data``, ``rx1_data``
+     - in
+     - 32
+     - header or hit word, ignored with ``eof``
+   * - ``rx0_eof``, ``rx1_eof``
+     - in
+     - 1
+     - this cycle carries the frame's status instead of a word
+   * - ``rx0_crc_ok``, ``rx1_crc_ok``
+     - in
+     - 1
+     - with ``eof``, the frame's CRC was good
+   * - ``map_strobe``
+     - in
+     - 1
+     - high one cycle in 4, the mapping words change in that cycle
+   * - ``map_phase``
+     - in
+     - 40
+     - NCO phase snapshot, [39:24] bucket, [23:0] in-bucket phase
+   * - ``map_time``
+     - in
+     - 14
+     - local time counter at the snapshot
+   * - ``map_rate``
+     - in
+     - 24
+     - NCO rate, 2^-24 bucket a cycle
+   * - ``mrg_ann_valid``
+     - out
+     - 1
+     - announcement of a closed window that holds hits
+   * - ``mrg_ann_bucket``
+     - out
+     - 16
+     - its bucket
+   * - ``mrg_ann_count``
+     - out
+     - 4
+     - its hit count, 1 to 8
+   * - ``mrg_ann_flags``
+     - out
+     - 3
+     - [2] bin overflow, [1] CRC error on link 1, [0] CRC error on link 0
+   * - ``mrg_grant``
+     - in
+     - 1
+     - read out the oldest announced window
+   * - ``mrg_grant_drop``
+     - in
+     - 1
+     - with ``mrg_grant``, release it without sending its hits
+   * - ``mrg_hit_valid``
+     - out
+     - 1
+     - a hit this cycle
+   * - ``mrg_hit_data``
+     - out
+     - 25
+     - [24:15] phase[23:14], [14] local link, [13:6] channel, [5:0] charge
+   * - ``cfg_close_age``
+     - in
+     - 7
+     - close age in buckets
+   * - ``cfg_gate_enable``
+     - in
+     - 1
+     - 0 keeps every datapath clock running
+   * - ``cfg_idle_hold``
+     - in
+     - 8
+     - hang-over cycles of the activity monitor
+   * - ``sts_ready``
+     - out
+     - 1
+     - high from the first cycle after reset ends
+   * - ``sts_late``
+     - out
+     - 1
+     - one cycle for each hit dropped as late
+   * - ``sts_early``
+     - out
+     - 1
+     - one cycle for each hit dropped as early
+   * - ``sts_overflow``
+     - out
+     - 1
+     - one cycle for each hit dropped on a full bin
+   * - ``sts_frame_drop``
+     - out
+     - 1
+     - one cycle for each frame dropped on a full link buffer
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - shift enable, shift mode
+   * - ``scan_in``
+     - in
+     - 2
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - chain outputs, tied low in the RTL and stitched in the layout
+
+Link stream
+~~~~~~~~~~~
+
+A frame on an ``rx`` port is its header, its N hit words and one status cycle
+(``eof`` high), in that order, with any number of idle cycles between them.
+Idle frames never appear. ``link_rx`` drives the port from registers and holds
+``valid`` low until ``sts_ready`` is high and both sides of its FIFO are out of
+reset. The partition accepts a word every cycle. At a header, the link buffer
+takes the frame only when N + 2 words are free, and otherwise drops the whole
+frame and pulses ``sts_frame_drop``. When both link buffers drop a frame in one
+cycle, ``sts_frame_drop`` is high for two cycles in a row.
+
+Mapping words
+~~~~~~~~~~~~~
+
+``map_phase``, ``map_time`` and ``map_rate`` change only in the cycle in which
+``map_strobe`` is high, and hold for the next 3 cycles. The partition captures
+them at the second rising edge after the strobe cycle, so the paths carry a
+multicycle of 2 for setup with its hold partner of 1. The arbiter captures the
+same words in the same cycle.
+
+The remap of a hit uses the captured words. With ``dt`` the signed 18-bit
+difference of the hit's timestamp and ``{map_time, 4'b0000}`` (modulo 2^18),
+the hit's phase is ``map_phase + ((dt * map_rate) >>> 4)`` modulo 2^40, with
+the product signed and sign-extended. The bucket is [39:24] of that sum and the
+phase [23:0]. The current bucket ``cur`` is ``map_phase[39:24]`` of the
+captured words.
+
+Merge port
+~~~~~~~~~~
+
+The partition announces each closed window that holds hits, at most one a
+cycle, in bucket order. It holds up to 8 announced windows that are not yet
+granted. A grant (``mrg_grant`` high for one cycle) always takes the oldest of
+them. The arbiter never grants when none is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Event at the partition's ports
+   * - g
+     - ``mrg_grant`` high, ``mrg_grant_drop`` low
+   * - g + 3 to g + 2 + count
+     - ``mrg_hit_valid`` high, the window's hits in arrival order
+   * - g + count
+     - earliest next grant, whose first hit follows the last without a gap
+
+With ``mrg_grant_drop`` high the window is released at once and no hit is
+sent. The window's entry becomes free in the cycle in which its last bin read
+is issued.
+
+Output stream
+-------------
+
+``out_data`` carries one word in each out_clk cycle, launched on the out_clk
+rise. When no word is ready it carries the idle word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 62
+
+   * - Word
+     - [31]
+     - [30:28]
+     - Other bits
+   * - hit
+     - 0
+     - see right
+     - [30:27] bucket[3:0], [26:17] phase[23:14], [16:14] link, [13:6]
+       channel, [5:0] charge
+   * - idle
+     - 1
+     - 000
+     - [27:0] 0, the word is 32'h8000_0000
+   * - bucket marker
+     - 1
+     - 001
+     - [27:16] 0, [15:0] bucket
+   * - window record
+     - 1
+     - 010
+     - [27:26] partition, [25] bin overflow, [24] CRC error on the
+       partition's link 1, [23] CRC error on its link 0, [22:16] 0, [15:0]
+       bucket
+   * - drop record
+     - 1
+     - 011
+     - [27:16] dropped hits (saturating at 4095), [15:0] first dropped bucket
+
+Values 100 to 111 in [30:28] are not sent. A hit's full bucket is bucket[15:4]
+of the latest marker with the hit's own [30:27]. Windows come in bucket order,
+partitions 0 to 3 within a bucket, and hits within a window in arrival order. A
+window is sent as follows:
+
+* a marker, when its bucket[15:4] differs from that of the window before it,
+  and for the first window after a sys_clk reset
+* its hits
+* a window record, when any of its flags is set
+
+A drop record stands where the dropped windows would have been. After an
+out_clk reset the first word other than idle is a marker.
+
+Time synchronisation
+--------------------
+
+``time_sync`` is captured by a register beside its pad on the sys_clk rise.
+It must be valid from 3.0 ns before to 1.0 ns after the sys_clk rise at that
+register, taken at the mean clock arrival of the capture registers, at the
+slow and fast corners. The SDC gives it an input delay of 5.5 ns maximum and
+1.0 ns minimum against that arrival. The window referred to the pads is given
+in Newquay-EWA integration notes.
+
+When the rise at edge k captures ``time_sync`` high, the time counter reads 0
+in the cycle that begins at edge k and 1 in the next. While ``time_sync`` is
+captured high on successive edges the counter stays at 0. Hits in flight across a ``time_sync`` that moves the epoch are mapped
+in the new epoch.
+
+SPI
+---
+
+The SPI slave works in mode 0 with ``spi_cs_n`` active low, most significant
+bit first. A transfer is 32 spi_sck cycles. MISO changes on the falling edge of
+spi_sck and is 0 while ``spi_cs_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Byte
+     - MOSI
+     - MISO
+   * - 0
+     - [7] write, [6:0] address
+     - 0
+   * - 1
+     - ignored
+     - status, [7] reset seen, [6:0] 0
+   * - 2
+     - write data [15:8]
+     - read data [15:8]
+   * - 3
+     - write data [7:0]
+     - read data [7:0]
+
+The read request crosses into sys_clk after byte 0, and the register is
+sampled once during byte 1. A write takes effect in sys_clk after the 32nd
+rising edge of spi_sck, before any later transfer can read it. A transfer cut
+short by ``spi_cs_n`` rising does nothing. The status bit "reset seen" is 1 when
+the sys_clk domain has been reset since the status byte of the previous
+transfer, and in the first transfer after power-up. Reads have no side effect.
+An unknown address reads 0 and ignores a write, and writes to read-only
+registers are ignored.
+
+Register map
+------------
+
+Registers are 16 bits. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 10 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ID
+     - R
+     - 0xE3A1
+     - chip identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x0001
+     - [0] datapath clock gates may stop, [1] counters frozen, [2] counter
+       clear, self-clearing and read as 0
+   * - 0x02
+     - LINK_ENABLE
+     - RW
+     - 0x00FF
+     - [i] link i forwards frames
+   * - 0x03
+     - SOFT_RESET
+     - RW
+     - 0x0000
+     - [7:0] holds lnk_clk domain i in reset, [8] holds the out_clk domain
+       in reset
+   * - 0x04
+     - CLOSE_AGE
+     - RW
+     - 0x003D
+     - [6:0] close age in buckets, 8 to 63
+   * - 0x05
+     - IDLE_HOLD
+     - RW
+     - 0x0040
+     - [7:0] hang-over cycles of the activity monitors
+   * - 0x06
+     - RATE_NOMINAL_HI
+     - RW
+     - 0x0057
+     - [7:0] nominal rate [23:16]
+   * - 0x07
+     - RATE_NOMINAL_LO
+     - RW
+     - 0x133D
+     - [15:0] nominal rate [15:0]
+   * - 0x08
+     - LOOP_GAIN
+     - RW
+     - 0x0A04
+     - [3:0] ``KP_SHIFT``, [11:8] ``KI_SHIFT``
+   * - 0x09
+     - PHASE_OFFSET_HI
+     - RW
+     - 0x00D9
+     - [7:0] phase offset [23:16]
+   * - 0x0A
+     - PHASE_OFFSET_LO
+     - RW
+     - 0xB018
+     - [15:0] phase offset [15:0]
+   * - 0x0B
+     - LOOP_STATUS
+     - R
+     - 0x0000
+     - [0] loop locked, [15:8] link i locked
+   * - 0x0C
+     - RATE_HI
+     - R
+     - 0x0057
+     - [7:0] current rate [23:16]
+   * - 0x0D
+     - RATE_LO
+     - R
+     - 0x133D
+     - [15:0] current rate [15:0]
+   * - 0x0E
+     - PHASE_ERROR
+     - R
+     - 0x0000
+     - [15:0] latest phase error [23:8], signed
+   * - 0x0F
+     - BUCKET
+     - R
+     - 0x0000
+     - [15:0] current bucket ``cur``
+   * - 0x10 to 0x17
+     - CRC_ERRORS[i]
+     - R
+     - 0x0000
+     - frames of link i with a bad CRC while locked, saturating
+   * - 0x18 to 0x1F
+     - FRAMES[i]
+     - R
+     - 0x0000
+     - frames forwarded by link i, wrapping
+   * - 0x20 to 0x23
+     - LATE[p]
+     - R
+     - 0x0000
+     - hits dropped as late in partition p, saturating
+   * - 0x24 to 0x27
+     - EARLY[p]
+     - R
+     - 0x0000
+     - hits dropped as early in partition p, saturating
+   * - 0x28 to 0x2B
+     - OVERFLOW[p]
+     - R
+     - 0x0000
+     - hits dropped on a full bin in partition p, saturating
+   * - 0x2C to 0x2F
+     - FRAME_DROPS[p]
+     - R
+     - 0x0000
+     - frames dropped on a full link buffer in partition p, saturating
+   * - 0x30, 0x31
+     - MERGE_HITS_LO, _HI
+     - R
+     - 0x0000
+     - hit words written into the bucket buffer, 32 bits, wrapping
+   * - 0x32, 0x33
+     - MERGE_BUSY_LO, _HI
+     - R
+     - 0x0000
+     - merge busy cycles, 32 bits, wrapping
+   * - 0x34
+     - DROPPED_HITS
+     - R
+     - 0x0000
+     - hits dropped by the merge, saturating
+
+Counters saturate at 0xFFFF unless the table says they wrap. A frame cut by a
+reset and completed with a failed status is not a CRC error. A cycle counts in
+MERGE_BUSY when a closed window that holds hits is waiting or being merged. It
+waits from the first cycle in which its first hit could be written after its
+bucket became closed-through, until its last hit is written. The merge rate is
+MERGE_HITS / (MERGE_BUSY x 8.5 ns), 117.6 hits/us when the merge has no bubble.
+
+A 32-bit counter is read in two transfers, and it is not held between them.
+Setting ``CONTROL[1]`` first gives a consistent pair. Writing ``CONTROL[2]``
+clears the counters whether or not they are frozen. A close age outside 8 to
+63 must not be written, and ``CLOSE_AGE`` and the loop registers must be
+changed only while no link is enabled and the windows have drained.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Requests in one cycle
+     - Outcome
+   * - Both links of a partition deliver a word
+     - Both words are written, each into its own link buffer. The sorter
+       takes link 0's word first when both are waiting.
+   * - Merge read and sorter write on the bin memory
+     - The read goes first. The sorter stalls one cycle.
+   * - Framer read and arbiter write on one bucket bank
+     - The write goes first. The read waits one cycle.
+   * - A hit for an entry that is closed or merging
+     - The sorter stalls. The hit is written in the entry's first bin word at
+       the earliest in the cycle after the old window's last read, and later
+       words wait behind it.
+   * - A hit whose age reaches the close age in the cycle its window closes
+     - The hit is late.
+   * - Failed CRC status and the close of a window it marks
+     - The flag reaches the window's announcement.
+   * - Announcement and grant on the partition's queue
+     - Both take effect.
+   * - Windows of one bucket from several partitions
+     - Granted in partition order 0 to 3.
+   * - A window granted while a drop record is pending
+     - The drop record enters the boundary FIFO first.
+   * - SPI write and a counter update to one register
+     - Counters are read-only, so the write is ignored and the update
+       counts.
+   * - SPI read and a counter update
+     - Either value may be read, the order is free.
+   * - Counter clear and a counted event
+     - The clear wins, and the counter reads 0 afterwards.
+   * - Counter freeze and a counted event
+     - The event is not counted.
+   * - ``SOFT_RESET[i]`` written during traffic
+     - Receiver i's reset asserts at once. The frame on its ``rx`` port is
+       completed with null words up to N and a failed status.
+   * - ``SOFT_RESET[8]`` written during traffic
+     - The output FIFO's words are lost and ``out_data`` sends idle words.
+       Windows that do not fit in the bucket buffer meanwhile are dropped and
+       reported by a drop record.
+   * - ``time_sync`` and a wrap of the time counter
+     - The counter reads 0 in the next cycle either way.
+   * - ``time_sync`` and ``map_strobe``
+     - The snapshot takes the value that the counter reads in the strobe
+       cycle.
+
+Resets
+------
+
+``rst_n`` asserts every reset at once. Each domain leaves reset on its own
+clock two edges after its release, and a domain whose clock is stopped stays
+in reset. ``SOFT_RESET`` bits assert and release by the same path. In shift
+mode every reset is held inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Seen at the ports
+   * - ``rst_n``
+     - ``out_data`` sends idle words from the assertion until the first word
+       after release. No ``rx`` word reaches a partition before
+       ``sts_ready``. Every link hunts again. The first window sent after
+       release is preceded by a marker. The time counter is 0 until a
+       ``time_sync``. Registers return to their reset values and the next SPI
+       status byte shows reset seen. An SPI access during the reset reads 0
+       and writes nothing.
+   * - partition ``rst_n``
+     - ``sts_ready`` is low during the reset and high from the first cycle
+       after it. ``mrg_ann_valid`` and ``mrg_hit_valid`` are low. Every window
+       is free.
+   * - lnk_clk i
+     - Link i's ``rx`` port completes a started frame with null words and a
+       failed status, then stays idle until the receiver has locked again and
+       a new frame begins. Its FRAMES and CRC_ERRORS counters keep their
+       values. Other links are untouched.
+   * - out_clk
+     - ``out_data`` is 32'h8000_0000 from the assertion. ``out_clk_fwd`` keeps
+       running. After release the stream resumes with a marker. Words held in
+       the output FIFO are lost without a record.
+   * - rf_ref
+     - Reset only by ``rst_n``. Without rf_ref no stamps are made, and the
+       rate, LOCKED and PHASE_ERROR hold their values.
+   * - spi_sck
+     - ``spi_cs_n`` high clears the transfer. ``spi_miso`` is 0. No earlier
+       write is repeated after a sys_clk reset.

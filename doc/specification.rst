@@ -1,0 +1,734 @@
+===========================
+Newquay-EWA specification
+===========================
+
+Design
+------
+
+Newquay-EWA takes hits from eight front-end links, gives each hit the RF
+bucket (microbunch) in which it occurred, and sends the hits out in bucket
+order on one 32-bit source-synchronous port. It is built in IHP SG13G2 for a
+sys_clk of 117.6 MHz (8.5 ns). The chip has two levels. Four copies of the
+hardened partition ``ewa_part`` each serve two links. The chip top
+``ewa_top`` holds the pad ring, the eight link receivers, the tracking loop,
+the merge and the output. The ports, formats and registers are defined in
+Newquay-EWA interface.
+
+A bucket lasts one rf_ref period, 25 ns at the nominal 40 MHz. Bucket numbers
+are 16 bits wide and wrap. Every comparison of bucket numbers in this document
+is made modulo 2^16 as a signed difference.
+
+Data flow
+---------
+
+A hit passes the stages below in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 14 24
+
+   * - Stage
+     - Unit
+     - Level
+     - Clock
+   * - DDR capture of four lanes, byte and word alignment
+     - ``link_rx`` (8 copies)
+     - top
+     - lnk_clk[i]
+   * - Frame parse, CRC-32 check, idle frame drop, FIFO into sys_clk
+     - ``link_rx``
+     - top
+     - lnk_clk[i] to sys_clk
+   * - Burst buffer, one 2P 512x32 SRAM a link
+     - ``link_buffer`` (2 a partition)
+     - partition
+     - sys_clk
+   * - Timestamp to bucket and in-bucket phase
+     - ``remap``
+     - partition
+     - sys_clk
+   * - Sort into open windows
+     - ``window_sorter``, ``window_directory``
+     - partition
+     - sys_clk
+   * - Read-out of closed windows
+     - ``merge_port``
+     - partition
+     - sys_clk
+   * - Bucket-order merge into the bucket buffer
+     - ``merge_arbiter``, ``bucket_buffer``
+     - top
+     - sys_clk
+   * - Output framing, FIFO into out_clk
+     - ``framer``
+     - top
+     - sys_clk to out_clk
+   * - Output registers and forwarded clock
+     - ``out_phy``
+     - top
+     - out_clk
+
+The link receivers stay at the top beside their pads, so lnk_clk never enters
+a partition and every partition is a single-clock block. A receiver forwards
+each frame to its partition as it arrives, without waiting for the CRC. The
+link buffer keeps the frame in band (header, hits and a status word that
+carries the CRC result in place of the CRC word), and the sorter parses the
+stream by the header's hit count. A failed CRC therefore always reaches the
+windows that took the hits of its own frame.
+
+The remap multiplies the whole signed 18-bit timestamp difference (14 coarse
+and 4 fine bits) by the 24-bit rate in three pipeline stages, so the fine bits
+reach the bucket and the phase.
+
+Windows
+-------
+
+Each partition has a directory of ``DIR_DEPTH`` entries, mapped directly by
+bucket number modulo the depth and tagged with the bucket number. Each entry
+owns a bin of ``BIN_WORDS`` words in the 512x32 bin memory. An entry is free,
+open, closed or merging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``DIR_DEPTH``
+     - 64
+     - directory entries a partition
+   * - ``BIN_WORDS``
+     - 8
+     - bin size (512 / 64)
+   * - ``CLOSE_AGE_DEFAULT``
+     - 61
+     - reset value of the close age in buckets
+   * - ``LEAD``
+     - 2
+     - a hit may be at most this many buckets ahead of the current bucket
+   * - ``ANN_DELAY``
+     - 3
+     - buckets between a partition's close point and the arbiter's
+       closed-through bucket
+   * - ``MAP_STROBE_PERIOD``
+     - 4
+     - sys_clk cycles between mapping updates
+
+The current bucket ``cur`` is bits 39:24 of the mapping snapshot, which the
+partitions and the merge arbiter capture in the same cycle, so every unit
+agrees on it. A hit's age is ``cur`` less its bucket. The sorter decides in
+its write stage, in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Outcome
+   * - age at least the close age
+     - late, dropped and counted
+   * - age below minus ``LEAD``
+     - early, dropped and counted
+   * - entry free
+     - the entry is opened with the hit's bucket as its tag
+   * - entry open with the same tag, fewer than 8 hits
+     - the hit is appended to the bin
+   * - entry open with the same tag, 8 hits
+     - dropped and counted, the window is flagged as overflowed
+   * - entry open with another tag, closed or merging
+     - the sorter stalls until the entry is free, and the link buffers absorb
+       the stall
+
+Null words (charge 0) are discarded without a count. Hits keep their
+arrival order within a window.
+
+A closing walker visits one bucket a cycle in order. It closes the entry of
+bucket ``b`` once ``cur - b`` reaches the close age, and announces the window
+to the arbiter with its hit count and flags when it holds hits. Empty windows
+are not announced. The late test and the walker use the same comparison
+against the same ``cur``, so no hit is written to a window whose close is
+due, even in a cycle in which the walker has not yet reached it.
+
+A frame whose CRC fails marks every window that took its hits and is still
+open. Each link keeps a mask of the entries its current frame wrote, applies
+it at the frame's status word and then clears it.
+
+Lateness budget
+~~~~~~~~~~~~~~~
+
+The close age must cover the longest time a valid hit spends between its
+timestamp and the sorter's write stage. The worst hit is the first of a full
+frame at a full link, which waits for 13 more hits before its frame is sent.
+A link carries 400 Mb/s (4 lanes, 2 edges, 50 MHz), so a word takes 80 ns and
+a full frame of 16 words carries 14 hits in 1280 ns, one hit each 91.4 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Contribution
+     - ns
+     - basis
+   * - Frame fill, 13 hit intervals of 91.4 ns
+     - 1189
+     - link rate
+   * - Header and hit word on the wire
+     - 160
+     - link rate
+   * - Receiver and its FIFO
+     - 65
+     - estimate
+   * - Link buffer, parse, remap and directory
+     - 70
+     - estimate
+   * - Total
+     - 1483
+     - 59.3 buckets
+
+Ages are integers, so a hit 59.3 buckets old is seen with an age of 59 or 60.
+A hit is late at an age equal to the close age, which gives the default close
+age of 61. A real lateness of up to 60 buckets (1500 ns) is accepted, which
+leaves 17 ns. The current bucket lags the NCO by 2 to 5 cycles because it
+comes from the strobed snapshot, which adds at least 17 ns more. Of these
+34 ns, 25 ns are allotted to the front end's own latency beyond filling the
+frame, and a front end that adds more loses its oldest hits as late
+(counted). The figures hold at the nominal rf_ref of 40 MHz.
+
+An entry is needed again for bucket ``b + DIR_DEPTH``. The arbiter takes
+bucket ``b`` once ``cur`` reaches ``b + 61 + 3``, so the depth must be at
+least 64, and 64 is the only accepted depth that the budget allows. The
+earliest real hit of bucket ``b + 64`` arrives at least 215 ns (about 8
+buckets) after its timestamp (one word on the wire, the receiver and the
+partition pipeline), when ``cur`` is ``b + 72`` or later. The merge of bucket
+``b`` therefore has about 8 buckets (200 ns, 23 cycles) before its entry is
+wanted. A longer merge stalls the sorter until the entry is free, and the
+link buffers hold the waiting words. Each link buffer holds 512 words, about
+41 us of link traffic.
+
+Merge
+-----
+
+The merge arbiter moves closed windows into the bucket buffer one hit a cycle,
+in bucket order, and within a bucket in partition order 0 to 3. It does not
+wait for announcements. It derives the closed-through bucket
+``ct = cur - close age - ANN_DELAY`` from the same snapshot as the partitions
+and treats a partition with no announcement for a bucket up to ``ct`` as
+empty there. A partition announces bucket ``b`` in the first mapping update
+with ``cur`` at least ``b + 61``, and the arbiter takes it in the first update
+with ``cur`` at least ``b + 64``. The current bucket advances by 1 or 2 an
+update (1.36 at the nominal rate), and never by 2 twice in a row while rf_ref
+stays below 44 MHz, so at least two updates, 8 cycles, lie between the two.
+They cover the walker's catch-up, the announcement registers at both ends and
+any relay register.
+
+Each partition holds its closed windows in an 8-entry queue in bucket order,
+and the arbiter keeps an 8-entry announcement queue for each partition. In
+every cycle in which its write slot is free, the arbiter grants the queue head
+with the lowest bucket not after ``ct``, ties to the lowest partition. The
+partition then reads the window's words from its bin memory on consecutive
+cycles. The next grant may follow exactly ``count`` cycles later, so hits
+stream without a bubble across partitions and buckets (117.6 Mhits/s). The
+grant-to-write latency is fixed and equal for all four partitions.
+
+The partition's request, grant and hit wires are registered at both ends. P3's
+pins lie about 2.0 mm from the arbiter, beyond the 1.5 mm limit of one
+register-to-register run, so its wires get a relay register in the top and the
+paths of P0 to P2 get matching registers.
+
+The bucket buffer is one circular buffer of 2048 words in four 512x32 banks.
+Word ``w`` lies in bank ``w mod 4`` at address ``w div 4``. The arbiter writes
+one word a cycle and the framer reads in order. A boundary FIFO of 16 entries
+records each window's partition, bucket, count and flags, and each drop
+record.
+
+At grant time the arbiter checks that the buffer's free space (2048 words less
+those written or in flight) holds the window and that the boundary FIFO has a
+free entry. When either fails it grants with drop, the partition releases the
+window without sending it, and the hits are added to a pending drop record.
+That record enters the boundary FIFO ahead of the next window. Hits are
+dropped only when there is no room, and a stopped or slow output never stalls
+a partition. Note that at full rate most windows hold one or two hits, so the
+16 boundary entries, not the 2048 words, bound the backlog that the output
+can absorb.
+
+The framer takes boundary entries in order and sends each window with the
+markers and records defined in Newquay-EWA interface, section Output stream.
+It forgets the last marker when the out_clk domain is reset, because the
+words lost in the output FIFO may have held it, so the stream resumes with a
+marker even within a window.
+
+The message and pipeline protocol of the merge is model-checked, and the
+findings and the cases left out are given in Merge protocol model.
+
+Output bandwidth
+~~~~~~~~~~~~~~~~
+
+The output carries one 32-bit word each out_clk cycle, 100 Mwords/s. Each hit
+word carries bucket[3:0], and a marker carries the full bucket only when
+bucket[15:4] changes, at most once each 16 buckets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Words
+     - Mwords/s
+     - basis
+   * - Hits from eight full links
+     - 87.5
+     - 14 of every 16 link words
+   * - Bucket markers
+     - 2.5
+     - 40 M buckets/s / 16
+   * - Window and drop records
+     - 0
+     - only on errors and drops
+   * - Total
+     - 90.0
+     - 10% below 100
+
+Bursts above the output rate are held in the bucket buffer (20.5 us of
+output at 2048 words) and the 16-word output FIFO.
+
+Tracking loop
+-------------
+
+The local time counter (``time_counter``) counts sys_clk periods in 14 bits
+and wraps every 16384 cycles. ``time_sync`` zeroes it and puts hit timestamps
+and rf_ref stamps in one epoch with the front ends. Only ``rst_n`` clears it
+otherwise.
+
+``phase_detector`` toggles one register on every rf_ref rise, brings the
+toggle into sys_clk through a two-stage synchroniser and stamps each change
+with the time counter and the NCO phase. The phase error is the NCO's
+in-bucket phase at the stamp less the register ``PHASE_OFFSET``, taken as a
+signed 24-bit value. The default offset is 2.5 cycles of the nominal rate,
+the mean delay of the synchroniser.
+
+``loop_filter`` is a PI filter. The integrator adds the error shifted right by
+``KI_SHIFT``, and the rate is the nominal rate plus the integrator plus the
+error shifted right by ``KP_SHIFT``, saturated to 24 bits. ``nco`` adds the
+rate to its 40-bit phase every cycle (bits 39:24 the bucket, bits 23:0 the
+in-bucket phase). ``map_broadcast`` loads the phase, the time counter and the
+rate into the mapping words every 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Loop stage
+   * - 0
+     - synchronised toggle change, stamp registered
+   * - 1
+     - phase error
+   * - 2
+     - proportional and integral shifts
+   * - 3
+     - integrator update
+   * - 4
+     - sum and saturation
+   * - 5
+     - rate register, used by the NCO from cycle 6
+
+The stamp-to-rate latency is at most 8 core cycles, as the loop's stability
+analysis assumes. The pipeline above takes 6.
+
+The loop is locked after 16 stamps in a row with an error below 1/16 bucket,
+and loses lock after 4 in a row at or above it.
+
+Clocks and modes
+----------------
+
+All clocks come from pads and are asynchronous to one another. There is no
+divided clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 18 48
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - sys_clk
+     - north pad
+     - 8.5 ns, 40 ns in shift
+     - the whole core, all 16 SRAMs, every flop in shift
+   * - lnk_clk0 to 7
+     - west and south pads
+     - 20 ns, both edges
+     - capture, alignment, parse and FIFO write side of one ``link_rx``
+   * - rf_ref
+     - north pad
+     - 25 ns nominal
+     - the toggle register of ``phase_detector``
+   * - out_clk
+     - east pad
+     - 10 ns
+     - ``out_phy`` and the read side of the output FIFO
+   * - out_clk_fwd
+     - output port, out_clk inverted
+     - 10 ns
+     - forwarded clock, reference for ``out_data``
+   * - spi_sck
+     - north pad
+     - 100 ns
+     - ``spi_slave`` shift logic
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Behaviour
+   * - ``func``
+     - every clock from its own pad, timed at the periods above
+   * - ``shift``
+     - ``scan_mode`` selects sys_clk at a ``clock_mux`` on every other clock
+       root, every clock gate is open through its test enable, and resets
+       are held inactive. Every flop, link capture included, shifts from the
+       sys_clk pad at 25 MHz. Only sys_clk and the scan ports are timed.
+
+Crossings are Gray-coded asynchronous FIFOs (link to sys, sys to out), a
+toggle synchroniser (rf_ref) and a request toggle with held data (SPI). Every
+synchroniser is a ``sync_cell``.
+
+Resets
+------
+
+``rst_n`` is the power-up reset of the whole chip. It asserts asynchronously
+in every domain, and ``reset_ctrl`` releases each domain through its own
+synchroniser, so the domains leave reset at different times. The register
+``SOFT_RESET`` holds one link domain or the out_clk domain in reset alone by
+the same path. A FIFO between two domains is reset from both sides together
+and shows no valid word until both sides are out of reset. No port accepts a
+transfer while the logic behind it is in reset. The view at the ports is given
+in Newquay-EWA interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Domain
+     - Effect of its reset alone
+   * - sys_clk
+     - Reset only by ``rst_n``, which also resets every other domain except
+       the SPI shift logic. Partitions, link receivers' sys sides, loop, NCO,
+       merge, framer and registers return to their reset state. The time
+       counter is cleared, so a ``time_sync`` must follow before hits are
+       placed correctly. The partitions take their reset from ``reset_ctrl``
+       through a register and leave reset in the same cycle as the top's
+       sys_clk logic.
+   * - lnk_clk i
+     - Link receiver i's lnk side returns to hunting and its FIFO is reset.
+       A frame already started on the rx port is completed with null words
+       and a failed status. The partition is untouched. The receiver forwards
+       again after it has locked on a good frame.
+   * - rf_ref
+     - The toggle register is reset only by ``rst_n``. A missing rf_ref only
+       stops the stamps, and the loop holds its rate.
+   * - out_clk
+     - ``out_phy`` and the output FIFO are reset, and the words in the FIFO
+       are lost. ``out_data`` sends idle words. The framer sends a marker
+       before its next word.
+   * - spi_sck
+     - There is no reset synchroniser. The shift logic is cleared while
+       ``spi_cs_n`` is high. When the sys_clk side leaves reset it loads its
+       edge detectors from the synchronised toggles, so no earlier request is
+       replayed.
+
+Memories
+--------
+
+All 16 SRAMs run on sys_clk behind the wrappers ``sram_2p_512x32`` and
+``sram_1p_512x32``. BIST inputs are tied off, A_DLY and B_DLY are tied high and
+the bit masks are all ones. At the slow corner the clock-to-DOUT delay is 6.4
+to 6.6 ns (1P) and 6.56 to 6.86 ns (2P), so every DOUT goes straight into a
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 14 22
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_part*/u_link_buffer0``, ``u_link_buffer1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - burst buffer of one link, write port A, read port B
+   * - ``u_part*/u_bins``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - bin memory under the directory
+   * - ``u_bucket0`` to ``u_bucket3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - banks of the bucket buffer
+
+Both macros have every signal pin on their south edge in R0, and their supply
+pins on Metal4.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The east edge is the longest pad row and sets the die. It holds 34 signal pads
+(``out_data[31:0]``, ``out_clk``, ``out_clk_fwd``) and 8 supply pads at the
+80 um pad pitch, 3360 um. Two corner cells of 180 um and, at each end, the
+70 um bond pad row and 70 um seal ring offset bring this to 4000 um, so the
+die is 4.0 x 4.0 mm. The other edges need fewer pads (28 west, 28 south, 26
+north).
+
+From each die edge, the seal ring offset, the bond pads and the 180 um pad
+cells take 320 um, and the core ring with its clearance about 30 um more. The
+core is therefore about 3.3 x 3.3 mm.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Two 2P SRAMs, 685.49 x 219.77 um
+     - 0.301 mm2
+   * - One 1P SRAM, 416.64 x 191.34 um
+     - 0.080 mm2
+   * - 13,500 cells at about 21 um2 (estimate, scan flops included)
+     - 0.284 mm2
+   * - Total placed area
+     - 0.665 mm2
+   * - Outline at 53% utilisation (cells and macros over the core)
+     - 1.25 mm2
+
+The outline is 1.0 mm wide and 1.26 mm tall. The cell estimate was made at a
+directory of 32 entries, and the depth of 64 adds about 860 flops of tags,
+counts, flags, states and masks. The first synthesis fixes the figure, and the
+outline follows from it at 53%.
+
+Placement
+~~~~~~~~~
+
+Links 0 to 3 enter on the west edge and links 4 to 7 on the south, so the
+partitions lie along those two edges, each beside its own links. The link
+receivers sit in strips of about 80 um along the west and south core edges,
+beside their pads. All partitions are placed R0 with 30 um channels between
+neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 36 34
+
+   * - Partition
+     - Links
+     - Position
+     - Lower left corner in the core (um)
+   * - P0
+     - 0, 1
+     - west edge, above P1
+     - (80, 1370)
+   * - P1
+     - 2, 3
+     - south-west corner
+     - (80, 80)
+   * - P2
+     - 4, 5
+     - south edge, east of P1
+     - (1110, 80)
+   * - P3
+     - 6, 7
+     - south-east, east of P2
+     - (2140, 80)
+
+P3's east side lies at 3140 um, which leaves a 30 um channel and a 130 um strip
+along the east core edge for ``out_phy``, so each output register is next to
+its pad. The top region fills the north and north-east of the core, beside the
+sys_clk, rf_ref and SPI pads. The merge arbiter sits where P0, P1 and P2 meet
+the top region, and the bucket buffers and the framer lie between it and the
+east strip. The top region is about 4.6 mm2 for about 0.42 mm2 of cells
+(20,000 at 21 um2, estimate) and 0.32 mm2 of bucket SRAM, because the die is
+pad-limited.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Side
+   * - ``rx0_*``, ``rx1_*``
+     - south-west corner, split over the west and south edges
+   * - ``map_*``, ``mrg_*``
+     - north-east corner, split over the north and east edges
+   * - ``sys_clk``, ``rst_n``, ``cfg_*``, ``sts_*``, ``scan_*``
+     - north edge, east half
+
+A horizontal channel of 30 um holds 124 tracks (62 each on Metal3 and Metal5
+at 0.48 um) and a vertical one 142 (71 each on Metal2 and Metal4 at 0.42 um).
+The ``map_`` and ``mrg_`` interface is 131 nets, about 66 at each of the two
+edges, and the ``rx_`` interface 70 nets, 35 at each. In the P0 and P1
+channel, P0's ``rx_`` pins lie at its west end and P1's ``map_`` and ``mrg_``
+pins with its north edge pins at its east end, so no cross-section carries
+more than about 94 nets. P0 and P2 meet the top region directly.
+
+SRAMs in a partition
+~~~~~~~~~~~~~~~~~~~~
+
+The two 2P SRAMs are stacked in the south-west of the partition beside the
+``rx_`` pins. The lower one is placed MX and the upper one R0, so both pin
+edges face a shared logic channel between them that holds the link buffer
+logic. The bin memory is placed R0 at the north edge, its pins facing down
+towards the sorter. The four bucket banks at the top are placed as two rows,
+the lower MX and the upper R0, facing a channel that holds the arbiter's
+write and the framer's read logic.
+
+Power grid
+~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
+Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1
+straps, which are the partition's supply pins. The top adds a core ring on
+TopMetal1 and TopMetal2, TopMetal1 straps outside the partitions and
+TopMetal2 straps over the whole core, which cross the partitions' TopMetal1
+straps and connect to them.
+
+Static IR drop is held within 3% of the 1.2 V supply on each rail. The drops
+of the two levels add, so the budget is split as 1.0% (12 mV) inside a
+partition, from its TopMetal1 pins, and 2.0% (24 mV) at the top, from the
+pads to the partition pins.
+
+Clock structure
+---------------
+
+sys_clk
+~~~~~~~
+
+The sys_clk targets hold flat, from the north pad to every flop and SRAM
+clock pin at both levels. Insertion is at most 5.5 ns and skew at most 0.8 ns
+at the slow corner. Each partition's tree is built first, from its ``sys_clk``
+pin through the datapath clock gates at its root. Its own skew is held to
+0.3 ns (allocation). The top tree then balances the partitions' pins, with
+their measured internal latency, against its own sinks within the remaining
+0.5 ns, and delivers each partition pin by 5.5 ns less that latency. The
+project's flat timing script checks the targets across both levels.
+
+lnk_clk
+~~~~~~~
+
+Each lnk_clk runs from its pad through its ``clock_mux`` to one receiver in
+the strip beside it. Each lane has its own clock branch and data delay for
+its rising-edge and its falling-edge capture register, because the input
+pad's rise and fall delays differ by about 0.55 ns at the slow corner. The
+targets are an insertion of at most 3.5 ns from pad to capture flop, a skew of
+0.5 ns within a link, and a clock-to-data mismatch under 0.6 ns for each edge
+pair at the slow and fast corners. Of the 2.0 ns of valid data on each side of
+an edge, the mismatch and the 0.6 ns setup uncertainty leave 0.8 ns for the
+capture flop and the on-chip variation of the unshared paths.
+
+out_clk and out_clk_fwd
+~~~~~~~~~~~~~~~~~~~~~~~
+
+out_clk runs from its east pad through its ``clock_mux`` to the ``out_phy``
+registers and the FIFO read side in the east strip. ``out_clk_fwd`` is out_clk
+inverted by a ``clock_inv`` cell and driven through the same pad type as
+``out_data``. The data is launched on the out_clk rise and the forwarded rise
+comes half a period (5 ns) later. Both pass an Out30mA pad into 10 pF (about
+4.1 ns), which cancels to first order. Against the output window this leaves
+1.5 ns before and 3.5 ns after each forwarded rise for the register's
+clock-to-output less the inverter, the skew between the registers and the
+inverter, the pads' rise and fall difference and the 0.3 ns uncertainty.
+
+rf_ref and spi_sck
+~~~~~~~~~~~~~~~~~~
+
+rf_ref clocks one toggle register beside the north pads and spi_sck the SPI
+shift logic, each through its own ``clock_mux``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Item
+     - Budget
+     - Basis
+   * - sys_clk setup
+     - 8.5 ns less 0.25 ns uncertainty and 5% OCV
+     - requirements
+   * - SRAM read
+     - 6.86 ns clock to DOUT (2P), about 0.8 ns left for wire and capture
+     - SRAM Liberty, slow
+   * - Remap multiply
+     - three pipeline stages
+     - 18 x 24 product, 40-bit sum
+   * - sys_clk insertion, skew
+     - 5.5 ns, 0.8 ns flat (partition skew 0.3 ns)
+     - requirements
+   * - lnk_clk
+     - 3.5 ns insertion, 0.5 ns skew a link, 0.6 ns clock-to-data a lane
+     - requirements
+   * - Static IR drop, each rail
+     - 1.0% partition, 2.0% top
+     - requirements (3% in sum)
+   * - Idle standard-cell power
+     - 15% of full load
+     - requirements
+   * - Cells
+     - 13,500 a partition, 20,000 top, 74,000 in all
+     - estimate
+   * - Output
+     - 90 Mwords/s of 100
+     - Output bandwidth
+   * - Hit lateness
+     - 1483 ns against a close age of 61 buckets (1525 ns)
+     - Lateness budget
+   * - Merge room before reuse
+     - about 8 buckets (200 ns)
+     - Lateness budget
+   * - Tracking loop
+     - 6 cycles, limit 8
+     - Tracking loop
+   * - Output pads
+     - Out30mA at 10 pF, about 4.1 ns and a 2.5 ns edge at slow. The pad
+       pins are held to their tables' range, beyond the 2.6 pF Liberty limit.
+     - I/O Liberty
+
+Test
+----
+
+Each partition has two scan chains. The top stitches its own registers and the
+partitions' chains into four chip chains. Chain i runs from ``scan_in[i]``
+through a quarter of the top's scan flops and both chains of partition i to
+``scan_out[i]``, and the top's share is set so that the four chains are equal
+in length. ``scan_en`` has its own buffer tree. Resets are held inactive and
+every clock gate is open in shift. The chains are stitched in the layout flow,
+so ``scan_out`` is tied low in the RTL.
+
+Idle power
+----------
+
+Between spills the links carry idle frames, which the receivers drop, and the
+loop stays locked. Standard-cell power must then be at most 15% of full load.
+A clock gate (``clock_gate``) stands at the root of each partition datapath
+(each link buffer with its SRAM, the sorter with the bin memory, the merge
+port) and of each top datapath (merge arbiter, bucket buffer, framer). A small
+activity monitor on the ungated clock opens a gate while its datapath holds or
+receives words, while any window holds unmerged hits, and for ``IDLE_HOLD``
+cycles after the last activity. The entry registers of the partition inputs,
+the mapping capture, the closing walker and the announcement registers stay on
+the ungated clock, so a word that arrives while a gate is shut opens it before
+the word is needed. The link receivers, time counter, loop, NCO, mapping
+broadcast, registers and the output idle words stay on. ``CONTROL[0]`` low
+keeps every datapath clock running.
