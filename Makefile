@@ -8,7 +8,9 @@ THREADS ?= 8
 all: ci
 
 -include tools/tools.mk
+-include tools/top.mk
 -include tb/bench.mk
+-include tb/part_bench.mk
 -include model/model.mk
 -include flow/part.mk
 -include flow/top.mk
