@@ -8,6 +8,12 @@ package ewa_pkg;
   localparam int CLOSE_AGE_DEFAULT = 61;
   localparam int LEAD = 2;
   localparam int ANN_DELAY = 3;
+  localparam int TAG_BITS = 10;
+
+  // directory entry states
+  localparam logic [1:0] ENTRY_FREE = 2'd0;
+  localparam logic [1:0] ENTRY_OPEN = 2'd1;
+  localparam logic [1:0] ENTRY_CLOSED = 2'd2;
 
   // mapping and loop
   localparam int MAP_STROBE_PERIOD = 4;
@@ -17,7 +23,10 @@ package ewa_pkg;
   localparam int RATE_BITS = 24;
   localparam int TIME_BITS = 14;
   localparam int STAMP_BITS = 18;
-  localparam logic [23:0] RATE_NOMINAL = 24'h57133D;
+  localparam logic [23:0] RATE_NOMINAL = 24'h571328;
+  localparam logic [23:0] PHASE_OFFSET_DEFAULT = 24'hD9AFE4;
+  // a stamp is quantised to one sys_clk period (0.34 bucket), so a tighter limit never locks
+  localparam int LOCK_THRESHOLD = 24'h60_0000;
 
   // link frames
   localparam logic [7:0] HEADER_SYNC = 8'hBC;
@@ -41,7 +50,11 @@ package ewa_pkg;
   localparam int PARTITIONS = 4;
   localparam int MERGE_HIT_BITS = 25;
   localparam int BUFFER_WORDS = 2048;
-  localparam int BOUNDARY_DEPTH = 16;
+  localparam int BOUNDARY_DEPTH = 64;
+  localparam int BOUNDARY_BITS = 29;
+  localparam int BOUNDARY_COUNT_BITS = $clog2(BOUNDARY_DEPTH) + 1;
+  localparam int DROP_COUNT_BITS = 12;
+  localparam int GRANT_TO_WRITE = 7;
 
   localparam logic [15:0] CHIP_ID = 16'hE3A1;
 

@@ -1,0 +1,51 @@
+ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+PART_FLOW = $(ROOT)/flow/ewa_part
+PART_BUILD ?= $(ROOT)/build/flow_part
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# design
+export DESIGN_NAME = ewa_part
+export DESIGN_NICKNAME = ewa_part
+export PLATFORM = ihp-sg13g2
+export WORK_HOME = $(PART_BUILD)
+export VERILOG_FILES = $(PART_RTL)
+export SDC_FILE = $(PART_FLOW)/ewa_part_func.sdc
+export NUM_CORES ?= 8
+
+# memories: two link buffers and the bin memory
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                         $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# floorplan: outline, memories and pins come from the floorplan generator
+export FLOORPLAN_UTILISATION = 0.53
+export FLOORPLAN_ASPECT = 1.26
+export FLOORPLAN_HALO = 20
+# logic between the facing pin edges of the link buffers, inside their keep-outs
+export FLOORPLAN_CHANNEL = 80
+export FLOORPLAN_MARGIN = 10
+-include $(PART_BUILD)/floorplan/outline.mk
+export MACRO_PLACE_HALO = $(FLOORPLAN_HALO) $(FLOORPLAN_HALO)
+export MACRO_PLACEMENT_TCL = $(PART_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(PART_BUILD)/floorplan/pins.tcl
+export MAKE_TRACKS = $(PART_FLOW)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan.tcl
+export SCAN_CHAINS = 2
+
+# power grid
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scan.tcl

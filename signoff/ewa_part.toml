@@ -1,0 +1,34 @@
+include = "signoff/ewa_part.limits.toml"
+design = "designs/ewa_part.json"
+
+[files]
+synth = "build/flow_part/results/ihp-sg13g2/ewa_part/base/1_2_yosys.v"
+def = "build/flow_part/results/ihp-sg13g2/ewa_part/base/3_3_place_gp.def"
+
+[[mode]]
+name = "func"
+sdc = ["flow/ewa_part/ewa_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ewa_part/ewa_part_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# the partition's ports face registers in the top: 60% of the period outside, 40% inside
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the two scan chains are stitched by location after global placement"
