@@ -26,7 +26,7 @@ package ewa_pkg;
   localparam logic [23:0] RATE_NOMINAL = 24'h571328;
   localparam logic [23:0] PHASE_OFFSET_DEFAULT = 24'hD9AFE4;
   // a stamp is quantised to one sys_clk period (0.34 bucket), so a tighter limit never locks
-  localparam int LOCK_THRESHOLD = 24'h60_0000;
+  localparam int LOCK_THRESHOLD = 32'h0060_0000;
 
   // link frames
   localparam logic [7:0] HEADER_SYNC = 8'hBC;

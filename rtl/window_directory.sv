@@ -70,8 +70,6 @@ module window_directory
 
   logic [BUCKET_BITS-1:0] look_bucket;
   logic [DIR_BITS-1:0]    look_index;
-  logic                   look_write;
-  logic                   look_allocate;
   logic                   look_open;
   logic                   look_match;
   logic [3:0]             look_count;
@@ -125,18 +123,17 @@ module window_directory
     end
   end
 
-  // entry of the next step, read a cycle ahead with this cycle's updates
-  // bypassed; the walker never closes the entry it reads
+  // entry of the next step, read a cycle ahead; a sorter write in that cycle
+  // went to a bucket that was not yet due on the same cur, so only a crc
+  // verdict needs to be bypassed
   assign look_bucket = walk_advance ? next_close + 16'd1 : next_close;
   assign look_index = look_bucket[DIR_BITS-1:0];
-  assign look_write = write_valid && (write_index == look_index);
-  assign look_allocate = look_write && write_allocate;
   assign look_open = state[look_index] == ENTRY_OPEN;
-  assign look_match = look_allocate ? (write_tag == look_bucket[BUCKET_BITS-1:DIR_BITS]) : (look_open && (tag[look_index] == look_bucket[BUCKET_BITS-1:DIR_BITS]));
-  assign look_count = look_write ? write_count : count[look_index];
-  assign look_flags = look_allocate ? 3'd0 : flags[look_index] | {overflow_valid && (write_index == look_index), status_bad1 && mask1[look_index] && look_open, status_bad0 && mask0[look_index] && look_open};
-  assign look_mask0 = !(status_valid && !status_link) && ((look_write && !write_link) || mask0[look_index]);
-  assign look_mask1 = !(status_valid && status_link) && ((look_write && write_link) || mask1[look_index]);
+  assign look_match = look_open && (tag[look_index] == look_bucket[BUCKET_BITS-1:DIR_BITS]);
+  assign look_count = count[look_index];
+  assign look_flags = flags[look_index] | {1'b0, status_bad1 && mask1[look_index] && look_open, status_bad0 && mask0[look_index] && look_open};
+  assign look_mask0 = mask0[look_index] && !(status_valid && !status_link);
+  assign look_mask1 = mask1[look_index] && !(status_valid && status_link);
 
   always_ff @(posedge clk_free) begin
     walk_match <= look_match;

@@ -1,0 +1,15 @@
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0(clk_func),
+    .A1(clk_test),
+    .S(sel),
+    .X(clk_out)
+  );
+
+endmodule
