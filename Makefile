@@ -15,6 +15,8 @@ all: ci
 -include flow/part.mk
 -include flow/top.mk
 -include signoff/signoff.mk
+-include tools/checks.mk
+-include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,163 @@
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAM_LIB := $(CHECK_KIT)/sg13g2_sram/lib
+CHECK_PART_PLACED := $(BUILD)/flow_part/results/ihp-sg13g2/ewa_part/base
+CHECK_TOP_PLACED := $(BUILD)/flow_top/results/ihp-sg13g2/ewa_top/base
+CHECK_PART_LEF ?= $(firstword $(wildcard $(BUILD)/flow_part/results/ihp-sg13g2/ewa_part/base/ewa_part.lef \
+	$(BUILD)/flow_top/abstract/ewa_part.lef) $(BUILD)/flow_part/results/ihp-sg13g2/ewa_part/base/ewa_part.lef)
+CHECK_CELL_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECK_SRAM_LEFS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
+
+# routed layouts as the sign-off runs leave them
+CHECK_TOP_ROUTED := $(BUILD)/signoff/ewa_top
+CHECK_PART_ROUTED := $(BUILD)/signoff/ewa_part
+CHECK_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+
+# Liberty by corner: cells, pads and memories
+check_libs = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_LIB_$(1)).lib \
+	$(CHECK_PLATFORM)/lib/sg13g2_io_$(CHECK_IO_$(1)).lib \
+	$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(CHECK_SRAM_LIB)/$(macro)_$(CHECK_SRAM_$(1)).lib)
+CHECK_LIB_slow := slow_1p08V_125C
+CHECK_LIB_fast := fast_1p32V_m40C
+CHECK_LIB_typ := typ_1p20V_25C
+CHECK_IO_slow := slow_1p08V_3p0V_125C
+CHECK_IO_fast := fast_1p32V_3p6V_m40C
+CHECK_IO_typ := typ_1p2V_3p3V_25C
+CHECK_SRAM_slow := slow_1p08V_125C
+CHECK_SRAM_fast := fast_1p32V_m55C
+CHECK_SRAM_typ := typ_1p20V_25C
+
+# both levels, each partition's parasitics read once for every copy
+check_levels = top $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_TOP_ROUTED)/parasitics/$(1).spef {} \
+	part $(CHECK_PART_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/parasitics/$(1).spef {$(CHECK_PARTITIONS)}
+check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_levels,$(1))' CHECK_TOP=ewa_top
+
+.PHONY: checks checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
+	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
+	check-sys-clock check-sys-clock-placed check-link-clock check-link-clock-placed check-flat-timing \
+	check-idle-power check-idle-power-fails
+
+checks: check-scan check-reset-x check-utilisation check-channels check-sys-clock check-link-clock \
+	check-flat-timing check-idle-power
+
+# every check once on an input that it must refuse
+checks-fail: check-scan-fails check-reset-x-fails check-utilisation-fails check-channels-fails check-idle-power-fails
+
+# scan shift through every chain
+CHECK_SCAN_ARGS = --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,--macro-liberty $(CHECK_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib) \
+	--model checks/sg13g2_slgcp_1.v --hold scan_en=1 --hold scan_mode=1 --hold rst_n=1 --period 40 --threads 4
+
+check-scan:
+	python3 checks/scan_shift.py --def $(CHECK_PART_PLACED)/3_3_place_gp.def --netlist $(CHECK_PART_PLACED)/3_3_place_gp.v \
+	  --top ewa_part --hold cfg_gate_enable=1 $(CHECK_SCAN_ARGS) --work $(CHECKS_BUILD)/scan
+
+check-scan-top:
+	python3 checks/scan_shift.py --def $(CHECK_TOP_PLACED)/3_3_place_gp.def --block ewa_part=$(CHECK_PART_PLACED)/3_3_place_gp.def \
+	  --netlist $(CHECK_TOP_PLACED)/3_3_place_gp.v --netlist $(CHECK_PART_PLACED)/3_3_place_gp.v --top ewa_top \
+	  --liberty $(CHECK_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(CHECK_SCAN_ARGS) --work $(CHECKS_BUILD)/scan_top
+
+check-scan-fails:
+	mkdir -p $(CHECKS_BUILD)/scan_fails
+	sed -f tests/cases/scan_shift_cut.sed $(CHECK_PART_PLACED)/3_3_place_gp.v > $(CHECKS_BUILD)/scan_fails/cut.v
+	! python3 checks/scan_shift.py --def $(CHECK_PART_PLACED)/3_3_place_gp.def --netlist $(CHECKS_BUILD)/scan_fails/cut.v \
+	  --top ewa_part --hold cfg_gate_enable=1 $(CHECK_SCAN_ARGS) --work $(CHECKS_BUILD)/scan_fails
+
+# four-state reset of the RTL
+CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+	  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(CHECK_KIT)/sg13g2_sram/verilog/$(model).v)
+CHECK_RTL := rtl/ewa_pkg.sv $(filter-out rtl/ewa_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/lib/*.sv)))
+CHECK_RESET_ARGS = $(addprefix --rtl ,$(CHECK_RTL)) $(addprefix --library ,$(CHECK_MODELS)) --package ewa_pkg \
+	--run '$(CHECK_FOURSTATE_RUN)'
+
+check-reset-x:
+	python3 checks/reset_x.py --top ewa_top $(CHECK_RESET_ARGS) \
+	  --clock sys_clk=8.5 --clock lnk_clk=20 --clock rf_ref=25 --clock out_clk=10 --clock spi_sck=100 --hold spi_cs_n=1 \
+	  --output out_data --output out_clk_fwd --output spi_miso --output scan_out --work $(CHECKS_BUILD)/reset_x
+
+check-reset-x-part:
+	python3 checks/reset_x.py --top ewa_part $(CHECK_RESET_ARGS) --clock sys_clk=8.5 \
+	  --hold cfg_gate_enable=1 --hold cfg_close_age=7\'d61 --hold cfg_idle_hold=8\'d64 \
+	  --output 'mrg_*' --output 'sts_*' --output '*_valid' --output '*_strobe' --work $(CHECKS_BUILD)/reset_x_part
+
+check-reset-x-fails:
+	! python3 checks/reset_x.py --top reset_x_unreset --rtl tests/cases/reset_x_unreset.sv --clock clock=10 \
+	  --output busy --output done --run '$(CHECK_FOURSTATE_RUN)' --work $(CHECKS_BUILD)/reset_x_fails
+
+# partition utilisation and channels between partitions
+check-utilisation:
+	python3 checks/floorplan_area.py --def $(CHECK_PART_PLACED)/2_floorplan.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
+	  --utilisation 0.53 --tolerance 0.02
+
+check-utilisation-fails:
+	! python3 checks/floorplan_area.py --def tests/cases/floorplan_dense.def $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+	  --utilisation 0.53 --tolerance 0.02
+
+check-channels:
+	python3 checks/floorplan_area.py --def $(CHECK_TOP_PLACED)/2_floorplan.def \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/sg13g2_io.lef $(CHECK_PLATFORM)/lef/bondpad_70x70.lef \
+	  $(CHECK_SRAM_LEFS) $(CHECK_PART_LEF)) --partition ewa_part --channel 30
+
+check-channels-fails:
+	! python3 checks/floorplan_area.py --def tests/cases/channels_wide.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_PART_LEF)) \
+	  --partition ewa_part --channel 30
+
+# sys_clk insertion and skew, flat at the slow corner
+check-sys-clock:
+	$(call check_routed,slow) CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_CLOCK=sys_clk CHECK_INSERTION_NS=5.5 \
+	  CHECK_SKEW_NS=0.8 $(CHECK_STA_RUN) checks/clock_tree.tcl
+
+# the same on the placed partition, whose clock is still one unbuffered net
+check-sys-clock-placed:
+	CHECK_LIBS="$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(call check_libs,slow))" CHECK_DATABASE=$(CHECK_PART_PLACED)/3_3_place_gp.odb \
+	  CHECK_SDC=flow/ewa_part/ewa_part_func.sdc CHECK_CLOCK=sys_clk CHECK_INSERTION_NS=5.5 CHECK_SKEW_NS=0.8 \
+	  $(CHECK_STA_RUN) checks/clock_tree.tcl
+
+# lnk_clk insertion, skew and clock-to-data mismatch a lane, slow and fast; lane j of link i is lnk_data[4i+j]
+CHECK_LINKS = $(foreach link,0 1 2 3 4 5 6 7,lnk_clk$(link) {$(foreach lane,0 1 2 3,lnk_data[$(shell echo $$((4 * $(link) + $(lane))))])})
+CHECK_LINK_LIMITS := CHECK_INSERTION_NS=3.5 CHECK_SKEW_NS=0.5 CHECK_MISMATCH_NS=0.6
+
+check-link-clock:
+	@status=0; \
+	$(foreach corner,slow fast,echo "corner $(corner)"; \
+	  $(call check_routed,$(corner)) CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_CORNER=$(corner) CHECK_LINKS='$(CHECK_LINKS)' \
+	    $(CHECK_LINK_LIMITS) $(CHECK_STA_RUN) checks/link_clock.tcl || status=1;) \
+	exit $$status
+
+# the same on the placed top, with the partitions as abstracts and ideal wires for the tree
+check-link-clock-placed:
+	CHECK_LIBS="$(call check_libs,slow) $(dir $(CHECK_PART_LEF))ewa_part_slow.lib" CHECK_DATABASE=$(CHECK_TOP_PLACED)/3_3_place_gp.odb \
+	  CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_CORNER=slow CHECK_LINKS='$(CHECK_LINKS)' $(CHECK_LINK_LIMITS) \
+	  $(CHECK_STA_RUN) checks/link_clock.tcl
+
+# setup and hold across both levels, every mode at slow and fast
+check-flat-timing:
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,echo "$(mode) at $(corner)"; \
+	  $(call check_routed,$(corner)) CHECK_SDC=flow/ewa_top/ewa_top_$(mode).sdc CHECK_NAME=$(mode)_$(corner) \
+	    $(CHECK_STA_RUN) checks/flat_timing.tcl || status=1;)) \
+	exit $$status
+
+# standard-cell power between spills against the spill, from the workload run on the routed netlists
+CHECK_WORKLOAD_FILES := $(addprefix -v ,$(CHECK_MODELS)) $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v \
+	tb/top_bench_pkg.sv $(filter-out tb/top_bench_pkg.sv,$(sort $(wildcard tb/top_*.sv))) tb/ewa_top_tb.sv
+CHECK_POWER_SPEF ?= slow
+
+check-idle-power:
+	@for file in $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v; do \
+	  test -f $$file || { echo "no routed $$(basename $$(dirname $$(dirname $$file)) | sed 's/ewa_//') layout at $$file"; echo FAIL; exit 1; }; \
+	done
+	mkdir -p $(CHECKS_BUILD)/idle_power
+	printf '%s\n' $(CHECK_WORKLOAD_FILES) > $(CHECKS_BUILD)/idle_power/workload.f
+	$(call tool-workload-activity,$(CHECKS_BUILD)/idle_power/workload.f,$(CHECKS_BUILD)/idle_power/workload.vcd,$(CHECKS_BUILD)/idle_power/workload.log)
+	CHECK_LIBS="$(call check_libs,typ)" CHECK_LEVELS='$(call check_levels,$(CHECK_POWER_SPEF))' CHECK_TOP=ewa_top \
+	  CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_SCOPE=ewa_top_tb/dut \
+	  python3 checks/idle_power.py --log $(CHECKS_BUILD)/idle_power/workload.log --vcd $(CHECKS_BUILD)/idle_power/workload.vcd \
+	  --power '$(CHECK_STA_RUN) checks/stdcell_power.tcl' --limit 15 --work $(CHECKS_BUILD)/idle_power
+
+check-idle-power-fails:
+	! python3 checks/idle_power.py --log tests/cases/idle_power_no_window.log --vcd tests/cases/idle_power_no_window.log \
+	  --power 'false' --work $(CHECKS_BUILD)/idle_power_fails
