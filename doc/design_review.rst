@@ -3,9 +3,10 @@ Newquay-EWA design review
 ==========================
 
 The architecture was reviewed against the requirements before design work
-began, and reviewed again once corrected (rows S1 to S5). Each row gives a
-failing case that the review worked through, its severity, the change made or the reason for
-none, and the test or run that covers it. Bench runs are named by level
+began, and reviewed again once corrected (rows S1 to S5). The merge protocol
+was reviewed once more against the RTL (row D1). Each row gives a failing case
+that the review worked through, its severity, the change made or the reason
+for none, and the test or run that covers it. Bench runs are named by level
 (``ewa_top`` or ``ewa_part``) and run name.
 
 .. list-table::
@@ -156,3 +157,15 @@ none, and the test or run that covers it. Bench runs are named by level
      - Valid window around the sys_clk rise at the capture register, timed at
        both corners as a port budget.
      - ``ewa_top`` time_sync, sign-off timing at the top
+   * - D1
+     - When the merge falls behind, for instance with full windows in every
+       partition, a partition closes more than 8 windows before they are
+       granted. Its closed queue and the arbiter's announcement queue
+       overflow, announcements are lost, and later grants read the wrong
+       windows, so the output leaves bucket order.
+     - major
+     - The walker closes a window with hits only while it holds one of 8
+       credits, and every grant returns one. Each partition reports the last
+       bucket its walker has passed on ``mrg_closed_bucket``, and the
+       arbiter's closed-through bucket is the oldest of its own and those.
+     - ``ewa_part`` reuse, merge protocol model

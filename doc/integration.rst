@@ -82,10 +82,11 @@ Constraints by mode
        data on both edges, ``out_data`` against ``out_clk_fwd``, ``spi_miso``
        and ``time_sync``. The mapping words carry a multicycle of 2 for setup
        and 1 for hold. Each crossing keeps a maximum delay without clock
-       latency and has its hold check removed.
+       latency and has its hold check removed. ``scan_mode`` is held at 0 and
+       ``scan_en`` is left free, so the chains' hold paths are timed.
    * - ``shift``
      - ``scan_mode`` set to 1, so every clock root carries sys_clk at 40 ns.
-       Only sys_clk, ``scan_en``, ``scan_in`` and ``scan_out`` are timed.
+       Every port is timed against sys_clk.
 
 Every exception carries its reason beside it in the SDC.
 
@@ -98,4 +99,4 @@ Still open after layout
 * the output timing at 10 pF from the routed database
 * the pad positions and the bond pad coordinates
 * the static IR drop of each level and the idle and full-load power
-* the cell counts and the partition outline after the first synthesis
+* the cell count of the top after synthesis

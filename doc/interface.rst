@@ -31,7 +31,7 @@ Chip ports
      - 1
      - none
      - IOPadIn
-     - north, power-up reset, active low, asynchronous assert
+     - north, chip reset, active low, asynchronous assert, at least 150 ns
    * - ``time_sync``
      - in
      - 1
@@ -228,19 +228,33 @@ Receiver states
 ~~~~~~~~~~~~~~~
 
 A receiver leaves reset hunting. While hunting it moves one byte at a time
-until it sees a header (sync 8'hBC and N at most 14), takes that frame and
-checks its CRC. A good CRC locks it. A bad one returns it to the byte after
-the false header. Frames taken while hunting are not forwarded. While locked,
-every frame is checked, and four frames in a row with a bad CRC or an illegal
-header return the receiver to hunting. Frames with N = 0 are dropped in the
-receiver. With its ``LINK_ENABLE`` bit low a receiver finishes the frame in
-progress and forwards no more.
+until it sees a header (sync 8'hBC and N at most 14, bits 19:0 unchecked),
+takes that frame and checks its CRC. A good CRC locks it. After a bad one the
+search resumes at the byte after the frame's CRC word. Frames taken while
+hunting are not forwarded. While locked, every frame is checked. An illegal
+header (sync other than 8'hBC, or N = 15) returns the receiver to hunting at
+once, from the next byte, and counts as a CRC error. Four frames in a row with
+a bad CRC also return it to hunting. CRC errors are counted while locked even
+when the link is disabled or the frame is idle. Frames with N = 0 are dropped
+in the receiver. With its ``LINK_ENABLE`` bit low a receiver finishes the
+frame in progress and forwards no more.
+
+The receiver's FIFO into sys_clk fills only while its sys side is not
+reading, as in a reset. A header that meets a full FIFO drops its frame whole, without a
+count. A frame cut later writes a failed status in place of its CRC word when
+there is room, and otherwise the sys side completes it with null words and a
+failed status when the next header arrives. When the sys side sees its FIFO
+side in reset it completes a started frame at once. After any FIFO reset the
+lnk side forwards nothing until the next frame header. ``FRAMES`` counts the
+statuses delivered, completed cut frames included.
 
 Partition ports
 ---------------
 
 Every port of ``ewa_part`` is on sys_clk. Every output comes straight from a
-register and every input is registered on entry.
+register and every input is registered on entry. ``mrg_hit_data`` comes
+straight from the bin memory's DOUT register, has no reset and is qualified by
+``mrg_hit_valid``. The ``cfg_`` input registers have no reset either.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +303,7 @@ register and every input is registered on entry.
    * - ``map_rate``
      - in
      - 24
-     - NCO rate, 2^-24 bucket a cycle
+     - frequency term of the loop, 2^-24 bucket a cycle
    * - ``mrg_ann_valid``
      - out
      - 1
@@ -306,6 +320,10 @@ register and every input is registered on entry.
      - out
      - 3
      - [2] bin overflow, [1] CRC error on link 1, [0] CRC error on link 0
+   * - ``mrg_closed_bucket``
+     - out
+     - 16
+     - last bucket the walker has passed, closed or found empty
    * - ``mrg_grant``
      - in
      - 1
@@ -337,7 +355,7 @@ register and every input is registered on entry.
    * - ``sts_ready``
      - out
      - 1
-     - high from the first cycle after reset ends
+     - low in the cycle ``rst_n`` is released, high from the next
    * - ``sts_late``
      - out
      - 1
@@ -382,11 +400,17 @@ cycle, ``sts_frame_drop`` is high for two cycles in a row.
 Mapping words
 ~~~~~~~~~~~~~
 
-``map_phase``, ``map_time`` and ``map_rate`` change only in the cycle in which
-``map_strobe`` is high, and hold for the next 3 cycles. The partition captures
-them at the second rising edge after the strobe cycle, so the paths carry a
-multicycle of 2 for setup with its hold partner of 1. The arbiter captures the
-same words in the same cycle.
+``map_strobe`` is high in one cycle ``s`` of every 4, the first time in the
+5th cycle after reset. ``map_phase``, ``map_time`` and ``map_rate`` change
+only in cycle ``s`` and hold the NCO phase, the time counter and the frequency
+term of cycle ``s - 1``. The partition registers them at the end of cycle
+``s + 1``, so the paths carry a multicycle of 2 for setup with its hold
+partner of 1. From cycle ``s + 2`` they give ``cur`` to the write stage and
+the walker and the time and rate to the first remap stage. The copy of the
+phase for the third remap stage is loaded at the end of ``s + 3`` and used
+from ``s + 4``, so each hit sees one snapshot. The sorter and the walker wait
+for the first capture after reset. The arbiter takes the same words into use
+in cycle ``s + 2``.
 
 The remap of a hit uses the captured words. With ``dt`` the signed 18-bit
 difference of the hit's timestamp and ``{map_time, 4'b0000}`` (modulo 2^18),
@@ -399,9 +423,18 @@ Merge port
 ~~~~~~~~~~
 
 The partition announces each closed window that holds hits, at most one a
-cycle, in bucket order. It holds up to 8 announced windows that are not yet
-granted. A grant (``mrg_grant`` high for one cycle) always takes the oldest of
-them. The arbiter never grants when none is held.
+cycle, in bucket order. It keeps a credit count of 8, one for each entry of
+the arbiter's announcement queue. The walker closes a window that holds hits
+only while a credit is free, so at most 8 announced windows are ever
+ungranted, and every grant, with or without drop, returns a credit. A grant
+(``mrg_grant`` high for one cycle) always takes the oldest announced window.
+The arbiter never grants when none is held.
+
+``mrg_closed_bucket`` is the walker's next bucket less one at all times. It is
+loaded on the same edge as ``mrg_ann_*``, so an announcement of bucket ``b``
+and ``mrg_closed_bucket`` equal to ``b`` reach the port in the same cycle. It
+is 16'hFFFF out of reset and ``cur`` less the close age from the first
+mapping. The top ignores it until the partition's first announcement.
 
 .. list-table::
    :header-rows: 1
@@ -409,22 +442,27 @@ them. The arbiter never grants when none is held.
 
    * - Cycle
      - Event at the partition's ports
-   * - g
+   * - t
      - ``mrg_grant`` high, ``mrg_grant_drop`` low
-   * - g + 3 to g + 2 + count
-     - ``mrg_hit_valid`` high, the window's hits in arrival order
-   * - g + count
-     - earliest next grant, whose first hit follows the last without a gap
+   * - t + 1
+     - first bin read, and the window's credit is free again
+   * - t + 3
+     - ``mrg_hit_valid`` high for ``count`` cycles from here, with the
+       window's hits in arrival order. The earliest announcement and
+       ``mrg_closed_bucket`` that use the returned credit.
+   * - t + count
+     - The last bin read, in which the entry is freed. The earliest next
+       grant, whose first hit follows the last without a gap.
 
-With ``mrg_grant_drop`` high the window is released at once and no hit is
-sent. The window's entry becomes free in the cycle in which its last bin read
-is issued.
+With ``mrg_grant_drop`` high the window's entry is freed at t + 1, no hit is
+sent, and the next grant may come at t + 1.
 
 Output stream
 -------------
 
 ``out_data`` carries one word in each out_clk cycle, launched on the out_clk
-rise. When no word is ready it carries the idle word.
+rise. A word reaches ``out_data`` 2 out_clk cycles after it is read from the
+output FIFO. When no word is ready it carries the idle word.
 
 .. list-table::
    :header-rows: 1
@@ -463,13 +501,13 @@ of the latest marker with the hit's own [30:27]. Windows come in bucket order,
 partitions 0 to 3 within a bucket, and hits within a window in arrival order. A
 window is sent as follows:
 
-* a marker, when its bucket[15:4] differs from that of the window before it,
-  and for the first window after a sys_clk reset
+* a marker, when its bucket[15:4] differs from that of the window before it
 * its hits
 * a window record, when any of its flags is set
 
-A drop record stands where the dropped windows would have been. After an
-out_clk reset the first word other than idle is a marker.
+A drop record stands where the dropped windows would have been. After any
+reset of the sys_clk datapath or of the output FIFO the first word other than
+idle is a marker, even within a window.
 
 Time synchronisation
 --------------------
@@ -483,15 +521,16 @@ in Newquay-EWA integration notes.
 
 When the rise at edge k captures ``time_sync`` high, the time counter reads 0
 in the cycle that begins at edge k and 1 in the next. While ``time_sync`` is
-captured high on successive edges the counter stays at 0. Hits in flight across a ``time_sync`` that moves the epoch are mapped
-in the new epoch.
+captured high on successive edges the counter stays at 0. Hits in flight
+across a ``time_sync`` that moves the epoch are mapped in the new epoch.
 
 SPI
 ---
 
 The SPI slave works in mode 0 with ``spi_cs_n`` active low, most significant
-bit first. A transfer is 32 spi_sck cycles. MISO changes on the falling edge of
-spi_sck and is 0 while ``spi_cs_n`` is high.
+bit first. A transfer is 32 spi_sck cycles, and further spi_sck cycles are
+ignored. MISO changes on the falling edge of spi_sck and is 0 while
+``spi_cs_n`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -513,14 +552,16 @@ spi_sck and is 0 while ``spi_cs_n`` is high.
      - write data [7:0]
      - read data [7:0]
 
-The read request crosses into sys_clk after byte 0, and the register is
-sampled once during byte 1. A write takes effect in sys_clk after the 32nd
-rising edge of spi_sck, before any later transfer can read it. A transfer cut
-short by ``spi_cs_n`` rising does nothing. The status bit "reset seen" is 1 when
-the sys_clk domain has been reset since the status byte of the previous
-transfer, and in the first transfer after power-up. Reads have no side effect.
-An unknown address reads 0 and ignores a write, and writes to read-only
-registers are ignored.
+Every transfer reads. The read request is taken at the 8th rising edge of
+spi_sck and the write request at the 32nd, and each reaches the register file
+3 to 4 sys_clk cycles after that edge. A write therefore returns the
+register's old value in bytes 2 and 3, and takes effect before any later
+transfer can read it. A transfer cut short by ``spi_cs_n`` rising does
+nothing. The status bit "reset seen" is sampled at the 7th rising edge. It is
+1 when ``rst_n`` has been asserted since the read request of the previous
+transfer, and in the first transfer after power-up, and every transfer that
+completes byte 0 clears it. Reads have no side effect. An unknown address
+reads 0 and ignores a write, and writes to read-only registers are ignored.
 
 Register map
 ------------
@@ -557,7 +598,7 @@ Registers are 16 bits. Unused bits read 0.
      - RW
      - 0x0000
      - [7:0] holds lnk_clk domain i in reset, [8] holds the out_clk domain
-       in reset
+       in reset, [9] holds the sys_clk datapath in reset
    * - 0x04
      - CLOSE_AGE
      - RW
@@ -576,7 +617,7 @@ Registers are 16 bits. Unused bits read 0.
    * - 0x07
      - RATE_NOMINAL_LO
      - RW
-     - 0x133D
+     - 0x1328
      - [15:0] nominal rate [15:0]
    * - 0x08
      - LOOP_GAIN
@@ -591,13 +632,13 @@ Registers are 16 bits. Unused bits read 0.
    * - 0x0A
      - PHASE_OFFSET_LO
      - RW
-     - 0xB018
+     - 0xAFE4
      - [15:0] phase offset [15:0]
    * - 0x0B
      - LOOP_STATUS
      - R
      - 0x0000
-     - [0] loop locked, [15:8] link i locked
+     - [0] loop locked, [8 + i] link i locked
    * - 0x0C
      - RATE_HI
      - R
@@ -606,7 +647,7 @@ Registers are 16 bits. Unused bits read 0.
    * - 0x0D
      - RATE_LO
      - R
-     - 0x133D
+     - 0x1328
      - [15:0] current rate [15:0]
    * - 0x0E
      - PHASE_ERROR
@@ -664,7 +705,8 @@ Registers are 16 bits. Unused bits read 0.
      - 0x0000
      - hits dropped by the merge, saturating
 
-Counters saturate at 0xFFFF unless the table says they wrap. A frame cut by a
+Counters saturate at 0xFFFF unless the table says they wrap. Their events are
+registered on entry, so a count lags its event by one cycle. A frame cut by a
 reset and completed with a failed status is not a CRC error. A cycle counts in
 MERGE_BUSY when a closed window that holds hits is waiting or being merged. It
 waits from the first cycle in which its first hit could be written after its
@@ -674,8 +716,9 @@ MERGE_HITS / (MERGE_BUSY x 8.5 ns), 117.6 hits/us when the merge has no bubble.
 A 32-bit counter is read in two transfers, and it is not held between them.
 Setting ``CONTROL[1]`` first gives a consistent pair. Writing ``CONTROL[2]``
 clears the counters whether or not they are frozen. A close age outside 8 to
-63 must not be written, and ``CLOSE_AGE`` and the loop registers must be
-changed only while no link is enabled and the windows have drained.
+63 is stored as written and must not be written, and ``CLOSE_AGE`` and the
+loop registers must be changed only while no link is enabled and the windows
+have drained.
 
 Requests that meet
 ------------------
@@ -723,19 +766,27 @@ Requests that meet
      - The output FIFO's words are lost and ``out_data`` sends idle words.
        Windows that do not fit in the bucket buffer meanwhile are dropped and
        reported by a drop record.
+   * - ``SOFT_RESET[9]`` written during traffic
+     - Hits in the partitions, the merge and the output FIFO are lost
+       without a record. After the release every link forwards again from
+       the next frame header. The loop, the time counter and the registers
+       are untouched.
+   * - Walker without credit and a hit for a window that is due
+     - The walker waits and the hit is late.
    * - ``time_sync`` and a wrap of the time counter
      - The counter reads 0 in the next cycle either way.
    * - ``time_sync`` and ``map_strobe``
-     - The snapshot takes the value that the counter reads in the strobe
-       cycle.
+     - The snapshot takes the value that the counter reads in the cycle
+       before the strobe cycle.
 
 Resets
 ------
 
-``rst_n`` asserts every reset at once. Each domain leaves reset on its own
-clock two edges after its release, and a domain whose clock is stopped stays
-in reset. ``SOFT_RESET`` bits assert and release by the same path. In shift
-mode every reset is held inactive.
+``rst_n`` asserts every reset at once and must be low for at least 150 ns. The
+two sys_clk resets leave reset three sys_clk edges after their release, and
+every other domain two edges of its own clock after its release. A domain
+whose clock is stopped stays in reset. ``SOFT_RESET`` bits assert and release
+by the same path. In shift mode every reset is held inactive.
 
 .. list-table::
    :header-rows: 1
@@ -747,14 +798,20 @@ mode every reset is held inactive.
      - ``out_data`` sends idle words from the assertion until the first word
        after release. No ``rx`` word reaches a partition before
        ``sts_ready``. Every link hunts again. The first window sent after
-       release is preceded by a marker. The time counter is 0 until a
-       ``time_sync``. Registers return to their reset values and the next SPI
-       status byte shows reset seen. An SPI access during the reset reads 0
-       and writes nothing.
+       release is preceded by a marker. The time counter counts from 0 at
+       release, in no shared epoch until a ``time_sync``. Registers return to
+       their reset values and the next SPI status byte shows reset seen. An
+       SPI access during the reset reads 0 and writes nothing.
+   * - ``SOFT_RESET[9]``
+     - The partitions, the link FIFOs and the output FIFO are reset, and
+       ``out_data`` sends idle words until the first word after release,
+       which is a marker. No ``rx`` word reaches a partition before
+       ``sts_ready``. SPI, registers, ``LOOP_STATUS`` and the time counter
+       are unaffected, and the status byte does not show reset seen.
    * - partition ``rst_n``
-     - ``sts_ready`` is low during the reset and high from the first cycle
-       after it. ``mrg_ann_valid`` and ``mrg_hit_valid`` are low. Every window
-       is free.
+     - ``sts_ready`` is low during the reset and in the cycle of its
+       release. ``mrg_ann_valid`` and ``mrg_hit_valid`` are low and
+       ``mrg_closed_bucket`` is 16'hFFFF. Every window is free.
    * - lnk_clk i
      - Link i's ``rx`` port completes a started frame with null words and a
        failed status, then stays idle until the receiver has locked again and
@@ -765,8 +822,8 @@ mode every reset is held inactive.
        running. After release the stream resumes with a marker. Words held in
        the output FIFO are lost without a record.
    * - rf_ref
-     - Reset only by ``rst_n``. Without rf_ref no stamps are made, and the
-       rate, LOCKED and PHASE_ERROR hold their values.
+     - Reset only by ``rst_n``. Without rf_ref no stamps are made. The rate
+       and PHASE_ERROR hold their values and LOCKED clears.
    * - spi_sck
      - ``spi_cs_n`` high clears the transfer. ``spi_miso`` is 0. No earlier
-       write is repeated after a sys_clk reset.
+       request is repeated after a sys_clk reset.

@@ -35,7 +35,8 @@ A hit passes the stages below in order.
      - ``link_rx`` (8 copies)
      - top
      - lnk_clk[i]
-   * - Frame parse, CRC-32 check, idle frame drop, FIFO into sys_clk
+   * - Frame parse, CRC-32 check, idle frame drop, FIFO of 4 entries into
+       sys_clk
      - ``link_rx``
      - top
      - lnk_clk[i] to sys_clk
@@ -59,7 +60,7 @@ A hit passes the stages below in order.
      - ``merge_arbiter``, ``bucket_buffer``
      - top
      - sys_clk
-   * - Output framing, FIFO into out_clk
+   * - Output framing, FIFO of 16 entries into out_clk
      - ``framer``
      - top
      - sys_clk to out_clk
@@ -77,8 +78,11 @@ stream by the header's hit count. A failed CRC therefore always reaches the
 windows that took the hits of its own frame.
 
 The remap multiplies the whole signed 18-bit timestamp difference (14 coarse
-and 4 fine bits) by the 24-bit rate in three pipeline stages, so the fine bits
-reach the bucket and the phase.
+and 4 fine bits) by the loop's 24-bit frequency term in three pipeline stages,
+so the fine bits reach the bucket and the phase. A word on an ``rx`` port is
+written into the bin memory 9 cycles later when nothing stalls (input
+register, buffer write, SRAM read and its output register, remap input
+register, three remap stages and the write stage).
 
 Windows
 -------
@@ -116,9 +120,9 @@ open, closed or merging.
      - sys_clk cycles between mapping updates
 
 The current bucket ``cur`` is bits 39:24 of the mapping snapshot, which the
-partitions and the merge arbiter capture in the same cycle, so every unit
-agrees on it. A hit's age is ``cur`` less its bucket. The sorter decides in
-its write stage, in the order of the table.
+partitions and the merge arbiter take into use in the same cycle, so every
+unit agrees on it. A hit's age is ``cur`` less its bucket. The sorter decides
+in its write stage, in the order of the table.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +130,8 @@ its write stage, in the order of the table.
 
    * - Condition
      - Outcome
-   * - age at least the close age
+   * - age at least the close age, or bucket older than the walker's next
+       bucket
      - late, dropped and counted
    * - age below minus ``LEAD``
      - early, dropped and counted
@@ -140,15 +145,31 @@ its write stage, in the order of the table.
      - the sorter stalls until the entry is free, and the link buffers absorb
        the stall
 
-Null words (charge 0) are discarded without a count. Hits keep their
-arrival order within a window.
+The second late condition matters only after the close age has been raised
+at run time. Null words (charge 0) are discarded without a count. Hits keep
+their arrival order within a window. Headers, hits and status words share one
+slot a cycle. Link 0 wins whenever both links have a word, so under a backlog
+link 1 waits, and the hits of a window from the two links keep the order in
+which they were taken.
 
-A closing walker visits one bucket a cycle in order. It closes the entry of
-bucket ``b`` once ``cur - b`` reaches the close age, and announces the window
-to the arbiter with its hit count and flags when it holds hits. Empty windows
-are not announced. The late test and the walker use the same comparison
-against the same ``cur``, so no hit is written to a window whose close is
-due, even in a cycle in which the walker has not yet reached it.
+A closing walker on the free clock visits one bucket a cycle in order, which
+catches up at 0.66 bucket a cycle against the 0.34 that ``cur`` advances. It
+closes the entry of bucket ``b`` once ``cur - b`` reaches the close age, and
+announces the window to the arbiter with its hit count and flags when it holds
+hits. Empty windows are not announced. The walker reads the entry a cycle
+ahead and tests the due condition against the ``cur`` of the cycle before, so
+a bucket closes at most one cycle after the sorter starts to treat its hits as
+late, and never before. No hit is therefore written to a window whose close is
+due. After reset the walker starts at ``cur`` less the close age plus 1 with
+the first mapping, and nothing older is announced.
+
+The walker closes a window that holds hits only while the partition holds a
+credit, one for each free entry of the arbiter's announcement queue, and every
+grant, with or without drop, returns one (Newquay-EWA interface, Merge port).
+While it has none the walker waits, and the sorter keeps dropping late hits
+against ``cur``, so no hit enters a window that is due. Each partition also
+reports the last bucket its walker has passed on ``mrg_closed_bucket``, which
+holds the merge back while its walker waits.
 
 A frame whose CRC fails marks every window that took its hits and is still
 open. Each link keeps a mask of the entries its current frame wrote, applies
@@ -179,18 +200,18 @@ a full frame of 16 words carries 14 hits in 1280 ns, one hit each 91.4 ns.
    * - Receiver and its FIFO
      - 65
      - estimate
-   * - Link buffer, parse, remap and directory
-     - 70
-     - estimate
+   * - Partition, from its ``rx`` port to the write stage
+     - 77
+     - 9 cycles
    * - Total
-     - 1483
-     - 59.3 buckets
+     - 1491
+     - 59.6 buckets
 
-Ages are integers, so a hit 59.3 buckets old is seen with an age of 59 or 60.
+Ages are integers, so a hit 59.6 buckets old is seen with an age of 59 or 60.
 A hit is late at an age equal to the close age, which gives the default close
 age of 61. A real lateness of up to 60 buckets (1500 ns) is accepted, which
-leaves 17 ns. The current bucket lags the NCO by 2 to 5 cycles because it
-comes from the strobed snapshot, which adds at least 17 ns more. Of these
+leaves 9 ns. The current bucket lags the NCO by 3 to 6 cycles because it
+comes from the strobed snapshot, which adds at least 25.5 ns more. Of these
 34 ns, 25 ns are allotted to the front end's own latency beyond filling the
 frame, and a front end that adds more loses its oldest hits as late
 (counted). The figures hold at the nominal rf_ref of 40 MHz.
@@ -198,65 +219,108 @@ frame, and a front end that adds more loses its oldest hits as late
 An entry is needed again for bucket ``b + DIR_DEPTH``. The arbiter takes
 bucket ``b`` once ``cur`` reaches ``b + 61 + 3``, so the depth must be at
 least 64, and 64 is the only accepted depth that the budget allows. The
-earliest real hit of bucket ``b + 64`` arrives at least 215 ns (about 8
+earliest real hit of bucket ``b + 64`` arrives at least 222 ns (nearly 9
 buckets) after its timestamp (one word on the wire, the receiver and the
 partition pipeline), when ``cur`` is ``b + 72`` or later. The merge of bucket
 ``b`` therefore has about 8 buckets (200 ns, 23 cycles) before its entry is
 wanted. A longer merge stalls the sorter until the entry is free, and the
 link buffers hold the waiting words. Each link buffer holds 512 words, about
-41 us of link traffic.
+41 us of link traffic or 32 full frames.
 
 Merge
 -----
 
 The merge arbiter moves closed windows into the bucket buffer one hit a cycle,
 in bucket order, and within a bucket in partition order 0 to 3. It does not
-wait for announcements. It derives the closed-through bucket
-``ct = cur - close age - ANN_DELAY`` from the same snapshot as the partitions
-and treats a partition with no announcement for a bucket up to ``ct`` as
-empty there. A partition announces bucket ``b`` in the first mapping update
-with ``cur`` at least ``b + 61``, and the arbiter takes it in the first update
-with ``cur`` at least ``b + 64``. The current bucket advances by 1 or 2 an
-update (1.36 at the nominal rate), and never by 2 twice in a row while rf_ref
-stays below 44 MHz, so at least two updates, 8 cycles, lie between the two.
-They cover the walker's catch-up, the announcement registers at both ends and
-any relay register.
+wait for announcements. Its closed-through bucket ``ct`` is the oldest of
+``cur - close age - ANN_DELAY`` and the ``mrg_closed_bucket`` of every
+partition, compared modulo 2^16, and a partition with no announcement for a
+bucket up to ``ct`` is treated as empty there. In normal operation the first
+term governs, because the walker of a quiet or gated partition runs on the
+free clock and stays ahead of it. A partition's own term takes over only while
+its walker waits for credit, and then keeps ``ct`` from passing a bucket that
+the partition has not yet announced.
 
-Each partition holds its closed windows in an 8-entry queue in bucket order,
-and the arbiter keeps an 8-entry announcement queue for each partition. In
-every cycle in which its write slot is free, the arbiter grants the queue head
-with the lowest bucket not after ``ct``, ties to the lowest partition. The
-partition then reads the window's words from its bin memory on consecutive
-cycles. The next grant may follow exactly ``count`` cycles later, so hits
-stream without a bubble across partitions and buckets (117.6 Mhits/s). The
-grant-to-write latency is fixed and equal for all four partitions.
+A partition announces bucket ``b`` in the first mapping update with ``cur``
+at least ``b + 61``, and the first term reaches ``b`` in the first update with
+``cur`` at least ``b + 64``. The current bucket advances by 1 or 2 an update
+(1.36 at the nominal rate), and never by 2 twice in a row while rf_ref stays
+below 44 MHz, so at least two updates, 8 cycles, lie between the two. They
+cover the walker's catch-up and the relay and input registers of the
+announcement. The arbiter takes ``cur`` into use in the same cycle as the
+partitions and registers ``ct`` one cycle later.
 
-The partition's request, grant and hit wires are registered at both ends. P3's
-pins lie about 2.0 mm from the arbiter, beyond the 1.5 mm limit of one
-register-to-register run, so its wires get a relay register in the top and the
-paths of P0 to P2 get matching registers.
+The arbiter keeps an announcement queue for each partition, a head register
+and 7 entries, whose overflow the credit rules out (an assertion checks it).
+In every cycle in which its write slot is free, the arbiter grants the queue
+head with the lowest bucket not after ``ct``, ties to the lowest partition.
+The next grant follows exactly ``count`` cycles later, so hits stream without
+a bubble across partitions and buckets (117.6 Mhits/s). A grant with drop
+takes one grant cycle and no write slot. The queues run on the free clock, so
+a grant also waits for the merge clock gate to be open.
+
+The partition's grant, announcement, ``mrg_closed_bucket`` and hit wires are
+registered at both ends. P3's pins lie about 2.0 mm from the arbiter, beyond
+the 1.5 mm limit of one register-to-register run, so the wires of every
+partition pass one relay register in the top and all four have the same
+latency. An announcement reaches the head of its queue 3 cycles after the
+partition's port. For a grant decided in cycle ``D`` the timing is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - D
+     - grant decided, space and boundary FIFO checked
+   * - D + 2
+     - ``mrg_grant`` at the partition's port
+   * - D + 5
+     - first hit at the partition's port
+   * - D + 7
+     - first hit in the arbiter's write stage
+   * - D + 8
+     - first hit written into its bank
 
 The bucket buffer is one circular buffer of 2048 words in four 512x32 banks.
 Word ``w`` lies in bank ``w mod 4`` at address ``w div 4``. The arbiter writes
-one word a cycle and the framer reads in order. A boundary FIFO of 16 entries
-records each window's partition, bucket, count and flags, and each drop
-record.
+one word a cycle and the framer reads in order. A read that meets a write on
+the same bank is refused for that cycle, and an accepted read returns its word
+3 cycles later through the bank's DOUT register and the bank multiplexer.
 
-At grant time the arbiter checks that the buffer's free space (2048 words less
-those written or in flight) holds the window and that the boundary FIFO has a
-free entry. When either fails it grants with drop, the partition releases the
-window without sending it, and the hits are added to a pending drop record.
-That record enters the boundary FIFO ahead of the next window. Hits are
-dropped only when there is no room, and a stopped or slow output never stalls
-a partition. Note that at full rate most windows hold one or two hits, so the
-16 boundary entries, not the 2048 words, bound the backlog that the output
-can absorb.
+A boundary FIFO of 64 entries of 29 bits records each window and each drop
+record. Bit 28 is 0 for a window (partition, bucket, count and flags) and 1
+for a drop record (dropped hits in bits 27:16, saturating at 4095, and the
+first dropped bucket in bits 15:0). The FIFO takes two entries a cycle, the
+drop record ahead of the window.
+
+At grant time the arbiter checks that the buffer's free space holds the window
+and that the boundary FIFO has a free entry, or two while a drop record is
+pending. The free space is a register that starts at 2048, loses ``count`` at
+each grant and gains one at each framer read, and the check uses its value at
+the start of the cycle. When either check fails it grants with drop, the
+partition releases the window without sending it, and the hits are added to
+the pending drop record. That record enters the boundary FIFO ahead of the
+next window. Hits are dropped only when there is no room, and a stopped or
+slow output never stalls a partition.
+
+At full load a bucket brings about 1.7 windows with hits, of 1.3 hits on
+average, so the boundary FIFO rather than the buffer bounds the backlog. A
+FIFO of 16 entries fills at full rate and drops windows with the buffer nearly
+empty. The 64 entries hold about 38 buckets (0.95 us) of windows, about 85
+words.
 
 The framer takes boundary entries in order and sends each window with the
 markers and records defined in Newquay-EWA interface, section Output stream.
-It forgets the last marker when the out_clk domain is reset, because the
-words lost in the output FIFO may have held it, so the stream resumes with a
-marker even within a window.
+Markers, records and buffer reads share a 3-stage pipeline with a skid queue
+of 8 words, and a boundary entry is popped in the cycle of its last word. The
+framer sends a marker before its first word after a sys_clk datapath reset or
+an output FIFO reset, because the words lost in the output FIFO may have held
+the last marker, so the stream can resume with a marker even within a window.
+While the output FIFO's write side is in reset the framer stops and empties
+its pipeline, and those words are lost.
 
 The message and pipeline protocol of the merge is model-checked, and the
 findings and the cases left out are given in Merge protocol model.
@@ -288,30 +352,40 @@ bucket[15:4] changes, at most once each 16 buckets.
      - 90.0
      - 10% below 100
 
-Bursts above the output rate are held in the bucket buffer (20.5 us of
-output at 2048 words) and the 16-word output FIFO.
+Bursts above the output rate are held in the bucket buffer and the output
+FIFO until either the 2048 words or the 64 boundary entries are taken, and at
+full load the boundary entries run out first.
 
 Tracking loop
 -------------
 
 The local time counter (``time_counter``) counts sys_clk periods in 14 bits
 and wraps every 16384 cycles. ``time_sync`` zeroes it and puts hit timestamps
-and rf_ref stamps in one epoch with the front ends. Only ``rst_n`` clears it
-otherwise.
+and rf_ref stamps in one epoch with the front ends. Otherwise only ``rst_n``
+clears it.
 
-``phase_detector`` toggles one register on every rf_ref rise, brings the
-toggle into sys_clk through a two-stage synchroniser and stamps each change
-with the time counter and the NCO phase. The phase error is the NCO's
-in-bucket phase at the stamp less the register ``PHASE_OFFSET``, taken as a
-signed 24-bit value. The default offset is 2.5 cycles of the nominal rate,
-the mean delay of the synchroniser.
+``phase_detector`` toggles one register on every rf_ref rise and brings the
+toggle into sys_clk through a ``sync_cell``. The stamp cycle ``S`` is the
+cycle after the synchroniser's output changes. In it the detector registers
+the phase error, the NCO's in-bucket phase less the register
+``PHASE_OFFSET``, taken as a signed 24-bit value. The stamp reads the NCO 2.5
+cycles after the rf_ref edge on average, so the default offset is 2.5 times
+the nominal rate. A positive error means that the NCO leads rf_ref.
 
-``loop_filter`` is a PI filter. The integrator adds the error shifted right by
-``KI_SHIFT``, and the rate is the nominal rate plus the integrator plus the
-error shifted right by ``KP_SHIFT``, saturated to 24 bits. ``nco`` adds the
-rate to its 40-bit phase every cycle (bits 39:24 the bucket, bits 23:0 the
-in-bucket phase). ``map_broadcast`` loads the phase, the time counter and the
-rate into the mapping words every 4 cycles.
+``loop_filter`` is a PI filter with negative feedback. The integrator adds the
+error shifted right by ``KI_SHIFT`` and saturates as a signed 24-bit value.
+The rate is ``RATE_NOMINAL`` less the integrator less the error shifted right
+by ``KP_SHIFT``, saturated to the range 0 to 2^24 - 1. It is recomputed every
+cycle from the held terms, so a new ``RATE_NOMINAL`` applies without a stamp.
+``nco`` adds the rate to its 40-bit phase every cycle (bits 39:24 the bucket,
+bits 23:0 the in-bucket phase).
+
+The proportional term is a phase correction that lasts only until the next
+stamp. The remap therefore uses the frequency term, ``RATE_NOMINAL`` less the
+integrator, saturated in the same way. A hit is about 150 cycles old when it
+is remapped, and the proportional term scaled by that age would spread the hits of
+one timestamp over three buckets. ``map_broadcast`` loads the NCO phase, the
+time counter and the frequency term into the mapping words every 4 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -319,24 +393,24 @@ rate into the mapping words every 4 cycles.
 
    * - Cycle
      - Loop stage
-   * - 0
-     - synchronised toggle change, stamp registered
-   * - 1
-     - phase error
-   * - 2
+   * - S
+     - phase error registered
+   * - S + 1
      - proportional and integral shifts
-   * - 3
-     - integrator update
-   * - 4
-     - sum and saturation
-   * - 5
-     - rate register, used by the NCO from cycle 6
+   * - S + 2
+     - integrator update, rate sum with the new proportional term
+   * - S + 3
+     - rate register holds the new proportional term and the NCO uses it
+   * - S + 4
+     - rate register holds the new integral term
 
-The stamp-to-rate latency is at most 8 core cycles, as the loop's stability
-analysis assumes. The pipeline above takes 6.
+From the rf_ref edge to the new rate takes 5 to 7 cycles, within the 8 that
+the loop's stability analysis assumes.
 
-The loop is locked after 16 stamps in a row with an error below 1/16 bucket,
-and loses lock after 4 in a row at or above it.
+The loop is locked after 16 stamps in a row with an error of magnitude below
+3/8 bucket, and loses lock after 4 in a row at or above it, or after 32 cycles
+without a stamp. The threshold is wide because a stamp is quantised to one
+sys_clk period, 0.34 bucket.
 
 Clocks and modes
 ----------------
@@ -384,12 +458,14 @@ divided clock.
    * - Mode
      - Behaviour
    * - ``func``
-     - every clock from its own pad, timed at the periods above
+     - every clock from its own pad, timed at the periods above, with
+       ``scan_mode`` held at 0 and ``scan_en`` left free so that the chains'
+       hold paths are repaired
    * - ``shift``
      - ``scan_mode`` selects sys_clk at a ``clock_mux`` on every other clock
        root, every clock gate is open through its test enable, and resets
        are held inactive. Every flop, link capture included, shifts from the
-       sys_clk pad at 25 MHz. Only sys_clk and the scan ports are timed.
+       sys_clk pad at 25 MHz. Every port is timed against sys_clk.
 
 Crossings are Gray-coded asynchronous FIFOs (link to sys, sys to out), a
 toggle synchroniser (rf_ref) and a request toggle with held data (SPI). Every
@@ -398,45 +474,58 @@ synchroniser is a ``sync_cell``.
 Resets
 ------
 
-``rst_n`` is the power-up reset of the whole chip. It asserts asynchronously
-in every domain, and ``reset_ctrl`` releases each domain through its own
-synchroniser, so the domains leave reset at different times. The register
-``SOFT_RESET`` holds one link domain or the out_clk domain in reset alone by
-the same path. A FIFO between two domains is reset from both sides together
-and shows no valid word until both sides are out of reset. No port accepts a
-transfer while the logic behind it is in reset. The view at the ports is given
-in Newquay-EWA interface, section Resets.
+``rst_n`` is the chip reset. It asserts asynchronously in every domain, and
+``reset_ctrl`` releases each domain through its own synchroniser, so the
+domains leave reset at different times. The sys_clk domain has two resets. The
+first follows ``rst_n`` alone and holds the register file, the SPI's sys side,
+the time counter and the tracking loop. The second, the datapath reset,
+follows ``rst_n`` or ``SOFT_RESET[9]`` and holds the partitions, the
+receivers' sys sides, the merge arbiter, the bucket buffer, the boundary FIFO,
+the framer and the top's activity monitor. ``SOFT_RESET[7:0]`` and
+``SOFT_RESET[8]`` hold one link domain or the out_clk domain in reset by the
+same path. A FIFO between two domains is held in reset by either side's reset,
+its pointers clear asynchronously, so a stopped clock on one side leaves no
+stale pointer, and it shows no valid word until both sides are out of reset.
+No port accepts a transfer while the logic behind it is in reset. The view at
+the ports is given in Newquay-EWA interface, section Resets.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - Domain
-     - Effect of its reset alone
-   * - sys_clk
-     - Reset only by ``rst_n``, which also resets every other domain except
-       the SPI shift logic. Partitions, link receivers' sys sides, loop, NCO,
-       merge, framer and registers return to their reset state. The time
-       counter is cleared, so a ``time_sync`` must follow before hits are
-       placed correctly. The partitions take their reset from ``reset_ctrl``
-       through a register and leave reset in the same cycle as the top's
-       sys_clk logic.
+   * - Reset
+     - Effect of this reset alone
+   * - ``rst_n``
+     - Every domain is reset except the SPI shift logic. The time counter is
+       cleared, so a ``time_sync`` must follow before hits are placed
+       correctly.
+   * - sys_clk datapath
+     - The units of the datapath reset return to their reset state, and with
+       them every link FIFO and the output FIFO from both sides. Queues, the
+       write schedule, the free space (2048), the pending drop record,
+       pointers, the boundary FIFO and the framer are cleared, and hits in
+       flight are lost. SRAM contents are kept but no longer referenced. The
+       register file, the SPI, the time counter and the loop run on, so the
+       loop stays locked and the epoch holds. Each partition takes its reset
+       through its own register from the same synchroniser stage as the top's
+       copy, so all leave reset in the same cycle.
    * - lnk_clk i
      - Link receiver i's lnk side returns to hunting and its FIFO is reset.
-       A frame already started on the rx port is completed with null words
-       and a failed status. The partition is untouched. The receiver forwards
-       again after it has locked on a good frame.
+       A frame already started on the ``rx`` port is completed with null
+       words and a failed status. The partition is untouched. The receiver
+       forwards again after it has locked on a good frame.
    * - rf_ref
-     - The toggle register is reset only by ``rst_n``. A missing rf_ref only
-       stops the stamps, and the loop holds its rate.
+     - The toggle register clears asynchronously from its own synchroniser
+       of ``rst_n``. A missing rf_ref only stops the stamps. The loop holds
+       its rate and loses lock.
    * - out_clk
      - ``out_phy`` and the output FIFO are reset, and the words in the FIFO
        are lost. ``out_data`` sends idle words. The framer sends a marker
        before its next word.
    * - spi_sck
      - There is no reset synchroniser. The shift logic is cleared while
-       ``spi_cs_n`` is high. When the sys_clk side leaves reset it loads its
-       edge detectors from the synchronised toggles, so no earlier request is
+       ``spi_cs_n`` is high. When the sys_clk side leaves reset its edge
+       detectors follow the synchronised toggles, so no earlier request is
        replayed.
 
 Memories
@@ -492,6 +581,11 @@ core is therefore about 3.3 x 3.3 mm.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
+Starting utilisation is the area of the standard cells and macros over the
+core area, taken at the floorplan with the scan flops swapped in. It is 53% in
+a partition. The floorplan derives the core from the synthesized netlist at an
+aspect of 1.26.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
@@ -502,26 +596,27 @@ Partition outline
      - 0.301 mm2
    * - One 1P SRAM, 416.64 x 191.34 um
      - 0.080 mm2
-   * - 13,500 cells at about 21 um2 (estimate, scan flops included)
-     - 0.284 mm2
+   * - 14,837 cells of the synthesized netlist
+     - 0.240 mm2
    * - Total placed area
-     - 0.665 mm2
-   * - Outline at 53% utilisation (cells and macros over the core)
-     - 1.25 mm2
+     - 0.621 mm2
+   * - Core at 53%, 964.32 x 1217.16 um
+     - 1.174 mm2
 
-The outline is 1.0 mm wide and 1.26 mm tall. The cell estimate was made at a
-directory of 32 entries, and the depth of 64 adds about 860 flops of tags,
-counts, flags, states and masks. The first synthesis fixes the figure, and the
-outline follows from it at 53%.
+With margins of 10.08 um and 11.34 um the partition is 984.48 x 1239.84 um.
+The synthesized netlist holds neither the 2,639 scan flops nor the 3,271 tie
+cells, which are added at the floorplan. With them the cells take 0.302 mm2
+and the starting utilisation is 58.2%, above the target. A core derived from
+the netlist with both would be about 1.29 mm2.
 
 Placement
 ~~~~~~~~~
 
 Links 0 to 3 enter on the west edge and links 4 to 7 on the south, so the
 partitions lie along those two edges, each beside its own links. The link
-receivers sit in strips of about 80 um along the west and south core edges,
-beside their pads. All partitions are placed R0 with 30 um channels between
-neighbours.
+receivers sit in strips 130 um wide along the west and south core edges, each
+receiver fenced beside its own pads. All partitions are placed R0 with 30 um
+channels between neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -530,74 +625,86 @@ neighbours.
    * - Partition
      - Links
      - Position
-     - Lower left corner in the core (um)
+     - Lower left corner in the core (um, rounded)
    * - P0
      - 0, 1
      - west edge, above P1
-     - (80, 1370)
+     - (130, 1399)
    * - P1
      - 2, 3
      - south-west corner
-     - (80, 80)
+     - (130, 130)
    * - P2
      - 4, 5
      - south edge, east of P1
-     - (1110, 80)
+     - (1144, 130)
    * - P3
      - 6, 7
      - south-east, east of P2
-     - (2140, 80)
+     - (2158, 130)
 
-P3's east side lies at 3140 um, which leaves a 30 um channel and a 130 um strip
-along the east core edge for ``out_phy``, so each output register is next to
-its pad. The top region fills the north and north-east of the core, beside the
-sys_clk, rf_ref and SPI pads. The merge arbiter sits where P0, P1 and P2 meet
-the top region, and the bucket buffers and the framer lie between it and the
-east strip. The top region is about 4.6 mm2 for about 0.42 mm2 of cells
-(20,000 at 21 um2, estimate) and 0.32 mm2 of bucket SRAM, because the die is
-pad-limited.
+P3's east side lies at about 3143 um. The east 130 um of the core hold
+``out_phy``, so each output register is next to its pad. The top region fills
+the north and north-east of the core, beside the sys_clk, rf_ref and SPI pads.
+The merge arbiter sits where P0, P1 and P2 meet the top region, and the bucket
+buffers and the framer lie between it and the east strip. The top region is
+about 4.6 mm2 for about 0.42 mm2 of cells (20,000 at 21 um2, estimate) and
+0.32 mm2 of bucket SRAM, because the die is pad-limited.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Pins
      - Side
-   * - ``rx0_*``, ``rx1_*``
-     - south-west corner, split over the west and south edges
-   * - ``map_*``, ``mrg_*``
-     - north-east corner, split over the north and east edges
-   * - ``sys_clk``, ``rst_n``, ``cfg_*``, ``sts_*``, ``scan_*``
-     - north edge, east half
+   * - ``rx0_*``
+     - west edge, from the south corner to the top of the channel between
+       the link buffers
+   * - ``rx1_*``
+     - south edge, west 45%
+   * - ``map_*``
+     - north edge, east 45%
+   * - ``sys_clk``
+     - north edge, 48% to 50% from the west
+   * - ``rst_n``, ``scan_*``
+     - north edge, 44% to 48% from the west
+   * - ``mrg_*``
+     - east edge, north 40%
+   * - ``cfg_*``, ``sts_*``
+     - east edge, 40% to 60% from the south
 
 A horizontal channel of 30 um holds 124 tracks (62 each on Metal3 and Metal5
 at 0.48 um) and a vertical one 142 (71 each on Metal2 and Metal4 at 0.42 um).
-The ``map_`` and ``mrg_`` interface is 131 nets, about 66 at each of the two
-edges, and the ``rx_`` interface 70 nets, 35 at each. In the P0 and P1
-channel, P0's ``rx_`` pins lie at its west end and P1's ``map_`` and ``mrg_``
-pins with its north edge pins at its east end, so no cross-section carries
-more than about 94 nets. P0 and P2 meet the top region directly.
+The ``map_`` interface is 79 nets, the ``mrg_`` interface 68, the ``cfg_``
+and ``sts_`` pins 21 and one link's ``rx_`` interface 35. In the P0 and P1
+channel, P0's ``rx1_`` pins leave westwards and P1's ``map_`` and north edge
+pins eastwards, so no cross-section carries more than about 87 nets. In the
+channel east of P1 or P2, the ``mrg_``, ``cfg_`` and ``sts_`` nets leave
+northwards and the neighbour's ``rx0_`` nets southwards, so no cross-section
+carries more than about 89. P0 and P2 meet the top region directly.
 
 SRAMs in a partition
 ~~~~~~~~~~~~~~~~~~~~
 
-The two 2P SRAMs are stacked in the south-west of the partition beside the
-``rx_`` pins. The lower one is placed MX and the upper one R0, so both pin
-edges face a shared logic channel between them that holds the link buffer
-logic. The bin memory is placed R0 at the north edge, its pins facing down
-towards the sorter. The four bucket banks at the top are placed as two rows,
-the lower MX and the upper R0, facing a channel that holds the arbiter's
-write and the framer's read logic.
+The two 2P SRAMs are stacked at the west edge beside the ``rx_`` pins, 120 um
+apart. The lower one (link buffer 1) is placed MX and the upper one (link
+buffer 0) R0, so both pin edges face the logic channel between them, which
+holds the link buffer logic. The bin memory is placed R0 in the north-west
+corner, its pins facing down towards the sorter. Each macro has a keep-out of
+20 um. The four bucket banks at the top are placed as two rows, the lower MX
+and the upper R0, facing a channel that holds the arbiter's write and the
+framer's read logic.
 
 Power grid
 ~~~~~~~~~~
 
-Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
-Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1
-straps, which are the partition's supply pins. The top adds a core ring on
+Partitions route signals on Metal2 to Metal5. Their grid is Metal1 rails,
+Metal5 straps, at a 20 um pitch over the SRAMs, where they cross the SRAMs'
+Metal4 supply pins, and TopMetal1 straps, which are the partition's supply
+pins. The top adds a core ring on
 TopMetal1 and TopMetal2, TopMetal1 straps outside the partitions and
 TopMetal2 straps over the whole core, which cross the partitions' TopMetal1
 straps and connect to them.
@@ -685,20 +792,24 @@ Budgets
    * - Idle standard-cell power
      - 15% of full load
      - requirements
+   * - Partition ports
+     - 40% of the period inside the partition, 60% in the top, early side
+       0, in both modes
+     - sys_clk setup
    * - Cells
-     - 13,500 a partition, 20,000 top, 74,000 in all
-     - estimate
+     - 14,837 a partition after synthesis, 20,000 top (estimate)
+     - synthesis
    * - Output
      - 90 Mwords/s of 100
      - Output bandwidth
    * - Hit lateness
-     - 1483 ns against a close age of 61 buckets (1525 ns)
+     - 1491 ns against a close age of 61 buckets (1525 ns)
      - Lateness budget
    * - Merge room before reuse
      - about 8 buckets (200 ns)
      - Lateness budget
    * - Tracking loop
-     - 6 cycles, limit 8
+     - 5 to 7 cycles from the rf_ref edge, limit 8
      - Tracking loop
    * - Output pads
      - Out30mA at 10 pF, about 4.1 ns and a 2.5 ns edge at slow. The pad
@@ -708,27 +819,53 @@ Budgets
 Test
 ----
 
-Each partition has two scan chains. The top stitches its own registers and the
-partitions' chains into four chip chains. Chain i runs from ``scan_in[i]``
-through a quarter of the top's scan flops and both chains of partition i to
-``scan_out[i]``, and the top's share is set so that the four chains are equal
-in length. ``scan_en`` has its own buffer tree. Resets are held inactive and
-every clock gate is open in shift. The chains are stitched in the layout flow,
-so ``scan_out`` is tied low in the RTL.
+Each partition has two scan chains, split by x and laid out as serpentines
+with both ends near the north edge. No chain ends on a synchroniser stage. The
+top stitches its own registers and the partitions' chains into four chip
+chains. Chain i runs from ``scan_in[i]`` through a quarter of the top's scan
+flops and then chains 0 and 1 of partition i to ``scan_out[i]``, and the top's
+share is set so that the four chains are equal in length. ``scan_en`` has its
+own buffer tree. Resets are held inactive and every clock gate is open in
+shift. The chains are stitched in the layout flow, so ``scan_out`` is tied low
+in the RTL.
 
 Idle power
 ----------
 
 Between spills the links carry idle frames, which the receivers drop, and the
 loop stays locked. Standard-cell power must then be at most 15% of full load.
-A clock gate (``clock_gate``) stands at the root of each partition datapath
-(each link buffer with its SRAM, the sorter with the bin memory, the merge
-port) and of each top datapath (merge arbiter, bucket buffer, framer). A small
-activity monitor on the ungated clock opens a gate while its datapath holds or
+Clock gates (``clock_gate``) stand at the roots of the datapaths below. An
+activity monitor on the free clock opens a gate while its datapath holds or
 receives words, while any window holds unmerged hits, and for ``IDLE_HOLD``
-cycles after the last activity. The entry registers of the partition inputs,
-the mapping capture, the closing walker and the announcement registers stay on
-the ungated clock, so a word that arrives while a gate is shut opens it before
-the word is needed. The link receivers, time counter, loop, NCO, mapping
-broadcast, registers and the output idle words stay on. ``CONTROL[0]`` low
-keeps every datapath clock running.
+cycles after the last activity. Its enables are forced on during reset, and
+each gate's test enable is ``scan_mode`` or not ``CONTROL[0]``, so
+``CONTROL[0]`` low keeps every datapath clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Gate
+     - Clocks
+     - Opened by
+   * - ``u_part*/u_gate_link0``, ``u_gate_link1``
+     - link buffer with its SRAM
+     - the partition's monitor or the registered ``rx`` valid of its link
+   * - ``u_part*/u_gate_sorter``
+     - sorter, remap, directory, masks, bin memory
+     - the partition's monitor
+   * - ``u_part*/u_gate_merge``
+     - bin read sequencer
+     - the partition's monitor
+   * - ``u_gate_merge``, ``u_gate_buffer``, ``u_gate_framer``
+     - merge arbiter datapath with the boundary FIFO, bucket buffer, framer
+     - ``u_merge_activity_monitor``, while the arbiter, buffer or framer is
+       busy, the boundary FIFO holds an entry or the output FIFO is in reset
+
+A word that arrives while a gate is shut opens it before the word is needed,
+because the partition's input registers, mapping capture, walker,
+announcement registers, closed queue, activity monitor and output registers
+stay on the free clock. In the top the announcement queues, the tracking of
+``ct`` and the output FIFO's write side do too. The link receivers, time
+counter, loop, NCO, mapping broadcast, registers and the output idle words
+stay on.
