@@ -10,3 +10,7 @@ CHECK_STA_RUN := $(PNR_EXE) -no_splash -exit
 define tool-workload-activity
 	poppy sim -f $(1) --top ewa_top_tb -nospecify +test=workload +period_ns=8.5 -vcd $(2) > $(3) 2>&1
 endef
+
+# four-state run of a bench: $(1) top, $(2) cell library files, $(3) sources, $(4) plusargs
+# zero-delay RTL trips the SRAM models' hold checks, so timing checks are off
+fourstate_sim = poppy sim +notimingchecks $(addprefix -v ,$(2)) $(3) --top $(1) --seed 1 $(4)

@@ -1,0 +1,1061 @@
+module ewa_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import top_bench_pkg::*;
+
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] CONTROL = 7'h01;
+  localparam logic [6:0] LINK_ENABLE = 7'h02;
+  localparam logic [6:0] SOFT_RESET = 7'h03;
+  localparam logic [6:0] CLOSE_AGE = 7'h04;
+  localparam logic [6:0] IDLE_HOLD = 7'h05;
+  localparam logic [6:0] RATE_NOMINAL_HI = 7'h06;
+  localparam logic [6:0] RATE_NOMINAL_LO = 7'h07;
+  localparam logic [6:0] LOOP_GAIN = 7'h08;
+  localparam logic [6:0] PHASE_OFFSET_HI = 7'h09;
+  localparam logic [6:0] PHASE_OFFSET_LO = 7'h0A;
+  localparam logic [6:0] LOOP_STATUS = 7'h0B;
+  localparam logic [6:0] RATE_HI = 7'h0C;
+  localparam logic [6:0] RATE_LO = 7'h0D;
+  localparam logic [6:0] PHASE_ERROR = 7'h0E;
+  localparam logic [6:0] BUCKET = 7'h0F;
+  localparam logic [6:0] CRC_ERRORS = 7'h10;
+  localparam logic [6:0] FRAMES = 7'h18;
+  localparam logic [6:0] LATE = 7'h20;
+  localparam logic [6:0] EARLY = 7'h24;
+  localparam logic [6:0] OVERFLOW = 7'h28;
+  localparam logic [6:0] FRAME_DROPS = 7'h2C;
+  localparam logic [6:0] MERGE_HITS_LO = 7'h30;
+  localparam logic [6:0] MERGE_HITS_HI = 7'h31;
+  localparam logic [6:0] MERGE_BUSY_LO = 7'h32;
+  localparam logic [6:0] MERGE_BUSY_HI = 7'h33;
+  localparam logic [6:0] DROPPED_HITS = 7'h34;
+
+  // pads
+  logic        sys_clk;
+  logic        rst_n;
+  logic        time_sync;
+  logic        rf_ref;
+  logic [7:0]  lnk_clk;
+  logic [31:0] lnk_data;
+  logic        out_clk;
+  logic        out_clk_fwd;
+  logic [31:0] out_data;
+  logic        spi_sck;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+  logic        checks_on;
+
+  ewa_top dut (
+    .lnk_clk     (lnk_clk),
+    .lnk_data    (lnk_data),
+    .out_clk     (out_clk),
+    .out_clk_fwd (out_clk_fwd),
+    .out_data    (out_data),
+    .spi_sck     (spi_sck),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .sys_clk     (sys_clk),
+    .rf_ref      (rf_ref),
+    .rst_n       (rst_n),
+    .time_sync   (time_sync),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // front ends, rf_ref, output clock, spi master
+  for (genvar link = 0; link < 8; link++) begin : g_link
+    top_link_model u_link (
+      .index   (3'(link)),
+      .lnk_clk (lnk_clk[link]),
+      .lanes   (lnk_data[4*link +: 4])
+    );
+  end
+
+  top_rf_source u_rf (.rf_ref(rf_ref));
+  top_out_clock u_out_clock (.out_clk(out_clk));
+
+  top_out_checker u_checker (
+    .out_clk     (out_clk),
+    .out_clk_fwd (out_clk_fwd),
+    .out_data    (out_data),
+    .checks_on   (checks_on)
+  );
+
+  top_spi_master u_spi (
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .checks_on (checks_on)
+  );
+
+  // sys_clk
+  real period_ns = 8.5;
+  real last_sys_rise;
+
+  initial begin
+    sys_clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      sys_period_ns = period_ns;
+    forever begin
+      #(period_ns / 2.0);
+      sys_clk = 1'b1;
+      last_sys_rise = $realtime;
+      #(period_ns / 2.0);
+      sys_clk = 1'b0;
+    end
+  end
+
+  // scan ports stay functional
+  initial begin
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 4'h0;
+  end
+
+  // registers over spi
+  bit expect_reset_seen = 1;
+  bit reset_active;
+
+  task automatic spi_access(input bit write, input logic [6:0] address, input logic [15:0] value,
+                            output logic [15:0] data);
+    logic [7:0] status;
+    bit overlapped;
+    overlapped = reset_active;
+    u_spi.transfer(write, address, value, status, data);
+    overlapped = overlapped || reset_active;
+    if (overlapped) begin
+      expect_reset_seen = 1;
+    end else begin
+      if (status[7] !== expect_reset_seen)
+        fail($sformatf("status byte %02h on access to %02h, reset_seen expected %0d", status, address,
+                       expect_reset_seen));
+      if (status[6:0] !== 7'd0)
+        fail($sformatf("status byte %02h has bits 6:0 set", status));
+      expect_reset_seen = 0;
+    end
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [15:0] data);
+    spi_access(1'b0, address, 16'h0000, data);
+  endtask
+
+  task automatic reg_write(input logic [6:0] address, input logic [15:0] value);
+    logic [15:0] ignored;
+    spi_access(1'b1, address, value, ignored);
+  endtask
+
+  task automatic reg_expect(input logic [6:0] address, input logic [15:0] expected, input logic [15:0] mask);
+    logic [15:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", address, data, expected, mask));
+  endtask
+
+  task automatic read_sum(input logic [6:0] first, input int count, output int total);
+    logic [15:0] data;
+    total = 0;
+    for (int i = 0; i < count; i++) begin
+      reg_read(first + 7'(i), data);
+      total += data;
+    end
+  endtask
+
+  // reset, epoch and traffic helpers
+  task automatic pulse_time_sync();
+    @(posedge sys_clk);
+    #2.0;
+    time_sync = 1'b1;
+    @(posedge sys_clk);
+    epoch_ns = $realtime;
+    #2.0;
+    time_sync = 1'b0;
+  endtask
+
+  task automatic start_chip();
+    rst_n = 1'b0;
+    time_sync = 1'b0;
+    checks_on = 1'b0;
+    #150;
+    checks_on = 1'b1;
+    #100;
+    @(posedge sys_clk);
+    #3.1;
+    rst_n = 1'b1;
+    repeat (24) @(posedge sys_clk);
+    pulse_time_sync();
+  endtask
+
+  task automatic set_traffic(input int first, input int last, input int minimum, input int maximum);
+    for (int link = 0; link < LINKS; link++) begin
+      link_generate[link] = (link >= first && link <= last);
+      link_generate_min[link] = minimum;
+      link_generate_max[link] = maximum;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int link = 0; link < LINKS; link++)
+      link_generate[link] = 0;
+  endtask
+
+  task automatic drain(input real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    #(2 * WORD_NS * 16);
+    while ($realtime < deadline && missing_hits(0) > 0)
+      #100;
+  endtask
+
+  function automatic real nco_at(real t);
+    return pos_rf(t) + offset_ref;
+  endfunction
+
+  function automatic real time_of_nco(real position);
+    return time_of_rf(position - offset_ref);
+  endfunction
+
+  // hit for a given chip bucket position, queued on a link in one frame
+  task automatic frame_at(input int link, input real positions[$], input bit bad_crc, input int tag);
+    int keys[$];
+    hit_tag = tag;
+    foreach (positions[i])
+      keys.push_back(make_hit(link, time_of_nco(positions[i])));
+    push_frame(link, keys, bad_crc);
+    hit_tag = 0;
+  endtask
+
+  // arrival of hit k of the next frame on a link
+  function automatic real arrival(int link, int k);
+    return next_frame_start(link) + (k + 2) * WORD_NS;
+  endfunction
+
+  task automatic learn_offset(input int first, input int last);
+    check_pos_from_ns = $realtime + 2000.0;
+    set_traffic(first, last, 2, 5);
+    for (int i = 0; i < 100 && !offset_valid; i++)
+      #100;
+    if (!offset_valid) begin
+      fail("no hit came out to learn the bucket offset from");
+      finish_run("learning");
+    end
+    stop_traffic();
+    drain(4000);
+  endtask
+
+  task automatic check_no_missing(input string what);
+    int missing;
+    missing = missing_hits(0);
+    if (missing != 0) begin
+      fail($sformatf("%s: %0d hits sent were never received", what, missing));
+      foreach (hits[key]) begin
+        if (!hits[key].received && !hits[key].lossable && missing > 0) begin
+          $display("  missing: link %0d seq %0d time %0.1f arrival %0.1f", hits[key].link, hits[key].seq,
+                   hits[key].t_hit, hits[key].t_arrive);
+          missing = (missing > 1 && missing_hits(0) - missing < 5) ? missing - 1 : 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_run(input string name);
+    $display("bench: %s sent %0d hits, received %0d, %0d windows records, %0d drop records, worst deviation %0.3f bucket",
+             name, sent_hits, received_hits, window_records, drop_records, worst_deviation);
+    if (sent_hits > 0 && received_hits == 0)
+      fail("no hit reached the output");
+    #200;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish(0);
+  endtask
+
+  // run: workload
+  task automatic run_workload();
+    logic [15:0] low;
+    logic [15:0] high;
+    longint merged;
+    longint busy;
+    int total;
+    logic [15:0] status;
+    real spill_start;
+    real spill_end;
+    real idle_start;
+    start_chip();
+    latency_limit_ns = 2400.0;
+    check_pos_from_ns = $realtime + 2000.0;
+    reg_write(CONTROL, 16'h0005);
+    spill_start = $realtime;
+    set_traffic(0, 7, 14, 14);
+    #(16000);
+    stop_traffic();
+    spill_end = $realtime;
+    drain(6000);
+    reg_write(CONTROL, 16'h0003);
+    check_no_missing("workload");
+    reg_read(MERGE_HITS_LO, low);
+    reg_read(MERGE_HITS_HI, high);
+    merged = {high, low};
+    reg_read(MERGE_BUSY_LO, low);
+    reg_read(MERGE_BUSY_HI, high);
+    busy = {high, low};
+    if (merged != received_hits)
+      fail($sformatf("MERGE_HITS reads %0d, the output carried %0d hits", merged, received_hits));
+    if (busy == 0)
+      fail("MERGE_BUSY reads 0 after the spill");
+    else begin
+      $display("FIGURE merge_mhits %0.2f", merged * 1000.0 / (busy * period_ns));
+      if (merged * 1000.0 / (busy * period_ns) < 0.95 * 1000.0 / period_ns)
+        fail($sformatf("merge moved %0d hits in %0d busy cycles, below one hit a cycle", merged, busy));
+    end
+    read_sum(LATE, 4, total);
+    if (total != 0)
+      fail($sformatf("LATE counters add to %0d during the spill", total));
+    read_sum(FRAME_DROPS, 4, total);
+    if (total != 0)
+      fail($sformatf("FRAME_DROPS counters add to %0d during the spill", total));
+    reg_read(DROPPED_HITS, low);
+    if (low != 0 || drop_records != 0)
+      fail($sformatf("DROPPED_HITS %0d and %0d drop records during the spill", low, drop_records));
+    $display("FIGURE worst_hit_age_ns %0.1f", worst_age_ns);
+    $display("bench: spill from %0.0f to %0.0f ns, worst hit to output %0.0f ns", spill_start, spill_end,
+             worst_latency_ns);
+
+    // idle between spills
+    reg_write(CONTROL, 16'h0001);
+    reg_read(LOOP_STATUS, status);
+    $display("bench: LOOP_STATUS %04h before the idle window", status);
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    #(5000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    finish_run("workload");
+  endtask
+
+  // run: rst_n in mid-traffic, spi access straight after it, time_sync realignment
+  task automatic run_reset_sys();
+    logic [15:0] data;
+    real sync_time;
+    start_chip();
+    latency_limit_ns = 2400.0;
+    check_pos_from_ns = $realtime + 2000.0;
+    set_traffic(0, 7, 4, 13);
+    #(6000);
+    if (!offset_valid)
+      fail("no bucket offset learned before the reset");
+
+    // everything in flight may be lost, uncounted
+    lossable_now = 1;
+    foreach (hits[key])
+      hits[key].lossable = 1;
+    position_checks = 0;
+    rst_n = 1'b0;
+    reset_active = 1;
+    #50;
+    out_expect_idle = 1;
+    restart_stream();
+    reg_write(CLOSE_AGE, 16'd48);
+    reg_read(ID, data);
+    if (data !== 16'h0000)
+      fail($sformatf("ID reads %04h during the reset, expected 0", data));
+    out_expect_idle = 0;
+    @(posedge sys_clk);
+    #3.1;
+    rst_n = 1'b1;
+    reset_active = 0;
+    expect_reset_seen = 1;
+    reg_read(CLOSE_AGE, data);
+    if (data !== 16'd61)
+      fail($sformatf("CLOSE_AGE reads %0d after the reset, expected 61 (the write during reset must be lost)", data));
+    reg_write(LINK_ENABLE, 16'h00FF);
+    reg_expect(ID, 16'hE3A1, 16'hFFFF);
+
+    // front ends and chip agree on the epoch again
+    #500;
+    pulse_time_sync();
+    sync_time = $realtime;
+    offset_relearn_integer = 1;
+    position_checks = 1;
+    check_pos_from_ns = sync_time + 2000.0;
+    #(2 * 1280.0);
+    lossable_now = 0;
+    #(6000);
+    stop_traffic();
+    drain(5000);
+    check_no_missing("after the reset");
+    finish_run("reset_sys");
+  endtask
+
+  // run: one lnk_clk domain and the out_clk domain reset alone
+  task automatic run_reset_link_out();
+    logic [15:0] data;
+    real reset_start;
+    real reset_end;
+    int flags_before;
+    int lost;
+    int recovered;
+    int dropped_before;
+    real cut_at;
+    int keys[$];
+    start_chip();
+    latency_limit_ns = 2400.0;
+    check_pos_from_ns = $realtime + 2000.0;
+    set_traffic(0, 7, 10, 13);
+    #(3000);
+
+    // link 2 alone, timed into the middle of a frame of 14 hits
+    latency_limit_ns = 0.0;
+    flags_before = crc_flag_records;
+    link_generate[2] = 0;
+    link_generate_min[2] = 14;
+    link_generate_max[2] = 14;
+    wait (link_words[2].size() == 0);
+    for (int frame = 0; frame < 4; frame++) begin
+      keys.delete();
+      for (int k = 0; k < 14; k++)
+        keys.push_back(make_hit(2, next_frame_start(2) + (k + 2) * WORD_NS - 300.0));
+      push_frame(2, keys, 0);
+    end
+    foreach (hits[key]) begin
+      if (hits[key].link == 2 && hits[key].t_arrive > $realtime - 1500.0) begin
+        hits[key].lossable = 1;
+        hits[key].bad_frame = 1;
+      end
+    end
+    cut_at = link_frame_end[2] + 1280.0 + 600.0;
+    #(cut_at - $realtime - 32 * 2 * u_spi.half_ns);
+    link_generate[2] = 1;
+    exclude_from.push_back($realtime - 2000.0);
+    exclude_to.push_back($realtime + 20000.0);
+    exclude_link.push_back(2);
+    reg_write(SOFT_RESET, 16'h0004);
+    reset_start = $realtime;
+    #(1000);
+    reg_write(SOFT_RESET, 16'h0000);
+    reset_end = $realtime;
+    exclude_to[0] = reset_end + 3 * 1280.0;
+    reg_expect(SOFT_RESET, 16'h0000, 16'hFFFF);
+    #(5000);
+
+    // link 2 recovered, a cut frame was completed and flagged
+    if (crc_flag_records == flags_before)
+      fail("no window carried a CRC flag for the frame cut by the link 2 reset");
+    recovered = 0;
+    foreach (hits[key]) begin
+      if (hits[key].link == 2 && hits[key].t_hit > exclude_to[0] && hits[key].t_hit < $realtime - 2500.0) begin
+        if (hits[key].received)
+          recovered++;
+        else
+          fail($sformatf("link 2 hit seq %0d after its reset never arrived", hits[key].seq));
+      end
+    end
+    if (recovered == 0)
+      fail("no link 2 hit arrived after its reset");
+    foreach (hits[key])
+      if (!hits[key].received && !hits[key].lossable && hits[key].t_hit < $realtime - 2500.0)
+        fail($sformatf("link %0d hit seq %0d from %0.0f ns missing after the link 2 reset", hits[key].link,
+                       hits[key].seq, hits[key].t_hit));
+
+    // output domain alone
+    dropped_before = dropped_in_records;
+    foreach (hits[key])
+      if (!hits[key].received)
+        hits[key].tag = 7;
+    reg_write(SOFT_RESET, 16'h0100);
+    #300;
+    out_expect_idle = 1;
+    #(1000);
+    out_expect_idle = 0;
+    restart_stream();
+    reg_write(SOFT_RESET, 16'h0000);
+    reg_expect(SOFT_RESET, 16'h0000, 16'hFFFF);
+    #(4000);
+    stop_traffic();
+    drain(6000);
+    lost = missing_hits(0) - (dropped_in_records - dropped_before);
+    $display("bench: %0d hits lost in the output reset beyond %0d in drop records", lost,
+             dropped_in_records - dropped_before);
+    if (lost > 20)
+      fail($sformatf("%0d hits lost around the output reset without a drop record, at most the 16 words of the output FIFO may go",
+                     lost));
+    finish_run("reset_link_out");
+  endtask
+
+  // run: a bad CRC behind a backlog in the link buffer
+  task automatic run_crc_backlog();
+    real positions[$];
+    real first;
+    int total;
+    logic [15:0] data;
+    start_chip();
+    learn_offset(2, 7);
+    reg_write(CLOSE_AGE, 16'd63);
+    #(300);
+
+    // every hit waits for the window 64 buckets older to be merged, so the link buffer fills
+    first = $floor(nco_at(arrival(0, 0))) - 8.0;
+    for (int frame = 0; frame < 17; frame++) begin
+      positions.delete();
+      for (int k = 0; k < 14; k++)
+        positions.push_back(first + 4.0 * (14 * frame + k) + 0.5);
+      frame_at(0, positions, frame == 14, frame == 14 ? 2 : 1);
+    end
+    #(17 * 1280.0);
+    drain(8000);
+    check_no_missing("backlog");
+    foreach (hits[key]) begin
+      if (hits[key].tag == 2 && hits[key].received && !hits[key].flagged)
+        fail($sformatf("hit seq %0d of the bad frame is in a window without its CRC flag", hits[key].seq));
+      if (hits[key].tag == 1 && hits[key].flagged)
+        fail($sformatf("hit seq %0d of a good frame is in a window with a CRC flag", hits[key].seq));
+    end
+    reg_read(EARLY, data);
+    if (data != 0)
+      fail($sformatf("EARLY[0] reads %0d: hits reached the sorter before the backlog formed", data));
+    reg_read(CRC_ERRORS, data);
+    if (data != 1)
+      fail($sformatf("CRC_ERRORS[0] reads %0d, one bad frame was sent", data));
+    finish_run("crc_backlog");
+  endtask
+
+  // ages around the close age and the lead, and a bin overflow
+  task automatic sweep(input int link, input int oldest, input int tag);
+    real positions[$];
+    for (int k = 0; k < 14; k++)
+      positions.push_back($floor(nco_at(arrival(link, k))) - (oldest - k) + 0.5);
+    frame_at(link, positions, 0, tag);
+  endtask
+
+  task automatic sweep_result(input int tag, output int youngest_missing, output int oldest_missing,
+                             output int youngest_received, output int oldest_received, output int count);
+    youngest_missing = 100000;
+    oldest_missing = -100000;
+    youngest_received = 100000;
+    oldest_received = -100000;
+    count = 0;
+    foreach (hits[key]) begin
+      if (hits[key].tag == tag) begin
+        if (!hits[key].received) begin
+          count++;
+          if (hits[key].seq < youngest_missing) youngest_missing = hits[key].seq;
+          if (hits[key].seq > oldest_missing) oldest_missing = hits[key].seq;
+        end else begin
+          if (hits[key].seq < youngest_received) youngest_received = hits[key].seq;
+          if (hits[key].seq > oldest_received) oldest_received = hits[key].seq;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_lateness();
+    int late_before;
+    int late_after;
+    int early_count;
+    int overflow_count;
+    int youngest_missing;
+    int oldest_missing;
+    int youngest_received;
+    int oldest_received;
+    int missing;
+    int seq_first[6];
+    int threshold_61;
+    int threshold_40;
+    int threshold_early;
+    real positions[$];
+    real base;
+    logic [15:0] data;
+    start_chip();
+    learn_offset(0, 7);
+
+    // late sweep at the default close age, ages 51 down to 38 at the pins
+    seq_first[1] = link_seq[2];
+    sweep(2, 64, 1);
+    // early sweep, ages at the pins from 1 to -12
+    seq_first[2] = link_seq[4];
+    sweep(4, 1, 2);
+    // far from the current bucket both ways
+    positions.delete();
+    positions.push_back($floor(nco_at(arrival(5, 0))) + 3000.5);
+    positions.push_back($floor(nco_at(arrival(5, 1))) - 20000.5);
+    frame_at(5, positions, 0, 3);
+    // eleven hits in one bucket of partition 3
+    positions.delete();
+    base = $floor(nco_at(arrival(6, 0))) - 12.0;
+    for (int k = 0; k < 11; k++)
+      positions.push_back(base + 0.05 + 0.08 * k);
+    seq_first[4] = link_seq[6];
+    frame_at(6, positions, 0, 4);
+    drain(4000);
+
+    reg_read(LATE + 7'd1, data);
+    late_before = data;
+    reg_read(EARLY + 7'd2, data);
+    early_count = data;
+    reg_read(LATE + 7'd2, data);
+    early_count += data;
+    reg_read(OVERFLOW + 7'd3, data);
+    overflow_count = data;
+
+    // late sweep again with CLOSE_AGE 40
+    reg_write(CLOSE_AGE, 16'd40);
+    #(200);
+    seq_first[5] = link_seq[2];
+    sweep(2, 43, 5);
+    drain(4000);
+    reg_read(LATE + 7'd1, data);
+    late_after = data;
+    reg_write(CLOSE_AGE, 16'd61);
+
+    // sweep hits are named by age through their sequence number
+    foreach (hits[key]) begin
+      if (hits[key].tag == 1) hits[key].seq = 64 - (hits[key].seq - seq_first[1]);
+      if (hits[key].tag == 2) hits[key].seq = 1 - (hits[key].seq - seq_first[2]);
+      if (hits[key].tag == 5) hits[key].seq = 43 - (hits[key].seq - seq_first[5]);
+      if (hits[key].tag == 4) hits[key].seq = hits[key].seq - seq_first[4];
+    end
+
+    sweep_result(1, youngest_missing, oldest_missing, youngest_received, oldest_received, missing);
+    threshold_61 = 64 - missing + 1;
+    $display("bench: close age 61: ages at the pins %0d and older late, %0d and younger kept, LATE[1] %0d",
+             youngest_missing, oldest_received, late_before);
+    if (missing != late_before)
+      fail($sformatf("close age 61: %0d sweep hits missing, LATE[1] counted %0d", missing, late_before));
+    if (missing == 0 || missing == 14)
+      fail($sformatf("close age 61: %0d of 14 sweep hits late, the threshold is outside the sweep", missing));
+    else if (oldest_received > youngest_missing + 1)
+      fail($sformatf("close age 61: a hit of age %0d arrived while one of age %0d was late", oldest_received,
+                     youngest_missing));
+
+    sweep_result(5, youngest_missing, oldest_missing, youngest_received, oldest_received, missing);
+    threshold_40 = 43 - missing + 1;
+    $display("bench: close age 40: ages at the pins %0d and older late, %0d and younger kept",
+             youngest_missing, oldest_received);
+    if (missing != late_after - late_before)
+      fail($sformatf("close age 40: %0d sweep hits missing, LATE[1] counted %0d", missing, late_after - late_before));
+    if (missing == 0 || missing == 14)
+      fail($sformatf("close age 40: %0d of 14 sweep hits late, the threshold is outside the sweep", missing));
+    else if (oldest_received > youngest_missing + 1)
+      fail($sformatf("close age 40: a hit of age %0d arrived while one of age %0d was late", oldest_received,
+                     youngest_missing));
+    else if (threshold_61 - threshold_40 < 20 || threshold_61 - threshold_40 > 22)
+      fail($sformatf("late threshold moved by %0d buckets when CLOSE_AGE went from 61 to 40",
+                     threshold_61 - threshold_40));
+
+    sweep_result(2, youngest_missing, oldest_missing, youngest_received, oldest_received, missing);
+    threshold_early = -12 + missing - 1;
+    $display("bench: lead: ages at the pins %0d and younger early, %0d and older kept", oldest_missing,
+             youngest_received);
+    if (missing == 0 || missing == 14)
+      fail($sformatf("lead: %0d of 14 sweep hits early, the threshold is outside the sweep", missing));
+    else if (youngest_received < oldest_missing - 1)
+      fail($sformatf("lead: a hit of age %0d arrived while one of age %0d was early", youngest_received,
+                     oldest_missing));
+    else if (threshold_61 - threshold_early < 63 || threshold_61 - threshold_early > 65)
+      fail($sformatf("accepted range spans %0d ages, expected 63 (lead 2, close age 61)",
+                     threshold_61 - threshold_early - 1));
+    missing += missing_with_tag(3);
+    if (missing != early_count)
+      fail($sformatf("%0d early or distant hits missing, EARLY[2] and LATE[2] counted %0d", missing, early_count));
+    if (missing_with_tag(3) != 2)
+      fail("a hit thousands of buckets away from the current bucket was accepted");
+
+    if (overflow_count != 3)
+      fail($sformatf("OVERFLOW[3] reads %0d, three hits went past a full bin", overflow_count));
+    if (overflow_records != 1)
+      fail($sformatf("%0d window records with the overflow flag, expected 1", overflow_records));
+    foreach (hits[key])
+      if (hits[key].tag == 4 && (hits[key].received != (hits[key].seq < 8)))
+        fail($sformatf("overflow bucket: hit %0d of 11 %s", hits[key].seq,
+                       hits[key].received ? "arrived" : "is missing"));
+    finish_run("lateness");
+  endtask
+
+  // run: two partitions idle, two at full rate
+  task automatic run_partial_load();
+    int total;
+    start_chip();
+    latency_limit_ns = 2400.0;
+    check_pos_from_ns = $realtime + 2000.0;
+    set_traffic(4, 7, 13, 13);
+    #(12000);
+    stop_traffic();
+    drain(5000);
+    check_no_missing("partial load");
+    read_sum(LATE, 4, total);
+    if (total != 0)
+      fail($sformatf("LATE counters add to %0d with two partitions idle", total));
+    read_sum(FRAME_DROPS + 7'd2, 2, total);
+    if (total != 0)
+      fail($sformatf("FRAME_DROPS of the loaded partitions add to %0d", total));
+    $display("bench: worst hit to output %0.0f ns", worst_latency_ns);
+    finish_run("partial_load");
+  endtask
+
+  // run: out_clk stopped and restarted
+  task automatic run_out_stall();
+    int total;
+    int missing;
+    logic [15:0] data;
+    start_chip();
+    check_pos_from_ns = $realtime + 2000.0;
+    set_traffic(0, 7, 13, 13);
+    #(2000);
+    u_out_clock.stopped = 1;
+    #(28000);
+    u_out_clock.stopped = 0;
+    #(2000);
+    stop_traffic();
+    drain(8000);
+    missing = missing_hits(0);
+    reg_read(DROPPED_HITS, data);
+    $display("bench: %0d hits dropped in %0d drop records, DROPPED_HITS %0d", dropped_in_records, drop_records, data);
+    if (drop_records == 0)
+      fail("no drop record after the output stopped for 28 us at full rate");
+    if (data != dropped_in_records)
+      fail($sformatf("DROPPED_HITS reads %0d, drop records count %0d", data, dropped_in_records));
+    if (missing != dropped_in_records)
+      fail($sformatf("%0d hits missing, drop records count %0d", missing, dropped_in_records));
+    read_sum(LATE, 4, total);
+    if (total != 0)
+      fail($sformatf("LATE counters add to %0d while the output stood", total));
+    read_sum(FRAME_DROPS, 4, total);
+    if (total != 0)
+      fail($sformatf("FRAME_DROPS counters add to %0d while the output stood", total));
+    finish_run("out_stall");
+  endtask
+
+  // run: pull-in, drift, phase step, lock flag, rate hold
+  task automatic run_loop();
+    logic [15:0] status;
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [15:0] error;
+    real locked_at;
+    real expected_rate;
+    real rate_sum;
+    int held;
+    rf_period_ns = 25.0 * (1.0 + 400e-6);
+    u_rf.start_ns = 13.9;
+    start_chip();
+    check_pos_from_ns = $realtime + 3000.0;
+    set_traffic(0, 3, 1, 4);
+    locked_at = -1.0;
+    for (int i = 0; i < 10 && locked_at < 0; i++) begin
+      reg_read(LOOP_STATUS, status);
+      if (status[0])
+        locked_at = $realtime;
+    end
+    if (locked_at < 0)
+      fail("LOOP_STATUS never showed the loop locked after pull-in");
+    else
+      $display("bench: loop locked by %0.0f ns", locked_at);
+
+    // slow drift across 800 ppm
+    u_rf.drift_ns_per_period = -25.0 * 800e-6 / 400.0;
+    #(10000);
+    u_rf.drift_ns_per_period = 0.0;
+    #(2000);
+    reg_read(LOOP_STATUS, status);
+    if (!status[0])
+      fail("lock lost during a slow drift");
+    rate_sum = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(RATE_HI, high);
+      reg_read(RATE_LO, low);
+      rate_sum += {high[7:0], low};
+    end
+    expected_rate = 16777216.0 * period_ns / rf_period_ns;
+    $display("bench: mean rate %0.0f, rf_ref ratio %0.0f", rate_sum / 4.0, expected_rate);
+    if (rate_sum / 4.0 < 0.98 * expected_rate || rate_sum / 4.0 > 1.02 * expected_rate)
+      fail($sformatf("mean RATE %0.0f against %0.0f from the rf_ref period", rate_sum / 4.0, expected_rate));
+    reg_read(PHASE_ERROR, error);
+    if ($signed(error) > 16'sd16384 || $signed(error) < -16'sd16384)
+      fail($sformatf("PHASE_ERROR %04h is over a quarter bucket in lock", error));
+
+    // phase step of a quarter period
+    exclude_from.push_back($realtime - 1500.0);
+    exclude_link.push_back(-1);
+    exclude_to.push_back($realtime + 3000.0);
+    u_rf.step_ns = 0.28 * rf_period_ns;
+    #(6000);
+
+    // rf_ref lost, the rate holds
+    stop_traffic();
+    drain(4000);
+    u_rf.stopped = 1;
+    #(500);
+    reg_read(RATE_LO, low);
+    held = low;
+    #(1000);
+    reg_read(RATE_LO, low);
+    if (low != held)
+      fail($sformatf("RATE_LO moved from %04h to %04h with no rf_ref", held, low));
+    check_no_missing("loop");
+    finish_run("loop");
+  endtask
+
+  // run: every register, reset_seen, an access right after reset
+  task automatic run_registers();
+    logic [15:0] data;
+    logic [7:0] status;
+    u_spi.half_ns = 50.0;
+    start_chip();
+
+    // reset values
+    reg_expect(ID, 16'hE3A1, 16'hFFFF);
+    reg_expect(CONTROL, 16'h0001, 16'hFFFF);
+    reg_expect(LINK_ENABLE, 16'h00FF, 16'hFFFF);
+    reg_expect(SOFT_RESET, 16'h0000, 16'hFFFF);
+    reg_expect(CLOSE_AGE, 16'd61, 16'hFFFF);
+    reg_expect(IDLE_HOLD, 16'd64, 16'hFFFF);
+    u_spi.half_ns = 25.0;
+    reg_expect(RATE_NOMINAL_HI, 16'h0057, 16'hFFFF);
+    reg_expect(RATE_NOMINAL_LO, 16'h133D, 16'hFFFF);
+    reg_expect(LOOP_GAIN, 16'h0A04, 16'hFFFF);
+    reg_expect(PHASE_OFFSET_HI, 16'h00D9, 16'hFFFF);
+    reg_expect(PHASE_OFFSET_LO, 16'hB018, 16'hFFFF);
+    for (int i = 0; i < 8; i++) begin
+      reg_expect(CRC_ERRORS + 7'(i), 16'h0000, 16'hFFFF);
+      reg_expect(FRAMES + 7'(i), 16'h0000, 16'hFFFF);
+    end
+    for (int i = 0; i < 16; i++)
+      reg_expect(LATE + 7'(i), 16'h0000, 16'hFFFF);
+    for (int i = 0; i < 5; i++)
+      reg_expect(MERGE_HITS_LO + 7'(i), 16'h0000, 16'hFFFF);
+    reg_read(BUCKET, data);
+    reg_read(RATE_HI, data);
+    if (data[15:8] != 0 || data[7:0] < 8'h50 || data[7:0] > 8'h5E)
+      fail($sformatf("RATE_HI reads %04h, far from the nominal 0057", data));
+    reg_read(RATE_LO, data);
+    reg_read(PHASE_ERROR, data);
+    reg_read(LOOP_STATUS, data);
+
+    // writable fields, unused bits read 0
+    reg_write(CONTROL, 16'hFFFE);
+    reg_expect(CONTROL, 16'h0002, 16'hFFFF);
+    reg_write(CONTROL, 16'h0001);
+    reg_write(LINK_ENABLE, 16'hFF5A);
+    reg_expect(LINK_ENABLE, 16'h005A, 16'hFFFF);
+    reg_write(LINK_ENABLE, 16'h00FF);
+    reg_write(SOFT_RESET, 16'hFF55);
+    reg_expect(SOFT_RESET, 16'h0155, 16'hFFFF);
+    reg_write(SOFT_RESET, 16'h0000);
+    reg_write(CLOSE_AGE, 16'hFFA5);
+    reg_expect(CLOSE_AGE, 16'h0025, 16'hFFFF);
+    reg_write(IDLE_HOLD, 16'hFFA5);
+    reg_expect(IDLE_HOLD, 16'h00A5, 16'hFFFF);
+    reg_write(RATE_NOMINAL_HI, 16'hFF56);
+    reg_expect(RATE_NOMINAL_HI, 16'h0056, 16'hFFFF);
+    reg_write(RATE_NOMINAL_LO, 16'hA5C3);
+    reg_expect(RATE_NOMINAL_LO, 16'hA5C3, 16'hFFFF);
+    reg_write(LOOP_GAIN, 16'hF9F3);
+    reg_expect(LOOP_GAIN, 16'h0903, 16'hFFFF);
+    reg_write(PHASE_OFFSET_HI, 16'hFFC3);
+    reg_expect(PHASE_OFFSET_HI, 16'h00C3, 16'hFFFF);
+    reg_write(PHASE_OFFSET_LO, 16'h5A5A);
+    reg_expect(PHASE_OFFSET_LO, 16'h5A5A, 16'hFFFF);
+
+    // read-only and unknown addresses
+    reg_write(ID, 16'h1234);
+    reg_expect(ID, 16'hE3A1, 16'hFFFF);
+    reg_write(LATE, 16'h1234);
+    reg_expect(LATE, 16'h0000, 16'hFFFF);
+    reg_write(7'h35, 16'hFFFF);
+    reg_expect(7'h35, 16'h0000, 16'hFFFF);
+    reg_expect(7'h7F, 16'h0000, 16'hFFFF);
+    reg_expect(CLOSE_AGE, 16'd37, 16'hFFFF);
+
+    // a transfer cut short does nothing
+    spi_cs_n_cut(CLOSE_AGE, 16'd50);
+    reg_expect(CLOSE_AGE, 16'd37, 16'hFFFF);
+
+    // reset: the last write is not replayed, the first access after it lands
+    reg_write(LINK_ENABLE, 16'h00F0);
+    @(posedge sys_clk);
+    #2.2;
+    rst_n = 1'b0;
+    reset_active = 1;
+    #(400);
+    @(posedge sys_clk);
+    #3.1;
+    rst_n = 1'b1;
+    reset_active = 0;
+    expect_reset_seen = 1;
+    reg_write(CLOSE_AGE, 16'd50);
+    reg_expect(CLOSE_AGE, 16'd50, 16'hFFFF);
+    reg_expect(LINK_ENABLE, 16'h00FF, 16'hFFFF);
+    reg_expect(RATE_NOMINAL_LO, 16'h133D, 16'hFFFF);
+    reg_expect(CONTROL, 16'h0001, 16'hFFFF);
+    finish_run("registers");
+  endtask
+
+  task automatic spi_cs_n_cut(input logic [6:0] address, input logic [15:0] value);
+    logic [31:0] request;
+    request = {1'b1, address, 8'h00, value};
+    wait (!u_spi.busy);
+    u_spi.busy = 1;
+    spi_cs_n = 1'b0;
+    for (int bit_index = 31; bit_index >= 8; bit_index--) begin
+      spi_mosi = request[bit_index];
+      #(u_spi.half_ns);
+      spi_sck = 1'b1;
+      #(u_spi.half_ns);
+      spi_sck = 1'b0;
+    end
+    #(u_spi.half_ns);
+    spi_cs_n = 1'b1;
+    #(4 * u_spi.half_ns);
+    u_spi.busy = 0;
+  endtask
+
+  // run: time_sync pulses, the epoch follows them
+  task automatic run_time_sync();
+    real pulses[3];
+    real segment_sum_of[4];
+    int segment_count_of[4];
+    int segment;
+    int total;
+    logic [15:0] data;
+    start_chip();
+    check_pos_from_ns = $realtime + 2000.0;
+    for (int i = 0; i < 3; i++) begin
+      pulses[i] = $realtime + 4000.0 * (i + 1);
+      exclude_from.push_back(pulses[i] - 1600.0);
+      exclude_link.push_back(-1);
+      exclude_to.push_back(pulses[i] + 300.0);
+    end
+    set_traffic(0, 7, 2, 8);
+    for (int i = 0; i < 3; i++) begin
+      #(pulses[i] - $realtime - 10.0);
+      pulse_time_sync();
+    end
+    #(3000);
+    stop_traffic();
+    drain(5000);
+    check_no_missing("time_sync");
+    foreach (hits[key]) begin
+      if (hits[key].checked) begin
+        segment = 0;
+        for (int i = 0; i < 3; i++)
+          if (hits[key].t_hit >= pulses[i])
+            segment = i + 1;
+        segment_sum_of[segment] += hits[key].deviation;
+        segment_count_of[segment]++;
+      end
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (segment_count_of[i] < 10 || segment_count_of[0] < 10)
+        fail($sformatf("too few hits checked around time_sync pulse %0d", i));
+      else if (segment_sum_of[i] / segment_count_of[i] - segment_sum_of[0] / segment_count_of[0] > 0.1 ||
+               segment_sum_of[i] / segment_count_of[i] - segment_sum_of[0] / segment_count_of[0] < -0.1)
+        fail($sformatf("after time_sync pulse %0d hits moved by %0.3f bucket", i,
+                       segment_sum_of[i] / segment_count_of[i] - segment_sum_of[0] / segment_count_of[0]));
+    end
+    total = missing_hits(1);
+    read_sum(LATE, 4, segment);
+    total -= segment;
+    read_sum(EARLY, 4, segment);
+    total -= segment;
+    if (total != 0)
+      fail($sformatf("%0d hits around the time_sync pulses missing beyond the LATE and EARLY counts", total));
+    finish_run("time_sync");
+  endtask
+
+  // run: directed cases of the merge models
+  task automatic run_model_cases();
+    start_chip();
+    fail("the merge model's directed cases are not written yet (merge model document missing)");
+    finish_run("model_cases");
+  endtask
+
+  // run: a bucket of 16 hits, then small buckets, into an empty buffer
+  task automatic run_burst();
+    real positions[$];
+    real base;
+    int total;
+    logic [15:0] data;
+    start_chip();
+    learn_offset(0, 7);
+    latency_limit_ns = 2400.0;
+    base = $floor(nco_at(arrival(0, 0))) - 10.0;
+    for (int link = 0; link < 4; link++) begin
+      positions.delete();
+      for (int k = 0; k < 4; k++)
+        positions.push_back(base + 0.1 + 0.2 * k + 0.01 * link);
+      for (int k = 0; k < 6; k++)
+        positions.push_back(base + 1 + 2 * k + link / 2 + 0.5);
+      frame_at(link, positions, 0, 1);
+    end
+    for (int link = 4; link < 8; link++) begin
+      positions.delete();
+      for (int k = 0; k < 8; k++)
+        positions.push_back(base + 1 + k + 0.3 + 0.05 * link);
+      frame_at(link, positions, 0, 1);
+    end
+    drain(5000);
+    check_no_missing("burst");
+    if (drop_records != 0)
+      fail($sformatf("%0d drop records with a nearly empty buffer", drop_records));
+    reg_read(DROPPED_HITS, data);
+    if (data != 0)
+      fail($sformatf("DROPPED_HITS reads %0d with a nearly empty buffer", data));
+    read_sum(OVERFLOW, 4, total);
+    if (total != 0)
+      fail($sformatf("OVERFLOW counters add to %0d, no bin held more than 8 hits", total));
+    finish_run("burst");
+  endtask
+
+  // watchdog and run selection
+  string test;
+  real watchdog_ns;
+
+  initial begin
+    rst_n = 1'b0;
+    time_sync = 1'b0;
+    checks_on = 1'b0;
+    u_spi.half_ns = 25.0;
+    show_hits = $test$plusargs("show_hits");
+    show_words = $test$plusargs("show_words");
+    void'($value$plusargs("position_tolerance=%f", position_tolerance));
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    watchdog_ns = 300000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test, watchdog_ns));
+        $display("BENCH FAIL (watchdog)");
+        $finish(0);
+      end
+    join_none
+    case (test)
+      "workload": run_workload();
+      "reset_sys": run_reset_sys();
+      "reset_link_out": run_reset_link_out();
+      "crc_backlog": run_crc_backlog();
+      "lateness": run_lateness();
+      "partial_load": run_partial_load();
+      "out_stall": run_out_stall();
+      "loop": run_loop();
+      "registers": run_registers();
+      "time_sync": run_time_sync();
+      "model_cases": run_model_cases();
+      "burst": run_burst();
+      default: begin
+        fail($sformatf("unknown run %s", test));
+        finish_run(test);
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,58 @@
+module top_link_model (
+  input  logic [2:0] index,
+  output logic       lnk_clk,
+  output logic [3:0] lanes
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import top_bench_pkg::*;
+
+  logic [31:0] frame[$];
+  logic [31:0] idle_crc;
+  logic [31:0] word;
+  int link;
+  int length;
+
+  task automatic send_byte(input logic [7:0] value);
+    lanes = value[7:4];
+    #5;
+    lnk_clk = 1'b1;
+    #5;
+    lanes = value[3:0];
+    #5;
+    lnk_clk = 1'b0;
+    #5;
+  endtask
+
+  initial begin
+    lnk_clk = 1'b0;
+    lanes = 4'h0;
+    idle_crc = crc_word(32'hFFFF_FFFF, 32'hBC00_0000);
+    #1;
+    link = index;
+    #(0.237 + 2.311 * link);
+    forever begin
+      if (link_words[link].size() == 0 && link_generate[link])
+        generate_frame(link, $realtime);
+      frame.delete();
+      if (link_words[link].size() == 0) begin
+        frame.push_back(32'hBC00_0000);
+        frame.push_back(idle_crc);
+      end else begin
+        length = link_words[link][0][23:20] + 2;
+        repeat (length)
+          frame.push_back(link_words[link].pop_front());
+        link_frames_sent[link]++;
+      end
+      link_frame_end[link] = $realtime + WORD_NS * frame.size();
+      foreach (frame[i]) begin
+        word = frame[i];
+        send_byte(word[31:24]);
+        send_byte(word[23:16]);
+        send_byte(word[15:8]);
+        send_byte(word[7:0]);
+      end
+    end
+  end
+
+endmodule
