@@ -670,8 +670,174 @@ def case_sort():
     return case
 
 
+def jump(case, mapping, bucket):
+    """Move the mapping forward to a bucket, after the last hits are sorted, and let every window merge."""
+    step = ref.bucket_age(bucket, mapping.bucket)
+    mapping = ref.Mapping((mapping.phase + (step << 24)) & ((1 << 40) - 1), mapping.time, mapping.rate)
+    case.wait(LATENCY_MAX + 8)
+    case.set_map(mapping)
+    case.wait(step + 200)
+    return mapping
+
+
+def send_hits(case, link, hits, crc_ok=True):
+    """Send hits in whole frames, one after the other; returns the cycle after the last status."""
+    for first in range(0, len(hits), ref.MAX_FRAME_HITS):
+        case.cycle = case.frame(link, hits[first:first + ref.MAX_FRAME_HITS], gap=1, crc_ok=crc_ok)
+    return case.cycle
+
+
+def case_mask():
+    # each round puts the entries of seven young and seven old buckets in one failed frame
+    young_ages = range(0, 7)
+    old_ages = range(50, 57)
+    advance = 16
+    mapping = ref.Mapping(0x3000 << 24 | 0x400000, 0x0800, ref.RATE_NOMINAL)
+    case = Case("mask", 71, mapping)
+    for number in range(20):
+        link = number % 2
+        other = 1 - link
+        block = number // 2
+        target = (mapping.bucket + 70 + ((7 * block + 6 - mapping.bucket - 70) % ref.DIR_DEPTH)) & 0xFFFF
+        mapping = jump(case, mapping, target)
+
+        # failed frame whose status waits until its old windows are closed and their entries reused
+        ages = [age for pair in zip(old_ages, young_ages) for age in pair]
+        hits = [case.hit(case.stamp(mapping, age, 0.5)) for age in ages]
+        start = case.cycle
+        case.rx(link, start, ref.header_word(len(hits)))
+        for index, hit in enumerate(hits):
+            case.rx(link, start + 1 + index, hit)
+        case.cycle = start + len(hits) + 1 + LATENCY_MAX + 8
+        first = mapping
+        mapping = ref.Mapping(mapping.phase + (advance << 24), mapping.time, mapping.rate)
+        case.set_map(mapping)
+        case.wait(100)
+
+        # the other link fills every entry the failed frame did not write
+        taken = {(first.bucket - age) % ref.DIR_DEPTH for age in ages}
+        fill = [age - 64 + advance for age in old_ages]
+        fill += [age for age in range(-ref.LEAD, ref.CLOSE_AGE_DEFAULT)
+                 if (mapping.bucket - age) % ref.DIR_DEPTH not in taken]
+        case.random.shuffle(fill)
+        send_hits(case, other, [case.hit(case.stamp(mapping, age, 0.2 + 0.6 * case.random.random())) for age in fill])
+        case.wait(LATENCY_MAX + 8)
+        case.rx(link, case.cycle, eof=True, crc_ok=False)
+        case.cycle += LATENCY_MAX + 8
+
+        # a failed frame of the other link marks one window of all those open
+        marked = case.random.choice(fill)
+        send_hits(case, other, [case.hit(case.stamp(mapping, marked, 0.9))], crc_ok=False)
+        case.wait(LATENCY_MAX)
+        case.check()
+    close_all(case, mapping)
+    case.check()
+    return case
+
+
+def header_like(case, count):
+    """Hit word that reads as a frame header holding count hits."""
+    return ref.HEADER_SYNC << 24 | count << 20 | case.random.randrange(1 << 14) << 6 | case.random.randrange(1, 64)
+
+
+def case_drop():
+    mapping = ref.Mapping(0x6100 << 24 | 0x300000, 0x1500, ref.RATE_NOMINAL)
+    case = Case("drop", 79, mapping)
+    for link in (0, 1):
+        other = 1 - link
+
+        # a hit for a closed window that waits for its grant stalls the sorter
+        case.hold(True)
+        case.cycle = case.frame(other, [case.hit(case.stamp(mapping, 50, 0.5))]) + LATENCY_MAX
+        mapping = ref.Mapping(mapping.phase + (14 << 24), mapping.time, mapping.rate)
+        case.set_map(mapping)
+        case.wait(80)
+        case.cycle = case.frame(other, [case.hit(case.stamp(mapping, 0, 0.5))]) + 4
+
+        # 32 frames fill the link buffer, the rest are dropped whole
+        late = case.stamp(mapping, 100, 0.5)
+        for number in range(32):
+            hits = [case.hit(late) for _ in range(ref.MAX_FRAME_HITS)]
+            case.cycle = case.frame(link, hits, gap=1)
+        for count in (14, 9, 3, 0):
+            hits = [header_like(case, (count + number) % (ref.MAX_FRAME_HITS + 1))
+                    for number in range(ref.MAX_FRAME_HITS)]
+            case.cycle = case.frame(link, hits, gap=1, dropped=True)
+        case.wait(40)
+        case.check()
+        case.hold(False)
+        case.wait(700)
+        case.check()
+
+        # the next frame is taken whole
+        hits = [case.hit(case.stamp(mapping, age, 0.1 * number + 0.05)) for number, age in enumerate((5, 5, 6, 20, 5))]
+        case.cycle = case.frame(link, hits, gap=2) + LATENCY_MAX
+        mapping = close_all(case, mapping)
+        case.check()
+    return case
+
+
+def case_gating():
+    mapping = ref.Mapping(0x0A00 << 24 | 0x700000, 0x0333, ref.RATE_NOMINAL)
+    case = Case("gating", 83, mapping)
+    for hold in (0, 1, 5):
+        case.reset(ref.CLOSE_AGE_DEFAULT, mapping, gate_enable=1, idle_hold=hold)
+        for number in range(6):
+            case.wait(case.random.randrange(150, 400))
+            links = [(0,), (1,), (0, 1)][number % 3]
+            start = case.cycle
+            end = start
+            for link in links:
+                count = case.random.randrange(1, 10)
+                # the two links write different windows, so that the order within a window is fixed
+                hits = [case.hit(case.stamp(mapping, case.random.randrange(20 * link, 20 * link + 20),
+                                            0.05 + 0.9 * case.random.random())) for _ in range(count)]
+                gap = 1 if number < 3 else 17
+                end = max(end, case.frame(link, hits, start=start + link, gap=gap))
+            case.cycle = end + LATENCY_MAX + 8
+            if number == 4:
+                case.hold(True)
+            mapping = ref.Mapping(mapping.phase + (45 << 24), mapping.time, mapping.rate)
+            case.set_map(mapping)
+            case.wait(case.random.randrange(200, 500))
+            if number == 4:
+                case.hold(False)
+                case.wait(100)
+            case.check()
+        mapping = close_all(case, mapping)
+        case.check()
+    return case
+
+
+def case_wrap():
+    # windows held ungranted while the walker goes once round the 16-bit bucket count, eight entries a round
+    mapping = ref.Mapping(0xC000 << 24 | 0x500000, 0x2A00, ref.RATE_NOMINAL)
+    case = Case("wrap", 89, mapping)
+    for group in range(ref.DIR_DEPTH // ref.BIN_WORDS):
+        case.hold(True)
+        entries = range(group, ref.DIR_DEPTH, ref.DIR_DEPTH // ref.BIN_WORDS)
+        ages = [(mapping.bucket - entry + ref.LEAD) % ref.DIR_DEPTH - ref.LEAD for entry in entries]
+        hits = [case.hit(case.stamp(mapping, age, 0.2 + 0.3 * number)) for age in ages for number in range(1 + age % 3)]
+        case.random.shuffle(hits)
+        half = len(hits) // 2
+        case.cycle = case.frame(0, hits[:half], gap=1)
+        case.cycle = case.frame(1, hits[half:], gap=1)
+        for _ in range(3):
+            mapping = ref.Mapping((mapping.phase + (21900 << 24)) & ((1 << 40) - 1), mapping.time, mapping.rate)
+            case.wait(LATENCY_MAX + 8)
+            case.set_map(mapping)
+            case.wait(21900 + 100)
+        case.check()
+        case.hold(False)
+        case.wait(200)
+        case.check()
+    close_all(case, mapping)
+    case.check()
+    return case
+
 def main():
-    builders = [case_remap, case_sort, case_close_age_run, case_crc, case_overflow, case_reuse]
+    builders = [case_remap, case_sort, case_close_age_run, case_crc, case_overflow, case_reuse, case_mask,
+                case_drop, case_gating, case_wrap]
     for builder in builders:
         case = builder()
         announcements, cycles = case.write()
