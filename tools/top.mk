@@ -15,16 +15,3 @@ define tool-synthesize-top
 	  $(SYNTH_EXE) $(TOOLS_DIR)/top_synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(2)/synth.log || true
 endef
-
-# a Tcl script of OpenROAD commands on a saved database, with the top's own libraries:
-# $(1) script, $(2) log, then variables for the script
-define tool-top-script
-	$(3) TOP_LIBS="$(TOP_SLOW_LIBS)" $(PNR_SCRIPT) $(1) > $(2) 2>&1 || { grep -E "^(check|Error|ERROR)" $(2) | tail -30; exit 1; }
-endef
-
-# the flow's own checks on a saved database of the top: $(1) database, $(2) stage, $(3) SDC, $(4) log
-define tool-check-top
-	DATABASE=$(1) CHECK_STAGE=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(TOP_SLOW_LIBS)" FLOORPLAN_HALO=$(TOP_HALO) \
-	  $(PNR_SCRIPT) $(ROOT)/flow/checks.tcl > $(4) 2>&1 || { grep -E "^(check|Error|ERROR)" $(4) | tail -30; exit 1; }
-	grep -E "^check" $(4)
-endef

@@ -25,6 +25,10 @@ set_reset_inputs rst_n
 set_register_policy keep
 set_keep_registers
 
+# link receivers and the output registers keep their borders, so that the floorplan can fence
+# each of them beside its pads by instance name
+set_keep_hierarchy -ports link_rx out_phy
+
 read_rtl -top $top -blackbox ewa_part {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
