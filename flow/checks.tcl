@@ -32,7 +32,21 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 # unconstrained endpoints
 set report [file rootname $::env(DATABASE)].[file rootname [file tail $::env(CHECK_SDC)]].setup.txt
 check_setup -verbose -unconstrained_endpoints > $report
-set unconstrained [llength [lsearch -all -regexp [split [read [set channel [open $report]]] "\n"] {^\s+\S}]]
+# a forwarded clock's output port is the source of a generated clock and has no requirement of its own
+set clock_ports {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+set unconstrained 0
+foreach line [split [read [set channel [open $report]]] "\n"] {
+    if {[regexp {^\s+(\S+)} $line -> endpoint] && $endpoint ni $clock_ports} {
+        incr unconstrained
+    }
+}
 close $channel
 if {$unconstrained} {
     fail "$unconstrained unconstrained endpoints, listed in $report"
