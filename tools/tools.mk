@@ -71,3 +71,8 @@ define tool-check
 	  $(PNR_SCRIPT) $(ROOT)/flow/checks.tcl > $(4) 2>&1 || { grep -E "^(check|Error|ERROR)" $(4) | tail -30; exit 1; }
 	@grep -E "^check" $(4)
 endef
+
+# partition layout: the routers' last overflow or violation count and wire length, $(1) stage log
+define tool-route-summary
+	@grep -E "GRT-9010|GRT-0018|DRT-0199|Total wire length =" $(1) | tail -2
+endef
