@@ -90,11 +90,11 @@ check-reset-x-fails:
 # partition utilisation and channels between partitions
 check-utilisation:
 	python3 checks/floorplan_area.py --def $(CHECK_PART_PLACED)/2_floorplan.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
-	  --utilisation 0.53 --tolerance 0.02
+	  --utilisation 0.53 --tolerance 0.01
 
 check-utilisation-fails:
 	! python3 checks/floorplan_area.py --def tests/cases/floorplan_dense.def $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
-	  --utilisation 0.53 --tolerance 0.02
+	  --utilisation 0.53 --tolerance 0.01
 
 check-channels:
 	python3 checks/floorplan_area.py --def $(CHECK_TOP_PLACED)/2_floorplan.def \

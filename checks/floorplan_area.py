@@ -32,9 +32,8 @@ if missing:
     sys.exit(1)
 failed = False
 
-# Starting utilisation is the standard-cell area over the area left for them: the core (the
-# rows' outline) less the union of the macros and the hard placement blockages that keep
-# cells out of their halos. Soft blockages still take buffers, so they count as free.
+# Starting utilisation is the area of the standard cells and the macros over the core (the
+# rows' outline), read at the floorplan with the scan flops and tie cells in.
 if args.utilisation is not None:
     rows = design["rows"]
     if not rows:
@@ -56,10 +55,10 @@ if args.utilisation is not None:
     cell_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in cells)
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in macros.values())
 
-    utilisation = cell_area / free
+    utilisation = (cell_area + macro_area) / core_area
     print(f"core {core_area:.0f} um2, macros and keep-outs {core_area - free:.0f} um2, free {free:.0f} um2")
     print(f"{len(cells)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2")
-    print(f"cells and macros over the core: {100 * (cell_area + macro_area) / core_area:.1f}%")
+    print(f"cells over the area left to them: {100 * cell_area / free:.1f}%")
     print(f"FIGURE part_utilisation {100 * utilisation:.1f}")
     if abs(utilisation - args.utilisation) > args.tolerance:
         print(f"utilisation {100 * utilisation:.1f}% is outside {100 * args.utilisation:.0f}% "

@@ -72,6 +72,21 @@ if len(two_port) != 1 or blocks[two_port[0]] != 2 or len(one_port) != 1 or block
 buffer_master = masters[two_port[0]]
 bins_master = masters[one_port[0]]
 
+# cells that the floorplan stage adds: every flop becomes its scan twin, and every pin tied to
+# a constant gets a tie cell of its own
+netlist_text = Path(args.netlist).read_text()
+scan_growth = 0.0
+for master, count in counts.items():
+    twin = re.sub(r"^sg13g2_dfrbp", "sg13g2_sdfrbp", master)
+    if twin != master and twin in masters:
+        scan_growth += count * (masters[twin]["width"] * masters[twin]["height"]
+                                - masters[master]["width"] * masters[master]["height"])
+tie_growth = 0.0
+for master, net in re.findall(r"^\s*(sg13g2_tie(?:hi|lo))\s+\S+\s*\(\s*\.\w+\(([^)\s]+)\s*\)", netlist_text, re.M):
+    loads = len(re.findall(rf"\(\s*{re.escape(net)}\s*\)", netlist_text)) - 1
+    tie_growth += max(loads - 1, 0) * masters[master]["width"] * masters[master]["height"]
+cell_area += scan_growth + tie_growth
+
 # outline from the starting utilisation of cells and memories
 core_area = (cell_area + macro_area) / args.utilisation
 core_width = math.sqrt(core_area / args.aspect)
@@ -165,5 +180,6 @@ summary = {
     "pins": pin_regions,
 }
 (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
+print(f"floorplan: scan flops add {scan_growth:.0f} um2, tie cells {tie_growth:.0f} um2")
 print(f"floorplan: cells {cell_area:.0f} um2, memories {macro_area:.0f} um2, "
       f"die {die_width:.2f} x {die_height:.2f} um")

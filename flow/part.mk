@@ -117,3 +117,119 @@ part-ci: part-place part-equiv part-early part-fpcheck
 
 part-clean:
 	rm -rf $(PART_BUILD)
+
+PART_FAST_LIBS := $(PART_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(PART_MACROS),$(PART_SRAM)lib/$(macro)_fast_1p32V_m55C.lib)
+PART_TYP_LIBS := $(PART_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(PART_MACROS),$(PART_SRAM)lib/$(macro)_typ_1p20V_25C.lib)
+PART_LEFS := $(PART_PLATFORM)/lef/sg13g2_tech.lef $(PART_PLATFORM)/lef/sg13g2_stdcell.lef $(PART_MACRO_LEFS)
+PART_VIEWS := $(PART_BUILD)/views
+
+# one view of the final database in a session of its own: $(1) Liberty files, $(2) name, $(3) output
+define part-abstract
+	@DATABASE=$(PART_RESULTS)/6_final.odb SPEF=$(PART_RESULTS)/6_final.spef SDC=$(PART_VIEWS)/ewa_part_views.sdc \
+	  LIBS="$(1)" LEF= LIBERTY= $(3) $(PNR_SCRIPT) $(ROOT)/flow/ewa_part/abstract.tcl > $(PART_VIEWS)/$(2).log 2>&1 \
+	  || { tail -20 $(PART_VIEWS)/$(2).log; exit 1; }
+endef
+
+# $(1) log name, $(2) stages
+define part-orfs
+	@$(PART_ORFS) $(2) > $(PART_BUILD)/$(1).log 2>&1 || { tail -30 $(PART_BUILD)/$(1).log; exit 1; }
+endef
+
+# slack at both corners and the size of a saved stage: $(1) stage, $(2) parasitics (placement, global_routing or a SPEF)
+define part-report
+	@DATABASE=$(PART_RESULTS)/$(1).odb SDC=$(PART_RESULTS)/$(1).sdc PARASITICS=$(2) \
+	  SLOW_LIBS="$(PART_SLOW_LIBS)" FAST_LIBS="$(PART_FAST_LIBS)" \
+	  $(PNR_SCRIPT) $(ROOT)/flow/ewa_part/report.tcl > $(PART_REPORTS)/$(1).timing.txt 2>&1 \
+	  || { tail -20 $(PART_REPORTS)/$(1).timing.txt; exit 1; }
+	@grep -E "^part:" $(PART_REPORTS)/$(1).timing.txt
+endef
+
+.PHONY: part-cts part-grt part-route part-final part-views part-picture part-signoff
+
+# sizing, detailed placement, clock tree and the repair behind it
+$(PART_STAMPS)/cts.sha256: $(PART_STAMPS)/place.done FORCE
+	$(call part-stamp,cts,$(PART_RESULTS)/3_3_place_gp.odb $(PART_FUNC_SDC) $(ROOT)/flow/ewa_part/clock_tree.tcl \
+	  $(ROOT)/flow/ewa_part/report.tcl $(ROOT)/flow/views.tcl $(PART_FLOW_FILES))
+
+$(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.sha256
+	rm -f $@ $(PART_RESULTS)/3_4_* $(PART_RESULTS)/3_5_* $(PART_RESULTS)/3_place.* $(PART_RESULTS)/4_*
+	$(call part-orfs,3_detail_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call tool-write-views,$(PART_RESULTS)/3_place.odb,$(PART_RESULTS)/3_place.def,)
+	$(call part-orfs,4_cts,do-4_1_cts do-4_cts)
+	$(call tool-write-views,$(PART_RESULTS)/4_cts.odb,$(PART_RESULTS)/4_cts.def,)
+	$(call part-report,4_cts,placement)
+	touch $@
+
+part-cts: $(PART_STAMPS)/cts.done
+
+# global route with its repair and antenna diodes; judged before detailed routing starts
+$(PART_STAMPS)/grt.sha256: $(PART_STAMPS)/cts.done FORCE
+	$(call part-stamp,grt,$(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/4_cts.sdc $(ROOT)/flow/ewa_part/global_route.tcl \
+	  $(ROOT)/flow/ewa_part/report.tcl $(PART_FLOW_FILES))
+
+$(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.sha256
+	rm -f $@ $(PART_RESULTS)/5_*
+	$(call part-orfs,5_1_grt,do-5_1_grt)
+	$(call tool-write-views,$(PART_RESULTS)/5_1_grt.odb,$(PART_RESULTS)/5_1_grt.def,)
+	$(call part-report,5_1_grt,global_routing)
+	$(call tool-route-summary,$(PART_BUILD)/5_1_grt.log)
+	touch $@
+
+part-grt: $(PART_STAMPS)/grt.done
+
+# detailed route, antenna repair and fill cells
+$(PART_STAMPS)/route.sha256: $(PART_STAMPS)/grt.done FORCE
+	$(call part-stamp,route,$(PART_RESULTS)/5_1_grt.odb $(PART_RESULTS)/5_1_grt.sdc $(PART_FLOW_FILES))
+
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.sha256
+	rm -f $@ $(PART_RESULTS)/5_2_* $(PART_RESULTS)/5_3_* $(PART_RESULTS)/5_route.*
+	$(call part-orfs,5_2_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call tool-write-views,$(PART_RESULTS)/5_route.odb,$(PART_RESULTS)/5_route.def,)
+	$(call tool-route-summary,$(PART_BUILD)/5_2_route.log)
+	touch $@
+
+part-route: $(PART_STAMPS)/route.done
+
+# final database, its DEF, netlist and parasitics, and the GDS
+$(PART_STAMPS)/final.sha256: $(PART_STAMPS)/route.done FORCE
+	$(call part-stamp,final,$(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route.sdc $(PART_FLOW_FILES))
+
+$(PART_STAMPS)/final.done: $(PART_STAMPS)/final.sha256
+	rm -f $@ $(PART_RESULTS)/6_*
+	$(call part-orfs,6_final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call part-orfs,6_gds,do-gds)
+	$(call part-report,6_final,$(PART_RESULTS)/6_final.spef)
+	touch $@
+
+part-final: $(PART_STAMPS)/final.done
+
+# Views for the top: the abstract, the GDS and one Liberty model a corner. Each model is written
+# in a session of its own, since with several corners loaded every model takes the slow
+# corner's clock to output. The constraints leave out the driving cell, whose delay the model
+# would otherwise add to every arc.
+$(PART_STAMPS)/views.sha256: $(PART_STAMPS)/final.done FORCE
+	$(call part-stamp,views,$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(PART_RESULTS)/6_final.gds \
+	  $(PART_FUNC_SDC) $(ROOT)/flow/ewa_part/abstract.tcl $(PART_FLOW_FILES))
+
+$(PART_STAMPS)/views.done: $(PART_STAMPS)/views.sha256
+	rm -rf $@ $(PART_VIEWS) && mkdir -p $(PART_VIEWS)
+	sed '/^set_driving_cell/d' $(PART_FUNC_SDC) > $(PART_VIEWS)/ewa_part_views.sdc
+	$(call part-abstract,,lef,LEF=$(PART_VIEWS)/ewa_part.lef)
+	$(call part-abstract,$(PART_SLOW_LIBS),slow,LIBERTY=$(PART_VIEWS)/ewa_part_slow.lib)
+	$(call part-abstract,$(PART_TYP_LIBS),typ,LIBERTY=$(PART_VIEWS)/ewa_part_typ.lib)
+	$(call part-abstract,$(PART_FAST_LIBS),fast,LIBERTY=$(PART_VIEWS)/ewa_part_fast.lib)
+	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/ewa_part.gds
+	touch $@
+
+part-views: $(PART_STAMPS)/views.done
+
+# picture of the routed partition
+part-picture: $(PART_STAMPS)/final.done
+	mkdir -p $(ROOT)/doc/images
+	GDS=$(PART_RESULTS)/6_final.gds LAYERS=$(PART_PLATFORM)/sg13g2.lyp WIDTH=560 IMAGE=$(ROOT)/doc/images/ewa_part.png \
+	  klayout -zz -r $(ROOT)/flow/picture.py
+
+part-signoff: $(PART_STAMPS)/final.done
+	signoff run signoff/ewa_part.toml --out $(BUILD)/signoff_part_full

@@ -235,7 +235,8 @@ proc scan::enable_tree {} {
         foreach group $groups {
             set name "scan_en_tree_${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            # a net may not share its buffer's name, which a Verilog reader refuses
+            set net [odb::dbNet_create $block "scan_en_${level}_$index"]
             set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group]))}]
             foreach entry $group {

@@ -31,7 +31,10 @@ export FLOORPLAN_HALO = 20
 export FLOORPLAN_CHANNEL = 80
 export FLOORPLAN_MARGIN = 10
 -include $(PART_BUILD)/floorplan/outline.mk
-export MACRO_PLACE_HALO = $(FLOORPLAN_HALO) $(FLOORPLAN_HALO)
+# The keep-outs are the generator's own blockages and cut rows. A halo here would also make the
+# macro placer cover the logic channel between the link buffers with soft blockages, so that
+# global placement left it empty and the memories' pins were wired round their ends.
+export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(PART_BUILD)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(PART_BUILD)/floorplan/pins.tcl
 export MAKE_TRACKS = $(PART_FLOW)/tracks.tcl
@@ -49,3 +52,35 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/flow/scan.tcl
+
+# corners: both views of every memory
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+                        $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+# clock tree
+# The cells' Liberty limits fanout to 8, clock nets included, so clusters stay at 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PART_FLOW)/clock_tree.tcl
+export PART_TIMING_SDC = $(SDC_FILE)
+
+# timing repair
+# The memories ask about 0.8 ns of hold on their inputs at the slow corner (0.35 at the fast
+# one); a small margin keeps those ends met once the wires are extracted.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill cells alone: decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
