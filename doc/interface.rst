@@ -141,7 +141,8 @@ Port timing at the pads:
    * - ``spi_miso``
      - SPI mode 0, valid 30 ns after the falling edge of spi_sck
    * - ``time_sync``
-     - see section Time synchronisation
+     - driven 5.0 to 7.0 ns after every sys_clk rise, both taken at the
+       pins, see section Time synchronisation
 
 Link wire format
 ----------------
@@ -513,11 +514,12 @@ Time synchronisation
 --------------------
 
 ``time_sync`` is captured by a register beside its pad on the sys_clk rise.
-It must be valid from 3.0 ns before to 1.0 ns after the sys_clk rise at that
-register, taken at the mean clock arrival of the capture registers, at the
-slow and fast corners. The SDC gives it an input delay of 5.5 ns maximum and
-1.0 ns minimum against that arrival. The window referred to the pads is given
-in Newquay-EWA integration notes.
+The board drives it 5.0 to 7.0 ns after the sys_clk rise, both taken at the
+pins, so it is timed at the pins and not against the mean clock arrival of
+the registers. The SDC gives it an input delay of 7.0 ns maximum and 5.0 ns
+minimum against sys_clk. Setup and hold are met at the slow and fast corners
+with the built clock tree, whose insertion delay at the capture register lies
+between about 1.5 and 5.5 ns.
 
 When the rise at edge k captures ``time_sync`` high, the time counter reads 0
 in the cycle that begins at edge k and 1 in the next. While ``time_sync`` is
@@ -602,7 +604,7 @@ Registers are 16 bits. Unused bits read 0.
    * - 0x04
      - CLOSE_AGE
      - RW
-     - 0x003D
+     - 0x0040
      - [6:0] close age in buckets, 8 to 63
    * - 0x05
      - IDLE_HOLD

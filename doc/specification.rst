@@ -106,7 +106,7 @@ open, closed or merging.
      - 8
      - bin size (512 / 64)
    * - ``CLOSE_AGE_DEFAULT``
-     - 61
+     - 64
      - reset value of the close age in buckets
    * - ``LEAD``
      - 2
@@ -179,10 +179,11 @@ Lateness budget
 ~~~~~~~~~~~~~~~
 
 The close age must cover the longest time a valid hit spends between its
-timestamp and the sorter's write stage. The worst hit is the first of a full
-frame at a full link, which waits for 13 more hits before its frame is sent.
-A link carries 400 Mb/s (4 lanes, 2 edges, 50 MHz), so a word takes 80 ns and
-a full frame of 16 words carries 14 hits in 1280 ns, one hit each 91.4 ns.
+timestamp and the sorter's write stage. A link carries 400 Mb/s (4 lanes, 2
+edges, 50 MHz), so a word takes 80 ns and a full frame of 16 words carries 14
+hits in 1280 ns. At a full link the frames follow each other, and a hit that
+occurs just after a frame has started waits for that whole frame before it
+leaves as the first hit of the next one.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,8 @@ a full frame of 16 words carries 14 hits in 1280 ns, one hit each 91.4 ns.
    * - Contribution
      - ns
      - basis
-   * - Frame fill, 13 hit intervals of 91.4 ns
-     - 1189
+   * - Wait for the frame on the wire to end
+     - 1280
      - link rate
    * - Header and hit word on the wire
      - 160
@@ -204,28 +205,32 @@ a full frame of 16 words carries 14 hits in 1280 ns, one hit each 91.4 ns.
      - 77
      - 9 cycles
    * - Total
-     - 1491
-     - 59.6 buckets
+     - 1582
+     - 63.3 buckets
 
-Ages are integers, so a hit 59.6 buckets old is seen with an age of 59 or 60.
-A hit is late at an age equal to the close age, which gives the default close
-age of 61. A real lateness of up to 60 buckets (1500 ns) is accepted, which
-leaves 9 ns. The current bucket lags the NCO by 3 to 6 cycles because it
-comes from the strobed snapshot, which adds at least 25.5 ns more. Of these
-34 ns, 25 ns are allotted to the front end's own latency beyond filling the
-frame, and a front end that adds more loses its oldest hits as late
-(counted). The figures hold at the nominal rf_ref of 40 MHz.
+The current bucket comes from the strobed snapshot and lags the NCO by 3 to 6
+cycles (at least 25.5 ns), so the age seen at the write stage is at most 62.3
+buckets before rounding, and ages are integers, so ages up to 63 occur. A hit
+is late at an age equal to the close age, which gives the default close age
+of 64, the deepest that a directory of 64 entries allows. The bench's
+workload run sends every hit of eight full links and loses none at this
+setting; at 62 it lost 2 hits of about 1,450 and at 61 it lost 35. The margin
+left for the front end's own latency beyond the frame wait is about 17 ns,
+and a front end that adds more loses its oldest hits as late (counted). The
+figures hold at the nominal rf_ref of 40 MHz.
 
-An entry is needed again for bucket ``b + DIR_DEPTH``. The arbiter takes
-bucket ``b`` once ``cur`` reaches ``b + 61 + 3``, so the depth must be at
-least 64, and 64 is the only accepted depth that the budget allows. The
-earliest real hit of bucket ``b + 64`` arrives at least 222 ns (nearly 9
-buckets) after its timestamp (one word on the wire, the receiver and the
-partition pipeline), when ``cur`` is ``b + 72`` or later. The merge of bucket
-``b`` therefore has about 8 buckets (200 ns, 23 cycles) before its entry is
-wanted. A longer merge stalls the sorter until the entry is free, and the
-link buffers hold the waiting words. Each link buffer holds 512 words, about
-41 us of link traffic or 32 full frames.
+Accepted ages run from -2 to 63, which is 66 ages over 64 entries, so a hit
+of age -2 or -1 shares its entry with a window of age 62 or 63 and stalls the
+sorter until that window is merged. Real hits never come that early, since
+one word on the wire, the receiver and the partition pipeline take at least
+222 ns (nearly 9 buckets), so only a hit with a corrupt timestamp can stall
+the sorter this way. The arbiter takes bucket ``b`` once ``cur`` reaches
+``b + 64 + 3``, and the earliest real hit of bucket ``b + 64`` arrives when
+``cur`` is ``b + 72`` or later, so the merge of bucket ``b`` has about 5
+buckets (125 ns, 14 cycles) before its entry is wanted. A longer merge stalls
+the sorter until the entry is free, and the link buffers hold the waiting
+words. Each link buffer holds 512 words, about 41 us of link traffic or 32
+full frames.
 
 Merge
 -----
@@ -242,8 +247,8 @@ its walker waits for credit, and then keeps ``ct`` from passing a bucket that
 the partition has not yet announced.
 
 A partition announces bucket ``b`` in the first mapping update with ``cur``
-at least ``b + 61``, and the first term reaches ``b`` in the first update with
-``cur`` at least ``b + 64``. The current bucket advances by 1 or 2 an update
+at least ``b + 64``, and the first term reaches ``b`` in the first update with
+``cur`` at least ``b + 67``. The current bucket advances by 1 or 2 an update
 (1.36 at the nominal rate), and never by 2 twice in a row while rf_ref stays
 below 44 MHz, so at least two updates, 8 cycles, lie between the two. They
 cover the walker's catch-up and the relay and input registers of the
@@ -596,18 +601,21 @@ aspect of 1.26.
      - 0.301 mm2
    * - One 1P SRAM, 416.64 x 191.34 um
      - 0.080 mm2
-   * - 14,837 cells of the synthesized netlist
+   * - 14,923 cells of the synthesized netlist
      - 0.240 mm2
+   * - Scan flops in place of plain flops (2,639)
+     - 0.038 mm2
+   * - Tie cells, one for each tied pin (3,271)
+     - 0.019 mm2
    * - Total placed area
-     - 0.621 mm2
-   * - Core at 53%, 964.32 x 1217.16 um
-     - 1.174 mm2
+     - 0.679 mm2
+   * - Core at 53%, 1008 x 1270 um
+     - 1.280 mm2
 
-With margins of 10.08 um and 11.34 um the partition is 984.48 x 1239.84 um.
-The synthesized netlist holds neither the 2,639 scan flops nor the 3,271 tie
-cells, which are added at the floorplan. With them the cells take 0.302 mm2
-and the starting utilisation is 58.2%, above the target. A core derived from
-the netlist with both would be about 1.29 mm2.
+The floorplan adds the scan flops and the tie cells before the grid is built,
+so the floorplan script counts both when it derives the core. With margins of
+10.08 um and 11.34 um the partition is 1028.16 x 1292.76 um, and the starting
+utilisation measured on the floorplan is 53.3%.
 
 Placement
 ~~~~~~~~~
@@ -803,7 +811,7 @@ Budgets
      - 90 Mwords/s of 100
      - Output bandwidth
    * - Hit lateness
-     - 1491 ns against a close age of 61 buckets (1525 ns)
+     - 1582 ns against a close age of 64 buckets (1600 ns)
      - Lateness budget
    * - Merge room before reuse
      - about 8 buckets (200 ns)

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 
 DIR_DEPTH = 64
 BIN_WORDS = 8
-CLOSE_AGE_DEFAULT = 62
+CLOSE_AGE_DEFAULT = 64
 LEAD = 2
 ANN_DELAY = 3
 MAP_STROBE_PERIOD = 4

@@ -46,10 +46,10 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	grep -h "^FIGURE" $(BENCH_DIR)/*.log || true; \
 	exit $$failed
 
-# the same runs in the four-state simulator, whose command tools/tools.mk gives as
+# the same runs in the four-state simulator, whose command tools/checks.mk gives as
 # fourstate_sim (arguments: top, cell library files, sources, plusargs)
 bench-fourstate: $(BENCH_RTL) $(BENCH_TB)
-	@$(if $(value fourstate_sim),true,echo "fourstate_sim is not defined: tools/tools.mk is missing"; exit 1)
+	@$(if $(value fourstate_sim),true,echo "fourstate_sim is not defined: tools/checks.mk is missing"; exit 1)
 	mkdir -p $(BENCH_DIR)/fourstate
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \

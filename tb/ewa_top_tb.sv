@@ -30,6 +30,7 @@ module ewa_top_tb;
   localparam logic [6:0] MERGE_BUSY_LO = 7'h32;
   localparam logic [6:0] MERGE_BUSY_HI = 7'h33;
   localparam logic [6:0] DROPPED_HITS = 7'h34;
+  localparam int CLOSE_AGE_RESET = 64;
 
   // pads
   logic        sys_clk;
@@ -336,25 +337,102 @@ module ewa_top_tb;
     reg_read(LOOP_STATUS, status);
     $display("bench: LOOP_STATUS %04h before the idle window", status);
     idle_start = $realtime;
+    $display("FIGURE spill_start_ns %0.1f", spill_start);
+    $display("FIGURE spill_end_ns %0.1f", spill_end);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     #(5000);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     finish_run("workload");
   endtask
 
-  // run: rst_n in mid-traffic, spi access straight after it, time_sync realignment
+  // run: sys_clk datapath reset alone in mid-traffic, then the chip reset
   task automatic run_reset_sys();
     logic [15:0] data;
+    logic [15:0] frames_before[LINKS];
+    logic [7:0] status;
+    real positions[$];
+    real header_at;
+    real write_at;
     real sync_time;
+    real edge_zero;
+    real read_at;
+    int drops_before;
     start_chip();
     latency_limit_ns = 2400.0;
     check_pos_from_ns = $realtime + 2000.0;
     set_traffic(0, 7, 4, 13);
     #(6000);
     if (!offset_valid)
-      fail("no bucket offset learned before the reset");
+      fail("no bucket offset learned before the datapath reset");
+    reg_expect(LOOP_STATUS, 16'hFF01, 16'hFFFF);
+    for (int link = 0; link < LINKS; link++)
+      reg_read(FRAMES + 7'(link), frames_before[link]);
 
-    // everything in flight may be lost, uncounted
+    // datapath reset: hits in flight go without a record, the epoch stays
+    drops_before = drop_records;
+    link_generate[3] = 0;
+    lossable_now = 1;
+    foreach (hits[key])
+      hits[key].lossable = 1;
+    reg_write(SOFT_RESET, 16'h0200);
+    out_expect_idle = 1;
+    restart_stream();
+    reg_expect(ID, 16'hE3A1, 16'hFFFF);
+    reg_expect(LOOP_STATUS, 16'hFF01, 16'hFFFF);
+    reg_expect(SOFT_RESET, 16'h0200, 16'hFFFF);
+    reg_expect(CLOSE_AGE, 16'(CLOSE_AGE_RESET), 16'hFFFF);
+
+    // release timed so that a link 3 header starts in the first cycle after the reset ends
+    header_at = link_frame_end[3] + 160.0 * 20;
+    write_at = header_at - (8 * period_ns + 4.0) - 63 * u_spi.half_ns;
+    while (write_at < $realtime + 10.0) begin
+      header_at += 160.0;
+      write_at += 160.0;
+    end
+    fork
+      begin
+        #(header_at - 100.0 - $realtime);
+        if (link_words[3].size() != 0 || link_frame_end[3] - header_at > 0.01 || header_at - link_frame_end[3] > 0.01)
+          fail($sformatf("link 3 is not idle before the header at %0.1f ns", header_at));
+        positions.delete();
+        for (int k = 0; k < 14; k++)
+          positions.push_back($floor(nco_at(arrival(3, k))) - 12.0 + 0.3 + 0.02 * k);
+        lossable_now = 0;
+        frame_at(3, positions, 0, 1);
+        lossable_now = 1;
+        #(100.0);
+        lossable_now = 0;
+        link_generate[3] = 1;
+      end
+    join_none
+    #(write_at - $realtime);
+    $display("bench: SOFT_RESET[9] release taken at %0.1f ns, link 3 header from %0.1f ns", write_at + 63 * u_spi.half_ns,
+             header_at);
+    reg_write(SOFT_RESET, 16'h0000);
+    out_expect_idle = 0;
+    reg_expect(ID, 16'hE3A1, 16'hFFFF);
+    reg_expect(LOOP_STATUS, 16'hFF01, 16'hFFFF);
+    for (int link = 0; link < LINKS; link++) begin
+      reg_read(FRAMES + 7'(link), data);
+      if (data < frames_before[link])
+        fail($sformatf("FRAMES[%0d] went from %0d to %0d across the datapath reset", link, frames_before[link], data));
+    end
+    #(6000);
+    stop_traffic();
+    drain(5000);
+    check_no_missing("after the datapath reset");
+    if (missing_with_tag(1) != 0)
+      fail($sformatf("%0d hits of the link 3 frame sent just after the datapath reset are missing",
+                     missing_with_tag(1)));
+    if (drop_records != drops_before)
+      fail("a drop record reported hits lost in the datapath reset");
+    reg_read(DROPPED_HITS, data);
+    if (data != 0)
+      fail($sformatf("DROPPED_HITS reads %0d after the datapath reset", data));
+
+    // chip reset in mid-traffic, spi access during it
+    set_traffic(0, 7, 4, 13);
+    #(3000);
     lossable_now = 1;
     foreach (hits[key])
       hits[key].lossable = 1;
@@ -369,14 +447,24 @@ module ewa_top_tb;
     if (data !== 16'h0000)
       fail($sformatf("ID reads %04h during the reset, expected 0", data));
     out_expect_idle = 0;
-    @(posedge sys_clk);
-    #3.1;
-    rst_n = 1'b1;
+
+    // read request in the first cycle after the sys_clk resets leave reset, three edges after release
+    edge_zero = last_sys_rise + 50 * period_ns;
+    read_at = edge_zero + 3 * period_ns + 4.0 - 15 * u_spi.half_ns;
+    fork
+      begin
+        #(edge_zero + 3.1 - $realtime);
+        rst_n = 1'b1;
+      end
+    join_none
+    #(read_at - $realtime);
+    $display("bench: rst_n rises at %0.1f ns, read request at %0.1f ns", edge_zero + 3.1, read_at + 15 * u_spi.half_ns);
+    u_spi.transfer(1'b0, CLOSE_AGE, 16'h0000, status, data);
     reset_active = 0;
-    expect_reset_seen = 1;
-    reg_read(CLOSE_AGE, data);
-    if (data !== 16'd61)
-      fail($sformatf("CLOSE_AGE reads %0d after the reset, expected 61 (the write during reset must be lost)", data));
+    expect_reset_seen = 0;
+    if (data !== 16'(CLOSE_AGE_RESET))
+      fail($sformatf("CLOSE_AGE reads %0d in the first access after the reset, expected %0d (the write during reset must be lost)",
+                     data, CLOSE_AGE_RESET));
     reg_write(LINK_ENABLE, 16'h00FF);
     reg_expect(ID, 16'hE3A1, 16'hFFFF);
 
@@ -392,7 +480,7 @@ module ewa_top_tb;
     #(6000);
     stop_traffic();
     drain(5000);
-    check_no_missing("after the reset");
+    check_no_missing("after the chip reset");
     finish_run("reset_sys");
   endtask
 
@@ -568,7 +656,7 @@ module ewa_top_tb;
     int oldest_received;
     int missing;
     int seq_first[6];
-    int threshold_61;
+    int threshold_default;
     int threshold_40;
     int threshold_early;
     real positions[$];
@@ -577,7 +665,7 @@ module ewa_top_tb;
     start_chip();
     learn_offset(0, 7);
 
-    // late sweep at the default close age, ages 51 down to 38 at the pins
+    // late sweep at the default close age, ages 64 down to 51 at the pins
     seq_first[1] = link_seq[2];
     sweep(2, 64, 1);
     // early sweep, ages at the pins from 1 to -12
@@ -614,7 +702,7 @@ module ewa_top_tb;
     drain(4000);
     reg_read(LATE + 7'd1, data);
     late_after = data;
-    reg_write(CLOSE_AGE, 16'd61);
+    reg_write(CLOSE_AGE, 16'(CLOSE_AGE_RESET));
 
     // sweep hits are named by age through their sequence number
     foreach (hits[key]) begin
@@ -625,16 +713,18 @@ module ewa_top_tb;
     end
 
     sweep_result(1, youngest_missing, oldest_missing, youngest_received, oldest_received, missing);
-    threshold_61 = 64 - missing + 1;
-    $display("bench: close age 61: ages at the pins %0d and older late, %0d and younger kept, LATE[1] %0d",
-             youngest_missing, oldest_received, late_before);
+    threshold_default = 64 - missing + 1;
+    $display("bench: close age %0d: ages at the pins %0d and older late, %0d and younger kept, LATE[1] %0d",
+             CLOSE_AGE_RESET, youngest_missing, oldest_received, late_before);
     if (missing != late_before)
-      fail($sformatf("close age 61: %0d sweep hits missing, LATE[1] counted %0d", missing, late_before));
+      fail($sformatf("close age %0d: %0d sweep hits missing, LATE[1] counted %0d", CLOSE_AGE_RESET, missing,
+                     late_before));
     if (missing == 0 || missing == 14)
-      fail($sformatf("close age 61: %0d of 14 sweep hits late, the threshold is outside the sweep", missing));
+      fail($sformatf("close age %0d: %0d of 14 sweep hits late, the threshold is outside the sweep", CLOSE_AGE_RESET,
+                     missing));
     else if (oldest_received > youngest_missing + 1)
-      fail($sformatf("close age 61: a hit of age %0d arrived while one of age %0d was late", oldest_received,
-                     youngest_missing));
+      fail($sformatf("close age %0d: a hit of age %0d arrived while one of age %0d was late", CLOSE_AGE_RESET,
+                     oldest_received, youngest_missing));
 
     sweep_result(5, youngest_missing, oldest_missing, youngest_received, oldest_received, missing);
     threshold_40 = 43 - missing + 1;
@@ -647,9 +737,10 @@ module ewa_top_tb;
     else if (oldest_received > youngest_missing + 1)
       fail($sformatf("close age 40: a hit of age %0d arrived while one of age %0d was late", oldest_received,
                      youngest_missing));
-    else if (threshold_61 - threshold_40 < 20 || threshold_61 - threshold_40 > 22)
-      fail($sformatf("late threshold moved by %0d buckets when CLOSE_AGE went from 61 to 40",
-                     threshold_61 - threshold_40));
+    else if (threshold_default - threshold_40 < CLOSE_AGE_RESET - 41 ||
+             threshold_default - threshold_40 > CLOSE_AGE_RESET - 39)
+      fail($sformatf("late threshold moved by %0d buckets when CLOSE_AGE went from %0d to 40",
+                     threshold_default - threshold_40, CLOSE_AGE_RESET));
 
     sweep_result(2, youngest_missing, oldest_missing, youngest_received, oldest_received, missing);
     threshold_early = -12 + missing - 1;
@@ -660,9 +751,10 @@ module ewa_top_tb;
     else if (youngest_received < oldest_missing - 1)
       fail($sformatf("lead: a hit of age %0d arrived while one of age %0d was early", youngest_received,
                      oldest_missing));
-    else if (threshold_61 - threshold_early < 63 || threshold_61 - threshold_early > 65)
-      fail($sformatf("accepted range spans %0d ages, expected 63 (lead 2, close age 61)",
-                     threshold_61 - threshold_early - 1));
+    else if (threshold_default - threshold_early < CLOSE_AGE_RESET + 2 ||
+             threshold_default - threshold_early > CLOSE_AGE_RESET + 4)
+      fail($sformatf("accepted range spans %0d ages, expected %0d (lead 2, close age %0d)",
+                     threshold_default - threshold_early - 1, CLOSE_AGE_RESET + 2, CLOSE_AGE_RESET));
     missing += missing_with_tag(3);
     if (missing != early_count)
       fail($sformatf("%0d early or distant hits missing, EARLY[2] and LATE[2] counted %0d", missing, early_count));
@@ -705,6 +797,8 @@ module ewa_top_tb;
   task automatic run_out_stall();
     int total;
     int missing;
+    int windows_at_restart;
+    int hits_at_restart;
     logic [15:0] data;
     start_chip();
     check_pos_from_ns = $realtime + 2000.0;
@@ -712,6 +806,10 @@ module ewa_top_tb;
     #(2000);
     u_out_clock.stopped = 1;
     #(28000);
+    if (drop_records != 0)
+      fail("a drop record came out while out_clk was stopped");
+    windows_at_restart = windows_started;
+    hits_at_restart = received_hits;
     u_out_clock.stopped = 0;
     #(2000);
     stop_traffic();
@@ -721,6 +819,14 @@ module ewa_top_tb;
     $display("bench: %0d hits dropped in %0d drop records, DROPPED_HITS %0d", dropped_in_records, drop_records, data);
     if (drop_records == 0)
       fail("no drop record after the output stopped for 28 us at full rate");
+
+    // the 64 boundary entries fill before any window is dropped
+    $display("bench: %0d windows of %0d hits came out after the restart ahead of the first drop record",
+             windows_before_drop - windows_at_restart, hits_before_drop - hits_at_restart);
+    $display("FIGURE stall_kept_hits %0d", hits_before_drop - hits_at_restart);
+    if (drop_records != 0 && windows_before_drop - windows_at_restart < 63)
+      fail($sformatf("only %0d windows came out after the restart before the first drop record, the boundary FIFO holds 64",
+                     windows_before_drop - windows_at_restart));
     if (data != dropped_in_records)
       fail($sformatf("DROPPED_HITS reads %0d, drop records count %0d", data, dropped_in_records));
     if (missing != dropped_in_records)
@@ -789,17 +895,35 @@ module ewa_top_tb;
     u_rf.step_ns = 0.28 * rf_period_ns;
     #(6000);
 
-    // rf_ref lost, the rate holds
+    // rf_ref lost, the rate and phase error hold and the lock clears
     stop_traffic();
     drain(4000);
     u_rf.stopped = 1;
     #(500);
     reg_read(RATE_LO, low);
     held = low;
+    reg_read(PHASE_ERROR, error);
     #(1000);
     reg_read(RATE_LO, low);
     if (low != held)
       fail($sformatf("RATE_LO moved from %04h to %04h with no rf_ref", held, low));
+    reg_read(PHASE_ERROR, high);
+    if (high != error)
+      fail($sformatf("PHASE_ERROR moved from %04h to %04h with no rf_ref", error, high));
+    reg_read(LOOP_STATUS, status);
+    if (status[0])
+      fail("LOOP_STATUS still shows the loop locked with no rf_ref for over 1 us");
+
+    // rf_ref back in phase, locked again after 16 good stamps
+    u_rf.stopped = 0;
+    locked_at = -1.0;
+    for (int i = 0; i < 4 && locked_at < 0; i++) begin
+      reg_read(LOOP_STATUS, status);
+      if (status[0])
+        locked_at = $realtime;
+    end
+    if (locked_at < 0)
+      fail("LOOP_STATUS did not show the loop locked again after rf_ref returned");
     check_no_missing("loop");
     finish_run("loop");
   endtask
@@ -816,14 +940,14 @@ module ewa_top_tb;
     reg_expect(CONTROL, 16'h0001, 16'hFFFF);
     reg_expect(LINK_ENABLE, 16'h00FF, 16'hFFFF);
     reg_expect(SOFT_RESET, 16'h0000, 16'hFFFF);
-    reg_expect(CLOSE_AGE, 16'd61, 16'hFFFF);
+    reg_expect(CLOSE_AGE, 16'(CLOSE_AGE_RESET), 16'hFFFF);
     reg_expect(IDLE_HOLD, 16'd64, 16'hFFFF);
     u_spi.half_ns = 25.0;
     reg_expect(RATE_NOMINAL_HI, 16'h0057, 16'hFFFF);
-    reg_expect(RATE_NOMINAL_LO, 16'h133D, 16'hFFFF);
+    reg_expect(RATE_NOMINAL_LO, 16'h1328, 16'hFFFF);
     reg_expect(LOOP_GAIN, 16'h0A04, 16'hFFFF);
     reg_expect(PHASE_OFFSET_HI, 16'h00D9, 16'hFFFF);
-    reg_expect(PHASE_OFFSET_LO, 16'hB018, 16'hFFFF);
+    reg_expect(PHASE_OFFSET_LO, 16'hAFE4, 16'hFFFF);
     for (int i = 0; i < 8; i++) begin
       reg_expect(CRC_ERRORS + 7'(i), 16'h0000, 16'hFFFF);
       reg_expect(FRAMES + 7'(i), 16'h0000, 16'hFFFF);
@@ -839,6 +963,8 @@ module ewa_top_tb;
     reg_read(RATE_LO, data);
     reg_read(PHASE_ERROR, data);
     reg_read(LOOP_STATUS, data);
+    if (data[7:1] != 0)
+      fail($sformatf("LOOP_STATUS reads %04h, bits 7:1 are unused", data));
 
     // writable fields, unused bits read 0
     reg_write(CONTROL, 16'hFFFE);
@@ -848,7 +974,7 @@ module ewa_top_tb;
     reg_expect(LINK_ENABLE, 16'h005A, 16'hFFFF);
     reg_write(LINK_ENABLE, 16'h00FF);
     reg_write(SOFT_RESET, 16'hFF55);
-    reg_expect(SOFT_RESET, 16'h0155, 16'hFFFF);
+    reg_expect(SOFT_RESET, 16'h0355, 16'hFFFF);
     reg_write(SOFT_RESET, 16'h0000);
     reg_write(CLOSE_AGE, 16'hFFA5);
     reg_expect(CLOSE_AGE, 16'h0025, 16'hFFFF);
@@ -894,7 +1020,7 @@ module ewa_top_tb;
     reg_write(CLOSE_AGE, 16'd50);
     reg_expect(CLOSE_AGE, 16'd50, 16'hFFFF);
     reg_expect(LINK_ENABLE, 16'h00FF, 16'hFFFF);
-    reg_expect(RATE_NOMINAL_LO, 16'h133D, 16'hFFFF);
+    reg_expect(RATE_NOMINAL_LO, 16'h1328, 16'hFFFF);
     reg_expect(CONTROL, 16'h0001, 16'hFFFF);
     finish_run("registers");
   endtask
@@ -1012,7 +1138,70 @@ module ewa_top_tb;
     read_sum(OVERFLOW, 4, total);
     if (total != 0)
       fail($sformatf("OVERFLOW counters add to %0d, no bin held more than 8 hits", total));
+    credit_burst();
     finish_run("burst");
+  endtask
+
+  // fourteen one-hit windows of partition 0 fall due behind 77 hits of older buckets, so its walker
+  // runs out of credit. Once the arbiter takes its eight queued windows a cycle each, the walker has
+  // to step over empty buckets to its next windows, and only partition 0's closed bucket keeps
+  // partition 1's windows of the same buckets waiting.
+  task automatic credit_burst();
+    real first_bucket[LINKS];
+    real lowest;
+    real positions[$];
+    real age;
+    int base;
+    int total;
+    int bucket;
+    logic [15:0] data;
+    #(500);
+    for (int link = 0; link < LINKS; link++) begin
+      if (link_words[link].size() != 0)
+        fail($sformatf("link %0d still has frames queued before the credit burst", link));
+      first_bucket[link] = nco_at(arrival(link, 0));
+    end
+    lowest = first_bucket[0];
+    foreach (first_bucket[link])
+      if (first_bucket[link] < lowest)
+        lowest = first_bucket[link];
+    base = int'($floor(lowest)) + 3;
+    if (int'($floor(first_bucket[0])) + 1 < base)
+      base = int'($floor(first_bucket[0])) + 1;
+
+    for (int link = 0; link < LINKS; link++) begin
+      if (link == 1)
+        continue;
+      positions.delete();
+      for (int k = 0; k < 14; k++) begin
+        case (link)
+          0: bucket = k < 9 ? base + 1 + k : base + 12 + 3 * (k - 9);
+          3: bucket = k < 7 ? base - 1 : base + 12 + (k - 7) + (k - 7) / 2;
+          default: bucket = base - 3 + 2 * (link % 2) + k / 7;
+        endcase
+        positions.push_back(bucket + 0.1 + 0.05 * k + 0.02 * link);
+        age = nco_at(arrival(link, k)) - positions[k];
+        if (age < -2.0 || age > 50.0)
+          fail($sformatf("credit burst: link %0d hit %0d would reach the pins %0.1f buckets old", link, k, age));
+      end
+      frame_at(link, positions, 0, 5);
+    end
+
+    // the backlog is built on purpose, so its hits wait about 30 buckets more than usual
+    latency_limit_ns = 4000.0;
+    drain(6000);
+    check_no_missing("credit burst");
+    read_sum(LATE, 4, total);
+    if (total != 0)
+      fail($sformatf("LATE counters add to %0d after the credit burst", total));
+    read_sum(EARLY, 4, total);
+    if (total != 0)
+      fail($sformatf("EARLY counters add to %0d after the credit burst", total));
+    reg_read(DROPPED_HITS, data);
+    if (data != 0 || drop_records != 0)
+      fail($sformatf("DROPPED_HITS %0d and %0d drop records after the credit burst", data, drop_records));
+    $display("bench: credit burst of %0d hits from bucket %04h, worst hit to output %0.0f ns",
+             14 * (LINKS - 1), base & 16'hFFFF, worst_latency_ns);
   endtask
 
   // watchdog and run selection

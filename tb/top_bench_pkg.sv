@@ -203,6 +203,7 @@ package top_bench_pkg;
   bit marker_restart;
   int marker_bucket;
   bit marker_pending;
+  bit marker_required = 1;
   bit window_valid;
   bit window_recorded;
   int window_bucket;
@@ -215,6 +216,9 @@ package top_bench_pkg;
   int crc_flag_records;
   int overflow_records;
   int out_words;
+  int windows_started;
+  int windows_before_drop = -1;
+  int hits_before_drop = -1;
   real latency_limit_ns;
   real worst_latency_ns;
 
@@ -231,6 +235,7 @@ package top_bench_pkg;
   function automatic void restart_stream();
     marker_valid = 0;
     marker_restart = 1;
+    marker_required = 1;
     window_valid = 0;
   endfunction
 
@@ -242,6 +247,7 @@ package top_bench_pkg;
     marker_bucket = bucket;
     marker_valid = 1;
     marker_restart = 0;
+    marker_required = 0;
     marker_pending = 1;
   endfunction
 
@@ -329,6 +335,7 @@ package top_bench_pkg;
         fail($sformatf("window bucket %04h partition %0d after bucket %04h partition %0d",
                        bucket, partition, window_bucket, window_partition));
       window_valid = 1;
+      windows_started++;
       window_recorded = 0;
       window_bucket = bucket;
       window_partition = partition;
@@ -391,6 +398,10 @@ package top_bench_pkg;
   endfunction
 
   function automatic void on_drop_record(logic [31:0] word);
+    if (drop_records == 0) begin
+      windows_before_drop = windows_started;
+      hits_before_drop = received_hits;
+    end
     drop_records++;
     dropped_in_records += word[27:16];
     if (word[27:16] == 0)
@@ -406,6 +417,8 @@ package top_bench_pkg;
       fail($sformatf("output word %08h while the output domain is held in reset", word));
       return;
     end
+    if (marker_required && word != OUT_IDLE && word[31:28] != 4'b1001)
+      fail($sformatf("first word %08h after a reset is not a bucket marker", word));
     if (!word[31]) begin
       on_hit(word, now);
       return;

@@ -5,6 +5,9 @@ import os
 import random
 import sys
 
+# the cases place hits by age around this close age; the rules do not depend on its value
+CASE_CLOSE_AGE = 61
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 import ewa_ref as ref  # noqa: E402
@@ -35,7 +38,7 @@ class CaseError(Exception):
 
 
 class Case:
-    def __init__(self, name, seed, mapping, close_age=ref.CLOSE_AGE_DEFAULT):
+    def __init__(self, name, seed, mapping, close_age=CASE_CLOSE_AGE):
         self.name = name
         self.random = random.Random(seed)
         self.records = []
@@ -446,7 +449,7 @@ def case_close_age_run():
 
     # close and accept in the same cycle, as the mapping advances
     mapping = ref.Mapping(0x2000 << 24, 0x0100, ref.RATE_NOMINAL)
-    case.reset(ref.CLOSE_AGE_DEFAULT, mapping)
+    case.reset(CASE_CLOSE_AGE, mapping)
     start = case.cycle
     buckets = []
     for group, lead in enumerate((4, 8, 12, 16, 22, 30)):
@@ -470,11 +473,11 @@ def case_close_age_run():
 
 
 def case_crc():
-    close_age = ref.CLOSE_AGE_DEFAULT
+    close_age = CASE_CLOSE_AGE
 
     # one failed frame over windows that close before its status and windows still open
     mapping = ref.Mapping(0x4000 << 24 | 0x123456, 0x0200, ref.RATE_NOMINAL)
-    case = Case("crc", 37, mapping)
+    case = Case("crc", 37, mapping, close_age)
     ages = [close_age - 1, close_age - 2, 10, 10, 0, 25]
     hits = [case.hit(case.stamp(mapping, age, 0.5)) for age in ages]
     status = case.frame(0, hits, gap=2, status_delay=LATENCY_MAX + 40)
@@ -565,7 +568,7 @@ def case_reuse():
         case.cycle = case.frame(0, hits, gap=1) + 2
     case.wait(LATENCY_MAX)
     oldest = (mapping.bucket - ages[0]) & 0xFFFF
-    step = ref.CLOSE_AGE_DEFAULT - min(ages)
+    step = CASE_CLOSE_AGE - min(ages)
     mapping = ref.Mapping(mapping.phase + (step << 24), mapping.time, mapping.rate)
     case.set_map(mapping)
     case.wait(80)
@@ -717,7 +720,7 @@ def case_mask():
         # the other link fills every entry the failed frame did not write
         taken = {(first.bucket - age) % ref.DIR_DEPTH for age in ages}
         fill = [age - 64 + advance for age in old_ages]
-        fill += [age for age in range(-ref.LEAD, ref.CLOSE_AGE_DEFAULT)
+        fill += [age for age in range(-ref.LEAD, CASE_CLOSE_AGE)
                  if (mapping.bucket - age) % ref.DIR_DEPTH not in taken]
         case.random.shuffle(fill)
         send_hits(case, other, [case.hit(case.stamp(mapping, age, 0.2 + 0.6 * case.random.random())) for age in fill])
@@ -781,7 +784,7 @@ def case_gating():
     mapping = ref.Mapping(0x0A00 << 24 | 0x700000, 0x0333, ref.RATE_NOMINAL)
     case = Case("gating", 83, mapping)
     for hold in (0, 1, 5):
-        case.reset(ref.CLOSE_AGE_DEFAULT, mapping, gate_enable=1, idle_hold=hold)
+        case.reset(CASE_CLOSE_AGE, mapping, gate_enable=1, idle_hold=hold)
         for number in range(6):
             case.wait(case.random.randrange(150, 400))
             links = [(0,), (1,), (0, 1)][number % 3]
