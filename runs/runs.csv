@@ -3,3 +3,4 @@ ewa_part_01,ewa_part,2026-12-21,ef1d43a,global route,0.433,0.000,0.099,959,,3117
 ewa_part_02,ewa_part,2026-12-21,ef1d43a,global route,0.909,0.000,0.100,2,,310157,record 01 fix: MACRO_PLACE_HALO 0 0
 ewa_part_03,ewa_part,2026-12-21,3b1b18e,GDS and views,0.903,0.000,0.056,3,0,310201,record 02: reserve on rows only; detailed route clean; flow's own extraction
 ewa_part_04,ewa_part,2026-12-21,2a0c584,sign-off,0.907,0.000,0.058,3,0,311142,record 03: scan_en nets renamed; SIGNOFF FAIL on record only
+ewa_part_05,ewa_part,2026-12-21,6d44b86,sign-off,0.826,0.000,0.063,3,0,314013,record 04: core sized with scan and tie cells (53.3%); SIGNOFF PASS
