@@ -286,19 +286,25 @@ for chain in range(2):
 check(chained == flops, f"{len(chained)} of {len(flops)} scan flops on a chain")
 check(len(lengths) == 2 and max(lengths) - min(lengths) <= max(1, max(lengths) // 100), f"chains balanced: {lengths}")
 
-# scan_en reaches every scan enable through a tree of fan-out 8 at most
-reached, widest = 0, 0
-pending = [port_net.get("scan_en")]
+# scan_en reaches every scan enable through a tree of fan-out 8 at most; timing repair may
+# turn a buffer of the tree into a pair of inverters
+reached, widest, inverted = 0, 0, 0
+pending = [(port_net.get("scan_en"), False)]
 while pending:
-    net = pending.pop()
+    net, inverting = pending.pop()
     sinks = loads.get(net, [])
     widest = max(widest, len(sinks))
     for inst, pin in sinks:
-        if pin == "SCE":
+        if pin == "SCE" and inverting:
+            inverted += 1
+        elif pin == "SCE":
             reached += 1
         elif is_buffer(inst):
-            pending.append(net_of.get((inst, "X")))
-check(reached == len(flops) and widest <= 8, f"scan_en reaches {reached} of {len(flops)} scan enables, widest net {widest}")
+            pending.append((net_of.get((inst, "X")), inverting))
+        elif is_inverter(inst):
+            pending.append((net_of.get((inst, "Y")), not inverting))
+check(reached == len(flops) and inverted == 0 and widest <= 8,
+      f"scan_en reaches {reached} of {len(flops)} scan enables ({inverted} inverted), widest net {widest}")
 
 print(f"fpcheck: {len(failures)} failures")
 sys.exit(1 if failures else 0)
