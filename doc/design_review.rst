@@ -75,7 +75,7 @@ for none, and the test or run that covers it. Bench runs are named by level
        stall) held an entry for tens of microseconds. A stopped out_clk
        stalled the merge and then every partition.
      - major
-     - Hits outside the range from minus 2 to the close age are dropped and
+     - Hits outside the range from minus 1 to the close age are dropped and
        counted. Entries carry their bucket tag. The arbiter drops what does
        not fit in the bucket buffer and reports it.
      - ``ewa_top`` out_stall, ``ewa_part`` close_age
@@ -103,7 +103,7 @@ for none, and the test or run that covers it. Bench runs are named by level
        latency, so hits on an empty chip were dropped as late.
      - major
      - Lateness budget derived in the specification and a higher default
-       close age, since raised to 64 (S1).
+       close age, since raised to 63 (S1).
      - ``ewa_top`` lateness
    * - R12
      - The input pad's rise and fall delays differ by about 0.55 ns at slow,
@@ -126,7 +126,8 @@ for none, and the test or run that covers it. Bench runs are named by level
        so they were dropped as late.
      - major
      - Lateness budget for every hit of a full frame. ``DIR_DEPTH`` 64, close
-       age 64, which accepts every hit of eight full links in the workload run.
+       age 63 with a lead of 1, which accepts every hit of eight full links in
+       the workload run.
      - ``ewa_top`` lateness, ``ewa_part`` close_age, reuse
    * - S2
      - Eight full links need 87.5 Mwords/s of hits, and one framing word for

@@ -604,8 +604,8 @@ Registers are 16 bits. Unused bits read 0.
    * - 0x04
      - CLOSE_AGE
      - RW
-     - 0x0040
-     - [6:0] close age in buckets, 8 to 63
+     - 0x003F
+     - [6:0] close age in buckets; a value below 8 in these bits stores 8 and above 63 stores 63
    * - 0x05
      - IDLE_HOLD
      - RW
@@ -717,8 +717,8 @@ MERGE_HITS / (MERGE_BUSY x 8.5 ns), 117.6 hits/us when the merge has no bubble.
 
 A 32-bit counter is read in two transfers, and it is not held between them.
 Setting ``CONTROL[1]`` first gives a consistent pair. Writing ``CONTROL[2]``
-clears the counters whether or not they are frozen. A close age outside 8 to
-63 is stored as written and must not be written, and ``CLOSE_AGE`` and the
+clears the counters whether or not they are frozen. A close age written
+outside 8 to 63 is held to that range, and ``CLOSE_AGE`` and the
 loop registers must be changed only while no link is enabled and the windows
 have drained.
 

@@ -106,10 +106,10 @@ open, closed or merging.
      - 8
      - bin size (512 / 64)
    * - ``CLOSE_AGE_DEFAULT``
-     - 64
+     - 63
      - reset value of the close age in buckets
    * - ``LEAD``
-     - 2
+     - 1
      - a hit may be at most this many buckets ahead of the current bucket
    * - ``ANN_DELAY``
      - 3
@@ -209,25 +209,27 @@ leaves as the first hit of the next one.
      - 63.3 buckets
 
 The current bucket comes from the strobed snapshot and lags the NCO by 3 to 6
-cycles (at least 25.5 ns), so the age seen at the write stage is at most 62.3
-buckets before rounding, and ages are integers, so ages up to 63 occur. A hit
-is late at an age equal to the close age, which gives the default close age
-of 64, the deepest that a directory of 64 entries allows. The bench's
-workload run sends every hit of eight full links and loses none at this
-setting; at 62 it lost 2 hits of about 1,450 and at 61 it lost 35. The margin
-left for the front end's own latency beyond the frame wait is about 17 ns,
-and a front end that adds more loses its oldest hits as late (counted). The
-figures hold at the nominal rf_ref of 40 MHz.
+cycles (at least 25.5 ns), which lowers the age seen at the write stage. The
+bench measures where the late cut falls at the pins: with a close age of 62
+it falls at about 57.6 buckets (1,440 ns), which is exactly the worst pin age
+of a full link, and the workload run lost 2 hits of about 1,450; at 61 it lost
+35. A hit is late at an age equal to the close age, so the default close age
+is 63, which moves the cut to about 1,465 ns at the pins and leaves about
+25 ns for the front end's own latency beyond the frame wait. A front end that
+adds more loses its oldest hits as late (counted). The figures hold at the
+nominal rf_ref of 40 MHz.
 
-Accepted ages run from -2 to 63, which is 66 ages over 64 entries, so a hit
-of age -2 or -1 shares its entry with a window of age 62 or 63 and stalls the
-sorter until that window is merged. Real hits never come that early, since
-one word on the wire, the receiver and the partition pipeline take at least
-222 ns (nearly 9 buckets), so only a hit with a corrupt timestamp can stall
-the sorter this way. The arbiter takes bucket ``b`` once ``cur`` reaches
-``b + 64 + 3``, and the earliest real hit of bucket ``b + 64`` arrives when
-``cur`` is ``b + 72`` or later, so the merge of bucket ``b`` has about 5
-buckets (125 ns, 14 cycles) before its entry is wanted. A longer merge stalls
+The close age and the lead together must not exceed the directory depth,
+since every accepted age needs an entry of its own (the merge protocol model
+shows a hit inside the close age lost as late otherwise). With a close age of
+63 the lead is therefore 1, and accepted ages run from -1 to 62. Real hits
+never come early, since one word on the wire, the receiver and the partition
+pipeline take at least 222 ns (nearly 9 buckets), so the lead covers only the
+mapping's own rounding. The register holds ``CLOSE_AGE`` to 8 to 63 whatever
+is written. The arbiter takes bucket ``b`` once ``cur`` reaches
+``b + 63 + 3``, and the earliest real hit of bucket ``b + 64`` arrives when
+``cur`` is ``b + 72`` or later, so the merge of bucket ``b`` has about 6
+buckets (150 ns, 17 cycles) before its entry is wanted. A longer merge stalls
 the sorter until the entry is free, and the link buffers hold the waiting
 words. Each link buffer holds 512 words, about 41 us of link traffic or 32
 full frames.
@@ -247,8 +249,8 @@ its walker waits for credit, and then keeps ``ct`` from passing a bucket that
 the partition has not yet announced.
 
 A partition announces bucket ``b`` in the first mapping update with ``cur``
-at least ``b + 64``, and the first term reaches ``b`` in the first update with
-``cur`` at least ``b + 67``. The current bucket advances by 1 or 2 an update
+at least ``b + 63``, and the first term reaches ``b`` in the first update with
+``cur`` at least ``b + 66``. The current bucket advances by 1 or 2 an update
 (1.36 at the nominal rate), and never by 2 twice in a row while rf_ref stays
 below 44 MHz, so at least two updates, 8 cycles, lie between the two. They
 cover the walker's catch-up and the relay and input registers of the
@@ -811,7 +813,7 @@ Budgets
      - 90 Mwords/s of 100
      - Output bandwidth
    * - Hit lateness
-     - 1582 ns against a close age of 64 buckets (1600 ns)
+     - 1440 ns at the pins against a cut at about 1465 ns (close age 63)
      - Lateness budget
    * - Merge room before reuse
      - about 8 buckets (200 ns)

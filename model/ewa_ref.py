@@ -8,8 +8,8 @@ from dataclasses import dataclass, field
 
 DIR_DEPTH = 64
 BIN_WORDS = 8
-CLOSE_AGE_DEFAULT = 64
-LEAD = 2
+CLOSE_AGE_DEFAULT = 63
+LEAD = 1
 ANN_DELAY = 3
 MAP_STROBE_PERIOD = 4
 RATE_NOMINAL = 0x571328

@@ -70,6 +70,11 @@ module regfile #(
   assign counter_clear = write_control & request_data[2];
   assign count_enable = ~counter_freeze & ~counter_clear;
 
+  // close age held to 8..63, so that with the lead of 1 every accepted age has an entry of its own
+  logic [6:0] close_age_written;
+
+  assign close_age_written = (request_data[6:0] > 7'd63) ? 7'd63 : (request_data[6:0] < 7'd8) ? 7'd8 : request_data[6:0];
+
   always_ff @(posedge sys_clk) begin
     if (!rst_n) begin
       cfg_gate_enable <= 1'b1;
@@ -90,7 +95,7 @@ module regfile #(
         end
         7'h02: cfg_link_enable <= request_data[LINKS-1:0];
         7'h03: cfg_soft_reset <= request_data[LINKS+1:0];
-        7'h04: cfg_close_age <= request_data[6:0];
+        7'h04: cfg_close_age <= close_age_written;
         7'h05: cfg_idle_hold <= request_data[7:0];
         7'h06: cfg_rate_nominal[23:16] <= request_data[7:0];
         7'h07: cfg_rate_nominal[15:0] <= request_data;

@@ -217,7 +217,7 @@ module window_sorter
   // a hit is late at the close age or once the walker has passed its bucket
   assign age = cur - w_bucket;
   assign ahead = w_bucket - next_close;
-  assign is_early = age[15] && (age < 16'hFFFE);
+  assign is_early = age[15] && (age < BUCKET_BITS'(65536 - LEAD));
   assign is_late = !is_early && ((!age[15] && (age[14:0] >= {8'd0, close_age})) || ahead[15]);
 
   assign lookup_index = w_bucket[DIR_BITS-1:0];

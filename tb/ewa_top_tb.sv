@@ -30,7 +30,8 @@ module ewa_top_tb;
   localparam logic [6:0] MERGE_BUSY_LO = 7'h32;
   localparam logic [6:0] MERGE_BUSY_HI = 7'h33;
   localparam logic [6:0] DROPPED_HITS = 7'h34;
-  localparam int CLOSE_AGE_RESET = 64;
+  localparam int CLOSE_AGE_RESET = 63;
+  localparam int LEAD = 1;
 
   // pads
   logic        sys_clk;
@@ -751,10 +752,10 @@ module ewa_top_tb;
     else if (youngest_received < oldest_missing - 1)
       fail($sformatf("lead: a hit of age %0d arrived while one of age %0d was early", youngest_received,
                      oldest_missing));
-    else if (threshold_default - threshold_early < CLOSE_AGE_RESET + 2 ||
-             threshold_default - threshold_early > CLOSE_AGE_RESET + 4)
-      fail($sformatf("accepted range spans %0d ages, expected %0d (lead 2, close age %0d)",
-                     threshold_default - threshold_early - 1, CLOSE_AGE_RESET + 2, CLOSE_AGE_RESET));
+    else if (threshold_default - threshold_early < CLOSE_AGE_RESET + LEAD ||
+             threshold_default - threshold_early > CLOSE_AGE_RESET + LEAD + 2)
+      fail($sformatf("accepted range spans %0d ages, expected %0d (lead %0d, close age %0d)",
+                     threshold_default - threshold_early - 1, CLOSE_AGE_RESET + LEAD, LEAD, CLOSE_AGE_RESET));
     missing += missing_with_tag(3);
     if (missing != early_count)
       fail($sformatf("%0d early or distant hits missing, EARLY[2] and LATE[2] counted %0d", missing, early_count));

@@ -594,10 +594,10 @@ def case_reuse():
     case.hold(True)
     blocker = case.hit(case.stamp(mapping, 50, 0.5))
     case.cycle = case.frame(1, [blocker]) + LATENCY_MAX
-    mapping = ref.Mapping(mapping.phase + (12 << 24), mapping.time, mapping.rate)
+    mapping = ref.Mapping(mapping.phase + ((ref.DIR_DEPTH - ref.LEAD - 50) << 24), mapping.time, mapping.rate)
     case.set_map(mapping)
     case.wait(80)
-    case.cycle = case.frame(1, [case.hit(case.stamp(mapping, -2, 0.5))]) + 4
+    case.cycle = case.frame(1, [case.hit(case.stamp(mapping, -ref.LEAD, 0.5))]) + 4
     late = case.stamp(mapping, 100, 0.5)
     for number in range(36):
         hits = [case.hit(late) for _ in range(ref.MAX_FRAME_HITS)]

@@ -1,0 +1,493 @@
+-- every bucket is held as its age (current bucket less the bucket), and the
+-- directory is rotated as the current bucket advances, so that entry k holds
+-- the buckets whose age is k modulo DEPTH; the protocol compares buckets only
+-- by difference, so this loses nothing but the 16-bit wrap
+
+const
+  PARTS: 2;
+  DEPTH: 2;
+  BIN_WORDS: 2;
+  CLOSE_AGE: 1;
+  LEAD: 1;
+  ANN_DELAY: 2;
+
+  -- an announcement reaches the arbiter's queue before its age exceeds
+  -- CLOSE_AGE + ANN_LATENCY; the pipeline model checks the bound cycle by cycle
+  ANN_LATENCY: 1;
+
+  -- the merge is assumed never to fall further behind the closed-through
+  -- bucket than this; the pipeline model has no such assumption
+  MERGE_LAG: 1;
+
+  MAX_AGE: CLOSE_AGE + ANN_DELAY + MERGE_LAG;
+  BUFFER_WORDS: 3;
+  BOUNDARY_DEPTH: 2;
+  QUEUE_DEPTH: DEPTH;
+  GRANT_DEPTH: 1;
+
+  -- set to free an entry when its grant arrives instead of after its last read
+  FREE_AT_GRANT: false;
+
+  -- false checks that a framer which has stopped for good leads only to drops
+  OUTPUT_RUNS: true;
+
+type
+  part_t: 0..PARTS-1;
+  entry_t: 0..DEPTH-1;
+  age_t: -LEAD-1..MAX_AGE+1;
+  count_t: 0..BIN_WORDS;
+  word_t: 1..BIN_WORDS;
+  words_t: 0..BUFFER_WORDS;
+  entry_state_t: enum { FREE, OPEN, CLOSED, MERGING };
+  boundary_kind_t: enum { WINDOW, DROP };
+
+  directory_entry_t: record
+    state: entry_state_t;
+    tag: age_t;
+    count: count_t;
+    bin: array [word_t] of age_t;
+  end;
+
+  announcement_t: record
+    bucket: age_t;
+    count: word_t;
+  end;
+
+  partition_t: record
+    directory: array [entry_t] of directory_entry_t;
+    hit_valid: boolean;
+    hit_bucket: age_t;
+    next_close: age_t;
+    closed: array [0..QUEUE_DEPTH-1] of entry_t;
+    closed_count: 0..QUEUE_DEPTH;
+    grants: array [0..GRANT_DEPTH-1] of boolean;
+    grant_count: 0..GRANT_DEPTH;
+    read_active: boolean;
+    read_entry: entry_t;
+    read_word: word_t;
+    read_count: word_t;
+    announcements: array [0..QUEUE_DEPTH-1] of announcement_t;
+    announcement_count: 0..QUEUE_DEPTH;
+    arrived: 0..QUEUE_DEPTH;
+  end;
+
+  boundary_t: record
+    kind: boundary_kind_t;
+    count: word_t;
+  end;
+
+var
+  part: array [part_t] of partition_t;
+  busy: boolean;
+  busy_part: part_t;
+  busy_bucket: age_t;
+  busy_count: word_t;
+  busy_word: word_t;
+  written: words_t;
+  boundary: array [0..BOUNDARY_DEPTH-1] of boundary_t;
+  boundary_count: 0..BOUNDARY_DEPTH;
+  drop_pending: boolean;
+
+-- partition 1 has bins of one word, which keeps the state space small
+function bin_size(p: part_t): word_t;
+begin
+  if p = 0 then
+    return BIN_WORDS;
+  end;
+  return 1;
+end;
+
+function entry_of(age: age_t): entry_t;
+begin
+  return (age + 2 * DEPTH) % DEPTH;
+end;
+
+function older(a: age_t; p: part_t; b: age_t; q: part_t): boolean;
+begin
+  return a > b | (a = b & p < q);
+end;
+
+function sorter_can_write(p: part_t): boolean;
+var age: age_t;
+begin
+  if !part[p].hit_valid then
+    return false;
+  end;
+  age := part[p].hit_bucket;
+  if age >= CLOSE_AGE | age < -LEAD then
+    return true;
+  end;
+  alias entry: part[p].directory[entry_of(age)] do
+    assert entry.state != OPEN | entry.tag >= age "a hit finds its entry held by a younger window";
+    return entry.state = FREE | (entry.state = OPEN & entry.tag = age);
+  end;
+end;
+
+function eligible(p: part_t): boolean;
+begin
+  return part[p].arrived > 0
+       & part[p].announcements[0].bucket >= CLOSE_AGE + ANN_DELAY;
+end;
+
+function tick_allowed(): boolean;
+begin
+  for p: part_t do
+    if part[p].next_close >= CLOSE_AGE + ANN_LATENCY then
+      return false;
+    end;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i >= part[p].arrived & i < part[p].announcement_count then
+        if part[p].announcements[i].bucket >= CLOSE_AGE + ANN_LATENCY then
+          return false;
+        end;
+      end;
+    end;
+    for e: entry_t do
+      if part[p].directory[e].state != FREE & part[p].directory[e].tag >= MAX_AGE then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure grow(var age: age_t);
+begin
+  if !isundefined(age) then
+    if age <= MAX_AGE then
+      age := age + 1;
+    end;
+  end;
+end;
+
+procedure free_entry(p: part_t; e: entry_t);
+begin
+  assert part[p].directory[e].state = MERGING "entry free for an entry that is not merging";
+  part[p].directory[e].state := FREE;
+  undefine part[p].directory[e].tag;
+  part[p].directory[e].count := 0;
+  undefine part[p].directory[e].bin;
+end;
+
+procedure sorter_write(p: part_t);
+var age: age_t;
+begin
+  age := part[p].hit_bucket;
+  alias entry: part[p].directory[entry_of(age)] do
+    if age >= CLOSE_AGE | age < -LEAD then
+    elsif entry.state = FREE then
+      entry.state := OPEN;
+      entry.tag := age;
+      entry.count := 1;
+      entry.bin[1] := age;
+    elsif entry.count < bin_size(p) then
+      entry.count := entry.count + 1;
+      entry.bin[entry.count] := age;
+    end;
+  end;
+  part[p].hit_valid := false;
+  undefine part[p].hit_bucket;
+end;
+
+startstate
+begin
+  for p: part_t do
+    for e: entry_t do
+      part[p].directory[e].state := FREE;
+      undefine part[p].directory[e].tag;
+      part[p].directory[e].count := 0;
+      undefine part[p].directory[e].bin;
+    end;
+    part[p].hit_valid := false;
+    undefine part[p].hit_bucket;
+    part[p].next_close := CLOSE_AGE - 1;
+    undefine part[p].closed;
+    part[p].closed_count := 0;
+    undefine part[p].grants;
+    part[p].grant_count := 0;
+    part[p].read_active := false;
+    undefine part[p].read_entry;
+    undefine part[p].read_word;
+    undefine part[p].read_count;
+    undefine part[p].announcements;
+    part[p].announcement_count := 0;
+    part[p].arrived := 0;
+  end;
+  busy := false;
+  undefine busy_part;
+  undefine busy_bucket;
+  undefine busy_count;
+  undefine busy_word;
+  written := 0;
+  undefine boundary;
+  boundary_count := 0;
+  drop_pending := false;
+end;
+
+-- mapping
+
+rule "current bucket advances"
+  tick_allowed()
+==>
+var rotated: array [entry_t] of directory_entry_t;
+begin
+  for p: part_t do
+    alias q: part[p] do
+      rotated := q.directory;
+      for e: entry_t do
+        q.directory[e] := rotated[(e + DEPTH - 1) % DEPTH];
+      end;
+      for i: 0..QUEUE_DEPTH-1 do
+        if i < q.closed_count then
+          q.closed[i] := (q.closed[i] + 1) % DEPTH;
+        end;
+      end;
+      if q.read_active then
+        q.read_entry := (q.read_entry + 1) % DEPTH;
+      end;
+      for e: entry_t do
+        grow(q.directory[e].tag);
+        for w: word_t do
+          grow(q.directory[e].bin[w]);
+        end;
+      end;
+      grow(q.hit_bucket);
+      grow(q.next_close);
+      for i: 0..QUEUE_DEPTH-1 do
+        grow(q.announcements[i].bucket);
+      end;
+    end;
+  end;
+  grow(busy_bucket);
+end;
+
+-- partition side
+
+ruleset p: part_t; age: -LEAD-1..CLOSE_AGE do
+  rule "hit reaches the write stage"
+    !part[p].hit_valid
+  ==>
+  begin
+    part[p].hit_valid := true;
+    part[p].hit_bucket := age;
+    if sorter_can_write(p) then
+      sorter_write(p);
+    end;
+  end;
+end;
+
+ruleset p: part_t do
+  rule "sorter write after a stall"
+    sorter_can_write(p)
+  ==>
+  begin
+    sorter_write(p);
+  end;
+
+  rule "walker closes a bucket"
+    part[p].next_close >= CLOSE_AGE
+  ==>
+  var age: age_t;
+  begin
+    age := part[p].next_close;
+    alias entry: part[p].directory[entry_of(age)] do
+      if entry.state = OPEN & entry.tag = age then
+        entry.state := CLOSED;
+        assert part[p].closed_count < QUEUE_DEPTH "closed queue overflow";
+        part[p].closed[part[p].closed_count] := entry_of(age);
+        part[p].closed_count := part[p].closed_count + 1;
+        assert part[p].announcement_count < QUEUE_DEPTH "announcement queue overflow";
+        part[p].announcements[part[p].announcement_count].bucket := age;
+        part[p].announcements[part[p].announcement_count].count := entry.count;
+        part[p].announcement_count := part[p].announcement_count + 1;
+      end;
+    end;
+    part[p].next_close := age - 1;
+  end;
+
+  rule "announcement arrives"
+    part[p].arrived < part[p].announcement_count
+  ==>
+  begin
+    assert part[p].announcements[part[p].arrived].bucket < CLOSE_AGE + ANN_DELAY
+      "announcement arrives after the closed-through bucket passed it";
+    part[p].arrived := part[p].arrived + 1;
+  end;
+
+  rule "partition takes a grant"
+    part[p].grant_count > 0 & !part[p].read_active
+  ==>
+  var e: entry_t;
+      drop: boolean;
+  begin
+    assert part[p].closed_count > 0 "grant finds an empty closed queue";
+    drop := part[p].grants[0];
+    part[p].grant_count := part[p].grant_count - 1;
+    for i: 0..GRANT_DEPTH-1 do
+      if i < part[p].grant_count then
+        part[p].grants[i] := part[p].grants[i+1];
+      else
+        undefine part[p].grants[i];
+      end;
+    end;
+
+    e := part[p].closed[0];
+    part[p].closed_count := part[p].closed_count - 1;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < part[p].closed_count then
+        part[p].closed[i] := part[p].closed[i+1];
+      else
+        undefine part[p].closed[i];
+      end;
+    end;
+
+    assert part[p].directory[e].state = CLOSED "grant for an entry that is not closed";
+    part[p].directory[e].state := MERGING;
+    if drop then
+      free_entry(p, e);
+    else
+      part[p].read_active := true;
+      part[p].read_entry := e;
+      part[p].read_word := 1;
+      part[p].read_count := part[p].directory[e].count;
+      if FREE_AT_GRANT then
+        free_entry(p, e);
+      end;
+    end;
+  end;
+
+  rule "bin read and hit write"
+    part[p].read_active
+  ==>
+  var e: entry_t;
+      w: word_t;
+  begin
+    e := part[p].read_entry;
+    w := part[p].read_word;
+    assert busy & busy_part = p "hit without a grant";
+    assert !isundefined(part[p].directory[e].bin[w]) & part[p].directory[e].bin[w] = busy_bucket
+      "hit read from a freed or reused entry";
+    assert w = busy_word "hit out of order within its window";
+    assert written < BUFFER_WORDS "bucket buffer overflow";
+    written := written + 1;
+    if w = busy_count then
+      busy := false;
+      undefine busy_part;
+      undefine busy_bucket;
+      undefine busy_count;
+      undefine busy_word;
+    else
+      busy_word := busy_word + 1;
+    end;
+    if w = part[p].read_count then
+      part[p].read_active := false;
+      undefine part[p].read_entry;
+      undefine part[p].read_word;
+      undefine part[p].read_count;
+      if !FREE_AT_GRANT then
+        free_entry(p, e);
+      end;
+    else
+      part[p].read_word := w + 1;
+    end;
+  end;
+end;
+
+-- arbiter side
+
+ruleset p: part_t do
+  rule "arbiter grants"
+    !busy & eligible(p) & part[p].grant_count < GRANT_DEPTH
+    & forall q: part_t do
+        q = p | !eligible(q)
+        | older(part[p].announcements[0].bucket, p, part[q].announcements[0].bucket, q)
+      end
+  ==>
+  var a: announcement_t;
+      drop: boolean;
+  begin
+    a := part[p].announcements[0];
+    part[p].announcement_count := part[p].announcement_count - 1;
+    part[p].arrived := part[p].arrived - 1;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < part[p].announcement_count then
+        part[p].announcements[i] := part[p].announcements[i+1];
+      else
+        undefine part[p].announcements[i];
+      end;
+    end;
+
+    for q: part_t do
+      if part[q].announcement_count > 0 then
+        assert !older(part[q].announcements[0].bucket, q, a.bucket, p)
+          "grant passes an older announcement";
+      end;
+    end;
+
+    drop := BUFFER_WORDS - written < a.count | boundary_count = BOUNDARY_DEPTH;
+    assert part[p].grant_count < GRANT_DEPTH "grant channel overflow";
+    part[p].grants[part[p].grant_count] := drop;
+    part[p].grant_count := part[p].grant_count + 1;
+    if drop then
+      drop_pending := true;
+    else
+      busy := true;
+      busy_part := p;
+      busy_bucket := a.bucket;
+      busy_count := a.count;
+      busy_word := 1;
+      boundary[boundary_count].kind := WINDOW;
+      boundary[boundary_count].count := a.count;
+      boundary_count := boundary_count + 1;
+    end;
+  end;
+end;
+
+rule "drop record"
+  drop_pending & boundary_count < BOUNDARY_DEPTH
+==>
+begin
+  boundary[boundary_count].kind := DROP;
+  undefine boundary[boundary_count].count;
+  boundary_count := boundary_count + 1;
+  drop_pending := false;
+end;
+
+rule "framer sends an entry"
+  OUTPUT_RUNS & boundary_count > 0
+  & (boundary[0].kind = DROP | written >= boundary[0].count)
+==>
+begin
+  if boundary[0].kind = WINDOW then
+    written := written - boundary[0].count;
+  end;
+  boundary_count := boundary_count - 1;
+  for i: 0..BOUNDARY_DEPTH-1 do
+    if i < boundary_count then
+      boundary[i] := boundary[i+1];
+    else
+      undefine boundary[i];
+    end;
+  end;
+end;
+
+invariant "every open window is closed in time"
+  forall p: part_t do forall e: entry_t do
+    part[p].directory[e].state != OPEN
+    | (part[p].directory[e].tag < part[p].next_close + 1
+       & part[p].directory[e].tag <= CLOSE_AGE + ANN_LATENCY)
+  end end;
+
+invariant "live buckets stay inside the modelled range"
+  forall p: part_t do forall e: entry_t do
+    part[p].directory[e].state = FREE | part[p].directory[e].tag <= MAX_AGE
+  end end;
+
+-- quiescence can be reached from every state, with the output stopped too,
+-- so the current bucket keeps advancing and no hit or window waits forever
+liveness "merge drains and the current bucket advances"
+  tick_allowed() & !busy
+  & forall p: part_t do
+    !part[p].hit_valid & part[p].closed_count = 0 & part[p].announcement_count = 0
+    & part[p].grant_count = 0 & !part[p].read_active
+  end;

@@ -1,0 +1,458 @@
+-- one rule firing is one sys_clk cycle; every register is computed from the
+-- values of the previous cycle.  buckets are held as ages and the directory is
+-- rotated as the current bucket advances, as in the message model
+
+const
+  PARTS: 2;
+  DEPTH: 4;
+  BIN_WORDS: 2;
+  CLOSE_AGE: 1;
+  LEAD: 2;
+  ANN_DELAY: 3;
+  STROBE_PERIOD: 4;
+  QUEUE_DEPTH: 4;
+  BUFFER_WORDS: 3;
+  MAX_AGE: 15;
+
+type
+  part_t: 0..PARTS-1;
+  entry_t: 0..DEPTH-1;
+  age_t: -LEAD-1..MAX_AGE+2;
+  count_t: 0..BIN_WORDS;
+  word_t: 1..BIN_WORDS;
+  words_t: 0..BUFFER_WORDS;
+  entry_state_t: enum { FREE, OPEN, CLOSED, MERGING };
+
+  directory_entry_t: record
+    state: entry_state_t;
+    tag: age_t;
+    count: count_t;
+    bin: array [word_t] of age_t;
+  end;
+
+  announcement_t: record
+    valid: boolean;
+    bucket: age_t;
+    count: word_t;
+  end;
+
+  hit_t: record
+    valid: boolean;
+    bucket: age_t;
+    word: word_t;
+    last: boolean;
+  end;
+
+  grant_t: record
+    valid: boolean;
+    drop: boolean;
+  end;
+
+  partition_t: record
+    directory: array [entry_t] of directory_entry_t;
+    hit_valid: boolean;
+    hit_bucket: age_t;
+    next_close: age_t;
+    announcement: announcement_t;
+    closed: array [0..QUEUE_DEPTH-1] of entry_t;
+    closed_count: 0..QUEUE_DEPTH;
+    grant: grant_t;
+    read_active: boolean;
+    read_entry: entry_t;
+    read_word: word_t;
+    read_tag: age_t;
+    read_count: word_t;
+    merge_hit: hit_t;
+  end;
+
+  arbiter_queue_t: record
+    input: announcement_t;
+    items: array [0..QUEUE_DEPTH-1] of announcement_t;
+    count: 0..QUEUE_DEPTH;
+    grant: grant_t;
+  end;
+
+var
+  strobe: 0..STROBE_PERIOD-1;
+  part: array [part_t] of partition_t;
+  queue: array [part_t] of arbiter_queue_t;
+  slot_wait: 0..BIN_WORDS-1;
+  write_hit: hit_t;
+  write_part: part_t;
+  used: words_t;
+  written: words_t;
+  output_runs: boolean;
+
+function entry_of(age: age_t): entry_t;
+begin
+  return (age + 4 * DEPTH) % DEPTH;
+end;
+
+function bin_size(p: part_t): word_t;
+begin
+  if p = 0 then
+    return BIN_WORDS;
+  end;
+  return 1;
+end;
+
+function older(a: age_t; p: part_t; b: age_t; q: part_t): boolean;
+begin
+  return a > b | (a = b & p < q);
+end;
+
+procedure grow(var age: age_t; step: 0..2);
+begin
+  if !isundefined(age) then
+    assert age + step <= MAX_AGE + 2 "live bucket outside the modelled range";
+    age := age + step;
+  end;
+end;
+
+procedure clear_hit(var h: hit_t);
+begin
+  h.valid := false;
+  undefine h.bucket;
+  undefine h.word;
+  undefine h.last;
+end;
+
+procedure clear_announcement(var a: announcement_t);
+begin
+  a.valid := false;
+  undefine a.bucket;
+  undefine a.count;
+end;
+
+procedure clear_grant(var g: grant_t);
+begin
+  g.valid := false;
+  undefine g.drop;
+end;
+
+procedure free_entry(var entry: directory_entry_t);
+begin
+  entry.state := FREE;
+  undefine entry.tag;
+  entry.count := 0;
+  undefine entry.bin;
+end;
+
+-- a window not yet granted, at the partition or on its way to the arbiter
+function ungranted_older(a: age_t; p: part_t): boolean;
+begin
+  for q: part_t do
+    for e: entry_t do
+      if part[q].directory[e].state = OPEN then
+        if older(part[q].directory[e].tag, q, a, p) then
+          return true;
+        end;
+      end;
+    end;
+    if part[q].announcement.valid then
+      if older(part[q].announcement.bucket, q, a, p) then
+        return true;
+      end;
+    end;
+    if queue[q].input.valid then
+      if older(queue[q].input.bucket, q, a, p) then
+        return true;
+      end;
+    end;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < queue[q].count then
+        if older(queue[q].items[i].bucket, q, a, p) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- the framer either takes one word a cycle or has stopped for good
+ruleset runs: boolean do startstate
+begin
+  output_runs := runs;
+  strobe := 0;
+  for p: part_t do
+    for e: entry_t do
+      free_entry(part[p].directory[e]);
+    end;
+    part[p].hit_valid := false;
+    undefine part[p].hit_bucket;
+    part[p].next_close := CLOSE_AGE - 1;
+    clear_announcement(part[p].announcement);
+    undefine part[p].closed;
+    part[p].closed_count := 0;
+    clear_grant(part[p].grant);
+    part[p].read_active := false;
+    undefine part[p].read_entry;
+    undefine part[p].read_word;
+    undefine part[p].read_tag;
+    undefine part[p].read_count;
+    clear_hit(part[p].merge_hit);
+    clear_announcement(queue[p].input);
+    undefine queue[p].items;
+    queue[p].count := 0;
+    clear_grant(queue[p].grant);
+  end;
+  slot_wait := 0;
+  clear_hit(write_hit);
+  undefine write_part;
+  used := 0;
+  written := 0;
+end end;
+
+-- one new hit every other cycle at most, which keeps the input below the
+-- merge's rate as the links do; only ages inside the accepted range are
+-- offered (the message model covers late and early hits); a source of
+-- PARTS means no new hit
+ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE-1;
+        advance: 1..2 do
+  rule "cycle"
+    (strobe = 2 | advance = 1) & (source < PARTS | arrival = -LEAD)
+    & (source = PARTS | strobe % 2 = 1)
+  ==>
+  var grant_in: array [part_t] of grant_t;
+      announcement_in: array [part_t] of announcement_t;
+      hit_in: array [part_t] of hit_t;
+      chosen: part_t;
+      found: boolean;
+      head: announcement_t;
+      step: 0..2;
+      rotated: array [entry_t] of directory_entry_t;
+      e: entry_t;
+      w: word_t;
+      reading: boolean;
+      age: age_t;
+  begin
+    for p: part_t do
+      grant_in[p] := queue[p].grant;
+      announcement_in[p] := part[p].announcement;
+      hit_in[p] := part[p].merge_hit;
+    end;
+
+    -- bucket buffer write
+    if write_hit.valid then
+      assert written < BUFFER_WORDS "bucket buffer overflow";
+      written := written + 1;
+    end;
+    if output_runs & written > 0 then
+      written := written - 1;
+      used := used - 1;
+    end;
+
+    -- top input register of the hit stream
+    assert !(hit_in[0].valid & hit_in[1].valid) "hit streams collide";
+    clear_hit(write_hit);
+    undefine write_part;
+    for p: part_t do
+      if hit_in[p].valid then
+        write_hit := hit_in[p];
+        write_part := p;
+      end;
+    end;
+
+    -- grant decision
+    found := false;
+    for p: part_t do
+      clear_grant(queue[p].grant);
+      if queue[p].count > 0 then
+        if queue[p].items[0].bucket >= CLOSE_AGE + ANN_DELAY then
+          if !found then
+            found := true;
+            chosen := p;
+          elsif older(queue[p].items[0].bucket, p, queue[chosen].items[0].bucket, chosen) then
+            chosen := p;
+          end;
+        end;
+      end;
+    end;
+    if slot_wait > 0 then
+      slot_wait := slot_wait - 1;
+    elsif found then
+      head := queue[chosen].items[0];
+      queue[chosen].count := queue[chosen].count - 1;
+      for i: 0..QUEUE_DEPTH-1 do
+        if i < queue[chosen].count then
+          queue[chosen].items[i] := queue[chosen].items[i+1];
+        else
+          undefine queue[chosen].items[i];
+        end;
+      end;
+      assert !ungranted_older(head.bucket, chosen) "grant passes an older window";
+      queue[chosen].grant.valid := true;
+      if BUFFER_WORDS - used < head.count then
+        queue[chosen].grant.drop := true;
+      else
+        queue[chosen].grant.drop := false;
+        used := used + head.count;
+        slot_wait := head.count - 1;
+      end;
+    end;
+
+    -- announcement queues
+    for p: part_t do
+      if queue[p].input.valid then
+        assert queue[p].input.bucket < CLOSE_AGE + ANN_DELAY
+          "announcement arrives after the arbiter passed its bucket";
+        assert queue[p].count < QUEUE_DEPTH "announcement queue overflow";
+        queue[p].items[queue[p].count] := queue[p].input;
+        queue[p].count := queue[p].count + 1;
+      end;
+      queue[p].input := announcement_in[p];
+    end;
+
+    for p: part_t do
+      alias q: part[p] do
+
+        -- read-out
+        reading := false;
+        clear_hit(q.merge_hit);
+        if q.grant.valid then
+          assert q.closed_count > 0 "grant finds an empty closed queue";
+          assert !q.read_active "grant while the read-out is busy";
+          e := q.closed[0];
+          q.closed_count := q.closed_count - 1;
+          for i: 0..QUEUE_DEPTH-1 do
+            if i < q.closed_count then
+              q.closed[i] := q.closed[i+1];
+            else
+              undefine q.closed[i];
+            end;
+          end;
+          assert q.directory[e].state = CLOSED "grant for an entry that is not closed";
+          if q.grant.drop then
+            free_entry(q.directory[e]);
+          else
+            q.read_active := true;
+            q.read_entry := e;
+            q.read_word := 1;
+            q.read_tag := q.directory[e].tag;
+            q.read_count := q.directory[e].count;
+            q.directory[e].state := MERGING;
+          end;
+        end;
+        if q.read_active then
+          e := q.read_entry;
+          w := q.read_word;
+          reading := true;
+          assert q.directory[e].bin[w] = q.read_tag "hit read from a reused entry";
+          q.merge_hit.valid := true;
+          q.merge_hit.bucket := q.read_tag;
+          q.merge_hit.word := w;
+          q.merge_hit.last := w = q.read_count;
+          if w = q.read_count then
+            q.read_active := false;
+            undefine q.read_entry;
+            undefine q.read_word;
+            undefine q.read_tag;
+            undefine q.read_count;
+            free_entry(q.directory[e]);
+          else
+            q.read_word := w + 1;
+          end;
+        end;
+        q.grant := grant_in[p];
+
+        -- closing walker
+        clear_announcement(q.announcement);
+        if q.next_close >= CLOSE_AGE then
+          age := q.next_close;
+          e := entry_of(age);
+          if q.directory[e].state = OPEN & q.directory[e].tag = age then
+            q.directory[e].state := CLOSED;
+            assert q.closed_count < QUEUE_DEPTH "closed queue overflow";
+            q.closed[q.closed_count] := e;
+            q.closed_count := q.closed_count + 1;
+            q.announcement.valid := true;
+            q.announcement.bucket := age;
+            q.announcement.count := q.directory[e].count;
+          end;
+          q.next_close := age - 1;
+        end;
+
+        -- sorter write stage
+        if q.hit_valid & !reading then
+          age := q.hit_bucket;
+          e := entry_of(age);
+          if age >= CLOSE_AGE | age < -LEAD then
+            q.hit_valid := false;
+          elsif q.directory[e].state = FREE then
+            q.directory[e].state := OPEN;
+            q.directory[e].tag := age;
+            q.directory[e].count := 1;
+            q.directory[e].bin[1] := age;
+            q.hit_valid := false;
+          elsif q.directory[e].state = OPEN & q.directory[e].tag = age then
+            if q.directory[e].count < bin_size(p) then
+              q.directory[e].count := q.directory[e].count + 1;
+              q.directory[e].bin[q.directory[e].count] := age;
+            end;
+            q.hit_valid := false;
+          else
+            assert q.directory[e].state != OPEN | q.directory[e].tag > age
+              "a hit finds its entry held by a younger window";
+          end;
+          if !q.hit_valid then
+            undefine q.hit_bucket;
+          end;
+        end;
+      end;
+    end;
+
+    -- new hits from the link buffers
+    if source < PARTS then
+      if !part[source].hit_valid then
+        part[source].hit_valid := true;
+        part[source].hit_bucket := arrival;
+      end;
+    end;
+
+    -- mapping capture, two cycles after the strobe
+    if strobe = 2 then
+      step := advance;
+    else
+      step := 0;
+    end;
+    strobe := (strobe + 1) % STROBE_PERIOD;
+    if step > 0 then
+      for p: part_t do
+        alias q: part[p] do
+          rotated := q.directory;
+          for k: entry_t do
+            q.directory[k] := rotated[(k + 2 * DEPTH - step) % DEPTH];
+          end;
+          for i: 0..QUEUE_DEPTH-1 do
+            if i < q.closed_count then
+              q.closed[i] := (q.closed[i] + step) % DEPTH;
+            end;
+          end;
+          if q.read_active then
+            q.read_entry := (q.read_entry + step) % DEPTH;
+            grow(q.read_tag, step);
+          end;
+          for k: entry_t do
+            grow(q.directory[k].tag, step);
+            for v: word_t do
+              grow(q.directory[k].bin[v], step);
+            end;
+          end;
+          grow(q.hit_bucket, step);
+          grow(q.next_close, step);
+          grow(q.announcement.bucket, step);
+          grow(q.merge_hit.bucket, step);
+          grow(queue[p].input.bucket, step);
+          for i: 0..QUEUE_DEPTH-1 do
+            grow(queue[p].items[i].bucket, step);
+          end;
+        end;
+      end;
+      grow(write_hit.bucket, step);
+    end;
+  end;
+end;
+
+invariant "walker keeps up with the current bucket"
+  forall p: part_t do part[p].next_close <= CLOSE_AGE + 1 end;

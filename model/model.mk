@@ -1,0 +1,38 @@
+MODEL_DIR := $(BUILD)/model
+MODEL_RUMUR := rumur --threads 4 --deadlock-detection stuck
+MODEL_CC := gcc -O2 -mcx16
+MODEL_LIMIT := 300
+
+# $(1) run, $(2) model, $(3) sed script applied to the model's constants
+define model_build
+	sed -e '$(3)' $(ROOT)/model/$(2).m > $(MODEL_DIR)/$(1).m
+	$(MODEL_RUMUR) --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	$(MODEL_CC) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	cd $(MODEL_DIR) && (time timeout $(MODEL_LIMIT) ./$(1)) > $(1).log 2>&1 || true
+endef
+
+# a run that must pass
+define model_pass
+	$(call model_build,$(1),$(2),$(3))
+	grep -q 'No error found' $(MODEL_DIR)/$(1).log || { tail -40 $(MODEL_DIR)/$(1).log; false; }
+	grep -A2 'State Space Explored' $(MODEL_DIR)/$(1).log | tail -1
+endef
+
+# a wrong protocol that must fail with the given message
+define model_fail
+	$(call model_build,$(1),$(2),$(3))
+	grep -q '$(4)' $(MODEL_DIR)/$(1).log || { tail -40 $(MODEL_DIR)/$(1).log; false; }
+	echo '$(1): fails as expected ($(4))'
+endef
+
+.PHONY: model
+model:
+	rm -rf $(MODEL_DIR)
+	mkdir -p $(MODEL_DIR)
+	$(call model_pass,messages,merge_messages,)
+	$(call model_pass,messages_stopped,merge_messages,s/^  OUTPUT_RUNS: true;/  OUTPUT_RUNS: false;/)
+	$(call model_pass,pipeline,merge_pipeline,)
+	$(call model_fail,messages_delay1,merge_messages,s/^  ANN_DELAY: 2;/  ANN_DELAY: 1;/,closed-through bucket passed it)
+	$(call model_fail,messages_free_at_grant,merge_messages,s/^  FREE_AT_GRANT: false;/  FREE_AT_GRANT: true;/,hit read from a freed or reused entry)
+	$(call model_fail,pipeline_delay1,merge_pipeline,s/^  ANN_DELAY: 3;/  ANN_DELAY: 1;/,arbiter passed its bucket)
+	$(call model_fail,pipeline_close3,merge_pipeline,s/^  CLOSE_AGE: 1;/  CLOSE_AGE: 3;/,held by a younger window)
