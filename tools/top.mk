@@ -15,3 +15,17 @@ define tool-synthesize-top
 	  $(SYNTH_EXE) $(TOOLS_DIR)/top_synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(2)/synth.log || true
 endef
+
+# extraction of the routed top: $(1) database, $(2) SPEF, $(3) rules file, $(4) log
+define tool-extract-top
+	DATABASE=$(1) SPEF=$(2) RULES=$(3) $(PNR_SCRIPT) -threads $(TOP_THREADS) $(TOOLS_DIR)/top_extract.tcl > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+endef
+
+# The place-and-route tool's own settings for the top's flow. Its tree builder spends skew on
+# timing unless -max_skew bounds it, and the top gets 0.5 ns of the 0.8 ns chip-wide skew, less
+# a reserve for routing. It also copies a clock mux that lies far from its loads, and the copies
+# would miss the test input that is joined after the tree. CTS_ARGS replaces the cluster settings,
+# so they are repeated here.
+TOP_TOOL_SETTINGS = PRE_RESIZE_TCL=$(TOOLS_DIR)/top_repair.tcl \
+	CTS_ARGS="-sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.4"
