@@ -9,9 +9,10 @@ TOP_RTL ?= $(ROOT)/rtl/ewa_pkg.sv $(filter-out %/ewa_pkg.sv,$(sort $(wildcard $(
 TOP_THREADS ?= 4
 TOP_HALO := 15
 
-# the partition's abstract: LEF and a Liberty view for each corner, from the partition flow
-TOP_PART_VIEWS ?= $(BUILD)/flow_part/results/ihp-sg13g2/ewa_part/base
-TOP_PART_FILES := $(TOP_PART_VIEWS)/ewa_part.lef $(TOP_PART_VIEWS)/ewa_part_slow.lib $(TOP_PART_VIEWS)/ewa_part_fast.lib
+# the routed partition's views: LEF, GDS and a Liberty model for each corner
+TOP_PART_VIEWS ?= $(BUILD)/flow_part/views
+TOP_PART_FILES := $(TOP_PART_VIEWS)/ewa_part.lef $(TOP_PART_VIEWS)/ewa_part.gds \
+	$(TOP_PART_VIEWS)/ewa_part_slow.lib $(TOP_PART_VIEWS)/ewa_part_typ.lib $(TOP_PART_VIEWS)/ewa_part_fast.lib
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -22,7 +23,7 @@ TOP_MACRO_SLOW_LIBS := $(TOP_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 TOP_SLOW_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_MACRO_SLOW_LIBS)
 
 TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) ROOT=$(ROOT) TOP_BUILD=$(TOP_BUILD) \
-	TOP_PART_VIEWS=$(TOP_PART_VIEWS) NUM_CORES=$(TOP_THREADS)
+	TOP_PART_VIEWS=$(TOP_PART_VIEWS) NUM_CORES=$(TOP_THREADS) $(TOP_TOOL_SETTINGS)
 
 TOP_FLOW_FILES := $(TOP_CONFIG) $(ROOT)/flow/top.mk $(ROOT)/tools/top.mk $(ROOT)/tools/tools.mk
 
@@ -40,8 +41,12 @@ endef
 .PHONY: top-synth top-floorplan top-place top-early top-timing top-congestion top-clean FORCE
 FORCE:
 
+# views of a partition that has not been hardened yet
+$(TOP_PART_FILES):
+	$(MAKE) --no-print-directory part-views
+
 # synthesis, the partitions as black boxes
-$(TOP_STAMPS)/synth.sha256: FORCE
+$(TOP_STAMPS)/synth.sha256: FORCE | $(TOP_PART_FILES)
 	$(call top-stamp,synth,$(TOP_RTL) $(TOP_FUNC_SDC) $(ROOT)/tools/top_synth.tcl $(ROOT)/flow/ewa_top/count_cells.py \
 	  $(TOP_PART_FILES) $(TOP_FLOW_FILES))
 
@@ -76,7 +81,8 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 # global placement
 $(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/floorplan.done FORCE
 	$(call top-stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
-	  $(ROOT)/flow/ewa_top/scan.tcl $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(TOP_FLOW_FILES))
+	  $(ROOT)/flow/ewa_top/scan.tcl \
+	  $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha256
 	rm -f $@ $(TOP_RESULTS)/3_*
@@ -110,3 +116,128 @@ top-early: $(TOP_STAMPS)/place.done
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_STAMPS)
+
+# sign-off's early checks on the synthesized netlist, for continuous integration
+top-early-synth: $(TOP_STAMPS)/synth.done
+	signoff run signoff/ewa_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_BUILD)/early_synth
+
+TOP_FAST_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(TOP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_PART_VIEWS)/ewa_part_fast.lib
+
+# $(1) log name, $(2) stages
+define top-orfs
+	$(TOP_ORFS) $(2) > $(TOP_BUILD)/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+# slack at both corners, size and clock trees of a saved stage: $(1) stage, $(2) parasitics
+# (placement, global_routing or a SPEF), $(3) 1 once the trees are built
+define top-report
+	DATABASE=$(TOP_RESULTS)/$(1).odb SDC=$(TOP_RESULTS)/$(1).sdc PARASITICS=$(2) TREE_BUILT=$(3) \
+	  SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  $(PNR_SCRIPT) $(ROOT)/flow/ewa_top/report.tcl > $(TOP_REPORTS)/$(1).timing.txt 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/$(1).timing.txt; exit 1; }
+	grep -E "^top:" $(TOP_REPORTS)/$(1).timing.txt
+endef
+
+.PHONY: top-repair top-cts top-grt top-route top-final top-gds top-picture
+
+# repair of the placed design and its legalisation
+$(TOP_STAMPS)/repair.sha256: $(TOP_STAMPS)/place.done FORCE
+	$(call top-stamp,repair,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FUNC_SDC) $(ROOT)/flow/ewa_top/repair.tcl \
+	  $(ROOT)/tools/top_repair.tcl \
+	  $(ROOT)/flow/ewa_top/report.tcl $(TOP_FLOW_FILES))
+
+$(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/repair.sha256
+	rm -f $@ $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
+	$(call top-orfs,3_repair,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call tool-write-views,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def,)
+	$(call top-report,3_place,placement,0)
+	touch $@
+
+top-repair: $(TOP_STAMPS)/repair.done
+
+# clock trees and the repair behind them
+$(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/repair.done FORCE
+	$(call top-stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ROOT)/flow/ewa_top/clock_tree.tcl \
+	  $(ROOT)/flow/ewa_top/shift_hold.tcl $(ROOT)/flow/ewa_top/link_capture.tcl \
+	  $(ROOT)/flow/ewa_top/clock_mux_split.tcl $(ROOT)/flow/ewa_top/clock_mux_join.tcl $(ROOT)/flow/ewa_top/report.tcl $(TOP_FLOW_FILES))
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha256
+	rm -f $@ $(TOP_RESULTS)/4_*
+	$(call top-orfs,4_cts,do-4_1_cts do-4_cts)
+	DATABASE=$(TOP_RESULTS)/4_cts.odb SDC=$(TOP_SHIFT_SDC) SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  HOLD_SLACK_MARGIN=0.15 DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*" \
+	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/shift_hold.tcl > $(TOP_BUILD)/4_shift_hold.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/4_shift_hold.log; exit 1; }
+	$(call tool-write-views,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts.def,)
+	$(call top-report,4_cts,placement,1)
+	touch $@
+
+top-cts: $(TOP_STAMPS)/cts.done
+
+# global route with antenna repair; judged before detailed routing starts
+$(TOP_STAMPS)/grt.sha256: $(TOP_STAMPS)/cts.done FORCE
+	$(call top-stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(ROOT)/flow/ewa_top/global_route.tcl \
+	  $(ROOT)/flow/ewa_top/link_delay.tcl \
+	  $(ROOT)/flow/ewa_top/report.tcl $(TOP_FLOW_FILES))
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha256
+	rm -f $@ $(TOP_RESULTS)/5_*
+	$(call top-orfs,5_1_grt,do-5_1_grt)
+	$(call tool-write-views,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/5_1_grt.def,)
+	$(call top-report,5_1_grt,global_routing,1)
+	grep -E "GRT-0096|GRT-9011|GRT-0018" -A0 $(TOP_BUILD)/5_1_grt.log | tail -3
+	touch $@
+
+top-grt: $(TOP_STAMPS)/grt.done
+
+# detailed route and fill cells
+$(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/grt.done FORCE
+	$(call top-stamp,route,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_FILES))
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha256
+	rm -f $@ $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
+	$(call top-orfs,5_2_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call tool-write-views,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.def,)
+	grep -E "Total wire length|Total number of violations" $(TOP_BUILD)/5_2_route.log | tail -2
+	touch $@
+
+top-route: $(TOP_STAMPS)/route.done
+
+# Final database, its DEF, netlist and parasitics, and the GDS with pad ring and bond pads. The
+# flow's own extraction stops at the bond pads' terminals, so it is left out of the final report
+# and run afterwards.
+$(TOP_STAMPS)/final.sha256: $(TOP_STAMPS)/route.done FORCE
+	$(call top-stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_PART_FILES) $(TOP_FLOW_FILES))
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha256
+	rm -f $@ $(TOP_RESULTS)/6_*
+	$(call top-orfs,6_final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report RCX_RULES=)
+	$(call tool-extract-top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_PLATFORM)/rcx_patterns.rules,$(TOP_BUILD)/6_extract.log)
+	$(call top-orfs,6_gds,do-gds)
+	$(call top-report,6_final,$(TOP_RESULTS)/6_final.spef,1)
+	touch $@
+
+top-final: $(TOP_STAMPS)/final.done
+
+# The sign-off GDS: the flow's stream with the kit's seal ring and fill in the top cell. The
+# kit's Activ and GatPoly fill had not ended after 27 minutes on a 3 mm die, so only the metal
+# layers are filled here.
+TOP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+TOP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done
+	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/sealring.py -rd width=4000 -rd height=4000 \
+	  -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_RESULTS)/6_sealed.gds > $(TOP_BUILD)/6_seal.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/6_seal.log; exit 1; }
+	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(TOP_RESULTS)/6_filled.gds \
+	  $(TOP_RESULTS)/6_sealed.gds > $(TOP_BUILD)/6_fill.log 2>&1 || { tail -20 $(TOP_BUILD)/6_fill.log; exit 1; }
+	mv $(TOP_RESULTS)/6_filled.gds $@
+
+top-gds: $(TOP_RESULTS)/ewa_top.gds
+
+# picture of the top's layout
+top-picture: $(TOP_STAMPS)/final.done
+	mkdir -p $(ROOT)/doc/images
+	GDS=$(TOP_RESULTS)/6_final.gds LAYERS=$(TOP_PLATFORM)/sg13g2.lyp WIDTH=640 IMAGE=$(ROOT)/doc/images/ewa_top.png \
+	  klayout -zz -r $(ROOT)/flow/picture.py

@@ -3,7 +3,8 @@ design = "designs/ewa_top.json"
 
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/ewa_top/base/1_2_yosys.v"
-def = "build/flow_top/results/ihp-sg13g2/ewa_top/base/3_3_place_gp.def"
+def = "build/flow_top/results/ihp-sg13g2/ewa_top/base/6_final.def"
+gds = "build/flow_top/results/ihp-sg13g2/ewa_top/base/ewa_top.gds"
 
 [[mode]]
 name = "func"
@@ -18,6 +19,105 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# the kit's pad cells and bond pads
+[[macro]]
+name = "sg13g2_io"
+
+[[macro]]
+name = "bondpad_70x70"
+
+[[macro]]
+name = "ewa_part"
+lef = "build/flow_part/views/ewa_part.lef"
+gds = "build/flow_part/views/ewa_part.gds"
+lib = { slow = "build/flow_part/views/ewa_part_slow.lib", typical = "build/flow_part/views/ewa_part_typ.lib", fast = "build/flow_part/views/ewa_part_fast.lib" }
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx*.u_fifo.rd_gray", "u_link_rx*.u_fifo.wr_gray", "u_out_fifo.rd_gray", "u_out_fifo.wr_gray"]
+reason = "Gray-coded pointers of the link FIFOs and the output FIFO, each bit into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phase_detector.rf_toggle", "u_spi_slave.read_toggle", "u_spi_slave.write_toggle", "u_link_rx*.u_frame.crc_error_toggle"]
+reason = "toggles whose edges the other side detects after a two-stage synchroniser: rf_ref stamps, SPI requests and CRC errors"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.cfg_link_enable", "u_link_rx*.u_frame.locked", "u_spi_slave.reset_seen"]
+reason = "static or slow levels into a two-stage synchroniser: the link enables, the receivers' lock and the SPI reset status bit"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_regfile.cfg_soft_reset", "u_reset_ctrl.data_hold_n", "u_reset_ctrl.g_link[*].u_lnk_sync.stage2", "u_reset_ctrl.u_out_sync.stage2"]
+reason = "the chip reset and the soft resets assert asynchronously, and each domain and each side of every FIFO releases them through its own synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_rx*.u_fifo.storage", "u_out_fifo.storage", "u_spi_slave.request_address", "u_spi_slave.request_data"]
+reason = "FIFO words read only once the synchronised write pointer shows them, and SPI request words held until their toggle has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi_slave.read_hold"]
+to = ["u_spi_slave.shift_out"]
+reason = "held read data: the sys_clk side loads it within five core cycles of the read toggle at bit 7, and the shift register takes it at bit 16, nine spi_sck cycles (900 ns) later"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_ctrl.sys_hold_n"]
+to = ["u_spi_slave.command_write", "u_spi_slave.read_toggle", "u_spi_slave.request_address", "u_spi_slave.request_data", "u_spi_slave.write_toggle"]
+reason = "the sys_clk reset clears the held request words and toggles together with their synchroniser; the sys side's edge detectors follow the synchroniser when it leaves reset, so a toggle that the release cuts is never replayed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_out_phy.data_q[31]"]
+to = ["u_part3.scan_in"]
+reason = "scan chain 3 passes from the output register into partition 3; it shifts only in the shift mode, where both sides run on sys_clk"
+
+# board drivers, as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+# time_sync: driven 5.0 to 7.0 ns after the sys_clk rise at the pins
+[[timing.port]]
+name = ["time_sync"]
+modes = ["func"]
+input_ns = [5.0, 7.0]
+
+# spi mode 0: mosi and cs_n change up to 30 ns after the sck fall
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["func"]
+input_ns = [0.0, 30.0]
+
+# scan inputs carry nothing in the functional mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# slow outputs into the tester and the SPI master
+[[timing.port]]
+name = ["scan_out*", "spi_miso"]
+load_ff = 500
+
+# in shift the tester changes the inputs and strobes the outputs a quarter period after the rise
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [10.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# The output pads drive the 10 pF of the board, above the 2.6 pF limit of their Liberty, whose
+# tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*/pad", "u_pad_out_clk_fwd/pad"]
+reason = "the 10 pF board load lies beyond the pads' Liberty capacitance limit and within their tables"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -39,3 +139,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The core ring meets the I/O cells' supply rails over TopMetal2 straps on the east and west
+# edges only; each core supply pad there feeds the grid at the strap nearest to it.
+[power]
+sources.VDD = [["TopMetal2", 3690.71, 1219.99], ["TopMetal2", 3690.71, 2899.99], ["TopMetal2", 309.45, 1654.99], ["TopMetal2", 309.45, 2942.49]]
+sources.VSS = [["TopMetal2", 3677.21, 446.65], ["TopMetal2", 3677.21, 3566.66], ["TopMetal2", 322.95, 1526.65], ["TopMetal2", 322.95, 2806.66]]

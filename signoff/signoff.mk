@@ -14,13 +14,16 @@ ci-function:
 
 ci-flow: part-ci top-early-synth
 
-ci-checks: part-fpcheck-fails
+# the project's own checks that need no routed layout, and each once on a bad input
+ci-checks: ci-flow
+	$(MAKE) --no-print-directory part-fpcheck-fails check-scan check-reset-x check-utilisation checks-fail
 
 # whole sign-off of every level from a clean checkout, then the project's own checks
 signoff: signoff-part signoff-top checks
 
+# whole runs write to the command's own folder, build/signoff/NAME, where the checks read them
 signoff-part: part-final part-views
-	signoff run signoff/ewa_part.toml --out $(SIGNOFF_OUT)/ewa_part
+	signoff run signoff/ewa_part.toml
 
-signoff-top: top-final
-	signoff run signoff/ewa_top.toml --out $(SIGNOFF_OUT)/ewa_top
+signoff-top: signoff-part top-final
+	signoff run signoff/ewa_top.toml

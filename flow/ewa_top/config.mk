@@ -1,7 +1,7 @@
 ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW = $(ROOT)/flow/ewa_top
 TOP_BUILD ?= $(ROOT)/build/flow_top
-TOP_PART_VIEWS ?= $(ROOT)/build/flow_part/results/ihp-sg13g2/ewa_part/base
+TOP_PART_VIEWS ?= $(ROOT)/build/flow_part/views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # design
@@ -20,6 +20,10 @@ export ADDITIONAL_SLOW_LIBS = $(TOP_PART_VIEWS)/ewa_part_slow.lib \
                               $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(TOP_PART_VIEWS)/ewa_part_fast.lib \
                               $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(TOP_PART_VIEWS)/ewa_part_typ.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(TOP_PART_VIEWS)/ewa_part.gds \
+                        $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 export CORNERS = slow fast
 
 # synthesis
@@ -36,7 +40,10 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(ROOT)/flow/ewa_part/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export REMOVE_ABC_BUFFERS = 0
+# Synthesis buffers high-fanout nets without knowing where their loads will stand, and its reset
+# trees ran through the channel between P0 and P1 to the west receivers. They are taken out at
+# the floorplan and built again by the repair after placement.
+export REMOVE_ABC_BUFFERS = 1
 export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 
@@ -48,3 +55,38 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
+export TOP_FLOW_DIR = $(TOP_FLOW)
+
+# corners
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+# repair after placement
+export PRE_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
+export TOP_TIMING_SDC = $(SDC_FILE)
+
+# clock tree
+# The cells' Liberty limits fanout to 8, clock nets included, so clusters stay at 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_mux_split.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+
+# timing repair
+# The bucket banks ask for hold on their inputs, and a small margin keeps those ends met once
+# the wires are extracted.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/link_delay.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill cells alone: decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

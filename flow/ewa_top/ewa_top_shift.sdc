@@ -19,23 +19,24 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {out_data[*] out_clk_fwd}]
 set_load 0.5 [get_ports {spi_miso scan_out[*]}]
 
-# Ports change and are strobed within a quarter period of the sys_clk rise: falling-edge flops take
-# their inputs half a period later, and out_clk_fwd follows sys_clk inverted.
+# The tester changes the inputs and strobes the outputs a quarter period after each sys_clk
+# rise: falling-edge flops take their inputs half a period later, and out_clk_fwd follows
+# sys_clk inverted.
 set window [expr {0.25 * $sys_period}]
 
 # scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay -clock sys_clk -max $window $scan_inputs
-set_input_delay -clock sys_clk -min 0.0 $scan_inputs
+set_input_delay -clock sys_clk -min $window $scan_inputs
 set_output_delay -clock sys_clk -max $window [get_ports {scan_out[*]}]
 set_output_delay -clock sys_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # The other ports are held still or ignored by the tester while the chains shift. They keep the
-# scan ports' window, so that every path in this mode stays timed; the functional clock pads
+# scan ports' timing, so that every path in this mode stays timed; the functional clock pads
 # reach nothing here, because their muxes pass sys_clk.
 set functional_inputs [get_ports {lnk_clk[*] lnk_data[*] out_clk rf_ref spi_sck spi_cs_n spi_mosi rst_n time_sync}]
 set functional_outputs [get_ports {out_data[*] out_clk_fwd spi_miso}]
 set_input_delay -clock sys_clk -max $window $functional_inputs
-set_input_delay -clock sys_clk -min 0.0 $functional_inputs
+set_input_delay -clock sys_clk -min $window $functional_inputs
 set_output_delay -clock sys_clk -max $window $functional_outputs
 set_output_delay -clock sys_clk -min 0.0 $functional_outputs

@@ -140,9 +140,14 @@ foreach edge {west south} {
         } else {
             set box [list [expr {max($low, $core_left)}] $core_bottom [expr {min($high, $output_left)}] [expr {$part1_bottom - $halo}]]
         }
-        fence link$link $box [list "u_link_rx$link/*" "u_lnk_clk_mux_$link.*"]
+        # the receiver's lnk_clk reset synchroniser goes with it, so the tree stays inside the strip
+        fence link$link $box [list "u_link_rx$link/*" "u_lnk_clk_mux_$link.*" "u_reset_ctrl.g_link*$link*.u_lnk_sync.*"]
     }
 }
 
 fence east_output [list $output_left $core_bottom $core_right $core_top] \
     {u_out_phy/* u_out_clk_mux.* u_out_clk_fwd_inv.*}
+
+# time_sync is timed at its pin, so its capture register stands right inside its pad
+lassign [box_of [$block findInst u_pad_time_sync]] pad_left - pad_right
+fence time_sync [list $pad_left [expr {$core_top - 30.0}] $pad_right $core_top] {u_time_counter.sync_seen*}

@@ -20,7 +20,9 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 
     -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# TopMetal2 sits 6 um off the TopMetal1 pitch, so that no strap ends on the last 3 um of a
+# partition's TopMetal1 pins, where no via fits (PDN-0110)
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 19.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
