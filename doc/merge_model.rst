@@ -53,7 +53,7 @@ announcement reaches the arbiter's queue before its age exceeds
      - 64
    * - ``CLOSE_AGE``, ``LEAD``, ``ANN_DELAY``
      - 1, 1, 2
-     - 61, 2, 3
+     - 63, 1, 3
    * - bin words
      - 2 in partition 0, 1 in partition 1
      - 8
@@ -62,7 +62,7 @@ announcement reaches the arbiter's queue before its age exceeds
      - 8
    * - bucket buffer, boundary FIFO
      - 3 words, 2 entries
-     - 2048 words, 16 entries
+     - 2048 words, 64 entries
 
 Pipeline model
 --------------
@@ -106,7 +106,7 @@ value.
      - 64
    * - ``CLOSE_AGE``, ``LEAD``, ``ANN_DELAY``
      - 1, 2, 3
-     - 61, 2, 3
+     - 63, 1, 3
    * - ``CLOSE_AGE + ANN_DELAY``
      - 4, the depth
      - 64, the depth

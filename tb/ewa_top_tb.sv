@@ -183,6 +183,8 @@ module ewa_top_tb;
     time_sync = 1'b0;
   endtask
 
+  real release_edge;
+
   task automatic start_chip();
     rst_n = 1'b0;
     time_sync = 1'b0;
@@ -191,6 +193,7 @@ module ewa_top_tb;
     checks_on = 1'b1;
     #100;
     @(posedge sys_clk);
+    release_edge = $realtime;
     #3.1;
     rst_n = 1'b1;
     repeat (24) @(posedge sys_clk);
@@ -1099,9 +1102,509 @@ module ewa_top_tb;
   endtask
 
   // run: directed cases of the merge models
+  // the first strobe cycle begins 7 edges after the edge before the reset release: three edges to
+  // leave reset, then the 5th cycle
+  localparam int STROBE_FIRST = 7;
+
+  int model_bucket[int];
+
+  function automatic real strobe_edge(int index);
+    return release_edge + (STROBE_FIRST + 4 * index) * period_ns;
+  endfunction
+
+  function automatic int strobe_after(real t);
+    return int'($ceil(((t - release_edge) / period_ns - STROBE_FIRST) / 4.0));
+  endfunction
+
+  // cur as the partitions and the arbiter use it after a strobe: the nco of the cycle before
+  function automatic real cur_position(int index);
+    return nco_at(strobe_edge(index) - period_ns);
+  endfunction
+
+  function automatic real edge_distance(real position);
+    real fraction;
+    fraction = position - $floor(position);
+    return fraction < 0.5 ? fraction : 1.0 - fraction;
+  endfunction
+
+  function automatic real inside_bucket(real position);
+    real fraction;
+    fraction = position - $floor(position);
+    if (fraction < 0.25)
+      return $floor(position) + 0.25;
+    if (fraction > 0.75)
+      return $floor(position) + 0.75;
+    return position;
+  endfunction
+
+  task automatic model_frame(input int link, input real positions[$], input int tag, output int keys[$]);
+    keys.delete();
+    hit_tag = tag;
+    foreach (positions[i]) begin
+      keys.push_back(make_hit(link, time_of_nco(positions[i])));
+      model_bucket[keys[i]] = int'($floor(positions[i])) & 16'hFFFF;
+    end
+    hit_tag = 0;
+    push_frame(link, keys, 0);
+  endtask
+
+  function automatic bit all_received(int keys[$]);
+    foreach (keys[i])
+      if (!hits[keys[i]].received)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_received(input int keys[$], input real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while ($realtime < deadline && !all_received(keys))
+      #50;
+  endtask
+
+  function automatic real pin_age(int key);
+    return nco_at(hits[key].t_arrive) - pos_rf(hits[key].t_stamp) - offset_ref;
+  endfunction
+
+  // every received hit of the tags in its own bucket, and each window in arrival order
+  task automatic check_model_hits(input int first_tag, input int last_tag, input string name);
+    int keys[$];
+    foreach (hits[key])
+      if (hits[key].tag >= first_tag && hits[key].tag <= last_tag && hits[key].received && model_bucket.exists(key))
+        keys.push_back(key);
+    foreach (keys[i]) begin
+      if ((hits[keys[i]].bucket & 16'hFFFF) != model_bucket[keys[i]])
+        fail($sformatf("%s: hit link %0d seq %0d of bucket %04h left in bucket %04h", name, hits[keys[i]].link,
+                       hits[keys[i]].seq, model_bucket[keys[i]], hits[keys[i]].bucket & 16'hFFFF));
+      foreach (keys[j]) begin
+        if (hits[keys[i]].link / 2 == hits[keys[j]].link / 2 && model_bucket[keys[i]] == model_bucket[keys[j]] &&
+            hits[keys[i]].t_arrive < hits[keys[j]].t_arrive && hits[keys[i]].t_out > hits[keys[j]].t_out)
+          fail($sformatf("%s: in bucket %04h hit link %0d seq %0d left after link %0d seq %0d, which arrived later",
+                         name, model_bucket[keys[i]], hits[keys[i]].link, hits[keys[i]].seq, hits[keys[j]].link,
+                         hits[keys[j]].seq));
+      end
+    end
+  endtask
+
+  task automatic expect_counters(input logic [6:0] first, input string counter, input int expected[4], input string name);
+    logic [15:0] data;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(first + 7'(p), data);
+      if (data != expected[p])
+        fail($sformatf("%s: %s[%0d] reads %0d, expected %0d", name, counter, p, data, expected[p]));
+    end
+  endtask
+
+  // a hit of partition 0 in bucket b and one of partition 1 in b + 1 or b, with the close of b
+  // stepped over four strobes; a strobe that moves cur by 2 closes b and b + 1 together
+  task automatic model_announcement();
+    int keys0[$];
+    int keys1[$];
+    real positions[$];
+    int strobe;
+    int cur;
+    int previous;
+    int bucket;
+    int two_steps;
+    real margin;
+    real age0;
+    real age1;
+    logic [15:0] low;
+    logic [15:0] merged_before;
+    reg_read(MERGE_HITS_LO, merged_before);
+    for (int variant = 0; variant < 2; variant++) begin
+      two_steps = 0;
+      for (int step = 0; step < 4; step++) begin
+        // the strobe before a clear move by 2, that one, and the two after it
+        strobe = strobe_after($realtime + 1400.0);
+        while (int'($floor(cur_position(strobe))) - int'($floor(cur_position(strobe - 1))) != 2 ||
+               edge_distance(cur_position(strobe)) < 0.15 || edge_distance(cur_position(strobe - 1)) < 0.15)
+          strobe++;
+        strobe = strobe - 1 + step;
+        cur = int'($floor(cur_position(strobe)));
+        previous = int'($floor(cur_position(strobe - 1)));
+        margin = edge_distance(cur_position(strobe));
+        if (edge_distance(cur_position(strobe - 1)) < margin)
+          margin = edge_distance(cur_position(strobe - 1));
+        bucket = cur - CLOSE_AGE_RESET - ((cur - previous == 2) ? 1 : 0);
+        if (cur - previous == 2 && margin > 0.1)
+          two_steps++;
+        while (nco_at(arrival(0, 0)) - bucket < 14.0 || nco_at(arrival(2, 0)) - bucket < 14.0)
+          #(WORD_NS);
+        positions = {bucket + 0.5};
+        model_frame(0, positions, 20 + 4 * variant + step, keys0);
+        positions = {bucket + ((variant == 0) ? 1.5 : 0.5)};
+        model_frame(2, positions, 20 + 4 * variant + step, keys1);
+        age0 = pin_age(keys0[0]);
+        age1 = pin_age(keys1[0]);
+        $display("bench: announcement %s, bucket %04h closes in a strobe of +%0d (margin %0.2f), pin ages %0.1f and %0.1f",
+                 (variant == 0) ? "b and b+1" : "b and b", bucket & 16'hFFFF, cur - previous, margin, age0, age1);
+        if (age0 < 2.0 || age0 > 50.0 || age1 < 2.0 || age1 > 50.0)
+          fail($sformatf("announcement: pin ages %0.1f and %0.1f outside 2 to 50", age0, age1));
+        wait_received({keys0[0], keys1[0]}, 4000.0);
+        if (!hits[keys0[0]].received || !hits[keys1[0]].received)
+          fail($sformatf("announcement: bucket %04h, partition 0 hit %s, partition 1 hit %s", bucket & 16'hFFFF,
+                         hits[keys0[0]].received ? "left" : "missing", hits[keys1[0]].received ? "left" : "missing"));
+        else if (hits[keys1[0]].t_out < hits[keys0[0]].t_out)
+          fail($sformatf("announcement: bucket %04h, the partition 1 hit left before the partition 0 hit",
+                         bucket & 16'hFFFF));
+        reg_read(MERGE_HITS_LO, low);
+        if (16'(low - merged_before) != 16'd2)
+          fail($sformatf("announcement: MERGE_HITS went up by %0d for two hits", 16'(low - merged_before)));
+        merged_before = low;
+        if (drop_records != 0)
+          fail("announcement: a drop record came out");
+      end
+      if (two_steps == 0)
+        fail("announcement: no step closed its bucket in a strobe that moves cur by 2");
+    end
+    check_model_hits(20, 27, "announcement");
+  endtask
+
+  // 8 hits a partition in buckets b-3 to b, then 8 hits of b+64 on link 0 while b waits and merges
+  task automatic model_entry_reuse();
+    real starts[LINKS];
+    real latest;
+    real first_position;
+    real positions[$];
+    int fill[LINKS];
+    int keys[$];
+    int reuse_keys[$];
+    int case_keys[$];
+    int bucket;
+    int zero[4];
+    real last_old;
+    real first_reuse;
+    real age;
+    reg_write(CONTROL, 16'h0005);
+    foreach (starts[link]) begin
+      if (link_words[link].size() != 0)
+        fail($sformatf("entry reuse: link %0d still has frames queued", link));
+      starts[link] = next_frame_start(link);
+    end
+    latest = starts[0];
+    foreach (starts[link])
+      if (starts[link] - 2.311 * link > latest)
+        latest = starts[link] - 2.311 * link;
+
+    // leading hits in bucket b-9 line the frames up word for word
+    first_position = nco_at(latest + 2 * WORD_NS);
+    bucket = int'($floor(first_position + 1.5));
+    for (int link = 0; link < LINKS; link++) begin
+      fill[link] = int'($floor((latest + 2.311 * link - starts[link]) / WORD_NS + 0.5));
+      if (fill[link] > 3)
+        fail($sformatf("entry reuse: link %0d needs %0d leading hits", link, fill[link]));
+      positions.delete();
+      for (int k = 0; k < fill[link]; k++)
+        positions.push_back(bucket - 9 + 0.3 + 0.1 * k);
+      for (int k = 0; k < 8; k++)
+        positions.push_back(bucket - 3 + k / 4 + 0.25 + 0.15 * (k % 4) + 0.01 * link);
+      model_frame(link, positions, 30, keys);
+      foreach (keys[i])
+        case_keys.push_back(keys[i]);
+      positions.delete();
+      for (int k = 0; k < 8; k++)
+        positions.push_back(bucket - 1 + k / 4 + 0.25 + 0.15 * (k % 4) + 0.01 * link);
+      model_frame(link, positions, 30, keys);
+      foreach (keys[i])
+        case_keys.push_back(keys[i]);
+    end
+    for (int frame = 0; frame < 4; frame++) begin
+      positions = {bucket + 64 + 0.3 + 0.1 * frame, bucket + 64 + 0.4 + 0.1 * frame};
+      model_frame(0, positions, 31, keys);
+      foreach (keys[i]) begin
+        reuse_keys.push_back(keys[i]);
+        case_keys.push_back(keys[i]);
+      end
+    end
+    foreach (case_keys[i]) begin
+      age = pin_age(case_keys[i]);
+      if (age < -2.6 || age > 56.0)
+        fail($sformatf("entry reuse: link %0d hit reaches the pins at age %0.1f", hits[case_keys[i]].link, age));
+    end
+    $display("bench: entry reuse, buckets %04h to %04h, b+64 hits at pin ages %0.1f to %0.1f", (bucket - 3) & 16'hFFFF,
+             bucket & 16'hFFFF, pin_age(reuse_keys[0]), pin_age(reuse_keys[7]));
+
+    wait_received(case_keys, 12000.0);
+    if (!all_received(case_keys))
+      foreach (case_keys[i])
+        if (!hits[case_keys[i]].received)
+          fail($sformatf("entry reuse: hit link %0d seq %0d of bucket %04h never left", hits[case_keys[i]].link,
+                         hits[case_keys[i]].seq, model_bucket[case_keys[i]]));
+    check_model_hits(30, 31, "entry reuse");
+
+    // the window of b is complete before any hit of b+64 leaves
+    last_old = 0.0;
+    first_reuse = 1.0e12;
+    foreach (case_keys[i]) begin
+      if (!hits[case_keys[i]].received)
+        continue;
+      if (model_bucket[case_keys[i]] == (bucket & 16'hFFFF) && hits[case_keys[i]].link < 2 &&
+          hits[case_keys[i]].t_out > last_old)
+        last_old = hits[case_keys[i]].t_out;
+      if (hits[case_keys[i]].tag == 31 && hits[case_keys[i]].t_out < first_reuse)
+        first_reuse = hits[case_keys[i]].t_out;
+    end
+    if (first_reuse < last_old)
+      fail("entry reuse: a hit of b+64 left before the window of b was complete");
+    $display("bench: entry reuse, b of partition 0 done at %0.0f ns, first b+64 hit out at %0.0f ns", last_old,
+             first_reuse);
+    zero = '{0, 0, 0, 0};
+    expect_counters(LATE, "LATE", zero, "entry reuse");
+    expect_counters(EARLY, "EARLY", zero, "entry reuse");
+    expect_counters(FRAME_DROPS, "FRAME_DROPS", zero, "entry reuse");
+    expect_counters(OVERFLOW, "OVERFLOW", zero, "entry reuse");
+  endtask
+
+  // a hit in bucket b on link 0, then one in b+64 on link 1 at age -1 or near it while b is still open;
+  // twelve such pairs step the young hit across the lead limit, youngest first, because the first
+  // hit kept stalls on the open entry and holds back the ones behind it
+  task automatic model_walker_behind();
+    real start0;
+    real start1;
+    real positions0[$];
+    real positions1[$];
+    real target;
+    int keys0[$];
+    int keys1[$];
+    int young;
+    int accepted;
+    int lost;
+    int late_expected[4];
+    int early_expected[4];
+    reg_write(CONTROL, 16'h0005);
+    wait (link_words[0].size() == 0 && link_words[1].size() == 0);
+    start0 = next_frame_start(0);
+    start1 = link_frame_end[1];
+    while (start1 < start0 + 1100.0)
+      start1 += 2 * WORD_NS;
+    for (int j = 0; j < 12; j++) begin
+      target = nco_at(start1 + (j + 2) * WORD_NS) + 6.4 - 0.25 * j;
+      young = int'($floor(target));
+      positions1.push_back(young + 0.5);
+      positions0.push_back(young - 64 + 0.3);
+    end
+    model_frame(0, positions0, 40, keys0);
+    foreach (keys0[i])
+      if (pin_age(keys0[i]) < 2.0 || pin_age(keys0[i]) > 50.0)
+        fail($sformatf("walker behind: bucket b hit %0d reaches the pins at age %0.1f", i, pin_age(keys0[i])));
+
+    // link 1 idles until its frame goes out at start1
+    #(start1 - WORD_NS - $realtime);
+    model_frame(1, positions1, 41, keys1);
+    if (hits[keys1[0]].t_arrive != start1 + 2 * WORD_NS)
+      fail($sformatf("walker behind: link 1 frame starts at %0.1f ns, not at %0.1f ns", hits[keys1[0]].t_arrive - 2 * WORD_NS,
+                     start1));
+    foreach (keys1[i])
+      hits[keys1[i]].lossable = 1;
+    $display("bench: walker behind, b+64 hits at pin ages %0.2f to %0.2f", pin_age(keys1[0]), pin_age(keys1[11]));
+    wait_received(keys0, 6000.0);
+    #(4000);
+
+    accepted = 0;
+    lost = 0;
+    foreach (keys0[i]) begin
+      if (!hits[keys0[i]].received) begin
+        fail($sformatf("walker behind: the hit of bucket %04h never left", model_bucket[keys0[i]]));
+        continue;
+      end
+      if (hits[keys1[i]].received)
+        accepted++;
+      else
+        lost++;
+    end
+    check_model_hits(40, 41, "walker behind");
+    $display("bench: walker behind, %0d of 12 b+64 hits accepted, %0d early", accepted, lost);
+    if (accepted == 0 || lost == 0)
+      fail($sformatf("walker behind: %0d of 12 b+64 hits accepted, the sweep missed the lead limit", accepted));
+    late_expected = '{0, 0, 0, 0};
+    early_expected = '{lost, 0, 0, 0};
+    expect_counters(LATE, "LATE", late_expected, "walker behind");
+    expect_counters(EARLY, "EARLY", early_expected, "walker behind");
+  endtask
+
+  // pairs that reach partition 0 together: a young hit on link 0 and a hit gap buckets older on
+  // link 1, which the sorter takes in the same cycle or one later; both hits of a pair 63 apart
+  // are kept only when ages -1 and 62 are both accepted
+  task automatic pair_sweep(input int gap, input int tag, output int both, output int young_lost, output int old_lost);
+    real start0;
+    real start1;
+    real young;
+    real positions0[$];
+    real positions1[$];
+    int shift;
+    int pair0[$];
+    int pair1[$];
+    int keys0[$];
+    int keys1[$];
+    int key0;
+    int key1;
+    wait (link_words[0].size() == 0 && link_words[1].size() == 0);
+    start0 = next_frame_start(0);
+    start1 = next_frame_start(1);
+    shift = int'($floor((start1 - start0) / WORD_NS + 0.5));
+    if (start1 - start0 - shift * WORD_NS < 1.0 || start1 - start0 - shift * WORD_NS > 5.0 || shift > 3 || shift < -3)
+      fail($sformatf("pair sweep: link 1 frame starts %0.1f ns after that of link 0", start1 - start0));
+    for (int k = 0; k < 14; k++) begin
+      positions0.push_back($floor(nco_at(start0 + (k + 2) * WORD_NS)) - 19.5);
+      positions1.push_back($floor(nco_at(start1 + (k + 2) * WORD_NS)) - 19.5);
+    end
+    for (int k = 0; k < 14; k++) begin
+      if (k - shift < 0 || k - shift > 13)
+        continue;
+      young = inside_bucket(nco_at(start0 + (k + 2) * WORD_NS) + 5.6 - 0.2 * pair0.size());
+      positions0[k] = young;
+      positions1[k - shift] = young - gap;
+      pair0.push_back(k);
+      pair1.push_back(k - shift);
+    end
+    model_frame(0, positions0, tag, keys0);
+    model_frame(1, positions1, tag, keys1);
+    foreach (pair0[i]) begin
+      hits[keys0[pair0[i]]].lossable = 1;
+      hits[keys1[pair1[i]]].lossable = 1;
+    end
+    wait_received(keys0, 100.0);
+    #(hits[keys1[13]].t_arrive + 1575.0 + 2500.0 - $realtime);
+
+    both = 0;
+    young_lost = 0;
+    old_lost = 0;
+    foreach (pair0[i]) begin
+      key0 = keys0[pair0[i]];
+      key1 = keys1[pair1[i]];
+      if (!hits[key0].received)
+        young_lost++;
+      if (!hits[key1].received)
+        old_lost++;
+      if (hits[key0].received && hits[key1].received)
+        both++;
+    end
+    check_model_hits(tag, tag, "pair sweep");
+    $display("bench: pair sweep, gap %0d, %0d pairs from pin age %0.2f to %0.2f: %0d kept whole, %0d young hits early, %0d old hits late",
+             gap, pair0.size(), pin_age(keys0[pair0[0]]), pin_age(keys0[pair0[pair0.size() - 1]]), both, young_lost,
+             old_lost);
+  endtask
+
+  task automatic model_close_age();
+    int both;
+    int young_lost;
+    int old_lost;
+    int early_total;
+    int late_total;
+    int late_expected[4];
+    int early_expected[4];
+    reg_write(CONTROL, 16'h0005);
+    reg_expect(CLOSE_AGE, 16'd63, 16'hFFFF);
+    early_total = 0;
+    late_total = 0;
+
+    for (int sweep_index = 0; sweep_index < 2; sweep_index++) begin
+      if (sweep_index == 1) begin
+        reg_write(CLOSE_AGE, 16'd64);
+        reg_expect(CLOSE_AGE, 16'd63, 16'hFFFF);
+      end
+      pair_sweep(63, 50 + sweep_index, both, young_lost, old_lost);
+      early_total += young_lost;
+      late_total += old_lost;
+      if (both == 0)
+        fail($sformatf("close age %s: no pair of hits 63 buckets apart was kept whole, ages -1 and 62 are not both accepted",
+                       (sweep_index == 0) ? "63" : "written 64"));
+      if (young_lost == 0 || old_lost == 0)
+        fail("close age: the sweep does not reach both the lead and the close age");
+    end
+
+    late_expected = '{late_total, 0, 0, 0};
+    early_expected = '{early_total, 0, 0, 0};
+    expect_counters(LATE, "LATE", late_expected, "close age");
+    expect_counters(EARLY, "EARLY", early_expected, "close age");
+  endtask
+
+  // out_clk stopped while all eight links run for 2000 cycles, then restarted
+  task automatic model_output_stopped();
+    int windows_at_restart;
+    int missing;
+    int keys[$];
+    int after_keys[$];
+    int first_missing;
+    int zero[4];
+    real position;
+    real earliest;
+    real positions[$];
+    logic [15:0] data;
+    reg_write(CONTROL, 16'h0005);
+    if (drop_records != 0)
+      fail("output stopped: a drop record came out before the case");
+    u_out_clock.stopped = 1;
+    lossable_now = 1;
+    hit_tag = 60;
+    set_traffic(0, 7, 6, 6);
+    #(2000 * period_ns);
+    stop_traffic();
+    hit_tag = 0;
+    lossable_now = 0;
+
+    // every window closed and granted or dropped before the restart
+    #(3000);
+    windows_at_restart = windows_started;
+    // windows that close while the boundary FIFO still drains, behind the drop record
+    u_out_clock.stopped = 0;
+    for (int link = 0; link < LINKS; link += 2) begin
+      positions = {$floor(nco_at(arrival(link, 0))) - 49.5, $floor(nco_at(arrival(link, 1))) - 48.5};
+      model_frame(link, positions, 61, keys);
+      foreach (keys[i])
+        after_keys.push_back(keys[i]);
+    end
+    wait_received(after_keys, 12000.0);
+    #(1000);
+
+    zero = '{0, 0, 0, 0};
+    expect_counters(FRAME_DROPS, "FRAME_DROPS", zero, "output stopped");
+    expect_counters(LATE, "LATE", zero, "output stopped");
+    expect_counters(EARLY, "EARLY", zero, "output stopped");
+    reg_read(DROPPED_HITS, data);
+    missing = missing_with_tag(60);
+    $display("bench: output stopped, %0d windows after the restart before the drop record, %0d drop records, DROPPED_HITS %0d, %0d hits missing",
+             windows_before_drop - windows_at_restart, drop_records, data, missing);
+    if (drop_records != 1)
+      fail($sformatf("output stopped: %0d drop records, expected one", drop_records));
+    if (drop_records == 0)
+      return;
+    if (windows_before_drop - windows_at_restart < 64)
+      fail($sformatf("output stopped: %0d windows before the drop record, the boundary FIFO holds 64",
+                     windows_before_drop - windows_at_restart));
+    if (data != dropped_in_records || data != missing || data == 0)
+      fail($sformatf("output stopped: DROPPED_HITS %0d, drop record count %0d, %0d hits missing", data,
+                     dropped_in_records, missing));
+
+    // the record names the oldest dropped window, and the stream resumes after it in bucket order
+    earliest = 1.0e9;
+    first_missing = -1;
+    foreach (hits[key]) begin
+      position = wrap16(pos_rf(hits[key].t_stamp) + offset_ref);
+      if (hits[key].tag == 60 && !hits[key].received && position < earliest) begin
+        earliest = position;
+        first_missing = key;
+      end
+    end
+    if (first_missing >= 0 && (wrap16(earliest - drop_record_bucket[0]) < -0.1 || wrap16(earliest - drop_record_bucket[0]) > 1.1))
+      fail($sformatf("output stopped: the drop record starts at bucket %04h, the oldest hit missing is at %0.2f",
+                     drop_record_bucket[0], earliest));
+    foreach (after_keys[i])
+      if (hits[after_keys[i]].received && hits[after_keys[i]].t_out < drop_record_time[0])
+        fail("output stopped: a hit sent after the restart left ahead of the drop record");
+    check_model_hits(61, 61, "output stopped");
+  endtask
+
   task automatic run_model_cases();
     start_chip();
-    fail("the merge model's directed cases are not written yet (merge model document missing)");
+    learn_offset(0, 7);
+    model_announcement();
+    model_entry_reuse();
+    model_walker_behind();
+    model_close_age();
+    model_output_stopped();
+    check_no_missing("model cases");
     finish_run("model_cases");
   endtask
 

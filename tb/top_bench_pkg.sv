@@ -397,7 +397,12 @@ package top_bench_pkg;
     end
   endfunction
 
+  real drop_record_time[$];
+  int drop_record_bucket[$];
+
   function automatic void on_drop_record(logic [31:0] word);
+    drop_record_time.push_back($realtime);
+    drop_record_bucket.push_back(word[15:0]);
     if (drop_records == 0) begin
       windows_before_drop = windows_started;
       hits_before_drop = received_hits;
