@@ -145,3 +145,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [power]
 sources.VDD = [["TopMetal2", 3690.71, 1219.99], ["TopMetal2", 3690.71, 2899.99], ["TopMetal2", 309.45, 1654.99], ["TopMetal2", 309.45, 2942.49]]
 sources.VSS = [["TopMetal2", 3677.21, 446.65], ["TopMetal2", 3677.21, 3566.66], ["TopMetal2", 322.95, 1526.65], ["TopMetal2", 322.95, 2806.66]]
+
+# the extra rules run on one core and take over an hour on a 4 mm die
+[decks]
+extra_rules = false

@@ -2,19 +2,25 @@
 SIGNOFF_OUT := $(BUILD)/signoff_runs
 LEVELS := ewa_part ewa_top
 
-.PHONY: ci ci-function ci-flow ci-checks signoff signoff-part signoff-top
+.PHONY: ci ci-part-function ci-top-function ci-flow ci-checks signoff signoff-part signoff-top
 
-# continuous integration: function checks of both levels, the partition flow through global
-# placement with its equivalence, early and floorplan checks, and the top's early run
-ci: ci-function ci-flow ci-checks
+# continuous integration: function checks of both levels (coverage since RTL freeze), the
+# partition flow through global placement with its equivalence, early and floorplan checks, the
+# top's early run, and the project's own checks that need no routed layout
+ci: ci-part-function ci-top-function ci-checks
 
-ci-function:
-	signoff run signoff/ewa_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ewa_part.function
-	signoff run signoff/ewa_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ewa_top.function
+ci-part-function:
+	signoff run signoff/ewa_part.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ewa_part.function
 
-ci-flow: part-ci top-early-synth
+ci-top-function:
+	signoff run signoff/ewa_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ewa_top.function
 
-# the project's own checks that need no routed layout, and each once on a bad input
+# one after the other: the top's synthesis takes the partition's views from the same build
+ci-flow:
+	$(MAKE) --no-print-directory part-ci
+	$(MAKE) --no-print-directory top-early-synth
+
+# each check also once on an input that it must refuse
 ci-checks: ci-flow
 	$(MAKE) --no-print-directory part-fpcheck-fails check-scan check-reset-x check-utilisation checks-fail
 
