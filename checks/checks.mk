@@ -35,7 +35,7 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 
 .PHONY: checks checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
-	check-sys-clock check-sys-clock-placed check-link-clock check-link-clock-placed check-flat-timing \
+	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
 	check-idle-power check-idle-power-fails
 
 checks: check-scan check-reset-x check-utilisation check-channels check-sys-clock check-link-clock \
@@ -115,6 +115,12 @@ check-sys-clock-placed:
 	CHECK_LIBS="$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(call check_libs,slow))" CHECK_DATABASE=$(CHECK_PART_PLACED)/3_3_place_gp.odb \
 	  CHECK_SDC=flow/ewa_part/ewa_part_func.sdc CHECK_CLOCK=sys_clk CHECK_INSERTION_NS=5.5 CHECK_SKEW_NS=0.8 \
 	  $(CHECK_STA_RUN) checks/clock_tree.tcl
+
+# the partition's own share of the skew, on its routed layout with the flow's extraction
+check-sys-clock-part:
+	CHECK_LIBS="$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(call check_libs,slow))" CHECK_DATABASE=$(CHECK_PART_PLACED)/6_final.odb \
+	  CHECK_SPEF=$(CHECK_PART_PLACED)/6_final.spef CHECK_SDC=flow/ewa_part/ewa_part_func.sdc CHECK_CLOCK=sys_clk \
+	  CHECK_INSERTION_NS=5.5 CHECK_SKEW_NS=0.3 $(CHECK_STA_RUN) checks/clock_tree.tcl
 
 # lnk_clk insertion, skew and clock-to-data mismatch a lane, slow and fast; lane j of link i is lnk_data[4i+j]
 CHECK_LINKS = $(foreach link,0 1 2 3 4 5 6 7,lnk_clk$(link) {$(foreach lane,0 1 2 3,lnk_data[$(shell echo $$((4 * $(link) + $(lane))))])})

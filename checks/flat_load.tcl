@@ -21,16 +21,23 @@ foreach lib [check_env CHECK_LIBS] {
     read_liberty $lib
 }
 
-# Either one placed database with estimated wires, or the routed netlists of every level with
-# their extracted parasitics, each partition's read once for every copy.
+# Either one database with estimated or extracted wires, or the routed netlists of every level
+# with their extracted parasitics, each partition's read once for every copy.
 if {[info exists ::env(CHECK_DATABASE)] && $::env(CHECK_DATABASE) ne ""} {
     if {![file readable $::env(CHECK_DATABASE)]} {
         check_fail "no layout at $::env(CHECK_DATABASE)"
     }
     read_db $::env(CHECK_DATABASE)
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
-    puts "parasitics estimated from placement, not extracted"
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        if {![file readable $::env(CHECK_SPEF)]} {
+            check_fail "no parasitics at $::env(CHECK_SPEF)"
+        }
+        read_spef $::env(CHECK_SPEF)
+    } else {
+        estimate_parasitics -placement
+        puts "parasitics estimated from placement, not extracted"
+    }
 } else {
     set levels [check_env CHECK_LEVELS]
     foreach {level netlist spef copies} $levels {

@@ -6,3 +6,4 @@ ewa_part_04,ewa_part,2026-12-21,2a0c584,sign-off,0.907,0.000,0.058,3,0,311142,re
 ewa_part_05,ewa_part,2026-12-21,6d44b86,sign-off,0.826,0.000,0.063,3,0,314013,record 04: core sized with scan and tie cells (53.3%); SIGNOFF PASS
 ewa_top_01,ewa_top,2026-12-21,59be561,GDS,0.456,0.000,-0.024,0,0,881396,record 01: fences released after placement and synthesis buffers removed; clock mux test inputs off during the tree; sign-off timing FAIL (shift hold -0.024 and port entries)
 ewa_top_02,ewa_top,2026-12-21,cf0d8dd,GDS,0.269,0.000,0.068,0,0,884916,record 02: link capture branches and data delays at global route; shift hold pass; no clock mux copies; sign-off slack electrical sdc constrained exceptions crossings PASS
+ewa_part_06,ewa_part,2026-12-21,a5fb79c,sign-off,0.655,0.000,0.042,25,0,318099,record 06: tree built with -max_skew 0.2; partition sys_clk spread 0.791 to 0.215 ns; SIGNOFF FAIL on record only
