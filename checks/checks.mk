@@ -28,9 +28,14 @@ CHECK_SRAM_slow := slow_1p08V_125C
 CHECK_SRAM_fast := fast_1p32V_m55C
 CHECK_SRAM_typ := typ_1p20V_25C
 
+# the sign-off command names its parasitics by the corner's full name
+CHECK_CORNER_slow := slow_1p08V_125C
+CHECK_CORNER_fast := fast_1p32V_m40C
+CHECK_CORNER_typ := typ_1p20V_25C
+
 # both levels, each partition's parasitics read once for every copy
-check_levels = top $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_TOP_ROUTED)/parasitics/$(1).spef {} \
-	part $(CHECK_PART_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/parasitics/$(1).spef {$(CHECK_PARTITIONS)}
+check_levels = top $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_TOP_ROUTED)/parasitics/$(CHECK_CORNER_$(1)).spef {} \
+	part $(CHECK_PART_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/parasitics/$(CHECK_CORNER_$(1)).spef {$(CHECK_PARTITIONS)}
 check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_levels,$(1))' CHECK_TOP=ewa_top
 
 .PHONY: checks checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
