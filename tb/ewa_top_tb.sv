@@ -453,7 +453,7 @@ module ewa_top_tb;
     out_expect_idle = 0;
 
     // read request in the first cycle after the sys_clk resets leave reset, three edges after release
-    edge_zero = last_sys_rise + 50 * period_ns;
+    edge_zero = last_sys_rise + $ceil((15 * u_spi.half_ns + 100.0) / period_ns) * period_ns;
     read_at = edge_zero + 3 * period_ns + 4.0 - 15 * u_spi.half_ns;
     fork
       begin
@@ -512,7 +512,7 @@ module ewa_top_tb;
     link_generate_min[2] = 14;
     link_generate_max[2] = 14;
     wait (link_words[2].size() == 0);
-    for (int frame = 0; frame < 4; frame++) begin
+    for (int frame = 0; frame < 6; frame++) begin
       keys.delete();
       for (int k = 0; k < 14; k++)
         keys.push_back(make_hit(2, next_frame_start(2) + (k + 2) * WORD_NS - 300.0));
@@ -524,7 +524,8 @@ module ewa_top_tb;
         hits[key].bad_frame = 1;
       end
     end
-    cut_at = link_frame_end[2] + 1280.0 + 600.0;
+    // the reset request takes a whole transfer, so the cut falls in the fourth frame
+    cut_at = link_frame_end[2] + 3 * 1280.0 + 600.0;
     #(cut_at - $realtime - 32 * 2 * u_spi.half_ns);
     link_generate[2] = 1;
     exclude_from.push_back($realtime - 2000.0);
@@ -588,6 +589,7 @@ module ewa_top_tb;
     real positions[$];
     real first;
     int total;
+    int counts[LINKS];
     logic [15:0] data;
     start_chip();
     learn_offset(2, 7);
@@ -617,7 +619,65 @@ module ewa_top_tb;
     reg_read(CRC_ERRORS, data);
     if (data != 1)
       fail($sformatf("CRC_ERRORS[0] reads %0d, one bad frame was sent", data));
+
+    // a different number of bad frames on every link, then a clear while frozen
+    counts = '{1, 1, 2, 3, 4, 1, 2, 3};
+    bad_frames(counts);
+    counts[0] = 2;
+    expect_crc_errors(counts, "bad frames");
+    clear_counters("crc_backlog", {CRC_ERRORS, CRC_ERRORS + 7'd1, CRC_ERRORS + 7'd2, CRC_ERRORS + 7'd3,
+                                   CRC_ERRORS + 7'd4, CRC_ERRORS + 7'd5, CRC_ERRORS + 7'd6, CRC_ERRORS + 7'd7,
+                                   FRAMES, FRAMES + 7'd5, MERGE_HITS_LO, MERGE_BUSY_LO}, 1);
+
+    // counting resumes after the clear
+    counts = '{1, 1, 1, 1, 1, 1, 1, 1};
+    bad_frames(counts);
+    expect_crc_errors(counts, "bad frames after the clear");
     finish_run("crc_backlog");
+  endtask
+
+  // hits at age 12 at the pins, in frames with a bad CRC
+  task automatic bad_frames(input int counts[LINKS]);
+    real positions[$];
+    for (int link = 0; link < LINKS; link++) begin
+      for (int frame = 0; frame < counts[link]; frame++) begin
+        positions.delete();
+        for (int k = 0; k < 3; k++)
+          positions.push_back($floor(nco_at(arrival(link, k))) - 12.0 + 0.3 + 0.2 * k);
+        frame_at(link, positions, 1, 3);
+      end
+    end
+    drain(6000);
+    check_no_missing("bad frames");
+  endtask
+
+  task automatic expect_crc_errors(input int expected[LINKS], input string name);
+    logic [15:0] data;
+    for (int link = 0; link < LINKS; link++) begin
+      reg_read(CRC_ERRORS + 7'(link), data);
+      if (data != expected[link])
+        fail($sformatf("%s: CRC_ERRORS[%0d] reads %0d, expected %0d", name, link, data, expected[link]));
+    end
+  endtask
+
+  // CONTROL[2] zeroes every counter, frozen or not, and reads back as 0
+  task automatic clear_counters(input string name, input logic [6:0] raised[$], input bit frozen);
+    logic [15:0] data;
+    foreach (raised[i]) begin
+      reg_read(raised[i], data);
+      if (data == 0)
+        fail($sformatf("%s: register %02h reads 0 before the counter clear", name, raised[i]));
+    end
+    if (frozen)
+      reg_write(CONTROL, 16'h0003);
+    reg_write(CONTROL, frozen ? 16'h0007 : 16'h0005);
+    reg_expect(CONTROL, frozen ? 16'h0003 : 16'h0001, 16'hFFFF);
+    for (int address = CRC_ERRORS; address <= DROPPED_HITS; address++) begin
+      reg_read(7'(address), data);
+      if (data != 0)
+        fail($sformatf("%s: register %02h reads %04h after the counter clear", name, address, data));
+    end
+    reg_write(CONTROL, 16'h0001);
   endtask
 
   // ages around the close age and the lead, and a bin overflow
@@ -773,6 +833,8 @@ module ewa_top_tb;
       if (hits[key].tag == 4 && (hits[key].received != (hits[key].seq < 8)))
         fail($sformatf("overflow bucket: hit %0d of 11 %s", hits[key].seq,
                        hits[key].received ? "arrived" : "is missing"));
+    clear_counters("lateness", {LATE + 7'd1, EARLY + 7'd2, OVERFLOW + 7'd3, FRAMES + 7'd2, MERGE_HITS_LO,
+                                MERGE_BUSY_LO}, 0);
     finish_run("lateness");
   endtask
 
@@ -780,6 +842,8 @@ module ewa_top_tb;
   task automatic run_partial_load();
     int total;
     start_chip();
+    // no hang-over, so every gate follows its activity alone
+    reg_write(IDLE_HOLD, 16'h0000);
     latency_limit_ns = 2400.0;
     check_pos_from_ns = $realtime + 2000.0;
     set_traffic(4, 7, 13, 13);
@@ -841,6 +905,7 @@ module ewa_top_tb;
     read_sum(FRAME_DROPS, 4, total);
     if (total != 0)
       fail($sformatf("FRAME_DROPS counters add to %0d while the output stood", total));
+    clear_counters("out_stall", {DROPPED_HITS, FRAMES + 7'd7, MERGE_HITS_LO, MERGE_BUSY_LO}, 0);
     finish_run("out_stall");
   endtask
 
@@ -929,14 +994,56 @@ module ewa_top_tb;
     if (locked_at < 0)
       fail("LOOP_STATUS did not show the loop locked again after rf_ref returned");
     check_no_missing("loop");
+    frequency_floor();
     finish_run("loop");
+  endtask
+
+  // rf_ref 2% slow leaves a positive integrator, which rf_ref then stops and holds. With
+  // RATE_NOMINAL at 0 both the rate and the frequency term saturate at 0, so the nco stands and
+  // every hit maps to cur whatever its timestamp.
+  task automatic frequency_floor();
+    logic [15:0] high;
+    logic [15:0] low;
+    int keys[$];
+    int total;
+    rf_period_ns = 25.5;
+    #(12000);
+    u_rf.stopped = 1;
+    #(500);
+    reg_read(RATE_HI, high);
+    reg_read(RATE_LO, low);
+    $display("bench: rate %06h with rf_ref 2%% slow", {high[7:0], low});
+    if ({high[7:0], low} >= 24'h571328)
+      fail($sformatf("RATE reads %06h with rf_ref 2%% slow, expected below the nominal 571328", {high[7:0], low}));
+    reg_write(LINK_ENABLE, 16'h0000);
+    reg_write(RATE_NOMINAL_HI, 16'h0000);
+    reg_write(RATE_NOMINAL_LO, 16'h0000);
+    reg_write(LINK_ENABLE, 16'h00FF);
+    reg_expect(RATE_HI, 16'h0000, 16'hFFFF);
+    reg_expect(RATE_LO, 16'h0000, 16'hFFFF);
+
+    // hits 1.5 to 4 us old at the pins, all in the standing bucket
+    lossable_now = 1;
+    position_checks = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      keys.delete();
+      for (int k = 0; k < 6; k++)
+        keys.push_back(make_hit(link, next_frame_start(link) + (k + 2) * WORD_NS - 1500.0 - 500.0 * k));
+      push_frame(link, keys, 0);
+    end
+    #(3000);
+    read_sum(LATE, 4, total);
+    if (total != 0)
+      fail($sformatf("LATE counters add to %0d with the nco standing, every hit maps to cur", total));
+    read_sum(EARLY, 4, total);
+    if (total != 0)
+      fail($sformatf("EARLY counters add to %0d with the nco standing, every hit maps to cur", total));
   endtask
 
   // run: every register, reset_seen, an access right after reset
   task automatic run_registers();
     logic [15:0] data;
     logic [7:0] status;
-    u_spi.half_ns = 50.0;
     start_chip();
 
     // reset values
@@ -946,7 +1053,6 @@ module ewa_top_tb;
     reg_expect(SOFT_RESET, 16'h0000, 16'hFFFF);
     reg_expect(CLOSE_AGE, 16'(CLOSE_AGE_RESET), 16'hFFFF);
     reg_expect(IDLE_HOLD, 16'd64, 16'hFFFF);
-    u_spi.half_ns = 25.0;
     reg_expect(RATE_NOMINAL_HI, 16'h0057, 16'hFFFF);
     reg_expect(RATE_NOMINAL_LO, 16'h1328, 16'hFFFF);
     reg_expect(LOOP_GAIN, 16'h0A04, 16'hFFFF);
@@ -1716,13 +1822,12 @@ module ewa_top_tb;
     rst_n = 1'b0;
     time_sync = 1'b0;
     checks_on = 1'b0;
-    u_spi.half_ns = 25.0;
     show_hits = $test$plusargs("show_hits");
     show_words = $test$plusargs("show_words");
     void'($value$plusargs("position_tolerance=%f", position_tolerance));
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    watchdog_ns = 300000.0;
+    watchdog_ns = 1000000.0;
     fork
       begin
         #(watchdog_ns);
