@@ -41,8 +41,8 @@ endef
 .PHONY: top-synth top-floorplan top-place top-early top-timing top-congestion top-clean FORCE
 FORCE:
 
-# views of a partition that has not been hardened yet
-$(TOP_PART_FILES):
+# views of a partition that has not been hardened yet, made once for all of them
+$(TOP_PART_FILES) &:
 	$(MAKE) --no-print-directory part-views
 
 # synthesis, the partitions as black boxes
