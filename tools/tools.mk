@@ -7,7 +7,8 @@ comma := ,
 space := $(subst ,, )
 
 # OpenROAD-flow-scripts stages, run by the place-and-route tool
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
+# one stage at a time: its goals share one database, so a parallel build of the caller must not reach it
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 
 # a Tcl script of OpenROAD commands on a saved database
 PNR_SCRIPT = $(PNR_EXE) -no_splash -exit
