@@ -169,4 +169,6 @@ for none, and the test or run that covers it. Bench runs are named by level
        credits, and every grant returns one. Each partition reports the last
        bucket its walker has passed on ``mrg_closed_bucket``, and the
        arbiter's closed-through bucket is the oldest of its own and those.
-     - ``ewa_part`` reuse, merge protocol model
+     - ``ewa_top`` burst, which closes more than 8 windows in one partition
+       while the merge is busy and fails on an arbiter that ignores
+       ``mrg_closed_bucket``; the merge protocol model leaves the credit out
