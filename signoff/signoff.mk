@@ -31,5 +31,18 @@ signoff: signoff-part signoff-top checks
 signoff-part: part-final part-views
 	signoff run signoff/ewa_part.toml
 
-signoff-top: signoff-part top-final
+signoff-top: signoff-part top-gds
 	signoff run signoff/ewa_top.toml
+
+# hand-off views for chip integration, from the signed-off runs
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: signoff
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ewa_top $(HANDOFF)/ewa_part
+	cp $(TOP_RESULTS)/ewa_top.gds $(BUILD)/signoff/ewa_top/layout/final.v $(HANDOFF)/ewa_top/
+	cp $(BUILD)/signoff/ewa_top/parasitics/*.spef flow/ewa_top/ewa_top_func.sdc flow/ewa_top/ewa_top_shift.sdc \
+	  flow/ewa_top/pads.tsv $(HANDOFF)/ewa_top/
+	cp $(BUILD)/flow_part/views/* $(BUILD)/signoff/ewa_part/layout/final.v $(HANDOFF)/ewa_part/
+	cp $(BUILD)/signoff/ewa_part/parasitics/*.spef flow/ewa_part/ewa_part_func.sdc flow/ewa_part/ewa_part_shift.sdc \
+	  $(HANDOFF)/ewa_part/
+	ls -l $(HANDOFF)/*
