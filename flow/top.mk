@@ -221,17 +221,22 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha256
 top-final: $(TOP_STAMPS)/final.done
 
 # The sign-off GDS: the flow's stream with the kit's seal ring and fill in the top cell. The
-# kit's Activ and GatPoly fill had not ended after 27 minutes on a 3 mm die, so only the metal
-# layers are filled here.
+# kit's Activ and GatPoly fill had not ended after 27 minutes on a 3 mm die, so Activ filler is
+# placed by the project's own script outside every cell, and the kit's script fills the metals.
+# GatPoly needs no fill (17.7% against the 15% minimum).
 TOP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 TOP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done
+$(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done $(ROOT)/flow/ewa_top/activ_fill.py
 	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/sealring.py -rd width=4000 -rd height=4000 \
 	  -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_RESULTS)/6_sealed.gds > $(TOP_BUILD)/6_seal.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/6_seal.log; exit 1; }
+	klayout -zz -r $(ROOT)/flow/ewa_top/activ_fill.py -rd input=$(TOP_RESULTS)/6_sealed.gds \
+	  -rd output=$(TOP_RESULTS)/6_activ.gds -rd top_cell=ewa_top > $(TOP_BUILD)/6_activ.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/6_activ.log; exit 1; }
+	grep "^activ fill:" $(TOP_BUILD)/6_activ.log
 	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(TOP_RESULTS)/6_filled.gds \
-	  $(TOP_RESULTS)/6_sealed.gds > $(TOP_BUILD)/6_fill.log 2>&1 || { tail -20 $(TOP_BUILD)/6_fill.log; exit 1; }
+	  $(TOP_RESULTS)/6_activ.gds > $(TOP_BUILD)/6_fill.log 2>&1 || { tail -20 $(TOP_BUILD)/6_fill.log; exit 1; }
 	mv $(TOP_RESULTS)/6_filled.gds $@
 
 top-gds: $(TOP_RESULTS)/ewa_top.gds

@@ -24,8 +24,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "sg13g2_io"
 
+# The kit ships the bond pad's LEF and GDS alone. It stays a cell of the layout, so that the
+# decks know it as the kit's pad, and its timing and simulation views are the project's own.
 [[macro]]
 name = "bondpad_70x70"
+lib = "flow/ewa_top/views/bondpad_70x70.lib"
+model = ["flow/ewa_top/views/bondpad_70x70.v"]
 
 [[macro]]
 name = "ewa_part"

@@ -48,7 +48,7 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
-# bond pads over the outer end of each pad, and the chip's terminals on them
+# bond pads over the outer end of each pad; place_bondpad already gives each port its pin on
+# the bond pad, so place_io_terminals is left out: a second pin on the pad cell breaks the router.
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-$bond_size}]]
-place_io_terminals u_pad_*/pad
 remove_io_rows

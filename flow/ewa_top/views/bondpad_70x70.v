@@ -1,0 +1,4 @@
+module bondpad_70x70 (
+  input pad
+);
+endmodule
