@@ -153,7 +153,8 @@ check-flat-timing:
 	exit $$status
 
 # standard-cell power between spills against the spill, from the workload run on the routed netlists
-CHECK_WORKLOAD_FILES := $(addprefix -v ,$(CHECK_MODELS)) $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v \
+CHECK_WORKLOAD_FILES := $(addprefix -v ,$(CHECK_MODELS) flow/ewa_top/views/bondpad_70x70.v) \
+	$(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v \
 	tb/top_bench_pkg.sv $(filter-out tb/top_bench_pkg.sv,$(sort $(wildcard tb/top_*.sv))) tb/ewa_top_tb.sv
 CHECK_POWER_SPEF ?= slow
 

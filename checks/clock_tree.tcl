@@ -6,7 +6,7 @@ set skew_limit [check_env CHECK_SKEW_NS]
 
 # every flop and macro clock pin of the clock, through both levels; each arrival is the late
 # one from the pad, so insertion and skew carry the same derate
-set sinks [all_registers -clock $clock -clock_pins]
+set sinks [clock_sinks $clock]
 if {[llength $sinks] == 0} {
     check_fail "no register is clocked by $clock"
 }

@@ -65,3 +65,22 @@ foreach sdc [check_env CHECK_SDC] {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Register and macro clock pins that the clock reaches in the loaded mode. all_registers -clock
+# ignores case analysis and also returns every domain behind a clock mux whose test input is on
+# the sys_clk tree, so the clocks that the timer propagates to each pin decide. A pin that
+# another clock reaches too is refused, because its arrival can be that clock's.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set names [lmap reaching [get_property $pin clocks] {get_name $reaching}]
+        if {[lsearch -exact $names $clock] < 0} {
+            continue
+        }
+        if {[llength $names] > 1} {
+            check_fail "[get_full_name $pin] is clocked by [join $names {, }], not by $clock alone"
+        }
+        lappend sinks $pin
+    }
+    return $sinks
+}

@@ -50,7 +50,7 @@ set worst_skew 0.0
 set worst_mismatch 0.0
 foreach {clock ports} [check_env CHECK_LINKS] {
     set period [get_property [get_clocks $clock] period]
-    set sinks [all_registers -clock $clock -clock_pins]
+    set sinks [clock_sinks $clock]
     if {[llength $sinks] == 0} {
         check_fail "no register is clocked by $clock"
     }
