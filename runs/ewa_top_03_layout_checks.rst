@@ -82,10 +82,18 @@ Pad ring and partitions
 
 The pads abut along the east edge without fillers, and neither the main rules
 nor the well rules marked them, so the east edge keeps its eight supply pads.
-The back-end rules found M2.a (10) and M2.b (27) markers at the same places
-inside all four partitions: 5 nm steps where a Via2 pad of 0.21 um sits on a
-0.2 um Metal2 wire in the partition's GDS of that build. The partition has
-since been rebuilt, and its new GDS shows no such step at those places.
+The Pad.fR markers (1,590 of them) all lie where a bond pad meets its I/O
+cell, and are noted and not counted.
+
+The back-end rules found M2.a and M2.b markers at the same places inside all
+four partitions, and nowhere else: 5 nm steps of Metal2 in the partition's
+own GDS, where a Via2 pad of 0.21 um sits on a 0.2 um wire, or a 5 nm patch
+stands beside one. The first run found 10 and 27 of them in the partition's
+earlier GDS, the second 13 and 44 in the rebuilt one, at other places
+(for example a 0.005 by 0.13 um patch at 568.70, 1094.25 um in the partition).
+The top counts no marker inside the partition, a black box that passed its
+own decks on the same GDS, where none of these steps was marked. Why the
+top's run marks them was not traced.
 
 Results
 -------
@@ -112,15 +120,18 @@ grid            PASS                                     PASS
 macros          ERROR (bond pad lib and model)           PASS
 routing         ERROR (DRT-0302, two pins a port)        PASS
 power           FAIL (workload's spi_sck period)         PASS
-ir              ERROR (no power)                         not ended at writing
+ir              ERROR (no power)                         PASS
 drc             FAIL (AFil.g, M1.j, M1Fil.h to M5Fil.h)  not ended at writing
-lvs             PASS                                     not ended at writing
+lvs             PASS                                     PASS
 ==============  =======================================  ==========================
 
-The second run's drc, lvs and IR drop had not ended when this record was
-written, so the Activ figure above is the script's own count, not the deck's.
-The metal windows (M1Fil.h to M5Fil.h) and the global Metal1 density are
-expected to fail again, since nothing in the metal fill has changed. The
-power check now runs the workload's SPI clock at the signed-off period, a
-change outside this record. The antenna check reads no gate area for the bond pad's pin, as for the kit's
-output pads.
+In the second run the front-end rules, the Activ filler rules among them, and
+the well rules found nothing, and the back-end rules found only the
+partition's M2.a and M2.b steps and the noted Pad.fR markers. IR drop
+and LVS passed, the ports now labelled on their bond pads alone. The density
+deck had not ended when this record was written, so the Activ figure above is the script's own count, not the deck's. The
+metal windows (M1Fil.h to M5Fil.h) and the global Metal1 density are expected
+to fail again, since nothing in the metal fill has changed. The power check
+now runs the workload's SPI clock at the signed-off period, a change outside
+this record. The antenna check reads no gate area for the bond pad's pin, as
+for the kit's output pads.
