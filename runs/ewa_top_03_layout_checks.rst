@@ -68,8 +68,8 @@ none, so the shortfall of 0.68 mm2 must be placed in the room between cells.
 and before the metal fill, over the room inside the seal ring that lies at
 least 1.1 um from every cell's outline: 4 um squares in 5 um tiles on one
 grid from the die's origin, then 1.6 um squares in 2.6 um tiles in what is
-left. It takes about 30 s and adds 0.755 mm2 (65,748 tiles), which should
-bring the die to about 35.5%. Because no tile lies over a cell, no device
+left. It takes about 30 s and adds 0.755 mm2 (65,748 tiles), which brought
+the die to 35.53%. Because no tile lies over a cell, no device
 layer is added to any transistor. GatPoly needs no fill.
 
 The metal windows are not mended here. The kit's metal fill keeps 1.5 um
@@ -121,17 +121,29 @@ macros          ERROR (bond pad lib and model)           PASS
 routing         ERROR (DRT-0302, two pins a port)        PASS
 power           FAIL (workload's spi_sck period)         PASS
 ir              ERROR (no power)                         PASS
-drc             FAIL (AFil.g, M1.j, M1Fil.h to M5Fil.h)  not ended at writing
+drc             FAIL (AFil.g, M1.j, M1Fil.h to M5Fil.h)  FAIL (M1.j, M1Fil.h to M5Fil.h)
 lvs             PASS                                     PASS
 ==============  =======================================  ==========================
 
 In the second run the front-end rules, the Activ filler rules among them, and
 the well rules found nothing, and the back-end rules found only the
-partition's M2.a and M2.b steps and the noted Pad.fR markers. IR drop
-and LVS passed, the ports now labelled on their bond pads alone. The density
-deck had not ended when this record was written, so the Activ figure above is the script's own count, not the deck's. The
-metal windows (M1Fil.h to M5Fil.h) and the global Metal1 density are expected
-to fail again, since nothing in the metal fill has changed. The power check
-now runs the workload's SPI clock at the signed-off period, a change outside
-this record. The antenna check reads no gate area for the bond pad's pin, as
-for the kit's output pads.
+partition's M2.a and M2.b steps and the noted Pad.fR markers. IR drop and LVS
+passed, the ports now labelled on their bond pads alone. The density deck
+passed Activ and failed the metals as before:
+
+.. code-block:: text
+
+   Activ      Density % = 35.53%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 34.02%  [Min = 35.00%,  Max = 60.00%]
+   fail rule/M1.j: 1
+   fail rule/M1Fil.h: 14
+   fail rule/M2Fil.h: 16
+   fail rule/M3Fil.h: 21
+   fail rule/M4Fil.h: 18
+   fail rule/M5Fil.h: 12
+
+The metal density stays open: it needs a metal fill of the project's own that
+comes nearer to the wires and fills between the rails. The power check now
+runs the workload's SPI clock at the signed-off period, a change outside this
+record. The antenna check reads no gate area for the bond pad's pin, as for
+the kit's output pads.

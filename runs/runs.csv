@@ -7,4 +7,4 @@ ewa_part_05,ewa_part,2026-12-21,6d44b86,sign-off,0.826,0.000,0.063,3,0,314013,re
 ewa_top_01,ewa_top,2026-12-21,59be561,GDS,0.456,0.000,-0.024,0,0,881396,record 01: fences released after placement and synthesis buffers removed; clock mux test inputs off during the tree; sign-off timing FAIL (shift hold -0.024 and port entries)
 ewa_top_02,ewa_top,2026-12-21,cf0d8dd,GDS,0.269,0.000,0.068,0,0,884916,record 02: link capture branches and data delays at global route; shift hold pass; no clock mux copies; sign-off slack electrical sdc constrained exceptions crossings PASS
 ewa_part_06,ewa_part,2026-12-21,a5fb79c,sign-off,0.655,0.000,0.042,25,0,318099,record 06: tree built with -max_skew 0.2; partition sys_clk spread 0.791 to 0.215 ns; SIGNOFF FAIL on record only
-ewa_top_03,ewa_top,2026-12-21,ea3d829,GDS and layout sign-off,0.459,0.000,0.125,0,,895093,record 03: bond pad views; one pin a port; Activ filler outside cells; flow slacks; routing macros placement antenna grid power PASS; front-end and well rules clean; partition M2.a M2.b steps; ir and lvs PASS; density pending at writing
+ewa_top_03,ewa_top,2026-12-21,ea3d829,layout sign-off,0.459,0.000,0.125,0,82,895093,record 03: bond pad views; one pin a port; Activ filler outside cells (35.53%); flow slacks; drc fails only on metal density (M1.j and 81 M1Fil.h to M5Fil.h windows); all other layout and decks checks PASS
