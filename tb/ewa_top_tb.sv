@@ -185,12 +185,16 @@ module ewa_top_tb;
 
   real release_edge;
 
+  // the design's own assertions wait until the reset has reached every register, since a
+  // netlist run starts from random register values
   task automatic start_chip();
+    $assertoff;
     rst_n = 1'b0;
     time_sync = 1'b0;
     checks_on = 1'b0;
     #150;
     checks_on = 1'b1;
+    $asserton;
     #100;
     @(posedge sys_clk);
     release_edge = $realtime;
