@@ -78,9 +78,9 @@ reason = "the sys_clk reset clears the held request words and toggles together w
 
 [[crossing]]
 scheme = "other"
-from = ["u_out_phy.data_q[31]"]
+from = ["u_out_phy.*"]
 to = ["u_part3.scan_in"]
-reason = "scan chain 3 passes from the output register into partition 3; it shifts only in the shift mode, where both sides run on sys_clk"
+reason = "scan chain 3 passes from one of the output registers, whichever the stitching by location puts last, into partition 3; it shifts only in the shift mode, where both sides run on sys_clk"
 
 # board drivers, as the constraints set them
 [[timing.port]]
@@ -124,10 +124,10 @@ name = ["u_pad_out_data_*/pad", "u_pad_out_clk_fwd/pad"]
 reason = "the 10 pF board load lies beyond the pads' Liberty capacitance limit and within their tables"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the four chip scan chains are stitched by location after global placement"
+reason = "the four chip scan chains are stitched by location after global placement, through the partitions' scan inputs"
 
 [[corner]]
 name = "slow_1p08V_125C"
