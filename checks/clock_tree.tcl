@@ -12,6 +12,7 @@ if {[llength $sinks] == 0} {
 }
 set latest -1e30
 set earliest 1e30
+set earliest_early 1e30
 set unclocked 0
 foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
@@ -27,6 +28,10 @@ foreach pin $sinks {
         set earliest $arrival
         set earliest_pin [get_full_name $pin]
     }
+    set early [get_property $pin arrival_min_rise]
+    if {$early ne "" && $early < $earliest_early} {
+        set earliest_early $early
+    }
 }
 if {$unclocked} {
     check_fail "$unclocked of [llength $sinks] clock pins of $clock have no arrival"
@@ -38,6 +43,7 @@ puts [format "latest %.3f ns at %s" $latest $latest_pin]
 puts [format "earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "FIGURE %s_insertion_ns %.3f" $clock $latest]
 puts [format "FIGURE %s_skew_ns %.3f" $clock $skew]
+puts [format "spread with the early derate on the earliest pin %.3f ns, for information" [expr {$latest - $earliest_early}]]
 set failed 0
 if {$latest > $insertion_limit} {
     puts [format "insertion %.3f ns is over %.3f ns" $latest $insertion_limit]

@@ -739,6 +739,13 @@ their measured internal latency, against its own sinks within the remaining
 0.5 ns, and delivers each partition pin by 5.5 ns less that latency. The
 project's flat timing script checks the targets across both levels.
 
+Skew is the spread of the clock's arrival over those pins, each taken late
+and derated at the slow corner, so both ends carry the same delays. The
+on-chip variation between the two ends is a timing margin, which the flat
+setup and hold checks count with the early and late derates; counted again
+in the skew it would be charged twice. The script also prints the spread with
+the early derate on the earliest pin, for information.
+
 lnk_clk
 ~~~~~~~
 
