@@ -8,3 +8,4 @@ ewa_top_01,ewa_top,2026-12-21,59be561,GDS,0.456,0.000,-0.024,0,0,881396,record 0
 ewa_top_02,ewa_top,2026-12-21,cf0d8dd,GDS,0.269,0.000,0.068,0,0,884916,record 02: link capture branches and data delays at global route; shift hold pass; no clock mux copies; sign-off slack electrical sdc constrained exceptions crossings PASS
 ewa_part_06,ewa_part,2026-12-21,a5fb79c,sign-off,0.655,0.000,0.042,25,0,318099,record 06: tree built with -max_skew 0.2; partition sys_clk spread 0.791 to 0.215 ns; SIGNOFF FAIL on record only
 ewa_top_03,ewa_top,2026-12-21,ea3d829,layout sign-off,0.459,0.000,0.125,0,82,895093,record 03: bond pad views; one pin a port; Activ filler outside cells (35.53%); flow slacks; drc fails only on metal density (M1.j and 81 M1Fil.h to M5Fil.h windows); all other layout and decks checks PASS
+ewa_top_04,ewa_top,2026-12-21,a04081b,sign-off slack,0.382,0.000,0.070,0,,,record 04: trial with clock gates on register enables (branch from a04081b); idle share 39.4% to 48.3%; not taken
