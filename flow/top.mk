@@ -139,7 +139,7 @@ define top-report
 	grep -E "^top:" $(TOP_REPORTS)/$(1).timing.txt
 endef
 
-.PHONY: top-repair top-cts top-grt top-route top-final top-gds top-picture
+.PHONY: top-repair top-cts top-grt top-route top-eco top-final top-gds top-picture
 
 # repair of the placed design and its legalisation
 $(TOP_STAMPS)/repair.sha256: $(TOP_STAMPS)/place.done FORCE
@@ -198,16 +198,39 @@ $(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/grt.done FORCE
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha256
 	rm -f $@ $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(call top-orfs,5_2_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(call tool-write-views,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.def,)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.routed.odb
 	grep -E "Total wire length|Total number of violations" $(TOP_BUILD)/5_2_route.log | tail -2
 	touch $@
 
 top-route: $(TOP_STAMPS)/route.done
 
+# shift hold ECO on the routed database, with the routed layout's own parasitics
+TOP_ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
+top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
+TOP_ECO_SETTINGS = MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
+	FILL_CELLS="$(call top_setting,FILL_CELLS)"
+
+$(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.done FORCE
+	$(call top-stamp,eco,$(TOP_RESULTS)/5_route.routed.odb $(TOP_SHIFT_SDC) $(ROOT)/flow/ewa_top/eco_hold.tcl $(TOP_FLOW_FILES))
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha256
+	rm -f $@
+	$(call tool-extract-top,$(TOP_RESULTS)/5_route.routed.odb,$(TOP_RESULTS)/5_route.routed.spef,$(TOP_PLATFORM)/rcx_patterns.rules,$(TOP_BUILD)/5_4_extract.log)
+	cp $(TOP_RESULTS)/5_route.routed.odb $(TOP_RESULTS)/5_route.odb
+	DATABASE=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.routed.spef SDC=$(TOP_SHIFT_SDC) \
+	  SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLACK_MARGIN=0.05 DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" $(TOP_ECO_SETTINGS) \
+	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/eco_hold.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/5_4_eco.log; exit 1; }
+	grep -E "^eco:|^worst slack" $(TOP_BUILD)/5_4_eco.log
+	$(call tool-write-views,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.def,)
+	touch $@
+
+top-eco: $(TOP_STAMPS)/eco.done
+
 # Final database, its DEF, netlist and parasitics, and the GDS with pad ring and bond pads. The
 # flow's own extraction stops at the bond pads' terminals, so it is left out of the final report
 # and run afterwards.
-$(TOP_STAMPS)/final.sha256: $(TOP_STAMPS)/route.done FORCE
+$(TOP_STAMPS)/final.sha256: $(TOP_STAMPS)/eco.done FORCE
 	$(call top-stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_PART_FILES) $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha256
