@@ -27,12 +27,15 @@ ci-checks: ci-flow
 # whole sign-off of every level from a clean checkout, then the project's own checks
 signoff: signoff-part signoff-top checks
 
-# whole runs write to the command's own folder, build/signoff/NAME, where the checks read them
+# whole runs write to the command's own folder, build/signoff/NAME, where the checks read them;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-part: part-final part-views
-	signoff run signoff/ewa_part.toml
+	signoff run signoff/ewa_part.toml $(SIGNOFF_ARGS)
 
 signoff-top: signoff-part top-gds
-	signoff run signoff/ewa_top.toml
+	signoff run signoff/ewa_top.toml $(SIGNOFF_ARGS)
 
 # hand-off views for chip integration, from the signed-off runs
 HANDOFF := $(BUILD)/handoff
