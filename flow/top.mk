@@ -204,19 +204,25 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha256
 
 top-route: $(TOP_STAMPS)/route.done
 
-# shift hold ECO on the routed database, with the routed layout's own parasitics
+# link capture and shift hold ECOs on the routed database, with the routed layout's own parasitics
 TOP_ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 TOP_ECO_SETTINGS = MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
 	FILL_CELLS="$(call top_setting,FILL_CELLS)"
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.done FORCE
-	$(call top-stamp,eco,$(TOP_RESULTS)/5_route.routed.odb $(TOP_SHIFT_SDC) $(ROOT)/flow/ewa_top/eco_hold.tcl $(TOP_FLOW_FILES))
+	$(call top-stamp,eco,$(TOP_RESULTS)/5_route.routed.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ROOT)/flow/ewa_top/eco_link.tcl \
+	  $(ROOT)/flow/ewa_top/eco_hold.tcl $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha256
 	rm -f $@
 	$(call tool-extract-top,$(TOP_RESULTS)/5_route.routed.odb,$(TOP_RESULTS)/5_route.routed.spef,$(TOP_PLATFORM)/rcx_patterns.rules,$(TOP_BUILD)/5_4_extract.log)
 	cp $(TOP_RESULTS)/5_route.routed.odb $(TOP_RESULTS)/5_route.odb
+	DATABASE=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.routed.spef SDC=$(TOP_FUNC_SDC) \
+	  SLOW_LIBS="$(TOP_SLOW_LIBS)" $(TOP_ECO_SETTINGS) \
+	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/eco_link.tcl > $(TOP_BUILD)/5_4_eco_link.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/5_4_eco_link.log; exit 1; }
+	grep -E "^eco:" $(TOP_BUILD)/5_4_eco_link.log
 	DATABASE=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.routed.spef SDC=$(TOP_SHIFT_SDC) \
 	  SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLACK_MARGIN=0.05 DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" $(TOP_ECO_SETTINGS) \
 	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/eco_hold.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1 \
@@ -243,14 +249,15 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha256
 
 top-final: $(TOP_STAMPS)/final.done
 
-# The sign-off GDS: the flow's stream with the kit's seal ring and fill in the top cell. The
-# kit's Activ and GatPoly fill had not ended after 27 minutes on a 3 mm die, so Activ filler is
-# placed by the project's own script outside every cell, and the kit's script fills the metals.
-# GatPoly needs no fill (17.7% against the 15% minimum).
+# sign-off gds with seal ring and fill
+# the kit's fill is used on the top metals only, because its activ fill is too slow on this die
+# and its metal fill keeps 1.5 to 2 um from every wire, which leaves metal1 under its global
+# minimum. gatpoly needs no fill (17.7% against the 15% minimum).
 TOP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 TOP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done $(ROOT)/flow/ewa_top/activ_fill.py
+$(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done $(ROOT)/flow/ewa_top/activ_fill.py \
+  $(ROOT)/flow/ewa_top/metal_fill.py
 	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/sealring.py -rd width=4000 -rd height=4000 \
 	  -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_RESULTS)/6_sealed.gds > $(TOP_BUILD)/6_seal.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/6_seal.log; exit 1; }
@@ -258,8 +265,13 @@ $(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done $(ROOT)/flow/ewa_top/activ_
 	  -rd output=$(TOP_RESULTS)/6_activ.gds -rd top_cell=ewa_top > $(TOP_BUILD)/6_activ.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/6_activ.log; exit 1; }
 	grep "^activ fill:" $(TOP_BUILD)/6_activ.log
-	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(TOP_RESULTS)/6_filled.gds \
-	  $(TOP_RESULTS)/6_activ.gds > $(TOP_BUILD)/6_fill.log 2>&1 || { tail -20 $(TOP_BUILD)/6_fill.log; exit 1; }
+	klayout -zz -r $(ROOT)/flow/ewa_top/metal_fill.py -rd input=$(TOP_RESULTS)/6_activ.gds \
+	  -rd output=$(TOP_RESULTS)/6_metal.gds -rd top_cell=ewa_top > $(TOP_BUILD)/6_metal.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/6_metal.log; exit 1; }
+	grep "^metal fill:" $(TOP_BUILD)/6_metal.log
+	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(TOP_RESULTS)/6_filled.gds $(TOP_RESULTS)/6_metal.gds > $(TOP_BUILD)/6_fill.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/6_fill.log; exit 1; }
 	mv $(TOP_RESULTS)/6_filled.gds $@
 
 top-gds: $(TOP_RESULTS)/ewa_top.gds
