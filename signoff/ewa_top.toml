@@ -23,6 +23,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # the kit's pad cells and bond pads
 [[macro]]
 name = "sg13g2_io"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 # The kit ships the bond pad's LEF and GDS alone. It stays a cell of the layout, so that the
 # decks know it as the kit's pad, and its timing and simulation views are the project's own.
@@ -110,11 +111,18 @@ input_ns = [0.0, 0.0]
 name = ["scan_out*", "spi_miso"]
 load_ff = 500
 
-# in shift the tester changes the inputs and strobes the outputs a quarter period after the rise
+# In shift the tester changes the inputs a quarter period after the rise and strobes the scan
+# outputs a quarter period before it. It does not strobe the functional outputs while the chains
+# shift, so they are held to the period alone.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [10.0, 10.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 # The output pads drive the 10 pF of the board, above the 2.6 pF limit of their Liberty, whose
@@ -132,17 +140,14 @@ reason = "the four chip scan chains are stitched by location after global placem
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # The core ring meets the I/O cells' supply rails over TopMetal2 straps on the east and west
 # edges only; each core supply pad there feeds the grid at the strap nearest to it.

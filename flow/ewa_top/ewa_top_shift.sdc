@@ -31,12 +31,13 @@ set_input_delay -clock sys_clk -min $window $scan_inputs
 set_output_delay -clock sys_clk -max $window [get_ports {scan_out[*]}]
 set_output_delay -clock sys_clk -min 0.0 [get_ports {scan_out[*]}]
 
-# The other ports are held still or ignored by the tester while the chains shift. They keep the
-# scan ports' timing, so that every path in this mode stays timed; the functional clock pads
-# reach nothing here, because their muxes pass sys_clk.
+# The other ports are held still or ignored by the tester while the chains shift. Inputs keep
+# the scan inputs' timing and outputs are held to the period alone, since the tester strobes
+# none of them, so that every path in this mode stays timed; the functional clock pads reach
+# nothing here, because their muxes pass sys_clk.
 set functional_inputs [get_ports {lnk_clk[*] lnk_data[*] out_clk rf_ref spi_sck spi_cs_n spi_mosi rst_n time_sync}]
 set functional_outputs [get_ports {out_data[*] out_clk_fwd spi_miso}]
 set_input_delay -clock sys_clk -max $window $functional_inputs
 set_input_delay -clock sys_clk -min $window $functional_inputs
-set_output_delay -clock sys_clk -max $window $functional_outputs
+set_output_delay -clock sys_clk -max 0.0 $functional_outputs
 set_output_delay -clock sys_clk -min 0.0 $functional_outputs
