@@ -4,8 +4,7 @@ CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAM_LIB := $(CHECK_KIT)/sg13g2_sram/lib
 CHECK_PART_PLACED := $(BUILD)/flow_part/results/ihp-sg13g2/ewa_part/base
 CHECK_TOP_PLACED := $(BUILD)/flow_top/results/ihp-sg13g2/ewa_top/base
-CHECK_PART_LEF ?= $(firstword $(wildcard $(BUILD)/flow_part/results/ihp-sg13g2/ewa_part/base/ewa_part.lef \
-	$(BUILD)/flow_top/abstract/ewa_part.lef) $(BUILD)/flow_part/results/ihp-sg13g2/ewa_part/base/ewa_part.lef)
+CHECK_PART_LEF ?= $(BUILD)/flow_part/views/ewa_part.lef
 CHECK_CELL_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
 CHECK_SRAM_LEFS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
 
