@@ -106,7 +106,7 @@ check-channels:
 	  $(CHECK_SRAM_LEFS) $(CHECK_PART_LEF)) --partition ewa_part --channel 30
 
 check-channels-fails:
-	! python3 checks/floorplan_area.py --def tests/cases/channels_wide.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_PART_LEF)) \
+	! python3 checks/floorplan_area.py --def tests/cases/channels_wide.def $(addprefix --lef ,$(CHECK_CELL_LEFS) tests/cases/ewa_part_outline.lef) \
 	  --partition ewa_part --channel 30
 
 # sys_clk insertion and skew, flat at the slow corner
