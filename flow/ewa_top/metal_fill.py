@@ -22,9 +22,11 @@ if inside.is_empty():
     raise RuntimeError("metal fill: the GDS has no seal ring")
 
 # keep-outs
-# partitions, macros, pad cells and bond pads are kept out by their outlines at any depth, and
-# their contents are not read.
-hard_cells = ("ewa_part", "RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad_*")
+# Macros, pad cells and bond pads are kept out by their outlines at any depth, and their contents
+# are not read. The partitions' own layout carries no metal fill, and without it their Metal2 to
+# Metal5 cover only 13 to 20% of the windows that they sit in, so they are filled over from the
+# top like its own region, clear of their drawn metal.
+hard_cells = ("RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad_*")
 instances = top.begin_instances_rec()
 instances.targets = [cell.cell_index() for cell in layout.each_cell()
                      if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in hard_cells)]
