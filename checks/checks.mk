@@ -42,7 +42,7 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
 	check-idle-power check-idle-power-fails
 
-checks: check-scan check-reset-x check-utilisation check-channels check-sys-clock check-link-clock \
+checks: check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock check-link-clock \
 	check-flat-timing check-idle-power
 
 # every check once on an input that it must refuse
@@ -60,7 +60,8 @@ check-scan:
 check-scan-top:
 	python3 checks/scan_shift.py --def $(CHECK_TOP_PLACED)/3_3_place_gp.def --block ewa_part=$(CHECK_PART_PLACED)/3_3_place_gp.def \
 	  --netlist $(CHECK_TOP_PLACED)/3_3_place_gp.v --netlist $(CHECK_PART_PLACED)/3_3_place_gp.v --top ewa_top \
-	  --liberty $(CHECK_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(CHECK_SCAN_ARGS) --work $(CHECKS_BUILD)/scan_top
+	  --liberty $(CHECK_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib --liberty flow/ewa_top/views/bondpad_70x70.lib \
+	  --model checks/pad_ring_cells.v $(CHECK_SCAN_ARGS) --work $(CHECKS_BUILD)/scan_top
 
 check-scan-fails:
 	mkdir -p $(CHECKS_BUILD)/scan_fails

@@ -33,12 +33,15 @@ def read_def(path):
         if match:
             pins[match.group(1)] = {"net": match.group(2), "special": "+ SPECIAL" in entry}
 
+    # signal nets of special pins, such as the top's ports on their bond pads, stand among the
+    # special nets
     nets = {}
-    for entry in section(text, "NETS").split(";"):
-        match = re.search(r"-\s+(\S+)", entry)
-        if match:
-            head = entry.split("+ ROUTED")[0]
-            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", head)
+    for name in ("NETS", "SPECIALNETS"):
+        for entry in section(text, name).split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if match and match.group(1) not in nets:
+                head = entry.split("+ ROUTED")[0]
+                nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", head)
 
     rows = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):

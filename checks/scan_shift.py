@@ -14,8 +14,8 @@ import layout  # noqa: E402
 PASSING = [
     (r"sg13g2_(buf|dlygate)\w*", "A", "X", False),
     (r"sg13g2_inv_\d+", "A", "Y", True),
-    (r"sg13g2_IOPadIn\w*", "PAD", "p2c", False),
-    (r"sg13g2_IOPadOut\w*", "c2p", "PAD", False),
+    (r"sg13g2_IOPadIn\w*", "pad", "p2c", False),
+    (r"sg13g2_IOPadOut\w*", "c2p", "pad", False),
 ]
 
 parser = argparse.ArgumentParser()
@@ -51,7 +51,8 @@ def trace(path, blocks):
         give_up(f"cannot read the layout {path}: {error}")
     components = design["components"]
     net_of = {(inst, pin): net for net, terms in design["nets"].items() for inst, pin in terms}
-    port_net = {name: pin["net"] for name, pin in design["pins"].items() if not pin["special"]}
+    # the top's ports are special pins on their bond pads
+    port_net = {name: pin["net"] for name, pin in design["pins"].items()}
     count = sum(1 for name in port_net if re.fullmatch(r"scan_in\[\d+\]", name))
     chains = []
     for chain in range(count):
@@ -74,7 +75,7 @@ def trace(path, blocks):
                     elif master in blocks and pin.startswith("scan_in"):
                         index = int(re.search(r"\d+", pin).group())
                         inner_length, inner_parity = blocks[master][index]
-                        steps.append((inst, inner_length, parity + inner_parity,
+                        steps.append((f"{inst}/scan_in[{index}]", inner_length, parity + inner_parity,
                                       net_of.get((inst, f"scan_out[{index}]"))))
                     for pattern, entry, leaving, inverts in PASSING:
                         if re.fullmatch(pattern, master) and pin == entry:
