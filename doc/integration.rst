@@ -90,13 +90,29 @@ Constraints by mode
 
 Every exception carries its reason beside it in the SDC.
 
-Still open after layout
------------------------
+Measured after layout
+---------------------
 
-* the ``time_sync`` window referred to its pad, from the sys_clk insertion
-  delay at its capture register and the delay from the pad to that register
-* the measured sys_clk and lnk_clk insertion delays and skews
-* the output timing at 10 pF from the routed database
-* the pad positions and the bond pad coordinates
-* the static IR drop of each level and the idle and full-load power
-* the cell count of the top after synthesis
+The figures below come from the whole sign-off runs and the project's own
+checks on the routed layout (``runs/``, README table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - sys_clk insertion and skew, flat, slow corner
+     - 4.34 ns to the latest register, 0.37 ns spread
+   * - lnk_clk insertion, skew and clock-to-data mismatch
+     - 1.77, 0.27 and 0.53 ns at slow; 0.71, 0.11 and 0.20 ns at fast
+   * - static IR drop
+     - partition 0.07%, top as in the README table
+   * - standard-cell power of the workload
+     - 114.2 mW in the spill, 45.6 mW between spills
+   * - synthesized cells
+     - partition 14,840, top as in the README table
+
+Still open: the ``time_sync`` window referred to its pad from the routed
+sys_clk insertion at its capture register, and the pad and bond pad
+coordinates as a hand-off file (``make handoff`` copies ``pads.tsv``).

@@ -9,3 +9,6 @@ ewa_top_02,ewa_top,2026-12-21,cf0d8dd,GDS,0.269,0.000,0.068,0,0,884916,record 02
 ewa_part_06,ewa_part,2026-12-21,a5fb79c,sign-off,0.655,0.000,0.042,25,0,318099,record 06: tree built with -max_skew 0.2; partition sys_clk spread 0.791 to 0.215 ns; SIGNOFF FAIL on record only
 ewa_top_03,ewa_top,2026-12-21,ea3d829,layout sign-off,0.459,0.000,0.125,0,82,895093,record 03: bond pad views; one pin a port; Activ filler outside cells (35.53%); flow slacks; drc fails only on metal density (M1.j and 81 M1Fil.h to M5Fil.h windows); all other layout and decks checks PASS
 ewa_top_04,ewa_top,2026-12-21,a04081b,sign-off slack,0.382,0.000,0.070,0,,,record 04: trial with clock gates on register enables (branch from a04081b); idle share 39.4% to 48.3%; not taken
+ewa_top_05,ewa_top,2026-12-21,a04081b,whole sign-off,0.082,0.000,-0.017,0,81,895750,record 05: first whole run of the top; gatesim equiv rtl crossings slack failed and drc open on metal density; fixes listed in the record
+ewa_part_07,ewa_part,2026-12-21,5b4b0fe,whole sign-off,0.655,0.000,0.042,3,0,318099,record ewa_top_06: clean rebuild (make signoff); SIGNOFF PASS; figures unchanged
+ewa_top_06,ewa_top,2026-12-22,0d984ed,whole sign-off,0.451,0.000,0.107,0,0,896190,record 06: clean rebuild with link and shift hold ECOs and the project's metal fill over the whole die; SIGNOFF PASS
