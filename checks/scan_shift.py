@@ -54,10 +54,35 @@ def trace(path, blocks):
     # the top's ports are special pins on their bond pads
     port_net = {name: pin["net"] for name, pin in design["pins"].items()}
     count = sum(1 for name in port_net if re.fullmatch(r"scan_in\[\d+\]", name))
-    chains = []
+    drivers = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst != "PIN":
+                drivers.setdefault(net, []).append((inst, pin))
+
+    # A flop whose clock passes an odd number of inverters takes its bit on the falling edge, and
+    # the rising-edge flop after it takes the same bit half a cycle later, so the chain shifts
+    # one cycle fewer there than it has flops.
+    def falling(inst):
+        net, inverted = net_of.get((inst, "CLK")), False
+        for _ in range(64):
+            driver = None
+            for cell, pin in drivers.get(net, []):
+                master = components[cell]["master"]
+                for pattern, entry, leaving, inverts in PASSING[:2]:
+                    if re.fullmatch(pattern, master) and pin == leaving:
+                        driver = (cell, entry, inverts)
+            if driver is None:
+                return inverted
+            inverted ^= driver[2]
+            net = net_of.get((driver[0], driver[1]))
+        return inverted
+
+    chains, blocks_cycles = [], {}
     for chain in range(count):
         end_net = port_net.get(f"scan_out[{chain}]")
         length, inversions, visited = 0, 0, set()
+        cycles, last_falling = 0, False
         net, problem = port_net.get(f"scan_in[{chain}]"), None
         while True:
             reached, steps, pending = {}, [], [(net, 0)]
@@ -74,7 +99,8 @@ def trace(path, blocks):
                         steps.append((inst, 1, parity, net_of.get((inst, "Q"))))
                     elif master in blocks and pin.startswith("scan_in"):
                         index = int(re.search(r"\d+", pin).group())
-                        inner_length, inner_parity = blocks[master][index]
+                        inner_length, inner_parity, inner_cycles = blocks[master][index]
+                        blocks_cycles[f"{inst}/scan_in[{index}]"] = inner_cycles
                         steps.append((f"{inst}/scan_in[{index}]", inner_length, parity + inner_parity,
                                       net_of.get((inst, f"scan_out[{index}]"))))
                     for pattern, entry, leaving, inverts in PASSING:
@@ -90,7 +116,11 @@ def trace(path, blocks):
             visited.add(inst)
             length += flops
             inversions += inverts
-        chains.append((length, inversions % 2) if problem is None else problem)
+            block = inst not in components
+            this_falling = False if block else falling(inst)
+            cycles += (blocks_cycles.get(inst, flops) if block else 1) - int(last_falling and not this_falling)
+            last_falling = this_falling
+        chains.append((length, inversions % 2, cycles) if problem is None else problem)
     return chains
 
 
@@ -104,8 +134,8 @@ for chain in [c for block in blocks.values() for c in block] + chains:
         give_up(chain)
 if not chains:
     give_up(f"no scan_in ports in {args.layout}")
-for index, (length, inverted) in enumerate(chains):
-    print(f"chain {index}: {length} flops in the layout{', inverting' if inverted else ''}")
+for index, (length, inverted, cycles) in enumerate(chains):
+    print(f"chain {index}: {length} flops in the layout, {cycles} shift cycles{', inverting' if inverted else ''}")
 
 # cell models from Liberty functions, with empty shells for the memories
 work = Path(args.work)
@@ -146,7 +176,7 @@ if missing:
 
 # Each chain sees zeros long enough to flush it, a single one, then 0011 repeated, then
 # zeros again. The single one fixes the measured length; the rest must follow it exactly.
-longest = max(length for length, _ in chains)
+longest = max(length for length, _, _ in chains)
 flush = longest + 16
 marker = [1] + [0] * 15
 stimulus = [0] * flush + marker + [0, 0, 1, 1] * math.ceil(flush / 4) + [0] * (flush + 16)
@@ -217,7 +247,7 @@ if result.returncode or len(samples) != len(stimulus):
 
 # measure each chain and compare its output with its input, delayed
 failed = False
-for index, (length, inverted) in enumerate(chains):
+for index, (length, inverted, cycles) in enumerate(chains):
     seen = [sample[width - 1 - index] for sample in samples]
     expected = [str(bit ^ inverted) for bit in stimulus]
     ones = [cycle for cycle in range(flush, len(seen)) if seen[cycle] == str(1 ^ inverted)]
@@ -229,8 +259,9 @@ for index, (length, inverted) in enumerate(chains):
     if measured is None:
         print(f"chain {index}: the single one never reached scan_out[{index}]")
         failed = True
-    elif measured != length:
-        print(f"chain {index}: {measured} shifts from scan_in to scan_out, against {length} flops in the layout")
+    elif measured != cycles:
+        print(f"chain {index}: {measured} shifts from scan_in to scan_out, against {cycles} shift cycles "
+              f"of its {length} flops in the layout")
         failed = True
     if wrong:
         print(f"chain {index}: {len(wrong)} of {len(seen) - flush} cycles differ from the pattern, "

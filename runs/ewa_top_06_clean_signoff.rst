@@ -63,5 +63,9 @@ idle power share                       (not run)     40.0%
 ``make checks`` on the routed netlists passed every check but the idle
 power (40.0%: 45.6 mW idle, 114.2 mW in the spill). The shift simulation
 through the four chip chains was added to ``make checks`` after this run and
-run alone on the placed top of commit ``2f8f762``; it finds each chain one
-cycle shorter than its flops, which is open.
+run alone on the placed top. Each of the four chains shifts one cycle
+fewer than it has flops: every chain holds one group of the link receivers'
+falling-edge capture registers ahead of rising-edge ones, and such a
+register passes its bit to the next within one cycle. The check now counts
+each flop's clock edge from the inverters on its clock net, expects 4,707,
+4,707, 4,707 and 4,708 cycles, and passes.
