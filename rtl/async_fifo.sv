@@ -79,7 +79,17 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // storage is clocked only in a write cycle, so a link that sends idle frames leaves it still
+  logic storage_clk;
+
+  clock_gate u_gate_storage (
+    .clk(wr_clk),
+    .enable(wr_enable),
+    .test_enable(scan_mode),
+    .gated_clk(storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (wr_enable) begin
       storage[wr_binary[ADDR_BITS-1:0]] <= wr_data;
     end

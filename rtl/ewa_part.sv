@@ -66,6 +66,10 @@ module ewa_part
   logic [7:0] idle_hold;
 
   logic       test_enable;
+  logic [1:0] rx_clock;
+  logic       map_clock;
+  logic       remap_map_clock;
+  logic       hit_clock;
   logic [1:0] link_clock;
   logic       core_clock;
   logic       merge_clock;
@@ -140,11 +144,34 @@ module ewa_part
     end
   end
 
-  always_ff @(posedge sys_clk) begin
-    rx_eof <= {rx1_eof, rx0_eof};
-    rx_crc_ok <= {rx1_crc_ok, rx0_crc_ok};
+  // a link's word registers are clocked only when the port carries a word
+  clock_gate u_gate_rx0 (
+    .clk         (sys_clk),
+    .enable      (rx0_valid),
+    .test_enable (test_enable),
+    .gated_clk   (rx_clock[0])
+  );
+
+  clock_gate u_gate_rx1 (
+    .clk         (sys_clk),
+    .enable      (rx1_valid),
+    .test_enable (test_enable),
+    .gated_clk   (rx_clock[1])
+  );
+
+  always_ff @(posedge rx_clock[0]) begin
+    rx_eof[0] <= rx0_eof;
+    rx_crc_ok[0] <= rx0_crc_ok;
     rx_data[0] <= rx0_data;
+  end
+
+  always_ff @(posedge rx_clock[1]) begin
+    rx_eof[1] <= rx1_eof;
+    rx_crc_ok[1] <= rx1_crc_ok;
     rx_data[1] <= rx1_data;
+  end
+
+  always_ff @(posedge sys_clk) begin
     grant_drop <= mrg_grant_drop;
     close_age <= cfg_close_age;
     gate_enable <= cfg_gate_enable;
@@ -152,7 +179,14 @@ module ewa_part
   end
 
   // mapping words, captured two cycles after the strobe (multicycle path)
-  always_ff @(posedge sys_clk) begin
+  clock_gate u_gate_map (
+    .clk         (sys_clk),
+    .enable      (strobe),
+    .test_enable (test_enable),
+    .gated_clk   (map_clock)
+  );
+
+  always_ff @(posedge map_clock) begin
     if (strobe) begin
       phase <= map_phase;
       time_count <= map_time;
@@ -161,7 +195,14 @@ module ewa_part
   end
 
   // remap stage 3 runs two cycles behind stage 1, so its phase copy does too
-  always_ff @(posedge sys_clk) begin
+  clock_gate u_gate_remap_map (
+    .clk         (sys_clk),
+    .enable      (strobe_delay2),
+    .test_enable (test_enable),
+    .gated_clk   (remap_map_clock)
+  );
+
+  always_ff @(posedge remap_map_clock) begin
     if (strobe_delay2) begin
       remap_phase <= phase;
     end
@@ -368,6 +409,7 @@ module ewa_part
     .clk          (merge_clock),
     .clk_free     (sys_clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .close_valid  (close_valid),
     .close_index  (close_index),
     .close_count  (close_count),
@@ -382,8 +424,15 @@ module ewa_part
     .busy         (merge_busy)
   );
 
-  // hit stream, bin data straight into the output register
-  always_ff @(posedge sys_clk) begin
+  // hit stream, bin data straight into the output register, which holds between reads
+  clock_gate u_gate_hit (
+    .clk         (sys_clk),
+    .enable      (read_issued),
+    .test_enable (test_enable),
+    .gated_clk   (hit_clock)
+  );
+
+  always_ff @(posedge hit_clock) begin
     mrg_hit_data <= bin_read_data[MERGE_HIT_BITS-1:0];
   end
 

@@ -1152,6 +1152,7 @@ module ewa_top
     .sys_clk(sys_clk_core),
     .gated_clk(merge_clk),
     .gate_open(merge_gate_open),
+    .test_enable(gate_test_enable),
     .rst_n(data_rst_n),
     .map_strobe(map_strobe),
     .map_bucket(map_phase[PHASE_BITS-1:FRACTION_BITS]),
@@ -1346,6 +1347,7 @@ module ewa_top
   regfile u_regfile (
     .sys_clk(sys_clk_core),
     .rst_n(sys_rst_n),
+    .gate_test_enable(gate_test_enable),
     .write_request(reg_write),
     .request_address(reg_address),
     .request_data(reg_write_data),

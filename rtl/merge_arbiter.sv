@@ -4,6 +4,7 @@ module merge_arbiter
   input  logic                                   sys_clk,
   input  logic                                   gated_clk,
   input  logic                                   gate_open,
+  input  logic                                   test_enable,
   input  logic                                   rst_n,
 
   input  logic                                   map_strobe,
@@ -115,10 +116,31 @@ module merge_arbiter
     end
   end
 
-  always_ff @(posedge sys_clk) begin
+  // announcement words are clocked only behind a valid, so quiet partitions leave them still
+  logic ann_relay_clk;
+  logic ann_clk;
+
+  clock_gate u_gate_ann_relay (
+    .clk(sys_clk),
+    .enable(|mrg_ann_valid),
+    .test_enable(test_enable),
+    .gated_clk(ann_relay_clk)
+  );
+
+  clock_gate u_gate_ann (
+    .clk(sys_clk),
+    .enable(|ann_relay_valid_q),
+    .test_enable(test_enable),
+    .gated_clk(ann_clk)
+  );
+
+  always_ff @(posedge ann_relay_clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
       ann_relay_q[p] <= {mrg_ann_bucket[p], mrg_ann_count[p], mrg_ann_flags[p]};
     end
+  end
+
+  always_ff @(posedge ann_clk) begin
     ann_q <= ann_relay_q;
   end
 
@@ -189,8 +211,19 @@ module merge_arbiter
     end
   end
 
-  always_ff @(posedge sys_clk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
+  // a queue's words are clocked only when a window enters it or moves to its head; an empty
+  // head keeps its old word, which nothing reads while head_valid_q is low
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
+    logic queue_clk;
+
+    clock_gate u_gate_queue (
+      .clk(sys_clk),
+      .enable(into_body[p] || from_body[p] || (refill[p] && ann_valid_q[p])),
+      .test_enable(test_enable),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
       if (from_body[p]) begin
         {head_bucket_q[p], head_count_q[p], head_flags_q[p]} <= body_q[p][body_read_q[p]];
       end else if (refill[p]) begin

@@ -4,6 +4,7 @@ module merge_port
   input  logic                clk,
   input  logic                clk_free,
   input  logic                rst_n,
+  input  logic                test_enable,
 
   input  logic                close_valid,
   input  logic [DIR_BITS-1:0] close_index,
@@ -42,7 +43,17 @@ module merge_port
   assign head_index = queue[queue_head][DIR_BITS+3:4];
   assign head_count = queue[queue_head][3:0];
 
-  always_ff @(posedge clk_free) begin
+  // queue words are clocked only when a window closes
+  logic queue_clk;
+
+  clock_gate u_gate_queue (
+    .clk         (clk_free),
+    .enable      (close_valid),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (close_valid) begin
       queue[queue_tail] <= {close_index, close_count};
     end

@@ -4,6 +4,7 @@ module regfile #(
 ) (
   input  logic                  sys_clk,
   input  logic                  rst_n,
+  input  logic                  gate_test_enable,
 
   input  logic                  write_request,
   input  logic [6:0]            request_address,
@@ -65,17 +66,51 @@ module regfile #(
 
   logic                  write_control;
 
+  logic                  settings_clk;
+  logic                  link_counter_clk;
+  logic                  part_counter_clk;
+  logic                  merge_counter_clk;
+
   // settings
   assign write_control = write_request & (request_address == 7'h01);
   assign counter_clear = write_control & request_data[2];
   assign count_enable = ~counter_freeze & ~counter_clear;
+
+  // register groups clocked only when a write, a clear, a reset or one of their events can change them
+  clock_gate u_gate_settings (
+    .clk(sys_clk),
+    .enable(write_request || !rst_n),
+    .test_enable(gate_test_enable),
+    .gated_clk(settings_clk)
+  );
+
+  clock_gate u_gate_link_counters (
+    .clk(sys_clk),
+    .enable(!rst_n || counter_clear || (|crc_error_event) || (|frame_event)),
+    .test_enable(gate_test_enable),
+    .gated_clk(link_counter_clk)
+  );
+
+  clock_gate u_gate_part_counters (
+    .clk(sys_clk),
+    .enable(!rst_n || counter_clear || (|late_event) || (|early_event) || (|overflow_event) || (|frame_drop_event)),
+    .test_enable(gate_test_enable),
+    .gated_clk(part_counter_clk)
+  );
+
+  clock_gate u_gate_merge_counters (
+    .clk(sys_clk),
+    .enable(!rst_n || counter_clear || merge_hit_event || merge_busy_event || (|merge_dropped_event)),
+    .test_enable(gate_test_enable),
+    .gated_clk(merge_counter_clk)
+  );
 
   // close age held to 8..63, so that with the lead of 1 every accepted age has an entry of its own
   logic [6:0] close_age_written;
 
   assign close_age_written = (request_data[6:0] > 7'd63) ? 7'd63 : (request_data[6:0] < 7'd8) ? 7'd8 : request_data[6:0];
 
-  always_ff @(posedge sys_clk) begin
+  always_ff @(posedge settings_clk) begin
     if (!rst_n) begin
       cfg_gate_enable <= 1'b1;
       counter_freeze <= 1'b0;
@@ -137,7 +172,7 @@ module regfile #(
 
   // link counters
   for (genvar link = 0; link < LINKS; link++) begin : g_link
-    always_ff @(posedge sys_clk) begin
+    always_ff @(posedge link_counter_clk) begin
       if (!rst_n || counter_clear) begin
         crc_errors[link] <= 16'd0;
         frames[link] <= 16'd0;
@@ -154,7 +189,7 @@ module regfile #(
 
   // partition counters, saturating
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_part
-    always_ff @(posedge sys_clk) begin
+    always_ff @(posedge part_counter_clk) begin
       if (!rst_n || counter_clear) begin
         late[part] <= 16'd0;
         early[part] <= 16'd0;
@@ -180,7 +215,7 @@ module regfile #(
   // merge counters
   assign dropped_sum = {1'b0, dropped_hits} + {13'd0, merge_dropped_event};
 
-  always_ff @(posedge sys_clk) begin
+  always_ff @(posedge merge_counter_clk) begin
     if (!rst_n || counter_clear) begin
       merge_hits <= 32'd0;
       merge_busy_cycles <= 32'd0;

@@ -1,7 +1,7 @@
 # In shift every clock mux passes sys_clk, so its test input is joined to the sys_clk tree at
 # the net whose arrival, with the mux and the tree behind it, comes nearest the mean arrival of
-# the sys_clk registers. Only nets of plain buffers with room under the fanout limit of 8 and
-# within 400 um are taken.
+# the sys_clk registers. Only nets of plain buffers and clock gates with room under the fanout
+# limit of 8 and within 400 um are taken. A gated net serves, because scan_mode opens every gate.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -28,7 +28,8 @@ while {[llength $queue]} {
         incr loads
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} continue
+        if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master] && $master ne "sg13g2_slgcp_1"} continue
+        if {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] ne "CLK"} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend queue [list [$output getNet] [expr {$inverted ^ [string match {sg13g2_inv_*} $master]}]]
