@@ -880,9 +880,55 @@ each gate's test enable is ``scan_mode`` or not ``CONTROL[0]``, so
        busy, the boundary FIFO holds an entry or the output FIFO is in reset
 
 A word that arrives while a gate is shut opens it before the word is needed,
-because the partition's input registers, mapping capture, walker,
-announcement registers, closed queue, activity monitor and output registers
-stay on the free clock. In the top the announcement queues, the tracking of
-``ct`` and the output FIFO's write side do too. The link receivers, time
-counter, loop, NCO, mapping broadcast, registers and the output idle words
-stay on.
+because the partition's valid registers, walker, announcement registers,
+closed-queue pointers, activity monitor and control outputs stay on the free
+clock. In the top the announcement queue pointers, the tracking of ``ct`` and
+the output FIFO's pointers do too. The link receivers' lnk_clk side, time
+counter, loop, NCO, mapping broadcast and the output idle words stay on.
+
+Register groups that load only on an event have gates of their own, opened
+in exactly the cycles in which the group loads, so they stop in a spill too
+whenever nothing arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Gate
+     - Clocks
+     - Opened by
+   * - ``u_part*/u_gate_rx0``, ``u_gate_rx1``
+     - the link's word, end-of-frame and CRC registers
+     - the port's ``rx`` valid
+   * - ``u_part*/u_gate_map``, ``u_gate_remap_map``
+     - mapping capture, the remap's phase copy
+     - the registered strobe, its copy two cycles later
+   * - ``u_part*/u_gate_hit``
+     - ``mrg_hit_data``
+     - a bin read
+   * - ``u_part*/u_merge_port/u_gate_queue``
+     - closed-queue words
+     - a window closing
+   * - ``u_merge_arbiter/u_gate_ann_relay``, ``u_gate_ann``
+     - announcement relay and input words
+     - any announcement valid at that stage
+   * - ``u_merge_arbiter/g_queue[*]/u_gate_queue``
+     - a partition's announcement head and queue words
+     - a word entering the queue or moving to the head
+   * - ``u_regfile/u_gate_settings``
+     - writable registers
+     - a register write or reset
+   * - ``u_regfile/u_gate_*_counters``
+     - link, partition and merge counters
+     - one of their events, a counter clear or reset
+   * - ``u_link_rx*/u_sys/u_gate_word``
+     - the receiver's ``rx`` word register
+     - a word going out
+   * - ``u_gate_storage`` in every FIFO
+     - FIFO storage (lnk_clk or sys_clk write side)
+     - a write
+
+The gates in the FIFOs and in the receivers' sys_clk side take ``scan_mode``
+alone as their test enable, so they follow their loads also while
+``CONTROL[0]`` is low. Between idle frames the CRC network of each receiver
+sees a zero byte, so it switches only on the bytes that it checks.

@@ -84,6 +84,7 @@ module link_rx #(
 
   // sys_clk side
   link_rx_sys u_sys (
+    .scan_mode(scan_mode),
     .sys_clk(sys_clk),
     .rst_n(sys_rst_n),
     .sts_ready(sts_ready),

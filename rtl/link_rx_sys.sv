@@ -1,4 +1,5 @@
 module link_rx_sys (
+  input  logic        scan_mode,
   input  logic        sys_clk,
   input  logic        rst_n,
   input  logic        sts_ready,
@@ -108,6 +109,19 @@ module link_rx_sys (
 
   always_ff @(posedge sys_clk) begin
     remaining <= remaining_next;
+  end
+
+  // the word register is clocked only when a word goes out
+  logic word_clk;
+
+  clock_gate u_gate_word (
+    .clk(sys_clk),
+    .enable(emit),
+    .test_enable(scan_mode),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (emit) begin
       rx_data <= emit_null ? 32'd0 : fifo_data[31:0];
     end
