@@ -47,7 +47,8 @@ module ewa_part
   logic [1:0]  rx_valid;
   logic [1:0]  rx_eof;
   logic [1:0]  rx_crc_ok;
-  logic [31:0] rx_data [2];
+  logic [31:0] rx_data0;
+  logic [31:0] rx_data1;
 
   logic                   strobe;
   logic                   strobe_delay1;
@@ -162,13 +163,13 @@ module ewa_part
   always_ff @(posedge rx_clock[0]) begin
     rx_eof[0] <= rx0_eof;
     rx_crc_ok[0] <= rx0_crc_ok;
-    rx_data[0] <= rx0_data;
+    rx_data0 <= rx0_data;
   end
 
   always_ff @(posedge rx_clock[1]) begin
     rx_eof[1] <= rx1_eof;
     rx_crc_ok[1] <= rx1_crc_ok;
-    rx_data[1] <= rx1_data;
+    rx_data1 <= rx1_data;
   end
 
   always_ff @(posedge sys_clk) begin
@@ -274,7 +275,7 @@ module ewa_part
     .in_valid   (rx_valid[0]),
     .in_eof     (rx_eof[0]),
     .in_crc_ok  (rx_crc_ok[0]),
-    .in_data    (rx_data[0]),
+    .in_data    (rx_data0),
     .frame_drop (frame_drop[0]),
     .out_valid  (link_valid[0]),
     .out_data   (link_data[0]),
@@ -288,7 +289,7 @@ module ewa_part
     .in_valid   (rx_valid[1]),
     .in_eof     (rx_eof[1]),
     .in_crc_ok  (rx_crc_ok[1]),
-    .in_data    (rx_data[1]),
+    .in_data    (rx_data1),
     .frame_drop (frame_drop[1]),
     .out_valid  (link_valid[1]),
     .out_data   (link_data[1]),
