@@ -253,9 +253,10 @@ Partition ports
 ---------------
 
 Every port of ``ewa_part`` is on sys_clk. Every output comes straight from a
-register and every input is registered on entry. ``mrg_hit_data`` comes
-straight from the bin memory's DOUT register, has no reset and is qualified by
-``mrg_hit_valid``. The ``cfg_`` input registers have no reset either.
+register and every input is registered on entry. ``mrg_hit_data`` is loaded
+from the bin memory in the cycle that raises ``mrg_hit_valid`` and holds
+between reads. It has no reset and is qualified by ``mrg_hit_valid``. The
+``cfg_`` input registers have no reset either.
 
 .. list-table::
    :header-rows: 1

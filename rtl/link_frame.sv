@@ -56,14 +56,9 @@ module link_frame (
   assign feed = start | (in_frame & (word_index <= hits));
   assign crc_base = start ? CRC_INIT : crc;
 
-  // the byte is held at zero between fed bytes, so the crc network stays still on idle words
-  logic [7:0] crc_byte;
-
-  assign crc_byte = feed ? window[31:24] : 8'd0;
-
   link_crc u_crc (
     .crc_in(crc_base),
-    .byte_data(crc_byte),
+    .byte_data(window[31:24]),
     .crc_out(crc_next)
   );
 

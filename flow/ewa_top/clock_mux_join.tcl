@@ -1,7 +1,8 @@
 # In shift every clock mux passes sys_clk, so its test input is joined to the sys_clk tree at
 # the net whose arrival, with the mux and the tree behind it, comes nearest the mean arrival of
-# the sys_clk registers. Only nets of plain buffers and clock gates with room under the fanout
-# limit of 8 and within 400 um are taken. A gated net serves, because scan_mode opens every gate.
+# the sys_clk registers. Only nets of plain buffers with room under the fanout limit of 8 are
+# taken, within 400 um where there is one. Gated nets are left out, because the equivalence
+# checks trace each register's clock to the RTL's.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -28,8 +29,7 @@ while {[llength $queue]} {
         incr loads
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master] && $master ne "sg13g2_slgcp_1"} continue
-        if {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend queue [list [$output getNet] [expr {$inverted ^ [string match {sg13g2_inv_*} $master]}]]
@@ -59,19 +59,22 @@ foreach name $::top_clock_muxes {
     set target [expr {$sys_mean - ([mean $behind] - $mux_arrival)}]
     lassign [center_of $mux] x y
     set best ""
-    set best_cost Inf
-    foreach candidate $candidates {
-        lassign $candidate net driver
-        lassign [center_of [$driver getInst]] cx cy
-        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($units)}]
-        if {$distance > 400} continue
-        set pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
-        set arrival [get_property $pin arrival_max_rise]
-        set cost [expr {abs($arrival - $target) + 0.001 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $net $arrival $distance]
+    foreach reach {400 Inf} {
+        set best_cost Inf
+        foreach candidate $candidates {
+            lassign $candidate net driver
+            lassign [center_of [$driver getInst]] cx cy
+            set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($units)}]
+            if {$distance > $reach} continue
+            set pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
+            set arrival [get_property $pin arrival_max_rise]
+            set cost [expr {abs($arrival - $target) + 0.001 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $net $arrival $distance]
+            }
         }
+        if {$best ne ""} break
     }
     if {$best eq ""} {
         error "clock muxes: no sys_clk tree net near $name"
