@@ -103,15 +103,15 @@ checks on the routed layout (``runs/``, README table).
    * - Item
      - Figure
    * - sys_clk insertion and skew, flat, slow corner
-     - 4.34 ns to the latest register, 0.37 ns spread
+     - 4.24 ns to the latest register, 0.75 ns spread
    * - lnk_clk insertion, skew and clock-to-data mismatch
-     - 1.77, 0.27 and 0.53 ns at slow; 0.71, 0.11 and 0.20 ns at fast
+     - 2.16, 0.39 and 0.58 ns at slow; 0.86, 0.17 and 0.22 ns at fast
    * - static IR drop
-     - partition 0.07%, top as in the README table
+     - partition 0.05%, top as in the README table
    * - standard-cell power of the workload
-     - 114.2 mW in the spill, 45.6 mW between spills
+     - 91.1 mW in the spill, 23.6 mW between spills
    * - synthesized cells
-     - partition 14,840, top as in the README table
+     - partition 14,924, top as in the README table
 
 Still open: the ``time_sync`` window referred to its pad from the routed
 sys_clk insertion at its capture register, and the pad and bond pad

@@ -930,5 +930,4 @@ whenever nothing arrives.
 
 The gates in the FIFOs and in the receivers' sys_clk side take ``scan_mode``
 alone as their test enable, so they follow their loads also while
-``CONTROL[0]`` is low. Between idle frames the CRC network of each receiver
-sees a zero byte, so it switches only on the bytes that it checks.
+``CONTROL[0]`` is low.

@@ -12,3 +12,6 @@ ewa_top_04,ewa_top,2026-12-21,a04081b,sign-off slack,0.382,0.000,0.070,0,,,recor
 ewa_top_05,ewa_top,2026-12-21,a04081b,whole sign-off,0.082,0.000,-0.017,0,81,895750,record 05: first whole run of the top; gatesim equiv rtl crossings slack failed and drc open on metal density; fixes listed in the record
 ewa_part_07,ewa_part,2026-12-21,5b4b0fe,whole sign-off,0.655,0.000,0.042,3,0,318099,record ewa_top_06: clean rebuild (make signoff); SIGNOFF PASS; figures unchanged
 ewa_top_06,ewa_top,2026-12-22,0d984ed,whole sign-off,0.451,0.000,0.107,0,0,896190,record 06: clean rebuild with link and shift hold ECOs and the project's metal fill over the whole die; SIGNOFF PASS
+ewa_top_07t,ewa_top,2026-12-22,2e0f56c,final (flow),0.321,0.000,0.118,3,,,record 07: trial layouts of the register-group clock gates; idle share 40.0% to 29.2% (b386b3d) and 25.8% (2e0f56c); rtl check failed on both levels
+ewa_part_08,ewa_part,2026-12-22,940cb06,whole sign-off,0.765,0.000,0.059,45,0,314880,record ewa_top_07: clean rebuild with the register-group clock gates; SIGNOFF PASS
+ewa_top_07,ewa_top,2026-12-22,9a4f13d,whole sign-off,0.391,0.000,0.111,3,0,891970,record 07: clean rebuild with the register-group clock gates; SIGNOFF PASS; idle share 25.9%
