@@ -241,7 +241,9 @@ in the receiver. With its ``LINK_ENABLE`` bit low a receiver finishes the
 frame in progress and forwards no more.
 
 The receiver's FIFO into sys_clk fills only while its sys side is not
-reading, as in a reset. A header that meets a full FIFO drops its frame whole, without a
+reading. Every reset holds both sides of the FIFO, and the sys side reads in
+every cycle once ``sts_ready`` is high, so at the stated clocks the FIFO never
+fills and the handling below is a safeguard that no test reaches. A header that meets a full FIFO drops its frame whole, without a
 count. A frame cut later writes a failed status in place of its CRC word when
 there is room, and otherwise the sys side completes it with null words and a
 failed status when the next header arrives. When the sys side sees its FIFO
@@ -255,8 +257,10 @@ Partition ports
 Every port of ``ewa_part`` is on sys_clk. Every output comes straight from a
 register and every input is registered on entry. ``mrg_hit_data`` is loaded
 from the bin memory in the cycle that raises ``mrg_hit_valid`` and holds
-between reads. It has no reset and is qualified by ``mrg_hit_valid``. The
-``cfg_`` input registers have no reset either.
+between reads. It has no reset and is qualified by ``mrg_hit_valid``.
+``mrg_ann_bucket``, ``mrg_ann_count`` and ``mrg_ann_flags`` are zero out of
+reset and hold between announcements. The ``cfg_`` input registers have no
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +665,8 @@ Registers are 16 bits. Unused bits read 0.
      - BUCKET
      - R
      - 0x0000
-     - [15:0] current bucket ``cur``
+     - [15:0] bucket of the latest mapping words (``map_phase[39:24]``),
+       from cycle ``s``, two cycles before the partitions take it as ``cur``
    * - 0x10 to 0x17
      - CRC_ERRORS[i]
      - R

@@ -137,6 +137,9 @@ module ewa_part_tb;
   logic ending = 1'b0;
   int end_cycle = 0;
   logic [95:0] end_payload = '0;
+  logic [22:0] ann_last = '0;
+  logic hit_last_known = 1'b0;
+  logic [24:0] hit_last = '0;
 
   function automatic logic [7:0] opcode(int index);
     return program_words[index][127:120];
@@ -238,6 +241,18 @@ module ewa_part_tb;
       overflow_seen += int'(sts_overflow === 1'b1);
       frame_drop_seen += int'(sts_frame_drop === 1'b1);
     end
+
+    // announcement and hit words hold between their valid cycles
+    if (reset_seen && rst_n_before && mrg_ann_valid === 1'b0
+        && {mrg_ann_bucket, mrg_ann_count, mrg_ann_flags} !== ann_last)
+      fail($sformatf("announcement words changed to %04h %0d %03b without mrg_ann_valid", mrg_ann_bucket,
+                     mrg_ann_count, mrg_ann_flags));
+    if (hit_last_known && mrg_hit_valid === 1'b0 && mrg_hit_data !== hit_last)
+      fail($sformatf("mrg_hit_data changed to %07h without mrg_hit_valid", mrg_hit_data));
+    ann_last = {mrg_ann_bucket, mrg_ann_count, mrg_ann_flags};
+    if (reset_seen && rst_n_before && mrg_hit_valid === 1'b1)
+      hit_last_known = 1'b1;
+    hit_last = mrg_hit_data;
 
     if (reset_seen && rst_n_before && mrg_ann_valid === 1'b1) begin
       while (ann_pointer < ann_total && ann_flex[ann_pointer] && ann_bucket[ann_pointer] != mrg_ann_bucket) begin
