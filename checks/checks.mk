@@ -168,7 +168,7 @@ check-idle-power:
 	CHECK_LIBS="$(call check_libs,typ)" CHECK_LEVELS='$(call check_levels,$(CHECK_POWER_SPEF))' CHECK_TOP=ewa_top \
 	  CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_SCOPE=ewa_top_tb/dut \
 	  python3 checks/idle_power.py --log $(CHECKS_BUILD)/idle_power/workload.log --vcd $(CHECKS_BUILD)/idle_power/workload.vcd \
-	  --power '$(CHECK_STA_RUN) checks/stdcell_power.tcl' --limit 15 --work $(CHECKS_BUILD)/idle_power
+	  --power '$(CHECK_STA_RUN) checks/stdcell_power.tcl' --limit 15 --groups --work $(CHECKS_BUILD)/idle_power
 
 check-idle-power-fails:
 	! python3 checks/idle_power.py --log tests/cases/idle_power_no_window.log --vcd tests/cases/idle_power_no_window.log \

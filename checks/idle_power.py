@@ -13,6 +13,7 @@ parser.add_argument("--vcd", required=True, help="activity of the same run")
 parser.add_argument("--power", required=True, help="command that prints POWER for CHECK_ACTIVITY")
 parser.add_argument("--limit", type=float, default=15.0, help="idle over full load, percent")
 parser.add_argument("--work", required=True)
+parser.add_argument("--groups", action="store_true", help="also break both windows down by unit and clock tree")
 args = parser.parse_args()
 
 
@@ -89,6 +90,77 @@ def cut(source, target, start_ns, end_ns):
             window.write(f"#{last}\n")
 
 
+# A clock buffer that draws as much between spills as in the spill runs on a free clock.
+UNITS_BY_PREFIX = (
+    ("u_link_rx", "link receivers"),
+    ("u_part", "partitions"),
+    ("u_nco", "NCO, loop and time counter"),
+    ("u_loop_filter", "NCO, loop and time counter"),
+    ("u_phase_detector", "NCO, loop and time counter"),
+    ("u_time_counter", "NCO, loop and time counter"),
+    ("u_map_broadcast", "mapping broadcast"),
+    ("u_merge", "merge, bucket buffer and framer"),
+    ("u_bucket", "merge, bucket buffer and framer"),
+    ("u_boundary", "merge, bucket buffer and framer"),
+    ("u_framer", "merge, bucket buffer and framer"),
+    ("u_out_", "output FIFO and out_phy"),
+    ("u_regfile", "registers, SPI and resets"),
+    ("u_spi", "registers, SPI and resets"),
+    ("u_reset", "registers, SPI and resets"),
+)
+
+
+def clock_domain(name):
+    if "lnk_clk" in name or "u_link_rx" in name:
+        return "lnk_clk"
+    if "out_clk" in name:
+        return "out_clk"
+    if "rf_ref" in name or "spi_sck_mux_clk_out" in name or "spi_sck_mux_clk_func" in name:
+        return "rf_ref and spi_sck"
+    if name.startswith("u_part"):
+        return "sys_clk in the partitions"
+    return "sys_clk in the top"
+
+
+def read_instances(path):
+    if not path.is_file():
+        give_up(f"no instance power at {path}")
+    table = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            give_up(f"{path}:{number}: cannot read '{line}'")
+        table[fields[0]] = float(fields[2])
+    if not table:
+        give_up(f"{path} lists no cells")
+    return table
+
+
+def show_groups():
+    windows = {name: read_instances(work / f"{name}.instances") for name in ("spill", "idle")}
+    for name, table in windows.items():
+        total = sum(table.values())
+        if abs(total - power[name]) > 1e-3 * power[name]:
+            give_up(f"the {name} window's cells add up to {1e3 * total:.3f} mW, not {1e3 * power[name]:.3f}")
+    groups = {}
+    for name, idle in windows["idle"].items():
+        spill = windows["spill"].get(name)
+        if spill is None:
+            give_up(f"{name} has no power in the spill window")
+        leaf = name.rsplit("/", 1)[-1]
+        if leaf.startswith(("clkbuf", "clkload")):
+            running = "free" if idle >= 0.9 * spill else "gated"
+            group = f"clock tree, {clock_domain(name)}, {running}"
+        else:
+            group = next((unit for prefix, unit in UNITS_BY_PREFIX if name.startswith(prefix)), "top, other logic")
+        sums = groups.setdefault(group, [0.0, 0.0])
+        sums[0] += idle
+        sums[1] += spill
+    print(f"{'group':48} {'idle mW':>8} {'spill mW':>9} {'idle/full':>10}")
+    for group, (idle, spill) in sorted(groups.items(), key=lambda item: -item[1][0]):
+        print(f"{group:48} {1e3 * idle:8.2f} {1e3 * spill:9.2f} {100 * idle / power['spill']:9.1f}%")
+
+
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 power = {}
@@ -98,8 +170,11 @@ for name, (start, end) in (("spill", spill), ("idle", idle)):
         cut(args.vcd, window, start, end)
     except (OSError, ValueError) as error:
         give_up(f"cannot cut the {name} window: {error}")
+    instances = work / f"{name}.instances"
+    instances.unlink(missing_ok=True)
+    extra = {"CHECK_INSTANCES": str(instances)} if args.groups else {}
     result = subprocess.run(shlex.split(args.power), capture_output=True, text=True,
-                            env={**os.environ, "CHECK_ACTIVITY": str(window)})
+                            env={**os.environ, "CHECK_ACTIVITY": str(window), **extra})
     (work / f"{name}.log").write_text(result.stdout + result.stderr)
     match = re.search(r"^POWER stdcell (\S+) total (\S+)$", result.stdout, re.M)
     if result.returncode or not match:
@@ -110,6 +185,8 @@ for name, (start, end) in (("spill", spill), ("idle", idle)):
 if power["spill"] <= 0.0:
     give_up("full-load power is zero")
 ratio = 100.0 * power["idle"] / power["spill"]
+if args.groups:
+    show_groups()
 print(f"FIGURE idle_power_pct {ratio:.1f}")
 if ratio > args.limit:
     print(f"idle power is {ratio:.1f}% of full load, over {args.limit:.0f}%")

@@ -18,3 +18,21 @@ set total [lindex $power 3]
 set macro [lindex $power 19]
 set pad [lindex $power 23]
 puts [format "POWER stdcell %.6e total %.6e" [expr {$total - $macro - $pad}] $total]
+
+# every standard cell's power, for the breakdown by group
+if {[info exists ::env(CHECK_INSTANCES)] && $::env(CHECK_INSTANCES) ne ""} {
+    set corner [sta::cmd_corner]
+    set out [open $::env(CHECK_INSTANCES) w]
+    foreach inst [get_cells -hierarchical *] {
+        if {[get_property $inst is_hierarchical]} {
+            continue
+        }
+        set cell [get_property $inst ref_name]
+        if {[string match RM_* $cell] || [string match *IOPad* $cell] || [string match bondpad* $cell]} {
+            continue
+        }
+        set power [sta::instance_power $inst $corner]
+        puts $out [format "%s %s %.6e" [get_full_name $inst] $cell [lindex $power 3]]
+    }
+    close $out
+}
