@@ -173,3 +173,5 @@ check-idle-power:
 check-idle-power-fails:
 	! python3 checks/idle_power.py --log tests/cases/idle_power_no_window.log --vcd tests/cases/idle_power_no_window.log \
 	  --power 'false' --work $(CHECKS_BUILD)/idle_power_fails
+	! python3 checks/idle_power.py --log tests/cases/idle_power_no_cells.log --vcd tests/cases/idle_power_no_cells.vcd \
+	  --power 'sh -c "echo POWER stdcell 1e-3 total 2e-3"' --groups --work $(CHECKS_BUILD)/idle_power_fails
