@@ -139,7 +139,7 @@ define top-report
 	grep -E "^top:" $(TOP_REPORTS)/$(1).timing.txt
 endef
 
-.PHONY: top-repair top-cts top-grt top-route top-eco top-final top-gds top-picture
+.PHONY: top-repair top-cts top-grt top-route top-eco top-final top-gds top-picture top-pads
 
 # repair of the placed design and its legalisation
 $(TOP_STAMPS)/repair.sha256: $(TOP_STAMPS)/place.done FORCE
@@ -275,6 +275,13 @@ $(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done $(ROOT)/flow/ewa_top/activ_
 	mv $(TOP_RESULTS)/6_filled.gds $@
 
 top-gds: $(TOP_RESULTS)/ewa_top.gds
+
+# pad and bond pad positions for chip integration
+top-pads: $(TOP_STAMPS)/final.done
+	TOP_LAYOUT=$(TOP_RESULTS)/6_final.odb TOP_PAD_COORDINATES=$(TOP_BUILD)/ewa_top_pads.csv \
+	  $(PNR_SCRIPT) $(ROOT)/flow/ewa_top/pad_coordinates.tcl > $(TOP_BUILD)/pads.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/pads.log; exit 1; }
+	tail -1 $(TOP_BUILD)/pads.log
 
 # picture of the top's layout
 top-picture: $(TOP_STAMPS)/final.done

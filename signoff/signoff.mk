@@ -40,11 +40,11 @@ signoff-top: signoff-part top-gds
 # hand-off views for chip integration, from the signed-off runs
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: signoff
+handoff: signoff top-pads
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ewa_top $(HANDOFF)/ewa_part
 	cp $(TOP_RESULTS)/ewa_top.gds $(BUILD)/signoff/ewa_top/layout/final.v $(HANDOFF)/ewa_top/
 	cp $(BUILD)/signoff/ewa_top/parasitics/*.spef flow/ewa_top/ewa_top_func.sdc flow/ewa_top/ewa_top_shift.sdc \
-	  flow/ewa_top/pads.tsv $(HANDOFF)/ewa_top/
+	  $(TOP_BUILD)/ewa_top_pads.csv $(HANDOFF)/ewa_top/
 	cp $(BUILD)/flow_part/views/* $(BUILD)/signoff/ewa_part/layout/final.v $(HANDOFF)/ewa_part/
 	cp $(BUILD)/signoff/ewa_part/parasitics/*.spef flow/ewa_part/ewa_part_func.sdc flow/ewa_part/ewa_part_shift.sdc \
 	  $(HANDOFF)/ewa_part/
