@@ -34,7 +34,8 @@ the specification keeps running (link receivers with their lnk_clk trees,
 NCO and loop, mapping broadcast, output idle words with the out_clk tree)
 takes 10.4 mW, or 11.5% of full load, before any sys_clk tree is counted.
 That leaves 3.2 mW of the 15% for the free sys_clk trees, the partitions'
-walkers and the rest of the top, which now take 13.2 mW.
+walkers and the rest of the top, which now take 13.2 mW. Receivers stopped
+between spills would by themselves leave 15.2 mW, or 16.7%.
 
 The free sys_clk trees were read in the routed netlists of run 07. A
 partition's free tree has 184 buffers (97 of them the smallest) for 133
