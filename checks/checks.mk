@@ -148,7 +148,7 @@ check-link-clock-placed:
 check-flat-timing:
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,echo "$(mode) at $(corner)"; \
-	  $(call check_routed,$(corner)) CHECK_SDC=flow/ewa_top/ewa_top_$(mode).sdc CHECK_NAME=$(mode)_$(corner) \
+	  $(call check_routed,$(corner)) CHECK_SDC=flow/ewa_top/ewa_top_$(mode).sdc CHECK_NAME=$(mode)_$(corner) CHECK_PORT_SLACK=time_sync \
 	    $(CHECK_STA_RUN) checks/flat_timing.tcl || status=1;)) \
 	exit $$status
 
