@@ -40,10 +40,10 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 .PHONY: checks checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
-	check-idle-power check-idle-power-fails
+	check-flat-timing-fails check-idle-power check-idle-power-fails
 
 checks: check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock check-link-clock \
-	check-flat-timing check-idle-power
+	check-flat-timing check-flat-timing-fails check-idle-power
 
 # every check once on an input that it must refuse
 checks-fail: check-scan-fails check-reset-x-fails check-utilisation-fails check-channels-fails check-idle-power-fails
@@ -151,6 +151,13 @@ check-flat-timing:
 	  $(call check_routed,$(corner)) CHECK_SDC=flow/ewa_top/ewa_top_$(mode).sdc CHECK_NAME=$(mode)_$(corner) CHECK_PORT_SLACK=time_sync \
 	    $(CHECK_STA_RUN) checks/flat_timing.tcl || status=1;)) \
 	exit $$status
+
+# the port slack refused once, on the routed layout: a port that the chip does not have
+check-flat-timing-fails:
+	mkdir -p $(CHECKS_BUILD)/flat_timing_fails
+	! $(call check_routed,slow) CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_NAME=func_slow CHECK_PORT_SLACK=no_such_port \
+	  $(CHECK_STA_RUN) checks/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_fails/port.log 2>&1
+	grep -x 'no port no_such_port' $(CHECKS_BUILD)/flat_timing_fails/port.log
 
 # standard-cell power between spills against the spill, from the workload run on the routed netlists
 CHECK_WORKLOAD_FILES := $(addprefix -v ,$(CHECK_MODELS) flow/ewa_top/views/bondpad_70x70.v) \
