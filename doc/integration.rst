@@ -4,8 +4,7 @@ Newquay-EWA integration notes
 
 Newquay-EWA is handed to chip integration as a signed-off die with its pad
 ring and seal ring. These notes list the hand-off views, the pads and the
-constraints. Figures that only the routed layout can give are marked as still
-open.
+constraints, with the figures that the routed layout gives.
 
 Hand-off views
 --------------
@@ -33,12 +32,18 @@ build folder and are used only inside the top.
      - extracted parasitics of each level at each corner
    * - SDC
      - the constraints of each mode, described below
+   * - Pad coordinates
+     - ``ewa_top_pads.csv``: every pad and its bond pad, with cell, net, edge,
+       orientation and centres in um from the die's lower left corner
 
 Pad list
 --------
 
 Pad instances are named ``u_pad_<port>`` or ``u_pad_<port>_<bit>``. Corner
-cells and fillers are added by the floorplan script.
+cells and fillers are added by the floorplan script. The exact positions of
+all 124 pads and bond pads on the 4000 um square die are in
+``doc/ewa_top_pads.csv``, written by ``make top-pads`` from the routed
+database (``flow/ewa_top/pad_coordinates.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +118,35 @@ checks on the routed layout (``runs/``, README table).
    * - synthesized cells
      - partition 14,924, top as in the README table
 
-Still open: the ``time_sync`` window referred to its pad from the routed
-sys_clk insertion at its capture register, and the pad and bond pad
-coordinates as a hand-off file (``make handoff`` copies ``pads.tsv``).
+``time_sync`` window
+--------------------
+
+The constraints drive ``time_sync`` from 5.0 to 7.0 ns after the sys_clk rise
+at the pins, and the sign-off command times it so in both modes at the slow
+and fast corners. ``check-flat-timing`` gives the slack from the pin across
+both levels, with extracted parasitics, on the layout signed off at commit
+``7a50750`` (run 08):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode and corner
+     - setup slack (from 7.0 ns)
+     - hold slack (from 5.0 ns)
+   * - func, slow
+     - 1.914 ns
+     - 2.835 ns
+   * - func, fast
+     - 1.565 ns
+     - 4.063 ns
+
+The board may therefore change ``time_sync`` at any time from 2.17 ns
+(5.0 ns less the smaller hold slack) to 8.57 ns (7.0 ns plus the smaller
+setup slack) after a sys_clk rise at the pins, and the next rise captures
+the new value. Put the other way, the value must be stable at the pins from
+0.07 ns to 2.17 ns after the rise that captures it, since the clock reaches
+the capture register later than the pin. The time counter reads 0 in the
+cycle that the capturing rise begins (interface, Time synchronisation), so a
+board that keeps to this window at both corners sets the epoch in a known
+cycle.

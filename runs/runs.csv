@@ -15,3 +15,4 @@ ewa_top_06,ewa_top,2026-12-22,0d984ed,whole sign-off,0.451,0.000,0.107,0,0,89619
 ewa_top_07t,ewa_top,2026-12-22,2e0f56c,final (flow),0.321,0.000,0.118,3,,,record 07: trial layouts of the register-group clock gates; idle share 40.0% to 29.2% (b386b3d) and 25.8% (2e0f56c); rtl check failed on both levels
 ewa_part_08,ewa_part,2026-12-22,940cb06,whole sign-off,0.765,0.000,0.059,45,0,314880,record ewa_top_07: clean rebuild with the register-group clock gates; SIGNOFF PASS
 ewa_top_07,ewa_top,2026-12-22,9a4f13d,whole sign-off,0.391,0.000,0.111,3,0,891970,record 07: clean rebuild with the register-group clock gates; SIGNOFF PASS; idle share 25.9%
+ewa_top_08,ewa_top,2026-12-22,7a50750,whole sign-off,0.391,0.000,0.111,3,0,891970,clean rebuild on a new machine (make -k signoff SIGNOFF_ARGS=--record): ewa_part and ewa_top SIGNOFF PASS; figures and runs/signoff.csv unchanged from run 07; checks all PASS but idle power 25.9%; time_sync slack func slow 1.914/2.835 fast 1.565/4.063
