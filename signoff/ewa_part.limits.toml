@@ -23,3 +23,8 @@ name = ["sys_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: the core sized for 53% starting utilisation, with its ring
+[[goal]]
+figure = "die_area_um2"
+max = 1330000

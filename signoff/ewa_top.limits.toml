@@ -76,3 +76,8 @@ against = "pin"
 [[goal]]
 figure = "bench_merge_mhits"
 min = 117.0
+
+# outline at RTL freeze: the near-square die of 4.0 x 4.0 mm set by the east edge's pads
+[[goal]]
+figure = "die_area_um2"
+max = 16000000
