@@ -160,8 +160,10 @@ check-flat-timing-fails:
 	grep -x 'no port no_such_port' $(CHECKS_BUILD)/flat_timing_fails/port.log
 
 # standard-cell power between spills against the spill, from the workload run on the routed netlists
-CHECK_WORKLOAD_FILES := $(addprefix -v ,$(CHECK_MODELS) flow/ewa_top/views/bondpad_70x70.v) \
-	$(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v \
+# the top's layout with its names kept whole, so that every pin gets its activity from the dump
+CHECK_POWER_TOP = $(CHECKS_BUILD)/idle_power/names
+CHECK_WORKLOAD_FILES = $(addprefix -v ,$(CHECK_MODELS) flow/ewa_top/views/bondpad_70x70.v) \
+	$(CHECK_POWER_TOP)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v \
 	tb/top_bench_pkg.sv $(filter-out tb/top_bench_pkg.sv,$(sort $(wildcard tb/top_*.sv))) tb/ewa_top_tb.sv
 CHECK_POWER_SPEF ?= slow
 
@@ -170,10 +172,13 @@ check-idle-power:
 	  test -f $$file || { echo "no routed $$(basename $$(dirname $$(dirname $$file)) | sed 's/ewa_//') layout at $$file"; echo FAIL; exit 1; }; \
 	done
 	mkdir -p $(CHECKS_BUILD)/idle_power
+	python3 checks/flat_names.py --verilog $(CHECK_TOP_ROUTED)/layout/final.v \
+	  --spef $(CHECK_TOP_ROUTED)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_SPEF)).spef --out $(CHECK_POWER_TOP)
 	printf '%s\n' $(CHECK_WORKLOAD_FILES) > $(CHECKS_BUILD)/idle_power/workload.f
 	$(call tool-workload-activity,$(CHECKS_BUILD)/idle_power/workload.f,$(CHECKS_BUILD)/idle_power/workload.vcd,$(CHECKS_BUILD)/idle_power/workload.log)
-	CHECK_LIBS="$(call check_libs,typ)" CHECK_LEVELS='$(call check_levels,$(CHECK_POWER_SPEF))' CHECK_TOP=ewa_top \
-	  CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_SCOPE=ewa_top_tb/dut \
+	CHECK_LIBS="$(call check_libs,typ)" CHECK_TOP=ewa_top CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_SCOPE=ewa_top_tb/dut \
+	  CHECK_LEVELS='top $(CHECK_POWER_TOP)/layout/final.v $(CHECK_POWER_TOP)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_SPEF)).spef {} \
+	  part $(CHECK_PART_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_SPEF)).spef {$(CHECK_PARTITIONS)}' \
 	  python3 checks/idle_power.py --log $(CHECKS_BUILD)/idle_power/workload.log --vcd $(CHECKS_BUILD)/idle_power/workload.vcd \
 	  --power '$(CHECK_STA_RUN) checks/stdcell_power.tcl' --limit 15 --groups --work $(CHECKS_BUILD)/idle_power
 
@@ -181,4 +186,10 @@ check-idle-power-fails:
 	! python3 checks/idle_power.py --log tests/cases/idle_power_no_window.log --vcd tests/cases/idle_power_no_window.log \
 	  --power 'false' --work $(CHECKS_BUILD)/idle_power_fails
 	! python3 checks/idle_power.py --log tests/cases/idle_power_no_cells.log --vcd tests/cases/idle_power_no_cells.vcd \
-	  --power 'sh -c "echo POWER stdcell 1e-3 total 2e-3"' --groups --work $(CHECKS_BUILD)/idle_power_fails
+	  --power 'sh -c "echo unannotated 0; echo POWER stdcell 1e-3 total 2e-3"' --groups --work $(CHECKS_BUILD)/idle_power_fails
+	! python3 checks/idle_power.py --log tests/cases/idle_power_no_cells.log --vcd tests/cases/idle_power_no_cells.vcd \
+	  --power 'sh -c "echo unannotated 12; echo POWER stdcell 1e-3 total 2e-3"' --work $(CHECKS_BUILD)/idle_power_fails \
+	  > $(CHECKS_BUILD)/idle_power_fails/unannotated.log
+	grep '^12 pins have no activity from the dump' $(CHECKS_BUILD)/idle_power_fails/unannotated.log
+	! python3 checks/flat_names.py --verilog tests/cases/idle_power_no_cells.log --spef tests/cases/idle_power_no_cells.log \
+	  --out $(CHECKS_BUILD)/idle_power_fails/names

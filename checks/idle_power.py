@@ -179,6 +179,12 @@ for name, (start, end) in (("spill", spill), ("idle", idle)):
     match = re.search(r"^POWER stdcell (\S+) total (\S+)$", result.stdout, re.M)
     if result.returncode or not match:
         give_up(f"no power for the {name} window, see {work / (name + '.log')}")
+    # every pin takes its activity from the dump, never from the tool's estimate
+    annotation = re.search(r"^unannotated\s+(\d+)$", result.stdout, re.M)
+    if not annotation:
+        give_up(f"no activity annotation count for the {name} window, see {work / (name + '.log')}")
+    if int(annotation.group(1)):
+        give_up(f"{annotation.group(1)} pins have no activity from the dump in the {name} window")
     power[name] = float(match.group(1))
     print(f"{name}: standard cells {1e3 * power[name]:.3f} mW")
 

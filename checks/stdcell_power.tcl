@@ -9,6 +9,7 @@ if {[string match *.saif $activity]} {
 } else {
     read_vcd -scope [check_env CHECK_SCOPE] $activity
 }
+report_activity_annotation
 report_power
 
 # design_power gives internal, switching, leakage and total for the design, then for the
