@@ -77,12 +77,16 @@ part-floorplan: $(PART_STAMPS)/floorplan.done
 # global placement, scan chains stitched in its first pass
 $(PART_STAMPS)/place.sha256: $(PART_STAMPS)/floorplan.done FORCE
 	$(call part-stamp,place,$(PART_RESULTS)/2_floorplan.odb $(PART_FUNC_SDC) $(PART_SHIFT_SDC) \
-	  $(ROOT)/flow/scan.tcl $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(PART_FLOW_FILES))
+	  $(ROOT)/flow/ewa_part/clock_gates.tcl $(ROOT)/flow/scan.tcl $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(PART_FLOW_FILES))
 
 $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.sha256
 	rm -f $@ $(PART_RESULTS)/3_*
 	@$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(PART_BUILD)/3_place.log 2>&1 \
 	  || { tail -30 $(PART_BUILD)/3_place.log; exit 1; }
+	@DATABASE=$(PART_RESULTS)/3_3_place_gp.odb GATE_CELL=sg13g2_slgcp_1 CLOCK_PORT=sys_clk HALO=$(call part_setting,FLOORPLAN_HALO) \
+	  $(PNR_SCRIPT) $(ROOT)/flow/ewa_part/clock_gates.tcl > $(PART_BUILD)/3_clock_gates.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/3_clock_gates.log; exit 1; }
+	@grep "^clock gates:" $(PART_BUILD)/3_clock_gates.log
 	$(call tool-write-views,$(PART_RESULTS)/3_3_place_gp.odb,$(PART_RESULTS)/3_3_place_gp.def,$(PART_RESULTS)/3_3_place_gp.v)
 	$(call tool-check,$(PART_RESULTS)/3_3_place_gp.odb,place,$(PART_FUNC_SDC),$(PART_BUILD)/3_place.func.check.log,$(call part_setting,FLOORPLAN_HALO),$(PART_SLOW_LIBS))
 	$(call tool-check,$(PART_RESULTS)/3_3_place_gp.odb,place,$(PART_SHIFT_SDC),$(PART_BUILD)/3_place.shift.check.log,$(call part_setting,FLOORPLAN_HALO),$(PART_SLOW_LIBS))
