@@ -1,0 +1,1 @@
+s/\[get_ports scan_mode\]/[get_ports scan_mod]/
