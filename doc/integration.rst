@@ -9,32 +9,68 @@ constraints, with the figures that the routed layout gives.
 Hand-off views
 --------------
 
-``make handoff`` rebuilds both levels from the checkout and writes the views
-into ``build/handoff/``. The partition's own views stay under its level's
-build folder and are used only inside the top.
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from the routed results and sign-off runs of one build. It brings the layouts
+up to date through the flow's stamps and runs a level's sign-off again only
+where an input named in that run's report has changed. ``make handoff-views``
+writes the same files from the present build alone, and refuses a sign-off run
+whose verdict is not PASS or whose inputs have changed since. Liberty and SPEF
+files are given at the sign-off corners slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C, named ``slow``, ``typ`` and ``fast``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 40 60
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - ``ewa_top`` with the pad ring, bond pads, seal ring and the four
+   * - ``ewa_top/ewa_top.gds``
+     - the die with pad ring, bond pads, seal ring, fill and the four
        partitions merged
-   * - LEF
-     - abstract of ``ewa_top`` with its bond pad pins
-   * - Liberty
-     - timing model of ``ewa_top`` at the slow, typical and fast corners
-   * - Netlist
-     - Verilog of both levels after routing, with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of each level at each corner
-   * - SDC
-     - the constraints of each mode, described below
-   * - Pad coordinates
-     - ``ewa_top_pads.csv``: every pad and its bond pad, with cell, net, edge,
-       orientation and centres in um from the die's lower left corner
+   * - ``ewa_top/ewa_top.lef``
+     - abstract with one pin on the bond pad of each signal port, and the
+       supplies VDD, VSS, IOVDD and IOVSS on their 32 bond pads
+   * - ``ewa_top/ewa_top_slow.lib``, ``ewa_top/ewa_top_typ.lib``,
+       ``ewa_top/ewa_top_fast.lib``
+     - timing model of the functional mode at each corner
+   * - ``ewa_top/ewa_top.v``
+     - routed netlist with the scan chains stitched, without fill, tap and
+       other cells that have no signal pin
+   * - ``ewa_top/ewa_top_slow.spef``, ``ewa_top/ewa_top_typ.spef``,
+       ``ewa_top/ewa_top_fast.spef``
+     - parasitics of the top at each corner
+   * - ``ewa_top/ewa_top_func.sdc``, ``ewa_top/ewa_top_shift.sdc``
+     - constraints of each mode, described below
+   * - ``ewa_top/ewa_top_pads.csv``
+     - every pad and its bond pad, with cell, net, edge, orientation and
+       centres in um from the die's lower left corner
+   * - ``ewa_top/bondpad_70x70.lib``, ``ewa_top/bondpad_70x70.v``
+     - Liberty view and model of the bond pad, which the kit lacks and the
+       netlist instantiates
+   * - ``ewa_part/ewa_part.gds``
+     - the partition's layout
+   * - ``ewa_part/ewa_part.lef``
+     - abstract of the partition
+   * - ``ewa_part/ewa_part_slow.lib``, ``ewa_part/ewa_part_typ.lib``,
+       ``ewa_part/ewa_part_fast.lib``
+     - timing model of the functional mode at each corner
+   * - ``ewa_part/ewa_part.v``
+     - routed netlist with the scan chains stitched
+   * - ``ewa_part/ewa_part_slow.spef``, ``ewa_part/ewa_part_typ.spef``,
+       ``ewa_part/ewa_part_fast.spef``
+     - parasitics of the partition at each corner
+   * - ``ewa_part/ewa_part_func.sdc``, ``ewa_part/ewa_part_shift.sdc``
+     - constraints of the partition in each mode
+
+The partition's LEF, GDS and Liberty are the views that the top was built
+and signed off with. The SPEF and netlists are those of the sign-off runs,
+whose extraction leaves the 92 short nets between the signal pad cells and
+their bond pads without parasitics. Every SDC reads in a plain OpenSTA session
+with the kit's Liberty and the hand-off views alone, and ``make handoff-views``
+fails on any warning there. The partition's constraints count the port
+budgets from the mean sys_clk arrival, which the sign-off helper finds at run
+time, so their hand-off copies name the register clock pin nearest that mean
+at all three corners instead.
 
 Pad list
 --------
