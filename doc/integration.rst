@@ -70,7 +70,9 @@ with the kit's Liberty and the hand-off views alone, and ``make handoff-views``
 fails on any warning there. The partition's constraints count the port
 budgets from the mean sys_clk arrival, which the sign-off helper finds at run
 time, so their hand-off copies name the register clock pin nearest that mean
-at all three corners instead.
+at all three corners instead. As in the flow, the constraints leave the
+clocks ideal (out_clk and out_clk_fwd aside), so timing the routed netlists
+needs ``set_propagated_clock [all_clocks]``, as the sign-off sets it.
 
 Pad list
 --------
