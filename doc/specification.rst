@@ -733,7 +733,11 @@ sys_clk
 The sys_clk targets hold flat, from the north pad to every flop and SRAM
 clock pin at both levels. Insertion is at most 5.5 ns and skew at most 0.8 ns
 at the slow corner. Each partition's tree is built first, from its ``sys_clk``
-pin through the datapath clock gates at its root. Its own skew is held to
+pin through the datapath clock gates at its root. The layout places every
+clock gate of the partition next to its ``sys_clk`` pin, so that the part of
+the tree that runs between spills is the short stub to the gates and the
+branch of the free registers, and the tree builder sets no repeater distance,
+which keeps the tree 9 to 11 buffers deep. Its own skew is held to
 0.3 ns (allocation). The top tree then balances the partitions' pins, with
 their measured internal latency, against its own sinks within the remaining
 0.5 ns, and delivers each partition pin by 5.5 ns less that latency. The
