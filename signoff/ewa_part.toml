@@ -33,3 +33,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the two scan chains are stitched by location after global placement"
+
+# The design's own bench may not look inside it, so this one wraps it and watches the clock gates
+# that the specification keeps closed through the gating case's idle windows.
+[[extra_bench]]
+top = "ewa_part_gate_tb"
+files = ["tb/ewa_part_tb.sv", "tb/ewa_part_gate_tb.sv"]
+plusargs = ["+test=gating"]

@@ -16,6 +16,7 @@ module ewa_part_tb;
   localparam logic [7:0] OP_HOLD = 8'h05;
   localparam logic [7:0] OP_CHECK = 8'h06;
   localparam logic [7:0] OP_END = 8'h07;
+  localparam logic [7:0] OP_IDLE = 8'h08;
   localparam logic [7:0] OP_ANN = 8'h10;
   localparam logic [7:0] OP_HIT = 8'h11;
 
@@ -140,6 +141,7 @@ module ewa_part_tb;
   logic [22:0] ann_last = '0;
   logic hit_last_known = 1'b0;
   logic [24:0] hit_last = '0;
+  logic idle_window = 1'b0;
 
   function automatic logic [7:0] opcode(int index);
     return program_words[index][127:120];
@@ -362,6 +364,12 @@ module ewa_part_tb;
         end
         OP_HOLD: hold = payload[0];
         OP_CHECK: check_counts(payload, $sformatf("check at cycle %0d", cycle));
+        OP_IDLE: begin
+          idle_window = payload[0];
+          // bad input for the gate bench: gates held open through their test enable
+          if ($test$plusargs("idle_gates_open"))
+            cfg_gate_enable <= !payload[0];
+        end
         OP_END: begin
           ending = 1'b1;
           end_cycle = cycle;

@@ -21,7 +21,7 @@ PART_MODELS := $(PART_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 PART_BENCH_FILES := $(sort $(wildcard tb/part_*.sv)) tb/ewa_part_tb.sv
 PART_CASES := $(foreach test,$(PART_BENCH_TESTS),tests/cases/part_$(test).hex)
 
-.PHONY: bench-part bench-part-cases
+.PHONY: bench-part bench-part-cases bench-part-gates
 bench-part: $(PART_BENCH_DIR)/ewa_part_tb
 	@test -f rtl/ewa_part.sv || test -n "$(findstring ewa_part,$(PART_RTL))" || { echo "no partition RTL"; exit 1; }
 	@status=0; \
@@ -47,3 +47,24 @@ $(PART_BENCH_DIR)/ewa_part_tb: $(PART_RTL) $(PART_BENCH_FILES) $(PART_CASES)
 
 bench-part-cases:
 	python3 tests/gen_cases.py
+
+# the gating case with the clock gates watched through its idle windows; PART_GATE_ARGS=+idle_gates_open
+# opens them and must fail
+$(PART_BENCH_DIR)/ewa_part_gate_tb: $(PART_RTL) $(PART_BENCH_FILES) tb/ewa_part_gate_tb.sv $(PART_CASES)
+	mkdir -p $(PART_BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module ewa_part_gate_tb --Mdir $(PART_BENCH_DIR)/obj_gates -o ../ewa_part_gate_tb \
+	  $(PART_RTL) $(PART_MODELS) $(PART_BENCH_FILES) tb/ewa_part_gate_tb.sv > $(PART_BENCH_DIR)/build_gates.log 2>&1 \
+	  || { tail -n 30 $(PART_BENCH_DIR)/build_gates.log; exit 1; }
+
+PART_GATE_ARGS ?=
+
+bench-part-gates: $(PART_BENCH_DIR)/ewa_part_gate_tb
+	@timeout 60 $(PART_BENCH_DIR)/ewa_part_gate_tb +test=gating $(PART_GATE_ARGS) +period_ns=$(PART_BENCH_PERIOD) \
+	  +verilator+quiet > $(PART_BENCH_DIR)/gates.log 2>&1; \
+	grep -E "^(ERROR|idle window)" $(PART_BENCH_DIR)/gates.log | head -20; \
+	if grep -v "^- " $(PART_BENCH_DIR)/gates.log | tail -n 1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(PART_BENCH_DIR)/gates.log; then \
+	  echo "gates pass"; \
+	else \
+	  echo "gates FAIL ($(PART_BENCH_DIR)/gates.log)"; exit 1; \
+	fi

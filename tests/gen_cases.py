@@ -22,6 +22,7 @@ OP_RESET = 0x04
 OP_HOLD = 0x05
 OP_CHECK = 0x06
 OP_END = 0x07
+OP_IDLE = 0x08
 OP_ANN = 0x10
 OP_HIT = 0x11
 
@@ -125,6 +126,12 @@ class Case:
             end = self.frame(link, hits[first:first + ref.MAX_FRAME_HITS], **options)
             options.pop("start", None)
         return end
+
+    def idle(self, cycles):
+        """Mark cycles in which nothing arrives or waits, so every gate but the mapping's stays shut."""
+        self.record(self.cycle, OP_IDLE, 1)
+        self.cycle += cycles
+        self.record(self.cycle, OP_IDLE, 0)
 
     def check(self):
         self.record(self.cycle, OP_CHECK, None)
@@ -809,6 +816,8 @@ def case_gating():
             case.check()
         mapping = close_all(case, mapping)
         case.check()
+        case.wait(100)
+        case.idle(400)
     return case
 
 

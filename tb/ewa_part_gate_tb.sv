@@ -1,0 +1,106 @@
+package part_gate_pkg;
+  bit idle_window;
+  int gates_watched;
+  int failures;
+  int idle_edges;
+endpackage
+
+module part_gate_watch (
+  input logic gated_clk
+);
+  import part_gate_pkg::*;
+
+  // every datapath and event gate of the specification's two tables but the mapping's
+  localparam int GATES = 8;
+  localparam string CLOSED [GATES] = '{
+    "u_gate_rx0", "u_gate_rx1", "u_gate_link0", "u_gate_link1", "u_gate_sorter", "u_gate_merge", "u_gate_hit",
+    "u_merge_port.u_gate_queue"
+  };
+
+  string name;
+  bit watched;
+  int edges;
+  int opened;
+
+  // The netlists keep each gate's cell under a flat name (\u_gate_link0.u_cell), the RTL under its
+  // hierarchy, so the cell is found by bind and its path is compared without escapes.
+  function automatic string gate_path(string path);
+    string plain;
+    int start;
+    plain = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    start = -1;
+    for (int i = 0; i + 4 <= plain.len(); i++)
+      if (start < 0 && plain.substr(i, i + 3) == "dut.")
+        start = i + 4;
+    if (start < 0 || plain.len() < start + 20)
+      return "";
+    return plain.substr(start, plain.len() - 21);
+  endfunction
+
+  initial begin
+    name = gate_path($sformatf("%m"));
+    foreach (CLOSED[i])
+      if (name == CLOSED[i])
+        watched = 1;
+    if (watched)
+      gates_watched++;
+  end
+
+  always @(posedge gated_clk) if (watched) begin
+    edges++;
+    if (idle_window) begin
+      idle_edges++;
+      opened++;
+      if (opened == 1) begin
+        $display("ERROR %0.1f ns: clock gate %s opened in an idle window", $realtime, name);
+        failures++;
+      end
+    end
+  end
+
+  // a probe that never sees a clock edge watches nothing, and every gate is open in reset
+  always @(negedge idle_window)
+    if (watched && edges == 0) begin
+      $display("ERROR %0.1f ns: clock gate %s never clocked", $realtime, name);
+      failures++;
+    end
+
+endmodule
+
+bind sg13g2_slgcp_1 part_gate_watch u_gate_watch (.gated_clk(GCLK));
+
+module ewa_part_gate_tb;
+  import part_gate_pkg::*;
+
+  ewa_part_tb u_bench ();
+
+  int windows;
+
+  always @(posedge u_bench.idle_window) begin
+    idle_window = 1;
+    windows++;
+    if (gates_watched != 8) begin
+      $display("ERROR %0.1f ns: %0d of the 8 clock gates found to watch", $realtime, gates_watched);
+      failures++;
+    end
+  end
+
+  always @(negedge u_bench.idle_window) begin
+    idle_window = 0;
+    $display("idle window %0d: %0d clock gates watched, %0d clock edges through them", windows, gates_watched,
+             idle_edges);
+  end
+
+  // the bench judges its error count when it finishes
+  always @(failures)
+    if (failures != 0)
+      u_bench.errors = u_bench.errors + 1;
+
+  final
+    if (windows == 0)
+      $display("BENCH FAIL (the run has no idle window, so no clock gate was checked)");
+
+endmodule
