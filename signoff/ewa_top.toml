@@ -161,3 +161,11 @@ sources.VSS = [["TopMetal2", 3677.21, 446.65], ["TopMetal2", 3677.21, 3566.66], 
 # the extra rules run on one core and take over an hour on a 4 mm die
 [decks]
 extra_rules = false
+
+# The design's own bench may not look inside it, so this one wraps it and watches the clock gates
+# that the specification keeps closed between spills through the workload's idle window.
+[[extra_bench]]
+top = "ewa_top_gate_tb"
+files = ["tb/top_bench_pkg.sv", "tb/top_link_model.sv", "tb/top_out_checker.sv", "tb/top_out_clock.sv",
+         "tb/top_rf_source.sv", "tb/top_spi_master.sv", "tb/ewa_top_tb.sv", "tb/ewa_top_gate_tb.sv"]
+plusargs = ["+test=workload"]

@@ -17,7 +17,7 @@ BENCH_RTL := rtl/ewa_pkg.sv $(filter-out rtl/ewa_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_TB := tb/top_bench_pkg.sv $(filter-out tb/top_bench_pkg.sv,$(sort $(wildcard tb/top_*.sv))) \
             tb/ewa_top_tb.sv
 
-.PHONY: bench bench-build bench-fourstate
+.PHONY: bench bench-build bench-fourstate bench-gates
 
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
@@ -45,6 +45,28 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	done; \
 	grep -h "^FIGURE" $(BENCH_DIR)/*.log || true; \
 	exit $$failed
+
+# the workload run with the clock gates watched through its idle window; GATE_ARGS=+idle_gates_open
+# opens them and must fail
+GATE_TOP := ewa_top_gate_tb
+GATE_ARGS ?=
+
+$(BENCH_DIR)/$(GATE_TOP): $(BENCH_RTL) $(BENCH_TB) tb/ewa_top_gate_tb.sv
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(GATE_TOP) \
+	  -j $(THREADS) -Mdir $(BENCH_DIR)/obj_gates -o ../$(GATE_TOP) \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RTL) $(BENCH_TB) tb/ewa_top_gate_tb.sv > $(BENCH_DIR)/build_gates.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build_gates.log; exit 1; }
+
+bench-gates: $(BENCH_DIR)/$(GATE_TOP)
+	@$(BENCH_DIR)/$(GATE_TOP) +test=workload $(GATE_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/gates.log 2>&1; \
+	grep -E "^(ERROR|bench: [0-9]+ clock gates)" $(BENCH_DIR)/gates.log | head -20; \
+	last=$$(grep -v "^- " $(BENCH_DIR)/gates.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/gates.log; then \
+	  echo "gates pass"; \
+	else \
+	  echo "gates FAIL ($(BENCH_DIR)/gates.log)"; exit 1; \
+	fi
 
 # the same runs in the four-state simulator, whose command tools/checks.mk gives as
 # fourstate_sim (arguments: top, cell library files, sources, plusargs)

@@ -340,16 +340,22 @@ module ewa_top_tb;
     $display("bench: spill from %0.0f to %0.0f ns, worst hit to output %0.0f ns", spill_start, spill_end,
              worst_latency_ns);
 
-    // idle between spills
-    reg_write(CONTROL, 16'h0001);
+    // idle between spills; +idle_gates_open leaves CONTROL[0] low, which opens every datapath gate,
+    // as a bad input for the gate bench
+    reg_write(CONTROL, $test$plusargs("idle_gates_open") ? 16'h0000 : 16'h0001);
     reg_read(LOOP_STATUS, status);
     $display("bench: LOOP_STATUS %04h before the idle window", status);
     idle_start = $realtime;
     $display("FIGURE spill_start_ns %0.1f", spill_start);
     $display("FIGURE spill_end_ns %0.1f", spill_end);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
+    idle_window = 1;
     #(5000);
+    idle_window = 0;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (gates_watched != 0)
+      $display("bench: %0d clock gates watched, %0d clock edges through them in the idle window", gates_watched,
+               gate_opened_idle);
     finish_run("workload");
   endtask
 

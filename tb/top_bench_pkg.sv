@@ -17,6 +17,11 @@ package top_bench_pkg;
       $display("ERROR %0.1f ns: %s", $realtime, message);
   endfunction
 
+  // clock gates that the gate bench watches between spills
+  bit idle_window;
+  int gates_watched;
+  int gate_opened_idle;
+
   // crc-32, msb first, no reflection, no final xor
   function automatic logic [31:0] crc_word(logic [31:0] crc, logic [31:0] word);
     logic feedback;

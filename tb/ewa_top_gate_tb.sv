@@ -1,0 +1,100 @@
+module top_gate_watch (
+  input logic gated_clk
+);
+  import top_bench_pkg::*;
+
+  // every gate of the specification's two tables but the mapping's, which the strobe opens
+  localparam int GATES = 62;
+  localparam string CLOSED [GATES] = '{
+    "u_gate_merge", "u_gate_buffer", "u_gate_framer",
+    "u_merge_arbiter.u_gate_ann_relay", "u_merge_arbiter.u_gate_ann", "u_merge_arbiter.g_queue[0].u_gate_queue",
+    "u_merge_arbiter.g_queue[1].u_gate_queue", "u_merge_arbiter.g_queue[2].u_gate_queue", "u_merge_arbiter.g_queue[3].u_gate_queue",
+    "u_regfile.u_gate_settings", "u_regfile.u_gate_link_counters", "u_regfile.u_gate_part_counters",
+    "u_regfile.u_gate_merge_counters", "u_link_rx0.u_sys.u_gate_word", "u_link_rx0.u_fifo.u_gate_storage",
+    "u_link_rx1.u_sys.u_gate_word", "u_link_rx1.u_fifo.u_gate_storage", "u_link_rx2.u_sys.u_gate_word",
+    "u_link_rx2.u_fifo.u_gate_storage", "u_link_rx3.u_sys.u_gate_word", "u_link_rx3.u_fifo.u_gate_storage",
+    "u_link_rx4.u_sys.u_gate_word", "u_link_rx4.u_fifo.u_gate_storage", "u_link_rx5.u_sys.u_gate_word",
+    "u_link_rx5.u_fifo.u_gate_storage", "u_link_rx6.u_sys.u_gate_word", "u_link_rx6.u_fifo.u_gate_storage",
+    "u_link_rx7.u_sys.u_gate_word", "u_link_rx7.u_fifo.u_gate_storage", "u_out_fifo.u_gate_storage",
+    "u_part0.u_gate_rx0", "u_part0.u_gate_rx1", "u_part0.u_gate_link0",
+    "u_part0.u_gate_link1", "u_part0.u_gate_sorter", "u_part0.u_gate_merge",
+    "u_part0.u_gate_hit", "u_part0.u_merge_port.u_gate_queue", "u_part1.u_gate_rx0",
+    "u_part1.u_gate_rx1", "u_part1.u_gate_link0", "u_part1.u_gate_link1",
+    "u_part1.u_gate_sorter", "u_part1.u_gate_merge", "u_part1.u_gate_hit",
+    "u_part1.u_merge_port.u_gate_queue", "u_part2.u_gate_rx0", "u_part2.u_gate_rx1",
+    "u_part2.u_gate_link0", "u_part2.u_gate_link1", "u_part2.u_gate_sorter",
+    "u_part2.u_gate_merge", "u_part2.u_gate_hit", "u_part2.u_merge_port.u_gate_queue",
+    "u_part3.u_gate_rx0", "u_part3.u_gate_rx1", "u_part3.u_gate_link0",
+    "u_part3.u_gate_link1", "u_part3.u_gate_sorter", "u_part3.u_gate_merge",
+    "u_part3.u_gate_hit", "u_part3.u_merge_port.u_gate_queue"
+  };
+
+  string name;
+  bit watched;
+  int edges;
+  int idle_edges;
+
+  // The netlists keep each gate's cell under a flat name (\u_part0.u_gate_link0.u_cell), the RTL
+  // under its hierarchy, so the cell is found by bind and its path is compared without escapes.
+  function automatic string gate_path(string path);
+    string plain;
+    int start;
+    plain = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    start = -1;
+    for (int i = 0; i + 4 <= plain.len(); i++)
+      if (start < 0 && plain.substr(i, i + 3) == "dut.")
+        start = i + 4;
+    if (start < 0 || plain.len() < start + 20)
+      return "";
+    return plain.substr(start, plain.len() - 21);
+  endfunction
+
+  initial begin
+    name = gate_path($sformatf("%m"));
+    foreach (CLOSED[i])
+      if (name == CLOSED[i])
+        watched = 1;
+    if (watched)
+      gates_watched++;
+  end
+
+  always @(posedge gated_clk) if (watched) begin
+    edges++;
+    if (idle_window) begin
+      gate_opened_idle++;
+      idle_edges++;
+      if (idle_edges == 1)
+        fail($sformatf("clock gate %s opened in the idle window", name));
+    end
+  end
+
+  // a probe that never sees a clock edge watches nothing, and every gate is open in reset
+  always @(negedge idle_window)
+    if (watched && edges == 0)
+      fail($sformatf("clock gate %s never clocked", name));
+
+endmodule
+
+bind sg13g2_slgcp_1 top_gate_watch u_gate_watch (.gated_clk(GCLK));
+
+module ewa_top_gate_tb;
+  import top_bench_pkg::*;
+
+  ewa_top_tb u_bench ();
+
+  bit idle_seen;
+
+  always @(posedge idle_window) begin
+    idle_seen = 1;
+    if (gates_watched != 62)
+      fail($sformatf("%0d of the 62 clock gates found to watch", gates_watched));
+  end
+
+  final
+    if (!idle_seen)
+      $display("BENCH FAIL (the run has no idle window, so no clock gate was checked)");
+
+endmodule
