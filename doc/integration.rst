@@ -2,9 +2,11 @@
 Newquay-EWA integration notes
 ===============================
 
-Newquay-EWA is handed to chip integration as a signed-off die with its pad
-ring and seal ring. These notes list the hand-off views, the pads and the
-constraints, with the figures that the routed layout gives.
+Newquay-EWA is handed to chip integration as a signed-off die of 4.0 x 4.0 mm
+with its pad ring, bond pads and seal ring. Both levels passed a whole run of
+the sign-off command in run 07 and again, with the same figures, in run 08
+(commit ``7a50750``). Every figure below names the run that gave it, and the
+records are in ``runs/``.
 
 Hand-off views
 --------------
@@ -36,87 +38,357 @@ build folder and are used only inside the top.
      - ``ewa_top_pads.csv``: every pad and its bond pad, with cell, net, edge,
        orientation and centres in um from the die's lower left corner
 
-Pad list
+Pads
+----
+
+The ring holds 124 pads, 92 for signals and 32 for supplies. Signal pads lie
+at an 80 um pitch on the west, south and east edges, and every pad of the
+north edge at 128 um. Pad instances are named ``u_pad_<port>`` or
+``u_pad_<port>_<bit>``, and each port has one pin, on its bond pad. Corner
+cells and fillers are added by the floorplan script. The position of every pad and bond pad is in
+``doc/ewa_top_pads.csv``, which ``make top-pads`` writes from the routed
+database (``flow/ewa_top/pad_coordinates.tcl``). The pad order is set by
+``flow/ewa_top/pads.tsv``.
+
+In the tables below a position is the pad's centre along its edge, in um
+from the die's lower left corner. Pad centres lie 230 um from the die edge
+(x on the west and east edges, y on the south and north edges) and bond pad
+centres 105 um from it.
+
+.. list-table:: West edge, from south to north (y)
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Position
+     - Nets
+     - Cell
+   * - 440 to 760
+     - ``lnk_data[15]``, ``[14]``, ``lnk_clk[3]``, ``lnk_data[13]``, ``[12]``
+     - IOPadIn
+   * - 880, 970
+     - IOVSS, IOVDD
+     - IOPadIOVss, IOPadIOVdd
+   * - 1080 to 1400
+     - ``lnk_data[11]``, ``[10]``, ``lnk_clk[2]``, ``lnk_data[9]``, ``[8]``
+     - IOPadIn
+   * - 1520, 1610
+     - VSS, VDD
+     - IOPadVss, IOPadVdd
+   * - 1720 to 2040
+     - ``lnk_data[7]``, ``[6]``, ``lnk_clk[1]``, ``lnk_data[5]``, ``[4]``
+     - IOPadIn
+   * - 2160, 2250
+     - IOVSS, IOVDD
+     - IOPadIOVss, IOPadIOVdd
+   * - 2360 to 2680
+     - ``lnk_data[3]``, ``[2]``, ``lnk_clk[0]``, ``lnk_data[1]``, ``[0]``
+     - IOPadIn
+   * - 2800, 2890
+     - VSS, VDD
+     - IOPadVss, IOPadVdd
+
+.. list-table:: South edge, from west to east (x)
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Position
+     - Nets
+     - Cell
+   * - 440, 530
+     - VSS, VDD
+     - IOPadVss, IOPadVdd
+   * - 800, 890
+     - IOVSS, IOVDD
+     - IOPadIOVss, IOPadIOVdd
+   * - 1160, 1250
+     - VSS, VDD
+     - IOPadVss, IOPadVdd
+   * - 1420 to 1740
+     - ``lnk_data[16]``, ``[17]``, ``lnk_clk[4]``, ``lnk_data[18]``, ``[19]``
+     - IOPadIn
+   * - 1940 to 2260
+     - ``lnk_data[20]``, ``[21]``, ``lnk_clk[5]``, ``lnk_data[22]``, ``[23]``
+     - IOPadIn
+   * - 2460 to 2780
+     - ``lnk_data[24]``, ``[25]``, ``lnk_clk[6]``, ``lnk_data[26]``, ``[27]``
+     - IOPadIn
+   * - 2980 to 3300
+     - ``lnk_data[28]``, ``[29]``, ``lnk_clk[7]``, ``lnk_data[30]``, ``[31]``
+     - IOPadIn
+   * - 3480, 3570
+     - IOVSS, IOVDD
+     - IOPadIOVss, IOPadIOVdd
+
+.. list-table:: East edge, from south to north (y)
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Position
+     - Nets
+     - Cell
+   * - 360, 440
+     - IOVDD, VSS
+     - IOPadIOVdd, IOPadVss
+   * - 520 to 1080
+     - ``out_data[0]`` to ``[7]``
+     - IOPadOut30mA
+   * - 1160
+     - VDD
+     - IOPadVdd
+   * - 1240 to 1800
+     - ``out_data[8]`` to ``[15]``
+     - IOPadOut30mA
+   * - 1880
+     - IOVSS
+     - IOPadIOVss
+   * - 1960
+     - ``out_clk``
+     - IOPadIn
+   * - 2040
+     - ``out_clk_fwd``
+     - IOPadOut30mA
+   * - 2120
+     - IOVSS
+     - IOPadIOVss
+   * - 2200 to 2760
+     - ``out_data[16]`` to ``[23]``
+     - IOPadOut30mA
+   * - 2840
+     - VDD
+     - IOPadVdd
+   * - 2920 to 3480
+     - ``out_data[24]`` to ``[31]``
+     - IOPadOut30mA
+   * - 3560, 3640
+     - VSS, IOVDD
+     - IOPadVss, IOPadIOVdd
+
+.. list-table:: North edge, from west to east (x)
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Position
+     - Nets
+     - Cell
+   * - 384, 512
+     - VSS, VDD
+     - IOPadVss, IOPadVdd
+   * - 640 to 1024
+     - ``scan_in[0]`` to ``[3]``
+     - IOPadIn
+   * - 1152, 1280
+     - ``scan_en``, ``scan_mode``
+     - IOPadIn
+   * - 1408, 1536
+     - IOVSS, IOVDD
+     - IOPadIOVss, IOPadIOVdd
+   * - 1664 to 2048
+     - ``rst_n``, ``time_sync``, ``sys_clk``, ``rf_ref``
+     - IOPadIn
+   * - 2176, 2304
+     - VDD, VSS
+     - IOPadVdd, IOPadVss
+   * - 2432 to 2688
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - IOPadIn
+   * - 2816
+     - ``spi_miso``
+     - IOPadOut4mA
+   * - 2944, 3072
+     - IOVDD, IOVSS
+     - IOPadIOVdd, IOPadIOVss
+   * - 3200 to 3584
+     - ``scan_out[0]`` to ``[3]``
+     - IOPadOut4mA
+
+Supplies
 --------
 
-Pad instances are named ``u_pad_<port>`` or ``u_pad_<port>_<bit>``. Corner
-cells and fillers are added by the floorplan script. The exact positions of
-all 124 pads and bond pads on the 4000 um square die are in
-``doc/ewa_top_pads.csv``, written by ``make top-pads`` from the routed
-database (``flow/ewa_top/pad_coordinates.tcl``).
+The ring is one supply domain with no breaks. Every pad cell, signal pads
+included, takes VDD and VSS on its core side and IOVDD and IOVSS for its
+drivers, joined by abutment along the ring. Each edge carries two core
+supply pairs and two I/O supply pairs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 14 16 16 54
 
-   * - Edge
+   * - Net
+     - Level
      - Pads
-     - Signals, in order
-   * - west
-     - 28
-     - links 0 to 3 from north to south, each with its clock between its
-       lanes, and 8 supply pads
-   * - south
-     - 28
-     - links 4 to 7 from west to east, each with its clock between its lanes,
-       and 8 supply pads
-   * - east
-     - 42
-     - ``out_clk``, ``out_clk_fwd``, ``out_data[31:0]`` and 8 supply pads
-   * - north
-     - 26
-     - ``sys_clk``, ``rf_ref``, ``rst_n``, ``time_sync``, the four SPI
-       signals, the ten scan signals and 8 supply pads
+     - Use
+   * - VDD
+     - 1.2 V
+     - 8 IOPadVdd
+     - core cells, SRAMs, partitions, pad core side
+   * - VSS
+     - 0 V
+     - 8 IOPadVss
+     - core ground
+   * - IOVDD
+     - 3.3 V
+     - 8 IOPadIOVdd
+     - pad drivers and receivers
+   * - IOVSS
+     - 0 V
+     - 8 IOPadIOVss
+     - pad ground
 
-Each edge carries at least two core supply pairs (IOPadVdd, IOPadVss) and two
-I/O supply pairs (IOPadIOVdd, IOPadIOVss). The exact positions are taken from
-the routed database.
+The sign-off corners are 1.08 V core and 3.0 V I/O at 125 C (slow), 1.2 V
+and 3.3 V at 25 C (typical) and 1.32 V and 3.6 V at -40 C (fast).
 
-Constraints by mode
--------------------
+The core ring meets the pad ring's supply rails on the east and west edges
+only, so the core grid is fed by the four VDD and four VSS pads of those two
+edges, each at the TopMetal2 strap nearest to it. The north and south core
+supply pads reach the grid only through the pad ring's rails, and the
+sign-off IR check does not count them as sources.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Mode
-     - Content
-   * - ``func``
-     - All six clocks at their own periods, asynchronous to one another, with
-       out_clk_fwd generated on its output port. Port budgets for the link
-       data on both edges, ``out_data`` against ``out_clk_fwd``, ``spi_miso``
-       and ``time_sync``. The mapping words carry a multicycle of 2 for setup
-       and 1 for hold. Each crossing keeps a maximum delay without clock
-       latency and has its hold check removed. ``scan_mode`` is held at 0 and
-       ``scan_en`` is left free, so the chains' hold paths are timed.
-   * - ``shift``
-     - ``scan_mode`` set to 1, so every clock root carries sys_clk at 40 ns.
-       Every port is timed against sys_clk.
-
-Every exception carries its reason beside it in the SDC.
-
-Measured after layout
----------------------
-
-The figures below come from the whole sign-off runs and the project's own
-checks on the routed layout (``runs/``, README table).
+Static IR drop is held to 3% of 1.2 V on each rail, shared as 1.0% inside a
+partition (from its TopMetal1 pins) and 2.0% at the top (from the pads to the
+partition pins). The sign-off check is static, with ideal supplies at its
+sources.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 18 28 24
 
-   * - Item
-     - Figure
-   * - sys_clk insertion and skew, flat, slow corner
-     - 4.24 ns to the latest register, 0.75 ns spread
-   * - lnk_clk insertion, skew and clock-to-data mismatch
-     - 2.16, 0.39 and 0.58 ns at slow; 0.86, 0.17 and 0.22 ns at fast
-   * - static IR drop
-     - partition 0.05%, top as in the README table
-   * - standard-cell power of the workload
-     - 91.1 mW in the spill, 23.6 mW between spills
-   * - synthesized cells
-     - partition 14,924, top as in the README table
+   * - Level and rail
+     - Limit
+     - Drop
+     - Run
+   * - partition, VDD
+     - 1.0% (12 mV)
+     - 0.05% (0.55 mV)
+     - run 09, sign-off ``ir``
+   * - partition, VSS
+     - 1.0% (12 mV)
+     - 0.05% (0.58 mV)
+     - run 09, sign-off ``ir``
+   * - top, VDD
+     - 2.0% (24 mV)
+     - 1.33%
+     - run 07 (run 08 the same), sign-off ``ir``
+   * - top, VSS
+     - 2.0% (24 mV)
+     - within the limit, figure not kept
+     - run 07 (run 08 the same), sign-off ``ir``
+
+The partition's drop was 0.05% also in run 08. IOVDD and IOVSS are not
+analysed for IR drop.
+
+Clocks
+------
+
+All clocks come from pads and are asynchronous to one another. There is no
+PLL and no divided clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 36
+
+   * - Clock
+     - Source
+     - Frequency
+     - Notes
+   * - ``sys_clk``
+     - board, north pad
+     - 117.6 MHz (8.5 ns), 25 MHz in shift
+     - core clock, all 16 SRAMs. Setup uncertainty 0.25 ns, hold 50 ps.
+   * - ``lnk_clk[7:0]``
+     - front end i, forwarded with its lanes
+     - 50 MHz, data on both edges
+     - one link receiver each
+   * - ``rf_ref``
+     - accelerator RF divided on the board, north pad
+     - 40 MHz nominal, drifts
+     - tracked by the loop, must stay below 44 MHz
+   * - ``out_clk``
+     - DAQ board, east pad
+     - 100 MHz
+     - output registers and output FIFO read side
+   * - ``out_clk_fwd``
+     - chip, out_clk inverted, east pad
+     - 100 MHz
+     - reference for ``out_data`` at the board
+   * - ``spi_sck``
+     - SPI master, north pad
+     - 10 MHz at most
+     - SPI shift logic
+
+Every clock but sys_clk and out_clk_fwd passes a ``clock_mux`` that selects
+sys_clk when ``scan_mode`` is high. The constraints put 3% of the period as
+setup uncertainty on every clock other than sys_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Clock figure, routed layout
+     - Value
+     - Run
+   * - sys_clk insertion, pad to latest pin, flat, slow
+     - 4.24 ns (limit 5.5 ns)
+     - run 08 (as run 07), ``check-sys-clock``
+   * - sys_clk skew, chip-wide, slow
+     - 0.75 ns (limit 0.8 ns)
+     - run 08 (as run 07), ``check-sys-clock``
+   * - lnk_clk insertion, skew a link, clock-to-data a lane, slow
+     - 2.16, 0.39, 0.58 ns (limits 3.5, 0.5, 0.6 ns)
+     - run 08 (as run 07), ``check-link-clock``
+   * - the same, fast
+     - 0.86, 0.17, 0.22 ns
+     - run 08 (as run 07), ``check-link-clock``
+
+Board timing
+------------
+
+The constraints take every port at its pin, with an ``sg13g2_buf_4`` as the
+board's driver, 10 pF on ``out_data`` and ``out_clk_fwd`` and 0.5 pF on
+``spi_miso`` and ``scan_out``. Each window is timed at the slow and fast
+corners with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Interface
+     - The board must
+     - Constraint and result
+   * - ``lnk_data``
+     - hold each lane valid 2.0 ns before and 2.0 ns after every rise and
+       every fall of its own ``lnk_clk``, board skew included
+     - input delay 8.0 ns maximum and 2.0 ns minimum on both edges of each
+       link's clock. Met in sign-off (run 08). The clock-to-data mismatch
+       is 0.58 ns at slow against 0.6 ns (run 08, as run 07).
+   * - ``out_data``
+     - take each word 3.5 ns before to 1.5 ns after a rise of
+       ``out_clk_fwd``, with 10 pF on every output
+     - output delay 3.5 ns maximum and -1.5 ns minimum against
+       ``out_clk_fwd``, both clocks propagated through their pads. Met in
+       sign-off (run 08).
+   * - SPI
+     - use mode 0, change ``spi_mosi`` and ``spi_cs_n`` up to 30 ns after the
+       falling edge of ``spi_sck``, and take ``spi_miso`` at the rising edge
+     - ``spi_miso`` valid 30 ns after the falling edge (output delay 20 ns
+       at 100 ns). Met in sign-off (run 08).
+   * - ``time_sync``
+     - drive it 5.0 to 7.0 ns after a sys_clk rise, both at the pins
+     - input delay 7.0 ns maximum and 5.0 ns minimum, see the section
+       ``time_sync`` window
+   * - ``rst_n``
+     - hold it low for at least 150 ns
+     - asynchronous, 8.5 ns from the pad to the reset synchronisers, no
+       hold check
+   * - scan shift
+     - in shift mode at 25 MHz, change ``scan_in`` and ``scan_en`` 10 ns
+       after each sys_clk rise and strobe ``scan_out`` 10 ns after it
+     - input delay 10 ns, ``scan_out`` within 10 ns. Flat shift setup slack
+       +5.36 ns (run 08, as run 07).
+
+The sign-off command's timing check holds every port in both modes at both
+corners, but the runs record only its worst slack for each level (top
+setup +0.39 ns, hold +0.11 ns in run 08), not the slack of each interface.
+The output window's own margin is therefore not given here.
 
 ``time_sync`` window
 --------------------
@@ -150,3 +422,204 @@ the capture register later than the pin. The time counter reads 0 in the
 cycle that the capturing rise begins (interface, Time synchronisation), so a
 board that keeps to this window at both corners sets the epoch in a known
 cycle.
+
+Power-up and start
+------------------
+
+Every register of the chip is reset by ``rst_n``, except the SPI shift logic,
+which is cleared while ``spi_cs_n`` is high. A domain leaves reset only on
+edges of its own clock, so the clocks must run before ``rst_n`` rises.
+
+1. Bring up VDD and IOVDD with ``rst_n`` low, ``spi_cs_n`` high,
+   ``scan_mode`` and ``scan_en`` low and ``time_sync`` low.
+2. Start sys_clk, rf_ref and out_clk. The front ends start their lnk_clk.
+3. Hold ``rst_n`` low for at least 150 ns, then release it. The two sys_clk
+   resets end three sys_clk edges after the release, and every other domain
+   two edges of its own clock after it.
+4. Read ``ID`` (0xE3A1) over SPI. The status byte of the first transfer
+   shows reset seen.
+5. Write ``LINK_ENABLE`` to 0x0000. Its reset value 0x00FF lets every link
+   forward as soon as its receiver locks, and ``CLOSE_AGE`` and the loop
+   registers may change only while no link is enabled and the windows have
+   drained.
+6. Write the loop and window registers that differ from their reset values
+   (table below).
+7. Pulse ``time_sync`` high for one sys_clk cycle within its window, at the
+   same epoch as the front ends. The time counter reads 0 in the cycle that
+   the capturing rise begins.
+8. Wait until ``LOOP_STATUS[0]`` shows the loop locked, which takes 16 stamps
+   in a row with an error below 3/8 bucket after the pull-in.
+9. Write ``LINK_ENABLE`` to 0x00FF. ``LOOP_STATUS[15:8]`` shows each link
+   locked once its receiver has taken a frame with a good CRC.
+10. Write ``CONTROL`` to 0x0005 to clear the counters with the clock gates
+    enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Register
+     - Reset
+     - Value to write
+   * - ``RATE_NOMINAL_HI``, ``_LO``
+     - 0x57_1328
+     - 2^24 x f(rf_ref) / f(sys_clk), rounded. The reset value is 40 MHz at
+       117.6 MHz.
+   * - ``PHASE_OFFSET_HI``, ``_LO``
+     - 0xD9_AFE4
+     - 2.5 x the nominal rate, modulo 2^24
+   * - ``LOOP_GAIN``
+     - 0x0A04
+     - ``KP_SHIFT`` 4, ``KI_SHIFT`` 10 unless the loop is retuned
+   * - ``CLOSE_AGE``
+     - 63
+     - 63 at the nominal rf_ref. A lower value drops the oldest hits of a
+       full link as late.
+   * - ``CONTROL``
+     - 0x0001
+     - bit 0 set to let the datapath clock gates stop
+
+The testbench starts the chip in the same way up to step 4 (``rst_n`` low
+for 250 ns, released 3.1 ns after a sys_clk rise, ``time_sync`` pulsed 24
+cycles later), and keeps the reset values with every link enabled from reset.
+It starts traffic without waiting for the lock, because its rf_ref runs at
+the nominal rate that the loop starts from.
+
+Resets after start are given in Newquay-EWA interface, section Resets.
+``SOFT_RESET[9]`` resets the datapath and leaves the loop locked and the epoch
+in place. After ``rst_n`` steps 4 to 10 must be repeated, since the time
+counter and the registers are cleared.
+
+Scan
+----
+
+``scan_mode`` high selects sys_clk on every clock root, opens every clock gate
+and holds every reset inactive. The chip has four chains, each from
+``scan_in[i]`` through a quarter of the top's scan flops and then both chains
+of partition i to ``scan_out[i]``. The top's share of each chain starts with
+one group of falling-edge link capture registers, so a chain shifts in one
+cycle fewer than it has flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - Chain
+     - Top flops
+     - Partition flops
+     - Flops in all
+     - Shift cycles
+   * - 0 to 2
+     - 2,069
+     - 2,639
+     - 4,708
+     - 4,707
+   * - 3
+     - 2,070
+     - 2,639
+     - 4,709
+     - 4,708
+
+A partition's two chains hold 1,319 and 1,320 flops. A full load takes
+4,708 cycles, 188.3 us at 25 MHz. The lengths are from ``check-scan`` and
+``check-scan-top``, which shift a pattern through every chain of the placed
+layouts in simulation (run 08, as run 07). ``flow/scan.tcl`` and
+``flow/ewa_top/scan.tcl`` stitch the chains in the layout flow, so the RTL
+ties ``scan_out`` low.
+
+Constraints by mode
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Content
+   * - ``func``
+     - All six clocks at their own periods, asynchronous to one another, with
+       out_clk_fwd generated on its output port. Port budgets for the link
+       data on both edges, ``out_data`` against ``out_clk_fwd``, ``spi_miso``
+       and ``time_sync``. The mapping words carry a multicycle of 2 for setup
+       and 1 for hold. Each crossing keeps a maximum delay of 8.5 ns without
+       clock latency and has its hold check removed. ``scan_mode`` and
+       ``scan_en`` are held at 0. The setup check to ``scan_out`` is dropped
+       once the chains are stitched, and its hold check stays.
+   * - ``shift``
+     - ``scan_mode`` set to 1, so every clock root carries sys_clk at 40 ns.
+       Every port is timed against sys_clk with the scan window above.
+
+The SDC files are ``flow/ewa_top/ewa_top_func.sdc`` and
+``flow/ewa_top/ewa_top_shift.sdc``. Every exception carries its reason beside
+it.
+
+Measured after layout
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Item
+     - Figure
+     - Run
+   * - setup and hold slack, partition
+     - +0.77 ns, +0.06 ns
+     - run 08 (as run 07), sign-off
+   * - setup and hold slack, top
+     - +0.39 ns, +0.11 ns
+     - run 08 (as run 07), sign-off
+   * - flat setup slack across both levels
+     - +0.39 ns (func), +5.36 ns (shift), hold +0.08 ns
+     - run 08 (as run 07), ``check-flat-timing``
+   * - standard-cell power of the workload
+     - 91.1 mW in the spill, 23.6 mW between spills
+     - run 08 (as run 07), ``check-idle-power``
+   * - synthesized cells
+     - partition 14,924, top 39,311, chip 99,007
+     - run 08 (as run 07), sign-off ``size``
+   * - cell area, partition and top
+     - 314,880 um2 and 891,970 um2
+     - run 08 (as run 07), sign-off
+   * - DRC and LVS, both levels
+     - no DRC marker, LVS clean
+     - run 08 (as run 07), sign-off
+   * - Activ density of the die
+     - 35.52% (minimum 35%)
+     - run 07, sign-off ``drc``
+
+Open items
+----------
+
+The design is not closed. The items below stand as they were left by run 08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Item
+     - Figure
+     - State
+   * - idle standard-cell power
+     - 25.9% of full load against 15%
+     - open, in ``signoff/pending``. The units that run between spills take
+       11.5% and the free sys_clk trees 8.0% of full load.
+   * - sys_clk skew
+     - 0.75 ns against 0.8 ns
+     - met, 0.05 ns of margin
+   * - lnk_clk clock-to-data mismatch
+     - 0.58 ns against 0.6 ns
+     - met, 0.02 ns of margin
+   * - Activ density
+     - 35.52% against 35% minimum
+     - met, margin set by the layout
+   * - link capture and shift hold ECO stages
+     - not a figure
+     - their endpoints are judged at slow and fast from one nominal
+       extraction
+   * - surviving mutants
+     - 11
+     - each listed with its reason in the README
+   * - static IR drop, top, VSS
+     - not kept
+     - passed, figure to be recorded
