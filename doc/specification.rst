@@ -568,6 +568,189 @@ register.
 Both macros have every signal pin on their south edge in R0, and their supply
 pins on Metal4.
 
+Size
+----
+
+The requirements estimate 15,000 cells a partition and 14,000 at the top,
+about 74,000 in all. The design as specified needs about 99,000. The
+partition meets its estimate, and the top needs nearly three times its own,
+because the units that this specification sizes (eight link receivers with
+their FIFOs, the 64-entry boundary FIFO, the counters, the output FIFO and
+the framer's queues) are built from registers. No function is cut or padded
+to approach the estimate.
+
+The size is derived from the registers that each unit needs, which follow
+from the parameters of this specification, and from the logic around them in
+the synthesized netlists of run 09 (commit ``0831635``, the RTL of run 08).
+The register counts of every unit and the cell totals of each level are
+counted. The synthesis keeps ``link_rx`` and ``out_phy`` as modules, and their
+cells are counted too. The rest of each level is flattened, so its
+combinational cells are given to units by a rule: a cell belongs to the unit
+of the nearest register, clock gate or macro in its fan-out. The cell split between
+the units of a flattened level is therefore an estimate, most of all between
+units that share logic, such as the boundary FIFO and the framer that reads
+it. Clock gates are counted with the unit that they clock (10 in a
+partition, 30 at the top). Scan adds no cells to these counts, since the
+floorplan swaps each flop for its scan twin and the layout adds the
+``scan_en`` tree.
+
+.. list-table:: Partition (``ewa_part``), synthesized, run 09
+   :header-rows: 1
+   :widths: 24 50 12 14
+
+   * - Unit
+     - Registers from the parameters
+     - Registers
+     - Cells
+   * - Window directory and walker
+     - 64 entries of 19 bits (tag 10, state 2, hit count 4, flags 3), two
+       link masks of 64 bits, walker and announcement 68
+     - 1,412
+     - 7,572
+   * - Window sorter
+     - input FIFO of 6 x 42 bits, write stage and remap request 101
+     - 353
+     - 1,632
+   * - Remap
+     - three stages of the 18 x 24 multiply with the side bits
+     - 207
+     - 2,549
+   * - Link buffers, input registers
+     - each link: read queue 3 x 32, DOUT register 32, pointers 2 x 10,
+       control 6, ``rx`` input registers 35
+     - 378
+     - 1,434
+   * - Mapping capture
+     - phase 40, time 14, rate 24, the remap's phase copy 40, strobes 4
+     - 122
+     - 403
+   * - Merge port
+     - closed queue 8 x 10, hit word 25, read sequencer and grant 27
+     - 132
+     - 515
+   * - Settings, status, activity monitor
+     - close age 7, idle hold 8, monitor 12, status 8
+     - 35
+     - 817
+   * - Scan outputs
+     - none, tied low until the layout stitches the chains
+     - 0
+     - 2
+   * - Partition
+     -
+     - 2,639
+     - 14,924
+
+The cells of the settings and status row include the late and overflow
+tests, whose nearest register is a status flag.
+
+.. list-table:: Chip top (``ewa_top``), synthesized, run 09
+   :header-rows: 1
+   :widths: 24 50 12 14
+
+   * - Unit
+     - Registers from the parameters
+     - Registers
+     - Cells
+   * - Link receivers (8)
+     - each: capture 8, frame parser and CRC 82, FIFO of 4 x 34 bits with
+       pointers and synchronisers 164, sys side 42, flags and enable 8
+     - 2,432
+     - 10,269
+   * - Merge arbiter
+     - four queues of a head and 7 x 23 bits (776), relay and input
+       registers on the partition wires (545), grant, drop and write
+       control 152, activity monitor 9
+     - 1,482
+     - 5,842
+   * - Boundary FIFO
+     - 64 x 29 bits, pointers and counts 26
+     - 1,882
+     - 9,292
+   * - Bucket buffer control
+     - DIN and DOUT registers 4 x 2 x 32, addresses 4 x 9, enables and read
+       stage 21
+     - 313
+     - 882
+   * - Framer
+     - skid queue 8 x 32, pipeline 3 x 32, read and marker control 56
+     - 408
+     - 3,191
+   * - Output FIFO, ``out_phy``
+     - 16 x 32 bits, pointers and synchronisers 44, output registers 2 x 32
+     - 620
+     - 2,777
+   * - Register file
+     - counters (592: 32 of 16 bits, two of 32, one of 16), settings 91,
+       event registers 38
+     - 721
+     - 3,923
+   * - SPI slave
+     - shift registers 31, request and read words 39, control 20
+     - 90
+     - 991
+   * - Loop and mapping
+     - phase detector 30, loop filter 133, NCO 40, time counter 15, mapping
+       words 81
+     - 299
+     - 1,980
+   * - Reset control
+     - synchronisers of 12 domains 24, holds 6
+     - 30
+     - 50
+   * - Partition pin drivers
+     - none
+     - 0
+     - 22
+   * - Top
+     -
+     - 8,277
+     - 39,219
+
+.. list-table:: Chip
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Registers
+     - Cells
+     - Estimate
+     - Difference
+   * - Partition, each of 4
+     - 2,639
+     - 14,924
+     - 15,000
+     - -76
+   * - Top
+     - 8,277
+     - 39,219
+     - 14,000
+     - +25,219
+   * - Chip
+     - 18,833
+     - 98,915
+     - 74,000
+     - +24,915 (34%)
+
+The cell counts leave out the 124 pad cells, the 16 SRAMs and the tie cells
+that the floorplan adds. The sign-off command's ``size`` figure of run 08
+is 14,924 for the partition and 39,311 for the top, which equals the top's
+39,219 cells and its 92 signal pad cells, so 99,007 for the chip. The first
+synthesis (partition at commit ``a1ff7d2``, top at ``1819364``) gave 14,923
+and 38,959 cells, 98,651 in all, before the RTL changes that followed.
+
+Three units of the top take 23,484 cells, more than the top's whole
+estimate: the link receivers (1,281 cells each), the 64-entry boundary FIFO
+(9,292) and the register file (3,923). Each follows from a figure of this
+specification, namely the link format with its 4-entry FIFO, the backlog of
+about 38 buckets that sets the boundary FIFO, and the register map.
+
+The directory depth is the one parameter that moves the size far, and the
+lateness budget fixes it at 64. A depth of 32 would save about half the
+directory, some 3,800 cells a partition and 15,000 on the chip (estimate),
+and still leave the chip near 84,000, above the estimate, while hits of a
+full link would be dropped as late.
+
 Floorplan
 ---------
 
@@ -603,7 +786,7 @@ aspect of 1.26.
      - 0.301 mm2
    * - One 1P SRAM, 416.64 x 191.34 um
      - 0.080 mm2
-   * - 14,923 cells of the synthesized netlist
+   * - 14,924 cells of the synthesized netlist
      - 0.240 mm2
    * - Scan flops in place of plain flops (2,639)
      - 0.038 mm2
@@ -658,8 +841,9 @@ P3's east side lies at about 3143 um. The east 130 um of the core hold
 the north and north-east of the core, beside the sys_clk, rf_ref and SPI pads.
 The merge arbiter sits where P0, P1 and P2 meet the top region, and the bucket
 buffers and the framer lie between it and the east strip. The top region is
-about 4.6 mm2 for about 0.42 mm2 of cells (20,000 at 21 um2, estimate) and
-0.32 mm2 of bucket SRAM, because the die is pad-limited.
+about 4.6 mm2 for about 0.49 mm2 of synthesized cells (the top less its link
+receivers and ``out_phy``, run 09) and 0.32 mm2 of bucket SRAM, because the
+die is pad-limited.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -814,8 +998,9 @@ Budgets
        0, in both modes
      - sys_clk setup
    * - Cells
-     - 14,837 a partition after synthesis, 20,000 top (estimate)
-     - synthesis
+     - 14,924 a partition, 39,219 top, 98,915 in all after synthesis (run
+       09), against an estimate of about 74,000
+     - Size
    * - Output
      - 90 Mwords/s of 100
      - Output bandwidth
