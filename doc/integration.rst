@@ -426,9 +426,9 @@ cycle.
 Power-up and start
 ------------------
 
-Every register of the chip is reset by ``rst_n``, except the SPI shift logic,
-which is cleared while ``spi_cs_n`` is high. A domain leaves reset only on
-edges of its own clock, so the clocks must run before ``rst_n`` rises.
+``rst_n`` resets every clock domain except the SPI shift logic, which is
+cleared while ``spi_cs_n`` is high. A domain leaves reset only on edges of
+its own clock, so the clocks must run before ``rst_n`` rises.
 
 1. Bring up VDD and IOVDD with ``rst_n`` low, ``spi_cs_n`` high,
    ``scan_mode`` and ``scan_en`` low and ``time_sync`` low.
@@ -444,9 +444,10 @@ edges of its own clock, so the clocks must run before ``rst_n`` rises.
    drained.
 6. Write the loop and window registers that differ from their reset values
    (table below).
-7. Pulse ``time_sync`` high for one sys_clk cycle within its window, at the
-   same epoch as the front ends. The time counter reads 0 in the cycle that
-   the capturing rise begins.
+7. Pulse ``time_sync`` high for one sys_clk cycle within its window, in step
+   with the front ends' own time reset, so that hit timestamps and the
+   chip's time counter share one epoch. The counter reads 0 in the cycle
+   that the capturing rise begins.
 8. Wait until ``LOOP_STATUS[0]`` shows the loop locked, which takes 16 stamps
    in a row with an error below 3/8 bucket after the pull-in.
 9. Write ``LINK_ENABLE`` to 0x00FF. ``LOOP_STATUS[15:8]`` shows each link
