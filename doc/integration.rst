@@ -266,15 +266,16 @@ sources.
      - run 09, sign-off ``ir``
    * - top, VDD
      - 2.0% (24 mV)
-     - 1.33%
-     - run 07 (run 08 the same), sign-off ``ir``
+     - 1.33% (15.9 mV)
+     - run 09, sign-off ``ir``
    * - top, VSS
      - 2.0% (24 mV)
-     - within the limit, figure not kept
-     - run 07 (run 08 the same), sign-off ``ir``
+     - 0.69% (8.2 mV)
+     - run 09, sign-off ``ir``
 
-The partition's drop was 0.05% also in run 08. IOVDD and IOVSS are not
-analysed for IR drop.
+Runs 07 and 08 gave the same VDD drops at both levels (0.05% and 1.33%) and
+kept no VSS figure. The check leaves out the pads' own current, and does not
+analyse IOVDD and IOVSS, which feed no logic cell or macro.
 
 Clocks
 ------
@@ -349,28 +350,26 @@ corners with 5% on-chip variation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 14 40 46
 
    * - Interface
      - The board must
-     - Constraint and result
+     - Constraint
    * - ``lnk_data``
      - hold each lane valid 2.0 ns before and 2.0 ns after every rise and
        every fall of its own ``lnk_clk``, board skew included
      - input delay 8.0 ns maximum and 2.0 ns minimum on both edges of each
-       link's clock. Met in sign-off (run 08). The clock-to-data mismatch
-       is 0.58 ns at slow against 0.6 ns (run 08, as run 07).
+       link's clock
    * - ``out_data``
      - take each word 3.5 ns before to 1.5 ns after a rise of
        ``out_clk_fwd``, with 10 pF on every output
      - output delay 3.5 ns maximum and -1.5 ns minimum against
-       ``out_clk_fwd``, both clocks propagated through their pads. Met in
-       sign-off (run 08).
+       ``out_clk_fwd``, both clocks propagated through their pads
    * - SPI
      - use mode 0, change ``spi_mosi`` and ``spi_cs_n`` up to 30 ns after the
        falling edge of ``spi_sck``, and take ``spi_miso`` at the rising edge
-     - ``spi_miso`` valid 30 ns after the falling edge (output delay 20 ns
-       at 100 ns). Met in sign-off (run 08).
+     - input delay 0 to 30 ns after the falling edge. ``spi_miso`` is valid
+       30 ns after the falling edge (output delay 20 ns before the rise).
    * - ``time_sync``
      - drive it 5.0 to 7.0 ns after a sys_clk rise, both at the pins
      - input delay 7.0 ns maximum and 5.0 ns minimum, see the section
@@ -382,13 +381,66 @@ corners with 5% on-chip variation.
    * - scan shift
      - in shift mode at 25 MHz, change ``scan_in`` and ``scan_en`` 10 ns
        after each sys_clk rise and strobe ``scan_out`` 10 ns after it
-     - input delay 10 ns, ``scan_out`` within 10 ns. Flat shift setup slack
-       +5.36 ns (run 08, as run 07).
+     - input delay 10 ns, output delay 10 ns maximum and 0 minimum
 
-The sign-off command's timing check holds every port in both modes at both
-corners, but the runs record only its worst slack for each level (top
-setup +0.39 ns, hold +0.11 ns in run 08), not the slack of each interface.
-The output window's own margin is therefore not given here.
+The sign-off command's timing of the top in run 09 gives the worst slack of
+each interface below, with extracted parasitics, at the slow and fast
+corners. These figures equal those of run 08 wherever run 08 recorded them
+(the top's worst setup slack of 0.391 ns, and ``time_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Interface and check
+     - Slow (ns)
+     - Fast (ns)
+     - Worst path
+   * - ``lnk_data`` setup
+     - 0.39
+     - 0.98
+     - ``lnk_data[1]`` to its rising-edge capture register
+   * - ``lnk_data`` hold
+     - 1.44
+     - 1.77
+     - links 4 and 6
+   * - ``out_data`` setup (3.5 ns before)
+     - 0.75
+     - 1.00
+     - output registers of ``out_phy``
+   * - ``out_data`` hold (1.5 ns after)
+     - 2.45
+     - 2.77
+     - output registers of ``out_phy``
+   * - ``spi_mosi`` setup, ``spi_cs_n`` removal
+     - 16.21, 1.61
+     - 16.73, 0.58
+     - SPI shift and request registers
+   * - ``spi_miso`` setup, hold
+     - 20.85, 55.36
+     - 24.58, 51.89
+     - MISO shift register
+   * - ``time_sync`` setup
+     - 1.91
+     - 1.56
+     - time counter's capture register
+   * - ``rst_n`` recovery
+     - 4.20
+     - 6.73
+     - lnk_clk reset synchroniser of link 6
+   * - shift, ``scan_en`` and ``scan_in`` setup, hold
+     - 5.36, 6.91
+     - 8.15, 8.64
+     - setup at a falling-edge link capture register, hold at the
+       ``time_sync`` capture register
+   * - shift, ``scan_out`` setup, hold
+     - 19.75, 6.97
+     - 25.72, 2.64
+     - last flop of a partition chain
+
+The link data setup slack is the smallest slack of the whole top. Of the
+2.0 ns that the board gives on each side of an edge, 0.39 ns remains at the
+slow corner.
 
 ``time_sync`` window
 --------------------
@@ -619,8 +671,5 @@ The design is not closed. The items below stand as they were left by run 08.
      - their endpoints are judged at slow and fast from one nominal
        extraction
    * - surviving mutants
-     - 11
+     - 11 in the draws of run 07
      - each listed with its reason in the README
-   * - static IR drop, top, VSS
-     - not kept
-     - passed, figure to be recorded
