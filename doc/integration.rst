@@ -501,7 +501,10 @@ its own clock, so the clocks must run before ``rst_n`` rises.
    chip's time counter share one epoch. The counter reads 0 in the cycle
    that the capturing rise begins.
 8. Wait until ``LOOP_STATUS[0]`` shows the loop locked, which takes 16 stamps
-   in a row with an error below 3/8 bucket after the pull-in.
+   in a row with an error below 3/8 bucket after the pull-in. In the
+   testbench's loop run, with rf_ref 400 ppm off its nominal rate, the first
+   read of ``LOOP_STATUS``, 3.8 us after the start, already shows the lock
+   (run 09).
 9. Write ``LINK_ENABLE`` to 0x00FF. ``LOOP_STATUS[15:8]`` shows each link
    locked once its receiver has taken a frame with a good CRC.
 10. Write ``CONTROL`` to 0x0005 to clear the counters with the clock gates

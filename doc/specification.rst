@@ -739,6 +739,10 @@ is 14,924 for the partition and 39,311 for the top, which equals the top's
 synthesis (partition at commit ``a1ff7d2``, top at ``1819364``) gave 14,923
 and 38,959 cells, 98,651 in all, before the RTL changes that followed.
 
+The requirements count placed cells. The layout adds tie cells, buffers,
+clock trees and hold repair, so the flow's final stage of run 09 holds 18,600
+cells in the partition and 48,380 in the top, about 123,000 in all.
+
 Three units of the top take 23,484 cells, more than the top's whole
 estimate: the link receivers (1,281 cells each), the 64-entry boundary FIFO
 (9,292) and the register file (3,923). Each follows from a figure of this
