@@ -741,7 +741,8 @@ and 38,959 cells, 98,651 in all, before the RTL changes that followed.
 
 The requirements count placed cells. The layout adds tie cells, buffers,
 clock trees and hold repair, so the flow's final stage of run 09 holds 18,600
-cells in the partition and 48,380 in the top, about 123,000 in all.
+standard cells in the partition and 48,380 in the top, fill and antenna
+diodes aside, about 123,000 in all.
 
 Three units of the top take 23,484 cells, more than the top's whole
 estimate: the link receivers (1,281 cells each), the 64-entry boundary FIFO
