@@ -576,7 +576,7 @@ about 74,000 in all. The design as specified needs about 99,000. The
 partition meets its estimate, and the top needs nearly three times its own,
 because the units that this specification sizes (eight link receivers with
 their FIFOs, the 64-entry boundary FIFO, the counters, the output FIFO and
-the framer's queues) are built from registers. No function is cut or padded
+the framer's queues) keep their storage in flip-flops. No function is cut or padded
 to approach the estimate.
 
 The size is derived from the registers that each unit needs, which follow
@@ -586,10 +586,10 @@ The register counts of every unit and the cell totals of each level are
 counted. The synthesis keeps ``link_rx`` and ``out_phy`` as modules, and their
 cells are counted too. The rest of each level is flattened, so its
 combinational cells are given to units by a rule: a cell belongs to the unit
-of the nearest register, clock gate or macro in its fan-out. The cell split between
-the units of a flattened level is therefore an estimate, most of all between
-units that share logic, such as the boundary FIFO and the framer that reads
-it. Clock gates are counted with the unit that they clock (10 in a
+of the nearest register, clock gate or macro in its fan-out. The cell split
+between the units of a flattened level is therefore an estimate, most of all
+between units that share logic, such as the boundary FIFO and the framer
+that reads it. Clock gates are counted with the unit that they clock (10 in a
 partition, 30 at the top). Scan adds no cells to these counts, since the
 floorplan swaps each flop for its scan twin and the layout adds the
 ``scan_en`` tree.
