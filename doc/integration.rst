@@ -4,9 +4,9 @@ Newquay-EWA integration notes
 
 Newquay-EWA is handed to chip integration as a signed-off die of 4.0 x 4.0 mm
 with its pad ring, bond pads and seal ring. Both levels passed a whole run of
-the sign-off command in run 07 and again, with the same figures, in run 08
-(commit ``7a50750``). Every figure below names the run that gave it, and the
-records are in ``runs/``.
+the sign-off command in run 07, and again with the same figures in run 08
+(commit ``7a50750``) and run 09 (commit ``0831635``). Every figure below names
+the run that gave it, and the records are in ``runs/``.
 
 Hand-off views
 --------------

@@ -740,9 +740,9 @@ synthesis (partition at commit ``a1ff7d2``, top at ``1819364``) gave 14,923
 and 38,959 cells, 98,651 in all, before the RTL changes that followed.
 
 The requirements count placed cells. The layout adds tie cells, buffers,
-clock trees and hold repair, so the flow's final stage of run 09 holds 18,600
-standard cells in the partition and 48,380 in the top, fill and antenna
-diodes aside, about 123,000 in all.
+clock trees and hold repair, so the routed layouts of run 09 hold 18,773
+placed cells in the partition and 48,508 in the top (sign-off figure
+``placed_cells``), 123,600 in all.
 
 Three units of the top take 23,484 cells, more than the top's whole
 estimate: the link receivers (1,281 cells each), the 64-entry boundary FIFO
