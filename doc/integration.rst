@@ -329,16 +329,16 @@ setup uncertainty on every clock other than sys_clk.
      - Run
    * - sys_clk insertion, pad to latest pin, flat, slow
      - 4.24 ns (limit 5.5 ns)
-     - run 08 (as run 07), ``check-sys-clock``
+     - runs 07 to 09, ``check-sys-clock``
    * - sys_clk skew, chip-wide, slow
      - 0.75 ns (limit 0.8 ns)
-     - run 08 (as run 07), ``check-sys-clock``
+     - runs 07 to 09, ``check-sys-clock``
    * - lnk_clk insertion, skew a link, clock-to-data a lane, slow
      - 2.16, 0.39, 0.58 ns (limits 3.5, 0.5, 0.6 ns)
-     - run 08 (as run 07), ``check-link-clock``
+     - runs 07 to 09, ``check-link-clock``
    * - the same, fast
      - 0.86, 0.17, 0.22 ns
-     - run 08 (as run 07), ``check-link-clock``
+     - runs 07 to 09, ``check-link-clock``
 
 Board timing
 ------------
@@ -438,9 +438,8 @@ corners. These figures equal those of run 08 wherever run 08 recorded them
      - 25.72, 2.64
      - last flop of a partition chain
 
-The link data setup slack is the smallest slack of the whole top. Of the
-2.0 ns that the board gives on each side of an edge, 0.39 ns remains at the
-slow corner.
+The link data setup slack, 0.39 ns at the slow corner, is the smallest slack
+of the whole top.
 
 ``time_sync`` window
 --------------------
@@ -449,7 +448,7 @@ The constraints drive ``time_sync`` from 5.0 to 7.0 ns after the sys_clk rise
 at the pins, and the sign-off command times it so in both modes at the slow
 and fast corners. ``check-flat-timing`` gives the slack from the pin across
 both levels, with extracted parasitics, on the layout signed off at commit
-``7a50750`` (run 08):
+``7a50750`` (run 08). Run 09 gave the same slacks.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +578,7 @@ cycle fewer than it has flops.
 A partition's two chains hold 1,319 and 1,320 flops. A full load takes
 4,708 cycles, 188.3 us at 25 MHz. The lengths are from ``check-scan`` and
 ``check-scan-top``, which shift a pattern through every chain of the placed
-layouts in simulation (run 08, as run 07). ``flow/scan.tcl`` and
+layouts in simulation (runs 07 to 09). ``flow/scan.tcl`` and
 ``flow/ewa_top/scan.tcl`` stitch the chains in the layout flow, so the RTL
 ties ``scan_out`` low.
 
@@ -621,33 +620,34 @@ Measured after layout
      - Run
    * - setup and hold slack, partition
      - +0.77 ns, +0.06 ns
-     - run 08 (as run 07), sign-off
+     - runs 07 to 09, sign-off
    * - setup and hold slack, top
      - +0.39 ns, +0.11 ns
-     - run 08 (as run 07), sign-off
+     - runs 07 to 09, sign-off
    * - flat setup slack across both levels
      - +0.39 ns (func), +5.36 ns (shift), hold +0.08 ns
-     - run 08 (as run 07), ``check-flat-timing``
+     - runs 07 to 09, ``check-flat-timing``
    * - standard-cell power of the workload
      - 91.1 mW in the spill, 23.6 mW between spills
-     - run 08 (as run 07), ``check-idle-power``
+     - runs 07 to 09, ``check-idle-power``
    * - synthesized cells
      - partition 14,924, top 39,311, chip 99,007
-     - run 08 (as run 07), sign-off ``size``
+     - runs 07 to 09, sign-off ``size``
    * - cell area, partition and top
      - 314,880 um2 and 891,970 um2
-     - run 08 (as run 07), sign-off
+     - runs 07 to 09, sign-off
    * - DRC and LVS, both levels
      - no DRC marker, LVS clean
-     - run 08 (as run 07), sign-off
+     - runs 07 to 09, sign-off
    * - Activ density of the die
      - 35.52% (minimum 35%)
-     - run 07, sign-off ``drc``
+     - runs 07 and 09, sign-off ``drc``
 
 Open items
 ----------
 
-The design is not closed. The items below stand as they were left by run 08.
+The design is not closed. The items below stand as run 09 left them, with
+the figures of run 08.
 
 .. list-table::
    :header-rows: 1
