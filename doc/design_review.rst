@@ -117,8 +117,9 @@ for none, and the test or run that covers it. Bench runs are named by level
      - The cell budget was mis-added, and the 2P SRAM's clock-to-DOUT at slow
        is 6.56 to 6.86 ns.
      - minor
-     - 13,500 cells a partition, 20,000 top, 74,000 in all. SRAM read margin
-       0.8 ns.
+     - 13,500 cells a partition, 20,000 top, 74,000 in all, as planned at
+       the review; the synthesized size is derived by unit in the
+       specification's Size section. SRAM read margin 0.8 ns.
      - first synthesis cell count in runs/
    * - S1
      - The first hits of a full frame at a full link are about 59 buckets old

@@ -466,8 +466,8 @@ divided clock.
      - Behaviour
    * - ``func``
      - every clock from its own pad, timed at the periods above, with
-       ``scan_mode`` held at 0 and ``scan_en`` left free so that the chains'
-       hold paths are repaired
+       ``scan_mode`` and ``scan_en`` held at 0. The chains' shift paths
+       are timed, and their hold repaired, in ``shift``
    * - ``shift``
      - ``scan_mode`` selects sys_clk at a ``clock_mux`` on every other clock
        root, every clock gate is open through its test enable, and resets
