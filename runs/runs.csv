@@ -17,5 +17,5 @@ ewa_part_08,ewa_part,2026-12-22,940cb06,whole sign-off,0.765,0.000,0.059,45,0,31
 ewa_top_07,ewa_top,2026-12-22,9a4f13d,whole sign-off,0.391,0.000,0.111,3,0,891970,record 07: clean rebuild with the register-group clock gates; SIGNOFF PASS; idle share 25.9%
 ewa_top_08,ewa_top,2026-12-22,7a50750,whole sign-off,0.391,0.000,0.111,3,0,891970,clean rebuild on a new machine (make -k signoff SIGNOFF_ARGS=--record): ewa_part and ewa_top SIGNOFF PASS; figures and runs/signoff.csv unchanged from run 07; checks all PASS but idle power 25.9%; time_sync slack func slow 1.914/2.835 fast 1.565/4.063
 ewa_top_09,ewa_top,2026-12-22,0831635,whole sign-off,0.391,0.000,0.111,3,0,891970,clean rebuild with the die area goals (make -k signoff SIGNOFF_ARGS=--record): ewa_part and ewa_top SIGNOFF PASS with goals passed; checks all PASS but idle power 25.9% (23.3% with every pin annotated: record ewa_top_10_idle_attempts)
-ewa_top_10a,ewa_top,2026-12-22,2310d36~,final (flow extraction),0.295,0.000,0.130,,,889288,trial 1 of record ewa_top_10_idle_attempts: partition tree without repeater distance; flat skew 0.44 ns; idle 22.7% with every pin annotated; slacks from the flow's report (slow setup and fast hold)
+ewa_top_10a,ewa_top,2026-12-22,0831635 with the tree setting of 2310d36,final (flow extraction),0.295,0.000,0.130,,,889288,trial 1 of record ewa_top_10_idle_attempts: partition tree without repeater distance; flat skew 0.44 ns; idle 22.7% with every pin annotated; slacks from the flow's report (slow setup and fast hold)
 ewa_top_10b,ewa_top,2026-12-22,2310d36,final (flow extraction),0.261,0.000,0.111,,,891455,trial 2 of record ewa_top_10_idle_attempts: also the partition clock gates at the clock pin; flat skew 0.54 ns; free partition trees 2.76 mW
