@@ -18,7 +18,8 @@ endef
 
 # extraction of the routed top: $(1) database, $(2) SPEF, $(3) rules file, $(4) log
 define tool-extract-top
-	DATABASE=$(1) SPEF=$(2) RULES=$(3) $(PNR_SCRIPT) -threads $(TOP_THREADS) $(TOOLS_DIR)/top_extract.tcl > $(4) 2>&1 \
+	DATABASE=$(1) SPEF=$(2) RULES=$(3) TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(TOOLS_DIR)/top_extract.tcl > $(4) 2>&1 \
 	  || { tail -20 $(4); exit 1; }
 endef
 
