@@ -210,21 +210,33 @@ top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 TOP_ECO_SETTINGS = MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
 	FILL_CELLS="$(call top_setting,FILL_CELLS)"
 
+# The kit's extraction rules are nominal only. The slow corner takes their capacitance times
+# 1.12 (max RC) and the fast corner times 0.88 (min RC), as the sign-off command does.
+# $(1) database, $(2) parasitics without suffix, $(3) log
+define top-extract-corners
+	$(call tool-extract-top,$(1),$(2).spef,$(TOP_PLATFORM)/rcx_patterns.rules,$(3))
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(2).spef > $(2).slow.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(2).spef > $(2).fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(2).slow.spef && grep -q '^\*C_UNIT 0.88 PF$$' $(2).fast.spef
+endef
+
 $(TOP_STAMPS)/eco.sha256: $(TOP_STAMPS)/route.done FORCE
 	$(call top-stamp,eco,$(TOP_RESULTS)/5_route.routed.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ROOT)/flow/ewa_top/eco_link.tcl \
-	  $(ROOT)/flow/ewa_top/eco_hold.tcl $(TOP_FLOW_FILES))
+	  $(ROOT)/flow/ewa_top/eco_hold.tcl $(ROOT)/tools/top_extract.tcl $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha256
 	rm -f $@
-	$(call tool-extract-top,$(TOP_RESULTS)/5_route.routed.odb,$(TOP_RESULTS)/5_route.routed.spef,$(TOP_PLATFORM)/rcx_patterns.rules,$(TOP_BUILD)/5_4_extract.log)
+	$(call top-extract-corners,$(TOP_RESULTS)/5_route.routed.odb,$(TOP_RESULTS)/5_route.routed,$(TOP_BUILD)/5_4_extract.log)
 	cp $(TOP_RESULTS)/5_route.routed.odb $(TOP_RESULTS)/5_route.odb
-	DATABASE=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.routed.spef SDC=$(TOP_FUNC_SDC) \
+	DATABASE=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.routed.slow.spef SDC=$(TOP_FUNC_SDC) \
 	  SLOW_LIBS="$(TOP_SLOW_LIBS)" $(TOP_ECO_SETTINGS) \
 	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/eco_link.tcl > $(TOP_BUILD)/5_4_eco_link.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/5_4_eco_link.log; exit 1; }
 	grep -E "^eco:" $(TOP_BUILD)/5_4_eco_link.log
-	DATABASE=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.routed.spef SDC=$(TOP_SHIFT_SDC) \
-	  SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLACK_MARGIN=0.05 DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" $(TOP_ECO_SETTINGS) \
+	$(call top-extract-corners,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.link,$(TOP_BUILD)/5_4_extract_link.log)
+	DATABASE=$(TOP_RESULTS)/5_route.odb SLOW_SPEF=$(TOP_RESULTS)/5_route.link.slow.spef FAST_SPEF=$(TOP_RESULTS)/5_route.link.fast.spef \
+	  SDC=$(TOP_SHIFT_SDC) SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLACK_MARGIN=0.05 \
+	  DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" $(TOP_ECO_SETTINGS) \
 	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/eco_hold.tcl > $(TOP_BUILD)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/5_4_eco.log; exit 1; }
 	grep -E "^eco:|^worst slack" $(TOP_BUILD)/5_4_eco.log

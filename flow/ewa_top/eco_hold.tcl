@@ -1,7 +1,8 @@
 # Shift hold is repaired after the tree from placement estimates, and the routed clock trees
 # can still take a few tens of ps from the paths between the sys_clk and lnk_clk trees. This
-# pass reads the routed database with its extracted parasitics and repairs only those endpoints,
-# with the placed cells locked, so that just the new buffers and their nets are routed again.
+# pass reads the routed database with each corner's own extraction (max RC at slow, min RC at
+# fast) and repairs only those endpoints, with the placed cells locked, so that just the new
+# buffers and their nets are routed again.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
@@ -14,8 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min -digits 3
 

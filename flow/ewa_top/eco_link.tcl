@@ -1,7 +1,8 @@
 # The link data delays are set on the global routes, and the extracted layout moves a capture
 # register's clock against its data by up to about 0.06 ns. This pass reads the routed database
-# at the slow corner and gives each capture register whose data edge lies more than the aim from
-# its clock one more delay cell, where that brings both edges nearer, then routes the new nets.
+# at the slow corner, with its max RC extraction, and gives each capture register whose data
+# edge lies more than the aim from its clock one more delay cell, where that brings both edges
+# nearer, then routes the new nets.
 foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
