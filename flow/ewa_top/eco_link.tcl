@@ -15,7 +15,10 @@ read_spef $::env(SPEF)
 
 set block [ord::get_db_block]
 set half_period 10.0
-set aim 0.55
+# The rising and falling data edges of one register lie 0.70 to 0.80 ns apart at the slow corner,
+# so no register can come closer than about 0.40 ns. An aim of 0.45 ns keeps about 0.15 ns of the
+# 0.6 ns limit for the routes of a rebuild.
+set aim 0.45
 set delay_cells {sg13g2_buf_1 0.12 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.34}
 
 # data edges against the capturing clock edge, as the link clock check measures them
