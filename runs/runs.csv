@@ -16,3 +16,4 @@ ewa_top_07t,ewa_top,2026-12-22,2e0f56c,final (flow),0.321,0.000,0.118,3,,,record
 ewa_part_08,ewa_part,2026-12-22,940cb06,whole sign-off,0.765,0.000,0.059,45,0,314880,record ewa_top_07: clean rebuild with the register-group clock gates; SIGNOFF PASS
 ewa_top_07,ewa_top,2026-12-22,9a4f13d,whole sign-off,0.391,0.000,0.111,3,0,891970,record 07: clean rebuild with the register-group clock gates; SIGNOFF PASS; idle share 25.9%
 ewa_top_08,ewa_top,2026-12-22,7a50750,whole sign-off,0.391,0.000,0.111,3,0,891970,clean rebuild on a new machine (make -k signoff SIGNOFF_ARGS=--record): ewa_part and ewa_top SIGNOFF PASS; figures and runs/signoff.csv unchanged from run 07; checks all PASS but idle power 25.9%; time_sync slack func slow 1.914/2.835 fast 1.565/4.063
+ewa_top_09,ewa_top,2026-12-22,243b8f9,ECO to GDS; sign-off --only timing and drc,0.375,0.000,0.111,,0,891520,record 09: ECOs on each corner's own extraction and link aim 0.45 ns; lnk_clk mismatch slow 0.578 to 0.448 ns and fast 0.219 to 0.210 ns; Activ filler in passes from 5 um squares; Activ density 35.52% to 37.31%
