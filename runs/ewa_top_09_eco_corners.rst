@@ -91,7 +91,8 @@ Activ density                            35.52%                37.31%
 The sign-off timing runs (``--only timing``: parasitics, electrical, slack,
 corners, constrained, clocks, exceptions, sdc) passed on all three layouts.
 
-Not checked here: the whole sign-off run, LVS of the new GDS (filler now
-lies under via cells), and the project's other checks on the new layout.
+LVS of the new GDS, with filler now under via cells, passed
+(``--only lvs``, ``build/so_top_lvs``, 26 of 26 items). Not checked here:
+the whole sign-off run and the project's other checks on the new layout.
 The link ECO judges the slow corner alone, and the fast corner is left to
 ``check-link-clock``. The figures of ``README.rst`` still show run 08.
