@@ -1,7 +1,8 @@
 # The link data delays are set on the global routes, and the extracted layout moves a capture
 # register's clock against its data by up to about 0.06 ns. This pass reads the routed database
-# at the slow corner and gives each capture register whose data edge lies more than the aim from
-# its clock one more delay cell, where that brings both edges nearer, then routes the new nets.
+# at the slow corner, with its max RC extraction, and gives each capture register whose data
+# edge lies more than the aim from its clock one more delay cell, where that brings both edges
+# nearer, then routes the new nets.
 foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
@@ -14,7 +15,10 @@ read_spef $::env(SPEF)
 
 set block [ord::get_db_block]
 set half_period 10.0
-set aim 0.55
+# The rising and falling data edges of one register lie 0.70 to 0.80 ns apart at the slow corner,
+# so no register can come closer than about 0.40 ns. An aim of 0.45 ns keeps about 0.15 ns of the
+# 0.6 ns limit for the routes of a rebuild.
+set aim 0.45
 set delay_cells {sg13g2_buf_1 0.12 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.34}
 
 # data edges against the capturing clock edge, as the link clock check measures them
