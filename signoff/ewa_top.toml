@@ -77,12 +77,6 @@ from = ["u_reset_ctrl.sys_hold_n"]
 to = ["u_spi_slave.command_write", "u_spi_slave.read_toggle", "u_spi_slave.request_address", "u_spi_slave.request_data", "u_spi_slave.write_toggle"]
 reason = "the sys_clk reset clears the held request words and toggles together with their synchroniser; the sys side's edge detectors follow the synchroniser when it leaves reset, so a toggle that the release cuts is never replayed"
 
-[[crossing]]
-scheme = "other"
-from = ["u_out_phy.*"]
-to = ["u_part3.scan_in"]
-reason = "scan chain 3 passes from one of the output registers, whichever the stitching by location puts last, into partition 3; it shifts only in the shift mode, where both sides run on sys_clk"
-
 # board drivers, as the constraints set them
 [[timing.port]]
 name = "*"

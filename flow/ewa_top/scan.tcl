@@ -151,11 +151,16 @@ proc top_scan::stitch {} {
         set from [expr {[llength $ordered] ? [center [lindex $ordered end]] : [center $pad]}]
         lappend ordered {*}[order $rising $from]
 
+        # The flop ahead of the partition's scan_in must be clocked from the partition's own
+        # sys_clk net: a flop of another clock there is a crossing into the partition.
+        set part [$block findInst "u_part$chain"]
+        set part_clock [[$part findITerm sys_clk] getNet]
         for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-            if {[may_end [lindex $ordered $index]]} break
+            set inst [lindex $ordered $index]
+            if {[may_end $inst] && [[$inst findITerm CLK] getNet] eq $part_clock} break
         }
         if {$index < [llength $falling]} {
-            error "scan: chain $chain has no rising-edge flop that may end the top's part"
+            error "scan: chain $chain has no rising-edge flop on the partition's clock net that may end the top's part"
         }
         set tail [lindex $ordered $index]
         set ordered [linsert [lreplace $ordered $index $index] end $tail]
@@ -166,11 +171,10 @@ proc top_scan::stitch {} {
             reconnect [$inst findITerm SCD] $previous
             set previous [pin_net $block [$inst getName] Q]
         }
-        set part [$block findInst "u_part$chain"]
         reconnect [$part findITerm "scan_in\[0\]"] $previous
         reconnect [$part findITerm "scan_in\[1\]"] [pin_net $block "u_part$chain" "scan_out\[0\]"]
         reconnect [[$block findInst "u_pad_scan_out_$chain"] findITerm c2p] [pin_net $block "u_part$chain" "scan_out\[1\]"]
-        puts "scan: chain $chain holds [llength $ordered] top flops ([llength $falling] on the falling edge) ahead of u_part$chain"
+        puts "scan: chain $chain holds [llength $ordered] top flops ([llength $falling] on the falling edge) ahead of u_part$chain, the last [$tail getName]"
     }
 }
 
