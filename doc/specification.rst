@@ -952,6 +952,14 @@ pair at the slow and fast corners. Of the 2.0 ns of valid data on each side of
 an edge, the mismatch and the 0.6 ns setup uncertainty leave 0.8 ns for the
 capture flop and the on-chip variation of the unshared paths.
 
+The lane delays are set on the routed layout by a scripted ECO stage, which
+extracts the routes, scales their capacitance to each corner as the sign-off
+extraction does, and gives every capture register whose slow-corner mismatch
+exceeds 0.45 ns the one delay cell that lowers its worse edge most. The
+0.15 ns below the target is kept for the routes of a rebuild. A second ECO
+stage then repairs the shift mode's hold at both corners on a fresh
+extraction.
+
 out_clk and out_clk_fwd
 ~~~~~~~~~~~~~~~~~~~~~~~
 
