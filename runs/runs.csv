@@ -20,3 +20,6 @@ ewa_top_09,ewa_top,2026-12-22,0831635,whole sign-off,0.391,0.000,0.111,3,0,89197
 ewa_top_10a,ewa_top,2026-12-22,0831635 with the tree setting of 2310d36,final (flow extraction),0.295,0.000,0.130,,,889288,trial 1 of record ewa_top_10_idle_attempts: partition tree without repeater distance; flat skew 0.44 ns; idle 22.7% with every pin annotated; slacks from the flow's report (slow setup and fast hold)
 ewa_top_10b,ewa_top,2026-12-22,2310d36,final (flow extraction),0.261,0.000,0.111,,,891455,trial 2 of record ewa_top_10_idle_attempts: also the partition clock gates at the clock pin; flat skew 0.54 ns; free partition trees 2.76 mW
 ewa_top_10c,ewa_top,2026-12-22,243b8f9,ECO to GDS; sign-off --only timing and drc,0.375,0.000,0.111,,0,891520,record ewa_top_10_eco_corners: ECOs on each corner's own extraction and link aim 0.45 ns; lnk_clk mismatch slow 0.578 to 0.448 ns and fast 0.219 to 0.210 ns; Activ filler in passes from 5 um squares; Activ density 35.52% to 37.31%
+ewa_top_10,ewa_top,2026-12-22,50617db,whole sign-off (stopped in DRC),,,,,,,record ewa_top_11_signoff: clean rebuild; ewa_part SIGNOFF PASS; ewa_top crossings FAIL (scan chain 0 ended on a lnk_clk3 flop ahead of u_part0)
+ewa_part_11,ewa_part,2026-12-22,c74a7a6,whole sign-off,0.856,0.000,0.080,,0,313194,record ewa_top_11_signoff: clean rebuild; SIGNOFF PASS; die area goal passed
+ewa_top_11,ewa_top,2026-12-22,c74a7a6,whole sign-off,0.376,0.000,0.109,,0,891193,record ewa_top_11_signoff: clean rebuild; SIGNOFF PASS; checks all PASS but idle power 22.7%; skew 0.46 ns; link mismatch 0.45 ns; Activ 37.31%
