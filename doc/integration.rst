@@ -5,8 +5,11 @@ Newquay-EWA integration notes
 Newquay-EWA is handed to chip integration as a signed-off die of 4.0 x 4.0 mm
 with its pad ring, bond pads and seal ring. Both levels passed a whole run of
 the sign-off command in run 07, and again with the same figures in run 08
-(commit ``7a50750``) and run 09 (commit ``0831635``). Every figure below names
-the run that gave it, and the records are in ``runs/``.
+(commit ``7a50750``) and run 09 (commit ``0831635``). Run 11 is a clean
+rebuild of commit ``c74a7a6``, which changed the clock trees, the ECO stages,
+the Activ filler and the scan chains, and both levels passed it as well.
+Every figure below names the run that gave it, and the records are in
+``runs/``.
 
 Hand-off views
 --------------
@@ -296,24 +299,24 @@ sources.
      - Run
    * - partition, VDD
      - 1.0% (12 mV)
-     - 0.05% (0.55 mV)
-     - run 09, sign-off ``ir``
+     - 0.0596% (0.72 mV)
+     - run 11, sign-off ``ir``
    * - partition, VSS
      - 1.0% (12 mV)
-     - 0.05% (0.58 mV)
-     - run 09, sign-off ``ir``
+     - 0.0485% (0.58 mV)
+     - run 11, sign-off ``ir``
    * - top, VDD
      - 2.0% (24 mV)
-     - 1.33% (15.9 mV)
-     - run 09, sign-off ``ir``
+     - 1.32% (15.8 mV)
+     - run 11, sign-off ``ir``
    * - top, VSS
      - 2.0% (24 mV)
-     - 0.69% (8.2 mV)
-     - run 09, sign-off ``ir``
+     - 0.68% (8.2 mV)
+     - run 11, sign-off ``ir``
 
-Runs 07 and 08 gave the same VDD drops at both levels (0.05% and 1.33%) and
-kept no VSS figure. The check leaves out the pads' own current, and does not
-analyse IOVDD and IOVSS, which feed no logic cell or macro.
+Runs 07 to 09 gave 0.05% and 1.33% on VDD at the two levels, and run 09
+gave 0.05% and 0.69% on VSS. The check leaves out the pads' own current, and
+does not analyse IOVDD and IOVSS, which feed no logic cell or macro.
 
 Clocks
 ------
@@ -366,17 +369,17 @@ setup uncertainty on every clock other than sys_clk.
      - Value
      - Run
    * - sys_clk insertion, pad to latest pin, flat, slow
-     - 4.24 ns (limit 5.5 ns)
-     - runs 07 to 09, ``check-sys-clock``
+     - 3.612 ns (limit 5.5 ns)
+     - run 11, ``check-sys-clock``
    * - sys_clk skew, chip-wide, slow
-     - 0.75 ns (limit 0.8 ns)
-     - runs 07 to 09, ``check-sys-clock``
+     - 0.456 ns (limit 0.8 ns)
+     - run 11, ``check-sys-clock``
    * - lnk_clk insertion, skew a link, clock-to-data a lane, slow
-     - 2.16, 0.39, 0.58 ns (limits 3.5, 0.5, 0.6 ns)
-     - runs 07 to 09, ``check-link-clock``
+     - 2.124, 0.392, 0.450 ns (limits 3.5, 0.5, 0.6 ns)
+     - run 11, ``check-link-clock``
    * - the same, fast
-     - 0.86, 0.17, 0.22 ns
-     - runs 07 to 09, ``check-link-clock``
+     - 0.865, 0.186, 0.225 ns
+     - run 11, ``check-link-clock``
 
 Board timing
 ------------
@@ -421,10 +424,10 @@ corners with 5% on-chip variation.
        after each sys_clk rise and strobe ``scan_out`` 10 ns after it
      - input delay 10 ns, output delay 10 ns maximum and 0 minimum
 
-The sign-off command's timing of the top in run 09 gives the worst slack of
+The sign-off command's timing of the top in run 11 gives the worst slack of
 each interface below, with extracted parasitics, at the slow and fast
-corners. These figures equal those of run 08 wherever run 08 recorded them
-(the top's worst setup slack of 0.391 ns, and ``time_sync``).
+corners. Each figure is taken from that run's timing reports, as the worst
+endpoint whose worst path starts or ends at the interface's ports.
 
 .. list-table::
    :header-rows: 1
@@ -435,48 +438,48 @@ corners. These figures equal those of run 08 wherever run 08 recorded them
      - Fast (ns)
      - Worst path
    * - ``lnk_data`` setup
-     - 0.39
-     - 0.98
-     - ``lnk_data[1]`` to its rising-edge capture register
+     - 0.38
+     - 0.95
+     - ``lnk_data[16]`` to its rising-edge capture register
    * - ``lnk_data`` hold
-     - 1.44
-     - 1.77
+     - 1.53
+     - 1.82
      - links 4 and 6
    * - ``out_data`` setup (3.5 ns before)
-     - 0.75
-     - 1.00
+     - 0.45
+     - 0.92
      - output registers of ``out_phy``
    * - ``out_data`` hold (1.5 ns after)
-     - 2.45
+     - 2.44
      - 2.77
      - output registers of ``out_phy``
    * - ``spi_mosi`` setup, ``spi_cs_n`` removal
-     - 16.21, 1.61
-     - 16.73, 0.58
-     - SPI shift and request registers
+     - 16.10, 2.27
+     - 16.69, 0.85
+     - SPI request and shift registers
    * - ``spi_miso`` setup, hold
-     - 20.85, 55.36
-     - 24.58, 51.89
+     - 20.50, 55.55
+     - 24.50, 51.93
      - MISO shift register
    * - ``time_sync`` setup
-     - 1.91
-     - 1.56
+     - 2.33
+     - 1.78
      - time counter's capture register
    * - ``rst_n`` recovery
-     - 4.20
-     - 6.73
-     - lnk_clk reset synchroniser of link 6
+     - 0.99
+     - 5.42
+     - lnk_clk reset synchroniser of link 7
    * - shift, ``scan_en`` and ``scan_in`` setup, hold
-     - 5.36, 6.91
-     - 8.15, 8.64
-     - setup at a falling-edge link capture register, hold at the
-       ``time_sync`` capture register
+     - 2.95, 7.61
+     - 7.33, 8.85
+     - setup at a falling-edge link capture register, hold at the SPI bit
+       counter
    * - shift, ``scan_out`` setup, hold
-     - 19.75, 6.97
-     - 25.72, 2.64
+     - 20.17, 6.81
+     - 25.95, 2.57
      - last flop of a partition chain
 
-The link data setup slack, 0.39 ns at the slow corner, is the smallest slack
+The link data setup slack, 0.38 ns at the slow corner, is the smallest slack
 of the whole top.
 
 ``time_sync`` window
@@ -486,7 +489,7 @@ The constraints drive ``time_sync`` from 5.0 to 7.0 ns after the sys_clk rise
 at the pins, and the sign-off command times it so in both modes at the slow
 and fast corners. ``check-flat-timing`` gives the slack from the pin across
 both levels, with extracted parasitics, on the layout signed off at commit
-``7a50750`` (run 08). Run 09 gave the same slacks.
+``c74a7a6`` (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -496,17 +499,17 @@ both levels, with extracted parasitics, on the layout signed off at commit
      - setup slack (from 7.0 ns)
      - hold slack (from 5.0 ns)
    * - func, slow
-     - 1.914 ns
-     - 2.835 ns
+     - 2.330 ns
+     - 2.627 ns
    * - func, fast
-     - 1.565 ns
-     - 4.063 ns
+     - 1.784 ns
+     - 3.911 ns
 
-The board may therefore change ``time_sync`` at any time from 2.17 ns
-(5.0 ns less the smaller hold slack) to 8.57 ns (7.0 ns plus the smaller
+The board may therefore change ``time_sync`` at any time from 2.37 ns
+(5.0 ns less the smaller hold slack) to 8.78 ns (7.0 ns plus the smaller
 setup slack) after a sys_clk rise at the pins, and the next rise captures
 the new value. Put the other way, the value must be stable at the pins from
-0.07 ns to 2.17 ns after the rise that captures it, since the clock reaches
+0.28 ns to 2.37 ns after the rise that captures it, since the clock reaches
 the capture register later than the pin. The time counter reads 0 in the
 cycle that the capturing rise begins (interface, Time synchronisation), so a
 board that keeps to this window at both corners sets the epoch in a known
@@ -616,7 +619,7 @@ cycle fewer than it has flops.
 A partition's two chains hold 1,319 and 1,320 flops. A full load takes
 4,708 cycles, 188.3 us at 25 MHz. The lengths are from ``check-scan`` and
 ``check-scan-top``, which shift a pattern through every chain of the placed
-layouts in simulation (runs 07 to 09). ``flow/scan.tcl`` and
+layouts in simulation (runs 07 to 09 and run 11). ``flow/scan.tcl`` and
 ``flow/ewa_top/scan.tcl`` stitch the chains in the layout flow, so the RTL
 ties ``scan_out`` low.
 
@@ -657,35 +660,40 @@ Measured after layout
      - Figure
      - Run
    * - setup and hold slack, partition
-     - +0.77 ns, +0.06 ns
-     - runs 07 to 09, sign-off
+     - +0.86 ns, +0.08 ns
+     - run 11, sign-off
    * - setup and hold slack, top
-     - +0.39 ns, +0.11 ns
-     - runs 07 to 09, sign-off
+     - +0.38 ns, +0.11 ns
+     - run 11, sign-off
    * - flat setup slack across both levels
-     - +0.39 ns (func), +5.36 ns (shift), hold +0.08 ns
-     - runs 07 to 09, ``check-flat-timing``
+     - +0.38 ns (func), +2.95 ns (shift), hold +0.08 ns
+     - run 11, ``check-flat-timing``
    * - standard-cell power of the workload
-     - 91.1 mW in the spill, 23.6 mW between spills
-     - runs 07 to 09, ``check-idle-power``
+     - 83.7 mW in the spill, 19.0 mW between spills
+     - run 11, ``check-idle-power``
    * - synthesized cells
-     - partition 14,924, top 39,311, chip 99,007
-     - runs 07 to 09, sign-off ``size``
+     - partition 14,924, top 39,194, chip 98,890
+     - run 11, sign-off ``size``
+   * - placed cells after routing
+     - partition 18,461, top 48,473
+     - run 11, the flow's final report
    * - cell area, partition and top
-     - 314,880 um2 and 891,970 um2
-     - runs 07 to 09, sign-off
+     - 313,194 um2 and 891,193 um2
+     - run 11, sign-off
    * - DRC and LVS, both levels
      - no DRC marker, LVS clean
-     - runs 07 to 09, sign-off
+     - runs 07 to 09 and run 11, sign-off
    * - Activ density of the die
-     - 35.52% (minimum 35%)
-     - runs 07 and 09, sign-off ``drc``
+     - 37.31% (minimum 35%)
+     - run 11, sign-off ``drc``
 
 Open items
 ----------
 
-The design is not closed. The items below stand as run 09 left them, with
-the figures of run 08.
+The design is not closed. The items below stand as run 11 left them. The
+top's ECO stages, which run 09 judged at both corners from one nominal
+extraction, now judge each corner on its own extraction and aim the link
+capture setup at 0.45 ns, so they are no longer listed.
 
 .. list-table::
    :header-rows: 1
@@ -695,22 +703,21 @@ the figures of run 08.
      - Figure
      - State
    * - idle standard-cell power
-     - 25.9% of full load against 15%
-     - open, in ``signoff/pending``. The units that run between spills take
-       11.5% and the free sys_clk trees 8.0% of full load.
+     - 22.7% of full load against 15% (18.975 mW idle, 83.736 mW in the
+       spill)
+     - open, in ``signoff/pending``. Every pin's activity is taken from the
+       simulation. The partitions take 4.6%, the link receivers 3.7% and the
+       free sys_clk trees 7.9% of full load. Run 09 gave 25.9% with the
+       receivers' activity estimated.
    * - sys_clk skew
-     - 0.75 ns against 0.8 ns
-     - met, 0.05 ns of margin
+     - 0.456 ns against 0.8 ns
+     - met, 0.34 ns of margin
    * - lnk_clk clock-to-data mismatch
-     - 0.58 ns against 0.6 ns
-     - met, 0.02 ns of margin
+     - 0.450 ns against 0.6 ns
+     - met, 0.15 ns of margin
    * - Activ density
-     - 35.52% against 35% minimum
+     - 37.31% against 35% minimum
      - met, margin set by the layout
-   * - link capture and shift hold ECO stages
-     - not a figure
-     - their endpoints are judged at slow and fast from one nominal
-       extraction
    * - surviving mutants
      - 11 in the draws of run 07
      - each listed with its reason in the README
