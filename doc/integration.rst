@@ -717,7 +717,7 @@ capture setup at 0.45 ns, so they are no longer listed.
      - met, 0.15 ns of margin
    * - Activ density
      - 37.31% against 35% minimum
-     - met, margin set by the layout
+     - met, from a filler that fills in passes from 5 um squares down
    * - surviving mutants
-     - 11 in the draws of run 07
+     - 7 in the draws of run 11 (top 10, 12, 27, 99, 100, 102; partition 6)
      - each listed with its reason in the README
