@@ -49,7 +49,13 @@ top synthesized cells                39,311       39,194
 ===================================  ===========  ===========
 
 ``signoff run --release`` then ran on each level with its own output folder:
-@@RELEASE_LINES@@
+
+.. code-block:: text
+
+   SIGNOFF PASS ewa_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ewa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The releases compared their figures with run 11's record and passed it.
 
 Not run: ``make handoff`` end to end (``make handoff-views`` wrote every view
 from run 11's build, with its checks passing).
