@@ -40,7 +40,7 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 .PHONY: checks checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
-	check-flat-timing-fails check-idle-power check-idle-power-fails
+	check-flat-timing-fails check-idle-power check-idle-power-fails power-listing
 
 checks: check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock check-link-clock \
 	check-flat-timing check-flat-timing-fails check-idle-power
@@ -165,7 +165,8 @@ CHECK_POWER_TOP = $(CHECKS_BUILD)/idle_power/names
 CHECK_WORKLOAD_FILES = $(addprefix -v ,$(CHECK_MODELS) flow/ewa_top/views/bondpad_70x70.v) \
 	$(CHECK_POWER_TOP)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v \
 	tb/top_bench_pkg.sv $(filter-out tb/top_bench_pkg.sv,$(sort $(wildcard tb/top_*.sv))) tb/ewa_top_tb.sv
-CHECK_POWER_SPEF ?= slow
+# the typical corner's own extraction, as the power tool runs at the typical corner
+CHECK_POWER_SPEF ?= typ
 
 check-idle-power:
 	@for file in $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v; do \
@@ -193,3 +194,8 @@ check-idle-power-fails:
 	grep '^12 pins have no activity from the dump' $(CHECKS_BUILD)/idle_power_fails/unannotated.log
 	! python3 checks/flat_names.py --verilog tests/cases/idle_power_no_cells.log --spef tests/cases/idle_power_no_cells.log \
 	  --out $(CHECKS_BUILD)/idle_power_fails/names
+	! python3 checks/power_listing.py tests/cases/power_listing_old
+
+# the cells that draw most between spills, from the last check-idle-power run
+power-listing:
+	python3 checks/power_listing.py $(CHECKS_BUILD)/idle_power | tee $(CHECKS_BUILD)/idle_power/listing.txt

@@ -128,7 +128,7 @@ def read_instances(path):
     table = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
-        if len(fields) != 3:
+        if len(fields) != 4:
             give_up(f"{path}:{number}: cannot read '{line}'")
         table[fields[0]] = float(fields[2])
     if not table:

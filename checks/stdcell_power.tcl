@@ -33,7 +33,12 @@ if {[info exists ::env(CHECK_INSTANCES)] && $::env(CHECK_INSTANCES) ne ""} {
             continue
         }
         set power [sta::instance_power $inst $corner]
-        puts $out [format "%s %s %.6e" [get_full_name $inst] $cell [lindex $power 3]]
+        set toggles 0.0
+        foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+            set toggles [lindex [get_property $pin activity] 0]
+            break
+        }
+        puts $out [format "%s %s %.6e %.6e" [get_full_name $inst] $cell [lindex $power 3] $toggles]
     }
     close $out
 }
