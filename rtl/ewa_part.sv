@@ -364,6 +364,7 @@ module ewa_part
     .clk            (core_clock),
     .clk_free       (sys_clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_mode),
     .cur            (cur),
     .close_age      (close_age),
     .map_valid      (map_valid),

@@ -4,6 +4,7 @@ module window_directory
   input  logic                   clk,
   input  logic                   clk_free,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   input  logic [BUCKET_BITS-1:0] cur,
   input  logic [6:0]             close_age,
@@ -52,6 +53,9 @@ module window_directory
   logic [DIR_DEPTH-1:0] occupied;
 
   logic                   started;
+  logic                   walk_clock;
+  logic                   look_clock;
+  logic                   announce_clock;
   logic [BUCKET_BITS-1:0] stay_age;
   logic [BUCKET_BITS-1:0] step_age;
   logic                   stay_due;
@@ -104,22 +108,31 @@ module window_directory
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
-      started <= 1'b0;
       walk_due <= 1'b0;
-      next_close <= '0;
-      closed_bucket <= '1;
-    end else if (!started) begin
-      if (map_valid) begin
-        started <= 1'b1;
-        next_close <= cur - {9'd0, close_age} + 16'd1;
-        closed_bucket <= cur - {9'd0, close_age};
-      end
-    end else begin
+    end else if (started) begin
       walk_due <= walk_advance ? step_due : stay_due;
-      if (walk_advance) begin
-        next_close <= next_close + 16'd1;
-        closed_bucket <= next_close;
-      end
+    end
+  end
+
+  // The walker position is clocked only at the first mapping and on a step,
+  // so these registers load in every cycle in which their gate is open. The
+  // next bucket is always the closed one plus one.
+  clock_gate u_gate_walk (
+    .clk         (clk_free),
+    .enable      (!rst_n || (!started && map_valid) || walk_advance),
+    .test_enable (test_enable),
+    .gated_clk   (walk_clock)
+  );
+
+  assign next_close = closed_bucket + 16'd1;
+
+  always_ff @(posedge walk_clock) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      closed_bucket <= '1;
+    end else begin
+      started <= 1'b1;
+      closed_bucket <= started ? next_close : cur - {9'd0, close_age};
     end
   end
 
@@ -127,7 +140,10 @@ module window_directory
   // went to a bucket that was not yet due on the same cur, so only a crc
   // verdict needs to be bypassed
   assign look_bucket = walk_advance ? next_close + 16'd1 : next_close;
-  assign look_index = look_bucket[DIR_BITS-1:0];
+
+  // an empty directory has no open entry, so the index is held at zero to
+  // keep the entry multiplexers still
+  assign look_index = look_bucket[DIR_BITS-1:0] & {DIR_BITS{busy}};
   assign look_open = state[look_index] == ENTRY_OPEN;
   assign look_match = look_open && (tag[look_index] == look_bucket[BUCKET_BITS-1:DIR_BITS]);
   assign look_count = count[look_index];
@@ -135,7 +151,15 @@ module window_directory
   assign look_mask0 = mask0[look_index] && !(status_valid && !status_link);
   assign look_mask1 = mask1[look_index] && !(status_valid && status_link);
 
-  always_ff @(posedge clk_free) begin
+  // the entry words matter only with a match, which needs an occupied entry
+  clock_gate u_gate_look (
+    .clk         (clk_free),
+    .enable      (!rst_n || busy || walk_match),
+    .test_enable (test_enable),
+    .gated_clk   (look_clock)
+  );
+
+  always_ff @(posedge look_clock) begin
     walk_match <= look_match;
     walk_count <= look_count;
     walk_held_flags <= look_flags;
@@ -144,7 +168,14 @@ module window_directory
   end
 
   // announcements
-  always_ff @(posedge clk_free) begin
+  clock_gate u_gate_announce (
+    .clk         (clk_free),
+    .enable      (!rst_n || close_valid || ann_valid),
+    .test_enable (test_enable),
+    .gated_clk   (announce_clock)
+  );
+
+  always_ff @(posedge announce_clock) begin
     if (!rst_n) begin
       ann_valid <= 1'b0;
       ann_bucket <= '0;
