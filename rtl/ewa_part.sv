@@ -179,7 +179,9 @@ module ewa_part
     idle_hold <= cfg_idle_hold;
   end
 
-  // mapping words, captured two cycles after the strobe (multicycle path)
+  // mapping words, captured two cycles after the strobe (multicycle path); the
+  // load select matters only while the gate is held open, and stays high
+  // otherwise so that the strobe does not swing it
   clock_gate u_gate_map (
     .clk         (sys_clk),
     .enable      (strobe),
@@ -188,7 +190,7 @@ module ewa_part
   );
 
   always_ff @(posedge map_clock) begin
-    if (strobe) begin
+    if (strobe || !test_enable) begin
       phase <= map_phase;
       time_count <= map_time;
       rate <= map_rate;
@@ -204,7 +206,7 @@ module ewa_part
   );
 
   always_ff @(posedge remap_map_clock) begin
-    if (strobe_delay2) begin
+    if (strobe_delay2 || !test_enable) begin
       remap_phase <= phase;
     end
   end
@@ -346,18 +348,19 @@ module ewa_part
   remap #(
     .SIDE_BITS (16)
   ) u_remap (
-    .clk          (core_clock),
-    .rst_n        (rst_n),
-    .in_valid     (remap_valid),
-    .in_timestamp (remap_timestamp),
-    .in_side      (remap_side),
-    .map_time     (time_count),
-    .map_rate     (rate),
-    .map_phase    (remap_phase),
-    .out_valid    (mapped_valid),
-    .out_bucket   (mapped_bucket),
-    .out_phase    (mapped_phase),
-    .out_side     (mapped_side)
+    .clk            (core_clock),
+    .rst_n          (rst_n),
+    .operand_enable (core_enable),
+    .in_valid       (remap_valid),
+    .in_timestamp   (remap_timestamp),
+    .in_side        (remap_side),
+    .map_time       (time_count),
+    .map_rate       (rate),
+    .map_phase      (remap_phase),
+    .out_valid      (mapped_valid),
+    .out_bucket     (mapped_bucket),
+    .out_phase      (mapped_phase),
+    .out_side       (mapped_side)
   );
 
   window_directory u_directory (

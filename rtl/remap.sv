@@ -5,6 +5,7 @@ module remap
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    operand_enable,
 
   input  logic                    in_valid,
   input  logic [STAMP_BITS-1:0]   in_timestamp,
@@ -29,13 +30,22 @@ module remap
   logic signed [41:0]           product;
   logic signed [41:0]           product_sum;
   logic [PHASE_BITS-1:0]        mapped;
+  logic [TIME_BITS-1:0]         time_operand;
+  logic [RATE_BITS-1:0]         rate_operand;
+
+  // The mapping words change every strobe, so the multiplier would follow them
+  // with no hit to map. Its operands are held at zero while the core enable is
+  // low, which it never is with a word here, since a word reaches the remap
+  // only from a link buffer that has already raised it.
+  assign time_operand = map_time & {TIME_BITS{operand_enable}};
+  assign rate_operand = map_rate & {RATE_BITS{operand_enable}};
 
   // stage 1: difference and four 18x6 partial products
-  assign difference = in_timestamp - {map_time, 4'd0};
+  assign difference = in_timestamp - {time_operand, 4'd0};
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      partial[k] <= 24'(difference * $signed({1'b0, map_rate[6*k +: 6]}));
+      partial[k] <= 24'(difference * $signed({1'b0, rate_operand[6*k +: 6]}));
     end
     side1 <= in_side;
   end
