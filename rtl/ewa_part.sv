@@ -67,6 +67,8 @@ module ewa_part
   logic [7:0] idle_hold;
 
   logic       test_enable;
+  logic       settings_clock;
+  logic       status_clock;
   logic [1:0] rx_clock;
   logic       map_clock;
   logic       remap_map_clock;
@@ -174,6 +176,17 @@ module ewa_part
 
   always_ff @(posedge sys_clk) begin
     grant_drop <= mrg_grant_drop;
+  end
+
+  // settings are clocked only when they differ from the port
+  clock_gate u_gate_settings (
+    .clk         (sys_clk),
+    .enable      (!rst_n || (cfg_close_age != close_age) || (cfg_gate_enable != gate_enable) || (cfg_idle_hold != idle_hold)),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     close_age <= cfg_close_age;
     gate_enable <= cfg_gate_enable;
     idle_hold <= cfg_idle_hold;
@@ -261,6 +274,7 @@ module ewa_part
   activity_monitor u_activity_monitor (
     .clk            (sys_clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .idle_hold      (idle_hold),
     .link_activity  (rx_valid | link_busy),
     .core_activity  ((|link_busy) || sorter_busy || directory_busy || merge_busy),
@@ -445,7 +459,16 @@ module ewa_part
   assign drops = {1'b0, frame_drop[0]} + {1'b0, frame_drop[1]};
   assign drop_emit = (drop_pending != 2'd0) || (drops != 2'd0);
 
-  always_ff @(posedge sys_clk) begin
+  // status registers change only around an event
+  clock_gate u_gate_status (
+    .clk         (sys_clk),
+    .enable      (!rst_n || !sts_ready || sorter_busy || sts_late || sts_early || sts_overflow || (|frame_drop)
+                  || (drop_pending != 2'd0) || sts_frame_drop || read_issued || mrg_hit_valid),
+    .test_enable (test_enable),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
     if (!rst_n) begin
       mrg_hit_valid <= 1'b0;
       sts_ready <= 1'b0;

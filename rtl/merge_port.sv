@@ -59,7 +59,17 @@ module merge_port
     end
   end
 
-  always_ff @(posedge clk_free) begin
+  // pointers move only when a window closes or is granted
+  logic pointer_clk;
+
+  clock_gate u_gate_pointers (
+    .clk         (clk_free),
+    .enable      (!rst_n || start || close_valid),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
