@@ -1,5 +1,7 @@
 package part_gate_pkg;
+  localparam int GATES = 14;
   bit idle_window;
+  bit in_reset = 1;
   int gates_watched;
   int failures;
   int idle_edges;
@@ -11,15 +13,24 @@ module part_gate_watch (
   import part_gate_pkg::*;
 
   // every datapath and event gate of the specification's two tables but the mapping's
-  localparam int GATES = 8;
   localparam string CLOSED [GATES] = '{
     "u_gate_rx0", "u_gate_rx1", "u_gate_link0", "u_gate_link1", "u_gate_sorter", "u_gate_merge", "u_gate_hit",
-    "u_merge_port.u_gate_queue"
+    "u_merge_port.u_gate_queue", "u_merge_port.u_gate_pointers", "u_directory.u_gate_look",
+    "u_directory.u_gate_announce", "u_activity_monitor.u_gate_monitor", "u_gate_status", "u_gate_settings"
+  };
+
+  // gates whose enable holds them open in reset, so that the registers behind them are reset
+  localparam string RESET_OPEN [11] = '{
+    "u_gate_link0", "u_gate_link1", "u_gate_sorter", "u_gate_merge", "u_merge_port.u_gate_pointers",
+    "u_directory.u_gate_walk", "u_directory.u_gate_look", "u_directory.u_gate_announce",
+    "u_activity_monitor.u_gate_monitor", "u_gate_status", "u_gate_settings"
   };
 
   string name;
   bit watched;
+  bit reset_watched;
   int edges;
+  int reset_edges;
   int opened;
 
   // The netlists keep each gate's cell under a flat name (\u_gate_link0.u_cell), the RTL under its
@@ -47,7 +58,20 @@ module part_gate_watch (
         watched = 1;
     if (watched)
       gates_watched++;
+    foreach (RESET_OPEN[i])
+      if (name == RESET_OPEN[i])
+        reset_watched = 1;
   end
+
+  always @(posedge gated_clk)
+    if (reset_watched && in_reset)
+      reset_edges++;
+
+  always @(negedge in_reset)
+    if (reset_watched && reset_edges == 0) begin
+      $display("ERROR %0.1f ns: clock gate %s stayed shut through the reset", $realtime, name);
+      failures++;
+    end
 
   always @(posedge gated_clk) if (watched) begin
     edges++;
@@ -79,11 +103,14 @@ module ewa_part_gate_tb;
 
   int windows;
 
+  always @(u_bench.rst_n)
+    in_reset = !u_bench.rst_n;
+
   always @(posedge u_bench.idle_window) begin
     idle_window = 1;
     windows++;
-    if (gates_watched != 8) begin
-      $display("ERROR %0.1f ns: %0d of the 8 clock gates found to watch", $realtime, gates_watched);
+    if (gates_watched != GATES) begin
+      $display("ERROR %0.1f ns: %0d of the %0d clock gates found to watch", $realtime, gates_watched, GATES);
       failures++;
     end
   end
