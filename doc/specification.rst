@@ -161,7 +161,9 @@ ahead and tests the due condition against the ``cur`` of the cycle before, so
 a bucket closes at most one cycle after the sorter starts to treat its hits as
 late, and never before. No hit is therefore written to a window whose close is
 due. After reset the walker starts at ``cur`` less the close age plus 1 with
-the first mapping, and nothing older is announced.
+the first mapping, and nothing older is announced. The walker keeps only the
+last bucket it has passed, which is also ``mrg_closed_bucket``, and takes
+its next bucket as that plus one.
 
 The walker closes a window that holds hits only while the partition holds a
 credit, one for each free entry of the arbiter's announcement queue, and every
@@ -642,7 +644,10 @@ floorplan swaps each flop for its scan twin and the layout adds the
      - 14,924
 
 The cells of the settings and status row include the late and overflow
-tests, whose nearest register is a status flag.
+tests, whose nearest register is a status flag. Since run 09 the walker
+keeps only its closed bucket, 16 registers fewer than the directory row
+shows (2,623 in the partition), and the partition has 17 clock gates, seven
+more for the free-clock registers of the idle power section.
 
 .. list-table:: Chip top (``ewa_top``), synthesized, run 09
    :header-rows: 1
@@ -1082,14 +1087,18 @@ each gate's test enable is ``scan_mode`` or not ``CONTROL[0]``, so
        busy, the boundary FIFO holds an entry or the output FIFO is in reset
 
 A word that arrives while a gate is shut opens it before the word is needed,
-because the partition's valid registers, walker, announcement registers,
-closed-queue pointers, activity monitor and control outputs stay on the free
-clock. In the top the announcement queue pointers, the tracking of ``ct`` and
-the output FIFO's pointers do too. The link receivers' lnk_clk side, time
+because the partition's input valid and grant registers, its strobe
+registers and the walker's due flag stay on the free clock. The walker's
+position, its copy of the next entry, the announcement registers, the
+closed-queue pointers, the activity monitor, the settings and the status
+outputs are on the free clock too, behind event gates of their own that open
+in every cycle in which they load (table below). In the top the announcement
+queue pointers, the tracking of ``ct`` and the output FIFO's pointers stay
+on the free clock. The link receivers' lnk_clk side, time
 counter, loop, NCO, mapping broadcast and the output idle words stay on.
 
 Register groups that load only on an event have gates of their own, opened
-in exactly the cycles in which the group loads, so they stop in a spill too
+in the cycles in which the group can load, so they stop in a spill too
 whenever nothing arrives.
 
 .. list-table::
@@ -1111,6 +1120,28 @@ whenever nothing arrives.
    * - ``u_part*/u_merge_port/u_gate_queue``
      - closed-queue words
      - a window closing
+   * - ``u_part*/u_merge_port/u_gate_pointers``
+     - closed-queue pointers and count
+     - a window closing or granted, or reset
+   * - ``u_part*/u_directory/u_gate_walk``
+     - the walker's closed bucket and start flag
+     - a walker step, the first mapping, or reset
+   * - ``u_part*/u_directory/u_gate_look``
+     - the walker's copy of the next entry (match, count, flags, masks)
+     - any entry not free, a match still held, or reset
+   * - ``u_part*/u_directory/u_gate_announce``
+     - ``mrg_ann_*``
+     - a window closing, the cycle after it, or reset
+   * - ``u_part*/u_activity_monitor/u_gate_monitor``
+     - hang-over count and the datapath gate enables
+     - any activity, a running count, an enable still high, or reset
+   * - ``u_part*/u_gate_settings``
+     - close age, idle hold and gate enable registers
+     - a ``cfg_`` port that differs from its register, or reset
+   * - ``u_part*/u_gate_status``
+     - ``sts_`` outputs, ``mrg_hit_valid``, pending frame drops
+     - a word in the sorter, a bin read, a frame drop, a flag still set, or
+       reset
    * - ``u_merge_arbiter/u_gate_ann_relay``, ``u_gate_ann``
      - announcement relay and input words
      - any announcement valid at that stage
@@ -1130,6 +1161,24 @@ whenever nothing arrives.
      - FIFO storage (lnk_clk or sys_clk write side)
      - a write
 
-The gates in the FIFOs and in the receivers' sys_clk side take ``scan_mode``
-alone as their test enable, so they follow their loads also while
-``CONTROL[0]`` is low.
+The gates in the FIFOs, in the receivers' sys_clk side and in the
+partition's directory take ``scan_mode`` alone as their test enable, so they
+follow their loads also while ``CONTROL[0]`` is low. The walker's position
+registers therefore have no load enable of their own. The copy of the next
+entry is read only with a match, and a match needs an entry that is not free,
+so its gate may stay shut while the directory is empty.
+
+Between spills the mapping words still change at every strobe and the
+walker still steps with ``cur``. Three measures keep logic from following
+them with nothing to process:
+
+- The remap's time and rate operands are held at zero while the partition's
+  core enable is low. A word reaches the remap only from a link buffer, whose
+  activity has already raised that enable, so no hit is mapped with a held
+  operand.
+- The walker reads the next entry through an index that is held at zero
+  while every directory entry is free, so the entry multiplexers stay still
+  as the walker steps over an empty directory.
+- The load select of the mapping capture registers stays high while the
+  gates work, and follows the strobe only while ``CONTROL[0]`` is low or in
+  shift, when their gates are held open.
