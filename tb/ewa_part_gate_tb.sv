@@ -2,6 +2,7 @@ package part_gate_pkg;
   localparam int GATES = 14;
   bit idle_window;
   bit in_reset = 1;
+  int reset_cycles;
   int gates_watched;
   int failures;
   int idle_edges;
@@ -30,7 +31,7 @@ module part_gate_watch (
   bit watched;
   bit reset_watched;
   int edges;
-  int reset_edges;
+  int last_reset_cycle = -1;
   int opened;
 
   // The netlists keep each gate's cell under a flat name (\u_gate_link0.u_cell), the RTL under its
@@ -63,13 +64,14 @@ module part_gate_watch (
         reset_watched = 1;
   end
 
+  // the registers start from random values, so a gate must still clock at the end of a reset
   always @(posedge gated_clk)
     if (reset_watched && in_reset)
-      reset_edges++;
+      last_reset_cycle = reset_cycles;
 
   always @(negedge in_reset)
-    if (reset_watched && reset_edges == 0) begin
-      $display("ERROR %0.1f ns: clock gate %s stayed shut through the reset", $realtime, name);
+    if (reset_watched && last_reset_cycle < reset_cycles - 1) begin
+      $display("ERROR %0.1f ns: clock gate %s shut before the end of the reset", $realtime, name);
       failures++;
     end
 
@@ -103,8 +105,14 @@ module ewa_part_gate_tb;
 
   int windows;
 
-  always @(u_bench.rst_n)
+  always @(u_bench.rst_n) begin
     in_reset = !u_bench.rst_n;
+    reset_cycles = 0;
+  end
+
+  always @(posedge u_bench.sys_clk)
+    if (in_reset)
+      reset_cycles++;
 
   always @(posedge u_bench.idle_window) begin
     idle_window = 1;
