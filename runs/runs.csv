@@ -23,3 +23,5 @@ ewa_top_10c,ewa_top,2026-12-22,243b8f9,ECO to GDS; sign-off --only timing and dr
 ewa_top_10,ewa_top,2026-12-22,50617db,whole sign-off (stopped in DRC),,,,,,,record ewa_top_11_signoff: clean rebuild; ewa_part SIGNOFF PASS; ewa_top crossings FAIL (scan chain 0 ended on a lnk_clk3 flop ahead of u_part0)
 ewa_part_11,ewa_part,2026-12-22,c74a7a6,whole sign-off,0.856,0.000,0.080,,0,313194,record ewa_top_11_signoff: clean rebuild; SIGNOFF PASS; die area goal passed
 ewa_top_11,ewa_top,2026-12-22,c74a7a6,whole sign-off,0.376,0.000,0.109,,0,891193,record ewa_top_11_signoff: clean rebuild; SIGNOFF PASS; checks all PASS but idle power 22.7%; skew 0.46 ns; link mismatch 0.45 ns; Activ 37.31%
+ewa_part_12t,ewa_part,2026-12-23,68ab96a,final (flow); sign-off --only slack and equiv,0.676,0.000,0.052,,,312088,record ewa_top_12_partition_idle: walker closed bucket and seven event gates; remap operands held; cell area from the flow; die 1329164 um2
+ewa_top_12t,ewa_top,2026-12-23,68ab96a,final (flow),0.334,0.000,0.119,,,886630,record ewa_top_12_partition_idle: idle power 18.5% (15.27 mW against 82.41 mW); partitions 3.86 to 1.47 mW; free partition trees 2.82 to 2.12 mW
