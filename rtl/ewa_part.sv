@@ -71,7 +71,9 @@ module ewa_part
   logic       status_clock;
   logic [1:0] rx_clock;
   logic       map_clock;
+  logic       remap_words_clock;
   logic       remap_map_clock;
+  logic       remap_activity;
   logic       hit_clock;
   logic [1:0] link_clock;
   logic       core_clock;
@@ -205,6 +207,24 @@ module ewa_part
   always_ff @(posedge map_clock) begin
     if (strobe || !test_enable) begin
       phase <= map_phase;
+    end
+  end
+
+  // Time and rate serve only the remap, so they follow the strobe only while a
+  // word is on its way there. A word takes at least 5 cycles from the rx port
+  // to the remap and keeps a link valid, a buffer or the sorter busy on the
+  // way, so every strobe that it could see has been taken.
+  assign remap_activity = (|rx_valid) || (|link_busy) || sorter_busy;
+
+  clock_gate u_gate_remap_words (
+    .clk         (sys_clk),
+    .enable      (strobe && remap_activity),
+    .test_enable (test_enable),
+    .gated_clk   (remap_words_clock)
+  );
+
+  always_ff @(posedge remap_words_clock) begin
+    if (strobe || !test_enable) begin
       time_count <= map_time;
       rate <= map_rate;
     end
@@ -213,7 +233,7 @@ module ewa_part
   // remap stage 3 runs two cycles behind stage 1, so its phase copy does too
   clock_gate u_gate_remap_map (
     .clk         (sys_clk),
-    .enable      (strobe_delay2),
+    .enable      (strobe_delay2 && remap_activity),
     .test_enable (test_enable),
     .gated_clk   (remap_map_clock)
   );
