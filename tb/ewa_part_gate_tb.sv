@@ -1,5 +1,5 @@
 package part_gate_pkg;
-  localparam int GATES = 14;
+  localparam int GATES = 16;
   bit idle_window;
   bit in_reset = 1;
   int reset_cycles;
@@ -13,11 +13,12 @@ module part_gate_watch (
 );
   import part_gate_pkg::*;
 
-  // every datapath and event gate of the specification's two tables but the mapping's
+  // every datapath and event gate of the specification's two tables but the one of the mapping's phase
   localparam string CLOSED [GATES] = '{
     "u_gate_rx0", "u_gate_rx1", "u_gate_link0", "u_gate_link1", "u_gate_sorter", "u_gate_merge", "u_gate_hit",
     "u_merge_port.u_gate_queue", "u_merge_port.u_gate_pointers", "u_directory.u_gate_look",
-    "u_directory.u_gate_announce", "u_activity_monitor.u_gate_monitor", "u_gate_status", "u_gate_settings"
+    "u_directory.u_gate_announce", "u_activity_monitor.u_gate_monitor", "u_gate_status", "u_gate_settings",
+    "u_gate_remap_words", "u_gate_remap_map"
   };
 
   // gates whose enable holds them open in reset, so that the registers behind them are reset

@@ -3,8 +3,8 @@ module top_gate_watch (
 );
   import top_bench_pkg::*;
 
-  // every gate of the specification's two tables but the mapping's, which the strobe opens
-  localparam int GATES = 86;
+  // every gate of the specification's two tables but the mapping phase's, which the strobe opens
+  localparam int GATES = 94;
   localparam string CLOSED [GATES] = '{
     "u_gate_merge", "u_gate_buffer", "u_gate_framer",
     "u_merge_arbiter.u_gate_ann_relay", "u_merge_arbiter.u_gate_ann", "u_merge_arbiter.g_queue[0].u_gate_queue",
@@ -20,21 +20,21 @@ module top_gate_watch (
     "u_part0.u_gate_link1", "u_part0.u_gate_sorter", "u_part0.u_gate_merge",
     "u_part0.u_gate_hit", "u_part0.u_merge_port.u_gate_queue", "u_part0.u_merge_port.u_gate_pointers",
     "u_part0.u_directory.u_gate_look", "u_part0.u_directory.u_gate_announce", "u_part0.u_activity_monitor.u_gate_monitor",
-    "u_part0.u_gate_status", "u_part0.u_gate_settings", "u_part1.u_gate_rx0",
+    "u_part0.u_gate_status", "u_part0.u_gate_settings", "u_part0.u_gate_remap_words", "u_part0.u_gate_remap_map", "u_part1.u_gate_rx0",
     "u_part1.u_gate_rx1", "u_part1.u_gate_link0", "u_part1.u_gate_link1",
     "u_part1.u_gate_sorter", "u_part1.u_gate_merge", "u_part1.u_gate_hit",
     "u_part1.u_merge_port.u_gate_queue", "u_part1.u_merge_port.u_gate_pointers", "u_part1.u_directory.u_gate_look",
     "u_part1.u_directory.u_gate_announce", "u_part1.u_activity_monitor.u_gate_monitor", "u_part1.u_gate_status",
-    "u_part1.u_gate_settings", "u_part2.u_gate_rx0", "u_part2.u_gate_rx1",
+    "u_part1.u_gate_settings", "u_part1.u_gate_remap_words", "u_part1.u_gate_remap_map", "u_part2.u_gate_rx0", "u_part2.u_gate_rx1",
     "u_part2.u_gate_link0", "u_part2.u_gate_link1", "u_part2.u_gate_sorter",
     "u_part2.u_gate_merge", "u_part2.u_gate_hit", "u_part2.u_merge_port.u_gate_queue",
     "u_part2.u_merge_port.u_gate_pointers", "u_part2.u_directory.u_gate_look", "u_part2.u_directory.u_gate_announce",
-    "u_part2.u_activity_monitor.u_gate_monitor", "u_part2.u_gate_status", "u_part2.u_gate_settings",
+    "u_part2.u_activity_monitor.u_gate_monitor", "u_part2.u_gate_status", "u_part2.u_gate_settings", "u_part2.u_gate_remap_words", "u_part2.u_gate_remap_map",
     "u_part3.u_gate_rx0", "u_part3.u_gate_rx1", "u_part3.u_gate_link0",
     "u_part3.u_gate_link1", "u_part3.u_gate_sorter", "u_part3.u_gate_merge",
     "u_part3.u_gate_hit", "u_part3.u_merge_port.u_gate_queue", "u_part3.u_merge_port.u_gate_pointers",
     "u_part3.u_directory.u_gate_look", "u_part3.u_directory.u_gate_announce", "u_part3.u_activity_monitor.u_gate_monitor",
-    "u_part3.u_gate_status", "u_part3.u_gate_settings"
+    "u_part3.u_gate_status", "u_part3.u_gate_settings", "u_part3.u_gate_remap_words", "u_part3.u_gate_remap_map"
   };
 
   string name;
@@ -97,8 +97,8 @@ module ewa_top_gate_tb;
 
   always @(posedge idle_window) begin
     idle_seen = 1;
-    if (gates_watched != 86)
-      fail($sformatf("%0d of the 86 clock gates found to watch", gates_watched));
+    if (gates_watched != 94)
+      fail($sformatf("%0d of the 94 clock gates found to watch", gates_watched));
   end
 
   final
