@@ -646,8 +646,9 @@ floorplan swaps each flop for its scan twin and the layout adds the
 The cells of the settings and status row include the late and overflow
 tests, whose nearest register is a status flag. Since run 09 the walker
 keeps only its closed bucket, 16 registers fewer than the directory row
-shows (2,623 in the partition), and the partition has 17 clock gates, seven
-more for the free-clock registers of the idle power section.
+shows (2,623 in the partition), and the partition has 18 clock gates, eight
+more for the registers that the idle power section takes off the free clock
+or off every strobe.
 
 .. list-table:: Chip top (``ewa_top``), synthesized, run 09
    :header-rows: 1
@@ -1111,9 +1112,13 @@ whenever nothing arrives.
    * - ``u_part*/u_gate_rx0``, ``u_gate_rx1``
      - the link's word, end-of-frame and CRC registers
      - the port's ``rx`` valid
-   * - ``u_part*/u_gate_map``, ``u_gate_remap_map``
-     - mapping capture, the remap's phase copy
-     - the registered strobe, its copy two cycles later
+   * - ``u_part*/u_gate_map``
+     - mapping phase (``cur``)
+     - the registered strobe
+   * - ``u_part*/u_gate_remap_words``, ``u_gate_remap_map``
+     - time and rate words, the remap's phase copy
+     - the registered strobe, its copy two cycles later, each while a
+       registered ``rx`` valid, a link buffer or the sorter is busy
    * - ``u_part*/u_gate_hit``
      - ``mrg_hit_data``
      - a bin read
@@ -1169,8 +1174,14 @@ entry is read only with a match, and a match needs an entry that is not free,
 so its gate may stay shut while the directory is empty.
 
 Between spills the mapping words still change at every strobe and the
-walker still steps with ``cur``. Three measures keep logic from following
+walker still steps with ``cur``. Four measures keep logic from following
 them with nothing to process:
+
+- The time and rate words and the remap's phase copy are loaded only while a
+  word is on its way to the remap. A word takes at least 5 cycles from its
+  ``rx`` port to the remap, and on the way its registered valid, its link
+  buffer or the sorter is busy in every cycle, so it is mapped with the same
+  snapshot as when every strobe is taken.
 
 - The remap's time and rate operands are held at zero while the partition's
   core enable is low. A word reaches the remap only from a link buffer, whose
