@@ -67,9 +67,13 @@ module ewa_part
   logic [7:0] idle_hold;
 
   logic       test_enable;
+  logic       settings_clock;
+  logic       status_clock;
   logic [1:0] rx_clock;
   logic       map_clock;
+  logic       remap_words_clock;
   logic       remap_map_clock;
+  logic       remap_activity;
   logic       hit_clock;
   logic [1:0] link_clock;
   logic       core_clock;
@@ -174,12 +178,25 @@ module ewa_part
 
   always_ff @(posedge sys_clk) begin
     grant_drop <= mrg_grant_drop;
+  end
+
+  // settings are clocked only when they differ from the port
+  clock_gate u_gate_settings (
+    .clk         (sys_clk),
+    .enable      (!rst_n || (cfg_close_age != close_age) || (cfg_gate_enable != gate_enable) || (cfg_idle_hold != idle_hold)),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
     close_age <= cfg_close_age;
     gate_enable <= cfg_gate_enable;
     idle_hold <= cfg_idle_hold;
   end
 
-  // mapping words, captured two cycles after the strobe (multicycle path)
+  // mapping words, captured two cycles after the strobe (multicycle path); the
+  // load select matters only while the gate is held open, and stays high
+  // otherwise so that the strobe does not swing it
   clock_gate u_gate_map (
     .clk         (sys_clk),
     .enable      (strobe),
@@ -188,8 +205,26 @@ module ewa_part
   );
 
   always_ff @(posedge map_clock) begin
-    if (strobe) begin
+    if (strobe || !test_enable) begin
       phase <= map_phase;
+    end
+  end
+
+  // Time and rate serve only the remap, so they follow the strobe only while a
+  // word is on its way there. A word takes at least 5 cycles from the rx port
+  // to the remap and keeps a link valid, a buffer or the sorter busy on the
+  // way, so every strobe that it could see has been taken.
+  assign remap_activity = (|rx_valid) || (|link_busy) || sorter_busy;
+
+  clock_gate u_gate_remap_words (
+    .clk         (sys_clk),
+    .enable      (strobe && remap_activity),
+    .test_enable (test_enable),
+    .gated_clk   (remap_words_clock)
+  );
+
+  always_ff @(posedge remap_words_clock) begin
+    if (strobe || !test_enable) begin
       time_count <= map_time;
       rate <= map_rate;
     end
@@ -198,13 +233,13 @@ module ewa_part
   // remap stage 3 runs two cycles behind stage 1, so its phase copy does too
   clock_gate u_gate_remap_map (
     .clk         (sys_clk),
-    .enable      (strobe_delay2),
+    .enable      (strobe_delay2 && remap_activity),
     .test_enable (test_enable),
     .gated_clk   (remap_map_clock)
   );
 
   always_ff @(posedge remap_map_clock) begin
-    if (strobe_delay2) begin
+    if (strobe_delay2 || !test_enable) begin
       remap_phase <= phase;
     end
   end
@@ -259,6 +294,7 @@ module ewa_part
   activity_monitor u_activity_monitor (
     .clk            (sys_clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .idle_hold      (idle_hold),
     .link_activity  (rx_valid | link_busy),
     .core_activity  ((|link_busy) || sorter_busy || directory_busy || merge_busy),
@@ -346,24 +382,26 @@ module ewa_part
   remap #(
     .SIDE_BITS (16)
   ) u_remap (
-    .clk          (core_clock),
-    .rst_n        (rst_n),
-    .in_valid     (remap_valid),
-    .in_timestamp (remap_timestamp),
-    .in_side      (remap_side),
-    .map_time     (time_count),
-    .map_rate     (rate),
-    .map_phase    (remap_phase),
-    .out_valid    (mapped_valid),
-    .out_bucket   (mapped_bucket),
-    .out_phase    (mapped_phase),
-    .out_side     (mapped_side)
+    .clk            (core_clock),
+    .rst_n          (rst_n),
+    .operand_enable (core_enable),
+    .in_valid       (remap_valid),
+    .in_timestamp   (remap_timestamp),
+    .in_side        (remap_side),
+    .map_time       (time_count),
+    .map_rate       (rate),
+    .map_phase      (remap_phase),
+    .out_valid      (mapped_valid),
+    .out_bucket     (mapped_bucket),
+    .out_phase      (mapped_phase),
+    .out_side       (mapped_side)
   );
 
   window_directory u_directory (
     .clk            (core_clock),
     .clk_free       (sys_clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_mode),
     .cur            (cur),
     .close_age      (close_age),
     .map_valid      (map_valid),
@@ -441,7 +479,16 @@ module ewa_part
   assign drops = {1'b0, frame_drop[0]} + {1'b0, frame_drop[1]};
   assign drop_emit = (drop_pending != 2'd0) || (drops != 2'd0);
 
-  always_ff @(posedge sys_clk) begin
+  // status registers change only around an event
+  clock_gate u_gate_status (
+    .clk         (sys_clk),
+    .enable      (!rst_n || !sts_ready || sorter_busy || sts_late || sts_early || sts_overflow || (|frame_drop)
+                  || (drop_pending != 2'd0) || sts_frame_drop || read_issued || mrg_hit_valid),
+    .test_enable (test_enable),
+    .gated_clk   (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
     if (!rst_n) begin
       mrg_hit_valid <= 1'b0;
       sts_ready <= 1'b0;
