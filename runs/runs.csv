@@ -25,3 +25,5 @@ ewa_part_11,ewa_part,2026-12-22,c74a7a6,whole sign-off,0.856,0.000,0.080,,0,3131
 ewa_top_11,ewa_top,2026-12-22,c74a7a6,whole sign-off,0.376,0.000,0.109,,0,891193,record ewa_top_11_signoff: clean rebuild; SIGNOFF PASS; checks all PASS but idle power 22.7%; skew 0.46 ns; link mismatch 0.45 ns; Activ 37.31%
 ewa_part_12t,ewa_part,2026-12-23,68ab96a,final (flow); sign-off --only slack and equiv,0.676,0.000,0.052,,,312088,record ewa_top_12_partition_idle: walker closed bucket and seven event gates; remap operands held; cell area from the flow; die 1329164 um2
 ewa_top_12t,ewa_top,2026-12-23,68ab96a,final (flow),0.334,0.000,0.119,,,886630,record ewa_top_12_partition_idle: idle power 18.5% (15.27 mW against 82.41 mW); partitions 3.86 to 1.47 mW; free partition trees 2.82 to 2.12 mW
+ewa_part_12u,ewa_part,2026-12-23,e6ff02e,final (flow); sign-off --only slack and equiv,0.523,0.000,0.076,,,314548,record ewa_top_12_partition_idle trial 2: time rate and the remap's phase copy load only while a word heads for the remap; cell area from the flow; die 1329164 um2
+ewa_top_12u,ewa_top,2026-12-23,e6ff02e,final (flow),0.369,0.000,0.123,,,890883,record ewa_top_12_partition_idle trial 2: idle power 18.2% (14.93 mW against 82.11 mW); partitions 1.08 mW; free partition trees 1.87 mW
