@@ -696,6 +696,11 @@ module ewa_top
   logic [3:0]  cfg_ki_shift;
   logic [23:0] cfg_phase_offset;
 
+  // event clock gates follow their enables unless scan or CONTROL[0] low opens them
+  logic        gate_test_enable;
+
+  assign gate_test_enable = scan_mode_core || !cfg_gate_enable;
+
   // link receivers
   logic [7:0]       rx_valid;
   logic [7:0][31:0] rx_data;
@@ -875,6 +880,7 @@ module ewa_top
     .rf_rst_n(rf_rst_n),
     .sys_clk(sys_clk_core),
     .rst_n(sys_rst_n),
+    .test_enable(gate_test_enable),
     .nco_fraction(nco_phase[FRACTION_BITS-1:0]),
     .cfg_phase_offset(cfg_phase_offset),
     .error_valid(error_valid),
@@ -884,6 +890,7 @@ module ewa_top
   loop_filter u_loop_filter (
     .sys_clk(sys_clk_core),
     .rst_n(sys_rst_n),
+    .test_enable(gate_test_enable),
     .error_valid(error_valid),
     .phase_error(phase_error),
     .cfg_rate_nominal(cfg_rate_nominal),
@@ -904,6 +911,7 @@ module ewa_top
   map_broadcast u_map_broadcast (
     .sys_clk(sys_clk_core),
     .rst_n(sys_rst_n),
+    .test_enable(gate_test_enable),
     .nco_phase(nco_phase),
     .time_now(time_now),
     .rate(frequency),
@@ -1082,7 +1090,6 @@ module ewa_top
   );
 
   // merge datapath clock gates, opened by an always-on monitor
-  logic gate_test_enable;
   logic merge_activity;
   logic merge_gate_enable;
   logic merge_gate_open;
@@ -1093,7 +1100,6 @@ module ewa_top
   logic buffer_busy;
   logic framer_busy;
 
-  assign gate_test_enable = scan_mode_core || !cfg_gate_enable;
   assign merge_gate_open = merge_gate_enable || gate_test_enable;
 
   merge_activity_monitor u_merge_activity_monitor (

@@ -1,6 +1,7 @@
 module loop_filter (
   input  logic        sys_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        error_valid,
   input  logic [23:0] phase_error,
   input  logic [23:0] cfg_rate_nominal,
@@ -30,28 +31,51 @@ module loop_filter (
   logic [3:0]         good_count;
   logic [1:0]         bad_count;
   logic [4:0]         quiet_count;
+  logic [23:0]        rate_next;
+  logic [23:0]        frequency_next;
+  logic               scale_clk;
+  logic               integral_clk;
+  logic               rate_clk;
 
   assign error_value = phase_error;
 
   // scale
   always_ff @(posedge sys_clk) begin
     if (!rst_n) begin
-      proportional <= 24'sd0;
-      integral_step <= 24'sd0;
       integral_valid <= 1'b0;
     end else begin
       integral_valid <= error_valid;
-      if (error_valid) begin
-        proportional <= error_value >>> cfg_kp_shift;
-        integral_step <= error_value >>> cfg_ki_shift;
-      end
+    end
+  end
+
+  clock_gate u_gate_scale (
+    .clk(sys_clk),
+    .enable(error_valid || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    if (!rst_n) begin
+      proportional <= 24'sd0;
+      integral_step <= 24'sd0;
+    end else if (error_valid) begin
+      proportional <= error_value >>> cfg_kp_shift;
+      integral_step <= error_value >>> cfg_ki_shift;
     end
   end
 
   // integrate, saturating
   assign integral_sum = integral + integral_step;
 
-  always_ff @(posedge sys_clk) begin
+  clock_gate u_gate_integral (
+    .clk(sys_clk),
+    .enable(integral_valid || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(integral_clk)
+  );
+
+  always_ff @(posedge integral_clk) begin
     if (!rst_n) begin
       integral <= 24'sd0;
     end else if (integral_valid) begin
@@ -72,15 +96,13 @@ module loop_filter (
   assign proportional_extended = 26'(proportional);
   assign rate_sum = nominal_extended - integral_extended - proportional_extended;
 
-  always_ff @(posedge sys_clk) begin
-    if (!rst_n) begin
-      rate <= RATE_NOMINAL;
-    end else if (rate_sum < 26'sd0) begin
-      rate <= 24'd0;
+  always_comb begin
+    if (rate_sum < 26'sd0) begin
+      rate_next = 24'd0;
     end else if (rate_sum > 26'shFFFFFF) begin
-      rate <= 24'hFFFFFF;
+      rate_next = 24'hFFFFFF;
     end else begin
-      rate <= rate_sum[23:0];
+      rate_next = rate_sum[23:0];
     end
   end
 
@@ -89,15 +111,31 @@ module loop_filter (
   // remap leaves it out: scaled by a hit's age of 150 cycles it would move the hit by buckets
   assign frequency_sum = nominal_extended - integral_extended;
 
-  always_ff @(posedge sys_clk) begin
-    if (!rst_n) begin
-      frequency <= RATE_NOMINAL;
-    end else if (frequency_sum < 26'sd0) begin
-      frequency <= 24'd0;
+  always_comb begin
+    if (frequency_sum < 26'sd0) begin
+      frequency_next = 24'd0;
     end else if (frequency_sum > 26'shFFFFFF) begin
-      frequency <= 24'hFFFFFF;
+      frequency_next = 24'hFFFFFF;
     end else begin
-      frequency <= frequency_sum[23:0];
+      frequency_next = frequency_sum[23:0];
+    end
+  end
+
+  // both words hold between stamps and settings writes, so their clock runs only when one changes
+  clock_gate u_gate_rate (
+    .clk(sys_clk),
+    .enable((rate_next != rate) || (frequency_next != frequency) || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    if (!rst_n) begin
+      rate <= RATE_NOMINAL;
+      frequency <= RATE_NOMINAL;
+    end else begin
+      rate <= rate_next;
+      frequency <= frequency_next;
     end
   end
 

@@ -3,6 +3,7 @@ module phase_detector (
   input  logic        rf_rst_n,
   input  logic        sys_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [23:0] nco_fraction,
   input  logic [23:0] cfg_phase_offset,
   output logic        error_valid,
@@ -45,12 +46,25 @@ module phase_detector (
   always_ff @(posedge sys_clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
-      phase_error <= 24'd0;
     end else begin
       error_valid <= stamp;
-      if (stamp) begin
-        phase_error <= nco_fraction - cfg_phase_offset;
-      end
+    end
+  end
+
+  logic error_clk;
+
+  clock_gate u_gate_error (
+    .clk(sys_clk),
+    .enable(stamp || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (!rst_n) begin
+      phase_error <= 24'd0;
+    end else if (stamp) begin
+      phase_error <= nco_fraction - cfg_phase_offset;
     end
   end
 
