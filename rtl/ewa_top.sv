@@ -1105,6 +1105,7 @@ module ewa_top
   merge_activity_monitor u_merge_activity_monitor (
     .clk(sys_clk_core),
     .rst_n(data_rst_n),
+    .test_enable(gate_test_enable),
     .idle_hold(cfg_idle_hold),
     .activity(merge_activity),
     .enable(merge_gate_enable)

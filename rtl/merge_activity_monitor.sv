@@ -1,6 +1,7 @@
 module merge_activity_monitor (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic [7:0] idle_hold,
   input  logic       activity,
   output logic       enable
@@ -8,11 +9,20 @@ module merge_activity_monitor (
 
   logic [7:0] hold;
   logic       holding;
+  logic       monitor_clk;
 
   assign holding = hold != 8'd0;
 
+  // once the hang-over has run out and the gates are shut, nothing here changes until new activity
+  clock_gate u_gate_monitor (
+    .clk(clk),
+    .enable(activity || holding || enable || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(monitor_clk)
+  );
+
   // hang-over count
-  always_ff @(posedge clk) begin
+  always_ff @(posedge monitor_clk) begin
     if (!rst_n) begin
       hold <= '0;
     end else if (activity) begin
@@ -23,7 +33,7 @@ module merge_activity_monitor (
   end
 
   // every clock runs during reset so that synchronous resets take effect
-  always_ff @(posedge clk) begin
+  always_ff @(posedge monitor_clk) begin
     if (!rst_n) begin
       enable <= 1'b1;
     end else begin

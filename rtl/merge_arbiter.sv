@@ -67,17 +67,52 @@ module merge_arbiter
   logic [BUCKET_BITS-1:0]                 closed_through;
 
   // mapping words are read two cycles after the strobe, as in the partitions
-  always_ff @(posedge sys_clk) begin
+  logic current_clk;
+
+  clock_gate u_gate_current (
+    .clk(sys_clk),
+    .enable(strobe_q),
+    .test_enable(test_enable),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (strobe_q) begin
       current_q <= map_bucket;
     end
+  end
+
+  always_ff @(posedge sys_clk) begin
     closed_through_q <= closed_through;
   end
 
-  // closed buckets take the same relay and input registers as the announcements
-  always_ff @(posedge sys_clk) begin
-    closed_relay_q <= mrg_closed_bucket;
-    closed_in_q <= closed_relay_q;
+  // closed buckets take the same relay and input registers as the announcements; each stage is
+  // clocked only when its word changes, about one cycle in three
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_closed
+    logic relay_clk;
+    logic input_clk;
+
+    clock_gate u_gate_relay (
+      .clk(sys_clk),
+      .enable((mrg_closed_bucket[p] != closed_relay_q[p]) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(relay_clk)
+    );
+
+    clock_gate u_gate_input (
+      .clk(sys_clk),
+      .enable((closed_relay_q[p] != closed_in_q[p]) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(input_clk)
+    );
+
+    always_ff @(posedge relay_clk) begin
+      closed_relay_q[p] <= mrg_closed_bucket[p];
+    end
+
+    always_ff @(posedge input_clk) begin
+      closed_in_q[p] <= closed_relay_q[p];
+    end
   end
 
   // oldest of the nco bound and every partition's walker, modulo 2^16
@@ -106,7 +141,19 @@ module merge_arbiter
   logic [PARTITIONS-1:0]                         grant_relay_q;
   logic [PARTITIONS-1:0]                         grant_drop_relay_q;
 
-  always_ff @(posedge sys_clk) begin
+  // queue control, clocked while an announcement is on its way or a queue holds one
+  logic                                   control_clk;
+  logic [PARTITIONS-1:0]                  head_valid_q;
+  logic [PARTITIONS-1:0][2:0]             body_used_q;
+
+  clock_gate u_gate_control (
+    .clk(sys_clk),
+    .enable((|mrg_ann_valid) || (|ann_relay_valid_q) || (|ann_valid_q) || (|head_valid_q) || (|body_used_q) || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       ann_relay_valid_q <= '0;
       ann_valid_q <= '0;
@@ -167,14 +214,12 @@ module merge_arbiter
   assign mrg_grant_drop = grant_drop_relay_q;
 
   // announcement queues: a head register ahead of a small body
-  logic [PARTITIONS-1:0]                  head_valid_q;
   logic [PARTITIONS-1:0][BUCKET_BITS-1:0] head_bucket_q;
   logic [PARTITIONS-1:0][3:0]             head_count_q;
   logic [PARTITIONS-1:0][2:0]             head_flags_q;
   logic [PARTITIONS-1:0][QUEUE_BODY-1:0][BUCKET_BITS+6:0] body_q;
   logic [PARTITIONS-1:0][2:0]             body_read_q;
   logic [PARTITIONS-1:0][2:0]             body_write_q;
-  logic [PARTITIONS-1:0][2:0]             body_used_q;
   logic [PARTITIONS-1:0]                  pop;
 
   logic [PARTITIONS-1:0]                  refill;
@@ -189,7 +234,7 @@ module merge_arbiter
     end
   end
 
-  always_ff @(posedge sys_clk) begin
+  always_ff @(posedge control_clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
       if (!rst_n) begin
         head_valid_q[p] <= 1'b0;
