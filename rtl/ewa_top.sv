@@ -1344,6 +1344,7 @@ module ewa_top
     .spi_miso(spi_miso_core),
     .sys_clk(sys_clk_core),
     .rst_n(sys_rst_n),
+    .gate_test_enable(gate_test_enable),
     .read_request(reg_read),
     .write_request(reg_write),
     .request_address(reg_address),

@@ -67,6 +67,7 @@ module regfile #(
   logic                  write_control;
 
   logic                  settings_clk;
+  logic                  event_clk;
   logic                  link_counter_clk;
   logic                  part_counter_clk;
   logic                  merge_counter_clk;
@@ -145,8 +146,18 @@ module regfile #(
     end
   end
 
-  // events, registered on entry
-  always_ff @(posedge sys_clk) begin
+  // events, registered on entry; their clock runs while one is raised or still registered
+  clock_gate u_gate_events (
+    .clk(sys_clk),
+    .enable(!rst_n || (|link_crc_error) || (|link_frame) || (|part_late) || (|part_early) || (|part_overflow)
+      || (|part_frame_drop) || merge_hit || merge_busy || (|merge_dropped) || (|crc_error_event) || (|frame_event)
+      || (|late_event) || (|early_event) || (|overflow_event) || (|frame_drop_event) || merge_hit_event
+      || merge_busy_event || (|merge_dropped_event)),
+    .test_enable(gate_test_enable),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       crc_error_event <= '0;
       frame_event <= '0;

@@ -8,6 +8,7 @@ module spi_slave (
 
   input  logic        sys_clk,
   input  logic        rst_n,
+  input  logic        gate_test_enable,
   output logic        read_request,
   output logic        write_request,
   output logic [6:0]  request_address,
@@ -30,6 +31,7 @@ module spi_slave (
   logic        write_sync;
   logic        read_seen;
   logic        write_seen;
+  logic        hold_clk;
 
   // spi_sck side, cleared while the chip select is high
   assign cs_clear_n = ~spi_cs_n | scan_mode;
@@ -112,7 +114,14 @@ module spi_slave (
     end
   end
 
-  always_ff @(posedge sys_clk) begin
+  clock_gate u_gate_read (
+    .clk(sys_clk),
+    .enable(read_request || !rst_n),
+    .test_enable(gate_test_enable),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
       read_hold <= 16'd0;
