@@ -1,14 +1,17 @@
 module top_gate_watch (
+  input logic clk,
   input logic gated_clk
 );
   import top_bench_pkg::*;
 
-  // every gate of the specification's two tables but the mapping's, which the strobe opens
-  localparam int GATES = 62;
+  // every gate of the specification's tables but those that the strobe, the stamps and the walkers open
+  localparam int GATES = 66;
   localparam string CLOSED [GATES] = '{
     "u_gate_merge", "u_gate_buffer", "u_gate_framer",
     "u_merge_arbiter.u_gate_ann_relay", "u_merge_arbiter.u_gate_ann", "u_merge_arbiter.g_queue[0].u_gate_queue",
     "u_merge_arbiter.g_queue[1].u_gate_queue", "u_merge_arbiter.g_queue[2].u_gate_queue", "u_merge_arbiter.g_queue[3].u_gate_queue",
+    "u_merge_arbiter.u_gate_control", "u_merge_activity_monitor.u_gate_monitor", "u_regfile.u_gate_events",
+    "u_spi_slave.u_gate_read",
     "u_regfile.u_gate_settings", "u_regfile.u_gate_link_counters", "u_regfile.u_gate_part_counters",
     "u_regfile.u_gate_merge_counters", "u_link_rx0.u_sys.u_gate_word", "u_link_rx0.u_fifo.u_gate_storage",
     "u_link_rx1.u_sys.u_gate_word", "u_link_rx1.u_fifo.u_gate_storage", "u_link_rx2.u_sys.u_gate_word",
@@ -29,10 +32,24 @@ module top_gate_watch (
     "u_part3.u_gate_hit", "u_part3.u_merge_port.u_gate_queue"
   };
 
+  // gates that the strobe, the stamps and the walkers open between spills, each in fewer than three
+  // of four cycles; the rate gate opens twice a stamp, about two cycles of three
+  localparam int SPARSE_GATES = 14;
+  localparam string SPARSE [SPARSE_GATES] = '{
+    "u_map_broadcast.u_gate_words", "u_phase_detector.u_gate_error", "u_loop_filter.u_gate_scale",
+    "u_loop_filter.u_gate_integral", "u_loop_filter.u_gate_rate", "u_merge_arbiter.u_gate_current",
+    "u_merge_arbiter.g_closed[0].u_gate_relay", "u_merge_arbiter.g_closed[1].u_gate_relay",
+    "u_merge_arbiter.g_closed[2].u_gate_relay", "u_merge_arbiter.g_closed[3].u_gate_relay",
+    "u_merge_arbiter.g_closed[0].u_gate_input", "u_merge_arbiter.g_closed[1].u_gate_input",
+    "u_merge_arbiter.g_closed[2].u_gate_input", "u_merge_arbiter.g_closed[3].u_gate_input"
+  };
+
   string name;
   bit watched;
+  bit sparse;
   int edges;
   int idle_edges;
+  int idle_cycles;
 
   // The netlists keep each gate's cell under a flat name (\u_part0.u_gate_link0.u_cell), the RTL
   // under its hierarchy, so the cell is found by bind and its path is compared without escapes.
@@ -57,28 +74,39 @@ module top_gate_watch (
     foreach (CLOSED[i])
       if (name == CLOSED[i])
         watched = 1;
-    if (watched)
+    foreach (SPARSE[i])
+      if (name == SPARSE[i])
+        sparse = 1;
+    if (watched || sparse)
       gates_watched++;
   end
 
-  always @(posedge gated_clk) if (watched) begin
+  always @(posedge clk)
+    if (sparse && idle_window)
+      idle_cycles++;
+
+  always @(posedge gated_clk) if (watched || sparse) begin
     edges++;
     if (idle_window) begin
-      gate_opened_idle++;
       idle_edges++;
-      if (idle_edges == 1)
+      if (watched)
+        gate_opened_idle++;
+      if (watched && idle_edges == 1)
         fail($sformatf("clock gate %s opened in the idle window", name));
     end
   end
 
   // a probe that never sees a clock edge watches nothing, and every gate is open in reset
-  always @(negedge idle_window)
-    if (watched && edges == 0)
+  always @(negedge idle_window) begin
+    if ((watched || sparse) && edges == 0)
       fail($sformatf("clock gate %s never clocked", name));
+    if (sparse && (idle_edges == 0 || 4 * idle_edges >= 3 * idle_cycles))
+      fail($sformatf("clock gate %s opened in %0d of %0d cycles of the idle window", name, idle_edges, idle_cycles));
+  end
 
 endmodule
 
-bind sg13g2_slgcp_1 top_gate_watch u_gate_watch (.gated_clk(GCLK));
+bind sg13g2_slgcp_1 top_gate_watch u_gate_watch (.clk(CLK), .gated_clk(GCLK));
 
 module ewa_top_gate_tb;
   import top_bench_pkg::*;
@@ -89,8 +117,8 @@ module ewa_top_gate_tb;
 
   always @(posedge idle_window) begin
     idle_seen = 1;
-    if (gates_watched != 62)
-      fail($sformatf("%0d of the 62 clock gates found to watch", gates_watched));
+    if (gates_watched != 80)
+      fail($sformatf("%0d of the 80 clock gates found to watch", gates_watched));
   end
 
   final
