@@ -108,6 +108,49 @@ endmodule
 
 bind sg13g2_slgcp_1 top_gate_watch u_gate_watch (.clk(CLK), .gated_clk(GCLK));
 
+// the merge gates' enable against the hang-over that the specification gives: open while there is
+// activity and for IDLE_HOLD cycles after it, and open in reset
+module top_hold_watch (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [7:0] idle_hold,
+  input logic       activity,
+  input logic       enable
+);
+  import top_bench_pkg::*;
+
+  int quiet;
+  int mismatches;
+  bit expected;
+
+  always @(posedge clk) begin
+    expected = !rst_n || activity || (quiet < idle_hold);
+    if (!rst_n)
+      quiet = 256;
+    else if (activity)
+      quiet = 0;
+    else if (quiet < 256)
+      quiet++;
+  end
+
+  always @(negedge clk)
+    if (enable !== expected) begin
+      mismatches++;
+      if (mismatches == 1)
+        fail($sformatf("merge gate enable %b, expected %b, %0d cycles after the last activity", enable, expected,
+                       quiet));
+    end
+
+endmodule
+
+bind merge_activity_monitor top_hold_watch u_hold_watch (
+  .clk(clk),
+  .rst_n(rst_n),
+  .idle_hold(idle_hold),
+  .activity(activity),
+  .enable(enable)
+);
+
 module ewa_top_gate_tb;
   import top_bench_pkg::*;
 
