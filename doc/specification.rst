@@ -590,7 +590,9 @@ of the nearest register, clock gate or macro in its fan-out. The cell split
 between the units of a flattened level is therefore an estimate, most of all
 between units that share logic, such as the boundary FIFO and the framer
 that reads it. Clock gates are counted with the unit that they clock (10 in a
-partition, 30 at the top). Scan adds no cells to these counts, since the
+partition, 30 at the top). The event gates of the loop, the mapping
+broadcast, the merge arbiter, the register file and the SPI slave came
+later and add 18 at the top. Scan adds no cells to these counts, since the
 floorplan swaps each flop for its scan twin and the layout adds the
 ``scan_en`` tree.
 
@@ -1084,13 +1086,16 @@ each gate's test enable is ``scan_mode`` or not ``CONTROL[0]``, so
 A word that arrives while a gate is shut opens it before the word is needed,
 because the partition's valid registers, walker, announcement registers,
 closed-queue pointers, activity monitor and control outputs stay on the free
-clock. In the top the announcement queue pointers, the tracking of ``ct`` and
-the output FIFO's pointers do too. The link receivers' lnk_clk side, time
-counter, loop, NCO, mapping broadcast and the output idle words stay on.
+clock. In the top the tracking of ``ct`` and the output FIFO's pointers do
+too, and the announcement queue control opens its own gate from the
+partition's valid in the cycle in which it arrives. The link receivers'
+lnk_clk side, time counter, NCO and the output idle words stay on. The loop
+and the mapping broadcast work at every stamp and strobe, but their
+registers load through event gates.
 
 Register groups that load only on an event have gates of their own, opened
-in exactly the cycles in which the group loads, so they stop in a spill too
-whenever nothing arrives.
+in exactly the cycles in which the group loads or its value changes, so they
+stop in a spill too whenever nothing arrives.
 
 .. list-table::
    :header-rows: 1
@@ -1117,12 +1122,42 @@ whenever nothing arrives.
    * - ``u_merge_arbiter/g_queue[*]/u_gate_queue``
      - a partition's announcement head and queue words
      - a word entering the queue or moving to the head
+   * - ``u_merge_arbiter/u_gate_control``
+     - announcement valids, head valids and queue pointers
+     - an announcement valid at any stage, or a queue not empty
+   * - ``u_merge_arbiter/g_closed[*]/u_gate_relay``, ``u_gate_input``
+     - a partition's ``mrg_closed_bucket`` relay and input words
+     - a change of the word at the stage's input
+   * - ``u_merge_arbiter/u_gate_current``
+     - the arbiter's current bucket
+     - the registered strobe
+   * - ``u_merge_activity_monitor/u_gate_monitor``
+     - the top monitor's hang-over count and enable
+     - activity, a hang-over running or the enable high
+   * - ``u_phase_detector/u_gate_error``
+     - phase error
+     - a stamp
+   * - ``u_loop_filter/u_gate_scale``, ``u_gate_integral``
+     - scaled errors, integrator
+     - the error valid, its copy a cycle later
+   * - ``u_loop_filter/u_gate_rate``
+     - rate and frequency words
+     - a change of either recomputed word, at a stamp or a settings write
+   * - ``u_map_broadcast/u_gate_words``
+     - mapping words
+     - the edge that raises the strobe, at which the words load
    * - ``u_regfile/u_gate_settings``
      - writable registers
      - a register write or reset
    * - ``u_regfile/u_gate_*_counters``
      - link, partition and merge counters
      - one of their events, a counter clear or reset
+   * - ``u_regfile/u_gate_events``
+     - event registers in front of the counters
+     - an event at the inputs or still registered
+   * - ``u_spi_slave/u_gate_read``
+     - SPI read word and reset status bit
+     - a read request
    * - ``u_link_rx*/u_sys/u_gate_word``
      - the receiver's ``rx`` word register
      - a word going out
