@@ -1085,8 +1085,9 @@ A word that arrives while a gate is shut opens it before the word is needed,
 because the partition's valid registers, walker, announcement registers,
 closed-queue pointers, activity monitor and control outputs stay on the free
 clock. In the top the announcement queue pointers, the tracking of ``ct`` and
-the output FIFO's pointers do too. The link receivers' lnk_clk side, time
-counter, loop, NCO, mapping broadcast and the output idle words stay on.
+the output FIFO's pointers do too. The link receivers' capture registers,
+frame position and FIFO pointers, the time counter, loop, NCO, mapping
+broadcast and the output idle words stay on.
 
 Register groups that load only on an event have gates of their own, opened
 in exactly the cycles in which the group loads, so they stop in a spill too
@@ -1126,10 +1127,42 @@ whenever nothing arrives.
    * - ``u_link_rx*/u_sys/u_gate_word``
      - the receiver's ``rx`` word register
      - a word going out
+   * - ``u_link_rx*/u_sys/u_gate_state``
+     - the receiver's frame state, remaining count and ``rx`` flags
+     - a word in its FIFO, an open frame, an ``rx`` valid, or reset
+   * - ``u_link_rx*/u_frame/u_gate_crc``
+     - the receiver's CRC register
+     - a header or hit byte of a frame other than the idle frame
    * - ``u_gate_storage`` in every FIFO
      - FIFO storage (lnk_clk or sys_clk write side)
      - a write
 
-The gates in the FIFOs and in the receivers' sys_clk side take ``scan_mode``
-alone as their test enable, so they follow their loads also while
-``CONTROL[0]`` is low.
+The gates in the FIFOs and in the receivers take ``scan_mode`` alone as their
+test enable, so they follow their loads also while ``CONTROL[0]`` is low.
+
+Idle frames in the receivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle frame that front ends send (header 32'hBC00_0000) always carries the
+CRC word 32'hF900_5F3B, so a receiver checks it without its CRC network. The
+header is recognized in the cycle that starts the frame, and each byte of the
+CRC word is compared with that value as it leaves the capture registers. One
+register keeps the result, which stands for the CRC comparison at the CRC
+word. The CRC register stays shut for the whole frame, and the network's byte
+input is held at zero and its initial value unselected whenever the register
+is shut, so the network does not toggle between spills. The CRC register has
+no enable of its own, so synthesis has to keep this hold. A header with N = 0
+and other bits 19:0 is checked through the network like any frame with hits.
+
+While the receiver is locked and fewer than three bad frames in a row are
+counted, the verdict of an idle frame cannot move the alignment, so the byte
+window (``u_link_rx*/u_frame/u_gate_window``) is also shut from the header
+cycle until the CRC word has passed. It is next read at the following header,
+by which time it holds four new bytes. While hunting, or with three bad frames
+counted, the window keeps running, because a failed frame sends the search on
+from the window's bytes. A link reset opens the window gate at once.
+
+Every idle frame is therefore checked in full, and a bad idle frame counts as
+a CRC error and moves the receiver exactly as the interface notes give. None
+of these gates sits on the capture registers' clock, which stay on the root
+of their lnk_clk tree.

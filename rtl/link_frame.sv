@@ -1,4 +1,5 @@
 module link_frame (
+  input  logic        scan_mode,
   input  logic        lnk_clk,
   input  logic        rst_n,
   input  logic [7:0]  byte_data,
@@ -13,6 +14,9 @@ module link_frame (
 
   import ewa_pkg::*;
 
+  localparam logic [31:0] IDLE_HEADER = {HEADER_SYNC, 24'd0};
+  localparam logic [31:0] IDLE_CRC = 32'hF900_5F3B;
+
   logic [31:0] window;
   logic        aligned;
   logic        in_frame;
@@ -23,6 +27,8 @@ module link_frame (
   logic        forward;
   logic        cut;
   logic [31:0] crc;
+  logic        idle_frame;
+  logic        idle_match;
 
   logic        header_ok;
   logic        boundary;
@@ -32,14 +38,56 @@ module link_frame (
   logic        bad_header;
   logic        crc_good;
   logic        frame_bad;
+  logic        idle_header;
+  logic        idle_word;
+  logic        window_hold;
+  logic        window_clk;
+  logic [7:0]  idle_byte;
   logic        feed;
+  logic        crc_restart;
+  logic [7:0]  crc_byte;
   logic [31:0] crc_base;
   logic [31:0] crc_next;
+  logic        crc_clk;
   logic        start_forward;
 
+  // An idle frame (header exactly 32'hBC00_0000) has a fixed CRC word, so its CRC word is
+  // compared byte by byte as it arrives and the CRC register stays shut. While locked with
+  // fewer than three bad frames its result cannot move the alignment, so the byte window
+  // also holds through the CRC word and is next read at the following header.
+  assign idle_header = window == IDLE_HEADER;
+  assign idle_word = in_frame & idle_frame & (word_index == 4'd0);
+  assign window_hold = rst_n & locked & (bad_frames != 2'd3) & ((start & idle_header) | idle_word);
+
   // byte stream, newest byte lowest
-  always_ff @(posedge lnk_clk) begin
+  clock_gate u_gate_window (
+    .clk(lnk_clk),
+    .enable(~window_hold),
+    .test_enable(scan_mode),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window <= {window[23:0], byte_data};
+  end
+
+  // idle crc word, byte by byte from the capture
+  always_comb begin
+    case (start ? 2'd0 : byte_count)
+      2'd1: idle_byte = IDLE_CRC[23:16];
+      2'd2: idle_byte = IDLE_CRC[15:8];
+      2'd3: idle_byte = IDLE_CRC[7:0];
+      default: idle_byte = IDLE_CRC[31:24];
+    endcase
+  end
+
+  always_ff @(posedge lnk_clk) begin
+    if (start) begin
+      idle_frame <= idle_header;
+      idle_match <= byte_data == idle_byte;
+    end else if (idle_word) begin
+      idle_match <= idle_match & (byte_data == idle_byte);
+    end
   end
 
   // word decode
@@ -49,23 +97,33 @@ module link_frame (
   assign crc_word = boundary & in_frame & (word_index == hits + 4'd1);
   assign hit_word = boundary & in_frame & (word_index != 4'd0) & ~crc_word;
   assign bad_header = boundary & ~in_frame & ~header_ok;
-  assign crc_good = crc == window;
+  assign crc_good = idle_frame ? idle_match : crc == window;
   assign frame_bad = (crc_word & ~crc_good) | bad_header;
 
-  // crc over header and hits, one byte a cycle, fed from the oldest byte of the window
-  assign feed = start | (in_frame & (word_index <= hits));
-  assign crc_base = start ? CRC_INIT : crc;
+  // crc over header and hits of every other frame, one byte a cycle, from the oldest byte
+  assign crc_restart = start & ~idle_header;
+  assign feed = crc_restart | (in_frame & ~idle_frame & (word_index <= hits));
+
+  // The byte and the initial value are held while the register is shut, so the network stays
+  // still. The register has no enable of its own, so synthesis must keep this hold.
+  assign crc_byte = window[31:24] & {8{feed}};
+  assign crc_base = crc_restart ? CRC_INIT : crc;
 
   link_crc u_crc (
     .crc_in(crc_base),
-    .byte_data(window[31:24]),
+    .byte_data(crc_byte),
     .crc_out(crc_next)
   );
 
-  always_ff @(posedge lnk_clk) begin
-    if (feed) begin
-      crc <= crc_next;
-    end
+  clock_gate u_gate_crc (
+    .clk(lnk_clk),
+    .enable(feed),
+    .test_enable(scan_mode),
+    .gated_clk(crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_next;
   end
 
   // alignment

@@ -50,6 +50,7 @@ module link_rx #(
   );
 
   link_frame u_frame (
+    .scan_mode(scan_mode),
     .lnk_clk(lnk_clk),
     .rst_n(lnk_rst_n),
     .byte_data(byte_data),

@@ -91,7 +91,20 @@ module link_rx_sys (
     endcase
   end
 
-  always_ff @(posedge sys_clk) begin
+  // the frame state is clocked only while a word waits, a frame is open, an output is set or in reset
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = fifo_valid | (state != FRAME_WAIT) | rx_valid | ~rst_n;
+
+  clock_gate u_gate_state (
+    .clk(sys_clk),
+    .enable(state_enable),
+    .test_enable(scan_mode),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       state <= FRAME_WAIT;
       rx_valid <= 1'b0;
@@ -107,7 +120,7 @@ module link_rx_sys (
     end
   end
 
-  always_ff @(posedge sys_clk) begin
+  always_ff @(posedge state_clk) begin
     remaining <= remaining_next;
   end
 

@@ -4,7 +4,7 @@ module top_gate_watch (
   import top_bench_pkg::*;
 
   // every gate of the specification's two tables but the mapping's, which the strobe opens
-  localparam int GATES = 62;
+  localparam int GATES = 78;
   localparam string CLOSED [GATES] = '{
     "u_gate_merge", "u_gate_buffer", "u_gate_framer",
     "u_merge_arbiter.u_gate_ann_relay", "u_merge_arbiter.u_gate_ann", "u_merge_arbiter.g_queue[0].u_gate_queue",
@@ -16,6 +16,12 @@ module top_gate_watch (
     "u_link_rx4.u_sys.u_gate_word", "u_link_rx4.u_fifo.u_gate_storage", "u_link_rx5.u_sys.u_gate_word",
     "u_link_rx5.u_fifo.u_gate_storage", "u_link_rx6.u_sys.u_gate_word", "u_link_rx6.u_fifo.u_gate_storage",
     "u_link_rx7.u_sys.u_gate_word", "u_link_rx7.u_fifo.u_gate_storage", "u_out_fifo.u_gate_storage",
+    "u_link_rx0.u_frame.u_gate_crc", "u_link_rx0.u_sys.u_gate_state", "u_link_rx1.u_frame.u_gate_crc",
+    "u_link_rx1.u_sys.u_gate_state", "u_link_rx2.u_frame.u_gate_crc", "u_link_rx2.u_sys.u_gate_state",
+    "u_link_rx3.u_frame.u_gate_crc", "u_link_rx3.u_sys.u_gate_state", "u_link_rx4.u_frame.u_gate_crc",
+    "u_link_rx4.u_sys.u_gate_state", "u_link_rx5.u_frame.u_gate_crc", "u_link_rx5.u_sys.u_gate_state",
+    "u_link_rx6.u_frame.u_gate_crc", "u_link_rx6.u_sys.u_gate_state", "u_link_rx7.u_frame.u_gate_crc",
+    "u_link_rx7.u_sys.u_gate_state",
     "u_part0.u_gate_rx0", "u_part0.u_gate_rx1", "u_part0.u_gate_link0",
     "u_part0.u_gate_link1", "u_part0.u_gate_sorter", "u_part0.u_gate_merge",
     "u_part0.u_gate_hit", "u_part0.u_merge_port.u_gate_queue", "u_part1.u_gate_rx0",
@@ -89,8 +95,8 @@ module ewa_top_gate_tb;
 
   always @(posedge idle_window) begin
     idle_seen = 1;
-    if (gates_watched != 62)
-      fail($sformatf("%0d of the 62 clock gates found to watch", gates_watched));
+    if (gates_watched != 78)
+      fail($sformatf("%0d of the 78 clock gates found to watch", gates_watched));
   end
 
   final
