@@ -1086,8 +1086,8 @@ because the partition's valid registers, walker, announcement registers,
 closed-queue pointers, activity monitor and control outputs stay on the free
 clock. In the top the announcement queue pointers, the tracking of ``ct`` and
 the output FIFO's pointers do too. The link receivers' capture registers,
-frame position and FIFO pointers, the time counter, loop, NCO, mapping
-broadcast and the output idle words stay on.
+frame position and FIFO pointers, the time counter, loop, NCO, the mapping
+broadcast's strobe and the output idle words stay on.
 
 Register groups that load only on an event have gates of their own, opened
 in exactly the cycles in which the group loads, so they stop in a spill too
@@ -1103,9 +1103,18 @@ whenever nothing arrives.
    * - ``u_part*/u_gate_rx0``, ``u_gate_rx1``
      - the link's word, end-of-frame and CRC registers
      - the port's ``rx`` valid
+   * - ``u_map_broadcast/u_gate_words``
+     - mapping words
+     - the cycle before the strobe, or reset
    * - ``u_part*/u_gate_map``, ``u_gate_remap_map``
      - mapping capture, the remap's phase copy
      - the registered strobe, its copy two cycles later
+   * - ``u_merge_arbiter/u_gate_current``
+     - the arbiter's current bucket
+     - the registered strobe
+   * - ``u_merge_arbiter/u_gate_closed_in``
+     - the input registers of the walkers' closed buckets
+     - a change in any relayed closed bucket, or reset
    * - ``u_part*/u_gate_hit``
      - ``mrg_hit_data``
      - a bin read
@@ -1137,8 +1146,10 @@ whenever nothing arrives.
      - FIFO storage (lnk_clk or sys_clk write side)
      - a write
 
-The gates in the FIFOs and in the receivers take ``scan_mode`` alone as their
-test enable, so they follow their loads also while ``CONTROL[0]`` is low.
+The gates in the FIFOs, in the receivers and on the mapping words take
+``scan_mode`` alone as their test enable, so they follow their loads also
+while ``CONTROL[0]`` is low. The mapping gates and the arbiter's two gates
+open between spills too, because the strobe and the walkers keep running.
 
 Idle frames in the receivers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

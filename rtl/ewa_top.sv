@@ -902,6 +902,7 @@ module ewa_top
   );
 
   map_broadcast u_map_broadcast (
+    .scan_mode(scan_mode_core),
     .sys_clk(sys_clk_core),
     .rst_n(sys_rst_n),
     .nco_phase(nco_phase),

@@ -1,4 +1,5 @@
 module map_broadcast (
+  input  logic        scan_mode,
   input  logic        sys_clk,
   input  logic        rst_n,
   input  logic [39:0] nco_phase,
@@ -22,13 +23,25 @@ module map_broadcast (
     end
   end
 
-  // the words change only in the strobe cycle
-  always_ff @(posedge sys_clk) begin
+  // the words change only in the strobe cycle, so their clock runs in that cycle and in reset
+  logic words_enable;
+  logic words_clk;
+
+  assign words_enable = (count == 2'd3) | ~rst_n;
+
+  clock_gate u_gate_words (
+    .clk(sys_clk),
+    .enable(words_enable),
+    .test_enable(scan_mode),
+    .gated_clk(words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
     if (!rst_n) begin
       map_phase <= 40'd0;
       map_time <= 14'd0;
       map_rate <= 24'd0;
-    end else if (count == 2'd3) begin
+    end else begin
       map_phase <= nco_phase;
       map_time <= time_now;
       map_rate <= rate;

@@ -67,16 +67,42 @@ module merge_arbiter
   logic [BUCKET_BITS-1:0]                 closed_through;
 
   // mapping words are read two cycles after the strobe, as in the partitions
+  logic current_clk;
+
+  clock_gate u_gate_current (
+    .clk(sys_clk),
+    .enable(strobe_q),
+    .test_enable(test_enable),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_q <= map_bucket;
+  end
+
   always_ff @(posedge sys_clk) begin
-    if (strobe_q) begin
-      current_q <= map_bucket;
-    end
     closed_through_q <= closed_through;
   end
 
   // closed buckets take the same relay and input registers as the announcements
   always_ff @(posedge sys_clk) begin
     closed_relay_q <= mrg_closed_bucket;
+  end
+
+  // the input register is clocked in reset and when a walker has moved, at most once a strobe
+  logic closed_in_enable;
+  logic closed_in_clk;
+
+  assign closed_in_enable = (closed_relay_q != closed_in_q) | ~rst_n;
+
+  clock_gate u_gate_closed_in (
+    .clk(sys_clk),
+    .enable(closed_in_enable),
+    .test_enable(test_enable),
+    .gated_clk(closed_in_clk)
+  );
+
+  always_ff @(posedge closed_in_clk) begin
     closed_in_q <= closed_relay_q;
   end
 

@@ -3,7 +3,7 @@ module top_gate_watch (
 );
   import top_bench_pkg::*;
 
-  // every gate of the specification's two tables but the mapping's, which the strobe opens
+  // every gate of the specification's two tables but those that the strobe or the walkers open
   localparam int GATES = 78;
   localparam string CLOSED [GATES] = '{
     "u_gate_merge", "u_gate_buffer", "u_gate_framer",
