@@ -1167,13 +1167,16 @@ and other bits 19:0 is checked through the network like any frame with hits.
 
 While the receiver is locked and fewer than three bad frames in a row are
 counted, the verdict of an idle frame cannot move the alignment, so the byte
-window (``u_link_rx*/u_frame/u_gate_window``) is also shut from the header
-cycle until the CRC word has passed. It is next read at the following header,
-by which time it holds four new bytes. While hunting, or with three bad frames
-counted, the window keeps running, because a failed frame sends the search on
-from the window's bytes. A link reset opens the window gate at once.
+window also holds its value from the header cycle until the CRC word has
+passed. It is next read at the following header, by which time it holds four
+new bytes. While hunting, or with three bad frames counted, the window keeps
+shifting, because a failed frame sends the search on from the window's bytes.
+A link reset ends the hold at once. The window holds through an enable, not a
+clock gate. Behind a gate its registers became the latest sinks of their
+lnk_clk tree and took the skew within one link to 0.55 ns, over the 0.5 ns
+target (run 12, trial 2).
 
 Every idle frame is therefore checked in full, and a bad idle frame counts as
-a CRC error and moves the receiver exactly as the interface notes give. None
-of these gates sits on the capture registers' clock, which stay on the root
-of their lnk_clk tree.
+a CRC error and moves the receiver exactly as the interface notes give. The
+receivers' gates leave the capture registers' clock alone, which stays on the
+root of each lnk_clk tree.

@@ -41,7 +41,6 @@ module link_frame (
   logic        idle_header;
   logic        idle_word;
   logic        window_hold;
-  logic        window_clk;
   logic [7:0]  idle_byte;
   logic        feed;
   logic        crc_restart;
@@ -60,15 +59,10 @@ module link_frame (
   assign window_hold = rst_n & locked & (bad_frames != 2'd3) & ((start & idle_header) | idle_word);
 
   // byte stream, newest byte lowest
-  clock_gate u_gate_window (
-    .clk(lnk_clk),
-    .enable(~window_hold),
-    .test_enable(scan_mode),
-    .gated_clk(window_clk)
-  );
-
-  always_ff @(posedge window_clk) begin
-    window <= {window[23:0], byte_data};
+  always_ff @(posedge lnk_clk) begin
+    if (!window_hold) begin
+      window <= {window[23:0], byte_data};
+    end
   end
 
   // idle crc word, byte by byte from the capture
