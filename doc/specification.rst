@@ -739,6 +739,12 @@ is 14,924 for the partition and 39,311 for the top, which equals the top's
 synthesis (partition at commit ``a1ff7d2``, top at ``1819364``) gave 14,923
 and 38,959 cells, 98,651 in all, before the RTL changes that followed.
 
+Since run 09 each receiver's frame parser holds two more registers (the idle
+frame flag and its CRC match, 84 in all), and the top holds 19 more clock
+gates: the CRC and sys side gates of each receiver, the mapping words' gate
+and two in the merge arbiter. The synthesis of run 12's trial link3 gives
+39,854 cells for the top.
+
 The requirements count placed cells. The layout adds tie cells, buffers,
 clock trees and hold repair, so the routed layouts of run 09 hold 18,773
 placed cells in the partition and 48,508 in the top (sign-off figure

@@ -23,3 +23,6 @@ ewa_top_10c,ewa_top,2026-12-22,243b8f9,ECO to GDS; sign-off --only timing and dr
 ewa_top_10,ewa_top,2026-12-22,50617db,whole sign-off (stopped in DRC),,,,,,,record ewa_top_11_signoff: clean rebuild; ewa_part SIGNOFF PASS; ewa_top crossings FAIL (scan chain 0 ended on a lnk_clk3 flop ahead of u_part0)
 ewa_part_11,ewa_part,2026-12-22,c74a7a6,whole sign-off,0.856,0.000,0.080,,0,313194,record ewa_top_11_signoff: clean rebuild; SIGNOFF PASS; die area goal passed
 ewa_top_11,ewa_top,2026-12-22,c74a7a6,whole sign-off,0.376,0.000,0.109,,0,891193,record ewa_top_11_signoff: clean rebuild; SIGNOFF PASS; checks all PASS but idle power 22.7%; skew 0.46 ns; link mismatch 0.45 ns; Activ 37.31%
+ewa_top_12a,ewa_top,2026-12-23,5a90036,final (flow); parasitics and idle power,0.350,0.000,0.123,,,893206,trial link1 of record ewa_top_12_receiver_idle: idle frames checked at their fixed CRC word; receivers 3.10 to 1.60 mW; idle 20.3%; lnk_clk skew 0.493 ns at slow
+ewa_top_12b,ewa_top,2026-12-23,8df0239 with the window gate of 5a90036,final (flow); parasitics and idle power,0.312,0.000,0.132,,,903404,trial link2 of record ewa_top_12_receiver_idle: mapping words and arbiter inputs gated; idle 19.9%; lnk_clk6 skew 0.546 ns at slow FAIL
+ewa_top_12c,ewa_top,2026-12-23,268abfb,final (flow); parasitics and idle power,0.323,0.000,0.119,,,898819,trial link3 of record ewa_top_12_receiver_idle: byte window held through an enable; idle 20.1%; lnk_clk skew 0.445 ns and mismatch 0.464 ns at slow

@@ -1,7 +1,12 @@
+package top_gate_pkg;
+  int counter_gate_edges;
+endpackage
+
 module top_gate_watch (
   input logic gated_clk
 );
   import top_bench_pkg::*;
+  import top_gate_pkg::*;
 
   // every gate of the specification's two tables but those that the strobe or the walkers open
   localparam int GATES = 78;
@@ -69,6 +74,8 @@ module top_gate_watch (
 
   always @(posedge gated_clk) if (watched) begin
     edges++;
+    if (name == "u_regfile.u_gate_link_counters")
+      counter_gate_edges++;
     if (idle_window) begin
       gate_opened_idle++;
       idle_edges++;
@@ -88,10 +95,30 @@ bind sg13g2_slgcp_1 top_gate_watch u_gate_watch (.gated_clk(GCLK));
 
 module ewa_top_gate_tb;
   import top_bench_pkg::*;
+  import top_gate_pkg::*;
 
   ewa_top_tb u_bench ();
 
   bit idle_seen;
+  int edges_before;
+
+  // An idle frame is checked against its fixed CRC word, so one with a bad first CRC byte is sent
+  // on link 2 after the spill. The error must reach the link counters before the idle window.
+  initial begin
+    #(70000);
+    if (idle_window || link_words[2].size() != 0 || link_generate[2]) begin
+      fail("link 2 is not idle at 70 us, so no bad idle frame was sent");
+    end else begin
+      edges_before = counter_gate_edges;
+      link_words[2].push_back(32'hBC00_0000);
+      link_words[2].push_back(crc_word(32'hFFFF_FFFF, 32'hBC00_0000) ^ 32'h8000_0000);
+      #(3000);
+      if (idle_window)
+        fail("the idle window began before the bad idle frame was counted");
+      else if (counter_gate_edges == edges_before)
+        fail("a bad idle frame on link 2 opened no link counter update");
+    end
+  end
 
   always @(posedge idle_window) begin
     idle_seen = 1;
