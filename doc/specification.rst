@@ -747,6 +747,12 @@ is 14,924 for the partition and 39,311 for the top, which equals the top's
 synthesis (partition at commit ``a1ff7d2``, top at ``1819364``) gave 14,923
 and 38,959 cells, 98,651 in all, before the RTL changes that followed.
 
+Since run 09 each receiver's frame parser holds two more registers (the idle
+frame flag and its CRC match, 84 in all), and the top holds 19 more clock
+gates: the CRC and sys side gates of each receiver, the mapping words' gate
+and two in the merge arbiter. The synthesis of run 12's trial link3 gives
+39,854 cells for the top.
+
 The requirements count placed cells. The layout adds tie cells, buffers,
 clock trees and hold repair, so the routed layouts of run 09 hold 18,773
 placed cells in the partition and 48,508 in the top (sign-off figure
@@ -1098,8 +1104,9 @@ outputs are on the free clock too, behind event gates of their own that open
 in every cycle in which they load (table below). In the top the tracking of
 ``ct`` and the output FIFO's pointers stay on the free clock, and the
 announcement queue control opens its own gate from the partition's valid in
-the cycle in which it arrives. The link receivers' lnk_clk side, time
-counter, NCO and the output idle words stay on. The loop and the mapping
+the cycle in which it arrives. The link receivers' capture registers,
+frame position and FIFO pointers, the time counter, NCO and the output
+idle words stay on. The loop and the mapping
 broadcast work at every stamp and strobe, but their registers load through
 event gates.
 
@@ -1197,12 +1204,18 @@ stop in a spill too whenever nothing arrives.
    * - ``u_link_rx*/u_sys/u_gate_word``
      - the receiver's ``rx`` word register
      - a word going out
+   * - ``u_link_rx*/u_sys/u_gate_state``
+     - the receiver's frame state, remaining count and ``rx`` flags
+     - a word in its FIFO, an open frame, an ``rx`` valid, or reset
+   * - ``u_link_rx*/u_frame/u_gate_crc``
+     - the receiver's CRC register
+     - a header or hit byte of a frame other than the idle frame
    * - ``u_gate_storage`` in every FIFO
      - FIFO storage (lnk_clk or sys_clk write side)
      - a write
 
-The gates in the FIFOs, in the receivers' sys_clk side and in the
-partition's directory take ``scan_mode`` alone as their test enable, so they
+The gates in the FIFOs, in the receivers and in the partition's
+directory take ``scan_mode`` alone as their test enable, so they
 follow their loads also while ``CONTROL[0]`` is low. The walker's position
 registers therefore have no load enable of their own. The copy of the next
 entry is read only with a match, and a match needs an entry that is not free,
@@ -1228,3 +1241,33 @@ them with nothing to process:
 - The load select of the mapping capture registers stays high while the
   gates work, and follows the strobe only while ``CONTROL[0]`` is low or in
   shift, when their gates are held open.
+
+Idle frames in the receivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle frame that front ends send (header 32'hBC00_0000) always carries the
+CRC word 32'hF900_5F3B, so a receiver checks it without its CRC network. The
+header is recognized in the cycle that starts the frame, and each byte of the
+CRC word is compared with that value as it leaves the capture registers. One
+register keeps the result, which stands for the CRC comparison at the CRC
+word. The CRC register stays shut for the whole frame, and the network's byte
+input is held at zero and its initial value unselected whenever the register
+is shut, so the network does not toggle between spills. The CRC register has
+no enable of its own, so synthesis has to keep this hold. A header with N = 0
+and other bits 19:0 is checked through the network like any frame with hits.
+
+While the receiver is locked and fewer than three bad frames in a row are
+counted, the verdict of an idle frame cannot move the alignment, so the byte
+window also holds its value from the header cycle until the CRC word has
+passed. It is next read at the following header, by which time it holds four
+new bytes. While hunting, or with three bad frames counted, the window keeps
+shifting, because a failed frame sends the search on from the window's bytes.
+A link reset ends the hold at once. The window holds through an enable, not a
+clock gate. Behind a gate its registers became the latest sinks of their
+lnk_clk tree and took the skew within one link to 0.55 ns, over the 0.5 ns
+target (run 12, trial 2).
+
+Every idle frame is therefore checked in full, and a bad idle frame counts as
+a CRC error and moves the receiver exactly as the interface notes give. The
+receivers' gates leave the capture registers' clock alone, which stays on the
+root of each lnk_clk tree.

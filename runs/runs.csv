@@ -27,3 +27,6 @@ ewa_part_12t,ewa_part,2026-12-23,68ab96a,final (flow); sign-off --only slack and
 ewa_top_12t,ewa_top,2026-12-23,68ab96a,final (flow),0.334,0.000,0.119,,,886630,record ewa_top_12_partition_idle: idle power 18.5% (15.27 mW against 82.41 mW); partitions 3.86 to 1.47 mW; free partition trees 2.82 to 2.12 mW
 ewa_part_12u,ewa_part,2026-12-23,e6ff02e,final (flow); sign-off --only slack and equiv,0.523,0.000,0.076,,,314548,record ewa_top_12_partition_idle trial 2: time rate and the remap's phase copy load only while a word heads for the remap; cell area from the flow; die 1329164 um2
 ewa_top_12u,ewa_top,2026-12-23,e6ff02e,final (flow),0.369,0.000,0.123,,,890883,record ewa_top_12_partition_idle trial 2: idle power 18.2% (14.93 mW against 82.11 mW); partitions 1.08 mW; free partition trees 1.87 mW
+ewa_top_12a,ewa_top,2026-12-23,5a90036,final (flow); parasitics and idle power,0.350,0.000,0.123,,,893206,trial link1 of record ewa_top_12_receiver_idle: idle frames checked at their fixed CRC word; receivers 3.10 to 1.60 mW; idle 20.3%; lnk_clk skew 0.493 ns at slow
+ewa_top_12b,ewa_top,2026-12-23,8df0239 with the window gate of 5a90036,final (flow); parasitics and idle power,0.312,0.000,0.132,,,903404,trial link2 of record ewa_top_12_receiver_idle: mapping words and arbiter inputs gated; idle 19.9%; lnk_clk6 skew 0.546 ns at slow FAIL
+ewa_top_12c,ewa_top,2026-12-23,268abfb,final (flow); parasitics and idle power,0.323,0.000,0.119,,,898819,trial link3 of record ewa_top_12_receiver_idle: byte window held through an enable; idle 20.1%; lnk_clk skew 0.445 ns and mismatch 0.464 ns at slow

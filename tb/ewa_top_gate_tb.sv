@@ -1,11 +1,16 @@
+package top_gate_pkg;
+  int counter_gate_edges;
+endpackage
+
 module top_gate_watch (
   input logic clk,
   input logic gated_clk
 );
   import top_bench_pkg::*;
+  import top_gate_pkg::*;
 
   // every gate of the specification's tables but those that the strobe, the stamps and the walkers open
-  localparam int GATES = 98;
+  localparam int GATES = 114;
   localparam string CLOSED [GATES] = '{
     "u_gate_merge", "u_gate_buffer", "u_gate_framer", "u_merge_arbiter.u_gate_ann_relay",
     "u_merge_arbiter.u_gate_ann", "u_merge_arbiter.g_queue[0].u_gate_queue",
@@ -21,7 +26,15 @@ module top_gate_watch (
     "u_link_rx4.u_fifo.u_gate_storage", "u_link_rx5.u_sys.u_gate_word",
     "u_link_rx5.u_fifo.u_gate_storage", "u_link_rx6.u_sys.u_gate_word",
     "u_link_rx6.u_fifo.u_gate_storage", "u_link_rx7.u_sys.u_gate_word",
-    "u_link_rx7.u_fifo.u_gate_storage", "u_out_fifo.u_gate_storage", "u_part0.u_gate_rx0",
+    "u_link_rx7.u_fifo.u_gate_storage", "u_out_fifo.u_gate_storage",
+    "u_link_rx0.u_frame.u_gate_crc", "u_link_rx0.u_sys.u_gate_state",
+    "u_link_rx1.u_frame.u_gate_crc", "u_link_rx1.u_sys.u_gate_state",
+    "u_link_rx2.u_frame.u_gate_crc", "u_link_rx2.u_sys.u_gate_state",
+    "u_link_rx3.u_frame.u_gate_crc", "u_link_rx3.u_sys.u_gate_state",
+    "u_link_rx4.u_frame.u_gate_crc", "u_link_rx4.u_sys.u_gate_state",
+    "u_link_rx5.u_frame.u_gate_crc", "u_link_rx5.u_sys.u_gate_state",
+    "u_link_rx6.u_frame.u_gate_crc", "u_link_rx6.u_sys.u_gate_state",
+    "u_link_rx7.u_frame.u_gate_crc", "u_link_rx7.u_sys.u_gate_state", "u_part0.u_gate_rx0",
     "u_part0.u_gate_rx1", "u_part0.u_gate_link0", "u_part0.u_gate_link1", "u_part0.u_gate_sorter",
     "u_part0.u_gate_merge", "u_part0.u_gate_hit", "u_part0.u_merge_port.u_gate_queue",
     "u_part0.u_merge_port.u_gate_pointers", "u_part0.u_directory.u_gate_look",
@@ -101,6 +114,8 @@ module top_gate_watch (
 
   always @(posedge gated_clk) if (watched || sparse) begin
     edges++;
+    if (name == "u_regfile.u_gate_link_counters")
+      counter_gate_edges++;
     if (idle_window) begin
       idle_edges++;
       if (watched)
@@ -167,15 +182,35 @@ bind merge_activity_monitor top_hold_watch u_hold_watch (
 
 module ewa_top_gate_tb;
   import top_bench_pkg::*;
+  import top_gate_pkg::*;
 
   ewa_top_tb u_bench ();
 
   bit idle_seen;
+  int edges_before;
+
+  // An idle frame is checked against its fixed CRC word, so one with a bad first CRC byte is sent
+  // on link 2 after the spill. The error must reach the link counters before the idle window.
+  initial begin
+    #(70000);
+    if (idle_window || link_words[2].size() != 0 || link_generate[2]) begin
+      fail("link 2 is not idle at 70 us, so no bad idle frame was sent");
+    end else begin
+      edges_before = counter_gate_edges;
+      link_words[2].push_back(32'hBC00_0000);
+      link_words[2].push_back(crc_word(32'hFFFF_FFFF, 32'hBC00_0000) ^ 32'h8000_0000);
+      #(3000);
+      if (idle_window)
+        fail("the idle window began before the bad idle frame was counted");
+      else if (counter_gate_edges == edges_before)
+        fail("a bad idle frame on link 2 opened no link counter update");
+    end
+  end
 
   always @(posedge idle_window) begin
     idle_seen = 1;
-    if (gates_watched != 112)
-      fail($sformatf("%0d of the 112 clock gates found to watch", gates_watched));
+    if (gates_watched != 128)
+      fail($sformatf("%0d of the 128 clock gates found to watch", gates_watched));
   end
 
   final
