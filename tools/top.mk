@@ -27,9 +27,9 @@ endef
 # timing unless -max_skew bounds it, and the top gets 0.5 ns of the 0.8 ns chip-wide skew, less
 # a reserve for routing. It also copies a clock mux that lies far from its loads, and the copies
 # would miss the test input that is joined after the tree. Its leaves aim at an 84 ps slew by
-# default and then drive 1 to 4 sinks each, so the slew aim is raised to 0.15 ns at the slow
-# corner (about 0.11 ns at the typical corner, where the specification allows 0.15 ns): the free
-# sys_clk tree drew 2.96 mW between spills in place of 3.69. At 0.19 ns the link trees' skew
-# rose to 0.64 ns. CTS_ARGS replaces the cluster settings, so they are repeated here.
+# default. An aim of 0.15 ns drew 0.73 mW less in the free sys_clk tree on release 1.0, but on
+# the receivers with their CRC gates it took link 0's tree to a skew of 0.555 ns at the slow
+# corner (limit 0.5) and left 9 loads on link 5's clock mux (run 12), so the default stands.
+# CTS_ARGS replaces the cluster settings, so they are repeated here.
 TOP_TOOL_SETTINGS = PRE_RESIZE_TCL=$(TOOLS_DIR)/top_repair.tcl \
-	CTS_ARGS="-sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.4 -max_slew 0.15"
+	CTS_ARGS="-sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.4"
