@@ -1,8 +1,11 @@
 # In shift every clock mux passes sys_clk, so its test input is joined to the sys_clk tree at
 # the net whose arrival, with the mux and the tree behind it, comes nearest the mean arrival of
 # the sys_clk registers. Only nets of plain buffers with room under the fanout limit of 8 are
-# taken, within 400 um where there is one. Gated nets are left out, because the equivalence
-# checks trace each register's clock to the RTL's.
+# taken. Gated nets are left out, because the equivalence checks trace each register's clock to
+# the RTL's. A buffer of its own, placed at the chosen net's driver, drives the wire to the mux:
+# hung straight on a leaf 320 um away, the wire took that leaf's other registers to a 226 ps slew,
+# and the nets within 400 um of link 7's mux came 1.1 ns late for it, which broke the shift
+# mode's port skew (run 12).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -45,6 +48,11 @@ while {[llength $queue]} {
     }
 }
 
+# one feed buffer a chosen net, and its delay with the wire that it drives, as first estimated
+set ::top_mux_feed_cell sg13g2_buf_8
+set ::top_mux_feed_delay 0.15
+set ::top_mux_feeds_taken [dict create]
+
 set sys_arrivals [lmap pin [all_registers -clock_pins -rise_clock sys_clk] {
     get_property $pin arrival_max_rise
 }]
@@ -59,28 +67,39 @@ foreach name $::top_clock_muxes {
     set target [expr {$sys_mean - ([mean $behind] - $mux_arrival)}]
     lassign [center_of $mux] x y
     set best ""
-    foreach reach {400 Inf} {
-        set best_cost Inf
-        foreach candidate $candidates {
-            lassign $candidate net driver
-            lassign [center_of [$driver getInst]] cx cy
-            set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($units)}]
-            if {$distance > $reach} continue
-            set pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
-            set arrival [get_property $pin arrival_max_rise]
-            set cost [expr {abs($arrival - $target) + 0.001 * $distance}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best [list $net $arrival $distance]
-            }
+    set best_cost Inf
+    foreach candidate $candidates {
+        lassign $candidate net driver
+        if {[dict exists $::top_mux_feeds_taken [$net getName]]} continue
+        lassign [center_of [$driver getInst]] cx cy
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($units)}]
+        set pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
+        set arrival [get_property $pin arrival_max_rise]
+        set cost [expr {abs($arrival + $::top_mux_feed_delay + 0.0003 * $distance - $target)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $arrival $distance $driver]
         }
-        if {$best ne ""} break
     }
     if {$best eq ""} {
-        error "clock muxes: no sys_clk tree net near $name"
+        error "clock muxes: no sys_clk tree net for $name"
     }
-    lassign $best net arrival distance
-    [$mux findITerm A1] connect $net
-    puts [format "clock muxes: %s test input on %s, %.3f ns against %.3f, %.0f um away" \
+    lassign $best net arrival distance driver
+    dict set ::top_mux_feeds_taken [$net getName] 1
+    set feed_name "clock_mux_feed_[llength [dict keys $::top_mux_feeds_taken]]"
+    set feed_net [odb::dbNet_create $block "${feed_name}_net"]
+    $feed_net setSigType CLOCK
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::top_mux_feed_cell] $feed_name]
+    [$feed findITerm A] connect $net
+    [$feed findITerm X] connect $feed_net
+    [$mux findITerm A1] connect $feed_net
+    $feed setLocation {*}[[$driver getInst] getLocation]
+    $feed setPlacementStatus PLACED
+    puts [format "clock muxes: %s test input fed from %s at %.3f ns for %.3f, %.0f um away" \
         $name [$net getName] $arrival $target $distance]
+}
+global_connect
+estimate_parasitics -placement
+foreach name $::top_clock_muxes {
+    puts [format "clock muxes: %s test input at %.3f ns" $name [get_property [get_pins $name/A1] arrival_max_rise]]
 }
