@@ -1213,6 +1213,9 @@ stop in a spill too whenever nothing arrives.
    * - ``u_gate_storage`` in every FIFO
      - FIFO storage (lnk_clk or sys_clk write side)
      - a write
+   * - ``u_gate_read`` in every FIFO
+     - FIFO read pointers, binary and Gray (sys_clk or out_clk read side)
+     - a read
 
 The gates in the FIFOs, in the receivers and in the partition's
 directory take ``scan_mode`` alone as their test enable, so they

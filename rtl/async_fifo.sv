@@ -110,7 +110,17 @@ module async_fifo #(
   assign rd_binary_next = rd_binary + 1'b1;
   assign rd_data = storage[rd_binary[ADDR_BITS-1:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+  // the read pointers are clocked only in a read cycle, so an empty FIFO leaves them still
+  logic read_clk;
+
+  clock_gate u_gate_read (
+    .clk(rd_clk),
+    .enable(rd_enable),
+    .test_enable(scan_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin
       rd_binary <= '0;
       rd_gray <= '0;

@@ -10,7 +10,7 @@ module top_gate_watch (
   import top_gate_pkg::*;
 
   // every gate of the specification's tables but those that the strobe, the stamps and the walkers open
-  localparam int GATES = 114;
+  localparam int GATES = 123;
   localparam string CLOSED [GATES] = '{
     "u_gate_merge", "u_gate_buffer", "u_gate_framer", "u_merge_arbiter.u_gate_ann_relay",
     "u_merge_arbiter.u_gate_ann", "u_merge_arbiter.g_queue[0].u_gate_queue",
@@ -19,14 +19,18 @@ module top_gate_watch (
     "u_merge_activity_monitor.u_gate_monitor", "u_regfile.u_gate_events", "u_spi_slave.u_gate_read",
     "u_regfile.u_gate_settings", "u_regfile.u_gate_link_counters", "u_regfile.u_gate_part_counters",
     "u_regfile.u_gate_merge_counters", "u_link_rx0.u_sys.u_gate_word",
-    "u_link_rx0.u_fifo.u_gate_storage", "u_link_rx1.u_sys.u_gate_word",
-    "u_link_rx1.u_fifo.u_gate_storage", "u_link_rx2.u_sys.u_gate_word",
-    "u_link_rx2.u_fifo.u_gate_storage", "u_link_rx3.u_sys.u_gate_word",
-    "u_link_rx3.u_fifo.u_gate_storage", "u_link_rx4.u_sys.u_gate_word",
-    "u_link_rx4.u_fifo.u_gate_storage", "u_link_rx5.u_sys.u_gate_word",
-    "u_link_rx5.u_fifo.u_gate_storage", "u_link_rx6.u_sys.u_gate_word",
-    "u_link_rx6.u_fifo.u_gate_storage", "u_link_rx7.u_sys.u_gate_word",
-    "u_link_rx7.u_fifo.u_gate_storage", "u_out_fifo.u_gate_storage",
+    "u_link_rx0.u_fifo.u_gate_storage", "u_link_rx0.u_fifo.u_gate_read",
+    "u_link_rx1.u_sys.u_gate_word", "u_link_rx1.u_fifo.u_gate_storage",
+    "u_link_rx1.u_fifo.u_gate_read", "u_link_rx2.u_sys.u_gate_word",
+    "u_link_rx2.u_fifo.u_gate_storage", "u_link_rx2.u_fifo.u_gate_read",
+    "u_link_rx3.u_sys.u_gate_word", "u_link_rx3.u_fifo.u_gate_storage",
+    "u_link_rx3.u_fifo.u_gate_read", "u_link_rx4.u_sys.u_gate_word",
+    "u_link_rx4.u_fifo.u_gate_storage", "u_link_rx4.u_fifo.u_gate_read",
+    "u_link_rx5.u_sys.u_gate_word", "u_link_rx5.u_fifo.u_gate_storage",
+    "u_link_rx5.u_fifo.u_gate_read", "u_link_rx6.u_sys.u_gate_word",
+    "u_link_rx6.u_fifo.u_gate_storage", "u_link_rx6.u_fifo.u_gate_read",
+    "u_link_rx7.u_sys.u_gate_word", "u_link_rx7.u_fifo.u_gate_storage",
+    "u_link_rx7.u_fifo.u_gate_read", "u_out_fifo.u_gate_storage", "u_out_fifo.u_gate_read",
     "u_link_rx0.u_frame.u_gate_crc", "u_link_rx0.u_sys.u_gate_state",
     "u_link_rx1.u_frame.u_gate_crc", "u_link_rx1.u_sys.u_gate_state",
     "u_link_rx2.u_frame.u_gate_crc", "u_link_rx2.u_sys.u_gate_state",
@@ -209,8 +213,8 @@ module ewa_top_gate_tb;
 
   always @(posedge idle_window) begin
     idle_seen = 1;
-    if (gates_watched != 128)
-      fail($sformatf("%0d of the 128 clock gates found to watch", gates_watched));
+    if (gates_watched != 137)
+      fail($sformatf("%0d of the 137 clock gates found to watch", gates_watched));
   end
 
   final
