@@ -48,9 +48,18 @@ while {[llength $queue]} {
     }
 }
 
-# one feed buffer a chosen net, and its delay with the wire that it drives, as first estimated
-set ::top_mux_feed_cell sg13g2_buf_8
+# One feed buffer a chosen net, its delay and that of the wire that it drives (from the arrivals
+# at the muxes in run 12), and how far from the target an arrival may land. The feed toggles
+# with sys_clk in every mode: eleven sg13g2_buf_8 feeds of 0.5 to 2.7 mm, chosen by arrival
+# alone, drew 0.30 mW between spills, and 0.21 mW when the nearest net within 0.3 ns was taken
+# (run 12). So the feed is a smaller buffer and the tolerance 0.5 ns: a mux 1.1 ns late took
+# the shift mode's port skew to 1.43 ns against 1.2, about 0.35 ns above its lateness. A clock
+# gate in the feed, opened by the mux's select, took the feed's power away, but the sign-off
+# command's equivalence checks then found 2,124 registers' clocks to differ from the RTL's.
+set ::top_mux_feed_cell sg13g2_buf_4
 set ::top_mux_feed_delay 0.15
+set ::top_mux_feed_wire 0.00018
+set ::top_mux_feed_tolerance 0.5
 set ::top_mux_feeds_taken [dict create]
 
 set sys_arrivals [lmap pin [all_registers -clock_pins -rise_clock sys_clk] {
@@ -66,8 +75,12 @@ foreach name $::top_clock_muxes {
     set behind [lmap pin [all_registers -clock_pins -rise_clock $clock] { get_property $pin arrival_max_rise }]
     set target [expr {$sys_mean - ([mean $behind] - $mux_arrival)}]
     lassign [center_of $mux] x y
+    # the nearest net whose arrival, with the feed and its wire, lands within the tolerance of the
+    # target; failing that, the net that comes nearest the target
     set best ""
     set best_cost Inf
+    set near ""
+    set near_distance Inf
     foreach candidate $candidates {
         lassign $candidate net driver
         if {[dict exists $::top_mux_feeds_taken [$net getName]]} continue
@@ -75,11 +88,18 @@ foreach name $::top_clock_muxes {
         set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($units)}]
         set pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
         set arrival [get_property $pin arrival_max_rise]
-        set cost [expr {abs($arrival + $::top_mux_feed_delay + 0.0003 * $distance - $target)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
+        set error [expr {abs($arrival + $::top_mux_feed_delay + $::top_mux_feed_wire * $distance - $target)}]
+        if {$error < $best_cost} {
+            set best_cost $error
             set best [list $net $arrival $distance $driver]
         }
+        if {$error <= $::top_mux_feed_tolerance && $distance < $near_distance} {
+            set near_distance $distance
+            set near [list $net $arrival $distance $driver]
+        }
+    }
+    if {$near ne ""} {
+        set best $near
     }
     if {$best eq ""} {
         error "clock muxes: no sys_clk tree net for $name"
