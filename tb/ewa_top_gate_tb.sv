@@ -4,6 +4,7 @@ endpackage
 
 module top_gate_watch (
   input logic clk,
+  input logic gate,
   input logic gated_clk
 );
   import top_bench_pkg::*;
@@ -129,6 +130,22 @@ module top_gate_watch (
     end
   end
 
+  // The merge monitor's own gate opens with activity, the hang-over or the registered enable, so
+  // each time it opens it stays open for the hang-over: IDLE_HOLD cycles, which the workload
+  // leaves at its reset value of 64. The checker bound to the monitor below sees the same rule
+  // where the monitor keeps its module; this one reads the gate cell, which every netlist keeps.
+  int open_run;
+
+  always @(posedge clk) if (name == "u_merge_activity_monitor.u_gate_monitor") begin
+    if (gate === 1'b1)
+      open_run++;
+    else begin
+      if (open_run > 0 && open_run < 64)
+        fail($sformatf("the merge monitor's gate opened for %0d cycles, fewer than its hang-over of 64", open_run));
+      open_run = 0;
+    end
+  end
+
   // a probe that never sees a clock edge watches nothing, and every gate is open in reset
   always @(negedge idle_window) begin
     if ((watched || sparse) && edges == 0)
@@ -139,7 +156,7 @@ module top_gate_watch (
 
 endmodule
 
-bind sg13g2_slgcp_1 top_gate_watch u_gate_watch (.clk(CLK), .gated_clk(GCLK));
+bind sg13g2_slgcp_1 top_gate_watch u_gate_watch (.clk(CLK), .gate(GATE), .gated_clk(GCLK));
 
 // the merge gates' enable against the hang-over that the specification gives: open while there is
 // activity and for IDLE_HOLD cycles after it, and open in reset
