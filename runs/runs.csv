@@ -30,3 +30,9 @@ ewa_top_12u,ewa_top,2026-12-23,e6ff02e,final (flow),0.369,0.000,0.123,,,890883,r
 ewa_top_12a,ewa_top,2026-12-23,5a90036,final (flow); parasitics and idle power,0.350,0.000,0.123,,,893206,trial link1 of record ewa_top_12_receiver_idle: idle frames checked at their fixed CRC word; receivers 3.10 to 1.60 mW; idle 20.3%; lnk_clk skew 0.493 ns at slow
 ewa_top_12b,ewa_top,2026-12-23,8df0239 with the window gate of 5a90036,final (flow); parasitics and idle power,0.312,0.000,0.132,,,903404,trial link2 of record ewa_top_12_receiver_idle: mapping words and arbiter inputs gated; idle 19.9%; lnk_clk6 skew 0.546 ns at slow FAIL
 ewa_top_12c,ewa_top,2026-12-23,268abfb,final (flow); parasitics and idle power,0.323,0.000,0.119,,,898819,trial link3 of record ewa_top_12_receiver_idle: byte window held through an enable; idle 20.1%; lnk_clk skew 0.445 ns and mismatch 0.464 ns at slow
+ewa_top_12i1,ewa_top,2026-12-23,632acd8,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical,0.331,0.000,0.110,,,896442,record ewa_top_12_integration trial I1: all run 12 RTL with the 0.15 ns slew aim; idle 14.1% (10.917 against 77.615 mW); lnk_clk0 skew 0.555 ns FAIL; mux fanout 9 FAIL; shift port skew 1.434 ns FAIL
+ewa_top_12i2,ewa_top,2026-12-23,1e0d00c,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical,0.355,0.000,0.125,,,902582,record ewa_top_12_integration trial I2: default slew aim; mux feeds by arrival; idle 15.3%; feeds 0.30 mW; clocks PASS
+ewa_top_12i3,ewa_top,2026-12-23,1e0d00c with the nearest feed net within 0.3 ns,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical,0.365,0.000,0.115,,,902310,record ewa_top_12_integration trial I3: idle 15.1%; feeds 0.21 mW; clocks PASS
+ewa_top_12i4,ewa_top,2026-12-23,I3 with a clock gate in each feed,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical equiv rtl structure crossings,0.354,0.000,0.131,,,902236,record ewa_top_12_integration trial I4: idle 14.8%; equiv and rtl FAIL (2124 register clocks differ)
+ewa_top_12i5,ewa_top,2026-12-23,2e98abc,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical equiv rtl structure crossings,0.332,0.000,0.126,,,905186,record ewa_top_12_integration trial I5: FIFO read gates; buf_4 feeds within 0.5 ns; idle 14.8% (11.857 against 80.348 mW); lnk_clk skew 0.425 ns; all PASS
+ewa_top_12t1,ewa_top,2026-12-23,f6853d5,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical,0.155,0.000,0.104,,,,record ewa_top_12_tree_trials T1: release 1.0 RTL with the 0.15 ns slew aim; idle 21.9% (17.44 against 79.62 mW); top free tree 2.96 mW
