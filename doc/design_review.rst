@@ -25,8 +25,10 @@ for none, and the test or run that covers it. Bench runs are named by level
      - blocker
      - The arbiter takes the closed-through bucket from its own NCO, so a
        silent partition counts as empty. Only windows with hits are
-       announced. Closing and announcing run on the ungated clock, and a gate
-       stays open while unmerged hits remain.
+       announced. Closing and announcing run on the free clock, outside the
+       datapath gates (since release 1.1 their registers sit behind event
+       gates that open in every cycle in which they load), and a datapath
+       gate stays open while unmerged hits remain.
      - ``ewa_top`` partial_load, ``make model``
    * - R2
      - Local time had no epoch. A sys_clk reset cleared the time counter while

@@ -993,6 +993,21 @@ rf_ref and spi_sck
 rf_ref clocks one toggle register beside the north pads and spi_sck the SPI
 shift logic, each through its own ``clock_mux``.
 
+Clock muxes in shift
+~~~~~~~~~~~~~~~~~~~~
+
+In shift every ``clock_mux`` passes sys_clk. The layout builds each clock's
+tree with the muxes' test inputs off the sys_clk net, then feeds each test
+input through a buffer of its own (``sg13g2_buf_4``), placed at the driver of
+the nearest ungated sys_clk tree net whose arrival, with the feed, lands
+within 0.5 ns of the arrival that puts the registers behind the mux at the
+mean arrival of the sys_clk registers. The feed toggles with sys_clk in every
+mode, so its wire is kept short: eleven feeds of up to 2.7 mm drew 0.30 mW
+between spills (run 12). A clock gate in the feed, opened by the mux's select,
+would stop it in functional mode, but it gives the registers behind the mux a
+clock that differs from the RTL's in the sign-off command's equivalence
+checks.
+
 Budgets
 -------
 
@@ -1102,11 +1117,12 @@ position, its copy of the next entry, the announcement registers, the
 closed-queue pointers, the activity monitor, the settings and the status
 outputs are on the free clock too, behind event gates of their own that open
 in every cycle in which they load (table below). In the top the tracking of
-``ct`` and the output FIFO's pointers stay on the free clock, and the
-announcement queue control opens its own gate from the partition's valid in
-the cycle in which it arrives. The link receivers' capture registers,
-frame position and FIFO pointers, the time counter, NCO and the output
-idle words stay on. The loop and the mapping
+``ct``, the output FIFO's write pointers and every FIFO's pointer
+synchronisers stay on the free clock, and the announcement queue control
+opens its own gate from the partition's valid in the cycle in which it
+arrives. Every FIFO's read pointers load only in a read cycle, behind a read
+gate. The link receivers' capture registers, frame position and FIFO write
+pointers, the time counter, NCO and the output idle words stay on. The loop and the mapping
 broadcast work at every stamp and strobe, but their registers load through
 event gates.
 
