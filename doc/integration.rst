@@ -6,10 +6,13 @@ Newquay-EWA is handed to chip integration as a signed-off die of 4.0 x 4.0 mm
 with its pad ring, bond pads and seal ring. Both levels passed a whole run of
 the sign-off command in run 07, and again with the same figures in run 08
 (commit ``7a50750``) and run 09 (commit ``0831635``). Run 11 is a clean
-rebuild of commit ``c74a7a6``, which changed the clock trees, the ECO stages,
-the Activ filler and the scan chains, and both levels passed it as well.
-Every figure below names the run that gave it, and the records are in
-``runs/``.
+rebuild of commit ``c74a7a6`` (release 1.0), which changed the clock trees,
+the ECO stages, the Activ filler and the scan chains, and both levels passed
+it as well. Run 13 is a clean rebuild of commit ``6417e02`` (release 1.1),
+which adds event clock gates for idle power, and both levels passed it.
+``signoff run --release`` on it passed the partition and failed the top on
+its mutants check alone (open items below). Every figure below names the run that gave it,
+and the records are in ``runs/``.
 
 Hand-off views
 --------------
@@ -299,23 +302,23 @@ sources.
      - Run
    * - partition, VDD
      - 1.0% (12 mV)
-     - 0.0596% (0.72 mV)
-     - run 11, sign-off ``ir``
+     - 0.0642% (0.77 mV)
+     - run 13, sign-off ``ir``
    * - partition, VSS
      - 1.0% (12 mV)
-     - 0.0485% (0.58 mV)
-     - run 11, sign-off ``ir``
+     - 0.0490% (0.59 mV)
+     - run 13, sign-off ``ir``
    * - top, VDD
      - 2.0% (24 mV)
-     - 1.32% (15.8 mV)
-     - run 11, sign-off ``ir``
+     - 1.26% (15.1 mV)
+     - run 13, sign-off ``ir``
    * - top, VSS
      - 2.0% (24 mV)
-     - 0.68% (8.2 mV)
-     - run 11, sign-off ``ir``
+     - 0.65% (7.8 mV)
+     - run 13, sign-off ``ir``
 
-Runs 07 to 09 gave 0.05% and 1.33% on VDD at the two levels, and run 09
-gave 0.05% and 0.69% on VSS. The check leaves out the pads' own current, and
+Runs 07 to 09 gave 0.05% and 1.33% on VDD at the two levels, run 09 gave
+0.05% and 0.69% on VSS, and run 11 1.32% and 0.68% at the top. The check leaves out the pads' own current, and
 does not analyse IOVDD and IOVSS, which feed no logic cell or macro.
 
 Clocks
@@ -369,17 +372,20 @@ setup uncertainty on every clock other than sys_clk.
      - Value
      - Run
    * - sys_clk insertion, pad to latest pin, flat, slow
-     - 3.612 ns (limit 5.5 ns)
-     - run 11, ``check-sys-clock``
+     - 3.458 ns (limit 5.5 ns)
+     - run 13, ``check-sys-clock``
    * - sys_clk skew, chip-wide, slow
-     - 0.456 ns (limit 0.8 ns)
-     - run 11, ``check-sys-clock``
+     - 0.485 ns (limit 0.8 ns)
+     - run 13, ``check-sys-clock``
    * - lnk_clk insertion, skew a link, clock-to-data a lane, slow
-     - 2.124, 0.392, 0.450 ns (limits 3.5, 0.5, 0.6 ns)
-     - run 11, ``check-link-clock``
+     - 2.098, 0.425, 0.450 ns (limits 3.5, 0.5, 0.6 ns)
+     - run 13, ``check-link-clock``
    * - the same, fast
-     - 0.865, 0.186, 0.225 ns
-     - run 11, ``check-link-clock``
+     - 0.858, 0.197, 0.191 ns
+     - run 13, ``check-link-clock``
+
+In shift each clock mux's test input is fed by a buffer of its own from the
+sys_clk tree (specification, Clock muxes in shift).
 
 Board timing
 ------------
@@ -424,9 +430,9 @@ corners with 5% on-chip variation.
        after each sys_clk rise and strobe ``scan_out`` 10 ns after it
      - input delay 10 ns, output delay 10 ns maximum and 0 minimum
 
-The sign-off command's timing of the top in run 11 gives the worst slack of
+The sign-off command's timing of the top in run 13 gives the worst slack of
 each interface below, with extracted parasitics, at the slow and fast
-corners. Each figure is taken from that run's timing reports, as the worst
+corners. Each figure is taken from that run's timing tables, as the worst
 endpoint whose worst path starts or ends at the interface's ports.
 
 .. list-table::
@@ -438,49 +444,52 @@ endpoint whose worst path starts or ends at the interface's ports.
      - Fast (ns)
      - Worst path
    * - ``lnk_data`` setup
-     - 0.38
-     - 0.95
-     - ``lnk_data[16]`` to its rising-edge capture register
+     - 0.39
+     - 0.98
+     - ``lnk_data[0]`` to its rising-edge capture register
    * - ``lnk_data`` hold
-     - 1.53
-     - 1.82
-     - links 4 and 6
+     - 1.54
+     - 1.80
+     - links 4 and 0
    * - ``out_data`` setup (3.5 ns before)
      - 0.45
      - 0.92
      - output registers of ``out_phy``
    * - ``out_data`` hold (1.5 ns after)
-     - 2.44
-     - 2.77
+     - 2.33
+     - 2.72
      - output registers of ``out_phy``
    * - ``spi_mosi`` setup, ``spi_cs_n`` removal
-     - 16.10, 2.27
-     - 16.69, 0.85
+     - 15.89, 1.11
+     - 16.61, 0.39
      - SPI request and shift registers
    * - ``spi_miso`` setup, hold
-     - 20.50, 55.55
-     - 24.50, 51.93
+     - 20.61, 55.47
+     - 24.55, 51.90
      - MISO shift register
    * - ``time_sync`` setup
-     - 2.33
-     - 1.78
+     - 1.96
+     - 1.65
      - time counter's capture register
    * - ``rst_n`` recovery
-     - 0.99
-     - 5.42
-     - lnk_clk reset synchroniser of link 7
+     - 4.90
+     - 7.04
+     - lnk_clk reset synchronisers of links 6 and 7
    * - shift, ``scan_en`` and ``scan_in`` setup, hold
-     - 2.95, 7.61
-     - 7.33, 8.85
-     - setup at a falling-edge link capture register, hold at the SPI bit
-       counter
+     - 4.34, 7.50
+     - 7.91, 8.83
+     - setup at a falling-edge link capture register, hold at the time
+       counter's capture register
    * - shift, ``scan_out`` setup, hold
-     - 20.17, 6.81
-     - 25.95, 2.57
+     - 20.16, 6.44
+     - 25.96, 2.42
      - last flop of a partition chain
 
-The link data setup slack, 0.38 ns at the slow corner, is the smallest slack
-of the whole top.
+The link data setup slack, 0.39 ns at the slow corner, is close to the
+smallest slack of the whole top (0.28 ns, inside the core). Run 11 gave
+0.99 ns for the ``rst_n`` recovery at the slow corner and 2.27 ns for the
+``spi_cs_n`` removal; run 13's figures were read from its own tables and
+not compared path by path with run 11's.
 
 ``time_sync`` window
 --------------------
@@ -489,7 +498,7 @@ The constraints drive ``time_sync`` from 5.0 to 7.0 ns after the sys_clk rise
 at the pins, and the sign-off command times it so in both modes at the slow
 and fast corners. ``check-flat-timing`` gives the slack from the pin across
 both levels, with extracted parasitics, on the layout signed off at commit
-``c74a7a6`` (run 11).
+``6417e02`` (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -499,17 +508,17 @@ both levels, with extracted parasitics, on the layout signed off at commit
      - setup slack (from 7.0 ns)
      - hold slack (from 5.0 ns)
    * - func, slow
-     - 2.330 ns
-     - 2.627 ns
+     - 1.961 ns
+     - 2.937 ns
    * - func, fast
-     - 1.784 ns
-     - 3.911 ns
+     - 1.646 ns
+     - 4.031 ns
 
-The board may therefore change ``time_sync`` at any time from 2.37 ns
-(5.0 ns less the smaller hold slack) to 8.78 ns (7.0 ns plus the smaller
+The board may therefore change ``time_sync`` at any time from 2.06 ns
+(5.0 ns less the smaller hold slack) to 8.65 ns (7.0 ns plus the smaller
 setup slack) after a sys_clk rise at the pins, and the next rise captures
 the new value. Put the other way, the value must be stable at the pins from
-0.28 ns to 2.37 ns after the rise that captures it, since the clock reaches
+0.15 ns to 2.06 ns after the rise that captures it, since the clock reaches
 the capture register later than the pin. The time counter reads 0 in the
 cycle that the capturing rise begins (interface, Time synchronisation), so a
 board that keeps to this window at both corners sets the epoch in a known
@@ -606,20 +615,20 @@ cycle fewer than it has flops.
      - Flops in all
      - Shift cycles
    * - 0 to 2
-     - 2,069
-     - 2,639
-     - 4,708
-     - 4,707
+     - 2,073
+     - 2,623
+     - 4,696
+     - 4,695
    * - 3
-     - 2,070
-     - 2,639
-     - 4,709
-     - 4,708
+     - 2,074
+     - 2,623
+     - 4,697
+     - 4,696
 
-A partition's two chains hold 1,319 and 1,320 flops. A full load takes
-4,708 cycles, 188.3 us at 25 MHz. The lengths are from ``check-scan`` and
+A partition's two chains hold 1,311 and 1,312 flops. A full load takes
+4,696 cycles, 187.8 us at 25 MHz. The lengths are from ``check-scan`` and
 ``check-scan-top``, which shift a pattern through every chain of the placed
-layouts in simulation (runs 07 to 09 and run 11). ``flow/scan.tcl`` and
+layouts in simulation (runs 07 to 09, run 11 and run 13). ``flow/scan.tcl`` and
 ``flow/ewa_top/scan.tcl`` stitch the chains in the layout flow, so the RTL
 ties ``scan_out`` low.
 
@@ -660,40 +669,45 @@ Measured after layout
      - Figure
      - Run
    * - setup and hold slack, partition
-     - +0.86 ns, +0.08 ns
-     - run 11, sign-off
+     - +0.52 ns, +0.08 ns
+     - run 13, sign-off
    * - setup and hold slack, top
-     - +0.38 ns, +0.11 ns
-     - run 11, sign-off
+     - +0.28 ns, +0.10 ns
+     - run 13, sign-off
    * - flat setup slack across both levels
-     - +0.38 ns (func), +2.95 ns (shift), hold +0.08 ns
-     - run 11, ``check-flat-timing``
-   * - standard-cell power of the workload
-     - 83.7 mW in the spill, 19.0 mW between spills
-     - run 11, ``check-idle-power``
+     - +0.28 ns (func), +4.34 ns (shift), hold +0.08 ns
+     - run 13, ``check-flat-timing``
+   * - standard-cell power of the workload, typical corner
+     - 80.35 mW in the spill, 11.86 mW between spills (14.8%)
+     - run 13, ``check-idle-power``
    * - synthesized cells
-     - partition 14,924, top 39,194, chip 98,890
-     - run 11, sign-off ``size``
+     - partition 14,891, top 40,318, chip 99,882
+     - run 13, sign-off ``size``
    * - placed cells after routing
-     - partition 18,461, top 48,473
-     - run 11, the flow's final report
+     - partition 19,011, top 49,768
+     - run 13, sign-off ``placed_cells``
    * - cell area, partition and top
-     - 313,194 um2 and 891,193 um2
-     - run 11, sign-off
+     - 315,501 um2 and 905,883 um2
+     - run 13, sign-off
+   * - die area, partition
+     - 1,329,164 um2 (1,028.16 x 1,292.76 um)
+     - run 13, sign-off ``goals``
    * - DRC and LVS, both levels
      - no DRC marker, LVS clean
-     - runs 07 to 09 and run 11, sign-off
+     - runs 07 to 09, run 11 and run 13, sign-off
    * - Activ density of the die
-     - 37.31% (minimum 35%)
-     - run 11, sign-off ``drc``
+     - 37.34% (minimum 35%)
+     - run 13, sign-off ``drc``
 
 Open items
 ----------
 
-The design is not closed. The items below stand as run 11 left them. The
-top's ECO stages, which run 09 judged at both corners from one nominal
-extraction, now judge each corner on its own extraction and aim the link
-capture setup at 0.45 ns, so they are no longer listed.
+Idle standard-cell power, open in release 1.0, meets its target in release
+1.1. One release bar is open: at a release the sign-off command counts only
+the design's own bench, which catches 13 of the top's 20 control mutants
+(65% against 70%), because the event gates and the idle frame check add
+control logic that no test through the ports can see; the gate bench catches
+three more (80% in whole runs). The figures with the least margin:
 
 .. list-table::
    :header-rows: 1
@@ -703,21 +717,25 @@ capture setup at 0.45 ns, so they are no longer listed.
      - Figure
      - State
    * - idle standard-cell power
-     - 22.7% of full load against 15% (18.975 mW idle, 83.736 mW in the
-       spill)
-     - open, in ``signoff/pending``. Every pin's activity is taken from the
-       simulation. The partitions take 4.6%, the link receivers 3.7% and the
-       free sys_clk trees 7.9% of full load. Run 09 gave 25.9% with the
-       receivers' activity estimated.
+     - 14.8% of full load against 15% (11.857 mW idle, 80.348 mW in the
+       spill, typical corner's own extraction)
+     - met, 0.2 points of margin. Every pin's activity is taken from the
+       simulation. Release 1.0 stood at 22.7% (slow corner's extraction),
+       22.5% on the typical corner's.
+   * - lnk_clk skew within a link
+     - 0.425 ns against 0.5 ns
+     - met, 0.075 ns of margin
    * - sys_clk skew
-     - 0.456 ns against 0.8 ns
-     - met, 0.34 ns of margin
+     - 0.485 ns against 0.8 ns
+     - met, 0.32 ns of margin
    * - lnk_clk clock-to-data mismatch
      - 0.450 ns against 0.6 ns
      - met, 0.15 ns of margin
    * - Activ density
-     - 37.31% against 35% minimum
+     - 37.34% against 35% minimum
      - met, from a filler that fills in passes from 5 um squares down
    * - surviving mutants
-     - 7 in the draws of run 11 (top 10, 12, 27, 99, 100, 102; partition 6)
-     - each listed with its reason in the README
+     - 7 in the draws of run 13 (top 11, 27, 100, 102, 103, 105; partition 6);
+       at a release also 101, 108 and 112, which only the gate bench catches
+     - each listed with its reason in the README; 105 and the release's
+       control figure in ``signoff/pending``

@@ -748,15 +748,17 @@ synthesis (partition at commit ``a1ff7d2``, top at ``1819364``) gave 14,923
 and 38,959 cells, 98,651 in all, before the RTL changes that followed.
 
 Since run 09 each receiver's frame parser holds two more registers (the idle
-frame flag and its CRC match, 84 in all), and the top holds 19 more clock
-gates: the CRC and sys side gates of each receiver, the mapping words' gate
-and two in the merge arbiter. The synthesis of run 12's trial link3 gives
-39,854 cells for the top.
+frame flag and its CRC match, 84 in all), and the idle power work of release
+1.1 added event gates: the routed top holds 73 clock gates and the
+partition 18. Run 13 (release 1.1) gives 14,891 cells for the partition and
+40,318 for the top with its signal pad cells (sign-off figure
+``synth_cells``), 99,882 for the chip.
 
 The requirements count placed cells. The layout adds tie cells, buffers,
 clock trees and hold repair, so the routed layouts of run 09 hold 18,773
 placed cells in the partition and 48,508 in the top (sign-off figure
-``placed_cells``), 123,600 in all.
+``placed_cells``), 123,600 in all, and those of run 13 hold 19,011 and
+49,768, 125,812 in all.
 
 Three units of the top take 23,484 cells, more than the top's whole
 estimate: the link receivers (1,281 cells each), the 64-entry boundary FIFO

@@ -36,3 +36,7 @@ ewa_top_12i3,ewa_top,2026-12-23,1e0d00c with the nearest feed net within 0.3 ns,
 ewa_top_12i4,ewa_top,2026-12-23,I3 with a clock gate in each feed,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical equiv rtl structure crossings,0.354,0.000,0.131,,,902236,record ewa_top_12_integration trial I4: idle 14.8%; equiv and rtl FAIL (2124 register clocks differ)
 ewa_top_12i5,ewa_top,2026-12-23,2e98abc,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical equiv rtl structure crossings,0.332,0.000,0.126,,,905186,record ewa_top_12_integration trial I5: FIFO read gates; buf_4 feeds within 0.5 ns; idle 14.8% (11.857 against 80.348 mW); lnk_clk skew 0.425 ns; all PASS
 ewa_top_12t1,ewa_top,2026-12-23,f6853d5,final (flow); parasitics; idle power; clock checks; sign-off slack clocks electrical,0.155,0.000,0.104,,,,record ewa_top_12_tree_trials T1: release 1.0 RTL with the 0.15 ns slew aim; idle 21.9% (17.44 against 79.62 mW); top free tree 2.96 mW
+ewa_part_13,ewa_part,2026-12-23,6417e02,whole sign-off,0.523,0.000,0.076,,0,315501,record ewa_top_13_release: clean rebuild on 4 threads; SIGNOFF PASS; die area goal passed (1329164 um2)
+ewa_top_13,ewa_top,2026-12-23,6417e02,whole sign-off,0.283,0.000,0.101,,0,905883,record ewa_top_13_release: clean rebuild on 4 threads; SIGNOFF PASS; checks all PASS; idle power 14.8% (11.857 against 80.348 mW); sys_clk skew 0.485 ns; lnk_clk skew 0.425 ns; Activ 37.34%
+ewa_part_13r,ewa_part,2026-12-23,6417e02,signoff run --release on run 13's build,0.523,0.000,0.076,,0,315501,record ewa_top_13_release: SIGNOFF PASS (30 checks)
+ewa_top_13r,ewa_top,2026-12-23,6417e02,signoff run --release on run 13's build,0.283,0.000,0.101,,0,905883,record ewa_top_13_release: SIGNOFF FAIL on mutants alone (control 65% by the locked bench against 70%); 30 checks passed
