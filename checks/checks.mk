@@ -37,13 +37,23 @@ check_levels = top $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_TOP_ROUTED)/parasi
 	part $(CHECK_PART_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/parasitics/$(CHECK_CORNER_$(1)).spef {$(CHECK_PARTITIONS)}
 check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_levels,$(1))' CHECK_TOP=ewa_top
 
-.PHONY: checks checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
+.PHONY: checks checks-begin checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
 	check-flat-timing-fails check-idle-power check-idle-power-fails power-listing
 
-checks: check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock check-link-clock \
-	check-flat-timing check-flat-timing-fails check-idle-power
+# The hand-off reads the record of a passing run, which names the sign-off reports that the checks
+# read, so views are written only from runs whose checks all passed.
+CHECKS_PASSED := $(CHECKS_BUILD)/passed.sha256
+
+checks: checks-begin check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock \
+	check-link-clock check-flat-timing check-flat-timing-fails check-idle-power
+	sha256sum $(CHECK_PART_ROUTED)/report.json $(CHECK_TOP_ROUTED)/report.json > $(CHECKS_PASSED)
+	@echo "checks: every project check passed on these sign-off runs"
+
+checks-begin:
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(CHECKS_PASSED)
 
 # every check once on an input that it must refuse
 checks-fail: check-scan-fails check-reset-x-fails check-utilisation-fails check-channels-fails check-idle-power-fails

@@ -268,8 +268,10 @@ top-final: $(TOP_STAMPS)/final.done
 TOP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 TOP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/final.done $(ROOT)/flow/ewa_top/activ_fill.py \
-  $(ROOT)/flow/ewa_top/metal_fill.py
+$(TOP_STAMPS)/gds.sha256: $(TOP_STAMPS)/final.done FORCE
+	$(call top-stamp,gds,$(ROOT)/flow/ewa_top/activ_fill.py $(ROOT)/flow/ewa_top/metal_fill.py)
+
+$(TOP_RESULTS)/ewa_top.gds: $(TOP_STAMPS)/gds.sha256
 	$(TOP_KLAYOUT) -r $(TOP_KIT_SCRIPTS)/sealring.py -rd width=4000 -rd height=4000 \
 	  -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_RESULTS)/6_sealed.gds > $(TOP_BUILD)/6_seal.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/6_seal.log; exit 1; }

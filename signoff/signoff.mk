@@ -52,6 +52,7 @@ handoff:
 	$(MAKE) --no-print-directory top-gds
 	python3 $(ROOT)/flow/signed_off.py --root $(ROOT) $(HANDOFF_RUNS)/ewa_part/report.json || signoff run signoff/ewa_part.toml $(SIGNOFF_ARGS)
 	python3 $(ROOT)/flow/signed_off.py --root $(ROOT) $(HANDOFF_RUNS)/ewa_top/report.json || signoff run signoff/ewa_top.toml $(SIGNOFF_ARGS)
+	sha256sum --quiet -c $(CHECKS_PASSED) 2>/dev/null || $(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory handoff-views
 
 # corners by the sign-off command's names
@@ -119,6 +120,8 @@ handoff-views:
 	  [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; done
 	python3 $(ROOT)/flow/signed_off.py --root $(ROOT) --passed $(HANDOFF_RUNS)/ewa_part/report.json
 	python3 $(ROOT)/flow/signed_off.py --root $(ROOT) --passed $(HANDOFF_RUNS)/ewa_top/report.json
+	@sha256sum --quiet -c $(CHECKS_PASSED) 2>/dev/null \
+	  || { echo "handoff: no passing run of the project's checks on these sign-off runs (make checks)"; exit 1; }
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/ewa_top $(HANDOFF)/ewa_part $(HANDOFF_WORK)
 
 # partition: the views that the top was built and signed off with
