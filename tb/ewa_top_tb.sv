@@ -643,7 +643,216 @@ module ewa_top_tb;
     counts = '{1, 1, 1, 1, 1, 1, 1, 1};
     bad_frames(counts);
     expect_crc_errors(counts, "bad frames after the clear");
+
+    idle_errors();
     finish_run("crc_backlog");
+  endtask
+
+  // idle frames with a bad CRC word, between data frames
+  localparam logic [31:0] IDLE_HEADER = 32'hBC00_0000;
+  localparam logic [31:0] IDLE_CRC = 32'hF900_5F3B;
+  localparam int GOOD = 4;
+  localparam int BAD = 5;
+  localparam int HELD = 6;
+
+  int crc_errors_seen[LINKS];
+  int frames_seen[LINKS];
+
+  task automatic idle_errors();
+    int links[$];
+    int disabled[$];
+    logic [15:0] data;
+    logic [15:0] hunting;
+    real fourth_end;
+    links = '{1, 2, 6};
+    disabled = '{2, 5};
+    reg_read(LOOP_STATUS, data);
+    if (data[15:8] != 8'hFF)
+      fail($sformatf("LOOP_STATUS reads %04h before the bad idle frames, every link should be locked", data));
+    note_link_counters(links);
+
+    // one bad byte in each frame, a data frame after each
+    foreach (links[i]) begin
+      hit_frame(links[i], 0, GOOD, 1);
+      for (int byte_index = 0; byte_index < 4; byte_index++) begin
+        idle_frame(links[i], byte_index);
+        hit_frame(links[i], 0, GOOD, 1);
+      end
+    end
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("bad idle frames");
+    expect_link_steps(links, 4, 5, "one bad idle frame for each CRC byte");
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+
+    // idle frames after bad data frames, good idle frames after bad ones
+    foreach (links[i]) begin
+      hit_frame(links[i], 1, BAD, 1);
+      idle_frame(links[i], 3);
+      idle_frame(links[i], -1);
+      hit_frame(links[i], 1, BAD, 1);
+      idle_frame(links[i], -1);
+      idle_frame(links[i], 0);
+      idle_frame(links[i], -1);
+      idle_frame(links[i], 1);
+      idle_frame(links[i], -1);
+      hit_frame(links[i], 0, GOOD, 1);
+    end
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("idle frames after bad frames");
+    expect_link_steps(links, 5, 3, "idle frames after bad frames");
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+
+    // three in a row keep the lock
+    foreach (links[i]) begin
+      idle_frame(links[i], 0);
+      idle_frame(links[i], 1);
+      idle_frame(links[i], 2);
+      idle_frame(links[i], -1);
+      hit_frame(links[i], 0, GOOD, 1);
+    end
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("three bad idle frames in a row");
+    expect_link_steps(links, 3, 1, "three bad idle frames in a row");
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+
+    // four in a row return to hunting, which counts and forwards nothing
+    fourth_end = 0.0;
+    hunting = 16'hFF00;
+    foreach (links[i]) begin
+      for (int byte_index = 0; byte_index < 4; byte_index++)
+        idle_frame(links[i], byte_index);
+      if (next_frame_start(links[i]) > fourth_end)
+        fourth_end = next_frame_start(links[i]);
+      for (int frame = 0; frame < 30; frame++)
+        idle_frame(links[i], frame % 4);
+      hit_frame(links[i], 0, HELD, 0);
+      hunting[8 + links[i]] = 1'b0;
+    end
+    #(fourth_end - $realtime + 400.0);
+    reg_read(LOOP_STATUS, data);
+    if (data[15:8] != hunting[15:8])
+      fail($sformatf("LOOP_STATUS reads %04h after four bad idle frames in a row, expected %04h in bits 15:8",
+                     data, hunting));
+    wait_sent(links);
+    drain(6000);
+    reg_read(LOOP_STATUS, data);
+    if (data[15:8] != 8'hFF)
+      fail($sformatf("LOOP_STATUS reads %04h, a good frame while hunting should lock every link again", data));
+    expect_link_steps(links, 4, 0, "four bad idle frames in a row");
+
+    // locked again
+    foreach (links[i])
+      hit_frame(links[i], 0, GOOD, 1);
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("data frames after hunting");
+    expect_link_steps(links, 0, 1, "data frames after hunting");
+
+    // disabled links count CRC errors and forward nothing
+    note_link_counters(disabled);
+    reg_write(LINK_ENABLE, 16'h00DB);
+    #(1000);
+    foreach (disabled[i]) begin
+      hit_frame(disabled[i], 0, HELD, 0);
+      idle_frame(disabled[i], 0);
+      idle_frame(disabled[i], -1);
+      idle_frame(disabled[i], 1);
+      hit_frame(disabled[i], 1, HELD, 0);
+      idle_frame(disabled[i], -1);
+      idle_frame(disabled[i], 2);
+      idle_frame(disabled[i], 3);
+      idle_frame(disabled[i], -1);
+      hit_frame(disabled[i], 0, HELD, 0);
+    end
+    wait_sent(disabled);
+    drain(6000);
+    expect_link_steps(disabled, 5, 0, "bad frames on disabled links");
+    reg_write(LINK_ENABLE, 16'h00FF);
+    reg_expect(LINK_ENABLE, 16'h00FF, 16'hFFFF);
+    #(1000);
+    foreach (disabled[i])
+      hit_frame(disabled[i], 0, GOOD, 1);
+    wait_sent(disabled);
+    drain(6000);
+    check_no_missing("data frames after the links are enabled again");
+    expect_link_steps(disabled, 0, 1, "data frames after the links are enabled again");
+
+    // flags and positions of every hit sent here
+    foreach (hits[key]) begin
+      if ((hits[key].tag == GOOD || hits[key].tag == BAD) && hits[key].received && !hits[key].checked)
+        fail($sformatf("hit link %0d seq %0d was received without a position check", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == GOOD && hits[key].flagged)
+        fail($sformatf("hit link %0d seq %0d of a good frame near bad idle frames is in a window with a CRC flag",
+                       hits[key].link, hits[key].seq));
+      if (hits[key].tag == BAD && hits[key].received && !hits[key].flagged)
+        fail($sformatf("hit link %0d seq %0d of a bad frame is in a window without its CRC flag", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == HELD && hits[key].received)
+        fail($sformatf("hit link %0d seq %0d was forwarded from a frame taken while hunting or disabled",
+                       hits[key].link, hits[key].seq));
+    end
+  endtask
+
+  // one bit of the CRC word wrong, in byte bad_byte (bits 8 * bad_byte + 7 to 8 * bad_byte), or none for -1
+  task automatic idle_frame(input int link, input int bad_byte);
+    link_words[link].push_back(IDLE_HEADER);
+    if (bad_byte < 0)
+      link_words[link].push_back(IDLE_CRC);
+    else
+      link_words[link].push_back(IDLE_CRC ^ (32'h0000_0001 << (9 * bad_byte)));
+  endtask
+
+  // three hits at age 12 at the pins; hits of a frame that is not forwarded may be lost
+  task automatic hit_frame(input int link, input bit bad_crc, input int tag, input bit forwarded);
+    real positions[$];
+    for (int k = 0; k < 3; k++)
+      positions.push_back($floor(nco_at(arrival(link, k))) - 12.0 + 0.3 + 0.2 * k);
+    lossable_now = !forwarded;
+    frame_at(link, positions, bad_crc, tag);
+    lossable_now = 0;
+  endtask
+
+  task automatic wait_sent(input int links[$]);
+    real last_end;
+    last_end = $realtime;
+    foreach (links[i])
+      if (next_frame_start(links[i]) > last_end)
+        last_end = next_frame_start(links[i]);
+    #(last_end - $realtime + 1000.0);
+  endtask
+
+  task automatic note_link_counters(input int links[$]);
+    logic [15:0] data;
+    foreach (links[i]) begin
+      reg_read(CRC_ERRORS + 7'(links[i]), data);
+      crc_errors_seen[links[i]] = data;
+      reg_read(FRAMES + 7'(links[i]), data);
+      frames_seen[links[i]] = data;
+    end
+  endtask
+
+  // CRC_ERRORS saturates and FRAMES wraps
+  task automatic expect_link_steps(input int links[$], input int crc_step, input int frames_step, input string name);
+    logic [15:0] data;
+    int step;
+    foreach (links[i]) begin
+      reg_read(CRC_ERRORS + 7'(links[i]), data);
+      step = int'(data) - crc_errors_seen[links[i]];
+      if (step != crc_step)
+        fail($sformatf("%s: CRC_ERRORS[%0d] went from %0d to %0d, expected a step of %0d", name, links[i],
+                       crc_errors_seen[links[i]], data, crc_step));
+      crc_errors_seen[links[i]] = data;
+      reg_read(FRAMES + 7'(links[i]), data);
+      step = (int'(data) - frames_seen[links[i]]) & 16'hFFFF;
+      if (step != frames_step)
+        fail($sformatf("%s: FRAMES[%0d] went from %0d to %0d, expected a step of %0d", name, links[i],
+                       frames_seen[links[i]], data, frames_step));
+      frames_seen[links[i]] = data;
+    end
   endtask
 
   // hits at age 12 at the pins, in frames with a bad CRC
