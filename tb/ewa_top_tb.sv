@@ -1005,6 +1005,7 @@ module ewa_top_tb;
       fail("LOOP_STATUS did not show the loop locked again after rf_ref returned");
     check_no_missing("loop");
     frequency_floor();
+    reset_off_nominal();
     finish_run("loop");
   endtask
 
@@ -1048,6 +1049,201 @@ module ewa_top_tb;
     read_sum(EARLY, 4, total);
     if (total != 0)
       fail($sformatf("EARLY counters add to %0d with the nco standing, every hit maps to cur", total));
+  endtask
+
+  // chip resets with the loop locked 2% fast and then 2% slow. Both releases lie a whole number of
+  // 8160 ns apart, where sys_clk, rf_ref at 25.5 ns and the 80 ns link words line up again, so the
+  // loop and the hits must read back exactly the same after each.
+  localparam real GRID_NS = 8160.0;
+  localparam int SLOTS = 9;
+  localparam real SLOT_NS = 3350.0;
+  localparam logic [23:0] RATE_RESET = 24'h571328;
+
+  task automatic chip_reset_at(input real release_at, input bit move_rf);
+    lossable_now = 1;
+    position_checks = 0;
+    foreach (hits[key])
+      hits[key].lossable = 1;
+    #(release_at - 1000.0 - $realtime);
+    rst_n = 1'b0;
+    expect_reset_seen = 1;
+    #50;
+    out_expect_idle = 1;
+    restart_stream();
+
+    // rf_ref onto the 25.5 ns grid, rising 4 ns after a sys_clk rise
+    if (move_rf) begin
+      u_rf.stopped = 1;
+      rf_period_ns = 25.5;
+      u_rf.resume_ns = release_at + 4.0 - 20 * 25.5;
+    end
+    #(release_at - 100.0 - $realtime);
+    out_expect_idle = 0;
+    #(release_at + 3.1 - $realtime);
+    release_edge = release_at;
+    rst_n = 1'b1;
+  endtask
+
+  // fixed schedule from the release edge: spi slots, time_sync, a frame on four links before and
+  // after the soft reset slots
+  task automatic off_nominal_schedule(input real release_at, input logic [15:0] soft_bits,
+                                      output logic [15:0] reads[SLOTS], output int keys[$]);
+    int links[4] = '{0, 3, 5, 6};
+    int frame_keys[$];
+    real start;
+    keys.delete();
+    fork
+      begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          #(release_at + 100.0 + slot * SLOT_NS - $realtime);
+          case (slot)
+            0, 6: reg_read(RATE_HI, reads[slot]);
+            1, 7: reg_read(RATE_LO, reads[slot]);
+            2: reg_read(PHASE_ERROR, reads[slot]);
+            3, 8: reg_read(LOOP_STATUS, reads[slot]);
+            4: begin
+              if (offset_relearn_integer)
+                fail("no hit was placed after the chip reset before SOFT_RESET was written");
+              if (soft_bits != 0) begin
+                lossable_now = 1;
+                foreach (hits[key])
+                  hits[key].lossable = 1;
+              end
+              spi_access(1'b1, SOFT_RESET, soft_bits, reads[slot]);
+              if (soft_bits != 0) begin
+                out_expect_idle = 1;
+                restart_stream();
+              end
+            end
+            5: begin
+              spi_access(1'b1, SOFT_RESET, 16'h0000, reads[slot]);
+              out_expect_idle = 0;
+              lossable_now = 0;
+            end
+          endcase
+        end
+      end
+      begin
+        #(release_at + 500.0 - $realtime);
+        pulse_time_sync();
+        offset_relearn_integer = 1;
+        position_checks = 1;
+        check_pos_from_ns = release_at + 5000.0;
+        lossable_now = 0;
+        for (int round = 0; round < 2; round++) begin
+          #(release_at + (round == 0 ? 7000.0 : 21500.0) - $realtime);
+          foreach (links[i]) begin
+            frame_keys.delete();
+            start = next_frame_start(links[i]);
+            for (int k = 0; k < 2; k++)
+              frame_keys.push_back(make_hit(links[i], start - 420.0 + 150.0 * k + 3.7 * i));
+            push_frame(links[i], frame_keys, 0);
+            keys = {keys, frame_keys};
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic reset_off_nominal();
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [15:0] error;
+    logic [15:0] status;
+    logic [15:0] reads_fast[SLOTS];
+    logic [15:0] reads_slow[SLOTS];
+    int keys_fast[$];
+    int keys_slow[$];
+    real frequency;
+    real release_fast;
+    logic [23:0] rate;
+
+    // nominal rate back with the links off, then rf_ref 2% fast
+    reg_write(LINK_ENABLE, 16'h0000);
+    reg_write(RATE_NOMINAL_HI, 16'(RATE_RESET[23:16]));
+    reg_write(RATE_NOMINAL_LO, RATE_RESET[15:0]);
+    rf_period_ns = 24.5;
+    u_rf.stopped = 0;
+    #(6000);
+
+    // frequency term from the held rate and phase error, rf_ref paused
+    u_rf.stopped = 1;
+    #(200);
+    reg_read(RATE_HI, high);
+    reg_read(RATE_LO, low);
+    reg_read(PHASE_ERROR, error);
+    frequency = {high[7:0], low} + 16.0 * $signed(error);
+    $display("bench: rate %06h, phase error %04h, frequency term %0.0f with rf_ref 2%% fast", {high[7:0], low},
+             error, frequency);
+    if (frequency < 1.01 * RATE_RESET)
+      fail($sformatf("frequency term %0.0f with rf_ref 2%% fast, expected over 1%% above the nominal %0d",
+                     frequency, RATE_RESET));
+    u_rf.stopped = 0;
+    #(1000);
+    reg_read(LOOP_STATUS, status);
+    if (!status[0])
+      fail("LOOP_STATUS does not show the loop locked with rf_ref 2% fast");
+
+    // reset with the integrator below zero
+    release_fast = last_sys_rise + $ceil(1100.0 / period_ns) * period_ns;
+    chip_reset_at(release_fast, 1);
+    off_nominal_schedule(release_fast, 16'h0000, reads_fast, keys_fast);
+    rate = {reads_fast[6][7:0], reads_fast[7]};
+    $display("bench: after the reset from 2%% fast, rate %06h then %06h", {reads_fast[0][7:0], reads_fast[1]}, rate);
+    if (!reads_fast[8][0])
+      fail("LOOP_STATUS does not show the loop locked with rf_ref 2% slow");
+    if (rate > 0.99 * RATE_RESET)
+      fail($sformatf("RATE reads %06h with rf_ref 2%% slow, expected over 1%% below the nominal %06h", rate,
+                     RATE_RESET));
+
+    // the same reset with the integrator above zero, and the soft resets
+    chip_reset_at(release_fast + 4 * GRID_NS, 0);
+    off_nominal_schedule(release_fast + 4 * GRID_NS, 16'h03FF, reads_slow, keys_slow);
+    $display("bench: after the reset from 2%% slow, rate %06h then %06h", {reads_slow[0][7:0], reads_slow[1]},
+             {reads_slow[6][7:0], reads_slow[7]});
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      case (slot)
+        3, 8: begin
+          if (reads_slow[slot][0] !== reads_fast[slot][0])
+            fail($sformatf("LOOP_STATUS in slot %0d reads %04h after the reset from 2%% slow, %04h from 2%% fast",
+                           slot, reads_slow[slot], reads_fast[slot]));
+          if (!reads_slow[slot][0] || !reads_fast[slot][0])
+            fail($sformatf("LOOP_STATUS in slot %0d does not show the loop locked after the reset", slot));
+          if (slot == 8 && (reads_slow[slot] !== 16'hFF01 || reads_fast[slot] !== 16'hFF01))
+            fail($sformatf("LOOP_STATUS reads %04h and %04h at the end of the schedules, expected FF01",
+                           reads_fast[slot], reads_slow[slot]));
+        end
+        4, 5: begin
+          if (reads_fast[slot] !== 16'h0000 || reads_slow[slot] !== (slot == 5 ? 16'h03FF : 16'h0000))
+            fail($sformatf("SOFT_RESET write in slot %0d returned %04h and %04h", slot, reads_fast[slot],
+                           reads_slow[slot]));
+        end
+        default: begin
+          if (reads_slow[slot] !== reads_fast[slot])
+            fail($sformatf("slot %0d reads %04h after the reset from 2%% slow, %04h from 2%% fast", slot,
+                           reads_slow[slot], reads_fast[slot]));
+        end
+      endcase
+    end
+
+    // hits of both schedules in the same bucket and phase
+    if (keys_fast.size() != keys_slow.size())
+      fail("the two schedules sent different numbers of hits");
+    foreach (keys_fast[i]) begin
+      if (i >= keys_slow.size())
+        break;
+      if (!hits[keys_fast[i]].received || !hits[keys_slow[i]].received)
+        fail($sformatf("hit %0d of link %0d in the reset schedules was not received", i, hits[keys_fast[i]].link));
+      else if (hits[keys_fast[i]].bucket != hits[keys_slow[i]].bucket ||
+               hits[keys_fast[i]].phase != hits[keys_slow[i]].phase)
+        fail($sformatf("hit %0d of link %0d at bucket %04h phase %0d after the reset from 2%% slow, %04h phase %0d from 2%% fast",
+                       i, hits[keys_fast[i]].link, hits[keys_slow[i]].bucket, hits[keys_slow[i]].phase,
+                       hits[keys_fast[i]].bucket, hits[keys_fast[i]].phase));
+      if (!hits[keys_fast[i]].checked || !hits[keys_slow[i]].checked)
+        fail($sformatf("hit %0d of link %0d in the reset schedules was not placed by the position model", i,
+                       hits[keys_fast[i]].link));
+    end
+    check_no_missing("after the soft resets");
   endtask
 
   // run: every register, reset_seen, an access right after reset

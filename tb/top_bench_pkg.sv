@@ -94,6 +94,7 @@ package top_bench_pkg;
     bit received;
     bit flagged;
     int bucket;
+    int phase;
     int tag;
     bit checked;
     real deviation;
@@ -327,6 +328,7 @@ package top_bench_pkg;
     hits[key].received = 1;
     hits[key].t_out = now;
     hits[key].bucket = bucket;
+    hits[key].phase = word[26:17];
 
     // window and bucket order
     step = (bucket - window_bucket) & 16'hFFFF;

@@ -8,13 +8,17 @@ module top_rf_source (
   real start_ns = 7.31;
   real drift_ns_per_period;
   real step_ns;
+  real resume_ns;
   bit stopped;
 
   initial begin
     rf_ref = 1'b0;
     #(start_ns);
     forever begin
-      if (stopped) begin
+      if (stopped && resume_ns > $realtime && resume_ns <= $realtime + rf_period_ns) begin
+        #(resume_ns - $realtime);
+        stopped = 0;
+      end else if (stopped) begin
         #(rf_period_ns);
       end else begin
         rf_ref = 1'b1;
