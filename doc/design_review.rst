@@ -36,7 +36,8 @@ for none, and the test or run that covers it. Bench runs are named by level
        each cycle of offset.
      - blocker
      - ``time_sync`` zeroes the time counter. No soft reset touches it.
-     - ``ewa_top`` reset_sys, time_sync
+     - ``ewa_top`` reset_sys, time_sync, loop (every ``SOFT_RESET`` bit at
+       once, hits placed afterwards without a new ``time_sync``)
    * - R3
      - With pins on the north and south edges, P1's mapping and merge nets
        (about 135) and P0's link nets (70) share the P0 and P1 channel of

@@ -10,9 +10,11 @@ rebuild of commit ``c74a7a6`` (release 1.0), which changed the clock trees,
 the ECO stages, the Activ filler and the scan chains, and both levels passed
 it as well. Run 13 is a clean rebuild of commit ``6417e02`` (release 1.1),
 which adds event clock gates for idle power, and both levels passed it.
-``signoff run --release`` on it passed the partition and failed the top on
-its mutants check alone (open items below). Every figure below names the run that gave it,
-and the records are in ``runs/``.
+Run 14 is a clean rebuild of commit ``92bb2b7`` (release 1.2), which adds
+tests through the ports and leaves the design as it was. It repeats every
+figure of run 13 below, and ``signoff run --release`` on it passes at both
+levels. The hand-off views are written from run 14's build. Every figure
+below names the run that gave it, and the records are in ``runs/``.
 
 Hand-off views
 --------------
@@ -702,12 +704,11 @@ Measured after layout
 Open items
 ----------
 
-Idle standard-cell power, open in release 1.0, meets its target in release
-1.1. One release bar is open: at a release the sign-off command counts only
-the design's own bench, which catches 13 of the top's 20 control mutants
-(65% against 70%), because the event gates and the idle frame check add
-control logic that no test through the ports can see; the gate bench catches
-three more (80% in whole runs). The figures with the least margin:
+Idle standard-cell power, open in release 1.0, meets its target since
+release 1.1. Release 1.2 closes the last release bar: by the design's own
+bench, which alone counts at a release, the top catches 15 of its 20 control
+mutants (75%) and 27 of 30 over all modules (90%) in run 14. The figures
+with the least margin:
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +736,8 @@ three more (80% in whole runs). The figures with the least margin:
      - 37.34% against 35% minimum
      - met, from a filler that fills in passes from 5 um squares down
    * - surviving mutants
-     - 7 in the draws of run 13 (top 11, 27, 100, 102, 103, 105; partition 6);
-       at a release also 101, 108 and 112, which only the gate bench catches
-     - each listed with its reason in the README; 105 and the release's
-       control figure in ``signoff/pending``
+     - 7 in the draws of run 14 (top 11, 27, 100, 102, 103, 105; partition
+       6); at a release also those in clock gate enables that only the gate
+       benches catch (top 26 and 106; partition 4, 18, 21 and 94)
+     - each listed with its reason in the README; 105 in
+       ``signoff/pending``

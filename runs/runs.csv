@@ -40,3 +40,7 @@ ewa_part_13,ewa_part,2026-12-23,6417e02,whole sign-off,0.523,0.000,0.076,,0,3155
 ewa_top_13,ewa_top,2026-12-23,6417e02,whole sign-off,0.283,0.000,0.101,,0,905883,record ewa_top_13_release: clean rebuild on 4 threads; SIGNOFF PASS; checks all PASS; idle power 14.8% (11.857 against 80.348 mW); sys_clk skew 0.485 ns; lnk_clk skew 0.425 ns; Activ 37.34%
 ewa_part_13r,ewa_part,2026-12-23,6417e02,signoff run --release on run 13's build,0.523,0.000,0.076,,0,315501,record ewa_top_13_release: SIGNOFF PASS (30 checks)
 ewa_top_13r,ewa_top,2026-12-23,6417e02,signoff run --release on run 13's build,0.283,0.000,0.101,,0,905883,record ewa_top_13_release: SIGNOFF FAIL on mutants alone (control 65% by the locked bench against 70%); 30 checks passed
+ewa_part_14,ewa_part,2026-12-23,92bb2b7,whole sign-off,0.523,0.000,0.076,,0,315501,record ewa_top_14_release: clean rebuild on 4 threads; layout equal to run 13's; SIGNOFF PASS; die area goal passed (1329164 um2)
+ewa_top_14,ewa_top,2026-12-23,92bb2b7,whole sign-off,0.283,0.000,0.101,,0,905883,record ewa_top_14_release: clean rebuild on 4 threads; layout equal to run 13's; SIGNOFF PASS; checks all PASS; idle power 14.8% (11.857 against 80.348 mW); design's own bench: mutants 90% all and 75% control
+ewa_part_14r,ewa_part,2026-12-23,92bb2b7,signoff run --release on run 14's build,0.523,0.000,0.076,,0,315501,record ewa_top_14_release: SIGNOFF PASS (30 checks)
+ewa_top_14r,ewa_top,2026-12-23,92bb2b7,signoff run --release on run 14's build,0.283,0.000,0.101,,0,905883,record ewa_top_14_release: SIGNOFF PASS (31 checks); design's own bench: mutants 90% all and 75% control; lines 97.702%; branches 95.766%
