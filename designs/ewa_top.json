@@ -33,6 +33,7 @@
     "rtl/framer.sv",
     "rtl/out_phy.sv",
     "rtl/spi_slave.sv",
+    "rtl/metal_revision.sv",
     "rtl/regfile.sv",
     "rtl/reset_ctrl.sv",
     "rtl/ewa_top.sv"

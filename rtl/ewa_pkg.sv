@@ -56,6 +56,7 @@ package ewa_pkg;
   localparam int DROP_COUNT_BITS = 12;
   localparam int GRANT_TO_WRITE = 7;
 
-  localparam logic [15:0] CHIP_ID = 16'hE3A1;
+  // ID[3:0] is the metal revision (metal_revision)
+  localparam logic [11:0] CHIP_ID = 12'hE3A;
 
 endpackage

@@ -39,6 +39,10 @@ module regfile #(
 
   import ewa_pkg::*;
 
+  logic [3:0] revision;
+
+  metal_revision u_revision (.revision(revision));
+
   logic                  counter_freeze;
   logic                  counter_clear;
   logic                  count_enable;
@@ -246,7 +250,7 @@ module regfile #(
   always_comb begin
     read_data = 16'd0;
     case (request_address)
-      7'h00: read_data = CHIP_ID;
+      7'h00: read_data = {CHIP_ID, revision};
       7'h01: read_data = {14'd0, counter_freeze, cfg_gate_enable};
       7'h02: read_data = 16'(cfg_link_enable);
       7'h03: read_data = 16'(cfg_soft_reset);
