@@ -36,6 +36,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical {u_*clk_mux* u_rf_ref_mux* u_spi_sck_mux* u_out_clk_fwd_inv*}]
 
+# both tie cells of each metal revision bit stay, and no constant is folded into the read mux
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+
 synthesize -stages $results/stages
 
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt
