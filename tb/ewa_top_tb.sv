@@ -645,6 +645,7 @@ module ewa_top_tb;
     expect_crc_errors(counts, "bad frames after the clear");
 
     idle_errors();
+    illegal_headers();
     finish_run("crc_backlog");
   endtask
 
@@ -793,6 +794,162 @@ module ewa_top_tb;
                        hits[key].seq));
       if (hits[key].tag == HELD && hits[key].received)
         fail($sformatf("hit link %0d seq %0d was forwarded from a frame taken while hunting or disabled",
+                       hits[key].link, hits[key].seq));
+    end
+  endtask
+
+  // illegal headers on locked links
+  localparam int ILLEGAL = 7;
+  localparam int LOCKING = 8;
+  localparam int FORWARDED = 9;
+
+  // N hits after the header and a CRC word that is right for the words sent
+  task automatic illegal_frame(input int link, input logic [31:0] header);
+    int keys[$];
+    logic [31:0] crc;
+    real start;
+    start = next_frame_start(link);
+    hit_tag = ILLEGAL;
+    lossable_now = 1;
+    for (int k = 0; k < header[23:20]; k++)
+      keys.push_back(make_hit(link, time_of_nco($floor(nco_at(arrival(link, k))) - 12.0 + 0.3 + 0.04 * k)));
+    lossable_now = 0;
+    hit_tag = 0;
+    crc = crc_word(32'hFFFF_FFFF, header);
+    link_words[link].push_back(header);
+    foreach (keys[k]) begin
+      crc = crc_word(crc, hits[keys[k]].word);
+      link_words[link].push_back(hits[keys[k]].word);
+      hits[keys[k]].t_arrive = start + (k + 2) * WORD_NS;
+    end
+    link_words[link].push_back(crc);
+  endtask
+
+  task automatic expect_illegal_steps(input int links[$], input int ahead, input string name);
+    foreach (links[i])
+      expect_link_steps('{links[i]}, 1, i == ahead ? 3 : 2, name);
+  endtask
+
+  task automatic illegal_headers();
+    int links[$];
+    int neighbours[$];
+    logic [31:0] with_hits[2];
+    logic [31:0] alone[2];
+    logic [15:0] data;
+    real header_end;
+    links = '{3, 4};
+    neighbours = '{2, 5};
+    with_hits = '{32'hBD30_0000, 32'hBCF0_0000};
+    alone = '{32'hBCF0_0000, 32'h3C00_0000};
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+    note_link_counters(links);
+    note_link_counters(neighbours);
+
+    // illegal headers with their hits
+    header_end = 0.0;
+    foreach (links[i]) begin
+      if (i == 0)
+        hit_frame(links[i], 0, FORWARDED, 1);
+      if (next_frame_start(links[i]) + WORD_NS > header_end)
+        header_end = next_frame_start(links[i]) + WORD_NS;
+      illegal_frame(links[i], with_hits[i]);
+      // bad idle frames hold the receiver hunting past the status read
+      for (int frame = 0; frame < 40; frame++)
+        idle_frame(links[i], frame % 4);
+      hit_frame(links[i], 0, LOCKING, 0);
+      hit_frame(links[i], 0, FORWARDED, 1);
+      hit_frame(links[i], 0, FORWARDED, 1);
+    end
+    foreach (neighbours[i])
+      repeat (3)
+        hit_frame(neighbours[i], 0, FORWARDED, 1);
+    #(header_end - $realtime + 400.0);
+    reg_read(LOOP_STATUS, data);
+    if (data[15:8] != 8'hE7)
+      fail($sformatf("LOOP_STATUS reads %04h after illegal headers on links 3 and 4, expected E7 in bits 15:8",
+                     data));
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("illegal headers with hits");
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+    expect_illegal_steps(links, 0, "illegal headers with hits");
+    expect_link_steps(neighbours, 0, 3, "links beside illegal headers with hits");
+
+    // bare illegal headers with the next frame straight after them
+    foreach (links[i]) begin
+      if (i == 1)
+        hit_frame(links[i], 0, FORWARDED, 1);
+      if (alone[i][23:20] == 4'hF) begin
+        // the link model sends N + 2 words as one frame, so whole frames fill the 16 words after N = 15
+        link_words[links[i]].push_back(alone[i]);
+        hit_frame(links[i], 0, LOCKING, 0);
+        hit_frame(links[i], 0, FORWARDED, 1);
+        for (int frame = 0; frame < 3; frame++)
+          idle_frame(links[i], -1);
+      end else begin
+        illegal_frame(links[i], alone[i]);
+        hit_frame(links[i], 0, LOCKING, 0);
+        hit_frame(links[i], 0, FORWARDED, 1);
+      end
+      hit_frame(links[i], 0, FORWARDED, 1);
+    end
+    foreach (neighbours[i])
+      repeat (3)
+        hit_frame(neighbours[i], 0, FORWARDED, 1);
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("bare illegal headers");
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+    expect_illegal_steps(links, 1, "bare illegal headers");
+    expect_link_steps(neighbours, 0, 3, "links beside bare illegal headers");
+
+    // disabled links still count an illegal header and hunt
+    reg_write(LINK_ENABLE, 16'h00E7);
+    #(1000);
+    header_end = 0.0;
+    foreach (links[i]) begin
+      if (next_frame_start(links[i]) + WORD_NS > header_end)
+        header_end = next_frame_start(links[i]) + WORD_NS;
+      illegal_frame(links[i], with_hits[1 - i]);
+      for (int frame = 0; frame < 40; frame++)
+        idle_frame(links[i], frame % 4);
+      hit_frame(links[i], 0, LOCKING, 0);
+    end
+    foreach (neighbours[i])
+      repeat (3)
+        hit_frame(neighbours[i], 0, FORWARDED, 1);
+    #(header_end - $realtime + 400.0);
+    reg_read(LOOP_STATUS, data);
+    if (data[15:8] != 8'hE7)
+      fail($sformatf("LOOP_STATUS reads %04h after illegal headers on disabled links 3 and 4, expected E7 in bits 15:8",
+                     data));
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("illegal headers on disabled links");
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+    expect_link_steps(links, 1, 0, "illegal headers on disabled links");
+    expect_link_steps(neighbours, 0, 3, "links beside disabled links with illegal headers");
+    reg_write(LINK_ENABLE, 16'h00FF);
+    #(1000);
+    foreach (links[i])
+      hit_frame(links[i], 0, FORWARDED, 1);
+    wait_sent(links);
+    drain(6000);
+    check_no_missing("data frames after illegal headers on disabled links");
+    expect_link_steps(links, 0, 1, "data frames after illegal headers on disabled links");
+
+    foreach (hits[key]) begin
+      if (hits[key].tag == FORWARDED && hits[key].received && !hits[key].checked)
+        fail($sformatf("hit link %0d seq %0d was received without a position check", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == FORWARDED && hits[key].flagged)
+        fail($sformatf("hit link %0d seq %0d of a good frame near illegal headers is in a window with a CRC flag",
+                       hits[key].link, hits[key].seq));
+      if (hits[key].tag == ILLEGAL && hits[key].received)
+        fail($sformatf("hit link %0d seq %0d was forwarded from behind an illegal header", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == LOCKING && hits[key].received)
+        fail($sformatf("hit link %0d seq %0d was forwarded from the frame that locked the receiver again",
                        hits[key].link, hits[key].seq));
     end
   endtask
