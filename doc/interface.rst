@@ -588,7 +588,7 @@ Registers are 16 bits. Unused bits read 0.
      - ID
      - R
      - 0xE3A1
-     - chip identifier
+     - [15:4] chip identifier 0xE3A, [3:0] metal revision
    * - 0x01
      - CONTROL
      - RW
@@ -720,6 +720,11 @@ MERGE_BUSY when a closed window that holds hits is waiting or being merged. It
 waits from the first cycle in which its first hit could be written after its
 bucket became closed-through, until its last hit is written. The merge rate is
 MERGE_HITS / (MERGE_BUSY x 8.5 ns), 117.6 hits/us when the merge has no bubble.
+
+``ID[3:0]`` is the metal revision, 1 at release 1.3. Each bit is driven by a
+tie cell, and a tie cell of the other value stands beside it, so that a fix
+made in the metal layers alone can raise the revision without new base
+layers. Software tells such a revision apart by this field alone.
 
 A 32-bit counter is read in two transfers, and it is not held between them.
 Setting ``CONTROL[1]`` first gives a consistent pair. Writing ``CONTROL[2]``
