@@ -50,16 +50,22 @@ if args.utilisation is not None:
     taken += [layout.clip(b["box"], core) for b in design["blockages"] if not b["soft"] and not b["partial"]]
     free = core_area - layout.union_area(taken)
 
+    # spare modules are not part of the sizing, so they are counted apart
     cells = [c for n, c in design["components"].items()
-             if n not in macros and not c["master"].startswith(NOT_LOGIC)]
+             if n not in macros and not c["master"].startswith(NOT_LOGIC) and not n.startswith("spare_")]
+    spares = [c for n, c in design["components"].items() if n.startswith("spare_")]
     cell_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in cells)
+    spare_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in spares)
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in macros.values())
 
     utilisation = (cell_area + macro_area) / core_area
     print(f"core {core_area:.0f} um2, macros and keep-outs {core_area - free:.0f} um2, free {free:.0f} um2")
     print(f"{len(cells)} cells of {cell_area:.0f} um2, {len(macros)} macros of {macro_area:.0f} um2")
     print(f"cells over the area left to them: {100 * cell_area / free:.1f}%")
+    print(f"{len(spares)} spare cells of {spare_area:.0f} um2, "
+          f"{100 * (cell_area + spare_area + macro_area) / core_area:.1f}% with them")
     print(f"FIGURE part_utilisation {100 * utilisation:.1f}")
+    print(f"FIGURE part_utilisation_spares {100 * (cell_area + spare_area + macro_area) / core_area:.1f}")
     if abs(utilisation - args.utilisation) > args.tolerance:
         print(f"utilisation {100 * utilisation:.1f}% is outside {100 * args.utilisation:.0f}% "
               f"+/- {100 * args.tolerance:.0f} points")

@@ -49,6 +49,8 @@ parser.add_argument("--aspect", type=float, required=True)
 parser.add_argument("--halo", type=float, required=True)
 parser.add_argument("--channel", type=float, required=True)
 parser.add_argument("--margin", type=float, required=True)
+parser.add_argument("--spare-pitch", type=float, required=True)
+parser.add_argument("--spare-reach", type=float, required=True)
 parser.add_argument("--site", default="CoreSite")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -169,6 +171,22 @@ for region in pin_regions:
                  f'-region {region["edge"]}:{region["begin"]}-{region["end"]}')
 (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
+# Spare modules: one a tile of at most the spare pitch, at the tile centre or the legal spot
+# nearest it. The channel between the link buffers takes one only where nothing outside it
+# reaches its logic.
+tile_columns = math.ceil(core_width / args.spare_pitch - 1e-9)
+tile_rows = math.ceil(core_height / args.spare_pitch - 1e-9)
+tile_x, tile_y = core_width / tile_columns, core_height / tile_rows
+lower_top = lower_y + buffer_master["height"]
+channel_box = (margin_x, margin_y + lower_top + halo,
+               margin_x + column_x + buffer_master["width"] + halo, margin_y + upper_y - halo)
+lines = [f"tile {tile_x:.3f} {tile_y:.3f}", f"reach {args.spare_reach:.3f}",
+         "channel " + " ".join(f"{value:.3f}" for value in channel_box)]
+for row in range(tile_rows):
+    for column in range(tile_columns):
+        lines.append(f"point {row} {column} {margin_x + (column + 0.5) * tile_x:.3f} {margin_y + (row + 0.5) * tile_y:.3f}")
+(out / "spares.txt").write_text("\n".join(lines) + "\n")
+
 summary = {
     "utilisation": args.utilisation,
     "cell_area": round(cell_area, 1),
@@ -178,6 +196,8 @@ summary = {
     "halo": halo,
     "macros": placements,
     "pins": pin_regions,
+    "spares": {"tile": [round(tile_x, 3), round(tile_y, 3)], "reach": args.spare_reach,
+               "channel": [round(value, 3) for value in channel_box]},
 }
 (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
 print(f"floorplan: scan flops add {scan_growth:.0f} um2, tie cells {tie_growth:.0f} um2")

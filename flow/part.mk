@@ -55,8 +55,8 @@ part-synth: $(PART_STAMPS)/synth.done
 # floorplan, scan flops, power grid
 $(PART_STAMPS)/floorplan.sha256: $(PART_STAMPS)/synth.done FORCE
 	$(call part-stamp,floorplan,$(PART_RESULTS)/1_2_yosys.v $(PART_FUNC_SDC) $(ROOT)/flow/floorplan.py \
-	  $(ROOT)/flow/scan.tcl $(ROOT)/flow/ewa_part/pdn.tcl $(ROOT)/flow/ewa_part/tracks.tcl $(ROOT)/flow/checks.tcl \
-	  $(ROOT)/flow/views.tcl $(PART_FLOW_FILES))
+	  $(ROOT)/flow/scan.tcl $(ROOT)/flow/ewa_part/pdn.tcl $(ROOT)/flow/ewa_part/tracks.tcl $(ROOT)/flow/spares.tcl \
+	  $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(PART_FLOW_FILES))
 
 $(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.sha256
 	rm -f $@
@@ -65,7 +65,8 @@ $(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.sha256
 	  $(foreach lef,$(PART_MACRO_LEFS),--lef $(lef)) \
 	  --utilisation $(call part_setting,FLOORPLAN_UTILISATION) --aspect $(call part_setting,FLOORPLAN_ASPECT) \
 	  --halo $(call part_setting,FLOORPLAN_HALO) --channel $(call part_setting,FLOORPLAN_CHANNEL) \
-	  --margin $(call part_setting,FLOORPLAN_MARGIN) --out $(PART_BUILD)/floorplan
+	  --margin $(call part_setting,FLOORPLAN_MARGIN) --spare-pitch $(call part_setting,SPARE_PITCH) \
+	  --spare-reach $(call part_setting,SPARE_REACH) --out $(PART_BUILD)/floorplan
 	rm -f $(PART_RESULTS)/2_*
 	@$(PART_ORFS) do-floorplan > $(PART_BUILD)/2_floorplan.log 2>&1 || { tail -30 $(PART_BUILD)/2_floorplan.log; exit 1; }
 	$(call tool-write-views,$(PART_RESULTS)/2_floorplan.odb,$(PART_RESULTS)/2_floorplan.def,)

@@ -44,6 +44,13 @@ export REMOVE_ABC_BUFFERS = 0
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan.tcl
 export SCAN_CHAINS = 2
 
+# Spare modules, one a tile of at most 130 um on a side. A square grid of pitch p leaves no
+# point more than p/sqrt(2) from a module, 92 um here against a reach of 100 um.
+export SPARE_PITCH = 130
+export SPARE_REACH = 100
+export SPARE_PLAN = $(PART_BUILD)/floorplan/spares.txt
+export POST_PDN_TCL = $(ROOT)/flow/spares.tcl
+
 # power grid
 export PDN_TCL = $(PART_FLOW)/pdn.tcl
 
