@@ -65,13 +65,15 @@ top-synth: $(TOP_STAMPS)/synth.done
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_STAMPS)/synth.done FORCE
 	$(call top-stamp,floorplan,$(TOP_RESULTS)/1_2_yosys.v $(TOP_FUNC_SDC) $(ROOT)/flow/ewa_top/pads.tsv \
 	  $(ROOT)/flow/ewa_top/pad_ring.tcl $(ROOT)/flow/ewa_top/floorplan.tcl $(ROOT)/flow/ewa_top/pdn.tcl \
-	  $(ROOT)/flow/ewa_top/scan.tcl \
+	  $(ROOT)/flow/ewa_top/scan.tcl $(ROOT)/flow/ewa_top/revision.tcl $(ROOT)/flow/spares.tcl \
 	  $(ROOT)/flow/ewa_part/tracks.tcl $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(TOP_PART_FILES) $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha256
 	rm -f $@ $(TOP_RESULTS)/2_*
 	$(TOP_ORFS) do-floorplan > $(TOP_BUILD)/2_floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/2_floorplan.log; exit 1; }
 	grep -h "^floorplan:" $(TOP_BUILD)/logs/ihp-sg13g2/ewa_top/base/2_2_floorplan_macro.log
+	grep -h "^revision:" $(TOP_BUILD)/logs/ihp-sg13g2/ewa_top/base/2_1_floorplan.log
+	grep -h "^spares:" $(TOP_BUILD)/logs/ihp-sg13g2/ewa_top/base/2_4_floorplan_pdn.log
 	$(call tool-write-views,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.def,)
 	$(call tool-check,$(TOP_RESULTS)/2_floorplan.odb,floorplan,$(TOP_FUNC_SDC),$(TOP_BUILD)/2_floorplan.check.log,$(TOP_HALO),$(TOP_SLOW_LIBS))
 	touch $@
@@ -144,7 +146,7 @@ endef
 # repair of the placed design and its legalisation
 $(TOP_STAMPS)/repair.sha256: $(TOP_STAMPS)/place.done FORCE
 	$(call top-stamp,repair,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FUNC_SDC) $(ROOT)/flow/ewa_top/repair.tcl \
-	  $(ROOT)/tools/top_repair.tcl \
+	  $(ROOT)/tools/top_repair.tcl $(ROOT)/flow/ewa_top/revision.tcl \
 	  $(ROOT)/flow/ewa_top/report.tcl $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/repair.sha256

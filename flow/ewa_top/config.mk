@@ -47,6 +47,17 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 
+# metal revision tie pairs, held from the floorplan on and placed beside their load
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/revision.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/revision.tcl
+
+# Spare modules, one a tile of at most 130 um on a side, as in the partition: every cell of the
+# top's own area lies within 100 um of one.
+export SPARE_PITCH = 130
+export SPARE_REACH = 100
+export SPARE_PLAN = $(TOP_BUILD)/floorplan/spares.txt
+export POST_PDN_TCL = $(ROOT)/flow/spares.tcl
+
 # power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 

@@ -82,6 +82,15 @@ foreach bank $banks x [list $bank_left [expr {$bank_left + $bank_width + $bank_g
 # keep-out: the channels carry only wires
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Row pieces under 30 um, such as the 11 um between P3's keep-out and the east core edge, are
+# removed. No spare module fits there, so a cell placed there could lie beyond a module's reach.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < 30 * $units} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Edge strips are fences: each link receiver with its clock mux stays beside its pads, and the
 # output registers beside theirs. Receivers and strips are found by instance name.
 proc fence {name box patterns} {
@@ -151,3 +160,23 @@ fence east_output [list $output_left $core_bottom $core_right $core_top] \
 # time_sync is timed at its pin, so its capture register stands right inside its pad
 lassign [box_of [$block findInst u_pad_time_sync]] pad_left - pad_right
 fence time_sync [list $pad_left [expr {$core_top - 30.0}] $pad_right $core_top] {u_time_counter.sync_seen*}
+
+# Spare modules: one a tile of at most the spare pitch over the whole core, placed by the grid's
+# hook at the tile centre or the legal spot nearest it. Tiles over the partitions, the banks and
+# the channels hold no row and get none.
+set tile_columns [expr {int(ceil(($core_right - $core_left) / $::env(SPARE_PITCH) - 1e-9))}]
+set tile_rows [expr {int(ceil(($core_top - $core_bottom) / $::env(SPARE_PITCH) - 1e-9))}]
+set tile_x [expr {($core_right - $core_left) / $tile_columns}]
+set tile_y [expr {($core_top - $core_bottom) / $tile_rows}]
+file mkdir [file dirname $::env(SPARE_PLAN)]
+set plan [open $::env(SPARE_PLAN) w]
+puts $plan [format "tile %.3f %.3f" $tile_x $tile_y]
+puts $plan "reach $::env(SPARE_REACH)"
+for {set row 0} {$row < $tile_rows} {incr row} {
+    for {set column 0} {$column < $tile_columns} {incr column} {
+        puts $plan [format "point %d %d %.3f %.3f" $row $column [expr {$core_left + ($column + 0.5) * $tile_x}] \
+            [expr {$core_bottom + ($row + 0.5) * $tile_y}]]
+    }
+}
+close $plan
+puts [format "floorplan: spare grid of %d x %d tiles, %.2f x %.2f um" $tile_columns $tile_rows $tile_x $tile_y]
