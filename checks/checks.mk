@@ -40,14 +40,14 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 .PHONY: checks checks-begin checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
-	check-flat-timing-fails check-idle-power check-idle-power-fails power-listing
+	check-flat-timing-fails check-idle-power check-idle-power-fails power-listing check-spares check-spares-fails
 
 # The hand-off reads the record of a passing run, which names the sign-off reports that the checks
 # read, so views are written only from runs whose checks all passed.
 CHECKS_PASSED := $(CHECKS_BUILD)/passed.sha256
 
 checks: checks-begin check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock \
-	check-link-clock check-flat-timing check-flat-timing-fails check-idle-power
+	check-link-clock check-flat-timing check-flat-timing-fails check-idle-power check-spares
 	sha256sum $(CHECK_PART_ROUTED)/report.json $(CHECK_TOP_ROUTED)/report.json > $(CHECKS_PASSED)
 	@echo "checks: every project check passed on these sign-off runs"
 
@@ -56,7 +56,8 @@ checks-begin:
 	rm -f $(CHECKS_PASSED)
 
 # every check once on an input that it must refuse
-checks-fail: check-scan-fails check-reset-x-fails check-utilisation-fails check-channels-fails check-idle-power-fails
+checks-fail: check-scan-fails check-reset-x-fails check-utilisation-fails check-channels-fails check-idle-power-fails \
+	check-spares-fails
 
 # scan shift through every chain
 CHECK_SCAN_ARGS = --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -119,6 +120,26 @@ check-channels:
 check-channels-fails:
 	! python3 checks/floorplan_area.py --def tests/cases/channels_wide.def $(addprefix --lef ,$(CHECK_CELL_LEFS) tests/cases/ewa_part_outline.lef) \
 	  --partition ewa_part --channel 30
+
+# spare modules on both final layouts: each whole and tied, and within reach of every logic cell;
+# at the top also the metal revision's tie pairs
+CHECK_TOP_LEFS = $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/sg13g2_io.lef $(CHECK_PLATFORM)/lef/bondpad_70x70.lef \
+	$(CHECK_SRAM_LEFS) $(CHECK_PART_LEF)
+
+check-spares:
+	python3 checks/spares.py --def $(CHECK_PART_PLACED)/6_final.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
+	  --level part --reach 100
+	python3 checks/spares.py --def $(CHECK_TOP_PLACED)/6_final.def $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
+	  --level top --reach 100 --revision u_regfile.u_revision
+
+# the placed partition with the modules of one region taken out, which leaves its cells out of reach
+check-spares-fails:
+	mkdir -p $(CHECKS_BUILD)/spares_fails
+	sed -f tests/cases/spares_region_removed.sed $(CHECK_PART_PLACED)/3_3_place_gp.def > $(CHECKS_BUILD)/spares_fails/removed.def
+	! python3 checks/spares.py --def $(CHECKS_BUILD)/spares_fails/removed.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
+	  --level part --reach 100 > $(CHECKS_BUILD)/spares_fails/removed.log
+	cat $(CHECKS_BUILD)/spares_fails/removed.log
+	grep -q 'from the nearest module, over 100 um$$' $(CHECKS_BUILD)/spares_fails/removed.log
 
 # sys_clk insertion and skew, flat at the slow corner
 check-sys-clock:

@@ -68,10 +68,17 @@ def read_lef_masters(paths):
             body = match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+(?: \w+)?)", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                use = re.search(r"USE (\w+)", pin.group(2))
+                pins[pin.group(1)] = {"direction": direction.group(1) if direction else "INOUT",
+                                      "use": use.group(1) if use else "SIGNAL"}
             masters[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "CORE",
+                "pins": pins,
             }
     for path in paths:
         text = Path(path).read_text()
