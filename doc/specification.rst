@@ -929,6 +929,109 @@ of the two levels add, so the budget is split as 1.0% (12 mV) inside a
 partition, from its TopMetal1 pins, and 2.0% (24 mV) at the top, from the
 pads to the partition pins.
 
+Spare modules
+~~~~~~~~~~~~~
+
+Both levels carry spare modules for metal-only changes. A module contains
+the cells below on two abutting rows, about 22.6 x 7.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Cell
+     - Number
+   * - ``sg13g2_nand2_1``
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 2
+   * - ``sg13g2_inv_1``
+     - 1
+   * - ``sg13g2_inv_4``
+     - 1
+   * - ``sg13g2_a21oi_1``
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - ``sg13g2_buf_4``
+     - 1
+   * - ``sg13g2_dfrbp_1``
+     - 1
+   * - ``sg13g2_tielo``
+     - 1
+   * - ``sg13g2_tiehi``
+     - 1
+
+Every input of a module, the flop's ``D``, ``CLK`` and ``RESET_B`` included,
+is tied to the module's own tie-low net (``spare_<row>_<column>_low``). The
+tie-high output is left open for a change to use, as are all other outputs.
+The flop is a plain flop with asynchronous reset and lies on no scan chain.
+Cells are named after their tile (``spare_<row>_<column>_nand2_0``), with a
+third number for a tile's second module. The modules are created after the
+power grid and placed fixed before global placement, and their cells and
+tie nets are dont_touch, so that no repair, clock tree, legalisation or fill
+moves, resizes, removes or uses them.
+
+Every logic cell must lie within 100 um of a module, measured from the cell's
+centre to the nearest cell of the module. A square grid of pitch p leaves no
+point more than p/sqrt(2) from a grid point, so the pitch may not exceed
+141 um. The core is divided into equal tiles of at most 130 um, which leaves
+92 um at the worst point and keeps a margin for modules that cannot stand at
+their tile centre. Each tile that holds rows gets one module, at its centre or
+at the legal spot nearest it within the tile, 2 um clear of keep-outs and of
+other modules. Samples every 10 um along every row then confirm a reach of
+90 um, and a module is added wherever one is missed.
+
+No module stands over an SRAM keep-out, a partition, a bucket bank, a channel
+between partitions or the pad ring, since no rows lie there. The logic
+channel between a partition's link buffers takes a module only where no
+module outside it reaches, on its centre line away from the SRAM pins, which
+puts four modules in its west part. At the top, row pieces under 30 um are
+removed, such as the 11 um between P3's keep-out and the east core edge,
+because no module fits there to reach a cell placed on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 14 16 16
+
+   * - Level
+     - Tiles
+     - Modules
+     - Cells
+     - Share of the core
+     - Farthest logic cell
+   * - partition
+     - 8 x 10, 126.0 x 127.0 um
+     - 61
+     - 793
+     - 0.80%
+     - 94.0 um
+   * - top
+     - 26 x 26, 126.9 x 126.8 um
+     - 334
+     - 4,342
+     - 0.52%
+     - 78.6 um
+
+The partition outline is derived from the synthesized cells alone, so the
+spares leave the outline, the pins and the SRAM positions as they were. The
+starting utilisation is measured without them (53.3%), and is 54.1% with
+them.
+
+Metal revision cells
+~~~~~~~~~~~~~~~~~~~~
+
+Each bit of ``ID[3:0]`` has a tie-high and a tie-low cell of its own, and one
+of them drives the bit. Both cells and their nets are set dont_touch before
+the floorplan, which otherwise removes the open cell as dead logic and
+replaces the driving one by a new tie cell at its load. Before detailed
+placement each pair is placed fixed, side by side on one row, at the legal
+spot nearest the bit's load in the register read mux. A metal-only change
+then moves a bit by a net of a few microns from one cell of the pair to the
+other.
+
 Clock structure
 ---------------
 
