@@ -1032,6 +1032,12 @@ spot nearest the bit's load in the register read mux. A metal-only change
 then moves a bit by a net of a few microns from one cell of the pair to the
 other.
 
+The field reads 1 at release 1.3's base layers, so ``ID`` reads 0xE3A1. Each
+fix made in the metal layers alone raises it by one, and a new set of base
+layers starts again at 1 with the next release's value of ``ID[15:4]``
+unchanged unless the design changes. The field has four bits, so fifteen
+metal revisions can follow one set of base layers.
+
 Clock structure
 ---------------
 
