@@ -40,7 +40,7 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 .PHONY: checks checks-begin checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
-	check-flat-timing-fails check-idle-power check-idle-power-fails power-listing check-spares check-spares-fails
+	check-flat-timing-fails check-idle-power check-idle-power-fails power-listing check-spares check-spares-fails spare-lists
 
 # The hand-off reads the record of a passing run, which names the sign-off reports that the checks
 # read, so views are written only from runs whose checks all passed.
@@ -131,6 +131,16 @@ check-spares:
 	  --level part --reach 100
 	python3 checks/spares.py --def $(CHECK_TOP_PLACED)/6_final.def $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
 	  --level top --reach 100 --revision u_regfile.u_revision
+
+# The hand-off's lists of spare instances and their places, from the same final layouts. The
+# lists are committed, so that chip integration has them with the release's sources.
+SPARE_LIST_SOURCE ?= the final DEF of the build
+spare-lists:
+	python3 checks/spares.py --def $(CHECK_PART_PLACED)/6_final.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
+	  --level part --reach 100 --list doc/ewa_part_spares.csv --source "$(SPARE_LIST_SOURCE) (make spare-lists)" > /dev/null
+	python3 checks/spares.py --def $(CHECK_TOP_PLACED)/6_final.def $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
+	  --level top --reach 100 --revision u_regfile.u_revision --list doc/ewa_top_spares.csv \
+	  --source "$(SPARE_LIST_SOURCE) (make spare-lists)" > /dev/null
 
 # the placed partition with the modules of one region taken out, which leaves its cells out of reach
 check-spares-fails:

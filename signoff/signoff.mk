@@ -128,12 +128,17 @@ handoff-views:
 	cp $(PART_VIEWS)/ewa_part.lef $(PART_VIEWS)/ewa_part.gds $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/ewa_part_$(corner).lib) \
 	  $(HANDOFF)/ewa_part/
 	cp $(HANDOFF_RUNS)/ewa_part/layout/final.v $(HANDOFF)/ewa_part/ewa_part.v
+	python3 checks/spares.py --def $(CHECK_PART_PLACED)/6_final.def $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)) \
+	  --level part --list $(HANDOFF)/ewa_part/ewa_part_spares.csv --source "the hand-off's final DEF" > /dev/null
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUNS)/ewa_part/parasitics/$(handoff_spef_$(corner)).spef \
 	  $(HANDOFF)/ewa_part/ewa_part_$(corner).spef;)
 
 # top: sealed and filled GDS, netlist, parasitics, bond pad views and pad list
 	cp $(TOP_RESULTS)/ewa_top.gds $(HANDOFF)/ewa_top/
 	cp $(HANDOFF_RUNS)/ewa_top/layout/final.v $(HANDOFF)/ewa_top/ewa_top.v
+	python3 checks/spares.py --def $(CHECK_TOP_PLACED)/6_final.def $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
+	  --level top --revision u_regfile.u_revision --list $(HANDOFF)/ewa_top/ewa_top_spares.csv \
+	  --source "the hand-off's final DEF" > /dev/null
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_RUNS)/ewa_top/parasitics/$(handoff_spef_$(corner)).spef \
 	  $(HANDOFF)/ewa_top/ewa_top_$(corner).spef;)
 	cp $(ROOT)/flow/ewa_top/views/bondpad_70x70.lib $(ROOT)/flow/ewa_top/views/bondpad_70x70.v $(HANDOFF)/ewa_top/
