@@ -9,11 +9,13 @@ all: ci
 
 -include tools/tools.mk
 -include tools/top.mk
+-include tools/eco.mk
 -include tb/bench.mk
 -include tb/part_bench.mk
 -include model/model.mk
 -include flow/part.mk
 -include flow/top.mk
+-include flow/eco.mk
 -include signoff/signoff.mk
 -include tools/checks.mk
 -include checks/checks.mk
