@@ -1,10 +1,8 @@
-include = "signoff/ewa_part.limits.toml"
-design = "designs/ewa_part.json"
+include = ["signoff/ewa_part.limits.toml", "signoff/ewa_part_$variant.toml"]
 
-[files]
-synth = "build/flow_part/results/ihp-sg13g2/ewa_part/base/1_2_yosys.v"
-def = "build/flow_part/results/ihp-sg13g2/ewa_part/base/6_final.def"
-gds = "build/flow_part/results/ihp-sg13g2/ewa_part/base/6_final.gds"
+# design, files and name of each variant: release, extra, eco, drill
+[vars]
+variant = "release"
 
 [[mode]]
 name = "func"

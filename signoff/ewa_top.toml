@@ -1,10 +1,8 @@
-include = "signoff/ewa_top.limits.toml"
-design = "designs/ewa_top.json"
+include = ["signoff/ewa_top.limits.toml", "signoff/ewa_top_$variant.toml"]
 
-[files]
-synth = "build/flow_top/results/ihp-sg13g2/ewa_top/base/1_2_yosys.v"
-def = "build/flow_top/results/ihp-sg13g2/ewa_top/base/6_final.def"
-gds = "build/flow_top/results/ihp-sg13g2/ewa_top/base/ewa_top.gds"
+# design, files, the partition's views and the decks of each variant: release, extra, drill
+[vars]
+variant = "release"
 
 [[mode]]
 name = "func"
@@ -31,12 +29,6 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V
 name = "bondpad_70x70"
 lib = "flow/ewa_top/views/bondpad_70x70.lib"
 model = ["flow/ewa_top/views/bondpad_70x70.v"]
-
-[[macro]]
-name = "ewa_part"
-lef = "build/flow_part/views/ewa_part.lef"
-gds = "build/flow_part/views/ewa_part.gds"
-lib = { slow = "build/flow_part/views/ewa_part_slow.lib", typical = "build/flow_part/views/ewa_part_typ.lib", fast = "build/flow_part/views/ewa_part_fast.lib" }
 
 # clock domain crossings
 [[crossing]]
@@ -151,10 +143,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [power]
 sources.VDD = [["TopMetal2", 3690.71, 1219.99], ["TopMetal2", 3690.71, 2899.99], ["TopMetal2", 309.45, 1654.99], ["TopMetal2", 309.45, 2942.49]]
 sources.VSS = [["TopMetal2", 3677.21, 446.65], ["TopMetal2", 3677.21, 3566.66], ["TopMetal2", 322.95, 1526.65], ["TopMetal2", 322.95, 2806.66]]
-
-# the extra rules run on one core and take over an hour on a 4 mm die
-[decks]
-extra_rules = false
 
 # The design's own bench may not look inside it, so this one wraps it and watches the clock gates
 # that the specification keeps closed between spills through the workload's idle window.
