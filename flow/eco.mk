@@ -165,3 +165,52 @@ part-metal-eco-fails:
 	    && { echo "eco: $$patch was not refused"; exit 1; }; \
 	  grep "^eco: refused" $(ECO_FAILS_DIR)/$$patch.log || exit 1; \
 	  [ ! -f $(ECO_FAILS_DIR)/$$patch.odb ] || exit 1; done
+
+# Drill: an RTL patch synthesised from a copy of the RTL at DRILL_COMMIT, and a connection patch
+# for each level on the release's layouts. The top's copy takes the partition's patch too, so that
+# both levels describe one design. A level without a patch file keeps the RTL as it is.
+DRILL_DIR ?= $(ROOT)/eco/drill
+DRILL_COMMIT ?= HEAD
+DRILL_PART_RTL_PATCH ?= $(DRILL_DIR)/ewa_part.rtl.patch
+DRILL_TOP_RTL_PATCH ?= $(DRILL_DIR)/ewa_top.rtl.patch
+DRILL_PART_ECO ?= $(DRILL_DIR)/ewa_part.eco
+DRILL_TOP_ECO ?= $(DRILL_DIR)/ewa_top.eco
+DRILL_PART_BUILD := $(BUILD)/drill_part
+DRILL_TOP_BUILD := $(BUILD)/drill_top
+
+drill_rtl = $(1)/ewa_pkg.sv $(filter-out %/ewa_pkg.sv,$(sort $(wildcard $(1)/*.sv $(1)/lib/*.sv)))
+
+.PHONY: drill-part-rtl drill-top-rtl drill-part drill-top drill-signoff
+
+# the RTL at DRILL_COMMIT with the patches that exist: $(1) build folder, $(2) patches
+define drill-rtl
+	rm -rf $(1)/rtl && mkdir -p $(1)
+	git -C $(ROOT) archive $(DRILL_COMMIT) rtl | tar -x -C $(1)
+	@for patch in $(2); do \
+	  if [ -f $$patch ]; then patch -d $(1) -p1 --batch --forward < $$patch || exit 1; \
+	  else echo "drill: no $$patch, RTL kept"; fi; done
+endef
+
+drill-part-rtl:
+	$(call drill-rtl,$(DRILL_PART_BUILD),$(DRILL_PART_RTL_PATCH))
+
+drill-top-rtl:
+	$(call drill-rtl,$(DRILL_TOP_BUILD),$(DRILL_PART_RTL_PATCH) $(DRILL_TOP_RTL_PATCH))
+
+# partition: synthesis of the patched RTL for the equivalence check, then the connection patch
+drill-part: drill-part-rtl
+	$(MAKE) --no-print-directory part-synth PART_BUILD=$(DRILL_PART_BUILD) PART_RTL="$(call drill_rtl,$(DRILL_PART_BUILD)/rtl)" \
+	  THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory part-metal-eco ECO_PATCH=$(DRILL_PART_ECO)
+
+# top: synthesis against the drilled partition's views, then the connection patch and the GDS
+# merged with the drilled partition
+drill-top: drill-top-rtl
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(DRILL_TOP_BUILD) TOP_RTL="$(call drill_rtl,$(DRILL_TOP_BUILD)/rtl)" \
+	  TOP_PART_VIEWS=$(PART_ECO_VIEWS) TOP_THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory top-metal-eco ECO_PATCH=$(DRILL_TOP_ECO) ECO_PART_VIEWS=$(PART_ECO_VIEWS)
+
+# the partition's run first: the top's names it as the block's report
+drill-signoff:
+	signoff run signoff/ewa_part.toml -D variant=drill $(SIGNOFF_ARGS)
+	signoff run signoff/ewa_top.toml -D variant=drill $(SIGNOFF_ARGS)
