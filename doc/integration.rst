@@ -701,6 +701,75 @@ Measured after layout
      - 37.34% (minimum 35%)
      - run 13, sign-off ``drc``
 
+Metal-only ECO
+--------------
+
+A metal-only fix changes nets between the cells that a routed level already
+holds (its spare cells ``spare_*`` and tie cells included) and leaves every
+cell, fill, tap and decap in its place. It is written as a connection patch,
+a text file with one edit a line and ``#`` comments:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Line
+     - Edit
+   * - ``create_net NET``
+     - a new net
+   * - ``connect INST PIN NET``
+     - an open pin joins a net
+   * - ``disconnect INST PIN``
+     - a pin leaves its net
+   * - ``move_loads FROM_INST FROM_PIN TO_INST TO_PIN``
+     - every load of the net that one output drives moves to the net of
+       another output (a tie swap)
+   * - ``rename INST NEWNAME``
+     - a cell takes a new name (a spare that gains a function)
+
+The stage refuses any other line, so no patch can add, remove, move or
+resize a cell. It also refuses a connection of a cell that is neither a
+spare nor a tie cell to a net that did not exist before the patch, unless a
+spare or tie cell is already on that net, a rewired input that is left open,
+and a touched net with loads and no driver or with two drivers. A spare's
+output therefore joins its new net before the loads do.
+
+``make part-metal-eco ECO_PATCH=FILE`` and ``make top-metal-eco
+ECO_PATCH=FILE ECO_PART_VIEWS=FOLDER`` run the stage on a level. It reads the
+base variant's ``6_final.odb``, opens an incremental global route, makes the
+edits, destroys the wires of every net whose pins changed, closes the global
+route and routes those nets in detail. Antenna violations are cured by metal
+bridges alone, and a violation that remains fails the stage with its list.
+The stage then compares every cell with the start database, connects the
+supplies and writes ``6_1_fill.odb`` with the base's constraints into the
+flow variant ``ECO_VARIANT`` (default ``eco``), whose final report and GDS
+follow as in the base. The partition's variant also writes its abstract, GDS
+and Liberty models into ``build/flow_part/eco/views``. The top's GDS is
+merged with the partition GDS in ``ECO_PART_VIEWS`` (the release's views by
+default, the drilled partition's for a drill) and sealed and filled as the
+base. The base variant's results are not touched.
+
+Each stage folder (``build/flow_part/eco``, ``build/flow_top/eco``) holds the
+patch, the log, ``times.log`` with the wall time of every step, and
+``masks.txt``, the layers whose drawn shapes differ from the base GDS with
+the count of differing polygons on each. That list is the set of masks that
+the fix orders. ``flow/mask_diff.py`` compares any two GDS files the same way.
+``make part-metal-eco-fails`` shows the stage refusing a cell change and a
+new net between existing cells.
+
+The sign-off configurations take a variant (``signoff run
+signoff/ewa_part.toml -D variant=NAME``). ``release``, the default, judges
+the release's build. ``extra`` adds the extra DRC rules. ``eco`` judges a
+partition patch that keeps the release's logic on the ``eco`` variant's
+layout. ``drill`` judges the drill's layouts against the netlists
+resynthesised from its RTL patch. The last two compare the layout with the
+release's final DEF (``[frozen]``: the same cells in the same places, pins
+and outline). The drill's inputs stand in ``eco/drill/``: an RTL patch a level
+(``ewa_part.rtl.patch``, ``ewa_top.rtl.patch``), a connection patch a level
+(``ewa_part.eco``, ``ewa_top.eco``) and a design description a level
+(``ewa_part.json``, ``ewa_top.json``). ``make drill-part drill-top
+drill-signoff`` builds and judges them.
+
 Open items
 ----------
 
