@@ -17,6 +17,7 @@ all: ci
 -include signoff/signoff.mk
 -include tools/checks.mk
 -include checks/checks.mk
+-include drill/bench.mk
 
 clean:
 	rm -rf $(BUILD)/*
