@@ -19,6 +19,7 @@ all: ci
 -include signoff/signoff.mk
 -include tools/checks.mk
 -include checks/checks.mk
+-include eco/drill/bench.mk
 
 clean:
 	rm -rf $(BUILD)/*
