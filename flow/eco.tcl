@@ -81,6 +81,12 @@ proc find_pin {line name pin} {
     if {[$iterm getSigType] in {POWER GROUND}} {
         refuse $line "$name/$pin is a supply pin"
     }
+
+    # spares and the revision ties are held from repair, and an ECO may rewire them
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+    }
     return $iterm
 }
 
