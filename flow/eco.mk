@@ -194,8 +194,14 @@ endef
 drill-part-rtl:
 	$(call drill-rtl,$(DRILL_PART_BUILD),$(DRILL_PART_RTL_PATCH))
 
+# the top's bench reads the raised metal revision, so its copy takes the bench patch
+DRILL_TOP_TB_PATCH ?= $(DRILL_DIR)/ewa_top.tb.patch
+
 drill-top-rtl:
 	$(call drill-rtl,$(DRILL_TOP_BUILD),$(DRILL_PART_RTL_PATCH) $(DRILL_TOP_RTL_PATCH))
+	rm -rf $(DRILL_TOP_BUILD)/tb
+	git -C $(ROOT) archive $(DRILL_COMMIT) tb | tar -x -C $(DRILL_TOP_BUILD)
+	patch -d $(DRILL_TOP_BUILD) -p1 --batch --forward < $(DRILL_TOP_TB_PATCH)
 
 # partition: synthesis of the patched RTL for the equivalence check, then the connection patch
 drill-part: drill-part-rtl

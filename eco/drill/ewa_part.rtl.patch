@@ -9,7 +9,7 @@ diff -ru a/rtl/ewa_part.sv b/rtl/ewa_part.sv
    logic                   strobe_delay1;
    logic                   strobe_delay2;
    logic                   map_valid;
-@@ -136,7 +137,7 @@
+@@ -136,15 +137,17 @@
    logic [31:0] bin_write_data;
    logic [31:0] bin_read_data;
  
@@ -18,20 +18,14 @@ diff -ru a/rtl/ewa_part.sv b/rtl/ewa_part.sv
    always_ff @(posedge sys_clk) begin
      if (!rst_n) begin
        rx_valid <= '0;
-@@ -144,11 +145,15 @@
+       strobe <= 1'b0;
++      strobe_level <= 1'b0;
        grant <= 1'b0;
      end else begin
        rx_valid <= {rx1_valid, rx0_valid};
 -      strobe <= map_strobe;
 +      strobe <= map_strobe && !strobe_level;
++      strobe_level <= map_strobe;
        grant <= mrg_grant;
      end
    end
- 
-+  always_ff @(posedge sys_clk) begin
-+    strobe_level <= map_strobe;
-+  end
-+
-   // a link's word registers are clocked only when the port carries a word
-   clock_gate u_gate_rx0 (
-     .clk         (sys_clk),
