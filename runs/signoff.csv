@@ -1,17 +1,17 @@
 name,figure,value
-ewa_part,cell_area_um2,315501
+ewa_part,cell_area_um2,323431
 ewa_part,core_area_um2,1.28024e+06
 ewa_part,die_area_um2,1.32916e+06
 ewa_part,excepted_endpoints,156
 ewa_part,exceptions,5
-ewa_part,hold_slack_ns,0.075887
+ewa_part,hold_slack_ns,0.051752
 ewa_part,multicycles,3
 ewa_part,period_ns,8.5
-ewa_part,power_mw,15.9235
-ewa_part,setup_slack_ns,0.523195
+ewa_part,power_mw,16.127
+ewa_part,setup_slack_ns,0.609471
 ewa_part,synth_cells,14891
 ewa_part,timed_endpoints,13602
-ewa_part,wire_length_um,1.08463e+06
+ewa_part,wire_length_um,1.14006e+06
 ewa_top,bench_idle_end_ns,80983.8
 ewa_top,bench_idle_start_ns,75983.8
 ewa_top,bench_merge_mhits,117.65
@@ -19,17 +19,17 @@ ewa_top,bench_spill_end_ns,19823.8
 ewa_top,bench_spill_start_ns,3823.8
 ewa_top,bench_stall_kept_hits,101
 ewa_top,bench_worst_hit_age_ns,1439.9
-ewa_top,cell_area_um2,905883
+ewa_top,cell_area_um2,963140
 ewa_top,core_area_um2,1.08757e+07
 ewa_top,die_area_um2,1.6e+07
 ewa_top,excepted_endpoints,3530
 ewa_top,exceptions,23
-ewa_top,hold_slack_ns,0.101368
+ewa_top,hold_slack_ns,0.119177
 ewa_top,max_delays_ns,8.5
 ewa_top,multicycles,3
 ewa_top,period_ns,8.5
-ewa_top,power_mw,111.531
-ewa_top,setup_slack_ns,0.283461
-ewa_top,synth_cells,40318
+ewa_top,power_mw,112.608
+ewa_top,setup_slack_ns,0.219095
+ewa_top,synth_cells,40150
 ewa_top,timed_endpoints,35431
-ewa_top,wire_length_um,3.55746e+06
+ewa_top,wire_length_um,3.64975e+06
