@@ -1,5 +1,5 @@
 =====================================================
-Run 15: metal-only ECO stage on release 1.2's layouts
+Run 16: metal-only ECO stage on release 1.2's layouts
 =====================================================
 
 The ECO stage was tried on the routed partition of release 1.2 (run 14's
