@@ -142,6 +142,15 @@ spare-lists:
 	  --level top --reach 100 --revision u_regfile.u_revision --list doc/ewa_top_spares.csv \
 	  --source "$(SPARE_LIST_SOURCE) (make spare-lists)" > /dev/null
 
+# pictures of both final layouts with the spare modules marked
+.PHONY: spare-pictures
+spare-pictures:
+	mkdir -p doc/images
+	GDS=$(CHECK_PART_PLACED)/6_final.gds LAYERS=$(CHECK_PLATFORM)/sg13g2.lyp WIDTH=560 IMAGE=doc/images/ewa_part_spares.png \
+	  SPARES=doc/ewa_part_spares.csv SPARE_MARK_UM=24 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py
+	GDS=$(CHECK_TOP_PLACED)/6_final.gds LAYERS=$(CHECK_PLATFORM)/sg13g2.lyp WIDTH=640 IMAGE=doc/images/ewa_top_spares.png \
+	  SPARES=doc/ewa_top_spares.csv SPARE_MARK_UM=40 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py
+
 # the placed partition with the modules of one region taken out, which leaves its cells out of reach
 check-spares-fails:
 	mkdir -p $(CHECKS_BUILD)/spares_fails
