@@ -11,10 +11,12 @@ the ECO stages, the Activ filler and the scan chains, and both levels passed
 it as well. Run 13 is a clean rebuild of commit ``6417e02`` (release 1.1),
 which adds event clock gates for idle power, and both levels passed it.
 Run 14 is a clean rebuild of commit ``92bb2b7`` (release 1.2), which adds
-tests through the ports and leaves the design as it was. It repeats every
-figure of run 13 below, and ``signoff run --release`` on it passes at both
-levels. The hand-off views are written from run 14's build. Every figure
-below names the run that gave it, and the records are in ``runs/``.
+tests through the ports and leaves the design as it was. It repeated every
+figure of run 13, and ``signoff run --release`` on it passed at both
+levels. Run 15 is a clean rebuild of commit ``1f41ba4`` (release 1.3), which
+adds spare modules at both levels and makes ``ID[3:0]`` a metal revision, and
+both levels passed it and its release runs. The hand-off views are written
+from run 15's build. Every figure below names the run that gave it, and the records are in ``runs/``.
 
 Hand-off views
 --------------
@@ -54,6 +56,9 @@ fast_1p32V_m40C, named ``slow``, ``typ`` and ``fast``.
    * - ``ewa_top/ewa_top_pads.csv``
      - every pad and its bond pad, with cell, net, edge, orientation and
        centres in um from the die's lower left corner
+   * - ``ewa_top/ewa_top_spares.csv``, ``ewa_part/ewa_part_spares.csv``
+     - every spare cell of the level with its module, cell, lower left corner
+       in um and orientation, written from the final layout
    * - ``ewa_top/bondpad_70x70.lib``, ``ewa_top/bondpad_70x70.v``
      - Liberty view and model of the bond pad, which the kit lacks and the
        netlist instantiates
@@ -304,20 +309,20 @@ sources.
      - Run
    * - partition, VDD
      - 1.0% (12 mV)
-     - 0.0642% (0.77 mV)
-     - run 13, sign-off ``ir``
+     - 0.0611% (0.73 mV)
+     - run 15, sign-off ``ir``
    * - partition, VSS
      - 1.0% (12 mV)
-     - 0.0490% (0.59 mV)
-     - run 13, sign-off ``ir``
+     - 0.0636% (0.76 mV)
+     - run 15, sign-off ``ir``
    * - top, VDD
      - 2.0% (24 mV)
-     - 1.26% (15.1 mV)
-     - run 13, sign-off ``ir``
+     - 1.28% (15.4 mV)
+     - run 15, sign-off ``ir``
    * - top, VSS
      - 2.0% (24 mV)
-     - 0.65% (7.8 mV)
-     - run 13, sign-off ``ir``
+     - 0.66% (7.9 mV)
+     - run 15, sign-off ``ir``
 
 Runs 07 to 09 gave 0.05% and 1.33% on VDD at the two levels, run 09 gave
 0.05% and 0.69% on VSS, and run 11 1.32% and 0.68% at the top. The check leaves out the pads' own current, and
@@ -374,17 +379,17 @@ setup uncertainty on every clock other than sys_clk.
      - Value
      - Run
    * - sys_clk insertion, pad to latest pin, flat, slow
-     - 3.458 ns (limit 5.5 ns)
-     - run 13, ``check-sys-clock``
+     - 3.473 ns (limit 5.5 ns)
+     - run 15, ``check-sys-clock``
    * - sys_clk skew, chip-wide, slow
-     - 0.485 ns (limit 0.8 ns)
-     - run 13, ``check-sys-clock``
+     - 0.348 ns (limit 0.8 ns)
+     - run 15, ``check-sys-clock``
    * - lnk_clk insertion, skew a link, clock-to-data a lane, slow
-     - 2.098, 0.425, 0.450 ns (limits 3.5, 0.5, 0.6 ns)
-     - run 13, ``check-link-clock``
+     - 2.166, 0.335, 0.468 ns (limits 3.5, 0.5, 0.6 ns)
+     - run 15, ``check-link-clock``
    * - the same, fast
-     - 0.858, 0.197, 0.191 ns
-     - run 13, ``check-link-clock``
+     - 0.863, 0.160, 0.224 ns
+     - run 15, ``check-link-clock``
 
 In shift each clock mux's test input is fed by a buffer of its own from the
 sys_clk tree (specification, Clock muxes in shift).
@@ -432,7 +437,7 @@ corners with 5% on-chip variation.
        after each sys_clk rise and strobe ``scan_out`` 10 ns after it
      - input delay 10 ns, output delay 10 ns maximum and 0 minimum
 
-The sign-off command's timing of the top in run 13 gives the worst slack of
+The sign-off command's timing of the top in run 15 gives the worst slack of
 each interface below, with extracted parasitics, at the slow and fast
 corners. Each figure is taken from that run's timing tables, as the worst
 endpoint whose worst path starts or ends at the interface's ports.
@@ -446,52 +451,51 @@ endpoint whose worst path starts or ends at the interface's ports.
      - Fast (ns)
      - Worst path
    * - ``lnk_data`` setup
-     - 0.39
-     - 0.98
+     - 0.34
+     - 0.94
      - ``lnk_data[0]`` to its rising-edge capture register
    * - ``lnk_data`` hold
-     - 1.54
-     - 1.80
-     - links 4 and 0
+     - 1.53
+     - 1.79
+     - link 4
    * - ``out_data`` setup (3.5 ns before)
-     - 0.45
+     - 0.38
      - 0.92
      - output registers of ``out_phy``
    * - ``out_data`` hold (1.5 ns after)
-     - 2.33
-     - 2.72
+     - 2.39
+     - 2.66
      - output registers of ``out_phy``
    * - ``spi_mosi`` setup, ``spi_cs_n`` removal
-     - 15.89, 1.11
-     - 16.61, 0.39
+     - 16.11, 2.10
+     - 16.69, 0.75
      - SPI request and shift registers
    * - ``spi_miso`` setup, hold
-     - 20.61, 55.47
-     - 24.55, 51.90
+     - 20.39, 55.58
+     - 24.45, 51.95
      - MISO shift register
    * - ``time_sync`` setup
-     - 1.96
-     - 1.65
+     - 2.50
+     - 1.85
      - time counter's capture register
    * - ``rst_n`` recovery
-     - 4.90
-     - 7.04
-     - lnk_clk reset synchronisers of links 6 and 7
+     - 4.51
+     - 6.88
+     - lnk_clk reset synchroniser of link 7
    * - shift, ``scan_en`` and ``scan_in`` setup, hold
-     - 4.34, 7.50
-     - 7.91, 8.83
+     - 4.11, 7.43
+     - 7.79, 8.82
      - setup at a falling-edge link capture register, hold at the time
        counter's capture register
    * - shift, ``scan_out`` setup, hold
-     - 20.16, 6.44
-     - 25.96, 2.42
+     - 20.31, 6.63
+     - 26.03, 2.43
      - last flop of a partition chain
 
-The link data setup slack, 0.39 ns at the slow corner, is close to the
-smallest slack of the whole top (0.28 ns, inside the core). Run 11 gave
-0.99 ns for the ``rst_n`` recovery at the slow corner and 2.27 ns for the
-``spi_cs_n`` removal; run 13's figures were read from its own tables and
-not compared path by path with run 11's.
+The link data setup slack, 0.34 ns at the slow corner, is close to the
+smallest slack of the whole top (0.22 ns, inside the core). Run 13 gave
+0.39 ns for it. Each run's figures were read from its own tables and not
+compared path by path.
 
 ``time_sync`` window
 --------------------
@@ -500,7 +504,7 @@ The constraints drive ``time_sync`` from 5.0 to 7.0 ns after the sys_clk rise
 at the pins, and the sign-off command times it so in both modes at the slow
 and fast corners. ``check-flat-timing`` gives the slack from the pin across
 both levels, with extracted parasitics, on the layout signed off at commit
-``6417e02`` (run 13).
+``1f41ba4`` (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -510,17 +514,17 @@ both levels, with extracted parasitics, on the layout signed off at commit
      - setup slack (from 7.0 ns)
      - hold slack (from 5.0 ns)
    * - func, slow
-     - 1.961 ns
-     - 2.937 ns
+     - 2.498 ns
+     - 2.494 ns
    * - func, fast
-     - 1.646 ns
-     - 4.031 ns
+     - 1.852 ns
+     - 3.863 ns
 
-The board may therefore change ``time_sync`` at any time from 2.06 ns
-(5.0 ns less the smaller hold slack) to 8.65 ns (7.0 ns plus the smaller
+The board may therefore change ``time_sync`` at any time from 2.51 ns
+(5.0 ns less the smaller hold slack) to 8.85 ns (7.0 ns plus the smaller
 setup slack) after a sys_clk rise at the pins, and the next rise captures
 the new value. Put the other way, the value must be stable at the pins from
-0.15 ns to 2.06 ns after the rise that captures it, since the clock reaches
+0.35 ns to 2.51 ns after the rise that captures it, since the clock reaches
 the capture register later than the pin. The time counter reads 0 in the
 cycle that the capturing rise begins (interface, Time synchronisation), so a
 board that keeps to this window at both corners sets the epoch in a known
@@ -671,35 +675,35 @@ Measured after layout
      - Figure
      - Run
    * - setup and hold slack, partition
-     - +0.52 ns, +0.08 ns
-     - run 13, sign-off
+     - +0.61 ns, +0.05 ns
+     - run 15, sign-off
    * - setup and hold slack, top
-     - +0.28 ns, +0.10 ns
-     - run 13, sign-off
+     - +0.22 ns, +0.12 ns
+     - run 15, sign-off
    * - flat setup slack across both levels
-     - +0.28 ns (func), +4.34 ns (shift), hold +0.08 ns
-     - run 13, ``check-flat-timing``
+     - +0.22 ns (func), +4.11 ns (shift), hold +0.05 ns
+     - run 15, ``check-flat-timing``
    * - standard-cell power of the workload, typical corner
-     - 80.35 mW in the spill, 11.86 mW between spills (14.8%)
-     - run 13, ``check-idle-power``
+     - 81.76 mW in the spill, 12.18 mW between spills (14.9%)
+     - run 15, ``check-idle-power``
    * - synthesized cells
-     - partition 14,891, top 40,318, chip 99,882
-     - run 13, sign-off ``size``
+     - partition 14,891, top 40,150, chip 99,714
+     - run 15, sign-off ``size``
    * - placed cells after routing
-     - partition 19,011, top 49,768
-     - run 13, sign-off ``placed_cells``
+     - partition 19,319 (793 spares), top 54,161 (4,342 spares)
+     - run 15, sign-off ``placed_cells``
    * - cell area, partition and top
-     - 315,501 um2 and 905,883 um2
-     - run 13, sign-off
+     - 323,431 um2 and 963,140 um2
+     - run 15, sign-off
    * - die area, partition
      - 1,329,164 um2 (1,028.16 x 1,292.76 um)
-     - run 13, sign-off ``goals``
+     - run 15, sign-off ``goals``
    * - DRC and LVS, both levels
      - no DRC marker, LVS clean
-     - runs 07 to 09, run 11 and run 13, sign-off
+     - runs 07 to 09, 11, 13, 14 and 15, sign-off
    * - Activ density of the die
-     - 37.34% (minimum 35%)
-     - run 13, sign-off ``drc``
+     - 37.45% (minimum 35%)
+     - run 15, sign-off ``drc``
 
 Metal-only ECO
 --------------
@@ -774,10 +778,10 @@ Open items
 ----------
 
 Idle standard-cell power, open in release 1.0, meets its target since
-release 1.1. Release 1.2 closes the last release bar: by the design's own
-bench, which alone counts at a release, the top catches 15 of its 20 control
-mutants (75%) and 27 of 30 over all modules (90%) in run 14. The figures
-with the least margin:
+release 1.1. Release 1.2 closed the last release bar, and release 1.3 keeps
+it: by the design's own bench, which alone counts at a release, the top
+catches 15 of its 20 control mutants (75%) and 27 of 30 over all modules
+(90%) in run 15. The figures with the least margin, from run 15:
 
 .. list-table::
    :header-rows: 1
@@ -787,25 +791,25 @@ with the least margin:
      - Figure
      - State
    * - idle standard-cell power
-     - 14.8% of full load against 15% (11.857 mW idle, 80.348 mW in the
-       spill, typical corner's own extraction)
-     - met, 0.2 points of margin. Every pin's activity is taken from the
+     - 14.9% of full load against 15% (12.182 mW idle, 81.755 mW in the
+       spill, typical corner's own extraction, spare leakage included)
+     - met, 0.1 points of margin. Every pin's activity is taken from the
        simulation. Release 1.0 stood at 22.7% (slow corner's extraction),
        22.5% on the typical corner's.
    * - lnk_clk skew within a link
-     - 0.425 ns against 0.5 ns
-     - met, 0.075 ns of margin
+     - 0.335 ns against 0.5 ns
+     - met, 0.165 ns of margin
    * - sys_clk skew
-     - 0.485 ns against 0.8 ns
-     - met, 0.32 ns of margin
+     - 0.348 ns against 0.8 ns
+     - met, 0.45 ns of margin
    * - lnk_clk clock-to-data mismatch
-     - 0.450 ns against 0.6 ns
-     - met, 0.15 ns of margin
+     - 0.468 ns against 0.6 ns
+     - met, 0.13 ns of margin
    * - Activ density
      - 37.34% against 35% minimum
      - met, from a filler that fills in passes from 5 um squares down
    * - surviving mutants
-     - 7 in the draws of run 14 (top 11, 27, 100, 102, 103, 105; partition
+     - 7 in the draws of run 15 (top 11, 27, 100, 102, 103, 105; partition
        6); at a release also those in clock gate enables that only the gate
        benches catch (top 26 and 106; partition 4, 18, 21 and 94)
      - each listed with its reason in the README; 105 in

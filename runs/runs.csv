@@ -45,3 +45,7 @@ ewa_top_14,ewa_top,2026-12-23,92bb2b7,whole sign-off,0.283,0.000,0.101,,0,905883
 ewa_part_14r,ewa_part,2026-12-23,92bb2b7,signoff run --release on run 14's build,0.523,0.000,0.076,,0,315501,record ewa_top_14_release: SIGNOFF PASS (30 checks)
 ewa_top_14r,ewa_top,2026-12-23,92bb2b7,signoff run --release on run 14's build,0.283,0.000,0.101,,0,905883,record ewa_top_14_release: SIGNOFF PASS (31 checks); design's own bench: mutants 90% all and 75% control; lines 97.702%; branches 95.766%
 ewa_part_16,ewa_part,2026-12-23,a227a08,metal-only ECO on run 14's layout (tie swap),,,,,0,315501,record ewa_part_16_metal_eco_trial: 4 nets rerouted; frozen placement routing PASS; masks Metal2 Via1 Via2 Metal3
+ewa_part_15,ewa_part,2026-12-23,1f41ba4,whole sign-off,0.609,0.000,0.052,,0,323431,record ewa_top_15_release: clean rebuild on 4 threads; 61 spare modules (793 cells); SIGNOFF PASS; die area goal passed (1329164 um2)
+ewa_top_15,ewa_top,2026-12-23,1f41ba4,whole sign-off,0.219,0.000,0.119,,0,963140,record ewa_top_15_release: clean rebuild on 4 threads; 334 spare modules (4342 cells) and the metal revision; SIGNOFF PASS; checks all PASS; idle power 14.9% (12.182 against 81.755 mW)
+ewa_part_15r,ewa_part,2026-12-23,1f41ba4,signoff run --release on run 15's build,0.609,0.000,0.052,,0,323431,record ewa_top_15_release: SIGNOFF PASS (30 checks)
+ewa_top_15r,ewa_top,2026-12-23,1f41ba4,signoff run --release on run 15's build,0.219,0.000,0.119,,0,963140,record ewa_top_15_release: SIGNOFF PASS (31 checks); design's own bench: mutants 90% all and 75% control; lines 98.07%; branches 95.968%
