@@ -262,10 +262,30 @@ checks' record unchanged and wrote every view, with the two spare lists
 committed copies in ``doc/`` come from the same final DEF files
 (``make spare-lists``).
 
+Extra DRC rules
+---------------
+
+``signoff run -D variant=extra --only drc`` ran once on run 15's layouts at
+each level, beside the release runs:
+
+.. code-block:: text
+
+   ewa_top-extra   PASS  drc  3 of 3 items passed, 5975 s   ran 863 KLayout rules, density
+   ewa_part-extra  PASS  drc  3 of 3 items passed, 426 s
+
+No rule fires from the project's own layout, so no fix was needed and none
+is listed as remaining. The top's marker database (``drc/extra5.lyrdb``)
+holds 1,768 markers of M2.d (1,616), M3.d (125) and M4.d (27): 1,762 lie
+inside the partitions' outlines and 6 near the pad ring, where the command
+does not count them, as black boxes. The partition's own run has no marker
+at all, so they arise in the top's view of the partitions; they were not
+traced further. Release 1.2's layouts, run the same way, gave 1,794 such
+markers and the same verdicts.
+
 Not run
 -------
 
-The antenna deck's stricter copy was not run. The kit's extra DRC rules ran
-once on release 1.3's layouts, outside the release runs (README, Extra DRC
-rules). Releases 1.0 to 1.2 were not rebuilt from their commits in this
+The antenna deck's stricter copy was not run. The extra rules ran as
+``--only drc`` runs, not as whole sign-off runs, since a whole top run with
+them would have taken over two hours of the session. Releases 1.0 to 1.2 were not rebuilt from their commits in this
 run; nothing that they build from has changed.

@@ -12,6 +12,19 @@ ewa_part,setup_slack_ns,0.609471
 ewa_part,synth_cells,14891
 ewa_part,timed_endpoints,13602
 ewa_part,wire_length_um,1.14006e+06
+ewa_part-drill,cell_area_um2,323431
+ewa_part-drill,core_area_um2,1.28024e+06
+ewa_part-drill,die_area_um2,1.32916e+06
+ewa_part-drill,excepted_endpoints,156
+ewa_part-drill,exceptions,5
+ewa_part-drill,hold_slack_ns,0.051752
+ewa_part-drill,multicycles,3
+ewa_part-drill,period_ns,8.5
+ewa_part-drill,power_mw,16.1395
+ewa_part-drill,setup_slack_ns,0.60947
+ewa_part-drill,synth_cells,14929
+ewa_part-drill,timed_endpoints,13604
+ewa_part-drill,wire_length_um,1.14018e+06
 ewa_top,bench_idle_end_ns,80983.8
 ewa_top,bench_idle_start_ns,75983.8
 ewa_top,bench_merge_mhits,117.65
