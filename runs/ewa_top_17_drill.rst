@@ -125,11 +125,13 @@ Sign-off
 --------
 
 ``signoff run -D variant=drill --record`` of each level, the partition first
-(its report is the top's block report):
+(its report is the top's block report, which ``levels`` reads), in 10 and 38
+minutes:
 
 .. code-block:: text
 
    SIGNOFF PASS ewa_part-drill: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ewa_top-drill: 31 passed; not applicable: rebuilt, faults, record
 
 .. list-table:: frozen, against the release's final DEF
    :header-rows: 1
@@ -139,13 +141,13 @@ Sign-off
      - ``ewa_top``
    * - base_layers, pins, outline
      - 0 changes each
-     - 0 changes each (first ``--only`` run)
+     - 0 changes each
    * - cells added, removed, resized, moved
      - 1, 0, 0, 0
-     - see the whole run
+     - 1, 0, 0, 0
    * - nets rerouted
      - 9
-     - 12 (stage)
+     - 12
 
 The one cell counted as added in each level is the spare flop, which joins
 the clock tree as a new sink; base_layers finds the same cells in the same
@@ -169,6 +171,15 @@ Slack before and after, sign-off's tables (ns):
    * - spare flop ``strobe_level``, setup slow / hold fast
      - (tied)
      - +1.739 / +0.080
+   * - ``ewa_top`` worst setup, slow / worst hold, fast
+     - +0.219 / +0.119
+     - +0.219 / +0.119
+   * - time counter registers, setup slow / hold fast
+     - +3.784 / +0.239
+     - +3.689 / +0.258
+   * - spare flop ``sync_level``, setup slow / hold fast
+     - (tied)
+     - +6.711 / +0.318
 
 Not run
 -------

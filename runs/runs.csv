@@ -50,3 +50,4 @@ ewa_top_15,ewa_top,2026-12-23,1f41ba4,whole sign-off,0.219,0.000,0.119,,0,963140
 ewa_part_15r,ewa_part,2026-12-23,1f41ba4,signoff run --release on run 15's build,0.609,0.000,0.052,,0,323431,record ewa_top_15_release: SIGNOFF PASS (30 checks)
 ewa_top_15r,ewa_top,2026-12-23,1f41ba4,signoff run --release on run 15's build,0.219,0.000,0.119,,0,963140,record ewa_top_15_release: SIGNOFF PASS (31 checks); design's own bench: mutants 90% all and 75% control; lines 98.07%; branches 95.968%
 ewa_part_17,ewa_part,2026-12-23,8a7ad9f,metal-only ECO drill on run 15's layout; whole sign-off -D variant=drill,0.609,0.000,0.052,,0,323431,record ewa_top_17_drill: SIGNOFF PASS (30 checks); frozen base_layers pins outline 0 changes; 9 nets rerouted; masks Metal2-Metal4 and Via1-Via3
+ewa_top_17,ewa_top,2026-12-23,8a7ad9f,metal-only ECO drill on run 15's layout; whole sign-off -D variant=drill,0.219,0.000,0.119,,0,963140,record ewa_top_17_drill: SIGNOFF PASS (31 checks) on the drilled partition; frozen base_layers pins outline 0 changes; 12 nets rerouted; masks Metal2-Metal5 and Via1-Via4; ID reads 0xE3A2

@@ -46,3 +46,24 @@ ewa_top,setup_slack_ns,0.219095
 ewa_top,synth_cells,40150
 ewa_top,timed_endpoints,35431
 ewa_top,wire_length_um,3.64975e+06
+ewa_top-drill,bench_idle_end_ns,80983.8
+ewa_top-drill,bench_idle_start_ns,75983.8
+ewa_top-drill,bench_merge_mhits,117.65
+ewa_top-drill,bench_spill_end_ns,19823.8
+ewa_top-drill,bench_spill_start_ns,3823.8
+ewa_top-drill,bench_stall_kept_hits,101
+ewa_top-drill,bench_worst_hit_age_ns,1439.9
+ewa_top-drill,cell_area_um2,963140
+ewa_top-drill,core_area_um2,1.08757e+07
+ewa_top-drill,die_area_um2,1.6e+07
+ewa_top-drill,excepted_endpoints,3530
+ewa_top-drill,exceptions,23
+ewa_top-drill,hold_slack_ns,0.119177
+ewa_top-drill,max_delays_ns,8.5
+ewa_top-drill,multicycles,3
+ewa_top-drill,period_ns,8.5
+ewa_top-drill,power_mw,112.665
+ewa_top-drill,setup_slack_ns,0.219093
+ewa_top-drill,synth_cells,40338
+ewa_top-drill,timed_endpoints,35433
+ewa_top-drill,wire_length_um,3.64987e+06
