@@ -287,5 +287,5 @@ Not run
 
 The antenna deck's stricter copy was not run. The extra rules ran as
 ``--only drc`` runs, not as whole sign-off runs, since a whole top run with
-them would have taken over two hours of the session. Releases 1.0 to 1.2 were not rebuilt from their commits in this
-run; nothing that they build from has changed.
+them takes over two hours. Releases 1.0 to 1.2 were not rebuilt from their
+commits in this run; nothing that they build from has changed.
