@@ -4,6 +4,8 @@ module ewa_part_tb;
   import ewa_pkg::*;
 
   localparam int PROGRAM_WORDS = 32768;
+  localparam int MAPPING_WORDS = 4096;
+  localparam int SEARCH_STEPS = 20;
   localparam int GRANT_DELAY = 2;
   localparam int HIT_LATENCY = 3;
   localparam int DRAIN_CYCLES = 3000;
@@ -17,8 +19,18 @@ module ewa_part_tb;
   localparam logic [7:0] OP_CHECK = 8'h06;
   localparam logic [7:0] OP_END = 8'h07;
   localparam logic [7:0] OP_IDLE = 8'h08;
+  localparam logic [7:0] OP_NCO = 8'h09;
+  localparam logic [7:0] OP_NCO_END = 8'h0A;
+  localparam logic [7:0] OP_MAPDEF = 8'h0C;
   localparam logic [7:0] OP_ANN = 8'h10;
   localparam logic [7:0] OP_HIT = 8'h11;
+
+  // sys_clk range in 0.1 MHz steps, rf_ref nominal
+  localparam int CLOCK_STEP_MIN = 1176;
+  localparam int CLOCK_STEP_MAX = 1333;
+  localparam real RF_MHZ = 40.0;
+  localparam logic [1:0] CHAIN_LATEST = 2'd1;
+  localparam logic [1:0] CHAIN_FOLLOW = 2'd2;
 
   // partition ports
   logic sys_clk = 1'b0;
@@ -97,9 +109,21 @@ module ewa_part_tb;
   string test_name;
   string case_file;
   real period_ns = 8.5;
-  logic [127:0] program_words [PROGRAM_WORDS];
+  real clock_step = 0.0;
+  logic [23:0] rate_nominal = '0;
+  logic [191:0] program_words [PROGRAM_WORDS];
+  int load_errors = 0;
   int timeline_count = 0;
   int timeline_index [PROGRAM_WORDS];
+  longint timeline_keys [$];
+  int record_cycle [PROGRAM_WORDS];
+  logic [31:0] rx_data [PROGRAM_WORDS];
+  logic [39:0] rx_phase [PROGRAM_WORDS];
+  logic rx_phase_known [PROGRAM_WORDS];
+  logic map_known [MAPPING_WORDS];
+  logic [39:0] map_known_phase [MAPPING_WORDS];
+  logic [13:0] map_known_time [MAPPING_WORDS];
+  logic [23:0] map_known_rate [MAPPING_WORDS];
   int ann_total = 0;
   logic [15:0] ann_bucket [PROGRAM_WORDS];
   logic [3:0] ann_count [PROGRAM_WORDS];
@@ -142,14 +166,147 @@ module ewa_part_tb;
   logic hit_last_known = 1'b0;
   logic [24:0] hit_last = '0;
   logic idle_window = 1'b0;
+  logic nco_running = 1'b0;
+  int nco_start = 0;
+  int nco_end = 0;
+  logic [39:0] nco_phase = '0;
+  logic [13:0] nco_time = '0;
+  logic [23:0] nco_rate = '0;
 
   function automatic logic [7:0] opcode(int index);
-    return program_words[index][127:120];
+    return program_words[index][191:184];
   endfunction
 
-  function automatic int when(int index);
-    return int'(program_words[index][119:96]);
+  function automatic logic [111:0] payload_of(int index);
+    return program_words[index][111:0];
   endfunction
+
+  task automatic load_error(input string message);
+    $display("ERROR: %s", message);
+    load_errors++;
+  endtask
+
+  // fixed rate, or nominal rate plus offset
+  function automatic logic [23:0] rate_of(logic [23:0] field, logic nominal);
+    return nominal ? rate_nominal + field : field;
+  endfunction
+
+  function automatic logic [39:0] remap_phase(logic [17:0] stamp, logic [39:0] phase, logic [13:0] local_time,
+                                             logic [23:0] rate);
+    logic signed [17:0] difference;
+    longint product;
+    difference = stamp - {local_time, 4'b0000};
+    product = longint'(difference) * longint'({40'd0, rate});
+    return phase + 40'(product >>> 4);
+  endfunction
+
+  // cycles to cover a distance at the nominal rate
+  function automatic longint rate_cycles(logic [39:0] distance, logic align);
+    longint cycles;
+    cycles = (longint'({24'd0, distance}) + longint'({40'd0, rate_nominal}) - 1) / longint'({40'd0, rate_nominal});
+    if (align)
+      cycles += (MAP_STROBE_PERIOD - cycles % MAP_STROBE_PERIOD) % MAP_STROBE_PERIOD;
+    return cycles;
+  endfunction
+
+  // first timestamp that a mapping puts at or after a phase, or the last of the phase's bucket where that
+  // one falls in the next bucket
+  task automatic stamp_search(input int index, input int mapping, input logic [39:0] target, output logic [17:0] stamp);
+    longint low;
+    longint high;
+    longint middle;
+    logic [17:0] trial;
+    logic [39:0] phase;
+    logic [15:0] age;
+    low = -(longint'(1) <<< 17);
+    high = (longint'(1) <<< 17) - 1;
+    for (int step = 0; step < SEARCH_STEPS && low < high; step++) begin
+      middle = (low + high) >>> 1;
+      trial = 18'(longint'({map_known_time[mapping], 4'b0000}) + middle);
+      phase = remap_phase(trial, map_known_phase[mapping], map_known_time[mapping], map_known_rate[mapping]);
+      age = phase[39:24] - target[39:24];
+      if ((longint'($signed(age)) <<< 24) + longint'({40'd0, phase[23:0]}) < longint'({40'd0, target[23:0]}))
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    stamp = 18'(longint'({map_known_time[mapping], 4'b0000}) + low);
+    if (low < high) begin
+      load_error($sformatf("record %0d: timestamp search for phase %010h not done in %0d steps", index, target,
+                           SEARCH_STEPS));
+      return;
+    end
+    phase = remap_phase(stamp, map_known_phase[mapping], map_known_time[mapping], map_known_rate[mapping]);
+    if (phase[39:24] == target[39:24] + 16'd1)
+      stamp = stamp - 18'd1;
+    phase = remap_phase(stamp, map_known_phase[mapping], map_known_time[mapping], map_known_rate[mapping]);
+    if (phase[39:24] != target[39:24])
+      load_error($sformatf("record %0d: no timestamp in bucket %04h at rate %06h", index, target[39:24],
+                           map_known_rate[mapping]));
+  endtask
+
+  // cycles, timestamps and phases at this period
+  task automatic work_out_records();
+    logic [191:0] word;
+    logic [111:0] payload;
+    longint cycle_value;
+    int last_cycle [2];
+    int link;
+    int mapping;
+    logic [17:0] stamp;
+    last_cycle = '{-1, -1};
+    for (int index = 0; index < PROGRAM_WORDS; index++)
+      if (opcode(index) == OP_MAPDEF) begin
+        payload = payload_of(index);
+        mapping = int'(payload[91:80]);
+        map_known[mapping] = 1'b1;
+        map_known_phase[mapping] = payload[39:0];
+        map_known_time[mapping] = payload[53:40];
+        map_known_rate[mapping] = rate_of(payload[77:54], payload[78]);
+      end
+    for (int index = 0; index < PROGRAM_WORDS; index++) begin
+      word = program_words[index];
+      payload = payload_of(index);
+      if (opcode(index) == 8'h00 || opcode(index) == OP_MAPDEF || opcode(index) == OP_ANN || opcode(index) == OP_HIT)
+        continue;
+      cycle_value = longint'({40'd0, word[135:112]}) + rate_cycles(word[175:136], word[176]);
+      if (opcode(index) == OP_RX) begin
+        link = int'(payload[32]);
+        if (word[178:177] == CHAIN_LATEST && cycle_value <= last_cycle[link])
+          cycle_value = last_cycle[link] + 1;
+        else if (word[178:177] == CHAIN_FOLLOW)
+          cycle_value = last_cycle[link] + longint'({40'd0, word[135:112]});
+        rx_data[index] = payload[31:0];
+        if (payload[36]) begin
+          mapping = int'(payload[59:48]);
+          if (!map_known[mapping]) begin
+            load_error($sformatf("record %0d: mapping %0d is not defined", index, mapping));
+            continue;
+          end
+          if (payload[35]) begin
+            stamp_search(index, mapping, payload[99:60], stamp);
+            rx_data[index][31:14] = stamp + 18'($signed(payload[47:40]));
+          end
+          rx_phase[index] = remap_phase(rx_data[index][31:14], map_known_phase[mapping], map_known_time[mapping],
+                                        map_known_rate[mapping]);
+          rx_phase_known[index] = 1'b1;
+        end
+      end
+      if (cycle_value < 0 || cycle_value >= longint'(1) <<< 30) begin
+        load_error($sformatf("record %0d: cycle %0d out of range", index, cycle_value));
+        continue;
+      end
+      record_cycle[index] = int'(cycle_value);
+      if (opcode(index) == OP_RX)
+        last_cycle[int'(payload[32])] = int'(cycle_value);
+      timeline_keys.push_back((cycle_value <<< 16) | longint'(index));
+    end
+    timeline_keys.sort();
+    foreach (timeline_keys[key]) begin
+      timeline_index[timeline_count] = int'(timeline_keys[key] & 64'hFFFF);
+      timeline_count++;
+    end
+  endtask
 
   task automatic fail(input string message);
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -182,35 +339,60 @@ module ewa_part_tb;
       fail($sformatf("%s: %0d announcements seen, expected %0d", where, ann_pointer, payload[79:64]));
   endtask
 
-  // load the case and split it into the timeline and the expected windows
+  // work out the case at this period and split it into the timeline and the expected windows
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sort";
-    if ($value$plusargs("period_ns=%f", period_ns))
-      $display("period %0.3f ns", period_ns);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns > 0.0)
+      clock_step = $floor(10000.0 / period_ns + 0.5);
+    if (clock_step < real'(CLOCK_STEP_MIN) || clock_step > real'(CLOCK_STEP_MAX))
+      load_error($sformatf("period %0.3f ns lies outside the 8.5 to 7.5 ns (117.6 to 133.3 MHz) that the cases hold for",
+                           period_ns));
+    else begin
+      // A clock is given to 0.1 MHz and its period rounded (117.6 MHz as 8.5 ns), so the rate is taken at the
+      // frequency step, which keeps RATE_NOMINAL's reset value at 8.5 ns.
+      rate_nominal = 24'(longint'($floor(16777216.0 * RF_MHZ / (clock_step / 10.0) + 0.5)));
+      map_rate = rate_nominal;
+      $display("period %0.3f ns, sys_clk %0.1f MHz, nominal rate %06h", period_ns, clock_step / 10.0, rate_nominal);
+    end
     case_file = {"tests/cases/part_", test_name, ".hex"};
-    for (int index = 0; index < PROGRAM_WORDS; index++)
-      program_words[index] = '0;
-    $readmemh(case_file, program_words);
     for (int index = 0; index < PROGRAM_WORDS; index++) begin
-      if (opcode(index) == OP_ANN) begin
-        ann_bucket[ann_total] = program_words[index][15:0];
-        ann_count[ann_total] = program_words[index][19:16];
-        ann_flags[ann_total] = program_words[index][22:20];
-        ann_drop[ann_total] = program_words[index][23];
-        ann_flex[ann_total] = program_words[index][24];
-        ann_listed[ann_total] = int'(program_words[index][31:28]);
+      program_words[index] = '0;
+      rx_phase_known[index] = 1'b0;
+    end
+    for (int index = 0; index < MAPPING_WORDS; index++)
+      map_known[index] = 1'b0;
+    $readmemh(case_file, program_words);
+    if (load_errors == 0)
+      work_out_records();
+    for (int index = 0; index < PROGRAM_WORDS && load_errors == 0; index++) begin
+      logic [111:0] payload;
+      int first;
+      payload = payload_of(index);
+      first = int'(payload[47:32]);
+      if (opcode(index) == OP_ANN && (first >= PROGRAM_WORDS || !rx_phase_known[first]))
+        load_error($sformatf("record %0d: window without a hit whose bucket is known", index));
+      else if (opcode(index) == OP_ANN) begin
+        ann_bucket[ann_total] = rx_phase[first][39:24] + payload[15:0];
+        ann_count[ann_total] = payload[19:16];
+        ann_flags[ann_total] = payload[22:20];
+        ann_drop[ann_total] = payload[23];
+        ann_flex[ann_total] = payload[24];
+        ann_listed[ann_total] = int'(payload[31:28]);
         ann_first_hit[ann_total] = hit_total;
         ann_total++;
-      end else if (opcode(index) == OP_HIT) begin
-        hit_data[hit_total] = program_words[index][24:0];
+      end else if (opcode(index) == OP_HIT && !rx_phase_known[int'(payload[14:0])])
+        load_error($sformatf("record %0d: hit without a known phase", index));
+      else if (opcode(index) == OP_HIT) begin
+        first = int'(payload[14:0]);
+        hit_data[hit_total] = {rx_phase[first][23:14], program_words[first][32], rx_data[first][13:0]};
         hit_total++;
-      end else if (opcode(index) != 8'h00) begin
-        timeline_index[timeline_count] = index;
-        timeline_count++;
       end
     end
-    if (timeline_count == 0 || opcode(timeline_index[timeline_count - 1]) != OP_END) begin
+    if (load_errors != 0)
+      $display("BENCH FAIL");
+    else if (timeline_count == 0 || opcode(timeline_index[timeline_count - 1]) != OP_END) begin
       $display("ERROR: case file %s is missing or has no end record", case_file);
       $display("BENCH FAIL");
     end else begin
@@ -323,7 +505,7 @@ module ewa_part_tb;
     mrg_grant_drop <= 1'b0;
     map_strobe <= (cycle % MAP_STROBE_PERIOD) == 0;
 
-    while (program_counter < timeline_count && when(timeline_index[program_counter]) <= cycle) begin
+    while (program_counter < timeline_count && record_cycle[timeline_index[program_counter]] <= cycle) begin
       record = timeline_index[program_counter];
       payload = program_words[record][95:0];
       program_counter++;
@@ -333,22 +515,40 @@ module ewa_part_tb;
             fail("rx word due before sts_ready");
           if (payload[32]) begin
             rx1_valid <= 1'b1;
-            rx1_data <= payload[31:0];
+            rx1_data <= rx_data[record];
             rx1_eof <= payload[33];
             rx1_crc_ok <= payload[34];
           end else begin
             rx0_valid <= 1'b1;
-            rx0_data <= payload[31:0];
+            rx0_data <= rx_data[record];
             rx0_eof <= payload[33];
             rx0_crc_ok <= payload[34];
           end
         end
         OP_MAP: begin
+          int advance;
+          logic [23:0] rate;
           if (cycle % MAP_STROBE_PERIOD != 0)
             fail("mapping words outside a strobe cycle");
-          map_phase <= payload[39:0];
-          map_time <= payload[53:40];
-          map_rate <= payload[77:54];
+          // words carried on from where the last NCO run stopped
+          advance = payload[79] ? nco_end - nco_start : 0;
+          rate = rate_of(payload[77:54], payload[78]);
+          map_phase <= payload[39:0] + 40'(longint'(advance) * longint'({40'd0, rate}));
+          map_time <= payload[53:40] + 14'(advance);
+          map_rate <= rate;
+        end
+        OP_NCO: begin
+          if (cycle % MAP_STROBE_PERIOD != 0)
+            fail("NCO run outside a strobe cycle");
+          nco_running = 1'b1;
+          nco_start = cycle;
+          nco_phase = payload[39:0];
+          nco_time = payload[53:40];
+          nco_rate = rate_of(payload[77:54], payload[78]);
+        end
+        OP_NCO_END: begin
+          nco_running = 1'b0;
+          nco_end = cycle;
         end
         OP_CFG: begin
           cfg_close_age <= payload[6:0];
@@ -377,6 +577,12 @@ module ewa_part_tb;
         end
         default: fail($sformatf("bad record %032h", program_words[record]));
       endcase
+    end
+
+    if (nco_running && cycle % MAP_STROBE_PERIOD == 0) begin
+      map_phase <= nco_phase + 40'(longint'(cycle - nco_start) * longint'({40'd0, nco_rate}));
+      map_time <= nco_time + 14'(cycle - nco_start);
+      map_rate <= nco_rate;
     end
 
     rst_n <= cycle >= reset_end;

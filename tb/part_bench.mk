@@ -2,7 +2,7 @@
 PDK_ROOT ?= /opt/pdk
 PART_BENCH_DIR := $(BUILD)/bench_part
 PART_BENCH_TESTS := remap sort close_age crc overflow reuse mask drop gating wrap
-PART_BENCH_PERIOD := 8.5
+PART_BENCH_PERIOD_NS := 8.5
 PART_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PART_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -26,7 +26,7 @@ bench-part: $(PART_BENCH_DIR)/ewa_part_tb
 	@test -f rtl/ewa_part.sv || test -n "$(findstring ewa_part,$(PART_RTL))" || { echo "no partition RTL"; exit 1; }
 	@status=0; \
 	for test in $(PART_BENCH_TESTS); do \
-	  timeout 60 $(PART_BENCH_DIR)/ewa_part_tb +test=$$test +period_ns=$(PART_BENCH_PERIOD) +verilator+quiet \
+	  timeout 60 $(PART_BENCH_DIR)/ewa_part_tb +test=$$test +period_ns=$(PART_BENCH_PERIOD_NS) +verilator+quiet \
 	    > $(PART_BENCH_DIR)/$$test.log 2>&1; \
 	  result=$$(tail -n 1 $(PART_BENCH_DIR)/$$test.log); \
 	  if [ "$$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(PART_BENCH_DIR)/$$test.log; then \
@@ -60,7 +60,7 @@ $(PART_BENCH_DIR)/ewa_part_gate_tb: $(PART_RTL) $(PART_BENCH_FILES) tb/ewa_part_
 PART_GATE_ARGS ?=
 
 bench-part-gates: $(PART_BENCH_DIR)/ewa_part_gate_tb
-	@timeout 60 $(PART_BENCH_DIR)/ewa_part_gate_tb +test=gating $(PART_GATE_ARGS) +period_ns=$(PART_BENCH_PERIOD) \
+	@timeout 60 $(PART_BENCH_DIR)/ewa_part_gate_tb +test=gating $(PART_GATE_ARGS) +period_ns=$(PART_BENCH_PERIOD_NS) \
 	  +verilator+quiet > $(PART_BENCH_DIR)/gates.log 2>&1; \
 	grep -E "^(ERROR|idle window)" $(PART_BENCH_DIR)/gates.log | head -20; \
 	if grep -v "^- " $(PART_BENCH_DIR)/gates.log | tail -n 1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(PART_BENCH_DIR)/gates.log; then \
