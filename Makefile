@@ -16,6 +16,7 @@ all: ci
 -include flow/part.mk
 -include flow/top.mk
 -include flow/eco.mk
+-include flow/study.mk
 -include signoff/signoff.mk
 -include tools/checks.mk
 -include checks/checks.mk

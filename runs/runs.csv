@@ -51,3 +51,7 @@ ewa_part_15r,ewa_part,2026-12-23,1f41ba4,signoff run --release on run 15's build
 ewa_top_15r,ewa_top,2026-12-23,1f41ba4,signoff run --release on run 15's build,0.219,0.000,0.119,,0,963140,record ewa_top_15_release: SIGNOFF PASS (31 checks); design's own bench: mutants 90% all and 75% control; lines 98.07%; branches 95.968%
 ewa_part_17,ewa_part,2026-12-23,8a7ad9f,metal-only ECO drill on run 15's layout; whole sign-off -D variant=drill,0.609,0.000,0.052,,0,323431,record ewa_top_17_drill: SIGNOFF PASS (30 checks); frozen base_layers pins outline 0 changes; 9 nets rerouted; masks Metal2-Metal4 and Via1-Via3
 ewa_top_17,ewa_top,2026-12-23,8a7ad9f,metal-only ECO drill on run 15's layout; whole sign-off -D variant=drill,0.219,0.000,0.119,,0,963140,record ewa_top_17_drill: SIGNOFF PASS (31 checks) on the drilled partition; frozen base_layers pins outline 0 changes; 12 nets rerouted; masks Metal2-Metal5 and Via1-Via4; ID reads 0xE3A2
+ewa_part_18,ewa_part,2026-12-23,15ee3c7 with flow/study.mk,global route (study at 8.0 ns),0.485,0.000,0.101,58,,323985,record ewa_part_18_study_8p0: sys_clk 8.0 ns in a run-time SDC copy; wires estimated from global routes; worst class link buffer read; 2P read floor 7.497 ns; die 1328544 um2; not a release
+ewa_top_18,ewa_top,2026-12-23,15ee3c7 with flow/study.mk,global route (study at 8.0 ns),0.368,0.000,0.105,0,,960469,record ewa_top_18_study_8p0: partition views from its global route; worst on out_clk_fwd; rate-gate enable +0.415; bucket read +0.466 (floor 7.360 ns); flat skew 0.721 ns; shift hold -0.049 at one scan link before the routed repair
+ewa_part_19,ewa_part,2026-12-23,15ee3c7 with flow/study.mk,global route (study at 7.5 ns),0.080,0.000,0.098,40,,323165,record ewa_part_19_study_7p5: link buffer read at its floor (7.500 ns); sorter write stage +0.137; 1118 endpoints within 1 ns; die 1328544 um2; not a release
+ewa_top_19,ewa_top,2026-12-23,15ee3c7 with flow/study.mk,global route (study at 7.5 ns),0.005,0.000,0.123,0,,970575,record ewa_top_19_study_7p5: rate-gate enable +0.005; bucket read +0.072 (floor 7.363 ns); flat skew 0.510 ns; grade of 7.5 ns recommended in study_grade
