@@ -592,9 +592,12 @@ its own clock, so the clocks must run before ``rst_n`` rises.
 
 The testbench starts the chip in the same way up to step 4 (``rst_n`` low
 for 250 ns, released 3.1 ns after a sys_clk rise, ``time_sync`` pulsed 24
-cycles later), and keeps the reset values with every link enabled from reset.
-It starts traffic without waiting for the lock, because its rf_ref runs at
-the nominal rate that the loop starts from.
+cycles later). At 117.6 MHz it keeps the reset values with every link enabled
+from reset, and starts traffic without waiting for the lock, because its
+rf_ref runs at the nominal rate that the loop starts from. At another sys_clk
+period it then disables the links, writes the nominal rate and phase offset of
+Newquay-EWA interface, section sys_clk frequency, enables the links again and
+checks the lock, which adds 27.45 us before traffic.
 
 Resets after start are given in Newquay-EWA interface, section Resets.
 ``SOFT_RESET[9]`` resets the datapath and leaves the loop locked and the epoch

@@ -719,7 +719,8 @@ reset and completed with a failed status is not a CRC error. A cycle counts in
 MERGE_BUSY when a closed window that holds hits is waiting or being merged. It
 waits from the first cycle in which its first hit could be written after its
 bucket became closed-through, until its last hit is written. The merge rate is
-MERGE_HITS / (MERGE_BUSY x 8.5 ns), 117.6 hits/us when the merge has no bubble.
+MERGE_HITS / MERGE_BUSY times f(sys_clk), one hit a cycle when the merge has no
+bubble (117.6 hits/us at 117.6 MHz).
 
 ``ID[3:0]`` is the metal revision, 1 at release 1.3. Each bit is driven by a
 tie cell, and a tie cell of the other value stands beside it, so that a fix
@@ -732,6 +733,44 @@ clears the counters whether or not they are frozen. A close age written
 outside 8 to 63 is held to that range, and ``CLOSE_AGE`` and the
 loop registers must be changed only while no link is enabled and the windows
 have drained.
+
+sys_clk frequency
+~~~~~~~~~~~~~~~~~
+
+The reset values of the loop registers suit sys_clk at 117.6 MHz (8.5 ns). For
+sys_clk at another frequency f(sys_clk) the board writes the registers below
+after every ``rst_n``, while no link is enabled, and waits for
+``LOOP_STATUS[0]``. f(rf_ref) is the nominal 40 MHz, and a value is rounded to
+the nearest integer, halves upwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 16 16 16
+
+   * - Register
+     - Value
+     - 117.6 MHz (8.5 ns)
+     - 125.0 MHz (8.0 ns)
+     - 133.3 MHz (7.5 ns)
+   * - ``RATE_NOMINAL_HI``, ``_LO``
+     - 2^24 x f(rf_ref) / f(sys_clk)
+     - 0x57_1328, the reset value
+     - 0x51_EB85
+     - 0x4C_D1B7
+   * - ``PHASE_OFFSET_HI``, ``_LO``
+     - 2.5 x ``RATE_NOMINAL``, modulo 2^24
+     - 0xD9_AFE4, the reset value
+     - 0xCC_CCCD
+     - 0xC0_0C4A
+
+The phase offset follows the nominal rate because a stamp reads the NCO 2.5
+sys_clk cycles after the rf_ref edge. The other registers keep their values
+at any sys_clk frequency from 117.6 to 133.3 MHz. ``CLOSE_AGE`` counts
+buckets, and the part of the lateness budget that counts sys_clk cycles
+shrinks at a higher frequency. ``LOOP_GAIN`` keeps 0x0A04, since the loop's
+gain per stamp grows with the cycles in an rf_ref period, by 13% at
+133.3 MHz, while its latency in time falls. ``IDLE_HOLD`` counts cycles, so
+its hang-over falls from 544 ns at 117.6 MHz to 480 ns at 133.3 MHz.
 
 Requests that meet
 ------------------

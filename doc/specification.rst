@@ -380,6 +380,9 @@ the phase error, the NCO's in-bucket phase less the register
 ``PHASE_OFFSET``, taken as a signed 24-bit value. The stamp reads the NCO 2.5
 cycles after the rf_ref edge on average, so the default offset is 2.5 times
 the nominal rate. A positive error means that the NCO leads rf_ref.
+``RATE_NOMINAL`` is 2^24 x f(rf_ref) / f(sys_clk), and both registers reset to
+their values at 117.6 MHz. With sys_clk at another frequency they are written
+after reset, as Newquay-EWA interface, section sys_clk frequency, gives.
 
 ``loop_filter`` is a PI filter with negative feedback. The integrator adds the
 error shifted right by ``KI_SHIFT`` and saturates as a signed 24-bit value.

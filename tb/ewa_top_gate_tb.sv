@@ -214,8 +214,11 @@ module ewa_top_gate_tb;
   // on link 2 after the spill. The error must reach the link counters before the idle window.
   initial begin
     #(70000);
+    // the loop settings of a grade other than 117.6 MHz delay the whole run
+    if (loop_setup_ns > 0.0)
+      #(loop_setup_ns);
     if (idle_window || link_words[2].size() != 0 || link_generate[2]) begin
-      fail("link 2 is not idle at 70 us, so no bad idle frame was sent");
+      fail($sformatf("link 2 is not idle at %0.0f ns, so no bad idle frame was sent", $realtime));
     end else begin
       edges_before = counter_gate_edges;
       link_words[2].push_back(32'hBC00_0000);

@@ -106,8 +106,14 @@ module ewa_top_tb;
 
   initial begin
     sys_clk = 1'b0;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      sys_period_ns = period_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    // half periods are whole picoseconds, and the bench's time base must be the clock's own
+    period_ns = 2.0 * $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    sys_period_ns = period_ns;
+    // a period of zero would spin the clock at one time step, where the watchdog never fires
+    if (!(period_ns >= 7.5 - 1.0e-9 && period_ns <= 8.5 + 1.0e-9))
+      give_up($sformatf("sys_clk period %0.4f ns is outside the 7.5 to 8.5 ns that this bench is written for",
+                        period_ns));
     forever begin
       #(period_ns / 2.0);
       sys_clk = 1'b1;
@@ -123,6 +129,16 @@ module ewa_top_tb;
     scan_mode = 1'b0;
     scan_in = 4'h0;
   end
+
+  // searches that advance no simulation time end here, since the watchdog cannot
+  task automatic give_up(input string reason);
+    fail(reason);
+    $display("BENCH FAIL (%s)", reason);
+    $finish(0);
+    // the simulator may stop only where this process next waits, so it waits here
+    forever
+      #(1000.0);
+  endtask
 
   // registers over spi
   bit expect_reset_seen = 1;
@@ -184,6 +200,7 @@ module ewa_top_tb;
   endtask
 
   real release_edge;
+  bit defer_loop_settings;
 
   // the design's own assertions wait until the reset has reached every register, since a
   // netlist run starts from random register values
@@ -202,6 +219,44 @@ module ewa_top_tb;
     rst_n = 1'b1;
     repeat (24) @(posedge sys_clk);
     pulse_time_sync();
+    if (!defer_loop_settings)
+      set_loop_for_grade();
+  endtask
+
+  // the grade's loop settings after a chip reset take a fixed time, so that schedules can follow them
+  localparam real LOOP_SETTLE_NS = 4000.0;
+  localparam real TRANSFER_NS = 3350.0;
+
+  function automatic real grade_setup_ns();
+    return grade_is_reset() ? 0.0 : 7 * TRANSFER_NS + LOOP_SETTLE_NS;
+  endfunction
+
+  task automatic set_loop_for_grade();
+    logic [23:0] rate;
+    logic [23:0] offset;
+    logic [15:0] status;
+    logic [15:0] enabled;
+    real start;
+    if (grade_is_reset())
+      return;
+    start = $realtime;
+    rate = grade_rate_nominal();
+    offset = grade_phase_offset();
+    $display("bench: loop set for %0.1f MHz at %0.0f ns, RATE_NOMINAL %06h, PHASE_OFFSET %06h", grade_mhz(),
+             start, rate, offset);
+    spi_access(1'b1, LINK_ENABLE, 16'h0000, enabled);
+    reg_write(RATE_NOMINAL_HI, 16'(rate[23:16]));
+    reg_write(RATE_NOMINAL_LO, rate[15:0]);
+    reg_write(PHASE_OFFSET_HI, 16'(offset[23:16]));
+    reg_write(PHASE_OFFSET_LO, offset[15:0]);
+    reg_write(LINK_ENABLE, enabled);
+    #(start + 6 * TRANSFER_NS + LOOP_SETTLE_NS - $realtime);
+    reg_read(LOOP_STATUS, status);
+    if (!status[0])
+      fail($sformatf("LOOP_STATUS reads %04h %0.0f ns after the loop settings for %0.1f MHz, the loop is not locked",
+                     status, $realtime - start, grade_mhz()));
+    #(start + grade_setup_ns() - $realtime);
+    loop_setup_ns += grade_setup_ns();
   endtask
 
   task automatic set_traffic(input int first, input int last, input int minimum, input int maximum);
@@ -399,7 +454,9 @@ module ewa_top_tb;
     // release timed so that a link 3 header starts in the first cycle after the reset ends
     header_at = link_frame_end[3] + 160.0 * 20;
     write_at = header_at - (8 * period_ns + 4.0) - 63 * u_spi.half_ns;
-    while (write_at < $realtime + 10.0) begin
+    for (int tries = 0; write_at < $realtime + 10.0; tries++) begin
+      if (tries == 100)
+        give_up("reset_sys: no link 3 header within 100 idle frames after the datapath reset request");
       header_at += 160.0;
       write_at += 160.0;
     end
@@ -484,6 +541,7 @@ module ewa_top_tb;
 
     // front ends and chip agree on the epoch again
     #500;
+    set_loop_for_grade();
     pulse_time_sync();
     sync_time = $realtime;
     offset_relearn_integer = 1;
@@ -1390,8 +1448,9 @@ module ewa_top_tb;
     reg_read(RATE_HI, high);
     reg_read(RATE_LO, low);
     $display("bench: rate %06h with rf_ref 2%% slow", {high[7:0], low});
-    if ({high[7:0], low} >= 24'h571328)
-      fail($sformatf("RATE reads %06h with rf_ref 2%% slow, expected below the nominal 571328", {high[7:0], low}));
+    if ({high[7:0], low} >= grade_rate_nominal())
+      fail($sformatf("RATE reads %06h with rf_ref 2%% slow, expected below the nominal %06h", {high[7:0], low},
+                     grade_rate_nominal()));
     reg_write(LINK_ENABLE, 16'h0000);
     reg_write(RATE_NOMINAL_HI, 16'h0000);
     reg_write(RATE_NOMINAL_LO, 16'h0000);
@@ -1417,15 +1476,55 @@ module ewa_top_tb;
       fail($sformatf("EARLY counters add to %0d with the nco standing, every hit maps to cur", total));
   endtask
 
-  // chip resets with the loop locked 2% fast and then 2% slow. Both releases lie a whole number of
-  // 8160 ns apart, where sys_clk, rf_ref at 25.5 ns and the 80 ns link words line up again, so the
-  // loop and the hits must read back exactly the same after each.
+  // chip resets with the loop locked 2% fast and then 2% slow. Both releases lie on sys_clk rises,
+  // the second a whole number of 8160 ns after the first schedule has begun (four at 8.5 ns), where
+  // rf_ref at 25.5 ns and the links' idle frames line up again for 7.5, 8.0 and 8.5 ns; for other
+  // periods the second reset moves rf_ref and the link frames to the phase that they had at the
+  // first. The loop and the hits must then read back exactly the same after each.
   localparam real GRID_NS = 8160.0;
   localparam int SLOTS = 9;
   localparam real SLOT_NS = 3350.0;
-  localparam logic [23:0] RATE_RESET = 24'h571328;
+  localparam real IDLE_FRAME_NS = 2 * WORD_NS;
 
-  task automatic chip_reset_at(input real release_at, input bit move_rf);
+  real link_phase[LINKS];
+
+  function automatic real phase_in(real t, real period);
+    return t - period * $floor(t / period);
+  endfunction
+
+  // A rate read carries the proportional term of the last stamp, which spreads with the places of
+  // the rf_ref edges in a cycle, and HI and LO come from two reads. Where rf_ref is a whole number
+  // of cycles, as 25.5 ns is of 8.5 ns, every edge has one place and a read is exact.
+  function automatic real rate_read_spread(real rf_period);
+    real place;
+    real low;
+    real high;
+    low = 1.0;
+    high = 0.0;
+    for (int edge_index = 0; edge_index < 1000; edge_index++) begin
+      place = edge_index * rf_period / period_ns;
+      place = place - $floor(place + 1.0e-9);
+      if (place < 0.0)
+        place = 0.0;
+      if (place < low)
+        low = place;
+      if (place > high)
+        high = place;
+    end
+    if (high - low < 1.0e-6)
+      return 0.0;
+    return (high - low) * 16777216.0 * period_ns / rf_period / 16.0 + 65536.0;
+  endfunction
+
+  function automatic bit whole_periods(real t, real period);
+    return (t / period - $floor(t / period + 0.5)) * (t / period - $floor(t / period + 0.5)) < 1.0e-12;
+  endfunction
+
+  task automatic chip_reset_at(input real release_at, input bit move_rf, input bit first);
+    real phase;
+    real pause;
+    if (release_at - 1000.0 < $realtime)
+      give_up($sformatf("loop: the chip reset for %0.0f ns is due before %0.0f ns", release_at, $realtime));
     lossable_now = 1;
     position_checks = 0;
     foreach (hits[key])
@@ -1443,6 +1542,18 @@ module ewa_top_tb;
       rf_period_ns = 25.5;
       u_rf.resume_ns = release_at + 4.0 - 20 * 25.5;
     end
+
+    // link frames on the grid that they had from the first release
+    foreach (link_phase[link]) begin
+      phase = phase_in(link_frame_end[link] - release_at, IDLE_FRAME_NS);
+      if (first) begin
+        link_phase[link] = phase;
+      end else begin
+        pause = phase_in(link_phase[link] - phase, IDLE_FRAME_NS);
+        if (pause > 0.001 && pause < IDLE_FRAME_NS - 0.001)
+          link_pause_ns[link] = pause;
+      end
+    end
     #(release_at - 100.0 - $realtime);
     out_expect_idle = 0;
     #(release_at + 3.1 - $realtime);
@@ -1457,11 +1568,17 @@ module ewa_top_tb;
     int links[4] = '{0, 3, 5, 6};
     int frame_keys[$];
     real start;
+    real setup;
     keys.delete();
+    setup = grade_setup_ns();
     fork
       begin
+        if (setup > 0.0) begin
+          #(release_at + 100.0 - $realtime);
+          set_loop_for_grade();
+        end
         for (int slot = 0; slot < SLOTS; slot++) begin
-          #(release_at + 100.0 + slot * SLOT_NS - $realtime);
+          #(release_at + 100.0 + setup + slot * SLOT_NS - $realtime);
           case (slot)
             0, 6: reg_read(RATE_HI, reads[slot]);
             1, 7: reg_read(RATE_LO, reads[slot]);
@@ -1494,10 +1611,10 @@ module ewa_top_tb;
         pulse_time_sync();
         offset_relearn_integer = 1;
         position_checks = 1;
-        check_pos_from_ns = release_at + 5000.0;
+        check_pos_from_ns = release_at + setup + 5000.0;
         lossable_now = 0;
         for (int round = 0; round < 2; round++) begin
-          #(release_at + (round == 0 ? 7000.0 : 21500.0) - $realtime);
+          #(release_at + setup + (round == 0 ? 7000.0 : 21500.0) - $realtime);
           foreach (links[i]) begin
             frame_keys.delete();
             start = next_frame_start(links[i]);
@@ -1522,12 +1639,15 @@ module ewa_top_tb;
     int keys_slow[$];
     real frequency;
     real release_fast;
+    real release_slow;
+    logic [23:0] nominal;
     logic [23:0] rate;
 
     // nominal rate back with the links off, then rf_ref 2% fast
+    nominal = grade_rate_nominal();
     reg_write(LINK_ENABLE, 16'h0000);
-    reg_write(RATE_NOMINAL_HI, 16'(RATE_RESET[23:16]));
-    reg_write(RATE_NOMINAL_LO, RATE_RESET[15:0]);
+    reg_write(RATE_NOMINAL_HI, 16'(nominal[23:16]));
+    reg_write(RATE_NOMINAL_LO, nominal[15:0]);
     rf_period_ns = 24.5;
     u_rf.stopped = 0;
     #(6000);
@@ -1541,9 +1661,9 @@ module ewa_top_tb;
     frequency = {high[7:0], low} + 16.0 * $signed(error);
     $display("bench: rate %06h, phase error %04h, frequency term %0.0f with rf_ref 2%% fast", {high[7:0], low},
              error, frequency);
-    if (frequency < 1.01 * RATE_RESET)
+    if (frequency < 1.01 * nominal)
       fail($sformatf("frequency term %0.0f with rf_ref 2%% fast, expected over 1%% above the nominal %0d",
-                     frequency, RATE_RESET));
+                     frequency, nominal));
     u_rf.stopped = 0;
     #(1000);
     reg_read(LOOP_STATUS, status);
@@ -1552,19 +1672,21 @@ module ewa_top_tb;
 
     // reset with the integrator below zero
     release_fast = last_sys_rise + $ceil(1100.0 / period_ns) * period_ns;
-    chip_reset_at(release_fast, 1);
+    chip_reset_at(release_fast, 1, 1);
     off_nominal_schedule(release_fast, 16'h0000, reads_fast, keys_fast);
     rate = {reads_fast[6][7:0], reads_fast[7]};
     $display("bench: after the reset from 2%% fast, rate %06h then %06h", {reads_fast[0][7:0], reads_fast[1]}, rate);
     if (!reads_fast[8][0])
       fail("LOOP_STATUS does not show the loop locked with rf_ref 2% slow");
-    if (rate > 0.99 * RATE_RESET)
+    if (rate > 0.99 * nominal + rate_read_spread(25.5))
       fail($sformatf("RATE reads %06h with rf_ref 2%% slow, expected over 1%% below the nominal %06h", rate,
-                     RATE_RESET));
+                     nominal));
 
     // the same reset with the integrator above zero, and the soft resets
-    chip_reset_at(release_fast + 4 * GRID_NS, 0);
-    off_nominal_schedule(release_fast + 4 * GRID_NS, 16'h03FF, reads_slow, keys_slow);
+    release_slow = release_fast + GRID_NS * $ceil((1100.0 + grade_setup_ns() + SLOTS * SLOT_NS) / GRID_NS);
+    release_slow = release_fast + $ceil((release_slow - release_fast) / period_ns - 1.0e-6) * period_ns;
+    chip_reset_at(release_slow, !whole_periods(release_slow - release_fast, 25.5), 0);
+    off_nominal_schedule(release_slow, 16'h03FF, reads_slow, keys_slow);
     $display("bench: after the reset from 2%% slow, rate %06h then %06h", {reads_slow[0][7:0], reads_slow[1]},
              {reads_slow[6][7:0], reads_slow[7]});
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -1592,6 +1714,20 @@ module ewa_top_tb;
       endcase
     end
 
+    // frequency term of the slow loop, from the rate and phase error held with rf_ref paused
+    u_rf.stopped = 1;
+    #(200);
+    reg_read(RATE_HI, high);
+    reg_read(RATE_LO, low);
+    reg_read(PHASE_ERROR, error);
+    frequency = {high[7:0], low} + 16.0 * $signed(error);
+    $display("bench: rate %06h, phase error %04h, frequency term %0.0f with rf_ref 2%% slow", {high[7:0], low},
+             error, frequency);
+    if (frequency > 0.99 * nominal)
+      fail($sformatf("frequency term %0.0f with rf_ref 2%% slow, expected over 1%% below the nominal %0d",
+                     frequency, nominal));
+    u_rf.stopped = 0;
+
     // hits of both schedules in the same bucket and phase
     if (keys_fast.size() != keys_slow.size())
       fail("the two schedules sent different numbers of hits");
@@ -1616,6 +1752,8 @@ module ewa_top_tb;
   task automatic run_registers();
     logic [15:0] data;
     logic [7:0] status;
+    int rate_high;
+    defer_loop_settings = 1;
     start_chip();
 
     // reset values
@@ -1638,10 +1776,12 @@ module ewa_top_tb;
       reg_expect(LATE + 7'(i), 16'h0000, 16'hFFFF);
     for (int i = 0; i < 5; i++)
       reg_expect(MERGE_HITS_LO + 7'(i), 16'h0000, 16'hFFFF);
+    set_loop_for_grade();
     reg_read(BUCKET, data);
     reg_read(RATE_HI, data);
-    if (data[15:8] != 0 || data[7:0] < 8'h50 || data[7:0] > 8'h5E)
-      fail($sformatf("RATE_HI reads %04h, far from the nominal 0057", data));
+    rate_high = int'($floor(locked_rate() / 65536.0));
+    if (data[15:8] != 0 || data[7:0] < rate_high - 7 || data[7:0] > rate_high + 7)
+      fail($sformatf("RATE_HI reads %04h, far from the %04h of a locked loop", data, rate_high));
     reg_read(RATE_LO, data);
     reg_read(PHASE_ERROR, data);
     reg_read(LOOP_STATUS, data);
@@ -1873,6 +2013,67 @@ module ewa_top_tb;
     end
   endtask
 
+  localparam int STROBE_SEARCH = 1000;
+
+  // cur moves 4 * period / rf_period buckets a strobe, so a move by 2 can lie at most half the
+  // excess over 1 from a bucket edge at both ends: 0.18 at 8.5 ns, 0.10 at 7.5 ns
+  function automatic real two_step_room();
+    return (4.0 * period_ns / rf_period_ns - 1.0) / 2.0;
+  endfunction
+
+  function automatic real search_margin();
+    return (two_step_room() - 0.02 < 0.15) ? two_step_room() - 0.02 : 0.15;
+  endfunction
+
+  function automatic real count_margin();
+    return (two_step_room() - 0.07 < 0.10) ? two_step_room() - 0.07 : 0.10;
+  endfunction
+
+  function automatic real two_step_margin(int strobe);
+    real margin;
+    margin = edge_distance(cur_position(strobe));
+    if (edge_distance(cur_position(strobe - 1)) < margin)
+      margin = edge_distance(cur_position(strobe - 1));
+    return margin;
+  endfunction
+
+  function automatic bit two_step(int strobe);
+    return int'($floor(cur_position(strobe))) - int'($floor(cur_position(strobe - 1))) == 2;
+  endfunction
+
+  // first strobe from first that moves cur by 2 with the margin, or -1 within the search bound
+  function automatic int two_step_strobe(int first, real margin);
+    for (int strobe = first; strobe < first + STROBE_SEARCH; strobe++)
+      if (two_step(strobe) && two_step_margin(strobe) >= margin)
+        return strobe;
+    return -1;
+  endfunction
+
+  // Where sys_clk and rf_ref are commensurate (7.5 ns against 25 ns repeats every 5 strobes), the
+  // moves by 2 keep one margin for ever. An rf_ref phase step then puts the best of them in the
+  // middle of its room, and the loop settles before any hit is placed.
+  task automatic centre_two_steps(input int first);
+    real best;
+    real fraction;
+    real shift;
+    best = -1.0;
+    fraction = 0.0;
+    for (int strobe = first; strobe < first + STROBE_SEARCH; strobe++) begin
+      if (two_step(strobe) && two_step_margin(strobe) > best) begin
+        best = two_step_margin(strobe);
+        fraction = cur_position(strobe - 1) - $floor(cur_position(strobe - 1));
+      end
+    end
+    if (best < 0.0)
+      give_up($sformatf("announcement: none of the %0d strobes from %0.0f ns moves cur by 2", STROBE_SEARCH,
+                        strobe_edge(first)));
+    shift = (1.0 - two_step_room()) - fraction;
+    $display("bench: announcement, best move by 2 %0.3f bucket from an edge, rf_ref phase step of %0.2f ns", best,
+             -shift * rf_period_ns);
+    u_rf.step_ns = -shift * rf_period_ns;
+    #(4000);
+  endtask
+
   // a hit of partition 0 in bucket b and one of partition 1 in b + 1 or b, with the close of b
   // stepped over four strobes; a strobe that moves cur by 2 closes b and b + 1 together
   task automatic model_announcement();
@@ -1884,6 +2085,8 @@ module ewa_top_tb;
     int previous;
     int bucket;
     int two_steps;
+    int first_strobe;
+    bit centred;
     real margin;
     real age0;
     real age1;
@@ -1894,18 +2097,23 @@ module ewa_top_tb;
       two_steps = 0;
       for (int step = 0; step < 4; step++) begin
         // the strobe before a clear move by 2, that one, and the two after it
-        strobe = strobe_after($realtime + 1400.0);
-        while (int'($floor(cur_position(strobe))) - int'($floor(cur_position(strobe - 1))) != 2 ||
-               edge_distance(cur_position(strobe)) < 0.15 || edge_distance(cur_position(strobe - 1)) < 0.15)
-          strobe++;
+        first_strobe = strobe_after($realtime + 1400.0);
+        strobe = two_step_strobe(first_strobe, search_margin());
+        if (strobe < 0 && !centred) begin
+          centre_two_steps(first_strobe);
+          centred = 1;
+          first_strobe = strobe_after($realtime + 1400.0);
+          strobe = two_step_strobe(first_strobe, search_margin());
+        end
+        if (strobe < 0)
+          give_up($sformatf("announcement: none of the %0d strobes from %0.0f ns moves cur by 2 with both positions at least %0.2f bucket from an edge",
+                            STROBE_SEARCH, strobe_edge(first_strobe), search_margin()));
         strobe = strobe - 1 + step;
         cur = int'($floor(cur_position(strobe)));
         previous = int'($floor(cur_position(strobe - 1)));
-        margin = edge_distance(cur_position(strobe));
-        if (edge_distance(cur_position(strobe - 1)) < margin)
-          margin = edge_distance(cur_position(strobe - 1));
+        margin = two_step_margin(strobe);
         bucket = cur - CLOSE_AGE_RESET - ((cur - previous == 2) ? 1 : 0);
-        if (cur - previous == 2 && margin > 0.1)
+        if (cur - previous == 2 && margin > count_margin())
           two_steps++;
         while (nco_at(arrival(0, 0)) - bucket < 14.0 || nco_at(arrival(2, 0)) - bucket < 14.0)
           #(WORD_NS);
@@ -2054,8 +2262,11 @@ module ewa_top_tb;
     wait (link_words[0].size() == 0 && link_words[1].size() == 0);
     start0 = next_frame_start(0);
     start1 = link_frame_end[1];
-    while (start1 < start0 + 1100.0)
+    for (int tries = 0; start1 < start0 + 1100.0; tries++) begin
+      if (tries == 100)
+        give_up("walker behind: link 1 finds no idle word pair within 100 after link 0's frame");
       start1 += 2 * WORD_NS;
+    end
     for (int j = 0; j < 12; j++) begin
       target = nco_at(start1 + (j + 2) * WORD_NS) + 6.4 - 0.25 * j;
       young = int'($floor(target));

@@ -11,6 +11,30 @@ package top_bench_pkg;
   int errors;
   real sys_period_ns = 8.5;
 
+  // loop settings of the sys_clk grade
+  localparam real RF_NOMINAL_MHZ = 40.0;
+  localparam logic [23:0] RATE_NOMINAL_RESET = 24'h571328;
+  localparam logic [23:0] PHASE_OFFSET_RESET = 24'hD9AFE4;
+  real loop_setup_ns;
+
+  // A board sets the loop for its sys_clk grade, named to 0.1 MHz as 8.5 ns is 117.6 MHz. The
+  // reset values are 117.6 MHz's, so at 8.5 ns nothing is written and every run keeps its timing.
+  function automatic real grade_mhz();
+    return $floor(10000.0 / sys_period_ns + 0.5) / 10.0;
+  endfunction
+
+  function automatic logic [23:0] grade_rate_nominal();
+    return 24'($rtoi($floor(16777216.0 * RF_NOMINAL_MHZ / grade_mhz() + 0.5)));
+  endfunction
+
+  function automatic logic [23:0] grade_phase_offset();
+    return 24'((5 * longint'(grade_rate_nominal()) + 1) / 2);
+  endfunction
+
+  function automatic bit grade_is_reset();
+    return grade_rate_nominal() == RATE_NOMINAL_RESET && grade_phase_offset() == PHASE_OFFSET_RESET;
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40)
@@ -39,6 +63,11 @@ package top_bench_pkg;
   real rf_period_ns = 25.0;
   real epoch_ns;
 
+  // rate of a locked loop, from the two periods
+  function automatic real locked_rate();
+    return 16777216.0 * sys_period_ns / rf_period_ns;
+  endfunction
+
   function automatic real pos_rf(real t);
     int low;
     int high;
@@ -53,7 +82,8 @@ package top_bench_pkg;
       return (t - rf_edges[0]) / (rf_edges[1] - rf_edges[0]);
     low = 0;
     high = count - 1;
-    while (high - low > 1) begin
+    // bisection, bounded by the 32 halvings that any queue size needs
+    for (int halving = 0; halving < 32 && high - low > 1; halving++) begin
       middle = (low + high) / 2;
       if (rf_edges[middle] <= t)
         low = middle;
@@ -164,6 +194,7 @@ package top_bench_pkg;
   int link_generate_max[LINKS];
   bit link_generate_bad;
   int link_frames_sent[LINKS];
+  real link_pause_ns[LINKS];
   real worst_age_ns;
 
   function automatic real next_frame_start(int link);

@@ -32,6 +32,12 @@ module top_link_model (
     link = index;
     #(0.237 + 2.311 * link);
     forever begin
+      // the bench moves the word grid only while the chip is in reset
+      if (link_pause_ns[link] > 0.0) begin
+        link_frame_end[link] = $realtime + link_pause_ns[link];
+        #(link_pause_ns[link]);
+        link_pause_ns[link] = 0.0;
+      end
       if (link_words[link].size() == 0 && link_generate[link])
         generate_frame(link, $realtime);
       frame.delete();
