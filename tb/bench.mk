@@ -5,6 +5,10 @@ BENCH_RUNS := workload reset_sys reset_link_out crc_backlog lateness partial_loa
               out_stall loop registers time_sync model_cases burst
 BENCH_PERIOD_NS := 8.5
 
+# The sign-off command's bench check runs every test with the simulator's seed 1, which sets the
+# bench's random jitter of hit times; the same seed here gives its figures.
+BENCH_SEED := +verilator+seed+1
+
 IHP_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_CELLS := $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -33,7 +37,7 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1 \
+	  $(BENCH_DIR)/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) $(BENCH_SEED) > $(BENCH_DIR)/$$run.log 2>&1 \
 	    || echo "exit status $$?" >> $(BENCH_DIR)/$$run.log; \
 	  last=$$(grep -v "^- " $(BENCH_DIR)/$$run.log | tail -n 1); \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -43,7 +47,7 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	    printf "%-16s FAIL  %6.2f s  (%s)\n" $$run $$seconds $(BENCH_DIR)/$$run.log; failed=1; \
 	  fi; \
 	done; \
-	grep -h "^FIGURE" $(BENCH_DIR)/*.log || true; \
+	grep -h "^FIGURE" $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))) || true; \
 	exit $$failed
 
 # the workload run with the clock gates watched through its idle window; GATE_ARGS=+idle_gates_open
@@ -59,7 +63,7 @@ $(BENCH_DIR)/$(GATE_TOP): $(BENCH_RTL) $(BENCH_TB) tb/ewa_top_gate_tb.sv
 	  || { tail -40 $(BENCH_DIR)/build_gates.log; exit 1; }
 
 bench-gates: $(BENCH_DIR)/$(GATE_TOP)
-	@$(BENCH_DIR)/$(GATE_TOP) +test=workload $(GATE_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/gates.log 2>&1; \
+	@$(BENCH_DIR)/$(GATE_TOP) +test=workload $(GATE_ARGS) +period_ns=$(BENCH_PERIOD_NS) $(BENCH_SEED) > $(BENCH_DIR)/gates.log 2>&1; \
 	grep -E "^(ERROR|bench: [0-9]+ clock gates)" $(BENCH_DIR)/gates.log | head -20; \
 	last=$$(grep -v "^- " $(BENCH_DIR)/gates.log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/gates.log; then \
