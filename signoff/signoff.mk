@@ -2,18 +2,27 @@
 SIGNOFF_OUT := $(BUILD)/signoff_runs
 LEVELS := ewa_part ewa_top
 
-.PHONY: ci ci-part-function ci-top-function ci-flow ci-checks signoff signoff-part signoff-top
+.PHONY: ci ci-part-function ci-top-function ci-flow ci-checks ci-bench-periods signoff signoff-part signoff-top
 
 # continuous integration: function checks of both levels (coverage since RTL freeze), the
 # partition flow through global placement with its equivalence, early and floorplan checks, the
-# top's early run, and the project's own checks that need no routed layout
-ci: ci-part-function ci-top-function ci-checks
+# top's early run, the project's own checks that need no routed layout, and the benches at a
+# second sys_clk period
+ci: ci-part-function ci-top-function ci-checks ci-bench-periods
 
 ci-part-function:
 	signoff run signoff/ewa_part.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ewa_part.function
 
 ci-top-function:
 	signoff run signoff/ewa_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ewa_top.function
+
+# The function checks run the benches at the design's 8.5 ns; these run them again at 8.0 ns,
+# which a faster grade of the same design would use.
+CI_BENCH_PERIOD_NS := 8.0
+
+ci-bench-periods:
+	$(MAKE) --no-print-directory bench bench-gates BENCH_PERIOD_NS=$(CI_BENCH_PERIOD_NS)
+	$(MAKE) --no-print-directory bench-part bench-part-gates PART_BENCH_PERIOD_NS=$(CI_BENCH_PERIOD_NS)
 
 # one after the other: the top's synthesis takes the partition's views from the same build
 ci-flow:
