@@ -55,3 +55,5 @@ ewa_part_18,ewa_part,2026-12-23,15ee3c7 with flow/study.mk,global route (study a
 ewa_top_18,ewa_top,2026-12-23,15ee3c7 with flow/study.mk,global route (study at 8.0 ns),0.368,0.000,0.105,0,,960469,record ewa_top_18_study_8p0: partition views from its global route; worst on out_clk_fwd; rate-gate enable +0.415; bucket read +0.466 (floor 7.360 ns); flat skew 0.721 ns; shift hold -0.049 at one scan link before the routed repair
 ewa_part_19,ewa_part,2026-12-23,15ee3c7 with flow/study.mk,global route (study at 7.5 ns),0.080,0.000,0.098,40,,323165,record ewa_part_19_study_7p5: link buffer read at its floor (7.500 ns); sorter write stage +0.137; 1118 endpoints within 1 ns; die 1328544 um2; not a release
 ewa_top_19,ewa_top,2026-12-23,15ee3c7 with flow/study.mk,global route (study at 7.5 ns),0.005,0.000,0.123,0,,970575,record ewa_top_19_study_7p5: rate-gate enable +0.005; bucket read +0.072 (floor 7.363 ns); flat skew 0.510 ns; grade of 7.5 ns recommended in study_grade
+ewa_part_20,ewa_part,2026-12-23,15ee3c7,whole sign-off,0.609,0.000,0.052,,0,323431,record ewa_top_20_layout_findings: clean rebuild of release 1.3's layouts on 4 threads; SIGNOFF PASS; extra rules clean; stricter antenna deck 0 markers; drill's ninth rerouted net time_count[2] moved by the router
+ewa_top_20,ewa_top,2026-12-23,15ee3c7,whole sign-off,0.219,0.000,0.119,,0,963140,record ewa_top_20_layout_findings: SIGNOFF PASS; checks all PASS; extra rules' 1768 M2.d/M3.d/M4.d raw markers traced to the check's partial copy of the partition black boxes (none in the final GDS); stricter antenna deck 0 markers
