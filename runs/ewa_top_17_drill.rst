@@ -84,7 +84,10 @@ Wall time of each step (``build/flow_*/eco/times.log``), four threads:
      - 565.0
 
 The partition's stage rerouted 8 nets and the top's 12, with no route or
-antenna violation. Each level's patched RTL is resynthesised for
+antenna violation. These are the nets whose wires the stage destroyed. The
+frozen table below counts every net whose routing changed, 9 in the
+partition: the ninth, ``time_count[2]``, is a neighbour that the router
+moved by one track to clear a Metal2 short beside a new via (run 20). Each level's patched RTL is resynthesised for
 ``files.synth`` of the drill's sign-off.
 
 Masks
