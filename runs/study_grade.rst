@@ -204,8 +204,8 @@ more), which makes 8.0 ns the fallback if the routed 7.5 ns build misses.
        (port budgets and crossing bounds follow), the sign-off limits'
        period, and the checks and benches at 7.5 ns (``+period_ns``, the
        four-state reset check). The reset values RATE_NOMINAL and
-       PHASE_OFFSET become 24'h4CCCCD and 24'hC00000 (0.3 bucket a cycle,
-       and 2.5 times it), or software writes them.
+       PHASE_OFFSET become 24'h4CD1B7 and 24'hC00C4A, the values that the
+       interface notes give for 133.3 MHz, or the board writes them.
      - no cells
 
 Timestamps are in sys_clk periods at the link interface, so the front ends
@@ -246,7 +246,7 @@ Not run
 Detailed routing, antenna repair, the link capture and shift hold ECOs,
 fill, extraction, the GDS, sign-off, DRC and LVS, the project's checks (idle
 power, clock insertion and skew on routed layouts, link clocks, scan shift,
-four-state reset), the benches at 7.5 ns and equivalence were not run at
-either period. No period between 7.5 and 8.0 ns, and none below 7.5 ns, was
+four-state reset), the gate-level benches and equivalence were not run at
+either period (the RTL benches pass at 8.0 and 7.5 ns, run 21). No period between 7.5 and 8.0 ns, and none below 7.5 ns, was
 run. The projections rest on one release build's change from global route to
 sign-off.
