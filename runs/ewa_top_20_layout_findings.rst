@@ -120,7 +120,13 @@ deck, and the same plate with no driver fires both.
      - 52 minutes (4.2 GB)
      - 0
 
-Nothing fires at either level, so there is nothing to fix or list. The
+Nothing fires at either level, so there is nothing to fix or list. A
+second copy with the bar lowered to 100 shows the margin: the highest ratio
+is 199.8 at the top (``u_bucket_buffer.dout_q[112]``, 165.6 of it on
+Metal3), 196.5 in the partition and 192.7 on a net across the partition's
+edge (``rx1_data[26]``), against the limit of 200. Metal that a later ECO
+adds can therefore cross the limit unseen by the ECO stage's own antenna
+check, so the stricter copy is to be run again after any ECO. The
 partition's flow puts an antenna diode beside each of its inputs, since the
 top's wires reach them through an abstract without antenna values.
 
