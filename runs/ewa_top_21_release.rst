@@ -307,9 +307,17 @@ figure equals run 15's.
 Release runs
 ------------
 
-``signoff run --release`` on run 21's build, each level in a folder of its
-own, had not ended when this record was written; its verdicts are not part
-of it.
+``signoff run --release`` ran on run 21's build, each level in a folder of
+its own, the partition first (``build/release_part``, 4 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS ewa_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+By its own bench the partition catches 26 of 30 mutants (86.7%) and 19 of 20
+in control logic (95%), with lines at 100% and branches at 98.71%, as in
+release 1.3. The top's release run (``build/release_top``) had not ended
+when this record was written, so its verdict is open.
 
 Not run
 -------

@@ -59,3 +59,4 @@ ewa_part_20,ewa_part,2026-12-23,15ee3c7,whole sign-off,0.609,0.000,0.052,,0,3234
 ewa_top_20,ewa_top,2026-12-23,15ee3c7,whole sign-off,0.219,0.000,0.119,,0,963140,record ewa_top_20_layout_findings: SIGNOFF PASS; checks all PASS; extra rules' 1768 M2.d/M3.d/M4.d raw markers traced to the check's partial copy of the partition black boxes (none in the final GDS); stricter antenna deck 0 markers
 ewa_part_21,ewa_part,2026-12-24,3998bce,whole sign-off,0.609,0.000,0.052,,0,323431,record ewa_top_21_release: release 1.4; clean rebuild on 4 threads; SIGNOFF PASS; benches pass at 8.5 8.0 and 7.5 ns; figures equal run 15's
 ewa_top_21,ewa_top,2026-12-24,3998bce,whole sign-off,0.219,0.000,0.119,,0,963140,record ewa_top_21_release: release 1.4; SIGNOFF PASS; checks all PASS; idle power 14.9% (12.182 against 81.755 mW); --release not recorded in this record
+ewa_part_21r,ewa_part,2026-12-24,3998bce,signoff run --release on run 21's build,0.609,0.000,0.052,,0,323431,record ewa_top_21_release: SIGNOFF PASS (30 checks); design's own bench: mutants 26 of 30 and 19 of 20 control; lines 100%; branches 98.71%
