@@ -24,6 +24,7 @@ module link_frame (
   logic [3:0]  word_index;
   logic [3:0]  hits;
   logic [1:0]  bad_frames;
+  logic        resume;
   logic        forward;
   logic        cut;
   logic [31:0] crc;
@@ -87,7 +88,7 @@ module link_frame (
   // word decode
   assign header_ok = (window[31:24] == HEADER_SYNC) & (window[23:20] != 4'hF);
   assign boundary = aligned & (byte_count == 2'd0);
-  assign start = header_ok & (~aligned | (boundary & ~in_frame));
+  assign start = header_ok & ((~aligned & ~resume) | (boundary & ~in_frame));
   assign crc_word = boundary & in_frame & (word_index == hits + 4'd1);
   assign hit_word = boundary & in_frame & (word_index != 4'd0) & ~crc_word;
   assign bad_header = boundary & ~in_frame & ~header_ok;
@@ -127,6 +128,7 @@ module link_frame (
       locked <= 1'b0;
       in_frame <= 1'b0;
       bad_frames <= 2'd0;
+      resume <= 1'b0;
       crc_error_toggle <= 1'b0;
     end else begin
       if (start) begin
@@ -152,9 +154,17 @@ module link_frame (
         end
       end
 
-      // a failed candidate frame sends the search on from the next byte
+      // a failed candidate frame ends the alignment
       if (crc_word & ~crc_good & ~locked) begin
         aligned <= 1'b0;
+      end
+
+      // After a failed CRC word that ends the alignment the window still holds three of its bytes
+      // for three cycles, so the search resumes once it holds only the bytes that follow.
+      if (crc_word & ~crc_good & (~locked | (bad_frames == 2'd3))) begin
+        resume <= 1'b1;
+      end else if (byte_count == 2'd3) begin
+        resume <= 1'b0;
       end
 
       if (frame_bad & locked) begin
