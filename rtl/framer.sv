@@ -62,6 +62,7 @@ module framer
   logic can_issue;
   logic hits_left;
   logic marker_due;
+  logic [15:0] marker_bucket;
   logic issue;
   logic issue_read;
   logic [31:0] issue_word;
@@ -80,7 +81,8 @@ module framer
   // the skid queue holds everything in flight when the fifo fills
   assign can_issue = bnd_valid && !out_reset && (skid_used_q + {1'b0, in_flight} < 4'(SKID_DEPTH));
   assign hits_left = !entry_drop && (hits_sent_q != entry_count);
-  assign marker_due = hits_left && (force_marker_q || entry_bucket[15:4] != marker_bucket_q);
+  assign marker_bucket = entry_drop ? entry_drop_bucket : entry_bucket;
+  assign marker_due = force_marker_q || (hits_left && entry_bucket[15:4] != marker_bucket_q);
 
   // next word of the head entry
   always_comb begin
@@ -90,13 +92,13 @@ module framer
     issue_word = OUT_IDLE;
     entry_done = 1'b0;
     if (can_issue) begin
-      if (entry_drop) begin
+      if (marker_due) begin
+        issue = 1'b1;
+        issue_word = {1'b1, OUT_KIND_MARKER, 12'd0, marker_bucket};
+      end else if (entry_drop) begin
         issue = 1'b1;
         issue_word = {1'b1, OUT_KIND_DROP, entry_dropped, entry_drop_bucket};
         entry_done = 1'b1;
-      end else if (marker_due) begin
-        issue = 1'b1;
-        issue_word = {1'b1, OUT_KIND_MARKER, 12'd0, entry_bucket};
       end else if (hits_left) begin
         buf_rd_request = available_q != 12'd0;
         issue = buf_rd_accept;
@@ -128,12 +130,13 @@ module framer
         hits_sent_q <= hits_sent_q + 4'd1;
       end
 
-      // lost output words leave the receiver without its bucket marker
+      // Lost output words leave the receiver without its bucket marker, so a marker goes out
+      // ahead of the next word of any kind.
       if (out_reset) begin
         force_marker_q <= 1'b1;
       end else if (issue && marker_due) begin
         force_marker_q <= 1'b0;
-        marker_bucket_q <= entry_bucket[15:4];
+        marker_bucket_q <= marker_bucket[15:4];
       end
 
       if (issue_read) begin
