@@ -345,6 +345,7 @@ module ewa_part
     .link1_pop       (link_pop[1]),
     .map_valid       (map_valid),
     .cur             (cur),
+    .cur_phase       (phase[FRACTION_BITS-1:FRACTION_BITS-10]),
     .close_age       (close_age),
     .next_close      (next_close),
     .remap_valid     (remap_valid),

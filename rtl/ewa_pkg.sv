@@ -6,7 +6,7 @@ package ewa_pkg;
   localparam int BIN_WORDS = 8;
   localparam int BIN_BITS = 3;
   localparam int CLOSE_AGE_DEFAULT = 63;
-  localparam int LEAD = 1;
+  localparam int LEAD = 0;
   localparam int ANN_DELAY = 3;
   localparam int TAG_BITS = 10;
 

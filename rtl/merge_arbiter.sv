@@ -117,7 +117,7 @@ module merge_arbiter
 
   // oldest of the nco bound and every partition's walker, modulo 2^16
   always_comb begin
-    closed_through = current_q - BUCKET_BITS'(cfg_close_age) - BUCKET_BITS'(ANN_DELAY);
+    closed_through = current_q + ~BUCKET_BITS'(cfg_close_age) - BUCKET_BITS'(ANN_DELAY);
     for (int p = 0; p < PARTITIONS; p++) begin
       logic [BUCKET_BITS-1:0] lead;
       lead = closed_in_q[p] - closed_through;

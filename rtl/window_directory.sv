@@ -99,12 +99,13 @@ module window_directory
   // a crc verdict in the closing cycle still reaches the announcement
   assign walk_flags = walk_held_flags | {1'b0, status_bad1 && walk_mask1, status_bad0 && walk_mask0};
 
-  // the due flag is registered against the cur of the previous cycle, which
-  // can only close a bucket later than the sorter turns its hits late
+  // A bucket is due one past the close age, where the sorter turns the last of its hits late.
+  // The due flag is registered against the cur of the previous cycle, which can only close a
+  // bucket later than that.
   assign stay_age = cur - next_close;
   assign step_age = cur + ~next_close;
-  assign stay_due = !stay_age[15] && (stay_age[14:0] >= {8'd0, close_age});
-  assign step_due = !step_age[15] && (step_age[14:0] >= {8'd0, close_age});
+  assign stay_due = !stay_age[15] && (stay_age[14:0] > {8'd0, close_age});
+  assign step_due = !step_age[15] && (step_age[14:0] > {8'd0, close_age});
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
@@ -132,7 +133,7 @@ module window_directory
       closed_bucket <= '1;
     end else begin
       started <= 1'b1;
-      closed_bucket <= started ? next_close : cur - {9'd0, close_age};
+      closed_bucket <= started ? next_close : cur + ~{9'd0, close_age};
     end
   end
 

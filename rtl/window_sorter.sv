@@ -13,6 +13,7 @@ module window_sorter
 
   input  logic                   map_valid,
   input  logic [BUCKET_BITS-1:0] cur,
+  input  logic [9:0]             cur_phase,
   input  logic [6:0]             close_age,
   input  logic [BUCKET_BITS-1:0] next_close,
 
@@ -82,7 +83,9 @@ module window_sorter
   logic                   w_status;
   logic                   w_link;
   logic                   w_null;
+  logic [BUCKET_BITS+9:0] exact_age;
   logic [BUCKET_BITS-1:0] age;
+  logic [BUCKET_BITS-1:0] bucket_age;
   logic [BUCKET_BITS-1:0] ahead;
   logic                   is_early;
   logic                   is_late;
@@ -214,10 +217,14 @@ module window_sorter
   assign w_link = w_side[14];
   assign w_null = w_side[5:0] == 6'd0;
 
-  // a hit is late at the close age or once the walker has passed its bucket
-  assign age = cur - w_bucket;
+  // A hit is late once its age, with both phases, reaches the close age, or once the walker has
+  // passed its bucket. The phases keep the cut the same for every place in the bucket, so a
+  // bucket can take hits at a whole age equal to the close age.
+  assign exact_age = {cur, cur_phase} - {w_bucket, w_phase};
+  assign age = exact_age[BUCKET_BITS+9:10];
+  assign bucket_age = cur - w_bucket;
   assign ahead = w_bucket - next_close;
-  assign is_early = age[15] && (age < BUCKET_BITS'(65536 - LEAD));
+  assign is_early = bucket_age[15] && (bucket_age <= BUCKET_BITS'(65535 - LEAD));
   assign is_late = !is_early && ((!age[15] && (age[14:0] >= {8'd0, close_age})) || ahead[15]);
 
   assign lookup_index = w_bucket[DIR_BITS-1:0];
