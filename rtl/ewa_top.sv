@@ -1363,6 +1363,7 @@ module ewa_top
     .loop_locked(loop_locked),
     .loop_rate(rate),
     .loop_error(phase_error[23:8]),
+    .map_strobe(map_strobe),
     .bucket(map_phase[PHASE_BITS-1:FRACTION_BITS]),
     .link_locked(link_locked),
     .link_crc_error(link_crc_error),

@@ -14,6 +14,7 @@ module regfile #(
   input  logic                  loop_locked,
   input  logic [23:0]           loop_rate,
   input  logic [15:0]           loop_error,
+  input  logic                  map_strobe,
   input  logic [15:0]           bucket,
   input  logic [LINKS-1:0]      link_locked,
   input  logic [LINKS-1:0]      link_crc_error,
@@ -110,7 +111,37 @@ module regfile #(
     .gated_clk(merge_counter_clk)
   );
 
-  // close age held to 8..63, so that with the lead of 1 every accepted age has an entry of its own
+  // The bucket is registered in the cycle after the strobe, when the partitions and the arbiter
+  // take the mapping words too, so its path from them keeps their two cycles.
+  logic        bucket_load;
+  logic        bucket_clk;
+  logic [15:0] bucket_q;
+
+  always_ff @(posedge sys_clk) begin
+    if (!rst_n) begin
+      bucket_load <= 1'b0;
+    end else begin
+      bucket_load <= map_strobe;
+    end
+  end
+
+  clock_gate u_gate_bucket (
+    .clk(sys_clk),
+    .enable(bucket_load || !rst_n),
+    .test_enable(gate_test_enable),
+    .gated_clk(bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
+    if (!rst_n) begin
+      bucket_q <= '0;
+    end else if (bucket_load) begin
+      bucket_q <= bucket;
+    end
+  end
+
+  // close age held to 8..63, so that with the lead of 0 every whole age that a bucket can accept
+  // has an entry of its own
   logic [6:0] close_age_written;
 
   assign close_age_written = (request_data[6:0] > 7'd63) ? 7'd63 : (request_data[6:0] < 7'd8) ? 7'd8 : request_data[6:0];
@@ -265,7 +296,7 @@ module regfile #(
       7'h0C: read_data = {8'd0, loop_rate[23:16]};
       7'h0D: read_data = loop_rate[15:0];
       7'h0E: read_data = loop_error;
-      7'h0F: read_data = bucket;
+      7'h0F: read_data = bucket_q;
       7'h30: read_data = merge_hits[15:0];
       7'h31: read_data = merge_hits[31:16];
       7'h32: read_data = merge_busy_cycles[15:0];
