@@ -235,7 +235,8 @@ search resumes at the byte after the frame's CRC word. Frames taken while
 hunting are not forwarded. While locked, every frame is checked. An illegal
 header (sync other than 8'hBC, or N = 15) returns the receiver to hunting at
 once, from the next byte, and counts as a CRC error. Four frames in a row with
-a bad CRC also return it to hunting. CRC errors are counted while locked even
+a bad CRC also return it to hunting, and the search resumes at the byte after
+the fourth frame's CRC word. CRC errors are counted while locked even
 when the link is disabled or the frame is idle. Frames with N = 0 are dropped
 in the receiver. With its ``LINK_ENABLE`` bit low a receiver finishes the
 frame in progress and forwards no more.
@@ -416,7 +417,8 @@ the walker and the time and rate to the first remap stage. The copy of the
 phase for the third remap stage is loaded at the end of ``s + 3`` and used
 from ``s + 4``, so each hit sees one snapshot. The sorter and the walker wait
 for the first capture after reset. The arbiter takes the same words into use
-in cycle ``s + 2``.
+in cycle ``s + 2``, and the register file loads the bucket for ``BUCKET`` at
+the same edge.
 
 The remap of a hit uses the captured words. With ``dt`` the signed 18-bit
 difference of the hit's timestamp and ``{map_time, 4'b0000}`` (modulo 2^18),
@@ -439,8 +441,8 @@ The arbiter never grants when none is held.
 ``mrg_closed_bucket`` is the walker's next bucket less one at all times. It is
 loaded on the same edge as ``mrg_ann_*``, so an announcement of bucket ``b``
 and ``mrg_closed_bucket`` equal to ``b`` reach the port in the same cycle. It
-is 16'hFFFF out of reset and ``cur`` less the close age from the first
-mapping. The top ignores it until the partition's first announcement.
+is 16'hFFFF out of reset and ``cur`` less the close age less 1 from the
+first mapping. The top ignores it until the partition's first announcement.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +515,8 @@ window is sent as follows:
 
 A drop record stands where the dropped windows would have been. After any
 reset of the sys_clk datapath or of the output FIFO the first word other than
-idle is a marker, even within a window.
+idle is a marker, even within a window. It carries the bucket of the word that
+follows it, which for a drop record is the first dropped bucket.
 
 Time synchronisation
 --------------------
@@ -666,7 +669,7 @@ Registers are 16 bits. Unused bits read 0.
      - R
      - 0x0000
      - [15:0] bucket of the latest mapping words (``map_phase[39:24]``),
-       from cycle ``s``, two cycles before the partitions take it as ``cur``
+       from cycle ``s + 2``, in which the partitions take it as ``cur``
    * - 0x10 to 0x17
      - CRC_ERRORS[i]
      - R

@@ -1394,7 +1394,9 @@ counted, the verdict of an idle frame cannot move the alignment, so the byte
 window also holds its value from the header cycle until the CRC word has
 passed. It is next read at the following header, by which time it holds four
 new bytes. While hunting, or with three bad frames counted, the window keeps
-shifting, because a failed frame sends the search on from the window's bytes.
+shifting, because a failed frame ends the alignment and the search resumes
+at the byte after its CRC word, once the window holds only the bytes that
+follow.
 A link reset ends the hold at once. The window holds through an enable, not a
 clock gate. Behind a gate its registers became the latest sinks of their
 lnk_clk tree and took the skew within one link to 0.55 ns, over the 0.5 ns

@@ -64,7 +64,8 @@ set_input_delay -clock sys_clk -min 5.0 [get_ports time_sync]
 # mapping words
 set map_words [get_cells {u_map_broadcast.map_phase* u_map_broadcast.map_time* u_map_broadcast.map_rate*}]
 # The mapping words change only in the strobe cycle and are captured two cycles later, in the
-# partitions and in the merge arbiter alike, so they have two periods to arrive.
+# partitions, the merge arbiter and the register file's bucket register alike, so they have two
+# periods to arrive. Nothing else reads them.
 set_multicycle_path 2 -setup -from $map_words
 # hold partner of the mapping words: the hold check stays on the launching edge
 set_multicycle_path 1 -hold -from $map_words

@@ -19,9 +19,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [get_ports {out_data[*] out_clk_fwd}]
 set_load 0.5 [get_ports {spi_miso scan_out[*]}]
 
-# The tester changes the inputs and strobes the outputs a quarter period after each sys_clk
-# rise: falling-edge flops take their inputs half a period later, and out_clk_fwd follows
-# sys_clk inverted.
+# The tester changes the inputs a quarter period after each sys_clk rise and strobes scan_out
+# a quarter period before the next rise, which the output delay of a quarter period times.
+# Falling-edge flops take their inputs half a period later, and out_clk_fwd follows sys_clk
+# inverted.
 set window [expr {0.25 * $sys_period}]
 
 # scan ports
