@@ -434,7 +434,8 @@ corners with 5% on-chip variation.
        hold check
    * - scan shift
      - in shift mode at 25 MHz, change ``scan_in`` and ``scan_en`` 10 ns
-       after each sys_clk rise and strobe ``scan_out`` 10 ns after it
+       after each sys_clk rise and strobe ``scan_out`` 10 ns before each
+       sys_clk rise
      - input delay 10 ns, output delay 10 ns maximum and 0 minimum
 
 The sign-off command's timing of the top in run 15 gives the worst slack of

@@ -566,8 +566,9 @@ Every transfer reads. The read request is taken at the 8th rising edge of
 spi_sck and the write request at the 32nd, and each reaches the register file
 3 to 4 sys_clk cycles after that edge. A write therefore returns the
 register's old value in bytes 2 and 3, and takes effect before any later
-transfer can read it. A transfer cut short by ``spi_cs_n`` rising does
-nothing. The status bit "reset seen" is sampled at the 7th rising edge. It is
+transfer can read it. A transfer cut short by ``spi_cs_n`` rising writes
+nothing. If it is cut after the 8th rising edge, it has still cleared reset
+seen. The status bit "reset seen" is sampled at the 7th rising edge. It is
 1 when ``rst_n`` has been asserted since the read request of the previous
 transfer, and in the first transfer after power-up, and every transfer that
 completes byte 0 clears it. Reads have no side effect. An unknown address
@@ -850,17 +851,22 @@ by the same path. In shift mode every reset is held inactive.
    * - Reset
      - Seen at the ports
    * - ``rst_n``
-     - ``out_data`` sends idle words from the assertion until the first word
-       after release. No ``rx`` word reaches a partition before
-       ``sts_ready``. Every link hunts again. The first window sent after
-       release is preceded by a marker. The time counter counts from 0 at
-       release, in no shared epoch until a ``time_sync``. Registers return to
-       their reset values and the next SPI status byte shows reset seen. An
-       SPI access during the reset reads 0 and writes nothing.
+     - ``out_data`` carries the idle word from the first out_clk rise after
+       the assertion until the first word after release. No ``rx`` word
+       reaches a partition before ``sts_ready``. Every link hunts again. The
+       first window sent after release is preceded by a marker. The time
+       counter counts from 0 at release, in no shared epoch until a
+       ``time_sync``. Registers return to their reset values and the next SPI
+       status byte shows reset seen. A transfer whose 8th rising spi_sck edge
+       comes before the sys_clk resets end reads 0, writes nothing and leaves
+       reset seen set, wherever its later edges fall. A later transfer is
+       performed.
    * - ``SOFT_RESET[9]``
-     - The partitions, the link FIFOs and the output FIFO are reset, and
-       ``out_data`` sends idle words until the first word after release,
-       which is a marker. No ``rx`` word reaches a partition before
+     - The partitions, the link FIFOs and the output FIFO are reset.
+       ``out_data`` carries the idle word from the second out_clk rise after
+       the datapath reset asserts, one sys_clk edge after the write reaches
+       the register file (3 to 4 sys_clk cycles after the 32nd rising spi_sck
+       edge), until the first word after release, which is a marker. No ``rx`` word reaches a partition before
        ``sts_ready``. SPI, registers, ``LOOP_STATUS`` and the time counter
        are unaffected, and the status byte does not show reset seen.
    * - partition ``rst_n``
@@ -873,8 +879,8 @@ by the same path. In shift mode every reset is held inactive.
        a new frame begins. Its FRAMES and CRC_ERRORS counters keep their
        values. Other links are untouched.
    * - out_clk
-     - ``out_data`` is 32'h8000_0000 from the assertion. ``out_clk_fwd`` keeps
-       running. After release the stream resumes with a marker. Words held in
+     - ``out_data`` is 32'h8000_0000 from the first out_clk rise after
+       ``rst_n`` or ``SOFT_RESET[8]`` asserts. ``out_clk_fwd`` keeps running. After release the stream resumes with a marker. Words held in
        the output FIFO are lost without a record.
    * - rf_ref
      - Reset only by ``rst_n``. Without rf_ref no stamps are made. The rate
