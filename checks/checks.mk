@@ -39,15 +39,17 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 
 .PHONY: checks checks-begin checks-fail check-scan check-scan-top check-scan-fails check-reset-x check-reset-x-part \
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
-	check-sys-clock check-sys-clock-placed check-sys-clock-part check-link-clock check-link-clock-placed check-flat-timing \
-	check-flat-timing-fails check-idle-power check-idle-power-fails power-listing check-spares check-spares-fails spare-lists
+	check-sys-clock check-sys-clock-placed check-sys-clock-part check-sys-clock-fails check-link-clock check-link-clock-placed \
+	check-link-clock-fails check-flat-timing check-flat-timing-fails check-idle-power check-idle-power-fails power-listing \
+	check-spares check-spares-fails spare-lists
 
 # The hand-off reads the record of a passing run, which names the sign-off reports that the checks
 # read, so views are written only from runs whose checks all passed.
 CHECKS_PASSED := $(CHECKS_BUILD)/passed.sha256
 
 checks: checks-begin check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock \
-	check-link-clock check-flat-timing check-flat-timing-fails check-idle-power check-spares
+	check-sys-clock-fails check-link-clock check-link-clock-fails check-flat-timing check-flat-timing-fails check-idle-power \
+	check-spares
 	sha256sum $(CHECK_PART_ROUTED)/report.json $(CHECK_TOP_ROUTED)/report.json > $(CHECKS_PASSED)
 	@echo "checks: every project check passed on these sign-off runs"
 
@@ -160,10 +162,18 @@ check-spares-fails:
 	cat $(CHECKS_BUILD)/spares_fails/removed.log
 	grep -q 'from the nearest module, over 100 um$$' $(CHECKS_BUILD)/spares_fails/removed.log
 
-# sys_clk insertion and skew, flat at the slow corner
+# sys_clk insertion and skew, flat at the slow corner; each skew takes one clock pin late and
+# the other early, with the SDC's derates, less the credit for the path that both share
 check-sys-clock:
 	$(call check_routed,slow) CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_CLOCK=sys_clk CHECK_INSERTION_NS=5.5 \
 	  CHECK_SKEW_NS=0.8 $(CHECK_STA_RUN) checks/clock_tree.tcl
+
+# the skew refused once, on the routed chip with one slow leaf in the tree
+check-sys-clock-fails:
+	mkdir -p $(CHECKS_BUILD)/sys_clock_fails
+	! $(call check_routed,slow) CHECK_SDC="flow/ewa_top/ewa_top_func.sdc tests/cases/sys_clock_slow_leaf.sdc" CHECK_CLOCK=sys_clk \
+	  CHECK_INSERTION_NS=5.5 CHECK_SKEW_NS=0.8 $(CHECK_STA_RUN) checks/clock_tree.tcl > $(CHECKS_BUILD)/sys_clock_fails/leaf.log 2>&1
+	grep '^skew .* is over 0.800 ns$$' $(CHECKS_BUILD)/sys_clock_fails/leaf.log
 
 # the same on the placed partition, whose clock is still one unbuffered net
 check-sys-clock-placed:
@@ -178,6 +188,7 @@ check-sys-clock-part:
 	  CHECK_INSERTION_NS=5.5 CHECK_SKEW_NS=0.3 $(CHECK_STA_RUN) checks/clock_tree.tcl
 
 # lnk_clk insertion, skew and clock-to-data mismatch a lane, slow and fast; lane j of link i is lnk_data[4i+j]
+# Skew and mismatch take one end late and the other early, with the SDC's derates.
 CHECK_LINKS = $(foreach link,0 1 2 3 4 5 6 7,lnk_clk$(link) {$(foreach lane,0 1 2 3,lnk_data[$(shell echo $$((4 * $(link) + $(lane))))])})
 CHECK_LINK_LIMITS := CHECK_INSERTION_NS=3.5 CHECK_SKEW_NS=0.5 CHECK_MISMATCH_NS=0.6
 
@@ -187,6 +198,19 @@ check-link-clock:
 	  $(call check_routed,$(corner)) CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_CORNER=$(corner) CHECK_LINKS='$(CHECK_LINKS)' \
 	    $(CHECK_LINK_LIMITS) $(CHECK_STA_RUN) checks/link_clock.tcl || status=1;) \
 	exit $$status
+
+# skew and mismatch refused once each, on the routed chip with one slow branch in link 0's tree
+# and with link 0's clock pad early on its falling edge
+CHECK_LINK_FAILS = $(call check_routed,slow) CHECK_CORNER=slow CHECK_LINKS='$(CHECK_LINKS)' $(CHECK_LINK_LIMITS)
+
+check-link-clock-fails:
+	mkdir -p $(CHECKS_BUILD)/link_clock_fails
+	! $(CHECK_LINK_FAILS) CHECK_SDC="flow/ewa_top/ewa_top_func.sdc tests/cases/link_clock_slow_branch.sdc" \
+	  $(CHECK_STA_RUN) checks/link_clock.tcl > $(CHECKS_BUILD)/link_clock_fails/branch.log 2>&1
+	grep '^lnk_clk0 skew .* is over 0.500 ns$$' $(CHECKS_BUILD)/link_clock_fails/branch.log
+	! $(CHECK_LINK_FAILS) CHECK_SDC="flow/ewa_top/ewa_top_func.sdc tests/cases/link_clock_early_pad.sdc" \
+	  $(CHECK_STA_RUN) checks/link_clock.tcl > $(CHECKS_BUILD)/link_clock_fails/early_pad.log 2>&1
+	grep -E '^lnk_clk0 mismatch [1-9][0-9]*\.[0-9]+ ns is over 0.600 ns$$' $(CHECKS_BUILD)/link_clock_fails/early_pad.log
 
 # the same on the placed top, with the partitions as abstracts and ideal wires for the tree
 check-link-clock-placed:
@@ -215,8 +239,8 @@ CHECK_POWER_TOP = $(CHECKS_BUILD)/idle_power/names
 CHECK_WORKLOAD_FILES = $(addprefix -v ,$(CHECK_MODELS) flow/ewa_top/views/bondpad_70x70.v) \
 	$(CHECK_POWER_TOP)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v \
 	tb/top_bench_pkg.sv $(filter-out tb/top_bench_pkg.sv,$(sort $(wildcard tb/top_*.sv))) tb/ewa_top_tb.sv
-# the typical corner's own extraction, as the power tool runs at the typical corner
-CHECK_POWER_SPEF ?= typ
+# the slow corner's Liberty and its own extraction, the corner of the specification's targets
+CHECK_POWER_CORNER ?= slow
 
 check-idle-power:
 	@for file in $(CHECK_TOP_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/layout/final.v; do \
@@ -224,12 +248,12 @@ check-idle-power:
 	done
 	mkdir -p $(CHECKS_BUILD)/idle_power
 	python3 checks/flat_names.py --verilog $(CHECK_TOP_ROUTED)/layout/final.v \
-	  --spef $(CHECK_TOP_ROUTED)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_SPEF)).spef --out $(CHECK_POWER_TOP)
+	  --spef $(CHECK_TOP_ROUTED)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_CORNER)).spef --out $(CHECK_POWER_TOP)
 	printf '%s\n' $(CHECK_WORKLOAD_FILES) > $(CHECKS_BUILD)/idle_power/workload.f
 	$(call tool-workload-activity,$(CHECKS_BUILD)/idle_power/workload.f,$(CHECKS_BUILD)/idle_power/workload.vcd,$(CHECKS_BUILD)/idle_power/workload.log)
-	CHECK_LIBS="$(call check_libs,typ)" CHECK_TOP=ewa_top CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_SCOPE=ewa_top_tb/dut \
-	  CHECK_LEVELS='top $(CHECK_POWER_TOP)/layout/final.v $(CHECK_POWER_TOP)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_SPEF)).spef {} \
-	  part $(CHECK_PART_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_SPEF)).spef {$(CHECK_PARTITIONS)}' \
+	CHECK_LIBS="$(call check_libs,$(CHECK_POWER_CORNER))" CHECK_TOP=ewa_top CHECK_SDC=flow/ewa_top/ewa_top_func.sdc CHECK_SCOPE=ewa_top_tb/dut \
+	  CHECK_LEVELS='top $(CHECK_POWER_TOP)/layout/final.v $(CHECK_POWER_TOP)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_CORNER)).spef {} \
+	  part $(CHECK_PART_ROUTED)/layout/final.v $(CHECK_PART_ROUTED)/parasitics/$(CHECK_CORNER_$(CHECK_POWER_CORNER)).spef {$(CHECK_PARTITIONS)}' \
 	  python3 checks/idle_power.py --log $(CHECKS_BUILD)/idle_power/workload.log --vcd $(CHECKS_BUILD)/idle_power/workload.vcd \
 	  --power '$(CHECK_STA_RUN) checks/stdcell_power.tcl' --limit 15 --groups --work $(CHECKS_BUILD)/idle_power
 

@@ -84,3 +84,100 @@ proc clock_sinks {clock} {
     }
     return $sinks
 }
+
+# Worst skew between two clock pins with on-chip variation: one pin's late arrival less the
+# other's early arrival, less the credit for the clock path that both share, which cannot be
+# late and early at once. The credit is the late less the early arrival at the last pin that
+# their late paths share, for the transition that both paths carry there; where the two carry
+# different transitions, the smaller credit of the two is given. Each entry is {pin late early},
+# both counted from the edge that the pin captures on. Returns the skew, its late pin, its early
+# pin and the common pin.
+proc ocv_skew {entries} {
+    # each pin of the clock paths with its branches, and the latest and earliest sink below each
+    # branch for each transition at the pin
+    set tree {}
+    set arrivals {}
+    foreach entry $entries {
+        lassign $entry pin late early
+        set name [get_full_name $pin]
+        set captured [get_property $pin arrival_max_rise]
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "" || $path eq "NULL"} {
+            check_fail "$name has no clock path"
+        }
+        set branch $name
+        foreach step [lrange [$path pins] 1 end] {
+            set node [get_full_name $step]
+            if {![dict exists $arrivals $node]} {
+                set times {}
+                foreach key {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall} {
+                    set time [get_property $step $key]
+                    lappend times [expr {$time eq "" || abs($time) > 1e6 ? "" : $time}]
+                }
+                dict set arrivals $node $times
+            }
+            # the transition on this path is the one that arrives last before the sink's own edge
+            lassign [dict get $arrivals $node] rise - fall -
+            set transition {}
+            foreach candidate {rise fall} {
+                set time [set $candidate]
+                if {$time ne "" && $time <= $captured + 1e-6 && ($transition eq "" || $time > [set $transition])} {
+                    set transition $candidate
+                }
+            }
+            if {$transition eq ""} {
+                check_fail "$node on the clock path of $name has no arrival before it"
+            }
+            if {[dict exists $tree $node $branch $transition]} {
+                lassign [dict get $tree $node $branch $transition] latest latest_pin earliest earliest_pin
+                if {$late > $latest} {
+                    set latest $late
+                    set latest_pin $name
+                }
+                if {$early < $earliest} {
+                    set earliest $early
+                    set earliest_pin $name
+                }
+                dict set tree $node $branch $transition [list $latest $latest_pin $earliest $earliest_pin]
+            } else {
+                dict set tree $node $branch $transition [list $late $name $early $name]
+            }
+            set branch $node
+        }
+    }
+
+    # at each pin where paths part, the latest sink of one branch against the earliest of another
+    set worst [list -1e30 {} {} {}]
+    dict for {node branches} $tree {
+        if {[dict size $branches] < 2} {
+            continue
+        }
+        lassign [dict get $arrivals $node] max_rise min_rise max_fall min_fall
+        set credit(rise) [expr {$max_rise ne "" && $min_rise ne "" ? $max_rise - $min_rise : 0.0}]
+        set credit(fall) [expr {$max_fall ne "" && $min_fall ne "" ? $max_fall - $min_fall : 0.0}]
+        set items {}
+        dict for {branch transitions} $branches {
+            dict for {transition sinks} $transitions {
+                lappend items [list $branch $transition {*}$sinks]
+            }
+        }
+        foreach later $items {
+            lassign $later later_branch later_transition late late_pin
+            foreach earlier $items {
+                lassign $earlier earlier_branch earlier_transition - - early early_pin
+                if {$later_branch eq $earlier_branch} {
+                    continue
+                }
+                set given [expr {min($credit($later_transition), $credit($earlier_transition))}]
+                set skew [expr {$late - $early - $given}]
+                if {$skew > [lindex $worst 0]} {
+                    set worst [list $skew $late_pin $early_pin $node]
+                }
+            }
+        }
+    }
+    if {[lindex $worst 0] < -1e29} {
+        return [list 0.0 {} {} {}]
+    }
+    return $worst
+}

@@ -7,16 +7,18 @@ set mismatch_limit [check_env CHECK_MISMATCH_NS]
 
 # Latency counts from the clock edge that captures: a register behind an inverted branch sees
 # the falling pad edge half a period late. This holds while every latency is under half a
-# period, which a tree inside the insertion limit is.
+# period, which a tree inside the insertion limit is. Gives the late and the early latency
+# under the SDC's derates, and the edge.
 proc latency {pin period} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || abs($arrival) > 1e6} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || abs($late) > 1e6 || $early eq "" || abs($early) > 1e6} {
         return {}
     }
-    if {$arrival >= $period / 2.0} {
-        return [list [expr {$arrival - $period / 2.0}] fall]
+    if {$late >= $period / 2.0} {
+        return [list [expr {$late - $period / 2.0}] [expr {$early - $period / 2.0}] fall]
     }
-    return [list $arrival rise]
+    return [list $late $early rise]
 }
 
 # data pins of the registers that a port reaches through buffers, pads and delay cells
@@ -55,26 +57,31 @@ foreach {clock ports} [check_env CHECK_LINKS] {
         check_fail "no register is clocked by $clock"
     }
 
-    # skew over every register of the link
-    set latencies {}
+    # skew over every register of the link, one end late and the other early
+    set entries {}
     set sink_names {}
     foreach pin $sinks {
-        dict set sink_names [get_full_name $pin] 1
         set entry [latency $pin $period]
         if {$entry eq ""} {
             check_fail "[get_full_name $pin] has no arrival of $clock"
         }
-        lappend latencies [lindex $entry 0]
+        lassign $entry late early
+        dict set sink_names [get_full_name $pin] [list $pin $late $early]
+        lappend entries [list $pin $late $early]
     }
-    set skew [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
+    set skew [lindex [ocv_skew $entries] 0]
 
     # data delay from each lane's pad, launched at the rising edge with no board delay
     set lanes [get_ports $ports]
     catch {unset_input_delay $lanes}
     set_input_delay 0 -clock $clock $lanes
 
+    # Each lane's data against the clock of its capture registers, on both data edges: data late
+    # against clock early, and data early against clock late. The two come from separate pads
+    # and share no path.
     set insertion 0.0
     set mismatch 0.0
+    set capture_entries {}
     foreach lane $lanes {
         set captures {}
         foreach data_pin [capture_pins $lane] {
@@ -83,15 +90,21 @@ foreach {clock ports} [check_env CHECK_LINKS] {
             if {[llength $clock_pins] != 1 || ![dict exists $sink_names [get_full_name $clock_pins]]} {
                 continue
             }
-            lassign [latency $clock_pins $period] clock_latency edge
-            set insertion [expr {max($insertion, $clock_latency)}]
+            lassign [latency $clock_pins $period] clock_late clock_early edge
+            lappend capture_entries [dict get $sink_names [get_full_name $clock_pins]]
+            set insertion [expr {max($insertion, $clock_late)}]
             dict lappend captures $edge [get_full_name $register]
             foreach data_edge {rise fall} {
-                set data_delay [get_property $data_pin arrival_max_$data_edge]
-                set difference [expr {$data_delay - $clock_latency}]
-                set mismatch [expr {max($mismatch, abs($difference))}]
-                puts [format "%s %s %s-edge register, data %s: clock %.3f ns, data %.3f ns, mismatch %+.3f ns" \
-                          $clock [get_full_name $lane] $edge $data_edge $clock_latency $data_delay $difference]
+                set data_late [get_property $data_pin arrival_max_$data_edge]
+                set data_early [get_property $data_pin arrival_min_$data_edge]
+                if {$data_late eq "" || abs($data_late) > 1e6 || $data_early eq "" || abs($data_early) > 1e6} {
+                    check_fail "[get_full_name $data_pin] has no $data_edge arrival from [get_full_name $lane]"
+                }
+                set behind [expr {$data_late - $clock_early}]
+                set ahead [expr {$data_early - $clock_late}]
+                set mismatch [expr {max($mismatch, $behind, -$ahead)}]
+                puts [format "%s %s %s-edge register, data %s: clock %.3f to %.3f ns, data %.3f to %.3f ns, mismatch %+.3f to %+.3f ns" \
+                          $clock [get_full_name $lane] $edge $data_edge $clock_early $clock_late $data_early $data_late $ahead $behind]
             }
         }
         foreach edge {rise fall} {
@@ -102,11 +115,15 @@ foreach {clock ports} [check_env CHECK_LINKS] {
             }
         }
     }
+    set capture_skew [lindex [ocv_skew $capture_entries] 0]
 
-    puts [format "%s: insertion %.3f ns, skew %.3f ns over %d registers, mismatch %.3f ns" \
-              $clock $insertion $skew [llength $sinks] $mismatch]
-    if {$insertion > $insertion_limit || $skew > $skew_limit || $mismatch > $mismatch_limit} {
-        set failed 1
+    puts [format "%s: insertion %.3f ns, skew %.3f ns over %d registers (%.3f ns over the %d capture registers), mismatch %.3f ns" \
+              $clock $insertion $skew [llength $sinks] $capture_skew [llength $capture_entries] $mismatch]
+    foreach {name value limit} [list insertion $insertion $insertion_limit skew $skew $skew_limit mismatch $mismatch $mismatch_limit] {
+        if {$value > $limit} {
+            puts [format "%s %s %.3f ns is over %.3f ns" $clock $name $value $limit]
+            set failed 1
+        }
     }
     set worst_insertion [expr {max($worst_insertion, $insertion)}]
     set worst_skew [expr {max($worst_skew, $skew)}]

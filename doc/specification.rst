@@ -1060,12 +1060,14 @@ their measured internal latency, against its own sinks within the remaining
 0.5 ns, and delivers each partition pin by 5.5 ns less that latency. The
 project's flat timing script checks the targets across both levels.
 
-Skew is the spread of the clock's arrival over those pins, each taken late
-and derated at the slow corner, so both ends carry the same delays. The
-on-chip variation between the two ends is a timing margin, which the flat
-setup and hold checks count with the early and late derates; counted again
-in the skew it would be charged twice. The script also prints the spread with
-the early derate on the earliest pin, for information.
+Skew is measured with on-chip variation at the slow corner: for every pair of
+those pins, one pin's late arrival less the other's early arrival, under the
+5% derates of the constraints. The part of the tree that both pins share
+cannot be late and early at once, so the late less the early arrival at the
+last pin that their paths share is credited back, as the timer does for its
+own paths. The skew is the worst pair. The script also prints the spread of
+the late arrivals alone and the late against early spread without that
+credit, for information.
 
 lnk_clk
 ~~~~~~~
@@ -1076,17 +1078,26 @@ its rising-edge and its falling-edge capture register, because the input
 pad's rise and fall delays differ by about 0.55 ns at the slow corner. The
 targets are an insertion of at most 3.5 ns from pad to capture flop, a skew of
 0.5 ns within a link, and a clock-to-data mismatch under 0.6 ns for each edge
-pair at the slow and fast corners. Of the 2.0 ns of valid data on each side of
-an edge, the mismatch and the 0.6 ns setup uncertainty leave 0.8 ns for the
-capture flop and the on-chip variation of the unshared paths.
+pair at the slow and fast corners. Skew and mismatch are read with on-chip
+variation, as for sys_clk. The mismatch of a capture register is the larger
+of its data taken late against its clock taken early and its clock taken late
+against its data taken early, over both data edges. Clock and data come from
+separate pads and share no path. Of the 2.0 ns of valid data on each side of
+an edge, the mismatch, which holds the on-chip variation of both paths,
+and the 0.6 ns setup uncertainty leave 0.8 ns for the capture flop.
 
 The lane delays are set on the routed layout by a scripted ECO stage, which
 extracts the routes, scales their capacitance to each corner as the sign-off
 extraction does, and gives every capture register whose slow-corner mismatch
 exceeds 0.45 ns the one delay cell that lowers its worse edge most. The
-0.15 ns below the target is kept for the routes of a rebuild. A second ECO
-stage then repairs the shift mode's hold at both corners on a fresh
-extraction.
+0.15 ns below the target is kept for the routes of a rebuild. Note that with
+on-chip variation the data window of one register, from its rising edge
+taken early to its falling edge taken late, and its clock window together
+span 1.12 to 1.29 ns at the slow corner, so no delay cell can bring a
+register below 0.56 to 0.64 ns. The aim lies below every register's floor,
+and the stage brings each register as near the middle of its window as one
+cell allows. A second ECO stage then repairs the shift mode's hold at both
+corners on a fresh extraction.
 
 out_clk and out_clk_fwd
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1195,7 +1206,9 @@ Idle power
 ----------
 
 Between spills the links carry idle frames, which the receivers drop, and the
-loop stays locked. Standard-cell power must then be at most 15% of full load.
+loop stays locked. Standard-cell power must then be at most 15% of full load,
+measured at the slow corner with that corner's Liberty and extraction, where
+the cells leak four to five times more than at the typical corner.
 Clock gates (``clock_gate``) stand at the roots of the datapaths below. An
 activity monitor on the free clock opens a gate while its datapath holds or
 receives words, while any window holds unmerged hits, and for ``IDLE_HOLD``

@@ -1,6 +1,6 @@
 # The link data delays are set on the global routes, and the extracted layout moves a capture
 # register's clock against its data by up to about 0.06 ns. This pass reads the routed database
-# at the slow corner, with its max RC extraction, and gives each capture register whose data
+# at the slow corner alone, with its max RC extraction, and gives each capture register whose data
 # edge lies more than the aim from its clock one more delay cell, where that brings both edges
 # nearer, then routes the new nets.
 foreach lib $::env(SLOW_LIBS) {
@@ -15,21 +15,35 @@ read_spef $::env(SPEF)
 
 set block [ord::get_db_block]
 set half_period 10.0
-# The rising and falling data edges of one register lie 0.70 to 0.80 ns apart at the slow corner,
-# so no register can come closer than about 0.40 ns. An aim of 0.45 ns keeps about 0.15 ns of the
-# 0.6 ns limit for the routes of a rebuild.
+# With on-chip variation the data window of one register runs from its rising data edge taken
+# early to its falling data edge taken late, and its clock may come early or late. Clock and
+# data together span 1.12 to 1.29 ns at the slow corner, so a register can come no closer than
+# 0.56 to 0.64 ns, around the 0.6 ns limit. The aim stays at the limit less 0.15 ns for the
+# routes of a rebuild, below every register's floor, so that each one is brought as near the
+# middle of its window as one cell allows.
 set aim 0.45
 set delay_cells {sg13g2_buf_1 0.12 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.34}
+# a cell's delay is counted at the late derate, so the early data edge moves by less
+set early_share [expr {0.95 / 1.05}]
 
-# data edges against the capturing clock edge, as the link clock check measures them
+# data edges against the capturing clock edge, as the link clock check measures them: the
+# earliest data edge taken early against the clock taken late, and the latest data edge taken
+# late against the clock taken early; the input delays put each data edge between 2 ns and 8 ns
+# after the rising clock edge
 proc edge_mismatch {clock_pin data_pin falling} {
-    set clock [get_property $clock_pin arrival_max_rise]
+    set clock_late [get_property $clock_pin arrival_max_rise]
+    set clock_early [get_property $clock_pin arrival_min_rise]
     if {$falling} {
-        set clock [expr {$clock - $::half_period}]
+        set clock_late [expr {$clock_late - $::half_period}]
+        set clock_early [expr {$clock_early - $::half_period}]
     }
-    set rise [expr {[get_property $data_pin arrival_max_rise] - $::half_period - 8.0}]
-    set fall [expr {[get_property $data_pin arrival_max_fall] - $::half_period - 8.0}]
-    list [expr {$rise - $clock}] [expr {$fall - $clock}]
+    set ahead {}
+    set behind {}
+    foreach transition {rise fall} {
+        lappend ahead [expr {[get_property $data_pin arrival_min_$transition] - 2.0 - $clock_late}]
+        lappend behind [expr {[get_property $data_pin arrival_max_$transition] - $::half_period - 8.0 - $clock_early}]
+    }
+    list [tcl::mathfunc::min {*}$ahead] [tcl::mathfunc::max {*}$behind]
 }
 
 set pending {}
@@ -43,7 +57,7 @@ foreach clock_pin [all_registers -clock_pins] {
     if {$worst <= $aim} continue
     set best {}
     foreach {cell delay} $delay_cells {
-        set after [expr {max(-($early + $delay), $late + $delay)}]
+        set after [expr {max(-($early + $delay * $early_share), $late + $delay)}]
         if {$after < $worst} {
             set best $cell
             set worst $after

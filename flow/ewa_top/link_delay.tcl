@@ -1,9 +1,9 @@
 # Link capture data delays. The input pads delay a falling data edge about 0.6 ns more than a
 # rising one, and a rising data edge reached the capture registers 0.8 to 1.1 ns before their
-# clock. Each capture register gets delay cells on its data until the middle of its rising and
-# falling data arrivals lies near its clock at the slow corner, so that both edges sit inside the
-# 0.6 ns mismatch at slow and fast. This is done on the global routes: on placement wires the
-# offset came out 0 to 0.35 ns off the extracted one.
+# clock. Each capture register gets delay cells on its data until the middle of its data window
+# lies near the middle of its clock window at the slow corner, with on-chip variation, so that
+# both edges sit as far inside the 0.6 ns mismatch as they can at slow and fast. This is done on
+# the global routes: on placement wires the offset came out 0 to 0.35 ns off the extracted one.
 set block [ord::get_db_block]
 set ::top_half_period 10.0
 
@@ -29,16 +29,43 @@ proc delay_data {block data master name} {
     return $delay
 }
 
-# Clock arrival at a capture register, from the edge that it captures on, less the middle of
-# its data arrivals. The input delays put the latest data edge 8 ns after the falling clock edge.
-proc capture_offset {clock_pin data_pin falling} {
-    set clock [get_property $clock_pin arrival_max_rise]
-    if {$falling} {
-        set clock [expr {$clock - $::top_half_period}]
+# Early and late arrival at a pin from one clock edge, of the given transition, at the slow
+# corner. The flow holds the fast corner too, whose early arrivals the timer's own minimum
+# would give.
+proc slow_arrivals {pin clock clock_edge transition} {
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 4 $pin
+    set text [sta::redirect_string_end]
+    set edge [expr {$clock_edge eq "rise" ? "\\^" : "v"}]
+    if {![regexp -line "^\\($clock $edge\\) r (\\S+):(\\S+) f (\\S+):(\\S+)$" $text - rise_early rise_late fall_early fall_late]} {
+        error "link capture: no slow arrival at [get_full_name $pin]"
     }
-    set rise [expr {[get_property $data_pin arrival_max_rise] - $::top_half_period - 8.0}]
-    set fall [expr {[get_property $data_pin arrival_max_fall] - $::top_half_period - 8.0}]
-    expr {$clock - ($rise + $fall) / 2.0}
+    if {$transition eq "rise"} {
+        return [list $rise_early $rise_late]
+    }
+    return [list $fall_early $fall_late]
+}
+
+# Middle of the clock's arrival window at a capture register, from the edge that it captures
+# on, less the middle of its data window. As the link clock check reads them, the clock and the
+# data each arrive between their early and late derated times, and the data window runs from
+# the earlier data edge taken early to the later one taken late. The input delays put each data
+# edge between 2 ns and 8 ns after the rising clock edge.
+proc capture_offset {clock clock_pin data_pin falling} {
+    lassign [slow_arrivals $clock_pin $clock [expr {$falling ? "fall" : "rise"}] rise] clock_early clock_late
+    if {$falling} {
+        set clock_early [expr {$clock_early - $::top_half_period}]
+        set clock_late [expr {$clock_late - $::top_half_period}]
+    }
+    set data_early {}
+    set data_late {}
+    foreach transition {rise fall} {
+        lassign [slow_arrivals $data_pin $clock rise $transition] early late
+        lappend data_early [expr {$early - 2.0}]
+        lappend data_late [expr {$late - 8.0}]
+    }
+    set data_middle [expr {([tcl::mathfunc::min {*}$data_early] + [tcl::mathfunc::max {*}$data_late]) / 2.0}]
+    expr {($clock_early + $clock_late) / 2.0 - $data_middle}
 }
 
 # capture registers with their clock and data pins
@@ -61,7 +88,7 @@ for {set round 0} {$round < 4} {incr round} {
     set pending {}
     foreach capture $captures {
         lassign $capture name link edge clock_pin data_pin
-        set offset [capture_offset $clock_pin $data_pin [expr {$edge eq "fall"}]]
+        set offset [capture_offset lnk_clk$link $clock_pin $data_pin [expr {$edge eq "fall"}]]
         foreach {cell delay} $delay_cells {
             if {$offset > $aim + $tolerance && $delay <= $offset - $aim + $tolerance} {
                 lappend pending [list $name $link $edge $cell]
@@ -90,5 +117,5 @@ foreach cell $added {
 estimate_parasitics -global_routing
 foreach capture $captures {
     lassign $capture name link edge clock_pin data_pin
-    puts [format "link capture: %s %s offset %.3f ns" $name $edge [capture_offset $clock_pin $data_pin [expr {$edge eq "fall"}]]]
+    puts [format "link capture: %s %s offset %.3f ns" $name $edge [capture_offset lnk_clk$link $clock_pin $data_pin [expr {$edge eq "fall"}]]]
 }
