@@ -153,3 +153,56 @@ study-signoff-paths: study-sdc
 	@mkdir -p $(STUDY_BUILD)/signoff_paths
 	$(foreach level,part top flat,$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call study-report,signed,$(level),$(mode),$(corner),$(STUDY_BUILD)/signoff_paths))))
+
+# Tracking loop measurements: the loop's units in a harness of their own, run in the simulator
+# outside the benches. Each run is a log of its own, so make -j runs them side by side.
+LOOP_STUDY_DIR = $(BUILD)/study/loop
+LOOP_STUDY_TOP = loop_study_tb
+LOOP_STUDY_RTL = rtl/ewa_pkg.sv rtl/sync_cell.sv rtl/clock_gate.sv rtl/reset_ctrl.sv rtl/time_counter.sv \
+	rtl/phase_detector.sv rtl/loop_filter.sv rtl/nco.sv rtl/map_broadcast.sv rtl/remap.sv
+LOOP_STUDY_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# run name and arguments; p8p5 is sys_clk at 8.5 ns. At exactly 40 MHz the rf_ref edges fall on
+# a few fixed points of the sys_clk period, so those runs are repeated from several rf_ref phases.
+LOOP_STUDY_PERIODS = 8.5 8.0 7.5
+LOOP_STUDY_PHASES = 0.9 2.1 3.77 5.27 6.4
+loop_study_tag = $(subst .,p,$(1))
+
+LOOP_STUDY_RUNS = \
+	$(foreach period,$(LOOP_STUDY_PERIODS),range_p$(call loop_study_tag,$(period)):+test=range+period_ns=$(period)) \
+	$(foreach period,$(LOOP_STUDY_PERIODS),\
+	  rewrite_p$(call loop_study_tag,$(period)):+test=rewrite+period_ns=$(period)+rf_mhz=43.75+settings_mhz=43.75+write_us=20 \
+	  rewrite_p$(call loop_study_tag,$(period))_held:+test=rewrite+period_ns=$(period)+rf_mhz=43.75+settings_mhz=40+write_us=20 \
+	  rewrite_p$(call loop_study_tag,$(period))_early:+test=rewrite+period_ns=$(period)+rf_mhz=43.75+settings_mhz=43.75+write_us=2) \
+	$(foreach period,8.0 7.5,\
+	  startup_p$(call loop_study_tag,$(period)):+test=rewrite+period_ns=$(period)+rf_mhz=40+settings_mhz=40+reset_values+write_us=6.95+spacing_us=3.35+run_us=60) \
+	$(foreach period,$(LOOP_STUDY_PERIODS),$(foreach rf,39.988 40.012,\
+	  placement_p$(call loop_study_tag,$(period))_$(call loop_study_tag,$(rf)):+test=placement+period_ns=$(period)+rf_mhz=$(rf))) \
+	$(foreach period,$(LOOP_STUDY_PERIODS),$(foreach phase,$(LOOP_STUDY_PHASES),\
+	  placement_p$(call loop_study_tag,$(period))_40_s$(call loop_study_tag,$(phase)):+test=placement+period_ns=$(period)+rf_mhz=40+rf_start_ns=$(phase)))
+
+loop_study_name = $(word 1,$(subst :, ,$(1)))
+loop_study_args = $(subst +, +,$(word 2,$(subst :, ,$(1))))
+LOOP_STUDY_LOGS = $(foreach run,$(LOOP_STUDY_RUNS),$(LOOP_STUDY_DIR)/$(call loop_study_name,$(run)).log)
+
+.PHONY: study-loop
+
+$(LOOP_STUDY_DIR)/$(LOOP_STUDY_TOP): $(LOOP_STUDY_RTL) tb/loop_study_tb.sv
+	mkdir -p $(LOOP_STUDY_DIR)
+	verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style --top-module $(LOOP_STUDY_TOP) \
+	  -j $(THREADS) -Mdir $(LOOP_STUDY_DIR)/obj -o ../$(LOOP_STUDY_TOP) \
+	  $(addprefix -v ,$(LOOP_STUDY_CELLS)) $(LOOP_STUDY_RTL) tb/loop_study_tb.sv > $(LOOP_STUDY_DIR)/build.log 2>&1 \
+	  || { tail -40 $(LOOP_STUDY_DIR)/build.log; exit 1; }
+
+define loop-study-run
+$(LOOP_STUDY_DIR)/$(call loop_study_name,$(1)).log: $(LOOP_STUDY_DIR)/$(LOOP_STUDY_TOP)
+	@$$< $(call loop_study_args,$(1)) > $$@.part 2>&1 || { tail -5 $$@.part; echo "study-loop: $(call loop_study_name,$(1)) failed ($$@.part)"; exit 1; }
+	@grep -q "^study: .* done" $$@.part || { echo "study-loop: $(call loop_study_name,$(1)) did not finish ($$@.part)"; exit 1; }
+	@mv $$@.part $$@
+endef
+
+$(foreach run,$(LOOP_STUDY_RUNS),$(eval $(call loop-study-run,$(run))))
+
+study-loop: $(LOOP_STUDY_LOGS)
+	@grep -h "^RESULT" $(LOOP_STUDY_LOGS)
