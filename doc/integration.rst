@@ -353,7 +353,9 @@ PLL and no divided clock.
    * - ``rf_ref``
      - accelerator RF divided on the board, north pad
      - 40 MHz nominal, drifts
-     - tracked by the loop, must stay below 44 MHz
+     - tracked by the loop with its registers written for 40 MHz, from 37.0
+       to 44 MHz at a sys_clk of 117.6 MHz, 35.3 to 42.1 MHz at 125.0 MHz
+       and 35.6 to 44 MHz at 133.3 MHz (run 23). Must stay below 44 MHz.
    * - ``out_clk``
      - DAQ board, east pad
      - 100 MHz
@@ -560,7 +562,10 @@ its own clock, so the clocks must run before ``rst_n`` rises.
    in a row with an error below 3/8 bucket after the pull-in. In the
    testbench's loop run, with rf_ref 400 ppm off its nominal rate, the first
    read of ``LOOP_STATUS``, 3.8 us after the start, already shows the lock
-   (run 09).
+   (run 09). Outside the rf_ref range of the clocks table the loop can show
+   lock at a wrong frequency, since its stamp errors can stay below 3/8
+   bucket while it slips, so a board that may see such an rf_ref also
+   compares ``RATE`` with 2^24 x f(rf_ref) / f(sys_clk).
 9. Write ``LINK_ENABLE`` to 0x00FF. ``LOOP_STATUS[15:8]`` shows each link
    locked once its receiver has taken a frame with a good CRC.
 10. Write ``CONTROL`` to 0x0005 to clear the counters with the clock gates
@@ -575,7 +580,8 @@ its own clock, so the clocks must run before ``rst_n`` rises.
      - Value to write
    * - ``RATE_NOMINAL_HI``, ``_LO``
      - 0x57_1328
-     - 2^24 x f(rf_ref) / f(sys_clk), rounded. The reset value is 40 MHz at
+     - 2^24 x 40 MHz / f(sys_clk), rounded, with the nominal rf_ref
+       whatever rf_ref's own frequency. The reset value is 40 MHz at
        117.6 MHz.
    * - ``PHASE_OFFSET_HI``, ``_LO``
      - 0xD9_AFE4

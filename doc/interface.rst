@@ -744,8 +744,14 @@ sys_clk frequency
 The reset values of the loop registers suit sys_clk at 117.6 MHz (8.5 ns). For
 sys_clk at another frequency f(sys_clk) the board writes the registers below
 after every ``rst_n``, while no link is enabled, and waits for
-``LOOP_STATUS[0]``. f(rf_ref) is the nominal 40 MHz, and a value is rounded to
-the nearest integer, halves upwards.
+``LOOP_STATUS[0]``. f(rf_ref) is the nominal 40 MHz in every formula, and a
+value is rounded to the nearest integer, halves upwards. The registers are
+never written for another rf_ref frequency. The integrator already holds the
+pull-in from the nominal rate, so a second correction puts the NCO outside the
+range that the loop follows. At 117.6 MHz, with rf_ref at 43.75 MHz and the
+registers written for it 20 us after ``rst_n``, the loop slips about 0.07
+bucket a stamp and never recovers, while ``LOOP_STATUS[0]`` reads 1 (run
+23).
 
 .. list-table::
    :header-rows: 1
