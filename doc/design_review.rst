@@ -78,7 +78,7 @@ for none, and the test or run that covers it. Bench runs are named by level
        stall) held an entry for tens of microseconds. A stopped out_clk
        stalled the merge and then every partition.
      - major
-     - Hits outside the range from minus 1 to the close age are dropped and
+     - Hits ahead of the current bucket or at the close age are dropped and
        counted. Entries carry their bucket tag. The arbiter drops what does
        not fit in the bucket buffer and reports it.
      - ``ewa_top`` out_stall, ``ewa_part`` close_age
@@ -130,8 +130,9 @@ for none, and the test or run that covers it. Bench runs are named by level
        so they were dropped as late.
      - major
      - Lateness budget for every hit of a full frame. ``DIR_DEPTH`` 64, close
-       age 63 with a lead of 1, which accepts every hit of eight full links in
-       the workload run.
+       age 63 with a lead of 0, and the age taken with the hit's and the
+       snapshot's phases, which accepts every hit of eight full links in the
+       workload run, at the worst pin age too.
      - ``ewa_top`` lateness, ``ewa_part`` close_age, reuse
    * - S2
      - Eight full links need 87.5 Mwords/s of hits, and one framing word for

@@ -109,7 +109,7 @@ open, closed or merging.
      - 63
      - reset value of the close age in buckets
    * - ``LEAD``
-     - 1
+     - 0
      - a hit may be at most this many buckets ahead of the current bucket
    * - ``ANN_DELAY``
      - 3
@@ -121,8 +121,11 @@ open, closed or merging.
 
 The current bucket ``cur`` is bits 39:24 of the mapping snapshot, which the
 partitions and the merge arbiter take into use in the same cycle, so every
-unit agrees on it. A hit's age is ``cur`` less its bucket. The sorter decides
-in its write stage, in the order of the table.
+unit agrees on it. A hit's whole age is ``cur`` less its bucket. Its age is
+bits 39:14 of the snapshot less its bucket and phase[23:14], in buckets with
+ten fraction bits, so that the cut falls at the same time after the hit for
+every place in its bucket. The sorter decides in its write stage, in the
+order of the table.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +136,7 @@ in its write stage, in the order of the table.
    * - age at least the close age, or bucket older than the walker's next
        bucket
      - late, dropped and counted
-   * - age below minus ``LEAD``
+   * - whole age below minus ``LEAD``, that is, bucket ahead of ``cur``
      - early, dropped and counted
    * - entry free
      - the entry is opened with the hit's bucket as its tag
@@ -154,14 +157,16 @@ which they were taken.
 
 A closing walker on the free clock visits one bucket a cycle in order, which
 catches up at 0.66 bucket a cycle against the 0.34 that ``cur`` advances. It
-closes the entry of bucket ``b`` once ``cur - b`` reaches the close age, and
+closes the entry of bucket ``b`` once ``cur - b`` exceeds the close age, and
 announces the window to the arbiter with its hit count and flags when it holds
 hits. Empty windows are not announced. The walker reads the entry a cycle
 ahead and tests the due condition against the ``cur`` of the cycle before, so
-a bucket closes at most one cycle after the sorter starts to treat its hits as
-late, and never before. No hit is therefore written to a window whose close is
-due. After reset the walker starts at ``cur`` less the close age plus 1 with
-the first mapping, and nothing older is announced. The walker keeps only the
+a bucket closes at most one cycle after the sorter starts to treat all its
+hits as late, and never before. A hit whose phase lies above the snapshot's
+is still accepted at a whole age equal to the close age. No hit is therefore
+written to a window whose close is due. After reset the walker starts at
+``cur`` less the close age with the first mapping, and nothing older is
+announced. The walker keeps only the
 last bucket it has passed, which is also ``mrg_closed_bucket``, and takes
 its next bucket as that plus one.
 
@@ -221,17 +226,17 @@ is 63, which moves the cut to about 1,465 ns at the pins and leaves about
 adds more loses its oldest hits as late (counted). The figures hold at the
 nominal rf_ref of 40 MHz.
 
-The close age and the lead together must not exceed the directory depth,
-since every accepted age needs an entry of its own (the merge protocol model
-shows a hit inside the close age lost as late otherwise). With a close age of
-63 the lead is therefore 1, and accepted ages run from -1 to 62. Real hits
-never come early, since one word on the wire, the receiver and the partition
-pipeline take at least 222 ns (nearly 9 buckets), so the lead covers only the
-mapping's own rounding. The register holds ``CLOSE_AGE`` to 8 to 63 whatever
+The whole ages that a bucket can accept, from minus the lead to the close
+age, must not exceed the directory depth, since every accepted whole age needs
+an entry of its own (the merge protocol model shows a hit inside the close age
+lost as late otherwise). With a close age of 63 the lead is therefore 0, and
+accepted whole ages run from 0 to 63. Real hits never come early, since one
+word on the wire, the receiver and the partition pipeline take at least
+222 ns (nearly 9 buckets), so no lead is needed. The register holds ``CLOSE_AGE`` to 8 to 63 whatever
 is written. The arbiter takes bucket ``b`` once ``cur`` reaches
-``b + 63 + 3``, and the earliest real hit of bucket ``b + 64`` arrives when
-``cur`` is ``b + 72`` or later, so the merge of bucket ``b`` has about 6
-buckets (150 ns, 17 cycles) before its entry is wanted. A longer merge stalls
+``b + 64 + 3``, and the earliest real hit of bucket ``b + 64`` arrives when
+``cur`` is ``b + 72`` or later, so the merge of bucket ``b`` has about 5
+buckets (125 ns, 14 cycles) before its entry is wanted. A longer merge stalls
 the sorter until the entry is free, and the link buffers hold the waiting
 words. Each link buffer holds 512 words, about 41 us of link traffic or 32
 full frames.
@@ -242,7 +247,7 @@ Merge
 The merge arbiter moves closed windows into the bucket buffer one hit a cycle,
 in bucket order, and within a bucket in partition order 0 to 3. It does not
 wait for announcements. Its closed-through bucket ``ct`` is the oldest of
-``cur - close age - ANN_DELAY`` and the ``mrg_closed_bucket`` of every
+``cur - close age - 1 - ANN_DELAY`` and the ``mrg_closed_bucket`` of every
 partition, compared modulo 2^16, and a partition with no announcement for a
 bucket up to ``ct`` is treated as empty there. In normal operation the first
 term governs, because the walker of a quiet or gated partition runs on the
@@ -251,8 +256,8 @@ its walker waits for credit, and then keeps ``ct`` from passing a bucket that
 the partition has not yet announced.
 
 A partition announces bucket ``b`` in the first mapping update with ``cur``
-at least ``b + 63``, and the first term reaches ``b`` in the first update with
-``cur`` at least ``b + 66``. The current bucket advances by 1 or 2 an update
+at least ``b + 64``, and the first term reaches ``b`` in the first update with
+``cur`` at least ``b + 67``. The current bucket advances by 1 or 2 an update
 (1.36 at the nominal rate), and never by 2 twice in a row while rf_ref stays
 below 44 MHz, so at least two updates, 8 cycles, lie between the two. They
 cover the walker's catch-up and the relay and input registers of the
@@ -423,6 +428,46 @@ The loop is locked after 16 stamps in a row with an error of magnitude below
 3/8 bucket, and loses lock after 4 in a row at or above it, or after 32 cycles
 without a stamp. The threshold is wide because a stamp is quantised to one
 sys_clk period, 0.34 bucket.
+
+In lock the frequency term lies below 2^24 x f(rf_ref) / f(sys_clk) by the
+mean of the proportional term, which acts for 2 to 4 cycles between stamps in
+step with their quantisation. A hit is therefore placed late by an amount
+that grows with its age at the remap. The table gives the placement that the
+design meets, from the loop's RTL units with rf_ref at 40 MHz within 300 ppm
+and the loop locked for 20 us (run 23). A real hit is about 150 cycles old at
+the remap (1.28, 1.20 and 1.13 us).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - sys_clk
+     - Frequency term below the ideal rate
+     - Mean offset at 150 cycles of age
+     - Mean offset at 1.5 us of age
+     - Single hits, standard deviation and worst
+   * - 8.5 ns
+     - 0.036%
+     - 0.020 bucket
+     - 0.023 bucket
+     - 0.010 to 0.048, 0.106 bucket
+   * - 8.0 ns
+     - 0.114%
+     - 0.055 bucket
+     - 0.069 bucket
+     - 0.012 to 0.028, 0.104 bucket
+   * - 7.5 ns
+     - 0.222%
+     - 0.098 bucket
+     - 0.131 bucket
+     - 0.018 to 0.031, 0.188 bucket
+
+At exactly 40 MHz the rf_ref edges fall on a few fixed points of the sys_clk
+period, and the mean offset also depends on rf_ref's phase against sys_clk:
+at 150 cycles it ranges from 0.011 to 0.024 bucket at 8.5 ns, 0.039 to 0.071
+at 8.0 ns and 0.049 to 0.134 at 7.5 ns. The figures leave out jitter, the
+synchronisers' metastability and the difference between the rf_ref and
+sys_clk insertion delays, which adds a constant offset.
 
 Clocks and modes
 ----------------
