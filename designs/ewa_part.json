@@ -22,8 +22,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 5,
-    "plusargs": ["+test=remap", "+test=sort", "+test=close_age", "+test=crc", "+test=overflow", "+test=reuse",
-                 "+test=mask", "+test=drop", "+test=gating", "+test=wrap"]
+    "plusargs": ["+test=remap", "+test=sort", "+test=close_age", "+test=exact_age", "+test=crc", "+test=overflow",
+                 "+test=reuse", "+test=mask", "+test=drop", "+test=gating", "+test=wrap"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ewa_ref.py",

@@ -36,8 +36,15 @@ from a freed or reused bin.
 The current bucket advances by one bucket in one action. Two timing bounds
 are assumptions of this model and are checked by the pipeline model. An
 announcement reaches the arbiter's queue before its age exceeds
-``CLOSE_AGE + 1``, and no entry stays in use beyond the age
-``CLOSE_AGE + ANN_DELAY + 1``.
+``CLOSE_AGE + 2``, and no entry stays in use beyond the age
+``CLOSE_AGE + ANN_DELAY + 2``.
+
+Phases are not modelled. A hit of the close age is taken or dropped as late
+at the choice of the action that decides it, which covers every order of the
+hit's phase and the current phase. A hit of that age that stalls may
+therefore turn late at any time, as it does when the current phase passes
+its own. The walker closes a bucket at the close point, one age past the
+close age.
 
 .. list-table:: Message model size
    :header-rows: 1
@@ -52,8 +59,8 @@ announcement reaches the arbiter's queue before its age exceeds
      - 2
      - 64
    * - ``CLOSE_AGE``, ``LEAD``, ``ANN_DELAY``
-     - 1, 1, 2
-     - 63, 1, 3
+     - 1, 0, 2
+     - 63, 0, 3
    * - bin words
      - 2 in partition 0, 1 in partition 1
      - 8
@@ -105,11 +112,11 @@ value.
      - 4
      - 64
    * - ``CLOSE_AGE``, ``LEAD``, ``ANN_DELAY``
-     - 1, 2, 3
-     - 63, 1, 3
-   * - ``CLOSE_AGE + ANN_DELAY``
-     - 4, the depth
-     - 64, the depth
+     - 2, 0, 3
+     - 63, 0, 3
+   * - accepted integer ages
+     - 0 to 2, one entry fewer than the depth
+     - 0 to 63, the depth
    * - bin words
      - 2 in partition 0, 1 in partition 1
      - 8
@@ -120,9 +127,10 @@ value.
      - 3 words
      - 2048 words
 
-The proportions of the chip are kept: ``CLOSE_AGE + LEAD`` is one less than
-the depth, and the merge of bucket b becomes eligible when b's entry can be
-needed again.
+The accepted integer ages take one entry fewer than the depth, and a run
+below with a close age of 3 fills the whole directory, as the chip does. In
+each cycle the rule that fires chooses which partitions take a hit of the
+close age in their write stage, in place of the phases.
 
 What the models leave out
 -------------------------
@@ -132,6 +140,8 @@ What the models leave out
   stage directly.
 * CRC flags, the window record and the bucket marker. Flags travel with the
   count and take no decision.
+* The phases of the hits and of the current bucket, and with them the
+  arithmetic of the exact age (see above).
 * In the pipeline model, late and early hits (the message model offers them),
   more than one new hit every other cycle across the chip (the links bring
   at most 0.74 hit a cycle), the boundary FIFO and the drop record, and an
@@ -180,8 +190,10 @@ Results
 
 ``make model`` builds both models in ``build/model/`` from a clean folder,
 with rumur 2025.02.02, 4 threads, and the C compiled with ``-O2 -mcx16``. It
-fails when a model finds an error or runs past 300 s, and it also runs four
+fails when a model finds an error or runs past 300 s, and it also runs six
 wrong versions of the protocol, each of which must fail with its own error.
+The states of a failing run vary from run to run with the order in which
+the threads meet the error.
 
 .. list-table::
    :header-rows: 1
@@ -193,34 +205,44 @@ wrong versions of the protocol, each of which must fail with its own error.
    * - messages, framer running
      - no error
      - 7,785,756
-     - 160 s
+     - 149 s
    * - messages, framer stopped
      - no error
      - 2,556,151
-     - 47 s
+     - 52 s
    * - pipeline
      - no error
      - 5,354,128
-     - 49 s
+     - 74 s
    * - messages, ``ANN_DELAY`` 1
      - announcement arrives after the closed-through bucket passed it
-     - 184
+     - 672
      - below 1 s
    * - messages, entry freed at the grant
      - hit read from a freed or reused entry
-     - 3,213
+     - 5,423
+     - below 1 s
+   * - messages, walker closing at the close age
+     - every open window is closed in time
+     - 32
      - below 1 s
    * - pipeline, ``ANN_DELAY`` 1
      - announcement arrives after the arbiter passed its bucket
-     - 985
+     - 1,170
      - below 1 s
-   * - pipeline, ``CLOSE_AGE + LEAD`` above the depth
+   * - pipeline, ``CLOSE_AGE`` 4, five accepted ages for a depth of 4
      - a hit finds its entry held by a younger window
-     - 379
+     - 440
+     - below 1 s
+   * - pipeline, walker closing at the close age
+     - a grant passes an older window
+     - 30,811
      - below 1 s
 
 Further runs on edited copies of the pipeline model settle the margins
-below. They are not part of ``make model``.
+below. They are not part of ``make model``. The runs with relay registers
+were made with the walker closing at the close age and a lead of 1, and
+have not been repeated since the close point moved to ``CLOSE_AGE + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +254,7 @@ below. They are not part of ``make model``.
    * - ``ANN_DELAY`` 2
      - no error
      - 2,247,281
-     - 19 s
+     - 27 s
    * - ``ANN_DELAY`` 2, one relay register on the announcement path
      - announcement arrives after the arbiter passed its bucket
      - below 1,000
@@ -245,25 +267,34 @@ below. They are not part of ``make model``.
      - announcement arrives after the arbiter passed its bucket
      - below 1,000
      - below 1 s
-   * - ``CLOSE_AGE + LEAD`` equal to the depth
+   * - ``CLOSE_AGE`` 3, accepted ages filling the depth of 4
      - no error
      - 19,329,129
-     - 194 s
+     - 317 s
 
 Rules fixed by the models
 -------------------------
 
 These rules belong to the specification, and the RTL must keep them.
 
-#. ``CLOSE_AGE + LEAD`` must not exceed ``DIR_DEPTH``. With a lead of 2 and
-   a close age of 63, a hit of age 62 can find its entry open for the bucket
-   64 younger (age -2), stalls until it is late and is dropped as late,
-   although it arrived inside the close age. The lateness budget needs a
-   close age of 63, so the lead is 1, and the register holds ``CLOSE_AGE``
-   to 8 to 63 whatever is written.
-#. A stalled hit is decided again in every cycle against the current bucket,
-   so a hit that reaches the close age while it stalls is dropped as late
-   (``sts_late``) and never written into a closed window.
+#. The accepted integer ages, ``-LEAD`` to ``CLOSE_AGE``, must not need more
+   entries than ``DIR_DEPTH``. With a lead of 1 and a close age of 63, a hit
+   of integer age 63 can find its entry open for the bucket 64 younger (age
+   -1), stalls until it is late and is dropped as late, although it arrived
+   inside the close age. The lateness budget needs a close age of 63, so the
+   lead is 0, and the register holds ``CLOSE_AGE`` to 8 to 63 whatever is
+   written.
+#. The walker closes bucket b once ``cur - b`` reaches ``CLOSE_AGE + 1``,
+   because a hit of integer age ``CLOSE_AGE`` is still taken while its phase
+   lies above the current phase. A walker that closes at the close age can
+   pass the bucket of such a hit before the hit arrives. In the models the
+   hit then opens a window that is never closed (message model) or lets a
+   grant pass an older window (pipeline model). In the RTL the hit is
+   dropped as late, because its bucket is older than the walker's next
+   bucket, although it lies inside the close age.
+#. A stalled hit is decided again in every cycle against the current bucket
+   and phase, so a hit that reaches the close age while it stalls is dropped
+   as late (``sts_late``) and never written into a closed window.
 #. A hit whose entry still holds an older open bucket, which the walker has
    not reached because the current bucket moved by 2, stalls like a hit whose
    entry is ``CLOSED`` or ``MERGING``.

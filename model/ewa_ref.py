@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 DIR_DEPTH = 64
 BIN_WORDS = 8
 CLOSE_AGE_DEFAULT = 63
-LEAD = 1
+LEAD = 0
 ANN_DELAY = 3
 MAP_STROBE_PERIOD = 4
 RATE_NOMINAL = 0x571328
@@ -128,12 +128,28 @@ def bucket_age(current, bucket):
     return signed(current - bucket, BUCKET_BITS)
 
 
-def classify(age, close_age):
-    if age >= close_age:
-        return "late"
-    if age < -LEAD:
+def phase10(phase):
+    return (phase >> 14) & 0x3FF
+
+
+def exact_age(mapping, bucket, phase):
+    """Age of a hit in 1/1024 bucket: the mapping's bucket and phase less the hit's, each phase to 10 bits."""
+    current = mapping.bucket << 10 | phase10(mapping.phase)
+    return signed(current - (bucket << 10 | phase10(phase)), BUCKET_BITS + 10)
+
+
+def classify(mapping, bucket, phase, close_age):
+    if bucket_age(mapping.bucket, bucket) < -LEAD:
         return "early"
+    if exact_age(mapping, bucket, phase) >> 10 >= close_age:
+        return "late"
     return "accept"
+
+
+def close_due(current, bucket, close_age):
+    """The walker closes a bucket one past the close age, since a hit of that integer age is still taken
+    while its phase lies above the current phase."""
+    return bucket_age(current, bucket) >= close_age + 1
 
 
 # partition
@@ -189,12 +205,12 @@ class Partition:
     def set_mapping(self, mapping):
         self.mapping = mapping
         if self.next_close is None:
-            self.next_close = (mapping.bucket - self.close_age + 1) & 0xFFFF
+            self.next_close = (mapping.bucket - self.close_age) & 0xFFFF
         return self.walk()
 
     def walk(self):
         announced = []
-        while bucket_age(self.current, self.next_close) >= self.close_age:
+        while close_due(self.current, self.next_close, self.close_age):
             index = self.next_close % DIR_DEPTH
             entry = self.entries[index]
             if entry.state == OPEN and entry.tag == self.next_close:
@@ -234,7 +250,7 @@ class Partition:
             self.counts["null"] += 1
             return "null"
         bucket, phase = remap(timestamp, self.mapping)
-        verdict = classify(bucket_age(self.current, bucket), self.close_age)
+        verdict = classify(self.mapping, bucket, phase, self.close_age)
         if verdict != "accept":
             self.counts[verdict] += 1
             return verdict

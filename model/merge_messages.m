@@ -8,18 +8,22 @@ const
   DEPTH: 2;
   BIN_WORDS: 2;
   CLOSE_AGE: 1;
-  LEAD: 1;
+  LEAD: 0;
   ANN_DELAY: 2;
 
+  -- a hit of the close age is still taken while its phase lies above the
+  -- current phase, so the walker closes a bucket one age later
+  CLOSE_POINT: CLOSE_AGE + 1;
+
   -- an announcement reaches the arbiter's queue before its age exceeds
-  -- CLOSE_AGE + ANN_LATENCY; the pipeline model checks the bound cycle by cycle
+  -- CLOSE_POINT + ANN_LATENCY; the pipeline model checks the bound cycle by cycle
   ANN_LATENCY: 1;
 
   -- the merge is assumed never to fall further behind the closed-through
   -- bucket than this; the pipeline model has no such assumption
   MERGE_LAG: 1;
 
-  MAX_AGE: CLOSE_AGE + ANN_DELAY + MERGE_LAG;
+  MAX_AGE: CLOSE_POINT + ANN_DELAY + MERGE_LAG;
   BUFFER_WORDS: 3;
   BOUNDARY_DEPTH: 2;
   QUEUE_DEPTH: DEPTH;
@@ -107,14 +111,22 @@ begin
   return a > b | (a = b & p < q);
 end;
 
-function sorter_can_write(p: part_t): boolean;
+-- Phases are not modelled, so the rule that decides a hit of the close age
+-- chooses whether it lies above the current phase. A stalled hit of that age
+-- may then turn late at any time, as it does when the current phase passes it.
+function dropped(age: age_t; above: boolean): boolean;
+begin
+  return age > CLOSE_AGE | (age = CLOSE_AGE & !above) | age < -LEAD;
+end;
+
+function sorter_can_write(p: part_t; above: boolean): boolean;
 var age: age_t;
 begin
   if !part[p].hit_valid then
     return false;
   end;
   age := part[p].hit_bucket;
-  if age >= CLOSE_AGE | age < -LEAD then
+  if dropped(age, above) then
     return true;
   end;
   alias entry: part[p].directory[entry_of(age)] do
@@ -126,18 +138,18 @@ end;
 function eligible(p: part_t): boolean;
 begin
   return part[p].arrived > 0
-       & part[p].announcements[0].bucket >= CLOSE_AGE + ANN_DELAY;
+       & part[p].announcements[0].bucket >= CLOSE_POINT + ANN_DELAY;
 end;
 
 function tick_allowed(): boolean;
 begin
   for p: part_t do
-    if part[p].next_close >= CLOSE_AGE + ANN_LATENCY then
+    if part[p].next_close >= CLOSE_POINT + ANN_LATENCY then
       return false;
     end;
     for i: 0..QUEUE_DEPTH-1 do
       if i >= part[p].arrived & i < part[p].announcement_count then
-        if part[p].announcements[i].bucket >= CLOSE_AGE + ANN_LATENCY then
+        if part[p].announcements[i].bucket >= CLOSE_POINT + ANN_LATENCY then
           return false;
         end;
       end;
@@ -169,12 +181,12 @@ begin
   undefine part[p].directory[e].bin;
 end;
 
-procedure sorter_write(p: part_t);
+procedure sorter_write(p: part_t; above: boolean);
 var age: age_t;
 begin
   age := part[p].hit_bucket;
   alias entry: part[p].directory[entry_of(age)] do
-    if age >= CLOSE_AGE | age < -LEAD then
+    if dropped(age, above) then
     elsif entry.state = FREE then
       entry.state := OPEN;
       entry.tag := age;
@@ -200,7 +212,7 @@ begin
     end;
     part[p].hit_valid := false;
     undefine part[p].hit_bucket;
-    part[p].next_close := CLOSE_AGE - 1;
+    part[p].next_close := CLOSE_AGE;
     undefine part[p].closed;
     part[p].closed_count := 0;
     undefine part[p].grants;
@@ -263,29 +275,31 @@ end;
 
 -- partition side
 
-ruleset p: part_t; age: -LEAD-1..CLOSE_AGE do
+ruleset p: part_t; age: -LEAD-1..CLOSE_POINT; above: boolean do
   rule "hit reaches the write stage"
-    !part[p].hit_valid
+    !part[p].hit_valid & (above | age = CLOSE_AGE)
   ==>
   begin
     part[p].hit_valid := true;
     part[p].hit_bucket := age;
-    if sorter_can_write(p) then
-      sorter_write(p);
+    if sorter_can_write(p, above) then
+      sorter_write(p, above);
     end;
   end;
 end;
 
-ruleset p: part_t do
+ruleset p: part_t; above: boolean do
   rule "sorter write after a stall"
-    sorter_can_write(p)
+    sorter_can_write(p, above) & (above | part[p].hit_bucket = CLOSE_AGE)
   ==>
   begin
-    sorter_write(p);
+    sorter_write(p, above);
   end;
+end;
 
+ruleset p: part_t do
   rule "walker closes a bucket"
-    part[p].next_close >= CLOSE_AGE
+    part[p].next_close >= CLOSE_POINT
   ==>
   var age: age_t;
   begin
@@ -309,7 +323,7 @@ ruleset p: part_t do
     part[p].arrived < part[p].announcement_count
   ==>
   begin
-    assert part[p].announcements[part[p].arrived].bucket < CLOSE_AGE + ANN_DELAY
+    assert part[p].announcements[part[p].arrived].bucket < CLOSE_POINT + ANN_DELAY
       "announcement arrives after the closed-through bucket passed it";
     part[p].arrived := part[p].arrived + 1;
   end;
@@ -475,7 +489,7 @@ invariant "every open window is closed in time"
   forall p: part_t do forall e: entry_t do
     part[p].directory[e].state != OPEN
     | (part[p].directory[e].tag < part[p].next_close + 1
-       & part[p].directory[e].tag <= CLOSE_AGE + ANN_LATENCY)
+       & part[p].directory[e].tag <= CLOSE_POINT + ANN_LATENCY)
   end end;
 
 invariant "live buckets stay inside the modelled range"

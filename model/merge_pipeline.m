@@ -6,9 +6,16 @@ const
   PARTS: 2;
   DEPTH: 4;
   BIN_WORDS: 2;
-  CLOSE_AGE: 1;
-  LEAD: 2;
+  CLOSE_AGE: 2;
+  LEAD: 0;
   ANN_DELAY: 3;
+
+  -- a hit of the close age is still taken while its phase lies above the
+  -- current phase, so the walker closes a bucket one age later
+  CLOSE_POINT: CLOSE_AGE + 1;
+
+  -- 2^PARTS, the choices of which partitions take a hit of the close age
+  PART_SETS: 4;
   STROBE_PERIOD: 4;
   QUEUE_DEPTH: 4;
   BUFFER_WORDS: 3;
@@ -16,6 +23,7 @@ const
 
 type
   part_t: 0..PARTS-1;
+  part_set_t: 0..PART_SETS-1;
   entry_t: 0..DEPTH-1;
   age_t: -LEAD-1..MAX_AGE+2;
   count_t: 0..BIN_WORDS;
@@ -101,6 +109,25 @@ begin
   return a > b | (a = b & p < q);
 end;
 
+-- the phases are not modelled: in each cycle the rule chooses the partitions
+-- whose hit of the close age lies above the current phase and is taken
+function above(taken: part_set_t; p: part_t): boolean;
+var rest: part_set_t;
+begin
+  rest := taken;
+  for q: part_t do
+    if q < p then
+      rest := rest / 2;
+    end;
+  end;
+  return rest % 2 = 1;
+end;
+
+function close_age_hit(p: part_t): boolean;
+begin
+  return part[p].hit_valid & part[p].hit_bucket = CLOSE_AGE;
+end;
+
 procedure grow(var age: age_t; step: 0..2);
 begin
   if !isundefined(age) then
@@ -181,7 +208,7 @@ begin
     end;
     part[p].hit_valid := false;
     undefine part[p].hit_bucket;
-    part[p].next_close := CLOSE_AGE - 1;
+    part[p].next_close := CLOSE_AGE;
     clear_announcement(part[p].announcement);
     undefine part[p].closed;
     part[p].closed_count := 0;
@@ -208,11 +235,12 @@ end end;
 -- merge's rate as the links do; only ages inside the accepted range are
 -- offered (the message model covers late and early hits); a source of
 -- PARTS means no new hit
-ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE-1;
-        advance: 1..2 do
+ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
+        taken: part_set_t do
   rule "cycle"
     (strobe = 2 | advance = 1) & (source < PARTS | arrival = -LEAD)
     & (source = PARTS | strobe % 2 = 1)
+    & forall p: part_t do !above(taken, p) | close_age_hit(p) end
   ==>
   var grant_in: array [part_t] of grant_t;
       announcement_in: array [part_t] of announcement_t;
@@ -259,7 +287,7 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE-1;
     for p: part_t do
       clear_grant(queue[p].grant);
       if queue[p].count > 0 then
-        if queue[p].items[0].bucket >= CLOSE_AGE + ANN_DELAY then
+        if queue[p].items[0].bucket >= CLOSE_POINT + ANN_DELAY then
           if !found then
             found := true;
             chosen := p;
@@ -295,7 +323,7 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE-1;
     -- announcement queues
     for p: part_t do
       if queue[p].input.valid then
-        assert queue[p].input.bucket < CLOSE_AGE + ANN_DELAY
+        assert queue[p].input.bucket < CLOSE_POINT + ANN_DELAY
           "announcement arrives after the arbiter passed its bucket";
         assert queue[p].count < QUEUE_DEPTH "announcement queue overflow";
         queue[p].items[queue[p].count] := queue[p].input;
@@ -358,7 +386,7 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE-1;
 
         -- closing walker
         clear_announcement(q.announcement);
-        if q.next_close >= CLOSE_AGE then
+        if q.next_close >= CLOSE_POINT then
           age := q.next_close;
           e := entry_of(age);
           if q.directory[e].state = OPEN & q.directory[e].tag = age then
@@ -377,7 +405,7 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE-1;
         if q.hit_valid & !reading then
           age := q.hit_bucket;
           e := entry_of(age);
-          if age >= CLOSE_AGE | age < -LEAD then
+          if age > CLOSE_AGE | (age = CLOSE_AGE & !above(taken, p)) | age < -LEAD then
             q.hit_valid := false;
           elsif q.directory[e].state = FREE then
             q.directory[e].state := OPEN;
@@ -455,4 +483,4 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE-1;
 end;
 
 invariant "walker keeps up with the current bucket"
-  forall p: part_t do part[p].next_close <= CLOSE_AGE + 1 end;
+  forall p: part_t do part[p].next_close <= CLOSE_POINT + 1 end;

@@ -34,5 +34,7 @@ model:
 	$(call model_pass,pipeline,merge_pipeline,)
 	$(call model_fail,messages_delay1,merge_messages,s/^  ANN_DELAY: 2;/  ANN_DELAY: 1;/,closed-through bucket passed it)
 	$(call model_fail,messages_free_at_grant,merge_messages,s/^  FREE_AT_GRANT: false;/  FREE_AT_GRANT: true;/,hit read from a freed or reused entry)
+	$(call model_fail,messages_close_at_age,merge_messages,s/^  CLOSE_POINT: CLOSE_AGE + 1;/  CLOSE_POINT: CLOSE_AGE;/,every open window is closed in time)
 	$(call model_fail,pipeline_delay1,merge_pipeline,s/^  ANN_DELAY: 3;/  ANN_DELAY: 1;/,arbiter passed its bucket)
-	$(call model_fail,pipeline_close3,merge_pipeline,s/^  CLOSE_AGE: 1;/  CLOSE_AGE: 3;/,held by a younger window)
+	$(call model_fail,pipeline_close4,merge_pipeline,s/^  CLOSE_AGE: 2;/  CLOSE_AGE: 4;/,held by a younger window)
+	$(call model_fail,pipeline_close_at_age,merge_pipeline,s/^  CLOSE_POINT: CLOSE_AGE + 1;/  CLOSE_POINT: CLOSE_AGE;/,grant passes an older window)

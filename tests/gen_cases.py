@@ -620,8 +620,8 @@ class Trial:
 
     def verdict(self, model, data, cycle):
         mapping = self.capture_at(cycle)
-        bucket, _ = ref.remap(ref.split_hit(data)[0], mapping)
-        return ref.classify(ref.bucket_age(mapping.bucket, bucket), model.close_age), bucket
+        bucket, phase = ref.remap(ref.split_hit(data)[0], mapping)
+        return ref.classify(mapping, bucket, phase, model.close_age), bucket
 
     def derived(self, word):
         """Bucket and phase that the bench derives for a hit word from its stamp's mapping."""
@@ -769,7 +769,7 @@ class Trial:
                     state = close_time.get(bucket)
                     if state is not None and state >= low:
                         raise CaseError("status at %d races the close of bucket %04x" % (word["send"], bucket))
-                    if state is None and ref.bucket_age(self.capture_at(high).bucket, bucket) >= model.close_age:
+                    if state is None and ref.close_due(self.capture_at(high).bucket, bucket, model.close_age):
                         raise CaseError("status at %d races the close of bucket %04x" % (word["send"], bucket))
             written[link].clear()
             return model.word(link, eof=True, crc_ok=word["crc_ok"])
@@ -830,7 +830,7 @@ def case_remap():
             stamps += [edge.shifted(offset) for offset in range(-16, 16)]
         for difference in (-(1 << 17), (1 << 17) - 1, -1, 1, 0):
             stamps.append(case.fixed_stamp(((mapping.time << 4) + difference) & 0x3FFFF, mapping))
-        bucket = run_rounds(case, mapping, stamps, link)
+        bucket = run_rounds(case, mapping, steady(mapping, stamps, CASE_CLOSE_AGE), link)
         link ^= 1
 
     # arithmetic shift rounds toward minus infinity
@@ -843,6 +843,29 @@ def case_remap():
         bucket = run_rounds(case, mapping, [timestamp, timestamp], link)
         link ^= 1
     return case
+
+
+def steady(mapping, stamps, close_age):
+    """Stamps whose verdict is the same at every sys_clk step. A hit of the close age is taken only while
+    its phase lies above the current phase, so near that phase the verdict can follow the period."""
+    kept = []
+    searches = {}
+    for stamp in stamps:
+        verdicts = set()
+        for step in SYS_STEPS:
+            rate = rate_nominal(1000.0 / (step / 10.0))
+            current = mapping.at(rate)
+            if stamp.phase is None:
+                timestamp = int(stamp)
+            else:
+                key = (stamp.phase, rate)
+                if key not in searches:
+                    searches[key] = search(stamp.mapping.at(rate), stamp.phase)
+                timestamp = (searches[key] + stamp.fine) & 0x3FFFF
+            verdicts.add(ref.classify(current, *ref.remap(timestamp, current), close_age))
+        if len(verdicts) == 1:
+            kept.append(stamp)
+    return kept
 
 
 def run_rounds(case, mapping, stamps, link):
@@ -889,8 +912,8 @@ def case_close_age_run():
         mapping = close_all(case, mapping)
         case.check()
 
-    # close and accept in the same cycle, as the mapping advances; each group's frames are timed
-    # against the cycle in which the NCO brings its bucket to the close age
+    # hits turn late and windows close as the mapping advances; each group's frames are timed against
+    # the cycle in which the NCO brings its bucket to the walker's close point, one past the close age
     mapping = Map(0x2000 << 24, 0x0100)
     case.reset(CASE_CLOSE_AGE, mapping)
     start = case.cycle
@@ -899,10 +922,12 @@ def case_close_age_run():
     buckets = []
     for group, lead in enumerate((4, 8, 12, 16, 22, 30)):
         bucket = (mapping.bucket + 30 + 12 * group) & 0xFFFF
-        distance = ((bucket + 61 - mapping.bucket) & 0xFFFF) << 24
+        distance = ((bucket + CASE_CLOSE_AGE + 1 - mapping.bucket) & 0xFFFF) << 24
         crossing = Cycle(start.offset + MAP_CAPTURE, distance + 1, align=True)
         age = ref.bucket_age(mapping.bucket, bucket)
-        hits = [case.hit(case.stamp(mapping, age, 0.1 + 0.1 * number)) for number in range(8)]
+        # Each hit lies earlier in the bucket than the one sent before it, so that the hits taken before
+        # the cut are the first ones sent, as the bench expects of a window whose count is open.
+        hits = [case.hit(case.stamp(mapping, age, 0.8 - 0.1 * number)) for number in range(8)]
         buckets.append((bucket, crossing - lead - 12, hits))
     cycle = case.cycle
     nco_end = case.latest(*(first for _, first, _ in buckets)) + 120
@@ -917,6 +942,44 @@ def case_close_age_run():
     return case
 
 
+def case_exact_age():
+    # At a rate of 2^-6 bucket a cycle one timestamp step is exactly one step of the 10-bit phase, so
+    # every hit keeps its phase at every period. A hit is placed by its age in whole buckets and its
+    # phase in 1/1024 bucket, against a current phase near the start or the end of the bucket.
+    rate = 0x040000
+    case = None
+    for close_age, base in ((ref.CLOSE_AGE_DEFAULT, 0x3400), (20, 0x9000)):
+        for current in (8, 1015):
+            mapping = Map(base << 24 | current << 14, 0x1A00, rate)
+            if case is None:
+                case = Case("exact_age", 97, mapping, close_age)
+            else:
+                case.reset(close_age, mapping)
+
+            # around the cut at the close age, and the youngest ages
+            placed = [(close_age, 1016), (close_age, 16), (close_age, current + 1), (close_age, current),
+                      (close_age, current - 1), (close_age - 1, 0), (close_age - 1, 1023), (close_age + 1, 1023),
+                      (0, current + 1), (0, 1023), (-1, current), (-1, 1023), (-1, 0)]
+            hits = [case.hit(case.stamp(mapping, age, phase / 1024)) for age, phase in placed]
+            start = case.cycle
+            end = case.frame(0, hits[0::2], start=start, gap=3)
+            case.cycle = case.latest(end, case.frame(1, hits[1::2], start=start + 1, gap=3))
+            case.wait(LATENCY_MAX)
+            case.check()
+
+            # one bucket on, the window of age close_age - 1 has the close age and is still open
+            mapping = mapping.jumped(1)
+            case.set_map(mapping)
+            case.wait(8)
+            placed = [(close_age, current + 1), (close_age, current), (close_age + 1, 1023)]
+            hits = [case.hit(case.stamp(mapping, age, phase / 1024)) for age, phase in placed]
+            case.cycle = case.frame(0, hits, gap=3) + LATENCY_MAX
+            case.check()
+            close_all(case, mapping)
+            case.check()
+    return case
+
+
 def case_crc():
     close_age = CASE_CLOSE_AGE
 
@@ -927,14 +990,14 @@ def case_crc():
     hits = [case.hit(case.stamp(mapping, age, 0.5)) for age in ages]
     status = case.frame(0, hits, gap=2, status_delay=LATENCY_MAX + 40)
     case.cycle += LATENCY_MAX + 4
-    mapping = mapping.jumped(2)
+    mapping = mapping.jumped(3)
     case.set_map(mapping)
     case.cycle = status + LATENCY_MAX
-    hits = [case.hit(case.stamp(mapping, age, 0.4)) for age in (12, 30, 31)]
+    hits = [case.hit(case.stamp(mapping, age, 0.4)) for age in (13, 31, 32)]
     case.cycle = case.frame(1, hits, gap=2, crc_ok=False) + LATENCY_MAX
-    hits = [case.hit(case.stamp(mapping, age, 0.6)) for age in (2, 27)]
+    hits = [case.hit(case.stamp(mapping, age, 0.6)) for age in (3, 28)]
     case.cycle = case.frame(1, hits, gap=2, crc_ok=True) + LATENCY_MAX
-    hits = [case.hit(case.stamp(mapping, age, 0.7)) for age in (5, 12)]
+    hits = [case.hit(case.stamp(mapping, age, 0.7)) for age in (6, 13)]
     case.cycle = case.frame(0, hits, gap=2, crc_ok=False) + LATENCY_MAX
     case.check()
     mapping = close_all(case, mapping)
@@ -1013,7 +1076,7 @@ def case_reuse():
         case.cycle = case.frame(0, hits, gap=1) + 2
     case.wait(LATENCY_MAX)
     oldest = (mapping.bucket - ages[0]) & 0xFFFF
-    step = CASE_CLOSE_AGE - min(ages)
+    step = CASE_CLOSE_AGE + 1 - min(ages)
     mapping = mapping.jumped(step)
     case.set_map(mapping)
     case.wait(80)
@@ -1142,6 +1205,15 @@ def send_hits(case, link, hits, crc_ok=True):
     return case.cycle
 
 
+def fill_position(case, mapping, age):
+    """Place in the bucket of a hit that fills an entry; a hit of the close age lies above the current phase."""
+    position = 0.2 + 0.6 * case.random.random()
+    if age == CASE_CLOSE_AGE:
+        current = (mapping.phase & 0xFFFFFF) / (1 << 24)
+        position = current + 0.05 + (0.9 - current) * case.random.random()
+    return position
+
+
 def case_mask():
     # each round puts the entries of seven young and seven old buckets in one failed frame
     young_ages = range(0, 7)
@@ -1172,10 +1244,10 @@ def case_mask():
         # the other link fills every entry the failed frame did not write
         taken = {(first.bucket - age) % ref.DIR_DEPTH for age in ages}
         fill = [age - 64 + advance for age in old_ages]
-        fill += [age for age in range(-ref.LEAD, CASE_CLOSE_AGE)
+        fill += [age for age in range(-ref.LEAD, CASE_CLOSE_AGE + 1)
                  if (mapping.bucket - age) % ref.DIR_DEPTH not in taken]
         case.random.shuffle(fill)
-        send_hits(case, other, [case.hit(case.stamp(mapping, age, 0.2 + 0.6 * case.random.random())) for age in fill])
+        send_hits(case, other, [case.hit(case.stamp(mapping, age, fill_position(case, mapping, age))) for age in fill])
         case.wait(LATENCY_MAX + 8)
         case.rx(link, case.cycle, eof=True, crc_ok=False)
         case.cycle += LATENCY_MAX + 8
@@ -1294,8 +1366,8 @@ def case_wrap():
 
 
 def main():
-    builders = [case_remap, case_sort, case_close_age_run, case_crc, case_overflow, case_reuse, case_mask,
-                case_drop, case_gating, case_wrap]
+    builders = [case_remap, case_sort, case_close_age_run, case_exact_age, case_crc, case_overflow, case_reuse,
+                case_mask, case_drop, case_gating, case_wrap]
     for builder in builders:
         case = builder()
         announcements, cycles = case.write()
