@@ -117,7 +117,9 @@ proc fence {name box patterns} {
 }
 
 # One strip piece for each link, along its own pads, on the west edge beside P0 and P1 and on the
-# south edge beside P2 and P3. Neighbouring pieces meet halfway between their links' pads.
+# south edge beside P2 and P3. Neighbouring pieces meet halfway between their links' pads, and
+# the outer end of an edge's last piece lies as far beyond its pads as its inner end. A longer
+# end piece let link 0's receiver spread over 416 um, and its tree grew 14 levels deep.
 lassign [box_of $part1] part1_left part1_bottom
 set output_left [expr {$core_right - 130.0}]
 set spans {}
@@ -140,8 +142,8 @@ foreach edge {west south} {
     set count [llength $links]
     for {set index 0} {$index < $count} {incr index} {
         lassign [lindex $links $index] link low high
-        set before [expr {$index > 0 ? [lindex $links $index-1 2] : 2 * $low - [lindex $links $index+1 1]}]
-        set after [expr {$index < $count - 1 ? [lindex $links $index+1 1] : 2 * $high - [lindex $links $index-1 2]}]
+        set before [expr {$index > 0 ? [lindex $links $index-1 2] : $low - ([lindex $links $index+1 1] - $high)}]
+        set after [expr {$index < $count - 1 ? [lindex $links $index+1 1] : $high + ($low - [lindex $links $index-1 2])}]
         set low [expr {($before + $low) / 2}]
         set high [expr {($high + $after) / 2}]
         if {$edge eq "west"} {
