@@ -132,7 +132,9 @@
       "+test=registers",
       "+test=time_sync",
       "+test=model_cases",
-      "+test=burst"
+      "+test=burst",
+      "+test=crc_resume",
+      "+test=out_reset_marker"
     ]
   },
   "spec": "doc/specification.rst",

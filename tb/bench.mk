@@ -2,7 +2,7 @@
 BENCH_DIR := $(BUILD)/bench_top
 BENCH_TOP := ewa_top_tb
 BENCH_RUNS := workload reset_sys reset_link_out crc_backlog lateness partial_load \
-              out_stall loop registers time_sync model_cases burst
+              out_stall loop registers time_sync model_cases burst crc_resume out_reset_marker
 BENCH_PERIOD_NS := 8.5
 
 # The sign-off command's bench check runs every test with the simulator's seed 1, which sets the

@@ -344,6 +344,65 @@ module ewa_top_tb;
     $finish(0);
   endtask
 
+  // Worst-age first hits of full links. The links' word grids lie 2.311 ns apart, so the frame
+  // starts of one link lie at bucket fractions 0.2 apart and the eight links cover the bucket within
+  // 0.07. A late cut in whole buckets falls first on the hits late in their bucket.
+  real worst_margin = 0.2;
+
+  // every worst-age first hit of the spill in its own bucket
+  task automatic worst_age_checks(input logic [15:0] control);
+    int count;
+    int late_in_bucket;
+    real position;
+    count = 0;
+    late_in_bucket = 0;
+    foreach (hits[key]) begin
+      if (hits[key].tag != WORST_AGE_TAG)
+        continue;
+      count++;
+      position = nco_at(hits[key].t_stamp);
+      if (position - $floor(position) >= 0.9)
+        late_in_bucket++;
+      if (!hits[key].received)
+        fail($sformatf("worst ages, CONTROL %04h: hit link %0d seq %0d, 1440 ns old at the pins at %0.3f of bucket %04h, is missing",
+                       control, hits[key].link, hits[key].seq, position - $floor(position),
+                       int'($floor(position)) & 16'hFFFF));
+      // nearer a bucket edge than the mapping's own spread, the position check alone applies
+      if (hits[key].received && edge_distance(position) > worst_margin &&
+          (hits[key].bucket & 16'hFFFF) != (int'($floor(position)) & 16'hFFFF))
+        fail($sformatf("worst ages, CONTROL %04h: hit link %0d seq %0d at %0.3f of bucket %04h left in bucket %04h",
+                       control, hits[key].link, hits[key].seq, position - $floor(position),
+                       int'($floor(position)) & 16'hFFFF, hits[key].bucket & 16'hFFFF));
+    end
+    $display("bench: worst ages, CONTROL %04h: %0d first hits 1440 ns old at the pins, %0d of them at 0.9 of their bucket or later",
+             control, count, late_in_bucket);
+    if (late_in_bucket == 0)
+      fail("worst ages: no first hit was placed at 0.9 of its bucket or later");
+    foreach (hits[key])
+      if (hits[key].tag == WORST_AGE_TAG)
+        hits[key].tag = 0;
+  endtask
+
+  task automatic worst_age_spill(input logic [15:0] control, input real length_ns);
+    int total_before;
+    int total;
+    read_sum(LATE, 4, total_before);
+    reg_write(CONTROL, control);
+    link_worst_age = 1;
+    set_traffic(0, 7, 14, 14);
+    #(length_ns);
+    stop_traffic();
+    link_worst_age = 0;
+    drain(6000);
+    check_no_missing($sformatf("worst ages, CONTROL %04h", control));
+    read_sum(LATE, 4, total);
+    $display("bench: LATE counters rose by %0d in the spill with CONTROL %04h", total - total_before, control);
+    if (total != total_before)
+      fail($sformatf("worst ages, CONTROL %04h: LATE counters rose by %0d, no hit was older than 1440 ns at the pins",
+                     control, total - total_before));
+    worst_age_checks(control);
+  endtask
+
   // run: workload
   task automatic run_workload();
     logic [15:0] low;
@@ -355,14 +414,23 @@ module ewa_top_tb;
     real spill_start;
     real spill_end;
     real idle_start;
+    int received_before;
+    real spill_ns;
+    real second_spill_ns;
+    spill_ns = 16000.0;
+    second_spill_ns = 100000.0;
+    void'($value$plusargs("worst_spill_ns=%f", second_spill_ns));
     start_chip();
+    learn_offset(0, 7);
     latency_limit_ns = 2400.0;
-    check_pos_from_ns = $realtime + 2000.0;
     reg_write(CONTROL, 16'h0005);
+    received_before = received_hits;
     spill_start = $realtime;
+    link_worst_age = 1;
     set_traffic(0, 7, 14, 14);
-    #(16000);
+    #(spill_ns);
     stop_traffic();
+    link_worst_age = 0;
     spill_end = $realtime;
     drain(6000);
     reg_write(CONTROL, 16'h0003);
@@ -373,8 +441,8 @@ module ewa_top_tb;
     reg_read(MERGE_BUSY_LO, low);
     reg_read(MERGE_BUSY_HI, high);
     busy = {high, low};
-    if (merged != received_hits)
-      fail($sformatf("MERGE_HITS reads %0d, the output carried %0d hits", merged, received_hits));
+    if (merged != received_hits - received_before)
+      fail($sformatf("MERGE_HITS reads %0d, the output carried %0d hits", merged, received_hits - received_before));
     if (busy == 0)
       fail("MERGE_BUSY reads 0 after the spill");
     else begin
@@ -383,6 +451,7 @@ module ewa_top_tb;
         fail($sformatf("merge moved %0d hits in %0d busy cycles, below one hit a cycle", merged, busy));
     end
     read_sum(LATE, 4, total);
+    $display("bench: LATE counters add to %0d after the spill", total);
     if (total != 0)
       fail($sformatf("LATE counters add to %0d during the spill", total));
     read_sum(FRAME_DROPS, 4, total);
@@ -392,6 +461,7 @@ module ewa_top_tb;
     if (low != 0 || drop_records != 0)
       fail($sformatf("DROPPED_HITS %0d and %0d drop records during the spill", low, drop_records));
     $display("FIGURE worst_hit_age_ns %0.1f", worst_age_ns);
+    worst_age_checks(16'h0005);
     $display("bench: spill from %0.0f to %0.0f ns, worst hit to output %0.0f ns", spill_start, spill_end,
              worst_latency_ns);
 
@@ -411,6 +481,10 @@ module ewa_top_tb;
     if (gates_watched != 0)
       $display("bench: %0d clock gates watched, %0d clock edges through them in the idle window", gates_watched,
                gate_opened_idle);
+
+    // the worst ages again with every datapath gate open
+    worst_age_spill(16'h0000, second_spill_ns);
+    reg_write(CONTROL, 16'h0001);
     finish_run("workload");
   endtask
 
@@ -2597,6 +2671,207 @@ module ewa_top_tb;
              14 * (LINKS - 1), base & 16'hFFFF, worst_latency_ns);
   endtask
 
+  // run: bad frames whose CRC word holds a sync byte, taken while hunting and as the fourth bad
+  // frame in a row while locked; the last word holds none
+  localparam logic [31:0] RESUME_WORDS[4] = '{32'h1BBC_004F, 32'hBDBC_0012, 32'h6A00_BC36, 32'h1234_5678};
+
+  // N hits at age 12 at the pins with the given word in place of their CRC
+  task automatic crc_field_frame(input int link, input int count, input logic [31:0] field, input int tag,
+                                 input bit forwarded);
+    int keys[$];
+    logic [31:0] header;
+    logic [31:0] crc;
+    real start;
+    start = next_frame_start(link);
+    hit_tag = tag;
+    lossable_now = !forwarded;
+    for (int k = 0; k < count; k++)
+      keys.push_back(make_hit(link, time_of_nco($floor(nco_at(arrival(link, k))) - 12.0 + 0.3 + 0.04 * k)));
+    lossable_now = 0;
+    hit_tag = 0;
+    header = {8'hBC, 4'(count), 20'd0};
+    crc = crc_word(32'hFFFF_FFFF, header);
+    link_words[link].push_back(header);
+    foreach (keys[k]) begin
+      crc = crc_word(crc, hits[keys[k]].word);
+      link_words[link].push_back(hits[keys[k]].word);
+      hits[keys[k]].t_arrive = start + (k + 2) * WORD_NS;
+      hits[keys[k]].bad_frame = 1;
+    end
+    if (crc == field)
+      give_up($sformatf("crc_resume: %08h is the right CRC of the frame on link %0d", field, link));
+    link_words[link].push_back(field);
+  endtask
+
+  task automatic resume_round(input int round, input int counts[LINKS]);
+    int hunting[$];
+    int locked[$];
+    int all[$];
+    real zeros_end;
+    logic [15:0] mask;
+    logic [15:0] data;
+    string name;
+    mask = 16'h0000;
+    for (int i = 0; i < 4; i++) begin
+      hunting.push_back(round == 0 ? i : i + 4);
+      locked.push_back(round == 0 ? i + 4 : i);
+      mask[hunting[i]] = 1'b1;
+    end
+    for (int link = 0; link < LINKS; link++)
+      all.push_back(link);
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+    note_link_counters(all);
+
+    // hunting links: held in reset, then zero bytes well past the release
+    reg_write(SOFT_RESET, mask);
+    zeros_end = 0.0;
+    foreach (hunting[i]) begin
+      repeat (40) begin
+        link_words[hunting[i]].push_back(32'h0000_0000);
+        link_words[hunting[i]].push_back(32'h0000_0000);
+      end
+      if (next_frame_start(hunting[i]) < zeros_end || i == 0)
+        zeros_end = next_frame_start(hunting[i]);
+      crc_field_frame(hunting[i], counts[hunting[i]], RESUME_WORDS[i], HELD, 0);
+      hit_frame(hunting[i], 0, LOCKING, 0);
+      hit_frame(hunting[i], 0, FORWARDED, 1);
+      hit_frame(hunting[i], 0, FORWARDED, 1);
+    end
+
+    // locked links: a good frame, four bad ones in a row, then three good ones
+    foreach (locked[i]) begin
+      hit_frame(locked[i], 0, FORWARDED, 1);
+      repeat (3)
+        hit_frame(locked[i], 1, BAD, 1);
+      crc_field_frame(locked[i], counts[locked[i]], RESUME_WORDS[i], BAD, 1);
+      hit_frame(locked[i], 0, LOCKING, 0);
+      hit_frame(locked[i], 0, FORWARDED, 1);
+      hit_frame(locked[i], 0, FORWARDED, 1);
+    end
+    reg_write(SOFT_RESET, 16'h0000);
+    if (zeros_end - $realtime < 1500.0)
+      give_up($sformatf("crc_resume: the zero bytes end %0.0f ns after the release write", zeros_end - $realtime));
+    reg_read(LOOP_STATUS, data);
+    if ((data[15:8] & mask[7:0]) != 8'h00)
+      fail($sformatf("crc_resume: LOOP_STATUS reads %04h after the release, links %02h should hunt", data, mask[7:0]));
+
+    wait_sent(all);
+    drain(6000);
+    reg_expect(LOOP_STATUS, 16'hFF00, 16'hFF00);
+    foreach (hunting[i]) begin
+      name = $sformatf("hunting link %0d, a bad frame of %0d hits with CRC word %08h, then three good frames",
+                       hunting[i], counts[hunting[i]], RESUME_WORDS[i]);
+      expect_link_steps('{hunting[i]}, 0, 2, name);
+    end
+    foreach (locked[i]) begin
+      name = $sformatf("locked link %0d, four bad frames, the last of %0d hits with CRC word %08h, then three good frames",
+                       locked[i], counts[locked[i]], RESUME_WORDS[i]);
+      expect_link_steps('{locked[i]}, 4, 7, name);
+    end
+  endtask
+
+  task automatic run_crc_resume();
+    start_chip();
+    learn_offset(0, 7);
+    resume_round(0, '{1, 6, 11, 14, 14, 9, 4, 1});
+    resume_round(1, '{3, 14, 1, 8, 12, 2, 14, 7});
+    check_no_missing("crc_resume");
+    foreach (hits[key]) begin
+      if ((hits[key].tag == FORWARDED || hits[key].tag == BAD) && hits[key].received && !hits[key].checked)
+        fail($sformatf("hit link %0d seq %0d was received without a position check", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == FORWARDED && hits[key].flagged)
+        fail($sformatf("hit link %0d seq %0d of a good frame is in a window with a CRC flag", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == BAD && hits[key].received && !hits[key].flagged)
+        fail($sformatf("hit link %0d seq %0d of a bad frame is in a window without its CRC flag", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == HELD && hits[key].received)
+        fail($sformatf("hit link %0d seq %0d was forwarded from a bad frame taken while hunting", hits[key].link,
+                       hits[key].seq));
+      if (hits[key].tag == LOCKING && hits[key].received)
+        fail($sformatf("hit link %0d seq %0d was forwarded from the frame that locked the receiver", hits[key].link,
+                       hits[key].seq));
+    end
+    finish_run("crc_resume");
+  endtask
+
+  // run: the output domain reset twenty times under traffic with many flagged windows
+  task automatic run_out_reset_marker();
+    int first_words;
+    int releases;
+    int checked_before;
+    int checked_after;
+    int lost;
+    real release_write;
+    logic [15:0] dropped;
+    start_chip();
+    check_pos_from_ns = $realtime + 2000.0;
+    link_bad_percent = 60;
+    set_traffic(0, 7, 1, 3);
+    #(4000);
+    for (int i = 0; i < 100 && !offset_valid; i++)
+      #100;
+    if (!offset_valid)
+      fail("out_reset_marker: no bucket offset learned before the resets");
+
+    // words in the output FIFO and windows dropped meanwhile are lost
+    lossable_now = 1;
+    foreach (hits[key])
+      hits[key].lossable = 1;
+    checked_before = 0;
+    foreach (hits[key])
+      checked_before += hits[key].checked;
+    releases = 0;
+    for (int i = 0; i < 20; i++) begin
+      // a write takes a whole transfer, so the reset is held at least that long
+      reg_write(SOFT_RESET, 16'h0100);
+      if (i > 0) begin
+        if (restart_first_words.size() == first_words)
+          fail($sformatf("release %0d of SOFT_RESET[8]: no word other than idle before the next reset", i));
+        else if (restart_first_words[first_words][31:28] != 4'b1001)
+          fail($sformatf("release %0d of SOFT_RESET[8]: first word other than idle is %08h, not a bucket marker",
+                         i, restart_first_words[first_words]));
+      end
+      restart_stream();
+      first_words = restart_first_words.size();
+      out_expect_idle = 1;
+      #($urandom_range(1200));
+      release_write = $realtime;
+      fork
+        begin
+          #(release_write + 63 * u_spi.half_ns - 10.0 - $realtime);
+          out_expect_idle = 0;
+        end
+      join_none
+      reg_write(SOFT_RESET, 16'h0000);
+      releases++;
+      #($urandom_range(1150));
+    end
+    #(3000);
+    if (restart_first_words.size() == first_words)
+      fail($sformatf("release %0d of SOFT_RESET[8]: no word other than idle within 3 us", releases));
+    else if (restart_first_words[first_words][31:28] != 4'b1001)
+      fail($sformatf("release %0d of SOFT_RESET[8]: first word other than idle is %08h, not a bucket marker",
+                     releases, restart_first_words[first_words]));
+    stop_traffic();
+    drain(6000);
+
+    checked_after = 0;
+    foreach (hits[key])
+      checked_after += hits[key].checked;
+    // a drop record held in the output FIFO is lost with its count, so DROPPED_HITS is the reference
+    reg_read(DROPPED_HITS, dropped);
+    lost = missing_hits(1) - dropped;
+    $display("bench: %0d releases, markers straight before %0d window records and %0d drop records, %0d hits checked after the first reset, %0d lost beyond %0d in DROPPED_HITS (%0d in drop records)",
+             releases, restart_before_record, restart_before_drop, checked_after - checked_before, lost,
+             dropped, dropped_in_records);
+    if (checked_after - checked_before < 100)
+      fail($sformatf("only %0d hits were checked against their marker after the first reset",
+                     checked_after - checked_before));
+    finish_run("out_reset_marker");
+  endtask
+
   // watchdog and run selection
   string test;
   real watchdog_ns;
@@ -2632,6 +2907,8 @@ module ewa_top_tb;
       "time_sync": run_time_sync();
       "model_cases": run_model_cases();
       "burst": run_burst();
+      "crc_resume": run_crc_resume();
+      "out_reset_marker": run_out_reset_marker();
       default: begin
         fail($sformatf("unknown run %s", test));
         finish_run(test);

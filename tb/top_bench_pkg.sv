@@ -193,6 +193,9 @@ package top_bench_pkg;
   int link_generate_min[LINKS];
   int link_generate_max[LINKS];
   bit link_generate_bad;
+  int link_bad_percent;
+  bit link_worst_age;
+  localparam int WORST_AGE_TAG = 20;
   int link_frames_sent[LINKS];
   real link_pause_ns[LINKS];
   real worst_age_ns;
@@ -227,11 +230,26 @@ package top_bench_pkg;
     int count;
     real window;
     int keys[$];
+    bit bad;
     count = $urandom_range(link_generate_max[link], link_generate_min[link]);
     window = count * FULL_HIT_NS;
-    for (int k = 0; k < count; k++)
-      keys.push_back(make_hit(link, start - window + (k + ($urandom_range(999) / 1000.0)) * window / count));
-    push_frame(link, keys, link_generate_bad && ($urandom_range(7) == 0));
+    if (link_worst_age && count == 14) begin
+      // hits evenly over the frame before, the first as its first byte starts, 1440 ns before the
+      // end of its own word
+      for (int k = 0; k < count; k++) begin
+        hit_tag = (k == 0) ? WORST_AGE_TAG : 0;
+        keys.push_back(make_hit(link, start - 1280.0 + k * FULL_HIT_NS));
+      end
+      hit_tag = 0;
+    end else begin
+      for (int k = 0; k < count; k++)
+        keys.push_back(make_hit(link, start - window + (k + ($urandom_range(999) / 1000.0)) * window / count));
+    end
+    if (link_bad_percent > 0)
+      bad = $urandom_range(99) < link_bad_percent;
+    else
+      bad = link_generate_bad && ($urandom_range(7) == 0);
+    push_frame(link, keys, bad);
   endfunction
 
   // output side
@@ -241,6 +259,12 @@ package top_bench_pkg;
   int marker_bucket;
   bit marker_pending;
   bit marker_required = 1;
+  bit marker_after_restart;
+  bit window_after_restart;
+  bit window_partial;
+  logic [31:0] restart_first_words[$];
+  int restart_before_record;
+  int restart_before_drop;
   bit window_valid;
   bit window_recorded;
   int window_bucket;
@@ -269,11 +293,14 @@ package top_bench_pkg;
   int segment_count;
   real worst_deviation;
 
+  // the hits of a window may be lost in the reset, so its record may come without them
   function automatic void restart_stream();
     marker_valid = 0;
     marker_restart = 1;
     marker_required = 1;
+    marker_pending = 0;
     window_valid = 0;
+    window_after_restart = 1;
   endfunction
 
   function automatic void on_marker(int bucket);
@@ -283,6 +310,7 @@ package top_bench_pkg;
       fail($sformatf("bucket marker %04h follows marker %04h with no hit between", bucket, marker_bucket));
     marker_bucket = bucket;
     marker_valid = 1;
+    marker_after_restart = marker_restart;
     marker_restart = 0;
     marker_required = 0;
     marker_pending = 1;
@@ -375,6 +403,8 @@ package top_bench_pkg;
       window_valid = 1;
       windows_started++;
       window_recorded = 0;
+      window_partial = window_after_restart;
+      window_after_restart = 0;
       window_bucket = bucket;
       window_partition = partition;
       window_keys.delete();
@@ -413,7 +443,7 @@ package top_bench_pkg;
     window_recorded = 1;
     if (word[25]) begin
       overflow_records++;
-      if (window_keys.size() != 8)
+      if (window_keys.size() != 8 && !window_partial)
         fail($sformatf("overflow flag on bucket %04h partition %0d with %0d hits", bucket, partition,
                        window_keys.size()));
     end
@@ -428,11 +458,36 @@ package top_bench_pkg;
               found = 1;
           end
         end
-        if (!found)
+        if (!found && !window_partial)
           fail($sformatf("CRC flag of link %0d on bucket %04h, which holds no hit of a bad frame",
                          2 * partition + local_link, bucket));
       end
     end
+  endfunction
+
+  // a record straight after the marker that follows a reset: the marker carries its bucket
+  function automatic void restart_record(logic [31:0] word);
+    if (!(marker_pending && marker_after_restart && (word[30:28] == 3'd2 || word[30:28] == 3'd3)))
+      return;
+    if (word[15:0] != marker_bucket)
+      fail($sformatf("%s %08h straight after the marker %04h that follows a reset names another bucket",
+                     word[30:28] == 3'd2 ? "window record" : "drop record", word, marker_bucket));
+    marker_pending = 0;
+    if (word[30:28] == 3'd3) begin
+      restart_before_drop++;
+      return;
+    end
+    restart_before_record++;
+    window_valid = 1;
+    windows_started++;
+    window_recorded = 0;
+    window_bucket = word[15:0];
+    window_partition = word[27:26];
+    window_partial = 1;
+    window_after_restart = 0;
+    window_keys.delete();
+    foreach (window_last_seq[i])
+      window_last_seq[i] = -1;
   endfunction
 
   real drop_record_time[$];
@@ -460,12 +515,17 @@ package top_bench_pkg;
       fail($sformatf("output word %08h while the output domain is held in reset", word));
       return;
     end
-    if (marker_required && word != OUT_IDLE && word[31:28] != 4'b1001)
-      fail($sformatf("first word %08h after a reset is not a bucket marker", word));
+    if (marker_required && word != OUT_IDLE) begin
+      restart_first_words.push_back(word);
+      marker_required = 0;
+      if (word[31:28] != 4'b1001)
+        fail($sformatf("first word %08h after a reset is not a bucket marker", word));
+    end
     if (!word[31]) begin
       on_hit(word, now);
       return;
     end
+    restart_record(word);
     if (marker_pending && word[30:28] != 3'd0 && word[30:28] != 3'd1)
       fail($sformatf("word %08h follows a marker before any hit", word));
     case (word[30:28])
