@@ -211,20 +211,36 @@ leaves as the first hit of the next one.
    * - Partition, from its ``rx`` port to the write stage
      - 77
      - 9 cycles
+   * - Stalls under eight full links
+     - 17
+     - 2 cycles
    * - Total
-     - 1582
-     - 63.3 buckets
+     - 1599
+     - 64.0 buckets
+   * - Cut at the write stage, close age 63 and the snapshot's lag
+     - 1600.5
+     - 63 buckets and 3 cycles
 
-The current bucket comes from the strobed snapshot and lags the NCO by 3 to 6
-cycles (at least 25.5 ns), which lowers the age seen at the write stage. The
-bench measures where the late cut falls at the pins: with a close age of 62
-it falls at about 57.6 buckets (1,440 ns), which is exactly the worst pin age
-of a full link, and the workload run lost 2 hits of about 1,450; at 61 it lost
-35. A hit is late at an age equal to the close age, so the default close age
-is 63, which moves the cut to about 1,465 ns at the pins and leaves about
-25 ns for the front end's own latency beyond the frame wait. A front end that
-adds more loses its oldest hits as late (counted). The figures hold at the
-nominal rf_ref of 40 MHz.
+The sorter takes the age with both phases, so a hit is late once the snapshot
+has moved the close age, 63 buckets (1575 ns), past the hit's own phase,
+wherever the hit lies in its bucket. The snapshot lags the NCO by 3 to 6
+cycles, so the cut falls at least 1600.5 ns after the hit at the write stage
+at 8.5 ns (1597.5 ns at 7.5 ns, where the partition's 9 cycles take 67.5 ns).
+The stalls of eight full links are a word of link 1 waiting one cycle behind
+link 0 and a write waiting one cycle for a merge read of its bin memory. In
+the bench's workload run every first hit of every full frame occurred 1440 ns
+before the end of its word at the pins, 736 of them at 8.5 ns, 77 at 0.9 of
+their bucket or later, and none was lost as late at 8.5, 8.0 or 7.5 ns (run
+24). A third stall cycle, such as two merge reads in a row ahead of such a
+hit, would pass the cut by 7 ns, and the budget does not exclude it.
+
+The figure "none lost as late" holds for hits whose word ends at the pins
+within 1440 ns of the hit. A front end that holds a hit longer, such as the
+later hits of a burst that fills a frame at once, which leave in words 1 to
+14 of the next frame up to about 2.5 us after they occurred, or one with
+latency of its own beyond the frame wait, loses those hits as late beyond
+the cut, and they are counted. The figures hold at the nominal rf_ref of
+40 MHz.
 
 The whole ages that a bucket can accept, from minus the lead to the close
 age, must not exceed the directory depth, since every accepted whole age needs
@@ -1221,10 +1237,11 @@ Budgets
      - 90 Mwords/s of 100
      - Output bandwidth
    * - Hit lateness
-     - 1440 ns at the pins against a cut at about 1465 ns (close age 63)
+     - 1440 ns at the pins, 1599 ns at the write stage against a cut at
+       1600.5 ns (close age 63)
      - Lateness budget
    * - Merge room before reuse
-     - about 8 buckets (200 ns)
+     - about 5 buckets (125 ns)
      - Lateness budget
    * - Tracking loop
      - 5 to 7 cycles from the rf_ref edge, limit 8
