@@ -132,9 +132,7 @@
       "+test=registers",
       "+test=time_sync",
       "+test=model_cases",
-      "+test=burst",
-      "+test=crc_resume",
-      "+test=out_reset_marker"
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1827,6 +1827,10 @@ module ewa_top_tb;
     logic [15:0] data;
     logic [7:0] status;
     int rate_high;
+    logic [15:0] bucket_first;
+    logic [15:0] bucket_step;
+    real bucket_read_at;
+    real bucket_expected;
     defer_loop_settings = 1;
     start_chip();
 
@@ -1851,7 +1855,8 @@ module ewa_top_tb;
     for (int i = 0; i < 5; i++)
       reg_expect(MERGE_HITS_LO + 7'(i), 16'h0000, 16'hFFFF);
     set_loop_for_grade();
-    reg_read(BUCKET, data);
+    bucket_read_at = $realtime;
+    reg_read(BUCKET, bucket_first);
     reg_read(RATE_HI, data);
     rate_high = int'($floor(locked_rate() / 65536.0));
     if (data[15:8] != 0 || data[7:0] < rate_high - 7 || data[7:0] > rate_high + 7)
@@ -1861,6 +1866,14 @@ module ewa_top_tb;
     reg_read(LOOP_STATUS, data);
     if (data[7:1] != 0)
       fail($sformatf("LOOP_STATUS reads %04h, bits 7:1 are unused", data));
+
+    // BUCKET follows the current bucket, one bucket an rf_ref period
+    bucket_expected = ($realtime - bucket_read_at) / rf_period_ns;
+    reg_read(BUCKET, data);
+    bucket_step = data - bucket_first;
+    if (real'(bucket_step) < bucket_expected - 3.0 || real'(bucket_step) > bucket_expected + 3.0)
+      fail($sformatf("BUCKET went from %04h to %04h, expected a step of about %0.1f buckets", bucket_first, data,
+                     bucket_expected));
 
     // writable fields, unused bits read 0
     reg_write(CONTROL, 16'hFFFE);
