@@ -60,3 +60,7 @@ ewa_top_20,ewa_top,2026-12-23,15ee3c7,whole sign-off,0.219,0.000,0.119,,0,963140
 ewa_part_21,ewa_part,2026-12-24,3998bce,whole sign-off,0.609,0.000,0.052,,0,323431,record ewa_top_21_release: release 1.4; clean rebuild on 4 threads; SIGNOFF PASS; benches pass at 8.5 8.0 and 7.5 ns; figures equal run 15's
 ewa_top_21,ewa_top,2026-12-24,3998bce,whole sign-off,0.219,0.000,0.119,,0,963140,record ewa_top_21_release: release 1.4; SIGNOFF PASS; checks all PASS; idle power 14.9% (12.182 against 81.755 mW); --release not recorded in this record
 ewa_part_21r,ewa_part,2026-12-24,3998bce,signoff run --release on run 21's build,0.609,0.000,0.052,,0,323431,record ewa_top_21_release: SIGNOFF PASS (30 checks); design's own bench: mutants 26 of 30 and 19 of 20 control; lines 100%; branches 98.71%
+ewa_top_22,ewa_top,2026-12-24,229f448,project checks with on-chip variation and idle power at slow on release 1.4's layouts,,,,,,,record ewa_top_22_ocv_checks: sys_clk skew 0.348 to 0.532 ns; worst link skew 0.335 to 0.410 ns; worst lane mismatch 0.468 to 0.721 ns (limit 0.6); idle power 14.9% typical to 15.3% slow
+ewa_top_23,ewa_top,2026-12-24,cbb551b,loop study (make study-loop),,,,,,,record ewa_top_23_loop_study: rf_ref followed from every phase 37.0-44.5 MHz (8.5 ns) 35.3-42.1 (8.0) 35.6-44.5 (7.5); frequency term 0.036% 0.114% 0.222% below ideal
+ewa_part_24,ewa_part,2026-12-24,1dcc1b3,whole sign-off,0.690,0.000,0.060,,0,324923,record ewa_top_24_release: release 1.5; core sized for 53.2%; SIGNOFF PASS (29 checks)
+ewa_top_24,ewa_top,2026-12-24,6b8d2f5,whole sign-off,-1.270,,0.096,,0,,record ewa_top_24_release: SIGNOFF FAIL (slack: shift slow -1.270 ns on 6 scan_en endpoints after 68 rebuffer cells; gatesim: model_cases seed 2 and lateness seed 3 expect lead 1); link mismatch 0.616-0.683 ns and link 3 skew 0.542 ns missed; idle power check not measured

@@ -1,17 +1,17 @@
 name,figure,value
-ewa_part,cell_area_um2,323431
-ewa_part,core_area_um2,1.28024e+06
-ewa_part,die_area_um2,1.32916e+06
+ewa_part,cell_area_um2,324923
+ewa_part,core_area_um2,1.27841e+06
+ewa_part,die_area_um2,1.3273e+06
 ewa_part,excepted_endpoints,156
 ewa_part,exceptions,5
-ewa_part,hold_slack_ns,0.051752
+ewa_part,hold_slack_ns,0.060452
 ewa_part,multicycles,3
 ewa_part,period_ns,8.5
-ewa_part,power_mw,16.127
-ewa_part,setup_slack_ns,0.609471
-ewa_part,synth_cells,14891
+ewa_part,power_mw,16.418
+ewa_part,setup_slack_ns,0.689719
+ewa_part,synth_cells,14995
 ewa_part,timed_endpoints,13602
-ewa_part,wire_length_um,1.14006e+06
+ewa_part,wire_length_um,1.12905e+06
 ewa_part-drill,cell_area_um2,323431
 ewa_part-drill,core_area_um2,1.28024e+06
 ewa_part-drill,die_area_um2,1.32916e+06
@@ -25,27 +25,27 @@ ewa_part-drill,setup_slack_ns,0.60947
 ewa_part-drill,synth_cells,14929
 ewa_part-drill,timed_endpoints,13604
 ewa_part-drill,wire_length_um,1.14018e+06
-ewa_top,bench_idle_end_ns,80983.8
-ewa_top,bench_idle_start_ns,75983.8
+ewa_top,bench_idle_end_ns,87643.8
+ewa_top,bench_idle_start_ns,82643.8
 ewa_top,bench_merge_mhits,117.65
-ewa_top,bench_spill_end_ns,19823.8
-ewa_top,bench_spill_start_ns,3823.8
+ewa_top,bench_spill_end_ns,26483.8
+ewa_top,bench_spill_start_ns,10483.8
 ewa_top,bench_stall_kept_hits,101
-ewa_top,bench_worst_hit_age_ns,1439.9
-ewa_top,cell_area_um2,963140
+ewa_top,bench_worst_hit_age_ns,1440
+ewa_top,cell_area_um2,973306
 ewa_top,core_area_um2,1.08757e+07
 ewa_top,die_area_um2,1.6e+07
 ewa_top,excepted_endpoints,3530
 ewa_top,exceptions,23
-ewa_top,hold_slack_ns,0.119177
+ewa_top,hold_slack_ns,0.096153
 ewa_top,max_delays_ns,8.5
 ewa_top,multicycles,3
 ewa_top,period_ns,8.5
-ewa_top,power_mw,112.608
-ewa_top,setup_slack_ns,0.219095
-ewa_top,synth_cells,40150
-ewa_top,timed_endpoints,35431
-ewa_top,wire_length_um,3.64975e+06
+ewa_top,power_mw,159.472
+ewa_top,setup_slack_ns,-1.27018
+ewa_top,synth_cells,40325
+ewa_top,timed_endpoints,35534
+ewa_top,wire_length_um,3.52334e+06
 ewa_top-drill,bench_idle_end_ns,80983.8
 ewa_top-drill,bench_idle_start_ns,75983.8
 ewa_top-drill,bench_merge_mhits,117.65
