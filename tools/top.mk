@@ -23,9 +23,6 @@ define tool-extract-top
 	  || { tail -20 $(4); exit 1; }
 endef
 
-# setup of scan_en's tree in shift, behind the clock trees
-TOP_SHIFT_SETUP_TCL := $(TOOLS_DIR)/top_shift_setup.tcl
-
 # The place-and-route tool's own settings for the top's flow. Its tree builder spends skew on
 # timing unless -max_skew bounds it, and the top gets 0.5 ns of the 0.8 ns chip-wide skew, less
 # a reserve for routing. It also copies a clock mux that lies far from its loads, and the copies
