@@ -161,14 +161,14 @@ top-repair: $(TOP_STAMPS)/repair.done
 # clock trees and the repair behind them
 $(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/repair.done FORCE
 	$(call top-stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ROOT)/flow/ewa_top/clock_tree.tcl \
-	  $(ROOT)/flow/ewa_top/shift_hold.tcl $(TOP_SHIFT_SETUP_TCL) $(ROOT)/flow/ewa_top/link_capture.tcl \
+	  $(ROOT)/flow/ewa_top/shift_hold.tcl $(ROOT)/flow/ewa_top/link_capture.tcl \
 	  $(ROOT)/flow/ewa_top/clock_mux_split.tcl $(ROOT)/flow/ewa_top/clock_mux_join.tcl $(ROOT)/flow/ewa_top/report.tcl $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha256
 	rm -f $@ $(TOP_RESULTS)/4_*
 	$(call top-orfs,4_cts,do-4_1_cts do-4_cts)
 	DATABASE=$(TOP_RESULTS)/4_cts.odb SDC=$(TOP_SHIFT_SDC) SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
-	  HOLD_SLACK_MARGIN=0.15 SHIFT_SETUP_TCL=$(TOP_SHIFT_SETUP_TCL) DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*" \
+	  HOLD_SLACK_MARGIN=0.15 DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*" \
 	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/shift_hold.tcl > $(TOP_BUILD)/4_shift_hold.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/4_shift_hold.log; exit 1; }
 	$(call tool-write-views,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts.def,)
