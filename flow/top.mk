@@ -206,7 +206,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha256
 
 top-route: $(TOP_STAMPS)/route.done
 
-# link capture and shift hold ECOs on the routed database, with the routed layout's own parasitics
+# link capture and shift hold ECOs on the routed database, with the routed layout's own parasitics;
+# the link capture pass runs twice, the second on the extraction of the first's new cells and routes
 TOP_ECO_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
 top_setting = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
 TOP_ECO_SETTINGS = MIN_ROUTING_LAYER=$(call top_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_setting,MAX_ROUTING_LAYER) \
@@ -234,7 +235,13 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha256
 	  SLOW_LIBS="$(TOP_SLOW_LIBS)" $(TOP_ECO_SETTINGS) \
 	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/eco_link.tcl > $(TOP_BUILD)/5_4_eco_link.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/5_4_eco_link.log; exit 1; }
-	grep -E "^eco:" $(TOP_BUILD)/5_4_eco_link.log
+	grep -E "^eco: [0-9]" $(TOP_BUILD)/5_4_eco_link.log
+	$(call top-extract-corners,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.link1,$(TOP_BUILD)/5_4_extract_link1.log)
+	DATABASE=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.link1.slow.spef SDC=$(TOP_FUNC_SDC) \
+	  SLOW_LIBS="$(TOP_SLOW_LIBS)" $(TOP_ECO_SETTINGS) \
+	  $(PNR_SCRIPT) -threads $(TOP_THREADS) $(ROOT)/flow/ewa_top/eco_link.tcl > $(TOP_BUILD)/5_4_eco_link2.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/5_4_eco_link2.log; exit 1; }
+	grep -E "^eco: [0-9]" $(TOP_BUILD)/5_4_eco_link2.log
 	$(call top-extract-corners,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_route.link,$(TOP_BUILD)/5_4_extract_link.log)
 	DATABASE=$(TOP_RESULTS)/5_route.odb SLOW_SPEF=$(TOP_RESULTS)/5_route.link.slow.spef FAST_SPEF=$(TOP_RESULTS)/5_route.link.fast.spef \
 	  SDC=$(TOP_SHIFT_SDC) SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" HOLD_SLACK_MARGIN=0.05 \

@@ -2,7 +2,9 @@
 # register's clock against its data by up to about 0.06 ns. This pass reads the routed database
 # at the slow corner alone, with its max RC extraction, and gives each capture register whose data
 # edge lies more than the aim from its clock one more delay cell, where that brings both edges
-# nearer, then routes the new nets.
+# nearer, then routes the new nets. Each new cell is timed in place at every size on the list and
+# the size that centres the register best is kept, because the registers' windows sit within
+# 0.04 ns of the limit and no fixed delay per cell is that close.
 foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
 }
@@ -22,9 +24,7 @@ set half_period 10.0
 # routes of a rebuild, below every register's floor, so that each one is brought as near the
 # middle of its window as one cell allows.
 set aim 0.45
-set delay_cells {sg13g2_buf_1 0.12 sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.34}
-# a cell's delay is counted at the late derate, so the early data edge moves by less
-set early_share [expr {0.95 / 1.05}]
+set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # data edges against the capturing clock edge, as the link clock check measures them: the
 # earliest data edge taken early against the clock taken late, and the latest data edge taken
@@ -46,30 +46,63 @@ proc edge_mismatch {clock_pin data_pin falling} {
     list [tcl::mathfunc::min {*}$ahead] [tcl::mathfunc::max {*}$behind]
 }
 
+# worst edge of a register against its clock
+proc register_worst {name falling} {
+    lassign [edge_mismatch [get_pins $name/CLK] [get_pins $name/D] $falling] early late
+    return [expr {max(-$early, $late)}]
+}
+
+proc set_masters {cells masters} {
+    foreach cell $cells master $masters {
+        set fixed [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        $cell setDoNotTouch $fixed
+    }
+}
+
+proc masters_of {cells} {
+    lmap cell $cells {[$cell getMaster] getName}
+}
+
+# Steepest descent over the sizes of the given cells: each step takes the one change of size
+# that brings the register nearest the middle of its window, until none helps. Leaves the cells
+# at the best sizes and returns the worst edge there.
+proc centre_register {name falling cells} {
+    set best_worst [register_worst $name $falling]
+    while {1} {
+        set current [masters_of $cells]
+        set step {}
+        foreach cell $cells index [lsearch -all $cells *] {
+            foreach master $::delay_cells {
+                if {$master eq [lindex $current $index]} continue
+                set_masters [list $cell] [list $master]
+                set worst [register_worst $name $falling]
+                if {$worst < $best_worst - 0.001} {
+                    set best_worst $worst
+                    set step [lreplace $current $index $index $master]
+                }
+                set_masters [list $cell] [list [lindex $current $index]]
+            }
+        }
+        if {![llength $step]} {
+            return $best_worst
+        }
+        set_masters $cells $step
+    }
+}
+
 set pending {}
 foreach clock_pin [all_registers -clock_pins] {
     set register [get_cells -of_objects $clock_pin]
     set name [get_full_name $register]
     if {![regexp {^u_link_rx([0-7])/u_capture\.(rise|fall)_data} $name - link edge]} continue
-    set data_pin [get_pins $name/D]
-    lassign [edge_mismatch $clock_pin $data_pin [expr {$edge eq "fall"}]] early late
-    set worst [expr {max(-$early, $late)}]
-    if {$worst <= $aim} continue
-    set best {}
-    foreach {cell delay} $delay_cells {
-        set after [expr {max(-($early + $delay * $early_share), $late + $delay)}]
-        if {$after < $worst} {
-            set best $cell
-            set worst $after
-        }
-    }
-    puts [format "eco: %s data %+.3f %+.3f ns against its clock, %s" $name $early $late \
-        [expr {$best eq "" ? "no cell helps" : $best}]]
-    if {$best ne ""} {
-        lappend pending [list $name $link $edge $best]
+    lassign [edge_mismatch $clock_pin [get_pins $name/D] [expr {$edge eq "fall"}]] early late
+    if {max(-$early, $late) > $aim} {
+        lappend pending [list $name $link $edge $early $late]
     }
 }
-puts "eco: [llength $pending] link delay cells"
+puts "eco: [llength $pending] capture registers beyond the aim"
 
 if {[llength $pending]} {
     remove_fillers
@@ -82,21 +115,79 @@ if {[llength $pending]} {
     global_route -start_incremental
 
     set touched {}
+    set added 0
+    set resized 0
     foreach entry $pending {
-        lassign $entry name link edge cell
-        set data [[$block findInst $name] findITerm D]
+        lassign $entry name link edge early late
+        set register [$block findInst $name]
+        set data [$register findITerm D]
+        set falling [expr {$edge eq "fall"}]
+
+        # the buffers and delay cells that feed this register alone
+        set chain {}
+        set original {}
+        set net [$data getNet]
+        while {[llength [$net getITerms]] == 2} {
+            set driver [[$net getFirstOutput] getInst]
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+            lappend chain $driver
+            lappend original [[$driver getMaster] getName]
+            set net [[$driver findITerm A] getNet]
+        }
+
+        # the feed alone, then the feed with one more cell at the register
+        set feed_worst [centre_register $name $falling $chain]
+        set feed_masters [masters_of $chain]
+        set_masters $chain $original
         set input [$data getNet]
-        set net [odb::dbNet_create $block "lnk${link}_${edge}_eco_[llength $touched]_out"]
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "lnk${link}_${edge}_eco_[llength $touched]"]
+        # a name that no earlier pass has used
+        set serial 0
+        while {[$block findInst "lnk${link}_${edge}_eco_$serial"] ne "NULL"} {
+            incr serial
+        }
+        set out_net [odb::dbNet_create $block "lnk${link}_${edge}_eco_${serial}_out"]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] "lnk${link}_${edge}_eco_$serial"]
         [$delay findITerm A] connect $input
         $data disconnect
-        $data connect $net
-        [$delay findITerm X] connect $net
-        $delay setLocation {*}[[$data getInst] getLocation]
+        $data connect $out_net
+        [$delay findITerm X] connect $out_net
+        $delay setLocation {*}[$register getLocation]
         $delay setPlacementStatus PLACED
-        $delay setDoNotTouch 1
-        lappend touched $input
+        set best_worst [centre_register $name $falling [concat $chain [list $delay]]]
+        if {$best_worst < $feed_worst - 0.001} {
+            set best [[$delay getMaster] getName]
+            $delay setDoNotTouch 1
+            lappend touched $input
+            incr added
+        } else {
+            set best ""
+            $data disconnect
+            $data connect $input
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $out_net
+            set_masters $chain $feed_masters
+            set best_worst $feed_worst
+        }
+
+        # cells whose size changed move to legal sites and their nets are routed again
+        set sizes {}
+        foreach cell $chain was $original {
+            set master [[$cell getMaster] getName]
+            lappend sizes [regsub {^sg13g2_} $master {}]
+            if {$master ne $was} {
+                $cell setPlacementStatus PLACED
+                foreach pin {A X} {
+                    lappend touched [[$cell findITerm $pin] getNet]
+                }
+                incr resized
+            }
+        }
+        puts [format "eco: %s data %+.3f %+.3f ns against its clock, %.3f ns after; feed %s, %s" $name $early $late \
+            $best_worst [expr {[llength $sizes] ? [join $sizes " "] : "shared"}] \
+            [expr {$best eq "" ? "no new cell" : "new $best"}]]
     }
+    set touched [lsort -unique $touched]
+    puts "eco: $added link delay cells added, $resized feed cells resized"
     global_connect
     detailed_placement
     foreach inst [$block getInsts] {
