@@ -1147,18 +1147,25 @@ separate pads and share no path. Of the 2.0 ns of valid data on each side of
 an edge, the mismatch, which holds the on-chip variation of both paths,
 and the 0.6 ns setup uncertainty leave 0.8 ns for the capture flop.
 
+The falling-edge capture registers take the falling pad edge, so their
+branch leaves the receiver's tree at the depth whose latency lies nearest the
+median latency of the link's other registers, within the fanout limit of 8.
+Taken straight from the clock mux, they came up to 0.4 ns ahead of the rest of
+the receiver.
+
 The lane delays are set on the routed layout by a scripted ECO stage, which
 extracts the routes, scales their capacitance to each corner as the sign-off
-extraction does, and gives every capture register whose slow-corner mismatch
-exceeds 0.45 ns the one delay cell that lowers its worse edge most. The
-0.15 ns below the target is kept for the routes of a rebuild. Note that with
-on-chip variation the data window of one register, from its rising edge
-taken early to its falling edge taken late, and its clock window together
-span 1.12 to 1.29 ns at the slow corner, so no delay cell can bring a
-register below 0.56 to 0.64 ns. The aim lies below every register's floor,
-and the stage brings each register as near the middle of its window as one
-cell allows. A second ECO stage then repairs the shift mode's hold at both
-corners on a fresh extraction.
+extraction does, and centres every capture register whose slow-corner
+mismatch exceeds 0.45 ns. It times the register against its clock with each
+buffer or delay cell that feeds that register alone at every size, taking the
+best single change at each step, then the same with one more cell at the
+register, and keeps whichever centres the register better. The stage runs
+twice, the second time on a fresh extraction of the first's cells and routes.
+Note that with on-chip variation the data window of one register, from its
+rising edge taken early to its falling edge taken late, and its clock window
+together span about 1.1 to 1.2 ns at the slow corner, so no register can come
+below half of that, which lies near the 0.6 ns target. A further ECO stage
+then repairs the shift mode's hold at both corners on a fresh extraction.
 
 out_clk and out_clk_fwd
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1260,7 +1267,11 @@ top stitches its own registers and the partitions' chains into four chip
 chains. Chain i runs from ``scan_in[i]`` through a quarter of the top's scan
 flops and then chains 0 and 1 of partition i to ``scan_out[i]``, and the top's
 share is set so that the four chains are equal in length. ``scan_en`` has its
-own buffer tree. Resets are held inactive and every clock gate is open in
+own buffer tree. The functional constraints hold ``scan_en`` still, so the
+tree is first buffered for slew and load alone. Behind the clock trees, every
+buffer or inverter on a shift path within 0.5 ns of failing that takes over
+0.2 ns is given the next drive strength, because the falling-edge link capture
+registers take ``scan_en`` in half a shift period. Resets are held inactive and every clock gate is open in
 shift. The chains are stitched in the layout flow, so ``scan_out`` is tied low
 in the RTL.
 

@@ -19,10 +19,10 @@ set block [ord::get_db_block]
 set half_period 10.0
 # With on-chip variation the data window of one register runs from its rising data edge taken
 # early to its falling data edge taken late, and its clock may come early or late. Clock and
-# data together span 1.12 to 1.29 ns at the slow corner, so a register can come no closer than
-# 0.56 to 0.64 ns, around the 0.6 ns limit. The aim stays at the limit less 0.15 ns for the
-# routes of a rebuild, below every register's floor, so that each one is brought as near the
-# middle of its window as one cell allows.
+# data together span about 1.1 to 1.2 ns at the slow corner, so a register can come no closer
+# than half of that, near the 0.6 ns limit. The aim stays at the limit less 0.15 ns, below every
+# register's floor, so that each one is brought as near the middle of its window as the cells
+# allow.
 set aim 0.45
 set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
