@@ -30,6 +30,11 @@ endef
 # default. An aim of 0.15 ns drew 0.73 mW less in the free sys_clk tree on release 1.0, but on
 # the receivers with their CRC gates it took link 0's tree to a skew of 0.555 ns at the slow
 # corner (limit 0.5) and left 9 loads on link 5's clock mux (run 12), so the default stands.
-# CTS_ARGS replaces the cluster settings, so they are repeated here.
+# The trees are built of buffers up to the 8x size: the 16x buffers that the builder took
+# otherwise drew 0.86 mW of the free trees between spills at the slow corner, most of it in the
+# out_clk tree, and idle power read 15.3% of full load against 14.0% without them (runs 30 and
+# 31). The slower trees take the sys_clk skew with on-chip variation from 0.61 to 0.73 ns, within
+# the 0.8 ns target. CTS_ARGS replaces the cluster settings, so they are repeated here.
 TOP_TOOL_SETTINGS = PRE_RESIZE_TCL=$(TOOLS_DIR)/top_repair.tcl \
-	CTS_ARGS="-sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.4"
+	CTS_ARGS="-sink_clustering_size 8 -sink_clustering_max_diameter 60 -no_gate_clones -max_skew 0.4 \
+	  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}"
