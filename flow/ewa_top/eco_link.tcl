@@ -66,26 +66,48 @@ proc masters_of {cells} {
 }
 
 # Steepest descent over the sizes of the given cells: each step takes the one change of size
-# that brings the register nearest the middle of its window, until none helps. Leaves the cells
-# at the best sizes and returns the worst edge there.
+# that brings the register nearest the middle of its window, or where no single change helps,
+# the best change of two cells at once, since a larger cell before a smaller one can move the
+# data by less than any one step. Leaves the cells at the best sizes and returns the worst edge.
 proc centre_register {name falling cells} {
     set best_worst [register_worst $name $falling]
+    set count [llength $cells]
     while {1} {
         set current [masters_of $cells]
         set step {}
-        foreach cell $cells index [lsearch -all $cells *] {
+        for {set index 0} {$index < $count} {incr index} {
             foreach master $::delay_cells {
                 if {$master eq [lindex $current $index]} continue
-                set_masters [list $cell] [list $master]
+                set trial [lreplace $current $index $index $master]
+                set_masters $cells $trial
                 set worst [register_worst $name $falling]
                 if {$worst < $best_worst - 0.001} {
                     set best_worst $worst
-                    set step [lreplace $current $index $index $master]
+                    set step $trial
                 }
-                set_masters [list $cell] [list [lindex $current $index]]
             }
         }
         if {![llength $step]} {
+            for {set first 0} {$first < $count} {incr first} {
+                for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+                    foreach master_a $::delay_cells {
+                        if {$master_a eq [lindex $current $first]} continue
+                        foreach master_b $::delay_cells {
+                            if {$master_b eq [lindex $current $second]} continue
+                            set trial [lreplace [lreplace $current $first $first $master_a] $second $second $master_b]
+                            set_masters $cells $trial
+                            set worst [register_worst $name $falling]
+                            if {$worst < $best_worst - 0.001} {
+                                set best_worst $worst
+                                set step $trial
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {![llength $step]} {
+            set_masters $cells $current
             return $best_worst
         }
         set_masters $cells $step
