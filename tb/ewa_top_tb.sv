@@ -31,7 +31,7 @@ module ewa_top_tb;
   localparam logic [6:0] MERGE_BUSY_HI = 7'h33;
   localparam logic [6:0] DROPPED_HITS = 7'h34;
   localparam int CLOSE_AGE_RESET = 63;
-  localparam int LEAD = 1;
+  localparam int LEAD = 0;
 
   // pads
   logic        sys_clk;
@@ -1189,10 +1189,10 @@ module ewa_top_tb;
   endtask
 
   // ages around the close age and the lead, and a bin overflow
-  task automatic sweep(input int link, input int oldest, input int tag);
+  task automatic sweep(input int link, input int oldest, input real fraction, input int tag);
     real positions[$];
     for (int k = 0; k < 14; k++)
-      positions.push_back($floor(nco_at(arrival(link, k))) - (oldest - k) + 0.5);
+      positions.push_back($floor(nco_at(arrival(link, k))) - (oldest - k) + fraction);
     frame_at(link, positions, 0, tag);
   endtask
 
@@ -1237,22 +1237,24 @@ module ewa_top_tb;
     start_chip();
     learn_offset(0, 7);
 
-    // late sweep at the default close age, ages 64 down to 51 at the pins
+    // Late sweeps put their hits at the start of the bucket, where the exact age reaches the close
+    // age with the whole age, so that both ends of the accepted range fall on bucket edges.
     seq_first[1] = link_seq[2];
-    sweep(2, 64, 1);
+    sweep(2, 64, 0.0, 1);
     // early sweep, ages at the pins from 1 to -12
     seq_first[2] = link_seq[4];
-    sweep(4, 1, 2);
+    sweep(4, 1, 0.5, 2);
     // far from the current bucket both ways
     positions.delete();
     positions.push_back($floor(nco_at(arrival(5, 0))) + 3000.5);
     positions.push_back($floor(nco_at(arrival(5, 1))) - 20000.5);
     frame_at(5, positions, 0, 3);
-    // eleven hits in one bucket of partition 3
+    // Eleven hits in one bucket of partition 3, kept a quarter bucket from its edges because the
+    // remap may place a single hit up to 0.19 bucket off (7.5 ns).
     positions.delete();
     base = $floor(nco_at(arrival(6, 0))) - 12.0;
     for (int k = 0; k < 11; k++)
-      positions.push_back(base + 0.05 + 0.08 * k);
+      positions.push_back(base + 0.25 + 0.05 * k);
     seq_first[4] = link_seq[6];
     frame_at(6, positions, 0, 4);
     drain(4000);
@@ -1270,7 +1272,7 @@ module ewa_top_tb;
     reg_write(CLOSE_AGE, 16'd40);
     #(200);
     seq_first[5] = link_seq[2];
-    sweep(2, 43, 5);
+    sweep(2, 43, 0.0, 5);
     drain(4000);
     reg_read(LATE + 7'd1, data);
     late_after = data;
@@ -2199,7 +2201,7 @@ module ewa_top_tb;
         cur = int'($floor(cur_position(strobe)));
         previous = int'($floor(cur_position(strobe - 1)));
         margin = two_step_margin(strobe);
-        bucket = cur - CLOSE_AGE_RESET - ((cur - previous == 2) ? 1 : 0);
+        bucket = cur - CLOSE_AGE_RESET - 1 - ((cur - previous == 2) ? 1 : 0);
         if (cur - previous == 2 && margin > count_margin())
           two_steps++;
         while (nco_at(arrival(0, 0)) - bucket < 14.0 || nco_at(arrival(2, 0)) - bucket < 14.0)
@@ -2329,7 +2331,7 @@ module ewa_top_tb;
     expect_counters(OVERFLOW, "OVERFLOW", zero, "entry reuse");
   endtask
 
-  // a hit in bucket b on link 0, then one in b+64 on link 1 at age -1 or near it while b is still open;
+  // a hit in bucket b on link 0, then one in b+64 on link 1 at age 0 or near it while b is still open;
   // twelve such pairs step the young hit across the lead limit, youngest first, because the first
   // hit kept stalls on the open entry and holds back the ones behind it
   task automatic model_walker_behind();
@@ -2355,7 +2357,7 @@ module ewa_top_tb;
       start1 += 2 * WORD_NS;
     end
     for (int j = 0; j < 12; j++) begin
-      target = nco_at(start1 + (j + 2) * WORD_NS) + 6.4 - 0.25 * j;
+      target = nco_at(start1 + (j + 2) * WORD_NS) + 5.4 + LEAD - 0.25 * j;
       young = int'($floor(target));
       positions1.push_back(young + 0.5);
       positions0.push_back(young - 64 + 0.3);
@@ -2399,9 +2401,10 @@ module ewa_top_tb;
     expect_counters(EARLY, "EARLY", early_expected, "walker behind");
   endtask
 
-  // pairs that reach partition 0 together: a young hit on link 0 and a hit gap buckets older on
-  // link 1, which the sorter takes in the same cycle or one later; both hits of a pair 63 apart
-  // are kept only when ages -1 and 62 are both accepted
+  // Pairs that reach partition 0 together: a young hit on link 0 and a hit gap buckets older on
+  // link 1, which the sorter takes in the same cycle or one later. Both hits of a pair 63 apart
+  // are kept only when whole ages 0 and 63 are both accepted, and age 63 only while cur's phase
+  // lies below the hit's, so the old hit sits at 0.75 of its bucket.
   task automatic pair_sweep(input int gap, input int tag, output int both, output int young_lost, output int old_lost);
     real start0;
     real start1;
@@ -2428,9 +2431,9 @@ module ewa_top_tb;
     for (int k = 0; k < 14; k++) begin
       if (k - shift < 0 || k - shift > 13)
         continue;
-      young = inside_bucket(nco_at(start0 + (k + 2) * WORD_NS) + 5.6 - 0.2 * pair0.size());
+      young = inside_bucket(nco_at(start0 + (k + 2) * WORD_NS) + 4.5 + LEAD - 0.2 * pair0.size());
       positions0[k] = young;
-      positions1[k - shift] = young - gap;
+      positions1[k - shift] = $floor(young) - gap + 0.75;
       pair0.push_back(k);
       pair1.push_back(k - shift);
     end
@@ -2484,7 +2487,7 @@ module ewa_top_tb;
       early_total += young_lost;
       late_total += old_lost;
       if (both == 0)
-        fail($sformatf("close age %s: no pair of hits 63 buckets apart was kept whole, ages -1 and 62 are not both accepted",
+        fail($sformatf("close age %s: no pair of hits 63 buckets apart was kept whole, ages 0 and 63 are not both accepted",
                        (sweep_index == 0) ? "63" : "written 64"));
       if (young_lost == 0 || old_lost == 0)
         fail("close age: the sweep does not reach both the lead and the close age");
