@@ -787,11 +787,12 @@ drill-signoff`` builds and judges them.
 Open items
 ----------
 
-Idle standard-cell power, open in release 1.0, meets its target since
-release 1.1. Release 1.2 closed the last release bar, and release 1.3 keeps
-it: by the design's own bench, which alone counts at a release, the top
-catches 15 of its 20 control mutants (75%) and 27 of 30 over all modules
-(90%) in run 15. The figures with the least margin, from run 15:
+Nothing is open in release 1.5: both levels pass the sign-off command's
+whole and release runs and every project check passes (run 32). By the
+design's own bench, which alone counts at a release, the top catches 15 of
+its 20 control mutants (75%) and 27 of 30 over all modules (90%). The
+figures with the least margin, from run 32 at the slow corner with on-chip
+variation:
 
 .. list-table::
    :header-rows: 1
@@ -800,27 +801,25 @@ catches 15 of its 20 control mutants (75%) and 27 of 30 over all modules
    * - Item
      - Figure
      - State
-   * - idle standard-cell power
-     - 14.9% of full load against 15% (12.182 mW idle, 81.755 mW in the
-       spill, typical corner's own extraction, spare leakage included)
-     - met, 0.1 points of margin. Every pin's activity is taken from the
-       simulation. Release 1.0 stood at 22.7% (slow corner's extraction),
-       22.5% on the typical corner's.
-   * - lnk_clk skew within a link
-     - 0.335 ns against 0.5 ns
-     - met, 0.165 ns of margin
-   * - sys_clk skew
-     - 0.348 ns against 0.8 ns
-     - met, 0.45 ns of margin
    * - lnk_clk clock-to-data mismatch
-     - 0.468 ns against 0.6 ns
-     - met, 0.13 ns of margin
-   * - Activ density
-     - 37.34% against 35% minimum
-     - met, from a filler that fills in passes from 5 um squares down
+     - 0.59984 ns (link 2) against under 0.6 ns
+     - met with no margin; the other links 0.556 to 0.593 ns
+   * - sys_clk skew
+     - 0.732 ns against 0.8 ns
+     - met, 0.07 ns of margin
+   * - channels between partitions
+     - 29.82 um against 30 um
+     - met, 0.18 um of margin
+   * - idle standard-cell power
+     - 14.0% of full load against 15% (9.433 mW idle, 67.172 mW in the
+       spill, slow corner's Liberty and extraction, spare leakage included)
+     - met, 1.0 point of margin. Every pin's activity is taken from the
+       simulation.
+   * - lnk_clk skew within a link
+     - 0.295 ns (link 3) against 0.5 ns
+     - met, 0.2 ns of margin
    * - surviving mutants
-     - 7 in the draws of run 15 (top 11, 27, 100, 102, 103, 105; partition
-       6); at a release also those in clock gate enables that only the gate
-       benches catch (top 26 and 106; partition 4, 18, 21 and 94)
-     - each listed with its reason in the README; 105 in
-       ``signoff/pending``
+     - in the top's draw 11, 27, 101, 103, 104 and 106 and in the
+       partition's 6; at a release also those in clock gate enables that
+       only the gate benches catch
+     - each listed with its reason in the README

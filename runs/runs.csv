@@ -64,3 +64,11 @@ ewa_top_22,ewa_top,2026-12-24,229f448,project checks with on-chip variation and 
 ewa_top_23,ewa_top,2026-12-24,cbb551b,loop study (make study-loop),,,,,,,record ewa_top_23_loop_study: rf_ref followed from every phase 37.0-44.5 MHz (8.5 ns) 35.3-42.1 (8.0) 35.6-44.5 (7.5); frequency term 0.036% 0.114% 0.222% below ideal
 ewa_part_24,ewa_part,2026-12-24,1dcc1b3,whole sign-off,0.690,0.000,0.060,,0,324923,record ewa_top_24_release: release 1.5; core sized for 53.2%; SIGNOFF PASS (29 checks)
 ewa_top_24,ewa_top,2026-12-24,6b8d2f5,whole sign-off,-1.270,,0.096,,0,,record ewa_top_24_release: SIGNOFF FAIL (slack: shift slow -1.270 ns on 6 scan_en endpoints after 68 rebuffer cells; gatesim: model_cases seed 2 and lateness seed 3 expect lead 1); link mismatch 0.616-0.683 ns and link 3 skew 0.542 ns missed; idle power check not measured
+ewa_top_25,ewa_top,2026-12-24,53d03a3,sign-off slack and electrical,0.396,,0.096,,,,record ewa_top_25_closure: router's shift setup repair on run 24's trees sized 15 scan_en cells; idle power 15.3%
+ewa_top_26,ewa_top,2026-12-24,53d03a3,sign-off slack and electrical,-1.794,,0.104,,,,record ewa_top_25_closure: falling-edge capture branches at the median depth (link skew 0.091-0.249 ns); router's shift repair declined; fanout 11 on link 6's branch net
+ewa_top_27,ewa_top,2026-12-24,0fba147,sign-off slack and electrical,0.417,,0.093,,,,record ewa_top_25_closure: own scan_en sizing pass (39 cells) and fanout guard; link skew 0.123-0.283 ns; mismatch 0.565-0.626 ns
+ewa_top_28,ewa_top,2026-12-24,0fba147,sign-off slack and electrical,0.417,,0.093,,,,record ewa_top_25_closure: lane ECO sizes its new cell by timing; mismatch 0.541-0.616 ns
+ewa_top_29,ewa_top,2026-12-24,0fba147,sign-off slack and electrical,0.345,,0.093,,,,record ewa_top_25_closure: feed cells resized with 8x and 16x buffers allowed; mismatch up to 0.709 ns (link 3)
+ewa_top_30,ewa_top,2026-12-24,0dc526a,sign-off slack and electrical,0.417,,0.093,,,,record ewa_top_25_closure: 1x to 4x buffers and two ECO passes; mismatch 0.545-0.600 ns; idle power 15.3%
+ewa_top_31,ewa_top,2026-12-24,0dc526a,sign-off slack and electrical,0.359,,0.112,,,,record ewa_top_25_closure: trial build with tree buffers up to 8x; idle power 14.0%; sys_clk 4.545/0.732 ns; mismatch 0.569-0.600 ns before the two-cell steps
+ewa_top_32,ewa_top,2026-12-25,ebd0ee3,whole sign-off,0.359,0.000,0.112,,0,,record ewa_top_25_closure: release 1.5; SIGNOFF PASS (30 checks); every project check passes; idle power 14.0%; lnk_clk mismatch 0.556-0.600 ns

@@ -32,20 +32,20 @@ ewa_top,bench_spill_end_ns,26483.8
 ewa_top,bench_spill_start_ns,10483.8
 ewa_top,bench_stall_kept_hits,101
 ewa_top,bench_worst_hit_age_ns,1440
-ewa_top,cell_area_um2,973306
+ewa_top,cell_area_um2,966075
 ewa_top,core_area_um2,1.08757e+07
 ewa_top,die_area_um2,1.6e+07
 ewa_top,excepted_endpoints,3530
 ewa_top,exceptions,23
-ewa_top,hold_slack_ns,0.096153
+ewa_top,hold_slack_ns,0.111821
 ewa_top,max_delays_ns,8.5
 ewa_top,multicycles,3
 ewa_top,period_ns,8.5
-ewa_top,power_mw,159.472
-ewa_top,setup_slack_ns,-1.27018
+ewa_top,power_mw,158.99
+ewa_top,setup_slack_ns,0.359275
 ewa_top,synth_cells,40325
 ewa_top,timed_endpoints,35534
-ewa_top,wire_length_um,3.52334e+06
+ewa_top,wire_length_um,3.50454e+06
 ewa_top-drill,bench_idle_end_ns,80983.8
 ewa_top-drill,bench_idle_start_ns,75983.8
 ewa_top-drill,bench_merge_mhits,117.65
