@@ -131,7 +131,7 @@ pending list. ``make -k checks`` followed on both levels' sign-off runs, and
    SIGNOFF PASS ewa_top: 30 passed; not applicable: frozen, rebuilt, faults, record
    checks: every project check passed on these sign-off runs
    SIGNOFF PASS ewa_part: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
-   RELEASE_TOP
+   SIGNOFF PASS ewa_top: 31 passed; not applicable: frozen, rebuilt, faults   (--release)
 
 .. list-table::
    :header-rows: 1
