@@ -123,6 +123,7 @@ module ewa_part
   logic [3:0]             close_count;
   logic                   close_ready;
   logic                   read_valid;
+  logic [BUCKET_BITS-1:0] held_cur;
   logic [8:0]             read_address;
   logic                   read_issued;
   logic                   free_valid;
@@ -348,6 +349,7 @@ module ewa_part
     .cur_phase       (phase[FRACTION_BITS-1:FRACTION_BITS-10]),
     .close_age       (close_age),
     .next_close      (next_close),
+    .held_cur        (held_cur),
     .remap_valid     (remap_valid),
     .remap_timestamp (remap_timestamp),
     .remap_side      (remap_side),
@@ -403,7 +405,7 @@ module ewa_part
     .clk_free       (sys_clk),
     .rst_n          (rst_n),
     .test_enable    (scan_mode),
-    .cur            (cur),
+    .cur            (held_cur),
     .close_age      (close_age),
     .map_valid      (map_valid),
     .lookup_index   (lookup_index),

@@ -16,6 +16,7 @@ module window_sorter
   input  logic [9:0]             cur_phase,
   input  logic [6:0]             close_age,
   input  logic [BUCKET_BITS-1:0] next_close,
+  output logic [BUCKET_BITS-1:0] held_cur,
 
   output logic                   remap_valid,
   output logic [STAMP_BITS-1:0]  remap_timestamp,
@@ -83,6 +84,10 @@ module window_sorter
   logic                   w_status;
   logic                   w_link;
   logic                   w_null;
+  logic                   waiting;
+  logic                   held;
+  logic [BUCKET_BITS+9:0] held_time;
+  logic [BUCKET_BITS+9:0] time_now;
   logic [BUCKET_BITS+9:0] exact_age;
   logic [BUCKET_BITS-1:0] age;
   logic [BUCKET_BITS-1:0] bucket_age;
@@ -217,12 +222,33 @@ module window_sorter
   assign w_link = w_side[14];
   assign w_null = w_side[5:0] == 6'd0;
 
+  // While hits queue or the write stage waits for a merge read, the sorter and the walker keep the
+  // current bucket and phase of the cycle before, so that time spent behind merge reads does not
+  // count towards a hit's age. A write stage that waits for its entry takes up the live value
+  // again, as it does once nothing waits, so that a long merge ages hits and the held value never
+  // trails far enough to take a real hit for early.
+  assign waiting = ((fifo_count != 3'd0) && !blocked) || (need_write && read_valid);
+  assign time_now = held ? held_time : {cur, cur_phase};
+  assign held_cur = time_now[BUCKET_BITS+9:10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_time <= time_now;
+  end
+
   // A hit is late once its age, with both phases, reaches the close age, or once the walker has
   // passed its bucket. The phases keep the cut the same for every place in the bucket, so a
   // bucket can take hits at a whole age equal to the close age.
-  assign exact_age = {cur, cur_phase} - {w_bucket, w_phase};
+  assign exact_age = time_now - {w_bucket, w_phase};
   assign age = exact_age[BUCKET_BITS+9:10];
-  assign bucket_age = cur - w_bucket;
+  assign bucket_age = held_cur - w_bucket;
   assign ahead = w_bucket - next_close;
   assign is_early = bucket_age[15] && (bucket_age <= BUCKET_BITS'(65535 - LEAD));
   assign is_late = !is_early && ((!age[15] && (age[14:0] >= {8'd0, close_age})) || ahead[15]);
