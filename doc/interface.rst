@@ -795,7 +795,9 @@ Requests that meet
      - Both words are written, each into its own link buffer. The sorter
        takes link 0's word first when both are waiting.
    * - Merge read and sorter write on the bin memory
-     - The read goes first. The sorter stalls one cycle.
+     - The read goes first. The sorter's write waits as long as the merge
+       reads, up to 8 cycles a window, and the sorter's current bucket is
+       held meanwhile, so the wait adds to no hit's age.
    * - Framer read and arbiter write on one bucket bank
      - The write goes first. The read waits one cycle.
    * - A hit for an entry that is closed or merging

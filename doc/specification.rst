@@ -125,7 +125,7 @@ unit agrees on it. A hit's whole age is ``cur`` less its bucket. Its age is
 bits 39:14 of the snapshot less its bucket and phase[23:14], in buckets with
 ten fraction bits, so that the cut falls at the same time after the hit for
 every place in its bucket. The sorter decides in its write stage, in the
-order of the table.
+order of the table, against its held current bucket and phase.
 
 .. list-table::
    :header-rows: 1
@@ -155,12 +155,21 @@ slot a cycle. Link 0 wins whenever both links have a word, so under a backlog
 link 1 waits, and the hits of a window from the two links keep the order in
 which they were taken.
 
+While hits wait in the queue in front of the write stage, or the write stage
+waits for a merge read of the bin memory, the sorter keeps the current bucket
+and phase of the cycle before the wait began. Once nothing waits, or the
+write stage waits for an entry held by another tag, it takes up the live
+values again, so the held values never go back. Time spent behind merge reads
+therefore does not count towards the age of any hit, and a hit that reaches
+the queue inside the close age is written whatever the merge reads ahead of
+it. The walker's due test uses the same held bucket.
+
 A closing walker on the free clock visits one bucket a cycle in order, which
 catches up at 0.66 bucket a cycle against the 0.34 that ``cur`` advances. It
-closes the entry of bucket ``b`` once ``cur - b`` exceeds the close age, and
+closes the entry of bucket ``b`` once the held ``cur`` less ``b`` exceeds the close age, and
 announces the window to the arbiter with its hit count and flags when it holds
 hits. Empty windows are not announced. The walker reads the entry a cycle
-ahead and tests the due condition against the ``cur`` of the cycle before, so
+ahead and tests the due condition against the held ``cur`` of the cycle before, so
 a bucket closes at most one cycle after the sorter starts to treat all its
 hits as late, and never before. A hit whose phase lies above the snapshot's
 is still accepted at a whole age equal to the close age. No hit is therefore
@@ -174,9 +183,10 @@ The walker closes a window that holds hits only while the partition holds a
 credit, one for each free entry of the arbiter's announcement queue, and every
 grant, with or without drop, returns one (Newquay-EWA interface, Merge port).
 While it has none the walker waits, and the sorter keeps dropping late hits
-against ``cur``, so no hit enters a window that is due. Each partition also
-reports the last bucket its walker has passed on ``mrg_closed_bucket``, which
-holds the merge back while its walker waits.
+against the held ``cur``, so no hit enters a window that is due. Each
+partition also reports the last bucket its walker has passed on
+``mrg_closed_bucket``, which holds the merge back while its walker waits for
+credit or for the held bucket.
 
 A frame whose CRC fails marks every window that took its hits and is still
 open. Each link keeps a mask of the entries its current frame wrote, applies
@@ -211,12 +221,12 @@ leaves as the first hit of the next one.
    * - Partition, from its ``rx`` port to the write stage
      - 77
      - 9 cycles
-   * - Stalls under eight full links
-     - 17
-     - 2 cycles
+   * - A word of link 1 taken after link 0
+     - 8.5
+     - 1 cycle
    * - Total
-     - 1599
-     - 64.0 buckets
+     - 1590.5
+     - 63.6 buckets
    * - Cut at the write stage, close age 63 and the snapshot's lag
      - 1600.5
      - 63 buckets and 3 cycles
@@ -225,14 +235,31 @@ The sorter takes the age with both phases, so a hit is late once the snapshot
 has moved the close age, 63 buckets (1575 ns), past the hit's own phase,
 wherever the hit lies in its bucket. The snapshot lags the NCO by 3 to 6
 cycles, so the cut falls at least 1600.5 ns after the hit at the write stage
-at 8.5 ns (1597.5 ns at 7.5 ns, where the partition's 9 cycles take 67.5 ns).
-The stalls of eight full links are a word of link 1 waiting one cycle behind
-link 0 and a write waiting one cycle for a merge read of its bin memory. In
-the bench's workload run every first hit of every full frame occurred 1440 ns
-before the end of its word at the pins, 736 of them at 8.5 ns, 77 at 0.9 of
-their bucket or later, and none was lost as late at 8.5, 8.0 or 7.5 ns (run
-24). A third stall cycle, such as two merge reads in a row ahead of such a
-hit, would pass the cut by 7 ns, and the budget does not exclude it.
+at 8.5 ns (1597.5 ns at 7.5 ns, where the partition's 9 cycles take 67.5 ns),
+10 ns after the latest worst-age hit.
+
+Waits for merge reads are not in the budget, because the held bucket does
+not advance while the write stage waits for one or hits queue behind it. This
+covers the reads themselves, up to 8 cycles a window and more for windows
+read back to back, the queue behind them and a word that waits for queue
+space, since the queue is then full. The only stall before the sorter is a
+word of link 1 taken one cycle after a word of link 0. A wait for an entry
+still held by the window 64 buckets older does count, as it did before the
+bucket was held, because a held bucket would then trail without bound. The workload run sends frames of 14 hits on all eight links, with
+the first hit of every frame 1440 ns old at the pins, once with the other
+hits spread over the frame and once with hits 2 to 14 together in one bucket
+six or seven buckets before the frame's header, so that a full window is
+merged as the next frame's first hit arrives. None is lost as late in either.
+
+The held bucket trails the live one by at most the longest time the sorter
+has waited for merge reads, with hits queued, without emptying. The walker,
+and through ``mrg_closed_bucket`` the merge, trail by the same amount, which
+uses up part of the merge's room before an entry is wanted again. A hit is
+taken as early only if its bucket lies ahead of the held one. The youngest
+real hit is about 9 buckets old at the write stage, so that takes about 26
+such cycles, three full windows of one partition read back to back with their
+queue, which eight full links within the 1440 ns bound reach only when both
+links of a partition bunch a full frame's hits into neighbouring buckets.
 
 The figure "none lost as late" holds for hits whose word ends at the pins
 within 1440 ns of the hit. A front end that holds a hit longer, such as the
@@ -246,9 +273,10 @@ The whole ages that a bucket can accept, from minus the lead to the close
 age, must not exceed the directory depth, since every accepted whole age needs
 an entry of its own (the merge protocol model shows a hit inside the close age
 lost as late otherwise). With a close age of 63 the lead is therefore 0, and
-accepted whole ages run from 0 to 63. Real hits never come early, since one
-word on the wire, the receiver and the partition pipeline take at least
-222 ns (nearly 9 buckets), so no lead is needed. The register holds ``CLOSE_AGE`` to 8 to 63 whatever
+accepted whole ages run from 0 to 63, counted from the held bucket. Real hits
+do not come early, since one word on the wire, the receiver and the partition
+pipeline take at least 222 ns (nearly 9 buckets), more than the held bucket
+trails under eight full links, so no lead is needed. The register holds ``CLOSE_AGE`` to 8 to 63 whatever
 is written. The arbiter takes bucket ``b`` once ``cur`` reaches
 ``b + 64 + 3``, and the earliest real hit of bucket ``b + 64`` arrives when
 ``cur`` is ``b + 72`` or later, so the merge of bucket ``b`` has about 5
@@ -1244,8 +1272,8 @@ Budgets
      - 90 Mwords/s of 100
      - Output bandwidth
    * - Hit lateness
-     - 1440 ns at the pins, 1599 ns at the write stage against a cut at
-       1600.5 ns (close age 63)
+     - 1440 ns at the pins, 1590.5 ns at the write stage against a cut at
+       1600.5 ns (close age 63), waits inside the sorter not counted
      - Lateness budget
    * - Merge room before reuse
      - about 5 buckets (125 ns)
