@@ -49,6 +49,7 @@ parser.add_argument("--aspect", type=float, required=True)
 parser.add_argument("--halo", type=float, required=True)
 parser.add_argument("--channel", type=float, required=True)
 parser.add_argument("--margin", type=float, required=True)
+parser.add_argument("--abstract")
 parser.add_argument("--spare-pitch", type=float, required=True)
 parser.add_argument("--spare-reach", type=float, required=True)
 parser.add_argument("--site", default="CoreSite")
@@ -109,6 +110,27 @@ if bins_y - (upper_y + buffer_master["height"]) < 2 * halo:
 
 margin_x = snap_up(args.margin, site_width)
 margin_y = snap_up(args.margin, row_height)
+
+# An abstract that the top was laid out against keeps its outline and pins, and with the outline
+# the memories.
+abstract_pins = {}
+if args.abstract:
+    text = Path(args.abstract).read_text()
+    outline = [float(value) for value in re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M).groups()]
+    core_width = snap_down(outline[0] - 2 * margin_x, site_width)
+    core_height = snap_down(outline[1] - 2 * margin_y, row_height)
+    bins_y = snap_down(core_height - halo - bins_master["height"], row_height)
+    if bins_y - (upper_y + buffer_master["height"]) < 2 * halo or core_width < least_width:
+        raise SystemExit(f"floorplan: the outline of {args.abstract} does not hold the memories")
+    if (cell_area + macro_area) / (core_width * core_height) > args.utilisation + 0.01:
+        raise SystemExit(f"floorplan: the outline of {args.abstract} is over {args.utilisation + 0.01:.3f} full")
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        shapes = re.findall(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", body)
+        if len(shapes) != 1:
+            raise SystemExit(f"floorplan: pin {name} of {args.abstract} has {len(shapes)} shapes, not one")
+        abstract_pins[name] = shapes[0]
 die_width = core_width + 2 * margin_x
 die_height = core_height + 2 * margin_y
 
@@ -169,6 +191,10 @@ for region in pin_regions:
     names = " ".join(f"[get_ports {{{pattern}}}]" for pattern in region["ports"].split())
     lines.append(f'set_io_pin_constraint -pin_names [concat {names}] '
                  f'-region {region["edge"]}:{region["begin"]}-{region["end"]}')
+for name, (layer, x0, y0, x1, y1) in sorted(abstract_pins.items()):
+    x0, y0, x1, y1 = (float(value) for value in (x0, y0, x1, y1))
+    lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{(x0 + x1) / 2:.3f} {(y0 + y1) / 2:.3f}}} "
+                 f"-pin_size {{{x1 - x0:.3f} {y1 - y0:.3f}}}")
 (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
 # Spare modules: one a tile of at most the spare pitch, at the tile centre or the legal spot

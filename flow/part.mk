@@ -16,6 +16,7 @@ PART_SLOW_LIBS := $(PART_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PART
 
 # settings of the partition's configuration that the generator and the checks read
 part_setting = $(shell sed -n 's/^export $(1) *= *//p' $(PART_CONFIG))
+PART_ABSTRACT := $(addprefix $(ROOT)/,$(call part_setting,FLOORPLAN_ABSTRACT))
 
 PART_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(PART_CONFIG) ROOT=$(ROOT) PART_BUILD=$(PART_BUILD) \
 	PART_RTL="$(PART_RTL)" NUM_CORES=$(THREADS)
@@ -56,7 +57,7 @@ part-synth: $(PART_STAMPS)/synth.done
 $(PART_STAMPS)/floorplan.sha256: $(PART_STAMPS)/synth.done FORCE
 	$(call part-stamp,floorplan,$(PART_RESULTS)/1_2_yosys.v $(PART_FUNC_SDC) $(ROOT)/flow/floorplan.py \
 	  $(ROOT)/flow/scan.tcl $(ROOT)/flow/ewa_part/pdn.tcl $(ROOT)/flow/ewa_part/tracks.tcl $(ROOT)/flow/spares.tcl \
-	  $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(PART_FLOW_FILES))
+	  $(ROOT)/flow/checks.tcl $(ROOT)/flow/views.tcl $(PART_ABSTRACT) $(PART_FLOW_FILES))
 
 $(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.sha256
 	rm -f $@
@@ -65,7 +66,8 @@ $(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.sha256
 	  $(foreach lef,$(PART_MACRO_LEFS),--lef $(lef)) \
 	  --utilisation $(call part_setting,FLOORPLAN_UTILISATION) --aspect $(call part_setting,FLOORPLAN_ASPECT) \
 	  --halo $(call part_setting,FLOORPLAN_HALO) --channel $(call part_setting,FLOORPLAN_CHANNEL) \
-	  --margin $(call part_setting,FLOORPLAN_MARGIN) --spare-pitch $(call part_setting,SPARE_PITCH) \
+	  --margin $(call part_setting,FLOORPLAN_MARGIN) \
+	  $(if $(PART_ABSTRACT),--abstract $(PART_ABSTRACT)) --spare-pitch $(call part_setting,SPARE_PITCH) \
 	  --spare-reach $(call part_setting,SPARE_REACH) --out $(PART_BUILD)/floorplan
 	rm -f $(PART_RESULTS)/2_*
 	@$(PART_ORFS) do-floorplan > $(PART_BUILD)/2_floorplan.log 2>&1 || { tail -30 $(PART_BUILD)/2_floorplan.log; exit 1; }
@@ -151,7 +153,7 @@ define part-report
 	@grep -E "^part:" $(PART_REPORTS)/$(1).timing.txt
 endef
 
-.PHONY: part-cts part-grt part-route part-final part-views part-picture part-signoff
+.PHONY: part-cts part-grt part-route part-final part-views part-abstract-freeze part-picture part-signoff
 
 # sizing, detailed placement, clock tree and the repair behind it
 $(PART_STAMPS)/cts.sha256: $(PART_STAMPS)/place.done FORCE
@@ -229,6 +231,15 @@ $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.sha256
 	touch $@
 
 part-views: $(PART_STAMPS)/views.done
+
+# The abstract that the top is laid out against, written from a routed partition: its LEF and
+# Liberty models without their first line, the writer's stamp. Release 1.5's partition (run 24)
+# wrote the one in the tree; a partition that changes its outline or pins needs a new one, and
+# with it a new layout of the top.
+part-abstract-freeze: $(PART_STAMPS)/views.done
+	mkdir -p $(ROOT)/flow/ewa_part/abstract
+	$(foreach view,ewa_part.lef ewa_part_slow.lib ewa_part_typ.lib ewa_part_fast.lib,\
+	  sed 1d $(PART_VIEWS)/$(view) > $(ROOT)/flow/ewa_part/abstract/$(view);)
 
 # picture of the routed partition
 part-picture: $(PART_STAMPS)/final.done

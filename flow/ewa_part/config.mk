@@ -24,10 +24,12 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ
 export CORNERS = slow fast
 
 # floorplan: outline, memories and pins come from the floorplan generator
-# The core is sized for 53.4%, within the 53% starting utilisation's tolerance, since the
-# sorter's age with both phases and its held current bucket grew the synthesized netlist, and
-# 53% put the outline over the die area goal.
-export FLOORPLAN_UTILISATION = 0.534
+# The core was sized for 53.2%, within the 53% starting utilisation's tolerance, since the
+# sorter's age with both phases grew the synthesized netlist and 53% put the outline 0.3% over
+# the die area goal. The outline and pins of release 1.5's abstract are kept, so that the top's
+# layout, made against that abstract, stands.
+export FLOORPLAN_UTILISATION = 0.532
+export FLOORPLAN_ABSTRACT = flow/ewa_part/abstract/ewa_part.lef
 export FLOORPLAN_ASPECT = 1.26
 export FLOORPLAN_HALO = 20
 # logic between the facing pin edges of the link buffers, inside their keep-outs
