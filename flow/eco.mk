@@ -20,7 +20,7 @@ TOP_ECO_DIR := $(TOP_BUILD)/$(ECO_VARIANT)
 TOP_ECO_BASE := $(TOP_BUILD)/results/ihp-sg13g2/ewa_top/$(ECO_BASE_VARIANT)
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/ewa_top/$(ECO_VARIANT)
 TOP_ECO_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) ROOT=$(ROOT) TOP_BUILD=$(TOP_BUILD) \
-	TOP_PART_VIEWS=$(ECO_PART_VIEWS) NUM_CORES=$(ECO_THREADS) $(TOP_TOOL_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT)
+	TOP_PART_VIEWS=$(ECO_PART_VIEWS) TOP_PART_ABSTRACT=$(ECO_PART_VIEWS) NUM_CORES=$(ECO_THREADS) $(TOP_TOOL_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT)
 PART_ECO_ORFS = $(PART_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: part-metal-eco top-metal-eco part-metal-eco-fails
@@ -213,7 +213,7 @@ drill-part: drill-part-rtl
 # merged with the drilled partition
 drill-top: drill-top-rtl
 	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(DRILL_TOP_BUILD) TOP_RTL="$(call drill_rtl,$(DRILL_TOP_BUILD)/rtl)" \
-	  TOP_PART_VIEWS=$(PART_ECO_VIEWS) TOP_THREADS=$(ECO_THREADS)
+	  TOP_PART_VIEWS=$(PART_ECO_VIEWS) TOP_PART_ABSTRACT=$(PART_ECO_VIEWS) TOP_THREADS=$(ECO_THREADS)
 	$(MAKE) --no-print-directory top-metal-eco ECO_PATCH=$(DRILL_TOP_ECO) ECO_PART_VIEWS=$(PART_ECO_VIEWS)
 
 # the partition's run first: the top's names it as the block's report

@@ -9,21 +9,25 @@ TOP_RTL ?= $(ROOT)/rtl/ewa_pkg.sv $(filter-out %/ewa_pkg.sv,$(sort $(wildcard $(
 TOP_THREADS ?= 4
 TOP_HALO := 15
 
-# the routed partition's views: LEF, GDS and a Liberty model for each corner
+# The top is laid out against the partition's abstract of release 1.5 (its LEF and a Liberty model
+# for each corner), whose outline and pins the partition keeps; the routed partition's own views
+# give its GDS to the merge, and its timing to sign-off and the checks.
 TOP_PART_VIEWS ?= $(BUILD)/flow_part/views
-TOP_PART_FILES := $(TOP_PART_VIEWS)/ewa_part.lef $(TOP_PART_VIEWS)/ewa_part.gds \
-	$(TOP_PART_VIEWS)/ewa_part_slow.lib $(TOP_PART_VIEWS)/ewa_part_typ.lib $(TOP_PART_VIEWS)/ewa_part_fast.lib
+TOP_PART_ABSTRACT ?= $(ROOT)/flow/ewa_part/abstract
+TOP_PART_FILES := $(TOP_PART_ABSTRACT)/ewa_part.lef \
+	$(TOP_PART_ABSTRACT)/ewa_part_slow.lib $(TOP_PART_ABSTRACT)/ewa_part_typ.lib $(TOP_PART_ABSTRACT)/ewa_part_fast.lib
+TOP_PART_GDS := $(TOP_PART_VIEWS)/ewa_part.gds
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/sg13g2_io.lef $(TOP_PLATFORM)/lef/bondpad_70x70.lef \
-	$(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(TOP_PART_VIEWS)/ewa_part.lef
+	$(TOP_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(TOP_PART_ABSTRACT)/ewa_part.lef
 TOP_MACRO_SLOW_LIBS := $(TOP_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	$(TOP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP_PART_VIEWS)/ewa_part_slow.lib
+	$(TOP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP_PART_ABSTRACT)/ewa_part_slow.lib
 TOP_SLOW_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_MACRO_SLOW_LIBS)
 
 TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) ROOT=$(ROOT) TOP_BUILD=$(TOP_BUILD) \
-	TOP_PART_VIEWS=$(TOP_PART_VIEWS) NUM_CORES=$(TOP_THREADS) $(TOP_TOOL_SETTINGS)
+	TOP_PART_VIEWS=$(TOP_PART_VIEWS) TOP_PART_ABSTRACT=$(TOP_PART_ABSTRACT) NUM_CORES=$(TOP_THREADS) $(TOP_TOOL_SETTINGS)
 
 TOP_FLOW_FILES := $(TOP_CONFIG) $(ROOT)/flow/top.mk $(ROOT)/tools/top.mk $(ROOT)/tools/tools.mk
 
@@ -41,8 +45,8 @@ endef
 .PHONY: top-synth top-floorplan top-place top-early top-timing top-congestion top-clean FORCE
 FORCE:
 
-# views of a partition that has not been hardened yet, made once for all of them
-$(TOP_PART_FILES) &:
+# the GDS of a partition that has not been hardened yet
+$(TOP_PART_GDS):
 	$(MAKE) --no-print-directory part-views
 
 # synthesis, the partitions as black boxes
@@ -124,7 +128,7 @@ top-early-synth: $(TOP_STAMPS)/synth.done
 	signoff run signoff/ewa_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_BUILD)/early_synth
 
 TOP_FAST_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-	$(TOP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_PART_VIEWS)/ewa_part_fast.lib
+	$(TOP_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_PART_ABSTRACT)/ewa_part_fast.lib
 
 # $(1) log name, $(2) stages
 define top-orfs
@@ -257,8 +261,8 @@ top-eco: $(TOP_STAMPS)/eco.done
 # Final database, its DEF, netlist and parasitics, and the GDS with pad ring and bond pads. The
 # flow's own extraction stops at the bond pads' terminals, so it is left out of the final report
 # and run afterwards.
-$(TOP_STAMPS)/final.sha256: $(TOP_STAMPS)/eco.done FORCE
-	$(call top-stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_PART_FILES) $(TOP_FLOW_FILES))
+$(TOP_STAMPS)/final.sha256: $(TOP_STAMPS)/eco.done $(TOP_PART_GDS) FORCE
+	$(call top-stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_PART_FILES) $(TOP_PART_GDS) $(TOP_FLOW_FILES))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha256
 	rm -f $@ $(TOP_RESULTS)/6_*

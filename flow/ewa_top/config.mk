@@ -2,6 +2,7 @@ ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW = $(ROOT)/flow/ewa_top
 TOP_BUILD ?= $(ROOT)/build/flow_top
 TOP_PART_VIEWS ?= $(ROOT)/build/flow_part/views
+TOP_PART_ABSTRACT ?= $(ROOT)/flow/ewa_part/abstract
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # design
@@ -13,14 +14,15 @@ export VERILOG_FILES = $(TOP_BUILD)/rtl.f
 export SDC_FILE = $(TOP_FLOW)/ewa_top_func.sdc
 export NUM_CORES ?= 4
 
-# partitions and bucket banks; the pad cells' views come with FOOTPRINT_TCL
-export ADDITIONAL_LEFS = $(TOP_PART_VIEWS)/ewa_part.lef \
+# partitions, laid out against their abstract, and bucket banks; the pad cells' views come with
+# FOOTPRINT_TCL
+export ADDITIONAL_LEFS = $(TOP_PART_ABSTRACT)/ewa_part.lef \
                          $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-export ADDITIONAL_SLOW_LIBS = $(TOP_PART_VIEWS)/ewa_part_slow.lib \
+export ADDITIONAL_SLOW_LIBS = $(TOP_PART_ABSTRACT)/ewa_part_slow.lib \
                               $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(TOP_PART_VIEWS)/ewa_part_fast.lib \
+export ADDITIONAL_FAST_LIBS = $(TOP_PART_ABSTRACT)/ewa_part_fast.lib \
                               $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(TOP_PART_VIEWS)/ewa_part_typ.lib \
+export ADDITIONAL_TYP_LIBS = $(TOP_PART_ABSTRACT)/ewa_part_typ.lib \
                              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(TOP_PART_VIEWS)/ewa_part.gds \
                         $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
