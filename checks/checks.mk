@@ -41,7 +41,7 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-sys-clock-fails check-link-clock check-link-clock-placed \
 	check-link-clock-fails check-flat-timing check-flat-timing-fails check-idle-power check-idle-power-fails power-listing \
-	check-spares check-spares-fails spare-lists
+	check-spares check-spares-fails spare-lists check-abstract check-abstract-fails
 
 # The hand-off reads the record of a passing run, which names the sign-off reports that the checks
 # read, so views are written only from runs whose checks all passed.
@@ -49,7 +49,7 @@ CHECKS_PASSED := $(CHECKS_BUILD)/passed.sha256
 
 checks: checks-begin check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock \
 	check-sys-clock-fails check-link-clock check-link-clock-fails check-flat-timing check-flat-timing-fails check-idle-power \
-	check-spares
+	check-spares check-abstract
 	sha256sum $(CHECK_PART_ROUTED)/report.json $(CHECK_TOP_ROUTED)/report.json > $(CHECKS_PASSED)
 	@echo "checks: every project check passed on these sign-off runs"
 
@@ -59,7 +59,20 @@ checks-begin:
 
 # every check once on an input that it must refuse
 checks-fail: check-scan-fails check-reset-x-fails check-utilisation-fails check-channels-fails check-idle-power-fails \
-	check-spares-fails
+	check-spares-fails check-abstract-fails
+
+# the routed partition keeps the outline and pins of the abstract that the top was laid out against
+CHECK_ABSTRACT := $(ROOT)/flow/ewa_part/abstract/ewa_part.lef
+
+check-abstract:
+	python3 checks/abstract_match.py --abstract $(CHECK_ABSTRACT) --lef $(CHECK_PART_LEF)
+
+check-abstract-fails:
+	mkdir -p $(CHECKS_BUILD)/abstract_fails
+	sed -f tests/cases/abstract_pin_moved.sed $(CHECK_ABSTRACT) > $(CHECKS_BUILD)/abstract_fails/moved.lef
+	! python3 checks/abstract_match.py --abstract $(CHECK_ABSTRACT) --lef $(CHECKS_BUILD)/abstract_fails/moved.lef \
+	  > $(CHECKS_BUILD)/abstract_fails/moved.log
+	grep -q '^pin map_phase\[29\] lies at' $(CHECKS_BUILD)/abstract_fails/moved.log
 
 # scan shift through every chain
 CHECK_SCAN_ARGS = --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
