@@ -403,6 +403,145 @@ module ewa_top_tb;
     worst_age_checks(control);
   endtask
 
+  // partition and bucket of a hit, the output's bucket where it arrived
+  function automatic int spill_bin(int key);
+    int bucket;
+    bucket = hits[key].received ? hits[key].bucket : int'($floor(nco_at(hits[key].t_stamp)));
+    return ((hits[key].link / 2) << 16) | (bucket & 16'hFFFF);
+  endfunction
+
+  // full frames whose first hit is 1440 ns old at the pins and whose other 13 hits share one bucket,
+  // 125 to 200 ns before the header, so that full bins are merged while the next first hits reach
+  // the sorters
+  task automatic bunch_spill(input real length_ns);
+    int sent[int];
+    int kept[int];
+    int recorded[int];
+    int late[4];
+    int overflow[4];
+    int expected[4];
+    int lost[4];
+    int late_total;
+    int frame_drops;
+    int full_bins;
+    int first_overflowed;
+    int first_lost;
+    int first_record;
+    real spill_start;
+    real first_lost_ns;
+    real latency_before;
+    logic [15:0] data;
+    first_record = overflow_windows.size();
+
+    // the full bins of all eight links fall due within two buckets, so up to 64 hits can wait
+    // ahead of a first hit at the output
+    latency_before = latency_limit_ns;
+    latency_limit_ns = 3000.0;
+    reg_write(CONTROL, 16'h0005);
+    spill_start = $realtime;
+    link_worst_age = 1;
+    link_bunch = 1;
+    set_traffic(0, 7, 14, 14);
+    #(length_ns);
+    stop_traffic();
+    link_worst_age = 0;
+    link_bunch = 0;
+
+    // counters once the last frames have passed the sorters, which also drains the output
+    #(2 * 1280.0);
+    late_total = 0;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(LATE + 7'(p), data);
+      late[p] = data;
+      late_total += data;
+      reg_read(OVERFLOW + 7'(p), data);
+      overflow[p] = data;
+      expected[p] = 0;
+      lost[p] = 0;
+    end
+    read_sum(FRAME_DROPS, 4, frame_drops);
+
+    // hits of the spill by partition and bucket
+    foreach (hits[key]) begin
+      if (hits[key].tag != WORST_AGE_TAG && hits[key].tag != BUNCH_TAG)
+        continue;
+      if (!sent.exists(spill_bin(key))) begin
+        sent[spill_bin(key)] = 0;
+        kept[spill_bin(key)] = 0;
+      end
+      sent[spill_bin(key)]++;
+      if (hits[key].received)
+        kept[spill_bin(key)]++;
+      else
+        lost[hits[key].link / 2]++;
+    end
+    for (int i = first_record; i < overflow_windows.size(); i++)
+      recorded[overflow_windows[i]] = 1;
+
+    // a full bin keeps exactly 8 hits and carries the overflow flag
+    full_bins = 0;
+    first_lost = 0;
+    foreach (sent[slot]) begin
+      if (sent[slot] <= 8) begin
+        first_lost += sent[slot] - kept[slot];
+        continue;
+      end
+      full_bins++;
+      expected[slot >> 16] += sent[slot] - 8;
+      if (kept[slot] != 8)
+        fail($sformatf("bunch spill: partition %0d bucket %04h kept %0d of %0d hits, a bin keeps 8",
+                       slot >> 16, slot & 16'hFFFF, kept[slot], sent[slot]));
+      if (!recorded.exists(slot))
+        fail($sformatf("bunch spill: partition %0d bucket %04h was sent %0d hits and has no overflow record",
+                       slot >> 16, slot & 16'hFFFF, sent[slot]));
+    end
+    foreach (recorded[slot])
+      if (!sent.exists(slot) || sent[slot] <= 8)
+        fail($sformatf("bunch spill: overflow record for partition %0d bucket %04h, which was sent at most 8 hits",
+                       slot >> 16, slot & 16'hFFFF));
+
+    // first hits that went past a full bin are expected losses too
+    first_overflowed = 0;
+    first_lost_ns = -1.0;
+    foreach (hits[key]) begin
+      if (hits[key].tag != WORST_AGE_TAG || hits[key].received)
+        continue;
+      if (sent[spill_bin(key)] > 8) begin
+        hits[key].tag = 0;
+        hits[key].lossable = 1;
+        first_overflowed++;
+      end else if (first_lost_ns < 0.0 || hits[key].t_hit - spill_start < first_lost_ns) begin
+        first_lost_ns = hits[key].t_hit - spill_start;
+      end
+    end
+
+    $display("bench: bunch spill of %0.0f ns: %0d full bins, %0d first hits past a full bin, %0d first hits missing otherwise",
+             length_ns, full_bins, first_overflowed, first_lost);
+    if (first_lost > 0)
+      $display("bench: bunch spill: the first missing first hit occurred %0.0f ns into the spill", first_lost_ns);
+    $display("bench: bunch spill: LATE %0d %0d %0d %0d, OVERFLOW %0d %0d %0d %0d, expected overflow %0d %0d %0d %0d, FRAME_DROPS %0d",
+             late[0], late[1], late[2], late[3], overflow[0], overflow[1], overflow[2], overflow[3],
+             expected[0], expected[1], expected[2], expected[3], frame_drops);
+    if (late_total != 0)
+      fail($sformatf("bunch spill: LATE counters of partitions 0 to 3 rose by %0d %0d %0d %0d, hits whose words ended at the pins within 1440 ns of them were lost as late",
+                     late[0], late[1], late[2], late[3]));
+    if (frame_drops != 0)
+      fail($sformatf("bunch spill: FRAME_DROPS counters add to %0d", frame_drops));
+    for (int p = 0; p < 4; p++) begin
+      if (overflow[p] != expected[p])
+        fail($sformatf("bunch spill: OVERFLOW[%0d] reads %0d, %0d hits went past a full bin", p, overflow[p],
+                       expected[p]));
+      if (lost[p] != late[p] + overflow[p])
+        fail($sformatf("bunch spill: partition %0d lost %0d hits, LATE and OVERFLOW count %0d", p, lost[p],
+                       late[p] + overflow[p]));
+    end
+    worst_age_checks(16'h0005);
+    foreach (hits[key])
+      if (hits[key].tag == BUNCH_TAG)
+        hits[key].tag = 0;
+    latency_limit_ns = latency_before;
+  endtask
+
   // run: workload
   task automatic run_workload();
     logic [15:0] low;
@@ -417,9 +556,12 @@ module ewa_top_tb;
     int received_before;
     real spill_ns;
     real second_spill_ns;
+    real bunch_spill_ns;
     spill_ns = 16000.0;
     second_spill_ns = 100000.0;
     void'($value$plusargs("worst_spill_ns=%f", second_spill_ns));
+    bunch_spill_ns = 10000.0;
+    void'($value$plusargs("bunch_spill_ns=%f", bunch_spill_ns));
     start_chip();
     learn_offset(0, 7);
     latency_limit_ns = 2400.0;
@@ -484,6 +626,9 @@ module ewa_top_tb;
 
     // the worst ages again with every datapath gate open
     worst_age_spill(16'h0000, second_spill_ns);
+
+    // full bins merged beside worst-age first hits
+    bunch_spill(bunch_spill_ns);
     reg_write(CONTROL, 16'h0001);
     finish_run("workload");
   endtask

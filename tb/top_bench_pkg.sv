@@ -196,6 +196,8 @@ package top_bench_pkg;
   int link_bad_percent;
   bit link_worst_age;
   localparam int WORST_AGE_TAG = 20;
+  localparam int BUNCH_TAG = 21;
+  bit link_bunch;
   int link_frames_sent[LINKS];
   real link_pause_ns[LINKS];
   real worst_age_ns;
@@ -231,9 +233,26 @@ package top_bench_pkg;
     real window;
     int keys[$];
     bit bad;
+    real bunch_bucket;
+    real bunch_time;
+    bit was_lossable;
     count = $urandom_range(link_generate_max[link], link_generate_min[link]);
     window = count * FULL_HIT_NS;
-    if (link_worst_age && count == 14) begin
+    if (link_worst_age && link_bunch && count == 14) begin
+      // the first hit as below, and the other 13 together in the sixth or seventh bucket before
+      // the header's, 125 to 200 ns before it, each bin keeping 8 of them
+      hit_tag = WORST_AGE_TAG;
+      keys.push_back(make_hit(link, start - 1280.0));
+      bunch_bucket = $floor(pos_rf(start) + offset_ref) - $urandom_range(7, 6);
+      bunch_time = time_of_rf(bunch_bucket + 0.3 + $urandom_range(400) / 1000.0 - offset_ref);
+      was_lossable = lossable_now;
+      lossable_now = 1;
+      hit_tag = BUNCH_TAG;
+      for (int k = 1; k < count; k++)
+        keys.push_back(make_hit(link, bunch_time));
+      lossable_now = was_lossable;
+      hit_tag = 0;
+    end else if (link_worst_age && count == 14) begin
       // hits evenly over the frame before, the first as its first byte starts, 1440 ns before the
       // end of its own word
       for (int k = 0; k < count; k++) begin
@@ -276,6 +295,7 @@ package top_bench_pkg;
   int window_records;
   int crc_flag_records;
   int overflow_records;
+  int overflow_windows[$];
   int out_words;
   int windows_started;
   int windows_before_drop = -1;
@@ -443,6 +463,7 @@ package top_bench_pkg;
     window_recorded = 1;
     if (word[25]) begin
       overflow_records++;
+      overflow_windows.push_back((partition << 16) | bucket);
       if (window_keys.size() != 8 && !window_partial)
         fail($sformatf("overflow flag on bucket %04h partition %0d with %0d hits", bucket, partition,
                        window_keys.size()));

@@ -12,6 +12,8 @@ module top_link_model (
   logic [31:0] word;
   int link;
   int length;
+  real phase_range;
+  real shift_ns;
 
   task automatic send_byte(input logic [7:0] value);
     lanes = value[7:4];
@@ -31,6 +33,16 @@ module top_link_model (
     #1;
     link = index;
     #(0.237 + 2.311 * link);
+    // +link_phase_ns=N moves each link's word grid by up to N ns, drawn from the simulator's seed,
+    // and is held to one idle frame, since a link that starts after the chip's reset loses its
+    // first frames
+    if ($value$plusargs("link_phase_ns=%f", phase_range) && phase_range > 0.0) begin
+      if (phase_range > 160.0)
+        phase_range = 160.0;
+      shift_ns = $urandom_range(int'(phase_range * 1000.0)) / 1000.0;
+      $display("bench: link %0d word grid moved by %0.3f ns", link, shift_ns);
+      #(shift_ns);
+    end
     forever begin
       // the bench moves the word grid only while the chip is in reset
       if (link_pause_ns[link] > 0.0) begin
