@@ -259,7 +259,11 @@ taken as early only if its bucket lies ahead of the held one. The youngest
 real hit is about 9 buckets old at the write stage, so that takes about 26
 such cycles, three full windows of one partition read back to back with their
 queue, which eight full links within the 1440 ns bound reach only when both
-links of a partition bunch a full frame's hits into neighbouring buckets.
+links of a partition bunch a full frame's hits into neighbouring buckets. In
+the workload run with full windows the bucket was held for at most 20 cycles
+in a row, 6 buckets behind the live one (run 33, counted by a copy of the RTL
+outside the tree), so real hits kept at least 3 buckets from being taken for
+early there.
 
 The figure "none lost as late" holds for hits whose word ends at the pins
 within 1440 ns of the hit. A front end that holds a hit longer, such as the
@@ -296,7 +300,8 @@ partition, compared modulo 2^16, and a partition with no announcement for a
 bucket up to ``ct`` is treated as empty there. In normal operation the first
 term governs, because the walker of a quiet or gated partition runs on the
 free clock and stays ahead of it. A partition's own term takes over only while
-its walker waits for credit, and then keeps ``ct`` from passing a bucket that
+its walker waits for credit or trails with the sorter's held bucket, and then
+keeps ``ct`` from passing a bucket that
 the partition has not yet announced.
 
 A partition announces bucket ``b`` in the first mapping update with ``cur``
