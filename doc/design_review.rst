@@ -130,10 +130,11 @@ for none, and the test or run that covers it. Bench runs are named by level
        so they were dropped as late.
      - major
      - Lateness budget for every hit of a full frame. ``DIR_DEPTH`` 64, close
-       age 63 with a lead of 0, and the age taken with the hit's and the
-       snapshot's phases, which accepts every hit of eight full links in the
-       workload run, at the worst pin age too.
-     - ``ewa_top`` lateness, ``ewa_part`` close_age, reuse
+       age 63 with a lead of 0, the age taken with the hit's and the
+       snapshot's phases, and the sorter's current bucket held while it waits
+       for merge reads, which accepts every hit of eight full links in the
+       workload run, at the worst pin age and beside merges of full bins too.
+     - ``ewa_top`` lateness and workload, ``ewa_part`` close_age, reuse
    * - S2
      - Eight full links need 87.5 Mwords/s of hits, and one framing word for
        each bucket adds 40 Mwords/s against an output of 100 Mwords/s.
