@@ -45,7 +45,8 @@ endef
 .PHONY: top-synth top-floorplan top-place top-early top-timing top-congestion top-clean FORCE
 FORCE:
 
-# the GDS of a partition that has not been hardened yet
+# the views of a partition that has not been hardened yet, which the merge, sign-off and its
+# early runs read
 $(TOP_PART_GDS):
 	$(MAKE) --no-print-directory part-views
 
@@ -117,14 +118,14 @@ top-congestion: $(TOP_STAMPS)/place.done
 	grep "^channel" $(TOP_BUILD)/3_place.channels.log
 
 # sign-off's early checks on the placed layout
-top-early: $(TOP_STAMPS)/place.done
+top-early: $(TOP_STAMPS)/place.done $(TOP_PART_GDS)
 	signoff run signoff/ewa_top.toml --early $(TOP_RESULTS)/3_3_place_gp.def --out $(TOP_BUILD)/early
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_STAMPS)
 
 # sign-off's early checks on the synthesized netlist, for continuous integration
-top-early-synth: $(TOP_STAMPS)/synth.done
+top-early-synth: $(TOP_STAMPS)/synth.done $(TOP_PART_GDS)
 	signoff run signoff/ewa_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_BUILD)/early_synth
 
 TOP_FAST_LIBS := $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
