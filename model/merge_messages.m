@@ -23,7 +23,14 @@ const
   -- bucket than this; the pipeline model has no such assumption
   MERGE_LAG: 1;
 
-  MAX_AGE: CLOSE_POINT + ANN_DELAY + MERGE_LAG;
+  -- a partition's held current bucket trails the current bucket while the hit
+  -- in its write stage waits for a bin read, and takes the current bucket
+  -- while the hit waits for its entry; the pipeline model reaches this lag
+  MAX_LAG: 2;
+  READ_WAIT_HELD: true;
+  WALKER_TERM: true;
+
+  MAX_AGE: CLOSE_POINT + ANN_DELAY + MERGE_LAG + MAX_LAG;
   BUFFER_WORDS: 3;
   BOUNDARY_DEPTH: 2;
   QUEUE_DEPTH: DEPTH;
@@ -59,8 +66,10 @@ type
 
   partition_t: record
     directory: array [entry_t] of directory_entry_t;
+    lag: 0..MAX_LAG;
     hit_valid: boolean;
     hit_bucket: age_t;
+    entry_wait: boolean;
     next_close: age_t;
     closed: array [0..QUEUE_DEPTH-1] of entry_t;
     closed_count: 0..QUEUE_DEPTH;
@@ -112,10 +121,13 @@ begin
 end;
 
 -- Phases are not modelled, so the rule that decides a hit of the close age
--- chooses whether it lies above the current phase. A stalled hit of that age
--- may then turn late at any time, as it does when the current phase passes it.
-function dropped(age: age_t; above: boolean): boolean;
+-- chooses whether it lies above the held phase. The held bucket and phase
+-- stand still while the hit waits for a bin read, so that hit keeps its
+-- verdict. A hit that has waited for its entry ages and may turn late.
+function dropped(p: part_t; above: boolean): boolean;
+var age: -LEAD-1-MAX_LAG..MAX_AGE+1;
 begin
+  age := part[p].hit_bucket - part[p].lag;
   return age > CLOSE_AGE | (age = CLOSE_AGE & !above) | age < -LEAD;
 end;
 
@@ -126,7 +138,7 @@ begin
     return false;
   end;
   age := part[p].hit_bucket;
-  if dropped(age, above) then
+  if dropped(p, above) then
     return true;
   end;
   alias entry: part[p].directory[entry_of(age)] do
@@ -135,27 +147,62 @@ begin
   end;
 end;
 
+function entry_blocked(p: part_t): boolean;
+begin
+  alias entry: part[p].directory[entry_of(part[p].hit_bucket)] do
+    return entry.state != FREE & !(entry.state = OPEN & entry.tag = part[p].hit_bucket);
+  end;
+end;
+
+-- The arbiter sees each walker's last bucket through the same registers as
+-- the announcements, so at best as far as the oldest announcement still on
+-- its way. The result is an age; the oldest bucket has the highest.
+function closed_through(): age_t;
+var through: age_t;
+begin
+  through := CLOSE_POINT + ANN_DELAY;
+  if WALKER_TERM then
+    for q: part_t do
+      if part[q].next_close + 1 > through then
+        through := part[q].next_close + 1;
+      end;
+      if part[q].arrived < part[q].announcement_count then
+        if part[q].announcements[part[q].arrived].bucket + 1 > through then
+          through := part[q].announcements[part[q].arrived].bucket + 1;
+        end;
+      end;
+    end;
+  end;
+  return through;
+end;
+
 function eligible(p: part_t): boolean;
 begin
   return part[p].arrived > 0
-       & part[p].announcements[0].bucket >= CLOSE_POINT + ANN_DELAY;
+       & part[p].announcements[0].bucket >= closed_through();
 end;
 
 function tick_allowed(): boolean;
 begin
   for p: part_t do
-    if part[p].next_close >= CLOSE_POINT + ANN_LATENCY then
+    if part[p].next_close - part[p].lag >= CLOSE_POINT + ANN_LATENCY then
       return false;
+    end;
+    if part[p].hit_valid then
+      if part[p].lag = MAX_LAG | part[p].next_close - part[p].lag >= CLOSE_POINT then
+        return false;
+      end;
     end;
     for i: 0..QUEUE_DEPTH-1 do
       if i >= part[p].arrived & i < part[p].announcement_count then
-        if part[p].announcements[i].bucket >= CLOSE_POINT + ANN_LATENCY then
+        if part[p].announcements[i].bucket - part[p].lag >= CLOSE_POINT + ANN_LATENCY then
           return false;
         end;
       end;
     end;
     for e: entry_t do
-      if part[p].directory[e].state != FREE & part[p].directory[e].tag >= MAX_AGE then
+      if part[p].directory[e].state != FREE
+         & part[p].directory[e].tag >= closed_through() + MERGE_LAG then
         return false;
       end;
     end;
@@ -186,7 +233,7 @@ var age: age_t;
 begin
   age := part[p].hit_bucket;
   alias entry: part[p].directory[entry_of(age)] do
-    if dropped(age, above) then
+    if dropped(p, above) then
     elsif entry.state = FREE then
       entry.state := OPEN;
       entry.tag := age;
@@ -199,6 +246,8 @@ begin
   end;
   part[p].hit_valid := false;
   undefine part[p].hit_bucket;
+  undefine part[p].entry_wait;
+  part[p].lag := 0;
 end;
 
 startstate
@@ -210,8 +259,10 @@ begin
       part[p].directory[e].count := 0;
       undefine part[p].directory[e].bin;
     end;
+    part[p].lag := 0;
     part[p].hit_valid := false;
     undefine part[p].hit_bucket;
+    undefine part[p].entry_wait;
     part[p].next_close := CLOSE_AGE;
     undefine part[p].closed;
     part[p].closed_count := 0;
@@ -242,9 +293,11 @@ rule "current bucket advances"
   tick_allowed()
 ==>
 var rotated: array [entry_t] of directory_entry_t;
+    held: boolean;
 begin
   for p: part_t do
     alias q: part[p] do
+      held := READ_WAIT_HELD & q.hit_valid & !entry_blocked(p);
       rotated := q.directory;
       for e: entry_t do
         q.directory[e] := rotated[(e + DEPTH - 1) % DEPTH];
@@ -263,6 +316,11 @@ begin
           grow(q.directory[e].bin[w]);
         end;
       end;
+      if held then
+        q.lag := q.lag + 1;
+      else
+        q.lag := 0;
+      end;
       grow(q.hit_bucket);
       grow(q.next_close);
       for i: 0..QUEUE_DEPTH-1 do
@@ -275,14 +333,19 @@ end;
 
 -- partition side
 
-ruleset p: part_t; age: -LEAD-1..CLOSE_POINT; above: boolean do
+-- a hit that can be written may also wait while its partition reads a bin
+ruleset p: part_t; age: -LEAD-1..CLOSE_POINT; above: boolean; read_wait: boolean do
   rule "hit reaches the write stage"
-    !part[p].hit_valid & (above | age = CLOSE_AGE)
+    !part[p].hit_valid & (above | age = CLOSE_AGE) & (!read_wait | part[p].read_active)
   ==>
   begin
     part[p].hit_valid := true;
     part[p].hit_bucket := age;
-    if sorter_can_write(p, above) then
+    if !sorter_can_write(p, above) then
+      part[p].entry_wait := true;
+    elsif read_wait & !dropped(p, above) then
+      part[p].entry_wait := false;
+    else
       sorter_write(p, above);
     end;
   end;
@@ -290,16 +353,18 @@ end;
 
 ruleset p: part_t; above: boolean do
   rule "sorter write after a stall"
-    sorter_can_write(p, above) & (above | part[p].hit_bucket = CLOSE_AGE)
+    sorter_can_write(p, above) & (above | part[p].entry_wait)
   ==>
   begin
+    assert part[p].hit_bucket - part[p].lag >= -LEAD "accepted hit dropped as early";
+    assert part[p].entry_wait | !dropped(p, above) "accepted hit dropped as late";
     sorter_write(p, above);
   end;
 end;
 
 ruleset p: part_t do
   rule "walker closes a bucket"
-    part[p].next_close >= CLOSE_POINT
+    part[p].next_close - part[p].lag >= CLOSE_POINT
   ==>
   var age: age_t;
   begin
@@ -323,7 +388,7 @@ ruleset p: part_t do
     part[p].arrived < part[p].announcement_count
   ==>
   begin
-    assert part[p].announcements[part[p].arrived].bucket < CLOSE_POINT + ANN_DELAY
+    assert part[p].announcements[part[p].arrived].bucket < closed_through()
       "announcement arrives after the closed-through bucket passed it";
     part[p].arrived := part[p].arrived + 1;
   end;
@@ -489,7 +554,7 @@ invariant "every open window is closed in time"
   forall p: part_t do forall e: entry_t do
     part[p].directory[e].state != OPEN
     | (part[p].directory[e].tag < part[p].next_close + 1
-       & part[p].directory[e].tag <= CLOSE_POINT + ANN_LATENCY)
+       & part[p].directory[e].tag - part[p].lag <= CLOSE_POINT + ANN_LATENCY)
   end end;
 
 invariant "live buckets stay inside the modelled range"

@@ -14,16 +14,30 @@ const
   -- current phase, so the walker closes a bucket one age later
   CLOSE_POINT: CLOSE_AGE + 1;
 
-  -- 2^PARTS, the choices of which partitions take a hit of the close age
-  PART_SETS: 4;
+  -- the sorter and the walker judge against the held current bucket, which
+  -- stands still while the write stage waits for a bin read or hits queue
+  -- behind a write stage that does not wait for its entry, and the
+  -- closed-through bucket waits for every partition's walker
+  SORTER_HELD: true;
+  WALKER_HELD: true;
+  QUEUE_HELD: true;
+  ENTRY_HELD: false;
+  WALKER_TERM: true;
+
+  QUEUE_PARTS: 2;
   STROBE_PERIOD: 4;
+  HIT_SPACING: 4;
   QUEUE_DEPTH: 4;
   BUFFER_WORDS: 3;
   MAX_AGE: 15;
+  MAX_LAG: 2;
+
+  -- a walker term this young never holds the grant back, even after a
+  -- capture on its way to the decision
+  WALKER_FLOOR: CLOSE_POINT + ANN_DELAY - 2;
 
 type
   part_t: 0..PARTS-1;
-  part_set_t: 0..PART_SETS-1;
   entry_t: 0..DEPTH-1;
   age_t: -LEAD-1..MAX_AGE+2;
   count_t: 0..BIN_WORDS;
@@ -58,8 +72,13 @@ type
 
   partition_t: record
     directory: array [entry_t] of directory_entry_t;
+    lag: 0..MAX_LAG;
+    queue_valid: boolean;
+    queue_bucket: age_t;
+    queue_aged: boolean;
     hit_valid: boolean;
     hit_bucket: age_t;
+    hit_aged: boolean;
     next_close: age_t;
     announcement: announcement_t;
     closed: array [0..QUEUE_DEPTH-1] of entry_t;
@@ -90,6 +109,8 @@ var
   used: words_t;
   written: words_t;
   output_runs: boolean;
+  closed_input: age_t;
+  walker_through: age_t;
 
 function entry_of(age: age_t): entry_t;
 begin
@@ -109,23 +130,21 @@ begin
   return a > b | (a = b & p < q);
 end;
 
--- the phases are not modelled: in each cycle the rule chooses the partitions
--- whose hit of the close age lies above the current phase and is taken
-function above(taken: part_set_t; p: part_t): boolean;
-var rest: part_set_t;
+-- lag of the held current bucket as the sorter and the walker see it
+function sorter_lag(p: part_t): 0..MAX_LAG;
 begin
-  rest := taken;
-  for q: part_t do
-    if q < p then
-      rest := rest / 2;
-    end;
+  if SORTER_HELD then
+    return part[p].lag;
   end;
-  return rest % 2 = 1;
+  return 0;
 end;
 
-function close_age_hit(p: part_t): boolean;
+function walker_lag(p: part_t): 0..MAX_LAG;
 begin
-  return part[p].hit_valid & part[p].hit_bucket = CLOSE_AGE;
+  if WALKER_HELD then
+    return part[p].lag;
+  end;
+  return 0;
 end;
 
 procedure grow(var age: age_t; step: 0..2);
@@ -133,6 +152,19 @@ begin
   if !isundefined(age) then
     assert age + step <= MAX_AGE + 2 "live bucket outside the modelled range";
     age := age + step;
+  end;
+end;
+
+-- the walker's last bucket on its way to the arbiter; a value that cannot
+-- reach the decision older than the NCO term is kept at the floor
+procedure grow_walker_term(var age: age_t; step: 0..2);
+begin
+  if !isundefined(age) then
+    if age + step <= CLOSE_POINT + ANN_DELAY then
+      age := WALKER_FLOOR;
+    else
+      age := age + step;
+    end;
   end;
 end;
 
@@ -206,8 +238,13 @@ begin
     for e: entry_t do
       free_entry(part[p].directory[e]);
     end;
+    part[p].lag := 0;
+    part[p].queue_valid := false;
+    undefine part[p].queue_bucket;
+    undefine part[p].queue_aged;
     part[p].hit_valid := false;
     undefine part[p].hit_bucket;
+    undefine part[p].hit_aged;
     part[p].next_close := CLOSE_AGE;
     clear_announcement(part[p].announcement);
     undefine part[p].closed;
@@ -224,6 +261,18 @@ begin
     queue[p].count := 0;
     clear_grant(queue[p].grant);
   end;
+  if WALKER_TERM then
+    if CLOSE_POINT > WALKER_FLOOR then
+      closed_input := CLOSE_POINT;
+      walker_through := CLOSE_POINT;
+    else
+      closed_input := WALKER_FLOOR;
+      walker_through := WALKER_FLOOR;
+    end;
+  else
+    undefine closed_input;
+    undefine walker_through;
+  end;
   slot_wait := 0;
   clear_hit(write_hit);
   undefine write_part;
@@ -231,29 +280,32 @@ begin
   written := 0;
 end end;
 
--- one new hit every other cycle at most, which keeps the input below the
--- merge's rate as the links do; only ages inside the accepted range are
--- offered (the message model covers late and early hits); a source of
--- PARTS means no new hit
-ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
-        taken: part_set_t do
+-- one new hit every HIT_SPACING cycles at most, which keeps the input below
+-- the merge's rate as the links do; only ages inside the accepted range against
+-- the held current bucket are offered (the message model covers late and
+-- early hits); a source of PARTS means no new hit
+ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
   rule "cycle"
     (strobe = 2 | advance = 1) & (source < PARTS | arrival = -LEAD)
-    & (source = PARTS | strobe % 2 = 1)
-    & forall p: part_t do !above(taken, p) | close_age_hit(p) end
+    & (source = PARTS | strobe % HIT_SPACING = 1)
   ==>
   var grant_in: array [part_t] of grant_t;
       announcement_in: array [part_t] of announcement_t;
       hit_in: array [part_t] of hit_t;
+      waiting: array [part_t] of boolean;
+      blocked: array [part_t] of boolean;
+      lag_before: array [part_t] of 0..MAX_LAG;
       chosen: part_t;
       found: boolean;
       head: announcement_t;
+      through: age_t;
       step: 0..2;
       rotated: array [entry_t] of directory_entry_t;
       e: entry_t;
       w: word_t;
       reading: boolean;
       age: age_t;
+      held_age: -LEAD-1-MAX_LAG..MAX_AGE+2;
   begin
     for p: part_t do
       grant_in[p] := queue[p].grant;
@@ -282,12 +334,20 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
       end;
     end;
 
+    -- closed-through bucket, the older of the NCO term and every walker
+    through := CLOSE_POINT + ANN_DELAY;
+    if WALKER_TERM then
+      if walker_through > through then
+        through := walker_through;
+      end;
+    end;
+
     -- grant decision
     found := false;
     for p: part_t do
       clear_grant(queue[p].grant);
       if queue[p].count > 0 then
-        if queue[p].items[0].bucket >= CLOSE_POINT + ANN_DELAY then
+        if queue[p].items[0].bucket >= through then
           if !found then
             found := true;
             chosen := p;
@@ -323,13 +383,25 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
     -- announcement queues
     for p: part_t do
       if queue[p].input.valid then
-        assert queue[p].input.bucket < CLOSE_POINT + ANN_DELAY
+        assert queue[p].input.bucket < through
           "announcement arrives after the arbiter passed its bucket";
         assert queue[p].count < QUEUE_DEPTH "announcement queue overflow";
         queue[p].items[queue[p].count] := queue[p].input;
         queue[p].count := queue[p].count + 1;
       end;
       queue[p].input := announcement_in[p];
+    end;
+
+    -- mrg_closed_bucket input registers; both stages take the oldest
+    -- walker, which is where the arbiter combines them
+    if WALKER_TERM then
+      walker_through := closed_input;
+      closed_input := WALKER_FLOOR;
+      for p: part_t do
+        if part[p].next_close + 1 > closed_input then
+          closed_input := part[p].next_close + 1;
+        end;
+      end;
     end;
 
     for p: part_t do
@@ -386,7 +458,7 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
 
         -- closing walker
         clear_announcement(q.announcement);
-        if q.next_close >= CLOSE_POINT then
+        if q.next_close - walker_lag(p) >= CLOSE_POINT then
           age := q.next_close;
           e := entry_of(age);
           if q.directory[e].state = OPEN & q.directory[e].tag = age then
@@ -401,40 +473,74 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
           q.next_close := age - 1;
         end;
 
-        -- sorter write stage
-        if q.hit_valid & !reading then
+        -- sorter write stage, judged in every cycle against the held bucket;
+        -- a hit that has waited for its entry ages and may turn late
+        blocked[p] := false;
+        waiting[p] := false;
+        if q.hit_valid then
           age := q.hit_bucket;
           e := entry_of(age);
-          if age > CLOSE_AGE | (age = CLOSE_AGE & !above(taken, p)) | age < -LEAD then
-            q.hit_valid := false;
-          elsif q.directory[e].state = FREE then
-            q.directory[e].state := OPEN;
-            q.directory[e].tag := age;
-            q.directory[e].count := 1;
-            q.directory[e].bin[1] := age;
-            q.hit_valid := false;
-          elsif q.directory[e].state = OPEN & q.directory[e].tag = age then
-            if q.directory[e].count < bin_size(p) then
-              q.directory[e].count := q.directory[e].count + 1;
-              q.directory[e].bin[q.directory[e].count] := age;
-            end;
+          held_age := age - sorter_lag(p);
+          if held_age > CLOSE_AGE | held_age < -LEAD then
+            assert held_age <= CLOSE_AGE | q.hit_aged "accepted hit dropped as late";
+            assert held_age >= -LEAD "accepted hit dropped as early";
             q.hit_valid := false;
           else
-            assert q.directory[e].state != OPEN | q.directory[e].tag > age
-              "a hit finds its entry held by a younger window";
+            assert age <= q.next_close "hit taken into a window the walker has passed";
+            if q.directory[e].state = FREE then
+              if reading then
+                waiting[p] := true;
+              else
+                q.directory[e].state := OPEN;
+                q.directory[e].tag := age;
+                q.directory[e].count := 1;
+                q.directory[e].bin[1] := age;
+                q.hit_valid := false;
+              end;
+            elsif q.directory[e].state = OPEN & q.directory[e].tag = age then
+              if q.directory[e].count = bin_size(p) then
+                q.hit_valid := false;
+              elsif reading then
+                waiting[p] := true;
+              else
+                q.directory[e].count := q.directory[e].count + 1;
+                q.directory[e].bin[q.directory[e].count] := age;
+                q.hit_valid := false;
+              end;
+            else
+              assert q.directory[e].state != OPEN | q.directory[e].tag > age
+                "a hit finds its entry held by a younger window";
+              blocked[p] := true;
+            end;
           end;
-          if !q.hit_valid then
+          if q.hit_valid then
+            if blocked[p] then
+              q.hit_aged := true;
+            end;
+          else
             undefine q.hit_bucket;
+            undefine q.hit_aged;
           end;
         end;
-      end;
-    end;
+        if QUEUE_HELD & q.queue_valid & !blocked[p] then
+          waiting[p] := true;
+        end;
+        if ENTRY_HELD & blocked[p] then
+          waiting[p] := true;
+        end;
 
-    -- new hits from the link buffers
-    if source < PARTS then
-      if !part[source].hit_valid then
-        part[source].hit_valid := true;
-        part[source].hit_bucket := arrival;
+        -- queue in front of the write stage
+        if q.queue_valid & blocked[p] then
+          q.queue_aged := true;
+        end;
+        if !q.hit_valid & q.queue_valid then
+          q.hit_valid := true;
+          q.hit_bucket := q.queue_bucket;
+          q.hit_aged := q.queue_aged;
+          q.queue_valid := false;
+          undefine q.queue_bucket;
+          undefine q.queue_aged;
+        end;
       end;
     end;
 
@@ -445,6 +551,17 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
       step := 0;
     end;
     strobe := (strobe + 1) % STROBE_PERIOD;
+    for p: part_t do
+      alias q: part[p] do
+        lag_before[p] := sorter_lag(p);
+        if waiting[p] then
+          assert q.lag + step <= MAX_LAG "held current bucket lags too far";
+          q.lag := q.lag + step;
+        else
+          q.lag := 0;
+        end;
+      end;
+    end;
     if step > 0 then
       for p: part_t do
         alias q: part[p] do
@@ -467,6 +584,7 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
               grow(q.directory[k].bin[v], step);
             end;
           end;
+          grow(q.queue_bucket, step);
           grow(q.hit_bucket, step);
           grow(q.next_close, step);
           grow(q.announcement.bucket, step);
@@ -478,9 +596,29 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2;
         end;
       end;
       grow(write_hit.bucket, step);
+      grow_walker_term(closed_input, step);
+      grow_walker_term(walker_through, step);
+    end;
+
+    -- new hits from the remap; a hit that bypasses the queue is judged next
+    -- cycle, and one that is queued is judged against the bucket held now
+    if source < PARTS then
+      alias q: part[source] do
+        if !q.hit_valid then
+          q.hit_valid := true;
+          q.hit_bucket := arrival + sorter_lag(source);
+          q.hit_aged := false;
+        elsif !q.queue_valid & source < QUEUE_PARTS then
+          q.queue_valid := true;
+          q.queue_bucket := arrival + lag_before[source] + step;
+          q.queue_aged := blocked[source];
+        end;
+      end;
     end;
   end;
 end;
 
+-- after a wait the held bucket jumps to the current one, and the walker then
+-- catches up one bucket a cycle
 invariant "walker keeps up with the current bucket"
-  forall p: part_t do part[p].next_close <= CLOSE_POINT + 1 end;
+  forall p: part_t do part[p].next_close <= CLOSE_POINT + 1 + MAX_LAG end;
