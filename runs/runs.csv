@@ -72,3 +72,6 @@ ewa_top_29,ewa_top,2026-12-24,0fba147,sign-off slack and electrical,0.345,,0.093
 ewa_top_30,ewa_top,2026-12-24,0dc526a,sign-off slack and electrical,0.417,,0.093,,,,record ewa_top_25_closure: 1x to 4x buffers and two ECO passes; mismatch 0.545-0.600 ns; idle power 15.3%
 ewa_top_31,ewa_top,2026-12-24,0dc526a,sign-off slack and electrical,0.359,,0.112,,,,record ewa_top_25_closure: trial build with tree buffers up to 8x; idle power 14.0%; sys_clk 4.545/0.732 ns; mismatch 0.569-0.600 ns before the two-cell steps
 ewa_top_32,ewa_top,2026-12-25,ebd0ee3,whole sign-off,0.359,0.000,0.112,,0,,record ewa_top_25_closure: release 1.5; SIGNOFF PASS (30 checks); every project check passes; idle power 14.0%; lnk_clk mismatch 0.556-0.600 ns
+ewa_top_33a,ewa_top,2026-12-25,75d560c with a first draft of the hold,sign-off slack and electrical,0.223,,0.124,,,,record ewa_top_33_late_hits: top laid out again against the changed partition's views; sys_clk 5.525/0.836 ns and link 5 mismatch 0.614 ns missed; not kept
+ewa_part_33,ewa_part,2026-12-25,7d4c2ac,whole sign-off,0.684,0.000,0.021,,0,328236,record ewa_top_33_late_hits: release 1.6; SIGNOFF PASS (29 checks); outline and pins of release 1.5's abstract; 53.6% by the utilisation check
+ewa_top_33,ewa_top,2026-12-25,7d4c2ac,whole sign-off,0.359,0.000,0.112,,0,,record ewa_top_33_late_hits: release 1.6; SIGNOFF PASS (30 checks); release 1.5's layout against the abstract with the new partition merged; every project check passes; idle power 13.7%; sys_clk 4.556/0.728 ns
