@@ -542,6 +542,163 @@ module ewa_top_tb;
     latency_limit_ns = latency_before;
   endtask
 
+  // Full windows of buckets x to x+3 in the filling partitions, a new x every 102 buckets, beside
+  // young hits. With one partition filling, its merge reads four full windows back to back while
+  // its young hits queue behind the reads. With every partition filling, the merge of x to x+3
+  // takes 128 cycles while bucket x+64 on wants the entries, and old_percent of the frames whose
+  // first slot is free start with a hit 1440 ns old at the pins.
+  task automatic full_window_spill(input string name, input bit [3:0] filling, input int old_percent,
+                                   input real length_ns);
+    int late[4];
+    int early[4];
+    int overflow[4];
+    int drops[4];
+    int seen[4];
+    int expected[4];
+    int sent[int];
+    int received[int];
+    int kind_sent[5];
+    int kind_missing[5];
+    int kind;
+    int groups;
+    int skipped;
+    int slot;
+    int missing[$];
+    int crowded;
+    real age;
+    real worst_latency;
+    real latency_before;
+    logic [15:0] data;
+
+    drain(6000);
+
+    // A merge of 128 hits and the waits for its entries hold hits far beyond the other spills'
+    // bound, so no latency is checked here; the worst is printed.
+    latency_before = latency_limit_ns;
+    latency_limit_ns = 0.0;
+    reg_write(CONTROL, 16'h0005);
+    hit_spill++;
+    for (int p = 0; p < 4; p++)
+      plan_filling[p] = filling[p];
+    plan_old_percent = old_percent;
+    foreach (plan_origin[link])
+      plan_origin[link] = next_frame_start(link);
+    plan_windows(length_ns, groups, skipped);
+    link_planned = 1;
+    set_traffic(0, 7, 14, 14);
+    #(length_ns);
+    stop_traffic();
+    link_planned = 0;
+    drain(6000);
+
+    // counters of every partition
+    for (int p = 0; p < 4; p++) begin
+      reg_read(LATE + 7'(p), data);
+      late[p] = data;
+      reg_read(EARLY + 7'(p), data);
+      early[p] = data;
+      reg_read(OVERFLOW + 7'(p), data);
+      overflow[p] = data;
+      reg_read(FRAME_DROPS + 7'(p), data);
+      drops[p] = data;
+    end
+
+    // hits of the spill by kind, bucket and output bucket
+    foreach (kind_sent[i]) begin
+      kind_sent[i] = 0;
+      kind_missing[i] = 0;
+    end
+    worst_latency = 0.0;
+    foreach (hits[key]) begin
+      if (hits[key].spill != hit_spill)
+        continue;
+      kind = (hits[key].tag >= FULL_TAG && hits[key].tag <= MOVED_TAG) ? hits[key].tag - FULL_TAG + 1 : 0;
+      kind_sent[kind]++;
+      age = hits[key].t_arrive - hits[key].t_hit;
+      slot = ((hits[key].link / 2) << 16) | (int'($floor(nco_at(hits[key].t_stamp))) & 16'hFFFF);
+      sent[slot] = sent.exists(slot) ? sent[slot] + 1 : 1;
+      if (hits[key].tag == FULL_TAG && (age < FULL_AGE_MIN_NS || age > FULL_AGE_MAX_NS))
+        fail($sformatf("%s: hit link %0d seq %0d of a full window is %0.1f ns old at the pins", name,
+                       hits[key].link, hits[key].seq, age));
+      if ((hits[key].tag == YOUNG_TAG && (age < YOUNG_AGE_NS - 0.001 || age > YOUNG_AGE_NS + 0.001)) ||
+          (hits[key].tag == OLD_TAG && (age < OLD_AGE_NS - 0.001 || age > OLD_AGE_NS + 0.001)))
+        fail($sformatf("%s: hit link %0d seq %0d is %0.3f ns old at the pins", name, hits[key].link,
+                       hits[key].seq, age));
+      if (hits[key].received) begin
+        slot = spill_bin(key);
+        received[slot] = received.exists(slot) ? received[slot] + 1 : 1;
+        if (hits[key].t_out - hits[key].t_hit > worst_latency)
+          worst_latency = hits[key].t_out - hits[key].t_hit;
+        if (hits[key].tag == FULL_TAG && (hits[key].bucket & 16'hFFFF) != (planned_bucket[key] & 16'hFFFF))
+          fail($sformatf("%s: hit link %0d seq %0d of bucket %04h left in bucket %04h", name, hits[key].link,
+                         hits[key].seq, planned_bucket[key] & 16'hFFFF, hits[key].bucket & 16'hFFFF));
+      end else if (!hits[key].lossable) begin
+        missing.push_back(key);
+        kind_missing[kind]++;
+      end
+    end
+    crowded = 0;
+    foreach (sent[bin])
+      if (sent[bin] > 8)
+        crowded++;
+
+    // full windows at the output
+    for (int p = 0; p < 4; p++) begin
+      seen[p] = 0;
+      expected[p] = filling[p] ? 4 * groups : 0;
+      foreach (group_bucket[g])
+        for (int j = 0; j < 4; j++) begin
+          slot = (p << 16) | ((group_bucket[g] + j) & 16'hFFFF);
+          if (received.exists(slot) && received[slot] == 8)
+            seen[p]++;
+        end
+    end
+
+    $display("bench: %s of %0.0f ns: %0d groups of buckets x to x+3, %0d left out, full windows seen %0d %0d %0d %0d of %0d %0d %0d %0d",
+             name, length_ns, groups, skipped, seen[0], seen[1], seen[2], seen[3], expected[0], expected[1],
+             expected[2], expected[3]);
+    $display("bench: %s: sent %0d hits of full windows, %0d 81 ns old, %0d 1440 ns old, %0d moved clear of a full window, %0d others; missing %0d %0d %0d %0d %0d",
+             name, kind_sent[1], kind_sent[2], kind_sent[3], kind_sent[4], kind_sent[0], kind_missing[1],
+             kind_missing[2], kind_missing[3], kind_missing[4], kind_missing[0]);
+    $display("bench: %s: LATE %0d %0d %0d %0d, EARLY %0d %0d %0d %0d, OVERFLOW %0d %0d %0d %0d, FRAME_DROPS %0d %0d %0d %0d, worst hit to output %0.0f ns",
+             name, late[0], late[1], late[2], late[3], early[0], early[1], early[2], early[3], overflow[0],
+             overflow[1], overflow[2], overflow[3], drops[0], drops[1], drops[2], drops[3], worst_latency);
+
+    // the input first, so that a bad plan cannot pass
+    if (groups == 0 || skipped != 0)
+      fail($sformatf("%s: %0d groups planned, %0d could not be filled", name, groups, skipped));
+    if (kind_sent[1] != 32 * groups * $countones(filling))
+      fail($sformatf("%s: %0d hits of full windows sent, the plan holds %0d", name, kind_sent[1],
+                     32 * groups * $countones(filling)));
+    if (kind_sent[2] == 0)
+      fail($sformatf("%s: no hit 81 ns old at the pins was sent", name));
+    if ((old_percent > 0) != (kind_sent[3] > 0))
+      fail($sformatf("%s: %0d hits 1440 ns old at the pins were sent, at %0d%% of frames", name, kind_sent[3],
+                     old_percent));
+    if (crowded != 0)
+      fail($sformatf("%s: %0d buckets were sent more than 8 hits of one partition", name, crowded));
+    for (int p = 0; p < 4; p++)
+      if (seen[p] != expected[p])
+        fail($sformatf("%s: partition %0d gave %0d full windows of buckets x to x+3, %0d were sent", name, p,
+                       seen[p], expected[p]));
+
+    if (missing.size() != 0) begin
+      fail($sformatf("%s: %0d hits sent were never received", name, missing.size()));
+      for (int i = 0; i < missing.size() && i < 5; i++)
+        $display("  missing: link %0d seq %0d, %0.1f ns old at the pins, time %0.1f arrival %0.1f",
+                 hits[missing[i]].link, hits[missing[i]].seq, hits[missing[i]].t_arrive - hits[missing[i]].t_hit,
+                 hits[missing[i]].t_hit, hits[missing[i]].t_arrive);
+    end
+    // lost hits are counted in their own spill alone, so that later drains do not wait for them
+    foreach (missing[i])
+      hits[missing[i]].lossable = 1;
+    for (int p = 0; p < 4; p++)
+      if (late[p] != 0 || early[p] != 0 || overflow[p] != 0 || drops[p] != 0)
+        fail($sformatf("%s: partition %0d reads LATE %0d, EARLY %0d, OVERFLOW %0d, FRAME_DROPS %0d", name, p,
+                       late[p], early[p], overflow[p], drops[p]));
+    latency_limit_ns = latency_before;
+  endtask
+
   // run: workload
   task automatic run_workload();
     logic [15:0] low;
@@ -557,11 +714,22 @@ module ewa_top_tb;
     real spill_ns;
     real second_spill_ns;
     real bunch_spill_ns;
+    real young_spill_ns;
+    real entry_spill_ns;
+    int young_partition;
     spill_ns = 16000.0;
     second_spill_ns = 100000.0;
     void'($value$plusargs("worst_spill_ns=%f", second_spill_ns));
     bunch_spill_ns = 10000.0;
     void'($value$plusargs("bunch_spill_ns=%f", bunch_spill_ns));
+    young_spill_ns = 120000.0;
+    void'($value$plusargs("young_spill_ns=%f", young_spill_ns));
+    entry_spill_ns = 120000.0;
+    void'($value$plusargs("entry_spill_ns=%f", entry_spill_ns));
+    young_partition = 0;
+    void'($value$plusargs("young_partition=%d", young_partition));
+    if (young_partition < 0 || young_partition > 3)
+      give_up($sformatf("+young_partition=%0d names no partition", young_partition));
     start_chip();
     learn_offset(0, 7);
     latency_limit_ns = 2400.0;
@@ -629,6 +797,11 @@ module ewa_top_tb;
 
     // full bins merged beside worst-age first hits
     bunch_spill(bunch_spill_ns);
+
+    // full windows read back to back, beside young hits of one partition and beside worst-age
+    // first hits of every partition
+    full_window_spill("young spill", 4'(1 << young_partition), 0, young_spill_ns);
+    full_window_spill("entry spill", 4'hF, 30, entry_spill_ns);
     reg_write(CONTROL, 16'h0001);
     finish_run("workload");
   endtask

@@ -128,6 +128,7 @@ package top_bench_pkg;
     int tag;
     bit checked;
     real deviation;
+    int spill;
   } hit_t;
 
   hit_t hits[int];
@@ -143,6 +144,7 @@ package top_bench_pkg;
   real check_pos_from_ns = 1.0e9;
   bit lossable_now;
   int hit_tag;
+  int hit_spill;
   real exclude_from[$];
   real exclude_to[$];
   int exclude_link[$];
@@ -178,6 +180,7 @@ package top_bench_pkg;
       end
     end
     h.tag = hit_tag;
+    h.spill = hit_spill;
     key = hit_key(link, channel, charge);
     if (hits.exists(key) && !hits[key].received && !hits[key].lossable)
       fail($sformatf("bench ran out of hit names on link %0d", link));
@@ -204,6 +207,159 @@ package top_bench_pkg;
 
   function automatic real next_frame_start(int link);
     return link_frame_end[link] + WORD_NS * link_words[link].size();
+  endfunction
+
+  // full windows: both links of a filling partition put 8 hits into each of buckets x to x+3, a new
+  // x every 102 buckets, and the partition's other hits are young
+  localparam int FULL_TAG = 22;
+  localparam int YOUNG_TAG = 23;
+  localparam int OLD_TAG = 24;
+  localparam int MOVED_TAG = 25;
+  localparam int GROUP_BUCKETS = 102;
+  localparam real YOUNG_AGE_NS = 81.0;
+  localparam real OLD_AGE_NS = 1440.0;
+  localparam real FULL_AGE_MIN_NS = 82.0;
+  localparam real FULL_AGE_MAX_NS = 1438.0;
+  localparam real FULL_MARGIN = 0.2;
+  bit link_planned;
+  bit plan_filling[4];
+  int plan_old_percent;
+  int plan_frames;
+  real plan_origin[LINKS];
+  real plan_time[int];
+  int plan_bucket[int];
+  int planned_bucket[int];
+  int group_bucket[$];
+
+  function automatic real bucket_time(real position);
+    return time_of_rf(position - offset_ref);
+  endfunction
+
+  // Slots of both links are taken in arrival order, each for the oldest of the four buckets that
+  // is not yet full, which fills them whenever any order of slots can.
+  function automatic bit fill_group(int partition, int bucket, bit commit);
+    real arrivals[$];
+    int slots[$];
+    int order[$];
+    int link;
+    int first_frame;
+    int filled;
+    int next;
+    int swap;
+    real arrive;
+    real low;
+    real high;
+    for (int side = 0; side < 2; side++) begin
+      link = 2 * partition + side;
+      first_frame = int'($floor((bucket_time(bucket) - plan_origin[link]) / 1280.0)) - 1;
+      if (first_frame < 0)
+        first_frame = 0;
+      for (int frame = first_frame; frame < first_frame + 4 && frame < plan_frames; frame++) begin
+        for (int k = 0; k < 14; k++) begin
+          arrive = plan_origin[link] + frame * 1280.0 + (k + 2) * WORD_NS;
+          if (arrive < bucket_time(bucket) + FULL_AGE_MIN_NS || arrive > bucket_time(bucket + 4) + FULL_AGE_MAX_NS)
+            continue;
+          arrivals.push_back(arrive);
+          slots.push_back((link << 20) | (frame * 14 + k));
+          order.push_back(order.size());
+        end
+      end
+    end
+    for (int i = 1; i < order.size(); i++)
+      for (int j = i; j > 0 && arrivals[order[j]] < arrivals[order[j-1]]; j--) begin
+        swap = order[j];
+        order[j] = order[j-1];
+        order[j-1] = swap;
+      end
+
+    filled = 0;
+    next = 0;
+    foreach (order[i]) begin
+      if (next == 4)
+        break;
+      arrive = arrivals[order[i]];
+      low = bucket_time(bucket + next + FULL_MARGIN);
+      high = bucket_time(bucket + next + 1 - FULL_MARGIN);
+      if (arrive - FULL_AGE_MIN_NS < low)
+        continue;
+      if (arrive - FULL_AGE_MAX_NS > low)
+        low = arrive - FULL_AGE_MAX_NS;
+      if (arrive - FULL_AGE_MIN_NS < high)
+        high = arrive - FULL_AGE_MIN_NS;
+      if (low > high)
+        return 0;
+      if (commit) begin
+        plan_time[slots[order[i]]] = low + (high - low) * $urandom_range(1000) / 1000.0;
+        plan_bucket[slots[order[i]]] = bucket + next;
+      end
+      filled++;
+      if (filled == 8) begin
+        next++;
+        filled = 0;
+      end
+    end
+    return next == 4;
+  endfunction
+
+  function automatic bit group_fits(int bucket);
+    for (int p = 0; p < 4; p++)
+      if (plan_filling[p] && !fill_group(p, bucket, 0))
+        return 0;
+    return 1;
+  endfunction
+
+  // The link grids drift 10 ns a group against the buckets, so the first group's bucket is chosen
+  // among 102 in a row for the most groups that fill. Groups that cannot fill are left out.
+  function automatic void plan_windows(real length_ns, output int groups, output int skipped);
+    real start;
+    int base;
+    int count;
+    int best_offset;
+    int best_count;
+    start = plan_origin[0];
+    foreach (plan_origin[link])
+      if (plan_origin[link] < start)
+        start = plan_origin[link];
+    plan_frames = int'($floor((length_ns - 2 * WORD_NS - 1.0) / 1280.0)) + 1;
+    base = int'($ceil(pos_rf(start) + offset_ref));
+    groups = 0;
+    while (bucket_time(base + GROUP_BUCKETS * (groups + 1) + 4) + FULL_AGE_MAX_NS < start + plan_frames * 1280.0)
+      groups++;
+    plan_time.delete();
+    plan_bucket.delete();
+    group_bucket.delete();
+    best_offset = 0;
+    best_count = -1;
+    for (int offset = 0; offset < GROUP_BUCKETS; offset++) begin
+      count = 0;
+      for (int g = 0; g < groups; g++)
+        count += group_fits(base + offset + GROUP_BUCKETS * g);
+      if (count > best_count) begin
+        best_count = count;
+        best_offset = offset;
+      end
+    end
+    skipped = groups - best_count;
+    for (int g = 0; g < groups; g++) begin
+      if (!group_fits(base + best_offset + GROUP_BUCKETS * g))
+        continue;
+      for (int p = 0; p < 4; p++)
+        if (plan_filling[p])
+          void'(fill_group(p, base + best_offset + GROUP_BUCKETS * g, 1));
+      group_bucket.push_back(base + best_offset + GROUP_BUCKETS * g);
+    end
+    groups = group_bucket.size();
+  endfunction
+
+  // a young or worst-age hit that would share a bucket with a full window, or come within the
+  // margin of one, is moved before it
+  function automatic real clear_of_groups(int partition, real t);
+    if (!plan_filling[partition])
+      return t;
+    foreach (group_bucket[g])
+      if (t >= bucket_time(group_bucket[g] - FULL_MARGIN) && t < bucket_time(group_bucket[g] + 4 + FULL_MARGIN))
+        return bucket_time(group_bucket[g] - FULL_MARGIN) - 1.0;
+    return t;
   endfunction
 
   function automatic void push_frame(int link, int keys[$], bit bad_crc);
@@ -236,6 +392,11 @@ package top_bench_pkg;
     real bunch_bucket;
     real bunch_time;
     bit was_lossable;
+    int frame;
+    int slot;
+    bit worst_first;
+    real arrive;
+    real hit_time;
     count = $urandom_range(link_generate_max[link], link_generate_min[link]);
     window = count * FULL_HIT_NS;
     if (link_worst_age && link_bunch && count == 14) begin
@@ -251,6 +412,42 @@ package top_bench_pkg;
       for (int k = 1; k < count; k++)
         keys.push_back(make_hit(link, bunch_time));
       lossable_now = was_lossable;
+      hit_tag = 0;
+    end else if (link_planned && count == 14) begin
+      // planned slots carry the full windows; the filling partitions' other hits are 81 ns old at
+      // the pins, or 1440 ns for the first hit of some frames whose first slot is free, and the
+      // other links' 240 to 1300 ns
+      frame = int'($floor((start - plan_origin[link]) / 1280.0 + 0.5));
+      if (frame < 0 || start - plan_origin[link] - frame * 1280.0 > 0.01 ||
+          start - plan_origin[link] - frame * 1280.0 < -0.01)
+        fail($sformatf("link %0d frame at %0.3f ns is off the plan's grid from %0.3f ns", link, start,
+                       plan_origin[link]));
+      worst_first = plan_old_percent > 0 && !plan_time.exists((link << 20) | (frame * 14)) &&
+                    $urandom_range(99) < plan_old_percent;
+      for (int k = 0; k < count; k++) begin
+        slot = (link << 20) | (frame * 14 + k);
+        arrive = start + (k + 2) * WORD_NS;
+        if (plan_time.exists(slot)) begin
+          hit_tag = FULL_TAG;
+          keys.push_back(make_hit(link, plan_time[slot]));
+          planned_bucket[keys[k]] = plan_bucket[slot];
+        end else if (!plan_filling[link / 2]) begin
+          hit_tag = 0;
+          keys.push_back(make_hit(link, arrive - 240.0 - $urandom_range(1060000) / 1000.0));
+        end else begin
+          hit_tag = (k == 0 && worst_first) ? OLD_TAG : YOUNG_TAG;
+          hit_time = arrive - ((hit_tag == OLD_TAG) ? OLD_AGE_NS : YOUNG_AGE_NS);
+          if (hit_tag == OLD_TAG && clear_of_groups(link / 2, hit_time) != hit_time) begin
+            hit_tag = YOUNG_TAG;
+            hit_time = arrive - YOUNG_AGE_NS;
+          end
+          if (clear_of_groups(link / 2, hit_time) != hit_time) begin
+            hit_tag = MOVED_TAG;
+            hit_time = clear_of_groups(link / 2, hit_time);
+          end
+          keys.push_back(make_hit(link, hit_time));
+        end
+      end
       hit_tag = 0;
     end else if (link_worst_age && count == 14) begin
       // hits evenly over the frame before, the first as its first byte starts, 1440 ns before the
