@@ -131,9 +131,11 @@ for none, and the test or run that covers it. Bench runs are named by level
      - major
      - Lateness budget for every hit of a full frame. ``DIR_DEPTH`` 64, close
        age 63 with a lead of 0, the age taken with the hit's and the
-       snapshot's phases, and the sorter's current bucket held while it waits
-       for merge reads, which accepts every hit of eight full links in the
-       workload run, at the worst pin age and beside merges of full bins too.
+       snapshot's phases, and a hit that waits inside the partition judged at
+       its arrival in its link buffer, which accepts every hit of eight full
+       links in the workload run, at the worst pin age, beside merges of full
+       bins, beside one partition's full windows read back to back and beside
+       every partition's full windows in the same buckets.
      - ``ewa_top`` lateness and workload, ``ewa_part`` close_age, reuse
    * - S2
      - Eight full links need 87.5 Mwords/s of hits, and one framing word for

@@ -793,17 +793,17 @@ Requests that meet
      - Outcome
    * - Both links of a partition deliver a word
      - Both words are written, each into its own link buffer. The sorter
-       takes link 0's word first when both are waiting.
+       takes the word that arrived first, link 0's on a tie.
    * - Merge read and sorter write on the bin memory
      - The read goes first. The sorter's write waits as long as the merge
-       reads, up to 8 cycles a window, and the sorter's current bucket is
-       held meanwhile, so the wait adds to no hit's age.
+       reads, up to 8 cycles a window. Each hit is judged at its arrival in
+       its link buffer, so the wait adds to no hit's age.
    * - Framer read and arbiter write on one bucket bank
      - The write goes first. The read waits one cycle.
    * - A hit for an entry that is closed or merging
      - The sorter stalls. The hit is written in the entry's first bin word at
        the earliest in the cycle after the old window's last read, and later
-       words wait behind it.
+       words wait behind it. The wait adds to no hit's age.
    * - A hit whose age reaches the close age in the cycle its window closes
      - The hit is late.
    * - Failed CRC status and the close of a window it marks

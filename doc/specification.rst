@@ -73,8 +73,9 @@ The link receivers stay at the top beside their pads, so lnk_clk never enters
 a partition and every partition is a single-clock block. A receiver forwards
 each frame to its partition as it arrives, without waiting for the CRC. The
 link buffer keeps the frame in band (header, hits and a status word that
-carries the CRC result in place of the CRC word), and the sorter parses the
-stream by the header's hit count. A failed CRC therefore always reaches the
+carries the CRC result in place of the CRC word), writes the header's arrival
+time into its unused bits, and the sorter parses the stream by the header's
+hit count. A failed CRC therefore always reaches the
 windows that took the hits of its own frame.
 
 The remap multiplies the whole signed 18-bit timestamp difference (14 coarse
@@ -125,7 +126,9 @@ unit agrees on it. A hit's whole age is ``cur`` less its bucket. Its age is
 bits 39:14 of the snapshot less its bucket and phase[23:14], in buckets with
 ten fraction bits, so that the cut falls at the same time after the hit for
 every place in its bucket. The sorter decides in its write stage, in the
-order of the table, against its held current bucket and phase.
+order of the table. Earliness is judged against the live ``cur``, lateness
+against the hit's judging time described below, a current bucket and phase
+of the snapshot's form.
 
 .. list-table::
    :header-rows: 1
@@ -151,25 +154,49 @@ order of the table, against its held current bucket and phase.
 The second late condition matters only after the close age has been raised
 at run time. Null words (charge 0) are discarded without a count. Hits keep
 their arrival order within a window. Headers, hits and status words share one
-slot a cycle. Link 0 wins whenever both links have a word, so under a backlog
-link 1 waits, and the hits of a window from the two links keep the order in
+slot a cycle. When both links have a word, a word that waited in its link
+buffer goes before one that did not, of two that waited the one that arrived
+first, and otherwise link 0's, so that under a backlog words are taken in
+arrival order. The hits of a window from the two links keep the order in
 which they were taken.
 
-While hits wait in the queue in front of the write stage, or the write stage
-waits for a merge read of the bin memory, the sorter keeps the current bucket
-and phase of the cycle before the wait began. Once nothing waits, or the
-write stage waits for an entry held by another tag, it takes up the live
-values again, so the held values never go back. Time spent behind merge reads
-therefore does not count towards the age of any hit, and a hit that reaches
-the queue inside the close age is written whatever the merge reads ahead of
-it. The walker's due test uses the same held bucket.
+Each link buffer writes a header's judging time into its unused bits 11:0:
+bit 11 is the mapping's valid flag, and bits 10:0 are bits 6:0 of ``cur``
+and the top 4 bits of the phase, in 1/16 bucket, taken when the header is
+written and advanced by 2 buckets, which stand for the 7 cycles from the
+buffer write to the write stage. The words of a frame follow their header
+one word time (80 ns, 3.2 buckets at the nominal rf_ref) apart, so the
+sorter gives a frame's k-th word the header's judging time plus k word times.
+A word has waited if it was at its link buffer's output and not taken at
+once, if it entered the queue of 4 tokens in front of the write stage, or if
+it stalled in the write stage. A flag and the judging time travel with it
+from admission to the write stage.
+
+A hit that waited is judged against its own judging time, or against the
+live value if that is earlier. Every other hit is judged against the live
+value. A hit is never judged against a value older than the walker's
+current bucket and phase, nor older than its own bucket. A wait inside the
+partition, for the other link, for queue space, for a merge read of the bin
+memory or for an entry, therefore counts towards no hit's age. A wait of 64
+buckets or more counts in full, and so does a wait that a jump of the
+mapping makes look like one.
+
+The walker's current bucket and phase are the live values while the
+partition holds no word, in its link buffers, queue or write stage, follow
+the value that the write stage's word is judged against while there is one,
+and stand still otherwise. They are kept on the free clock and never pass
+the live values. Every accepted hit is judged against a value at least as
+late as its own bucket and as the walker's, so the walker is due to close the
+window 64 buckets older than any hit that waits for its entry, and a hit 64
+buckets older than an accepted one is late. The open windows therefore never
+need more than the directory's 64 entries.
 
 A closing walker on the free clock visits one bucket a cycle in order, which
 catches up at 0.66 bucket a cycle against the 0.34 that ``cur`` advances. It
-closes the entry of bucket ``b`` once the held ``cur`` less ``b`` exceeds the close age, and
+closes the entry of bucket ``b`` once its current bucket less ``b`` exceeds the close age, and
 announces the window to the arbiter with its hit count and flags when it holds
 hits. Empty windows are not announced. The walker reads the entry a cycle
-ahead and tests the due condition against the held ``cur`` of the cycle before, so
+ahead and tests the due condition against its current bucket of the cycle before, so
 a bucket closes at most one cycle after the sorter starts to treat all its
 hits as late, and never before. A hit whose phase lies above the snapshot's
 is still accepted at a whole age equal to the close age. No hit is therefore
@@ -183,10 +210,10 @@ The walker closes a window that holds hits only while the partition holds a
 credit, one for each free entry of the arbiter's announcement queue, and every
 grant, with or without drop, returns one (Newquay-EWA interface, Merge port).
 While it has none the walker waits, and the sorter keeps dropping late hits
-against the held ``cur``, so no hit enters a window that is due. Each
+against their judging times, so no hit enters a window that is due. Each
 partition also reports the last bucket its walker has passed on
 ``mrg_closed_bucket``, which holds the merge back while its walker waits for
-credit or for the held bucket.
+credit or for words that wait in the partition.
 
 A frame whose CRC fails marks every window that took its hits and is still
 open. Each link keeps a mask of the entries its current frame wrote, applies
@@ -196,11 +223,12 @@ Lateness budget
 ~~~~~~~~~~~~~~~
 
 The close age must cover the longest time a valid hit spends between its
-timestamp and the sorter's write stage. A link carries 400 Mb/s (4 lanes, 2
-edges, 50 MHz), so a word takes 80 ns and a full frame of 16 words carries 14
-hits in 1280 ns. At a full link the frames follow each other, and a hit that
-occurs just after a frame has started waits for that whole frame before it
-leaves as the first hit of the next one.
+timestamp and the sorter's write stage, less the waits inside the
+partition. A link carries 400 Mb/s (4 lanes, 2 edges, 50 MHz), so a word
+takes 80 ns and a full frame of 16 words carries 14 hits in 1280 ns. At a
+full link the frames follow each other, and a hit that occurs just after a
+frame has started waits for that whole frame before it leaves as the first
+hit of the next one.
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +249,9 @@ leaves as the first hit of the next one.
    * - Partition, from its ``rx`` port to the write stage
      - 77
      - 9 cycles
-   * - A word of link 1 taken after link 0
-     - 8.5
-     - 1 cycle
    * - Total
-     - 1590.5
-     - 63.6 buckets
+     - 1582
+     - 63.3 buckets
    * - Cut at the write stage, close age 63 and the snapshot's lag
      - 1600.5
      - 63 buckets and 3 cycles
@@ -236,34 +261,53 @@ has moved the close age, 63 buckets (1575 ns), past the hit's own phase,
 wherever the hit lies in its bucket. The snapshot lags the NCO by 3 to 6
 cycles, so the cut falls at least 1600.5 ns after the hit at the write stage
 at 8.5 ns (1597.5 ns at 7.5 ns, where the partition's 9 cycles take 67.5 ns),
-10 ns after the latest worst-age hit.
+18.5 ns after the latest worst-age hit. A hit that waited is judged 2 buckets
+(50 ns) after its arrival stamp, which lags the buffer write by the same 3
+to 6 cycles. Its word is written 1513.5 ns after the hit at the latest, so
+the cut falls at least 1550.5 ns after the hit at the buffer write, 37 ns
+after the latest worst-age hit. The stamp of a frame's later words takes a
+word time as 3.1875 buckets, which puts the 14th word 0.18 bucket early, and
+the receiver's FIFO moves a word by up to a cycle.
 
-Waits for merge reads are not in the budget, because the held bucket does
-not advance while the write stage waits for one or hits queue behind it. This
-covers the reads themselves, up to 8 cycles a window and more for windows
-read back to back, the queue behind them and a word that waits for queue
-space, since the queue is then full. The only stall before the sorter is a
-word of link 1 taken one cycle after a word of link 0. A wait for an entry
-still held by the window 64 buckets older does count, as it did before the
-bucket was held, because a held bucket would then trail without bound. The workload run sends frames of 14 hits on all eight links, with
-the first hit of every frame 1440 ns old at the pins, once with the other
-hits spread over the frame and once with hits 2 to 14 together in one bucket
-six or seven buckets before the frame's header, so that a full window is
-merged as the next frame's first hit arrives. None is lost as late in either.
+Waits inside the partition are not in the budget, because a hit that waits
+is judged at its arrival: a word taken a cycle after the other link's, merge
+reads of the bin memory, the queue behind them and a write stage that waits
+for an entry still held by the window 64 buckets older. Two inputs of eight
+full links bound these waits.
 
-The held bucket trails the live one by at most the longest time the sorter
-has waited for merge reads, with hits queued, without emptying. The walker,
-and through ``mrg_closed_bucket`` the merge, trail by the same amount, which
-uses up part of the merge's room before an entry is wanted again. A hit is
-taken as early only if its bucket lies ahead of the held one. The youngest
-real hit is about 9 buckets old at the write stage, so that takes about 26
-such cycles, three full windows of one partition read back to back with their
-queue, which eight full links within the 1440 ns bound reach only when both
-links of a partition bunch a full frame's hits into neighbouring buckets. In
-the workload run with full windows the bucket was held for at most 20 cycles
-in a row, 6 buckets behind the live one (run 33, counted by a copy of the RTL
-outside the tree), so real hits kept at least 3 buckets from being taken for
-early there.
+- One partition's four full windows read back to back. Both links of a
+  partition put 8 hits into each of four neighbouring buckets, and every
+  other hit of theirs is 81 ns old at the pins. The merge reads the 32 hits
+  in 32 cycles from the update in which ``cur`` reaches the first bucket plus
+  67, and the partition's young hits wait behind the reads.
+- Every partition's full windows in the same four buckets. The merge of those
+  buckets holds 128 hits and takes 128 cycles (1088 ns, 43.5 buckets) from
+  ``cur`` at the first bucket plus 67, and frees the last entry, the fourth
+  bucket's in P3, at about the first bucket plus 110.5. The earliest real
+  hits of the buckets 64 later reach the write stage from the first bucket
+  plus 73, so a partition's write stage waits up to about 37.5 buckets (110
+  cycles) for an entry, while its links bring about 23 words, 12 a link
+  buffer of 512.
+
+The walker, and through ``mrg_closed_bucket`` the merge, trail the live
+bucket by the wait of the oldest word in the partition, which costs output
+latency and link buffer space, not hits. Each link buffer holds 512 words,
+about 41 us of link traffic or 32 full frames.
+
+No hit is judged against a value older than the walker's, which follows
+the write stage's word, so a word taken after a younger one can be judged
+older than its own judging time by the time between them. Words of one link
+are taken in order, and under a backlog the two links' waiting words are
+taken in the order of their judging times, which a frame's words carry to
+within a cycle of the receiver's FIFO and the 4-cycle steps of the mapping
+snapshot.
+
+The workload run sends frames of 14 hits on all eight links, with the first
+hit of every frame 1440 ns old at the pins, once with the other hits spread
+over the frame and once with hits 2 to 14 together in one bucket six or
+seven buckets before the frame's header, so that a full window is merged as
+the next frame's first hit arrives. It then sends both inputs above for
+120 us each. None is lost as late or early in any of them.
 
 The figure "none lost as late" holds for hits whose word ends at the pins
 within 1440 ns of the hit. A front end that holds a hit longer, such as the
@@ -277,17 +321,17 @@ The whole ages that a bucket can accept, from minus the lead to the close
 age, must not exceed the directory depth, since every accepted whole age needs
 an entry of its own (the merge protocol model shows a hit inside the close age
 lost as late otherwise). With a close age of 63 the lead is therefore 0, and
-accepted whole ages run from 0 to 63, counted from the held bucket. Real hits
-do not come early, since one word on the wire, the receiver and the partition
-pipeline take at least 222 ns (nearly 9 buckets), more than the held bucket
-trails under eight full links, so no lead is needed. The register holds ``CLOSE_AGE`` to 8 to 63 whatever
-is written. The arbiter takes bucket ``b`` once ``cur`` reaches
-``b + 64 + 3``, and the earliest real hit of bucket ``b + 64`` arrives when
-``cur`` is ``b + 72`` or later, so the merge of bucket ``b`` has about 5
-buckets (125 ns, 14 cycles) before its entry is wanted. A longer merge stalls
-the sorter until the entry is free, and the link buffers hold the waiting
-words. Each link buffer holds 512 words, about 41 us of link traffic or 32
-full frames.
+accepted whole ages run from 0 to 63. Real hits do not come early, since one
+word on the wire, the receiver and the partition pipeline take at least
+222 ns (nearly 9 buckets), so no lead is needed. The register holds
+``CLOSE_AGE`` to 8 to 63 whatever is written.
+
+The arbiter takes bucket ``b`` once ``cur`` reaches ``b + 64 + 3``, and the
+earliest real hit of bucket ``b + 64`` arrives when ``cur`` is ``b + 72`` or
+later, so the merge of bucket ``b`` has about 5 buckets (125 ns, 14 cycles)
+before its entry is wanted. A longer merge stalls the sorter until the entry
+is free, the link buffers hold the waiting words, and the wait counts
+towards no hit's age.
 
 Merge
 -----
@@ -300,7 +344,7 @@ partition, compared modulo 2^16, and a partition with no announcement for a
 bucket up to ``ct`` is treated as empty there. In normal operation the first
 term governs, because the walker of a quiet or gated partition runs on the
 free clock and stays ahead of it. A partition's own term takes over only while
-its walker waits for credit or trails with the sorter's held bucket, and then
+its walker waits for credit or trails with the words that wait in it, and then
 keeps ``ct`` from passing a bucket that
 the partition has not yet announced.
 
@@ -1277,11 +1321,12 @@ Budgets
      - 90 Mwords/s of 100
      - Output bandwidth
    * - Hit lateness
-     - 1440 ns at the pins, 1590.5 ns at the write stage against a cut at
-       1600.5 ns (close age 63), waits inside the sorter not counted
+     - 1440 ns at the pins, 1513.5 ns at the link buffer against a cut at
+       1550.5 ns (close age 63), waits inside the partition not counted
      - Lateness budget
    * - Merge room before reuse
-     - about 5 buckets (125 ns)
+     - about 5 buckets (125 ns) before the sorter waits, a wait that
+       counts towards no hit's age
      - Lateness budget
    * - Tracking loop
      - 5 to 7 cycles from the rf_ref edge, limit 8

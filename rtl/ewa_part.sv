@@ -87,6 +87,8 @@ module ewa_part
   logic [1:0]  link_valid;
   logic [31:0] link_data [2];
   logic [1:0]  link_pop;
+  logic [1:0]  link_waited;
+  logic [11:0] arrival_stamp;
   logic [1:0]  drop_pending;
   logic [1:0]  drops;
   logic        drop_emit;
@@ -305,6 +307,11 @@ module ewa_part
     .merge_enable   (merge_enable)
   );
 
+  // judging time of a frame's header, 2 buckets after it arrives, for the 7 cycles from the link
+  // buffer to the sorter's write stage; in 1/16 bucket modulo 128 buckets, with the mapping's
+  // valid flag
+  assign arrival_stamp = {map_valid, {cur[6:0], phase[FRACTION_BITS-1:FRACTION_BITS-4]} + 11'd32};
+
   // link buffers
   link_buffer u_link_buffer0 (
     .clk        (link_clock[0]),
@@ -313,9 +320,11 @@ module ewa_part
     .in_eof     (rx_eof[0]),
     .in_crc_ok  (rx_crc_ok[0]),
     .in_data    (rx_data0),
+    .stamp      (arrival_stamp),
     .frame_drop (frame_drop[0]),
     .out_valid  (link_valid[0]),
     .out_data   (link_data[0]),
+    .out_waited (link_waited[0]),
     .out_pop    (link_pop[0]),
     .busy       (link_busy[0])
   );
@@ -327,9 +336,11 @@ module ewa_part
     .in_eof     (rx_eof[1]),
     .in_crc_ok  (rx_crc_ok[1]),
     .in_data    (rx_data1),
+    .stamp      (arrival_stamp),
     .frame_drop (frame_drop[1]),
     .out_valid  (link_valid[1]),
     .out_data   (link_data[1]),
+    .out_waited (link_waited[1]),
     .out_pop    (link_pop[1]),
     .busy       (link_busy[1])
   );
@@ -337,13 +348,18 @@ module ewa_part
   // sorter, remap and directory
   window_sorter u_sorter (
     .clk             (core_clock),
+    .clk_free        (sys_clk),
     .rst_n           (rst_n),
     .link0_valid     (link_valid[0]),
     .link0_data      (link_data[0]),
+    .link0_waited    (link_waited[0]),
     .link0_pop       (link_pop[0]),
+    .link0_busy      (link_busy[0]),
     .link1_valid     (link_valid[1]),
     .link1_data      (link_data[1]),
+    .link1_waited    (link_waited[1]),
     .link1_pop       (link_pop[1]),
+    .link1_busy      (link_busy[1]),
     .map_valid       (map_valid),
     .cur             (cur),
     .cur_phase       (phase[FRACTION_BITS-1:FRACTION_BITS-10]),

@@ -8,10 +8,12 @@ module link_buffer
   input  logic        in_eof,
   input  logic        in_crc_ok,
   input  logic [31:0] in_data,
+  input  logic [11:0] stamp,
   output logic        frame_drop,
 
   output logic        out_valid,
   output logic [31:0] out_data,
+  output logic        out_waited,
   input  logic        out_pop,
 
   output logic        busy
@@ -75,7 +77,8 @@ module link_buffer
     end
   end
 
-  assign write_data = in_eof ? {31'd0, in_crc_ok} : in_data;
+  // a header keeps its arrival time in its unused bits
+  assign write_data = in_eof ? {31'd0, in_crc_ok} : (write_state == WRITE_IDLE) ? {in_data[31:12], stamp} : in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,6 +152,7 @@ module link_buffer
   // the head bypasses the queue when it is empty
   assign out_valid = (queue_count != 2'd0) || dout_valid;
   assign out_data = (queue_count != 2'd0) ? queue[0] : dout;
+  assign out_waited = queue_count != 2'd0;
   assign queue_pop = out_pop && (queue_count != 2'd0);
   assign queue_push = dout_valid && !(out_pop && (queue_count == 2'd0));
   assign queue_after_pop = queue_count - {1'b0, queue_pop};

@@ -2,14 +2,19 @@ module window_sorter
   import ewa_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   clk_free,
   input  logic                   rst_n,
 
   input  logic                   link0_valid,
   input  logic [31:0]            link0_data,
+  input  logic                   link0_waited,
   output logic                   link0_pop,
+  input  logic                   link0_busy,
   input  logic                   link1_valid,
   input  logic [31:0]            link1_data,
+  input  logic                   link1_waited,
   output logic                   link1_pop,
+  input  logic                   link1_busy,
 
   input  logic                   map_valid,
   input  logic [BUCKET_BITS-1:0] cur,
@@ -53,7 +58,11 @@ module window_sorter
   output logic                   busy
 );
 
-  localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_DEPTH = 4;
+
+  // Judging times are in 1/16 bucket, modulo 128 buckets, with a valid flag on top. The words of
+  // a frame arrive one word time (80 ns, 3.2 buckets at the nominal rf_ref) apart.
+  localparam logic [10:0] WORD_TIME = 11'd51;
 
   logic [1:0] in_frame;
   logic [3:0] remaining [2];
@@ -61,6 +70,15 @@ module window_sorter
   logic [1:0] can_take;
   logic       take0;
   logic       take1;
+  logic [11:0] arrival [2];
+  logic [11:0] head_arrival [2];
+  logic [10:0] head_order;
+  logic        older1;
+  logic [1:0]  head_waited;
+  logic [12:0] token [FIFO_DEPTH];
+  logic [1:0]  token_head;
+  logic [1:0]  token_tail;
+  logic [12:0] w_slot;
   logic       credit;
   logic       admit;
   logic [31:0] word;
@@ -69,8 +87,8 @@ module window_sorter
   logic [3:0] reserved;
 
   logic [41:0] fifo [FIFO_DEPTH];
-  logic [2:0]  fifo_head;
-  logic [2:0]  fifo_tail;
+  logic [1:0]  fifo_head;
+  logic [1:0]  fifo_tail;
   logic [2:0]  fifo_count;
   logic        fifo_push;
   logic        fifo_pop;
@@ -84,12 +102,20 @@ module window_sorter
   logic                   w_status;
   logic                   w_link;
   logic                   w_null;
-  logic                   waiting;
-  logic                   held;
-  logic [BUCKET_BITS+9:0] held_time;
-  logic [BUCKET_BITS+9:0] time_now;
-  logic [BUCKET_BITS+9:0] exact_age;
-  logic [BUCKET_BITS-1:0] age;
+  logic [10:0]            judge_lag;
+  logic [10:0]            wait_lag;
+  logic [10:0]            bucket_lag;
+  logic [10:0]            now_low;
+  logic [10:0]            elapsed;
+  logic [10:0]            excess;
+  logic [10:0]            walk_low;
+  logic [10:0]            walk_lag;
+  logic [10:0]            lag;
+  logic [BUCKET_BITS+3:0] walk_time;
+  logic                   idle;
+  logic                   map_seen;
+  logic [17:0]            exact_age;
+  logic                   far;
   logic [BUCKET_BITS-1:0] bucket_age;
   logic [BUCKET_BITS-1:0] ahead;
   logic                   is_early;
@@ -104,18 +130,24 @@ module window_sorter
   logic                   w_take;
   logic                   w_load;
 
-  // frame parse and link choice, link 0 first
+  // frame parse and link choice: a word that waited in its link buffer before one that did not,
+  // of two that waited the one that arrived first, link 0 otherwise
   assign link_valid = {link1_valid, link0_valid};
   assign credit = reserved < 4'(FIFO_DEPTH);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       can_take[k] = map_valid && link_valid[k] && (!in_frame[k] || credit);
+      head_waited[k] = (k == 0) ? link0_waited : link1_waited;
+      head_arrival[k] = in_frame[k] ? arrival[k] : (k == 0 ? link0_data[11:0] : link1_data[11:0]);
     end
   end
 
-  assign take0 = can_take[0];
-  assign take1 = can_take[1] && !can_take[0];
+  assign head_order = head_arrival[0][10:0] - head_arrival[1][10:0];
+  assign older1 = (head_waited == 2'b10) || ((&head_waited) && head_arrival[0][11] && head_arrival[1][11] &&
+                  !head_order[10] && (head_order != '0));
+  assign take0 = can_take[0] && !(can_take[1] && older1);
+  assign take1 = can_take[1] && !take0;
   assign link0_pop = take0;
   assign link1_pop = take1;
   assign word = take1 ? link1_data : link0_data;
@@ -130,7 +162,7 @@ module window_sorter
       remaining[1] <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (can_take[k] && (k == 0 || !can_take[0])) begin
+        if ((k == 0) ? take0 : take1) begin
           if (!in_frame[k]) begin
             in_frame[k] <= 1'b1;
             remaining[k] <= word[23:20];
@@ -140,6 +172,15 @@ module window_sorter
             remaining[k] <= remaining[k] - 4'd1;
           end
         end
+      end
+    end
+  end
+
+  // arrival of each link's next word
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if ((k == 0) ? take0 : take1) begin
+        arrival[k] <= {head_arrival[k][11], head_arrival[k][10:0] + WORD_TIME};
       end
     end
   end
@@ -160,12 +201,30 @@ module window_sorter
     end
   end
 
-  // tokens between admission and the write stage
+  // tokens between admission and the write stage, each with its judging time and a flag for a
+  // word that waited in its link buffer or in the queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
+      token_head <= '0;
+      token_tail <= '0;
     end else begin
       reserved <= reserved + {3'd0, admit} - {3'd0, w_load};
+      if (admit) begin
+        token_tail <= token_tail + 2'd1;
+      end
+      if (w_load) begin
+        token_head <= token_head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      token[token_tail] <= {head_waited[word_link], head_arrival[word_link]};
+    end
+    if (fifo_push) begin
+      token[2'(token_head + fifo_count)][12] <= 1'b1;
     end
   end
 
@@ -192,10 +251,10 @@ module window_sorter
       fifo_count <= '0;
     end else begin
       if (fifo_pop) begin
-        fifo_head <= (fifo_head == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_head + 3'd1;
+        fifo_head <= fifo_head + 2'd1;
       end
       if (fifo_push) begin
-        fifo_tail <= (fifo_tail == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_tail + 3'd1;
+        fifo_tail <= fifo_tail + 2'd1;
       end
       fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
     end
@@ -207,6 +266,9 @@ module window_sorter
       w_bucket <= load_entry[41:26];
       w_phase <= load_entry[25:16];
       w_side <= load_entry[15:0];
+      w_slot <= token[token_head];
+    end else if (w_valid && !w_done) begin
+      w_slot[12] <= 1'b1;
     end
   end
 
@@ -222,36 +284,50 @@ module window_sorter
   assign w_link = w_side[14];
   assign w_null = w_side[5:0] == 6'd0;
 
-  // While hits queue or the write stage waits for a merge read, the sorter and the walker keep the
-  // current bucket and phase of the cycle before, so that time spent behind merge reads does not
-  // count towards a hit's age. A write stage that waits for its entry takes up the live value
-  // again, as it does once nothing waits, so that a long merge ages hits and the held value never
-  // trails far enough to take a real hit for early.
-  assign waiting = ((fifo_count != 3'd0) && !blocked) || (need_write && read_valid);
-  assign time_now = held ? held_time : {cur, cur_phase};
-  assign held_cur = time_now[BUCKET_BITS+9:10];
+  // A hit that waited anywhere in the partition, at its link buffer's output, in the queue or in
+  // the write stage, is judged against the current bucket and phase 2 buckets after its word
+  // arrived in its link buffer, so that no wait counts towards its age, or the live value if that
+  // is earlier. Every other hit is judged against the live value. No hit is judged against a
+  // value older than the walker's, which follows the write stage's word and never goes back, nor
+  // older than its own bucket, so that its entry's previous window is due. A wait of 64 buckets or
+  // more counts in full.
+  assign now_low = {cur[6:0], cur_phase[9:6]};
+  assign elapsed = now_low - w_slot[10:0];
+  assign excess = (w_slot[12] && w_slot[11] && !elapsed[10]) ? elapsed : '0;
+  assign wait_lag = (excess < walk_lag) ? excess : walk_lag;
+  assign bucket_lag = (!w_status && !w_null && (bucket_age[BUCKET_BITS-1:7] == '0)) ?
+                      {bucket_age[6:0], cur_phase[9:6]} : '1;
+  assign judge_lag = (bucket_lag < wait_lag) ? bucket_lag : wait_lag;
 
-  always_ff @(posedge clk) begin
+  assign walk_lag = now_low - walk_low;
+  assign lag = idle ? '0 : w_valid ? judge_lag : walk_lag;
+  assign walk_time = {cur, cur_phase[9:6]} - {{(BUCKET_BITS-7){1'b0}}, walk_lag};
+  assign idle = !map_seen || (!w_valid && (reserved == 4'd0) && !link0_busy && !link1_busy);
+  assign held_cur = idle ? cur : walk_time[BUCKET_BITS+3:4];
+
+  always_ff @(posedge clk_free) begin
     if (!rst_n) begin
-      held <= 1'b0;
+      map_seen <= 1'b0;
     end else begin
-      held <= waiting;
+      map_seen <= map_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    held_time <= time_now;
+  always_ff @(posedge clk_free) begin
+    walk_low <= now_low - lag;
   end
 
   // A hit is late once its age, with both phases, reaches the close age, or once the walker has
   // passed its bucket. The phases keep the cut the same for every place in the bucket, so a
   // bucket can take hits at a whole age equal to the close age.
-  assign exact_age = time_now - {w_bucket, w_phase};
-  assign age = exact_age[BUCKET_BITS+9:10];
-  assign bucket_age = held_cur - w_bucket;
+  // Against the live value a hit 128 buckets old or more is late whatever it waited, so the age
+  // against the judging time is formed only for the nearer ones.
+  assign bucket_age = cur - w_bucket;
+  assign far = !bucket_age[BUCKET_BITS-1] && (bucket_age[BUCKET_BITS-2:7] != '0);
+  assign exact_age = {1'b0, bucket_age[6:0], cur_phase} - {8'd0, w_phase} - {1'b0, judge_lag, 6'd0};
   assign ahead = w_bucket - next_close;
   assign is_early = bucket_age[15] && (bucket_age <= BUCKET_BITS'(65535 - LEAD));
-  assign is_late = !is_early && ((!age[15] && (age[14:0] >= {8'd0, close_age})) || ahead[15]);
+  assign is_late = !is_early && (far || (!exact_age[17] && (exact_age[16:10] >= close_age)) || ahead[15]);
 
   assign lookup_index = w_bucket[DIR_BITS-1:0];
   assign entry_free = lookup_state == ENTRY_FREE;
