@@ -23,7 +23,7 @@
     "data": ["tests/cases"],
     "seconds": 5,
     "plusargs": ["+test=remap", "+test=sort", "+test=close_age", "+test=exact_age", "+test=crc", "+test=overflow",
-                 "+test=reuse", "+test=mask", "+test=drop", "+test=gating", "+test=wrap"]
+                 "+test=reuse", "+test=mask", "+test=drop", "+test=gating", "+test=wrap", "+test=judging"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ewa_ref.py",

@@ -202,15 +202,17 @@ class Partition:
     def current(self):
         return self.mapping.bucket
 
-    def set_mapping(self, mapping):
+    def set_mapping(self, mapping, walk=True):
         self.mapping = mapping
         if self.next_close is None:
             self.next_close = (mapping.bucket - self.close_age) & 0xFFFF
-        return self.walk()
+        return self.walk() if walk else []
 
-    def walk(self):
+    def walk(self, current=None):
+        """Close every window due against a current bucket, the live one unless the walker is held back."""
+        current = self.current if current is None else current
         announced = []
-        while close_due(self.current, self.next_close, self.close_age):
+        while close_due(current, self.next_close, self.close_age):
             index = self.next_close % DIR_DEPTH
             entry = self.entries[index]
             if entry.state == OPEN and entry.tag == self.next_close:
@@ -224,8 +226,9 @@ class Partition:
             self.next_close = (self.next_close + 1) & 0xFFFF
         return announced
 
-    def word(self, link, data=0, eof=False, crc_ok=True):
-        """Offer one rx word of a link to the sorter; returns its outcome."""
+    def word(self, link, data=0, eof=False, crc_ok=True, judge=None):
+        """Offer one rx word of a link to the sorter; returns its outcome. A hit that waited in the
+        partition is judged late against the mapping judge, and early against the live one."""
         if eof:
             if not crc_ok:
                 flag = FLAG_CRC1 if link else FLAG_CRC0
@@ -239,18 +242,22 @@ class Partition:
             self.remaining[link] = (data >> 20) & 0xF
             self.in_frame[link] = True
             return "header"
-        outcome = self.hit(link, data)
+        outcome = self.hit(link, data, judge)
         if outcome != "stall":
             self.remaining[link] -= 1
         return outcome
 
-    def hit(self, link, data):
+    def hit(self, link, data, judge=None):
         timestamp, channel, charge = split_hit(data)
         if charge == 0:
             self.counts["null"] += 1
             return "null"
         bucket, phase = remap(timestamp, self.mapping)
         verdict = classify(self.mapping, bucket, phase, self.close_age)
+        if judge is not None and verdict != "early":
+            late = exact_age(judge, bucket, phase) >> 10 >= self.close_age
+            late = late or bucket_age(self.next_close, bucket) > 0
+            verdict = "late" if late else "accept"
         if verdict != "accept":
             self.counts[verdict] += 1
             return verdict

@@ -1,7 +1,7 @@
 # partition testbench in Verilator: make bench-part
 PDK_ROOT ?= /opt/pdk
 PART_BENCH_DIR := $(BUILD)/bench_part
-PART_BENCH_TESTS := remap sort close_age exact_age crc overflow reuse mask drop gating wrap
+PART_BENCH_TESTS := remap sort close_age exact_age crc overflow reuse mask drop gating wrap judging
 PART_BENCH_PERIOD_NS := 8.5
 PART_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PART_CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

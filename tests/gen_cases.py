@@ -42,6 +42,13 @@ LATENCY_MIN = 2
 LATENCY_MAX = 48
 # mapping words are in use from this many cycles after their strobe
 MAP_CAPTURE = 3
+# the phase register loads them 2 cycles after their strobe, and a header is written into its link buffer
+# with the phase of the cycle after it is at the rx port
+MAP_LOAD = 2
+HEADER_WRITE = 1
+# judging time of a frame's words in 1/16 bucket: the header's mapping 2 buckets on, then 51 a word
+STAMP_LEAD = 32
+WORD_TIME = 51
 RESET_CYCLES = 6
 
 # sys_clk in the 0.1 MHz steps in which it is specified, rf_ref at its nominal 40 MHz
@@ -241,6 +248,7 @@ class Word(int):
         word = super().__new__(cls, value)
         word.stamp = stamp
         word.record = None
+        word.intended = None
         return word
 
     def at(self, rate_nominal_value):
@@ -276,6 +284,7 @@ class Case:
         self.mapping = None
         self.drop_buckets = set()
         self.flex_buckets = {}
+        self.waiting = {}
         self.cycle = Cycle(0)
         self.reset(close_age, mapping)
 
@@ -317,10 +326,11 @@ class Case:
         self.cycle = start + RESET_CYCLES + 2
         self.link_free = [self.cycle, self.cycle]
 
-    def set_map(self, mapping):
+    def set_map(self, mapping, held=False):
+        """New mapping words; held keeps the walker where it is while words wait in the partition."""
         self.align()
         self.record(self.cycle, OP_MAP, mapping=mapping)
-        self.events.append((self.cycle + MAP_CAPTURE, "map", mapping))
+        self.events.append((self.cycle + MAP_CAPTURE, "map_held" if held else "map", mapping))
         self.mapping = mapping
         self.cycle += ref.MAP_STROBE_PERIOD
 
@@ -357,22 +367,31 @@ class Case:
             if data.record is not None:
                 raise CaseError("hit word sent twice")
             data.record = record
+        return record
 
-    def frame(self, link, hits, start=None, gap=2, crc_ok=True, flex=False, status_delay=None, dropped=False):
-        """Send a frame; returns the cycle after its status word."""
+    def frame(self, link, hits, start=None, gap=2, crc_ok=True, flex=False, status_delay=None, dropped=False,
+              waiting=False):
+        """Send a frame; returns the cycle after its status word. The words of a waiting frame wait in the
+        partition and are judged against their judging times."""
         requested = as_cycle(self.cycle if start is None else start)
         free = self.link_free[link]
         if free is None or free.anchor != requested.anchor:
+            if waiting:
+                raise CaseError("a waiting frame at the bench's own cycles")
             return self.chained_frame(link, hits, requested, gap, crc_ok, flex, status_delay, dropped)
         cycle = self.latest(requested, free)
         if dropped:
             self.events.append((cycle + LATENCY_MIN, "frame_drop", link))
-        self.rx(link, cycle, ref.header_word(len(hits)), flex=flex, dropped=dropped)
+        header = self.rx(link, cycle, ref.header_word(len(hits)), flex=flex, dropped=dropped)
+        words = []
         for hit in hits:
             cycle += gap
-            self.rx(link, cycle, hit, flex=flex, dropped=dropped)
+            words.append(self.rx(link, cycle, hit, flex=flex, dropped=dropped))
         cycle += gap if status_delay is None else status_delay
-        self.rx(link, cycle, eof=True, crc_ok=crc_ok, flex=flex, dropped=dropped)
+        words.append(self.rx(link, cycle, eof=True, crc_ok=crc_ok, flex=flex, dropped=dropped))
+        if waiting:
+            for index, record in enumerate(words, 1):
+                self.waiting[record.order] = (header.order, index)
         return cycle + 1
 
     def chained_frame(self, link, hits, requested, gap, crc_ok, flex, status_delay, dropped):
@@ -574,9 +593,9 @@ class Trial:
                                "stamp": data.stamp if isinstance(data, Word) else None})
         for cycle, kind, value in case.events:
             cycle = cycle.at(rate)
-            if kind == "map":
+            if kind in ("map", "map_held"):
                 self.maps.append((cycle, value.at(rate)))
-                self.events.append((cycle, "map", value.at(rate)))
+                self.events.append((cycle, kind, value.at(rate)))
             elif kind == "run":
                 start = value.start.at(rate)
                 base = value.mapping.at(rate)
@@ -588,6 +607,8 @@ class Trial:
                 self.events.append((cycle, "check", value.order))
             else:
                 self.events.append((cycle, kind, value))
+        self.walker = None
+        self.walker_bucket = None
         self.expect()
         self.signature = self.sign()
 
@@ -617,6 +638,36 @@ class Trial:
             if capture <= cycle:
                 current = mapping
         return current
+
+    def stamp_mapping(self, send):
+        """Mapping in the phase register when a header at the rx port in a cycle is written into its link
+        buffer; it must hold for some cycles either side, so that the stamp does not follow the rate."""
+        write = send + HEADER_WRITE
+        mapping = self.capture_at(write + MAP_CAPTURE - MAP_LOAD)
+        if mapping is None or any(self.capture_at(cycle) is not mapping for cycle in range(write - 4, write + 12)):
+            raise CaseError("case %s: header at %d is written as its mapping changes" % (self.case.name, send))
+        return mapping
+
+    def judged(self, model, word):
+        """Mapping against which a word that waited is judged late, as the write stage forms it from its
+        judging time, the walker's time and its own bucket; the walker follows it while it is held."""
+        header, index = self.case.waiting[word["record"]]
+        judging = ((self.stamp_mapping(self.cycles[header]).phase >> 20) + STAMP_LEAD + index * WORD_TIME) & 0x7FF
+        live = model.mapping
+        now = (live.phase >> 20) & 0x7FF
+        elapsed = (now - judging) & 0x7FF
+        lag = 0
+        if self.walker is not None:
+            lag = min(elapsed if elapsed < 0x400 else 0, (now - self.walker) & 0x7FF)
+        if not word["eof"]:
+            timestamp, _, charge = ref.split_hit(word["data"])
+            age = (live.bucket - ref.remap(timestamp, live)[0]) & 0xFFFF
+            if charge != 0 and age < 128:
+                lag = min(lag, age << 4 | (live.phase >> 20) & 0xF)
+        if self.walker is not None:
+            self.walker = (now - lag) & 0x7FF
+            self.walker_bucket = (((live.phase >> 20) - lag) >> 4) & 0xFFFF
+        return ref.Mapping((live.phase - (lag << 20)) % (1 << ref.PHASE_BITS), live.time, live.rate)
 
     def verdict(self, model, data, cycle):
         mapping = self.capture_at(cycle)
@@ -695,6 +746,10 @@ class Trial:
                     else:
                         announce([item], cycle, walked_from)
                 grant_all()
+            elif kind == "map_held":
+                if self.walker is None:
+                    self.walker = (self.capture_at(cycle - 1).phase >> 20) & 0x7FF
+                model.set_mapping(value, walk=False)
             elif kind == "frame_drop":
                 counts["frame_drop"] += 1
             elif kind == "hold":
@@ -735,6 +790,17 @@ class Trial:
                         unblock = events[event_index][0] + 12
                         continue
                     outcome = self.sort_word(model, head, low, high, counts, written, close_time)
+                if head["record"] in self.case.waiting and self.walker is not None:
+                    # the walker follows the waiting words, and the live bucket once the last has gone
+                    walked_from = model.next_close
+                    if head["eof"]:
+                        self.walker = None
+                        windows = model.walk()
+                    else:
+                        windows = model.walk(self.walker_bucket)
+                    walk_end[0] = max(walk_end[0], low + ref.bucket_age(model.next_close, walked_from) + 8)
+                    announce(windows, low, walked_from)
+                    grant_all()
                 pending.pop(0)
                 previous = low
                 previous_high = high
@@ -763,6 +829,12 @@ class Trial:
                 return "stall"
             return "ok"
         model.mapping = self.capture_at(low)
+        waiting = word["record"] in self.case.waiting
+        token = word["eof"] or (model.in_frame[link] and model.remaining[link] != 0)
+        if self.walker is not None and token and not waiting:
+            raise CaseError("case %s: word at %d did not wait while the walker is held" % (self.case.name,
+                                                                                             word["send"]))
+        judge = self.judged(model, word) if waiting else None
         if word["eof"]:
             if not word["crc_ok"]:
                 for bucket in written[link]:
@@ -774,12 +846,16 @@ class Trial:
             written[link].clear()
             return model.word(link, eof=True, crc_ok=word["crc_ok"])
         header = not model.in_frame[link] or model.remaining[link] == 0
-        if not header and ref.split_hit(word["data"])[2] != 0:
+        if not header and not waiting and ref.split_hit(word["data"])[2] != 0:
             first, bucket = self.verdict(model, word["data"], low)
             last, _ = self.verdict(model, word["data"], high)
             if first != last:
                 raise CaseError("hit at %d is %s or %s by latency" % (word["send"], first, last))
-        outcome = model.word(link, word["data"])
+        outcome = model.word(link, word["data"], judge=judge)
+        intended = getattr(self.case.records[word["record"]].fields["data"], "intended", None)
+        if intended is not None and outcome not in ("stall", intended):
+            raise CaseError("case %s: hit at %d is %s, placed to be %s" % (self.case.name, word["send"], outcome,
+                                                                           intended))
         if outcome in ("late", "early", "overflow"):
             counts[outcome] += 1
         if outcome == "accept":
@@ -1120,6 +1196,53 @@ def case_reuse():
     return case
 
 
+def advance(mapping, buckets):
+    """Fixed-rate mapping words a whole number of cycles on, at least some buckets ahead, under which every
+    timestamp keeps its bucket and phase."""
+    cycles = -(-(buckets << 24) // mapping.rate)
+    return Map(mapping.phase + cycles * mapping.rate, mapping.time + cycles, mapping.rate)
+
+
+def case_judging():
+    # the mapping moves on in whole cycles of a fixed rate, so a hit has the same bucket and phase whether
+    # it is remapped before or after the move
+    mapping = Map(0x7700 << 24 | 0x600000, 0x0E00, ref.RATE_NOMINAL)
+    case = Case("judging", 59, mapping)
+    case.hold(True)
+
+    # a closed window whose grant is held keeps the entry that the waiting frame's first hit needs
+    held = (mapping.bucket - 50) & 0xFFFF
+    case.cycle = case.frame(0, [case.hit(case.stamp(mapping, 50, 0.5))]) + LATENCY_MAX
+    mapping = advance(mapping, 15)
+    case.set_map(mapping)
+    case.wait(80)
+    hits = [case.hit(case.stamp(mapping, ref.bucket_age(mapping.bucket, (held + 64) & 0xFFFF), 0.5))]
+
+    # Every word behind that hit waits, and the mapping then moves past all their judging times. A hit
+    # lies a quarter bucket inside the cut where bit 3 of its judging time is clear and a quarter bucket
+    # beyond it where the bit is set, so a judging time half a bucket off changes its outcome.
+    later = advance(mapping, 56)
+    header = (mapping.phase >> 20) + STAMP_LEAD
+    for index in range(2, ref.MAX_FRAME_HITS + 1):
+        judging = header + index * WORD_TIME
+        late = bool(judging & 8)
+        cut = (judging << 6 | (later.phase >> 14) & 0x3F) - (CASE_CLOSE_AGE << 10)
+        place = cut - 256 if late else cut + 256
+        hit = case.hit(case.stamp(mapping, ref.bucket_age(mapping.bucket, (place >> 10) & 0xFFFF),
+                                  (place & 0x3FF) / 1024))
+        hit.intended = "late" if late else "accept"
+        hits.append(hit)
+    case.cycle = case.frame(0, hits, gap=1, waiting=True) + 20
+    case.set_map(later, held=True)
+    case.wait(40)
+    case.hold(False)
+    case.wait(300)
+    case.check()
+    close_all(case, later)
+    case.check()
+    return case
+
+
 def case_sort():
     # traffic against the running NCO, laid out at 8.5 ns; the bench sends each word in the cycle in
     # which the NCO has covered the same part of a bucket, so every age stays the same in buckets
@@ -1367,9 +1490,13 @@ def case_wrap():
 
 def main():
     builders = [case_remap, case_sort, case_close_age_run, case_exact_age, case_crc, case_overflow, case_reuse,
-                case_mask, case_drop, case_gating, case_wrap]
+                case_mask, case_drop, case_gating, case_wrap, case_judging]
+    # case names on the command line write only those cases
+    names = sys.argv[1:]
     for builder in builders:
         case = builder()
+        if names and case.name not in names:
+            continue
         announcements, cycles = case.write()
         print("%-10s %4d announcements %6d cycles  late %d early %d overflow %d" % (
             case.name, announcements, cycles, case.counts["late"], case.counts["early"], case.counts["overflow"]))
