@@ -16,55 +16,82 @@ of the bucket number, and it removes the current bucket from the state.
 Fields that hold no data (a free entry's tag and bin, an empty queue slot,
 an idle read-out) are undefined.
 
+Both models give a hit an arrival and a delay, the buckets that the current
+bucket has moved since that arrival. The arrival stands for the time at
+which the hit would reach the sorter's write stage without a wait, which in
+the chip is the arrival time stamped in its link buffer plus the pipeline
+term of 2 buckets. A hit's age at its arrival is therefore its age against
+the current bucket less its delay, and a hit inside the budget is one whose
+age at arrival lies from 0 to the close age. A hit below 0 lies ahead of
+its arrival, which only a wrong timestamp or mapping gives. A hit whose
+delay is above 0 has waited, and it is judged against the latest of its arrival, the walker's
+time and its own bucket. Every other hit is judged against the current
+bucket. The walker's time is the current bucket while the partition holds
+no hit. Otherwise it takes the judging time of the hit in the sorter's
+write stage, which is never earlier than its own, and stands still while
+the write stage is empty. Delays and the walker's time are held as lags
+behind the current bucket. Early is judged against the current bucket. A
+hit whose entry holds another bucket, open, closed or merging, waits.
+
 Message model
 -------------
 
 Each partition holds its directory entries (``FREE``, ``OPEN``, ``CLOSED``,
 ``MERGING``, with tag, count and the bin words), the hit in the sorter's
-write stage, the closing walker and the closed queue. The messages are the
-announcement (bucket and count), the grant and the grant with drop, the hit
-stream and the entry free. The arbiter holds one announcement queue for each
-partition, the window being written, the buffer occupancy, the boundary FIFO
-and the pending drop record. Every action is atomic and any enabled action
-may fire next, so messages in flight interleave in every order.
+write stage with its delay, the delay of a hit waiting at a link's output,
+the lag of the walker's time, the closing walker and the closed queue. The
+messages are the announcement (bucket and count), the grant and the grant
+with drop, the hit stream and the entry free. The arbiter holds one
+announcement queue for each partition, the window being written, the buffer
+occupancy, the boundary FIFO and the pending drop record. Every action is
+atomic and any enabled action may fire next, so messages in flight
+interleave in every order.
 
 A message that its receiver does not expect is an error: a grant that finds
 an empty closed queue or an entry that is not ``CLOSED``, a hit without a
 grant, an entry free for an entry that is not ``MERGING``, and a hit read
 from a freed or reused bin.
 
-The current bucket advances by one bucket in one action. Each partition
-also holds the lag of its held current bucket behind the current bucket.
-A hit that reaches the write stage while its partition reads a bin may wait
-there although its entry can take it, which stands for a wait behind bin
-reads. The lag grows by one at each advance while the hit waits in this
-way. It is 0 at an advance while the hit waits for an entry that holds
-another window, and it returns to 0 when the hit leaves the write stage.
-The sorter and the walker decide against the held bucket.
+The current bucket advances by one bucket in one action. The delays of the
+hits in the partition grow by one. The walker takes the judging time of the
+write stage's hit, and the current bucket when the partition holds no hit.
+It takes the judging time at once when a hit enters the write stage, and the
+current bucket when the last hit leaves. The current bucket does not
+advance while a hit waits at a link with the write stage empty, because the
+sorter leaves a word at its link only while it is busy. A wait past the hit's own bucket is not held, since it
+changes no judging time. A hit reaches the write stage as it arrives, or from
+the output of its link with the delay it has waited there. Hits of any age
+are offered, late and early ones included, and in any order, with two
+bounds: a hit that waited at its link was not ahead of its arrival (by up
+to 1 bucket in one run), and a hit that passes the hit waiting at its link
+is at least as old at its arrival as that hit's wait. A hit that reaches
+the write stage while its partition reads a bin may wait there although its
+entry can take it, which stands for a wait behind bin reads. Only partition
+0 has a hit waiting at its link, and only while its write stage holds a hit.
 
 The arbiter's closed-through bucket is the oldest of the bucket
 ``CLOSE_AGE + 1 + ANN_DELAY`` behind the current bucket and the last bucket
-of every partition's walker. The arbiter sees a walker's
-last bucket through the same registers as the announcements, so the model
-takes it no further than the bucket before that partition's oldest
-announcement still on its way.
+of every partition's walker. The arbiter sees a walker's last bucket through
+the same registers as the announcements, so the model takes it no further
+than the bucket before that partition's oldest announcement still on its
+way.
 
 Three timing bounds are assumptions of this model and are checked by the
 pipeline model. An announcement reaches the arbiter's queue before its age
-against the held bucket exceeds ``CLOSE_AGE + 2``. No entry stays in use
+against the walker's time exceeds ``CLOSE_AGE + 2``. No entry stays in use
 more than one bucket past the closed-through bucket. The current bucket does
-not advance while a partition with a stalled hit has a due bucket that its
-walker has not yet passed, since the walker takes a bucket a cycle. A
-fourth bound is the lag of a held bucket, at most ``MAX_LAG`` (2), the
-largest lag that the pipeline model reaches.
+not advance while a partition with a waiting hit has a due bucket that its
+walker has not yet passed, since the walker takes a bucket a cycle. Waits
+are followed up to ``MAX_LAG`` (2 buckets): the current bucket does not
+advance while a hit of a partition has waited 2 buckets. This is a limit of
+the model and not a bound of the design (see Open items). With ``MAX_LAG`` 1
+the model reports a deadlock.
 
-Phases are not modelled. A hit of the close age is taken or dropped as late
-at the choice of the action that decides it, which covers every order of the
-hit's phase and the current phase. The held bucket and phase stand still
-while a hit waits for a bin read, so that hit keeps the verdict it had on
-arrival. A hit that has waited for its entry is judged against the live
-bucket and phase, so it may be dropped as late when it is written. The
-walker closes a bucket at the close point, one age past the close age.
+Phases are not modelled. A hit of the close age against its judging time is
+taken or dropped as late at the choice of the action that decides it, which
+covers every order of the two phases. The judging time of a waiting hit
+stands still while it waits, so the hit keeps the verdict it had on arrival.
+The walker closes a bucket at the close point, one age past the close age.
 
 .. list-table:: Message model size
    :header-rows: 1
@@ -82,7 +109,7 @@ walker closes a bucket at the close point, one age past the close age.
      - 1, 0, 2
      - 63, 0, 3
    * - bin words
-     - 2 in partition 0, 1 in partition 1
+     - 1
      - 8
    * - closed and announcement queue
      - 2 (the depth)
@@ -90,9 +117,12 @@ walker closes a bucket at the close point, one age past the close age.
    * - bucket buffer, boundary FIFO
      - 3 words, 2 entries
      - 2048 words, 64 entries
-   * - lag of the held bucket
-     - at most 2 buckets
-     - grows with back-to-back bin reads
+   * - hits waiting in front of the write stage
+     - 1, at partition 0's link, while its write stage holds a hit
+     - 4 words in the queue and the link buffers
+   * - waits
+     - followed up to 2 buckets
+     - counted up to 64 buckets
 
 Pipeline model
 --------------
@@ -102,11 +132,12 @@ the values of the previous cycle. The mapping strobe comes every 4 cycles,
 and in the capture cycle the current bucket advances by 1 or 2, for the
 partitions and the arbiter together. The model holds:
 
-* each partition's directory, held current bucket (as its lag behind the
-  current bucket), queue in front of the sorter's write stage, write stage,
-  closing walker (one bucket a cycle), ``mrg_ann_*`` output register,
-  closed queue, grant input register, read-out (entry, word, tag and count
-  taken at the grant) and ``mrg_hit_*`` output register;
+* each partition's directory, the lag of its walker's time, the hit waiting
+  at its link's output, the queue in front of the sorter's write stage, the
+  write stage, the closing walker (one bucket a cycle), ``mrg_ann_*`` output
+  register, closed queue, grant input register, read-out (entry, word, tag
+  and count taken at the grant) and ``mrg_hit_*`` output register, with a
+  delay for every hit;
 * the arbiter's announcement input registers and queues, the
   ``mrg_closed_bucket`` input register, the closed-through register, the
   grant registers, the write-slot counter (the next grant exactly count
@@ -114,40 +145,49 @@ partitions and the arbiter together. The model holds:
   occupancy (words reserved at the grant and words written).
 
 Only the stated stalls and bypasses are in it: the sorter stalls on an entry
-that holds another bucket or is not yet merged, a bin read has priority over
-a sorter write in the same cycle, a hit whose bin is full is dropped at once
-even during a bin read, an entry is freed in the cycle its last read is
+that holds an older bucket or is not yet merged, a bin read has priority
+over a sorter write in the same cycle, a hit whose bin is full is dropped at
+once even during a bin read, an entry is freed in the cycle its last read is
 issued, and the grant-to-write latency is fixed and equal for both
 partitions.
 
-The held bucket stands still in the cycle after one in which the write
-stage waits for a bin read, or the queue holds a hit while the write stage
-does not wait for its entry. After any other cycle, a wait for an entry
-included, it takes the current bucket. The write stage judges its hit in
-every cycle against the held bucket, and the walker's due test uses the
-same held bucket. A hit that waits for its entry is marked, and so is a hit
-that is in the queue or joins it in such a cycle, because these hits age
-with the current bucket. The check that an accepted hit is never dropped as
-late skips marked hits, and the check against early drops applies to every
-hit.
+In every cycle the walker's time becomes the judging time of the write
+stage's hit, keeps its value while the write stage is empty and the
+partition holds a hit in its queue or at its link, and becomes the current
+bucket otherwise. The write stage judges its hit in every cycle, early
+against the current bucket and late against the latest of its arrival, its
+own bucket and the walker's time of the cycle before. The walker's due test
+uses that same time. A wait of ``WAIT_LIMIT`` buckets or more
+(``DIR_DEPTH``, as in the chip) counts in full. A late drop of any hit is an
+error, and so is an early drop of a hit inside the budget. In the run with
+hits ahead of their arrival, the late drop of a hit inside the budget
+passes where the walker's time decided it (``WALKER_DROPS``, see Results).
 
 The walker's last bucket reaches the arbiter through the partition's
 register and the top's input register, as an announcement does, and the
 arbiter takes the oldest of these and the NCO term into its closed-through
 register. The relay register is left out of both paths.
 
-A new hit is offered only at an age inside the accepted range against the
-held bucket of the cycle in which it is first judged. A hit that joins the
-queue is judged against the bucket held when it joins, which stands still
-until the hit reaches the write stage unless the write stage waits for its
-entry in the meantime.
+New hits are offered in the order in which they arrive. In a cycle in which
+a new hit may come, one partition either takes a hit as it arrives, lets a
+hit arrive and wait at its link's output, or takes the hit that has waited
+there, with the delay of that wait. A hit never passes the hit waiting at
+its link. A hit at the link's output with an empty write stage and queue is
+taken in the next such cycle, because the sorter leaves a word at its link
+only while it is busy. Its age at arrival lies between ``MIN_AGE`` (0) and
+the close age. In the run with hits ahead of their arrival, ``MIN_AGE`` is
+-2, the least at which the window ``DIR_DEPTH`` older is still inside the
+close point against the arrival at this depth (in the chip 1 bucket is
+enough), and ages -1 are left out.
 
-The age of every stored bucket is bounded (``MAX_AGE`` of 15 buckets), and
-so is the lag of every held bucket (``MAX_LAG`` of 2 buckets). A window or
-stalled hit that would grow older, or a held bucket that would fall further
-behind, is an error, so a window that waits for ever, or a hit that stalls
-for ever, is found as well as a wrong value. A run with ``MAX_LAG`` 1 fails,
-so the lag reaches 2 buckets at this size.
+The age of every stored bucket is bounded (``MAX_AGE`` of 15 buckets). A
+window or stalled hit that would grow older is an error, so a window that
+waits for ever is found as well as a wrong value. Paths on which a hit has
+waited more than ``MAX_LAG`` (3 buckets) are not followed, which Rumur does
+with an assumption. A hang in which the walker stands still for ever is
+therefore not found by the age bound. The one such hang that the rules
+allow, a hit waiting for an open window that is not due against its own
+judging time, is checked where the hit stalls.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -164,7 +204,7 @@ so the lag reaches 2 buckets at this size.
    * - ``CLOSE_AGE``, ``LEAD``, ``ANN_DELAY``
      - 2, 0, 3
      - 63, 0, 3
-   * - accepted integer ages
+   * - accepted whole ages against the judging time
      - 0 to 2, one entry fewer than the depth
      - 0 to 63, the depth
    * - bin words
@@ -172,7 +212,10 @@ so the lag reaches 2 buckets at this size.
      - 8
    * - queue in front of the write stage
      - 1 hit in each partition
-     - 6 words
+     - 4 words
+   * - hits waiting at a link's output
+     - 1 in each partition
+     - 2 links, each with its link buffer
    * - closed and announcement queue
      - 4
      - 8
@@ -180,44 +223,65 @@ so the lag reaches 2 buckets at this size.
      - 3 words
      - 2048 words
    * - new hits across the chip
-     - at most one every fourth cycle
-     - at most 0.74 a cycle
+     - at most one every fourth cycle, ages 0 to 2 at arrival, and -2 in
+       one run
+     - at most 0.74 a cycle, at least 9 buckets old at the write stage
+   * - waits
+     - followed up to 3 buckets, counted in full from 4
+     - counted in full from 64 buckets
 
-The accepted integer ages take one entry fewer than the depth, and a run
-below with a close age of 3 fills the whole directory, as the chip does. A
-hit of the close age is offered only with its phase above the held phase,
-in place of the phases. While the held bucket stands still that verdict
-cannot change. A marked hit of the close age is taken, as if its phase
-stayed above the live phase.
+The accepted whole ages take one entry fewer than the depth. A hit of the
+close age is taken as if its phase lay above the phase of its judging time,
+in place of the phases, and while the hit waits that verdict cannot change.
 
 What the models leave out
 -------------------------
 
-* The 16-bit wrap of the bucket number.
+* The 16-bit wrap of the bucket number, and the wrap of the arrival stamp
+  modulo 128 buckets.
 * The remap pipeline and the link buffers. A hit enters the sorter's write
-  stage directly.
+  stage or the queue in front of it directly, and the time it would take to
+  get there is folded into its arrival (the pipeline term).
+* The frame structure. In the chip only the header carries an arrival, and
+  the sorter takes the k-th word of a frame to have arrived k word times
+  (3.2 buckets) after it. The models give each hit its own arrival.
 * CRC flags, the window record and the bucket marker. Flags travel with the
   count and take no decision.
 * The phases of the hits and of the current bucket, and with them the
   arithmetic of the exact age (see above).
-* In the pipeline model, late and early hits (the message model offers them),
-  more than one new hit every fourth cycle across the chip (the links bring
-  at most 0.74 hit a cycle), a second queued hit in a partition, the
-  boundary FIFO and the drop record, and an output that runs part of the
-  time. The output either takes one word a cycle or has stopped for good.
-  With one new hit every other cycle, a partition that takes every hit has
-  its bin port busy in every cycle, its queue does not empty, and the lag
-  passes 4 buckets. One partition's links bring at most 0.19 hit a cycle.
-* A marked hit of the close age dropped as late because the live phase
-  passes its own while it waits for its entry.
-* Fresh hits judged against a held bucket that lags behind them. The model
-  offers every hit inside the accepted range of the held bucket, so it
-  cannot show a hit of the chip (at least 9 buckets old at the write stage)
-  dropped as early while its partition's held bucket lags by more than its
-  age.
+* The two links of a partition and their choice rule. In the chip a word
+  that waited in its link buffer is taken before one that did not, and of
+  two that waited the one with the older stamp, so words are taken in
+  arrival order to within a cycle of the receiver's FIFO and the 4-cycle
+  steps of the mapping snapshot. The pipeline model keeps arrival order
+  exactly, and the message model lets a hit pass the one waiting at its
+  link only if it is at least as old at arrival as that wait.
+* The walker's stand-still while a word passes the remap pipeline. In the
+  chip the partition then holds a word and the walker keeps its time. The
+  models fold the pipeline into the arrival, and a hit that reaches the
+  write stage finds the walker where the previous word left it, or on the
+  current bucket.
+* In the pipeline model, late and early hits (the message model offers
+  them), more than one new hit every fourth cycle across the chip (the
+  links bring at most 0.74 hit a cycle), a second queued hit in a
+  partition, the boundary FIFO and the drop record, and an output that runs
+  part of the time. The output either takes one word a cycle or has stopped
+  for good.
+* In the pipeline model every path on which a hit has waited more than 3
+  buckets, and in the message model every path on which it would wait more
+  than 2 (see above).
+* In the message model, the drain check with the framer running. The run
+  with the framer running explores every state for the safety checks and
+  Rumur's deadlock check, but its drain check had not finished after
+  300 s, with about 4.6 million of its states still open, so the drain
+  check is made only in the two runs with the framer stopped, one of them
+  with hits ahead of their arrival.
+* In the message model, bins of more than one word. Word order within a
+  window and the last read of a longer bin are checked by the pipeline
+  model, whose partition 0 has bins of 2 words.
 * In the message model, how long a wait behind bin reads lasts. A hit whose
   entry can take it may wait while its partition reads a bin, and after the
-  read for as long as the lag bound allows.
+  read for as long as the wait bound allows.
 * The one-cycle delay of the walker's due flag and of the arbiter's NCO
   term. Both models decide these against the bucket of the same cycle, which
   can only close or grant earlier than the RTL.
@@ -238,8 +302,8 @@ What the models check
    * - ownership
      - an entry is reused only after its last read or its grant with drop;
        a bin word read by the merge was written for the window being read;
-       a hit never finds its entry held by a younger window; the bucket
-       buffer never holds more than its words; no queue overflows
+       the bucket buffer never holds more than its words; no queue
+       overflows
    * - data
      - every hit read belongs to the granted window and comes in word order;
        every window is closed by the walker once, announced once and granted
@@ -251,20 +315,24 @@ What the models check
        closed-through bucket has reached its bucket; the two hit streams
        never meet in the top's input register
    * - lateness
-     - a hit taken into the sorter inside the close age is never dropped as
-       early while it waits, and never as late unless it or a hit ahead of
-       it has waited for an entry; the sorter never takes a hit whose bucket
-       the walker has passed (pipeline model)
+     - message model: a hit taken into the sorter inside the close age
+       against its judging time is never dropped as early or as late while
+       it waits, for its entry or for a bin read; pipeline model: no hit
+       inside the budget, offered in arrival order, is dropped as early or
+       as late; both: the sorter never takes a hit whose bucket the walker
+       has passed, and a hit that the sorter keeps never finds its entry
+       held by a younger window
    * - deadlock
-     - message model: from every state a state can be reached in which the
-       current bucket may advance and no hit, window or grant is waiting,
-       also with the framer stopped; pipeline model: no window or stalled hit
-       outlives ``MAX_AGE``, no held bucket lags by more than ``MAX_LAG``,
-       and a grant never reaches a busy read-out
+     - message model: with the framer stopped, from every state a state
+       can be reached in which the current bucket may advance and no hit,
+       window or grant is waiting; Rumur's check that some action is
+       enabled in every state; both: a hit never waits for an open window
+       that is not due against its own judging time; pipeline model: no
+       window or stalled hit outlives ``MAX_AGE``, and a grant never reaches
+       a busy read-out
    * - pipeline only
-     - a grant never finds an empty closed queue; the walker is never more
-       than ``MAX_LAG`` + 1 buckets behind its close point against the
-       current bucket
+     - a grant never finds an empty closed queue; after a jump of its time
+       the walker catches up with it
 
 Results
 -------
@@ -272,12 +340,11 @@ Results
 ``make model`` builds both models in ``build/model/`` from a clean folder,
 with rumur 2025.02.02, 4 threads, and the C compiled with ``-O2 -mcx16``. It
 fails when a model finds an error or runs past 300 s, and it also runs
-thirteen wrong versions of the protocol, each of which must fail with its
-own error. The states of a failing run vary from run to run with the order
-in which the threads meet the error, and so do the partitions in its
-counterexample. The whole target takes 6 to 7 minutes, and the times vary
-with the load on the machine (the message model with the framer running
-took 199 s in a second run).
+thirteen wrong versions of the protocol, each of which must fail with the
+error given below. The states of a failing run vary from run to run with the
+order in which the threads meet the error, and so do the partitions in its
+counterexample. The whole target took about 10.5 minutes, and the times vary with
+the load on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -286,143 +353,139 @@ took 199 s in a second run).
      - result
      - states
      - time
-   * - messages, framer running
+   * - messages, framer running, no drain check
      - no error
-     - 7,905,273
-     - 187 s
+     - 4,705,766
+     - 59 s
    * - messages, framer stopped
      - no error
-     - 2,594,708
-     - 66 s
+     - 768,535
+     - 51 s
+   * - messages, framer stopped, a waiting hit up to 1 bucket ahead of its
+       arrival
+     - no error
+     - 768,535
+     - 49 s
    * - pipeline
      - no error
-     - 724,120
-     - 4 s
+     - 13,314,090
+     - 103 s
+   * - pipeline, hits up to 2 buckets ahead of their arrival, a late drop
+       decided by the walker's time let pass
+     - no error
+     - 26,239,575
+     - 242 s
    * - messages, ``ANN_DELAY`` 1 and no walker term
      - announcement arrives after the closed-through bucket passed it
-     - 605
+     - 529
      - below 1 s
    * - messages, no walker term
      - announcement arrives after the closed-through bucket passed it
-     - 318,633
-     - 2 s
+     - 352
+     - below 1 s
    * - messages, entry freed at the grant
      - hit read from a freed or reused entry
-     - 3,051
+     - 1,450
      - below 1 s
    * - messages, walker closing at the close age
-     - every open window is closed in time
-     - 32
+     - hit taken into a window the walker has passed
+     - 41
      - below 1 s
-   * - messages, held bucket on the current bucket during a bin read
+   * - messages, entry waits judged against the current bucket
      - accepted hit dropped as late
-     - 55,860
+     - 317
+     - below 1 s
+   * - messages, no own-bucket term, a waiting hit up to 1 bucket ahead of
+       its arrival
+     - a hit waits for a window that never falls due
+     - 28,691
      - below 1 s
    * - pipeline, ``ANN_DELAY`` 1 and no walker term
      - announcement arrives after the arbiter passed its bucket
-     - 89
+     - 122
      - below 1 s
    * - pipeline, no walker term
      - announcement arrives after the arbiter passed its bucket
-     - 35,180
+     - 676
      - below 1 s
-   * - pipeline, ``CLOSE_AGE`` 4, five accepted ages for a depth of 4, a
-       new hit every other cycle
-     - a hit finds its entry held by a younger window
-     - 512
+   * - pipeline, ``CLOSE_AGE`` 4, five accepted ages for a depth of 4
+     - a hit waits for a window that never falls due
+     - 153
      - below 1 s
    * - pipeline, walker closing at the close age
      - hit taken into a window the walker has passed
-     - 14
+     - 16
      - below 1 s
-   * - pipeline, walker on the current bucket, sorter on the held one
+   * - pipeline, entry waits judged against the current bucket
+     - accepted hit dropped as late
+     - 10,694
+     - below 1 s
+   * - pipeline, walker on the current bucket
      - hit taken into a window the walker has passed
-     - 3,151
+     - 179
      - below 1 s
-   * - pipeline, sorter on the current bucket, walker on the held one
-     - accepted hit dropped as late
-     - 6,827
-     - below 1 s
-   * - pipeline, held bucket not kept while only the queue holds a hit
-     - accepted hit dropped as late
-     - 716
-     - below 1 s
-   * - pipeline, held bucket also kept while the write stage waits for
-       its entry
-     - held current bucket lags too far
-     - 4,723
+   * - pipeline, no own-bucket term, hits up to 2 buckets ahead of their
+       arrival
+     - a hit waits for a window that never falls due
+     - 1,052
      - below 1 s
 
 The walker term alone keeps the bucket order, because the walker's last
 bucket reaches the arbiter no sooner than the announcement of that bucket.
 The two ``ANN_DELAY`` 1 runs therefore also remove the walker term, so that
-they fail for the reason they were written for. With the walker term in
-place both models pass at ``ANN_DELAY`` 1 (table below). The walker closing
-at the close age fails the pipeline model in the cycle in which the sorter
-takes the hit of its passed bucket, before a grant can pass an older
-window. With one new hit every fourth cycle and a queue in partition 0
-only, the ``CLOSE_AGE`` 4 version found no error (14,791,828 states,
-115 s), because its earlier counterexample needed a held bucket that stood
-still through a wait for an entry. The run therefore offers a new hit every
-other cycle.
+they fail for the reason they were written for.
 
-The wrong versions of the held bucket fail as follows, with ``CLOSE_AGE`` 2.
-Ages are against the current bucket unless the held bucket is named. The
-first three start alike. A hit of age 0 reaches the write stage of one
-partition, whose entry holds a closed window of age 4 that waits to be
-merged. A map update moves the current bucket by 2 while the hit waits for
-its entry, and the held bucket follows, so the hit is of age 2 and the
-window of age 6. Three cycles later the window is read and its entry freed,
-the hit waits a cycle for the bin read, and a second hit joins the queue.
+The wrong versions fail on paths such as the following, with ``CLOSE_AGE``
+2 in the pipeline model and 1 in the message model. Ages are against the current bucket
+unless the judging time is named.
 
-* Walker on the current bucket. The second hit joins at age 2. In the next
-  cycle a map update moves the current bucket by 1, the first hit opens a
-  window of age 3, and the held bucket stands still for the queued hit,
-  which is of age 3 but of age 2 against the held bucket. In the cycle
-  after, the walker closes age 3 against the current bucket while the
-  sorter takes the queued hit into it. In the RTL that hit is dropped as
+* Pipeline, entry waits judged against the current bucket. A hit of age 1 at
+  its arrival reaches the write stage of partition 0, whose entry holds the
+  closed window of age 5 that waits to be merged. A map update moves the
+  current bucket by 2 while the hit waits, and the hit is judged at age 3
+  and dropped as late.
+* Pipeline, walker on the current bucket. A hit arrives at partition 0's
+  link and waits there for 1 bucket. It is taken at age 3, which is age 2
+  against its arrival and inside the close age, but the walker on the
+  current bucket has already closed its bucket.
+* Pipeline, no own-bucket term. A hit arrives at partition 0's link 2
+  buckets ahead of its arrival and waits there for 2 buckets, so it is
+  taken at age 0 and judged at its arrival. Its entry holds the open window
+  of age 4, which is of age 2 against that arrival, inside the close point,
+  and the walker stands at the arrival while the hit waits.
+* Message model, no own-bucket term. A hit 1 bucket ahead of its arrival
+  waits 2 buckets at partition 0's link and is taken at age 1. Its entry
+  holds the open window of age 3, which is of age 1 against the hit's
+  arrival, inside the close point of 2.
+* Pipeline, ``CLOSE_AGE`` 4, five accepted ages for a depth of 4. A hit of
+  age 0 finds its entry holding the open window of age 4, which lies inside
+  the close age against the hit's own bucket, and the walker gets no further
+  than the hit's judging time while it waits.
+* Pipeline, walker closing at the close age. The walker closes age 2 and
+  the sorter then takes a hit of age 2 whose phase lies above, into the
+  bucket that the walker has passed. In the RTL that hit is dropped as
   late, because its bucket is older than the walker's next bucket.
-* Sorter on the current bucket. The second hit joins at age 1, and the
-  next map update moves the current bucket by 2. The held bucket stands
-  still for the queued hit, but the sorter judges it against the current
-  bucket and drops it as late at age 3.
-* Queue not held. The second hit joins at age 1, and the next map update
-  moves the current bucket by 2 in the cycle in which the first hit is
-  written. The held bucket takes the current one, and the queued hit
-  reaches the write stage at age 3 and is dropped as late.
-* Held bucket also kept while the write stage waits for its entry. A hit
-  of age 0 waits for its entry, which holds a closed window of age 4 that the
-  arbiter grants only at age 6. Two map updates of 1 and 2 pass during the
-  wait, and the lag reaches 3 buckets, above the bound of 2 that the rule
-  keeps. The early check cannot fail at this size, because new hits are
-  offered against the held bucket (see What the models leave out). With a
-  bound of 10 this version passes (table below).
-* No walker term. A hit of age 0 waits for its entry, which
-  holds a closed window, and is of age 2 after a map update of 2. Two
-  windows are then read, and a second hit joins the queue while the first
-  read takes place. The next map update of 2 falls in the cycle of the
-  second read, in which the first hit waits for that read, so the held
-  bucket falls 2 buckets behind. When the queue empties two cycles later,
-  the held bucket jumps forward, and the walker, which had waited for it,
-  closes the first hit's window at age 4. Its announcement reaches the
-  arbiter after the NCO term has reached age 6.
-* Message model, held bucket on the current bucket during a bin read.
-  Partition 0's window of age 4 is granted and read. A hit of the close age
-  (1) reaches the write stage and waits for the read, the current bucket
-  advances, and the hit is dropped as late at age 2.
+* Pipeline, no walker term. A hit waits at partition 0's link for 2
+  buckets, which holds the walker 2 buckets back. When the hit is taken the
+  walker moves up and needs a cycle for every bucket it has fallen behind.
+  It closes the hit's window at age 6, where the NCO term has already
+  passed it.
+* Message model, entry waits judged against the current bucket. A hit of
+  the close age (1) reaches the write stage of partition 1 while its entry
+  still holds the window of age 3, which the walker has not yet closed. The
+  live phase passes the hit's own while it waits, and it is dropped as
+  late.
+* Message model, walker closing at the close age. The walker of partition 0
+  closes age 1 at once, and a hit of age 1 whose phase lies above is then
+  taken into that bucket.
 
-A version of the pipeline model whose late check also covers hits that
-waited for an entry fails, as the rule intends (table below). A
-hit of age 1 finds its entry holding a closed window of age 5, a map update
-moves the current bucket by 2 while it waits, and the hit is dropped as
-late at age 3.
-
-Further runs on edited copies of the models settle the margins below. They
-are not part of ``make model``. The run of the held bucket kept through
-waits for an entry with ``MAX_LAG`` 10 was made with a queue in partition 0
-only. The runs marked as without the held bucket were made on the earlier
-pipeline model, and those with relay registers also with the walker closing
-at the close age and a lead of 1. They have not been repeated since.
+Further runs on edited copies of the models settle the margins and the
+assumptions below. They are not part of ``make model``. They were made on
+earlier versions of the models, in which the walker followed the oldest
+waiting word and a hit was not judged against its own bucket, and have not
+been repeated with the present rules. The last five were made on a version
+in which no wait is taken off a hit's age, those with relay registers also
+with the walker closing at the close age and a lead of 1.
 
 .. list-table::
    :header-rows: 1
@@ -431,100 +494,147 @@ at the close age and a lead of 1. They have not been repeated since.
      - result
      - states
      - time
-   * - pipeline, ``ANN_DELAY`` 1 with the walker term
-     - no error
-     - 105,785
-     - below 1 s
-   * - messages, ``ANN_DELAY`` 1 with the walker term
-     - no error
-     - 4,853,586
-     - 128 s
-   * - pipeline, ``MAX_LAG`` 1
-     - held current bucket lags too far
-     - 482
-     - below 1 s
-   * - pipeline, late check also on hits that waited for an entry
+   * - pipeline, no hit waiting at a link, waits past ``MAX_LAG`` an
+       error, ``WAIT_LIMIT`` 20, ``MAX_LAG`` 6
+     - a hit waits more than 6 buckets
+     - 5,036,424
+     - 28 s
+   * - the same, ``MAX_LAG`` 8
+     - a hit waits more than 8 buckets
+     - 13,564,176
+     - 86 s
+   * - the same, ``MAX_LAG`` 12
+     - cut at 300 s, no error
+     - 47,250,000 explored
+     - 300 s
+   * - pipeline, no hit waiting at a link, ``MAX_LAG`` 5 with
+       ``WAIT_LIMIT`` 4
      - accepted hit dropped as late
-     - 947
+     - 11,828
      - below 1 s
-   * - pipeline, held bucket also kept while the write stage waits for its
-       entry, ``MAX_LAG`` 10
+   * - messages, ``MAX_LAG`` 1
+     - deadlock
+     - 5,810
+     - below 1 s
+   * - messages, a hit waiting at the link in partition 0 also while its
+       write stage is empty
      - no error
-     - 23,047,494
-     - 152 s
-   * - pipeline, a new hit every other cycle, ``MAX_LAG`` 4
-     - held current bucket lags too far
-     - 23,360,297
-     - 185 s
-   * - pipeline without the held bucket, ``ANN_DELAY`` 2
+     - 4,120,805
+     - 181 s
+   * - messages, a hit waiting at the link in both partitions at any time
+     - cut at 300 s in the liveness check, 12,125,140 states explored
+     - 12,125,140 explored
+     - 300 s
+   * - pipeline, ``ANN_DELAY`` 2
      - no error
      - 2,247,281
      - 27 s
-   * - pipeline without the held bucket, ``ANN_DELAY`` 2, one relay register
-       on the announcement path
+   * - pipeline, ``ANN_DELAY`` 2, one relay register on the announcement
+       path
      - announcement arrives after the arbiter passed its bucket
      - below 1,000
      - below 1 s
-   * - pipeline without the held bucket, ``ANN_DELAY`` 3, one relay register
+   * - pipeline, ``ANN_DELAY`` 3, one relay register
      - no error
      - 5,721,555
      - 60 s
-   * - pipeline without the held bucket, ``ANN_DELAY`` 3, two relay
-       registers
+   * - pipeline, ``ANN_DELAY`` 3, two relay registers
      - announcement arrives after the arbiter passed its bucket
      - below 1,000
      - below 1 s
-   * - pipeline without the held bucket, ``CLOSE_AGE`` 3, accepted ages
-       filling the depth of 4
+   * - pipeline, ``CLOSE_AGE`` 3, accepted ages filling the depth of 4
      - no error
      - 19,329,129
      - 317 s
+
+Without link waits, one new hit every fourth cycle and a current bucket that
+moves by 2 every fourth cycle make nearly every new hit wait for the merge
+of the window 4 buckets older, which the arbiter takes only from age 6. A
+wait then holds its partition's walker and, through the walker term, the
+merge of the other partition, whose hits wait longer in turn. No bound on
+the waits was found at this size. When a wait reaches ``WAIT_LIMIT`` the hit
+is judged against the current bucket and dropped as late, so the loss-free
+result holds only while no wait reaches the limit. The chip has about 5
+buckets of merge room for real hits (Newquay-EWA specification, Lateness
+budget) and buckets of 3 cycles, so the model's waits are no measure of the
+chip's.
+
+A hit that is ahead of its arrival and is taken after a wait is judged at
+its own bucket, so it is accepted at age 0, and the window ``DIR_DEPTH``
+buckets older in its entry is due against that time. The walker takes the
+time, closes the window, and the hit is written after its merge. Both
+``*_ahead`` runs find no hang. In the message model such a hit is judged
+exactly as a hit that arrived at its own bucket with a shorter wait, so the
+run with them reaches the same states as the run without them. Without the own-bucket term the same hit is
+judged at its arrival, against which that window is inside the close age,
+and both models find it waiting for a window that never falls due.
+
+The pipeline model with hits ahead of their arrival finds a loss when a late
+drop is an error for every hit inside the budget. A hit 2 buckets ahead of
+its arrival waits 2 buckets in the queue and is judged at its own bucket,
+which moves the walker to the current bucket. A hit that arrived 1 bucket
+later at the close age (2) and waited 1 bucket at its link is then judged
+against the walker's time and not its arrival, at age 3, and dropped as
+late. The ``pipeline_ahead`` run therefore lets a hit inside the budget be
+dropped as late when the walker's time decided it, and checks every other
+property (see Open items).
 
 Rules fixed by the models
 -------------------------
 
 These rules belong to the specification, and the RTL must keep them.
 
-#. The accepted integer ages, ``-LEAD`` to ``CLOSE_AGE``, must not need more
-   entries than ``DIR_DEPTH``. With a lead of 1 and a close age of 63, a hit
-   of integer age 63 can find its entry open for the bucket 64 younger (age
-   -1), stalls until it is late and is dropped as late, although it arrived
-   inside the close age. The lateness budget needs a close age of 63, so the
-   lead is 0, and the register holds ``CLOSE_AGE`` to 8 to 63 whatever is
-   written.
-#. The walker closes bucket b once ``cur - b`` reaches ``CLOSE_AGE + 1``,
-   because a hit of integer age ``CLOSE_AGE`` is still taken while its phase
-   lies above the current phase. A walker that closes at the close age can
-   pass the bucket of such a hit before the hit arrives. In the message
-   model the hit then opens a window that is never closed, and the pipeline
-   model finds the sorter taking a hit whose bucket the walker has passed.
-   In the RTL the hit is dropped as late, because its bucket is older than
-   the walker's next bucket, although it lies inside the close age.
-#. The sorter keeps a held copy of the current bucket and phase. The copy
-   stands still while the write stage waits for a bin read, or while the
-   queue in front of the write stage holds a hit and the write stage does
-   not wait for its entry. It takes the current bucket and phase in every
-   other cycle, a wait for an entry included, and never goes back. A hit
-   is decided in every cycle against the held copy, so time spent behind
-   bin reads does not count towards its age, and a hit inside the close age
-   when it joins the queue or the write stage is never dropped as late
-   unless it or a hit ahead of it waits for an entry. A copy that follows
-   only the write stage lets the queued hits age behind a read. A copy that
-   also stands still through a wait for an entry falls further behind than
-   the model's bound of 2 buckets.
-#. The walker's due test uses the same held copy as the sorter. A walker on
-   the current bucket passes the bucket of a hit that waits in the queue
-   while the sorter still takes it.
+#. The accepted whole ages, 0 to ``CLOSE_AGE`` against the judging time,
+   must not need more entries than ``DIR_DEPTH``. With more, a hit of age 0
+   at its arrival can find its entry holding the open window ``DIR_DEPTH``
+   buckets older, which is still inside the close age against the hit's
+   own bucket and so against its judging time. The walker gets no further
+   than that time while the hit waits, so the window never falls due. The lateness budget needs a close
+   age of 63, so the lead is 0, and the register holds ``CLOSE_AGE`` to 8
+   to 63 whatever is written.
+#. The walker closes bucket b once its time less b reaches ``CLOSE_AGE +
+   1``, because a hit of integer age ``CLOSE_AGE`` is still taken while its
+   phase lies above the phase it is judged against. A walker that closes at
+   the close age can pass the bucket of such a hit before the hit arrives.
+   In the RTL the hit is then dropped as late, because its bucket is older
+   than the walker's next bucket, although it lies inside the close age.
+#. A word that waited is judged against the current bucket and phase 2
+   buckets after its arrival, or the live value if that is earlier, and
+   never against a value older than the walker's time or than its own
+   bucket with the live phase. A word waits when it
+   is taken from its link buffer's output queue, enters the queue in front
+   of the write stage, or stalls in the write stage for a bin read or for
+   its entry. Every other word is judged against the live value. No wait
+   inside the partition then counts towards a hit's age. A stall for the
+   entry judged against the live value lets a waiting hit turn late.
+#. Early is judged against the live bucket.
+#. The walker's time is the live value while the partition holds no word.
+   Otherwise it is the judging time of the write stage's word, and it
+   stands still while the write stage is empty. It is therefore never
+   earlier than its own value of the cycle before and never later than the
+   live value. The walker's due test and ``mrg_closed_bucket`` use it. A
+   walker on the live value passes the bucket of a hit that waits while the
+   sorter still takes it.
+#. A wait of 64 buckets or more counts in full. The hit is judged against
+   the live value, and so is the walker.
+#. A hit whose entry holds another bucket, open, ``CLOSED`` or
+   ``MERGING``, stalls, and its wait counts towards no age. Because the
+   hit's judging time is never earlier than its own bucket, an open window
+   ``DIR_DEPTH`` buckets older is due against it, and the walker, which
+   takes that time, closes the window. Without the own-bucket term a hit
+   ahead of its arrival finds that window inside the close age against its
+   arrival, the walker stands at the arrival while the hit waits, and the
+   partition hangs until the wait reaches 64 buckets.
+#. With hits in arrival order, a hit never finds its entry held by a
+   younger window. The younger window's hit was judged first, the walker
+   took a time no earlier than that hit's bucket, and the later hit is
+   judged against at least that time, so it is late.
 #. The closed-through bucket is the oldest of ``cur - CLOSE_AGE - 1 -
    ANN_DELAY`` and every partition's ``mrg_closed_bucket``, which passes
    through exactly the registers of that partition's announcements. While a
-   partition's held copy lags, its walker closes later than the NCO term
-   assumes, and without its own term the arbiter passes its windows. With
-   the term the order no longer rests on ``ANN_DELAY``, and both models
-   pass at ``ANN_DELAY`` 1.
-#. A hit whose entry still holds an older open bucket, which the walker has
-   not reached because the current bucket moved by 2, stalls like a hit whose
-   entry is ``CLOSED`` or ``MERGING``.
+   partition's walker stands behind the live value, it closes later than
+   the NCO term assumes, and without its own term the arbiter passes its
+   windows.
 #. The read-out takes the window's entry, tag and count when the grant leaves
    the partition's input register and frees the entry in the cycle its last
    read is issued. A grant with drop frees the entry at once.
@@ -545,8 +655,6 @@ These rules belong to the specification, and the RTL must keep them.
 #. A pending drop record waits for a free boundary FIFO entry, while later
    drops add to its count. With the output stopped and the FIFO full, it is
    sent after the output restarts, behind the windows already in the FIFO.
-#. The walker and the sorter decide against the same held bucket, so a hit
-   is accepted only while its window is still open.
 
 Open items
 ----------
@@ -561,27 +669,30 @@ covered by the partition bench's unit runs of the walker and by the top
 bench's burst run, which closes more than 8 windows in one partition while
 the merge is busy and checks the order.
 
-A partition whose held copy lags holds the merge back through its walker
-term, and after its wait ends its walker needs a cycle for every bucket it
-lags. With a copy that also stood still through waits for an entry, another
-partition that waits for the merge of its entry in that time falls behind
-in turn, and the pipeline model reached a lag of 10 buckets in this way.
-A wait for an entry ends the lag, and the model reaches 2 buckets.
+No bound on the length of a wait was shown. The models find no loss only
+while every wait stays below the limit at which it counts in full, 64
+buckets in the chip. The top bench's two worst cases for eight full links
+(one partition's four full windows read back to back beside hits of 81 ns,
+and every partition's full windows in the same four buckets beside hits of
+1440 ns) lose nothing, and the longest wait measured there was about 44
+buckets. The workload run of the top bench should keep reporting the
+longest wait of every partition.
 
-The lag that bin reads build up in the chip has not been measured. The
-write stage waits for every read of its partition while it holds a hit
-that it can write, and the queue term keeps
-the copy held until the queue has emptied. Eight full windows of one
-partition read back to back take 64 cycles, about 22 buckets, while a
-fresh hit is at least 9 buckets old at the write stage. A hit that occurs
-after such a run of reads has begun and reaches the write stage before the
-queue empties would be dropped as early. The models cannot show this (see
-What the models leave out).
+A hit whose bucket lies ahead of its own arrival stamp plus 2 buckets, such
+as one with a timestamp error, moves the walker to its own bucket when it
+is taken after a wait. Every word that arrived after it and waits behind it
+is judged against that time, so the part of its wait that lies before the
+ahead hit's bucket counts towards its age, and a hit near the close age is
+lost as late and counted. The loss is bounded by the ahead hit's wait
+within the partition, and only a wrong timestamp or mapping starts it,
+because a real hit is at least the transport latency old at its arrival,
+about 7 buckets older than its arrival stamp plus 2 buckets. Real hits in
+arrival order are not affected, and the ``pipeline`` run, whose hits all lie
+inside the budget, finds no loss. No bench case covers the loss yet.
 
 The entry freed at the grant was found only by the message model. In the
 pipeline model the bin read has priority and runs on consecutive cycles, so
-the sorter cannot write the bin before the last read. The run of that
-variant was cut at 300 s without an error.
+the sorter cannot write the bin before the last read.
 
 Bench cases
 -----------
@@ -629,24 +740,52 @@ from the first bucket marker of the run, and b is a bucket well past reset.
        first, then one drop record whose first bucket is the first window
        dropped and whose count equals ``DROPPED_HITS``, then windows in
        bucket order.
-
-The counterexamples of the held bucket call for the cases below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - inputs
-     - expected at the ports
+   * - hit waiting for its entry
+     - A hit on link 0 in bucket c-64, then merge reads of full windows of
+       partition 0 with words queued behind them, and a hit on link 0 in
+       bucket c that arrives about 58 buckets old and waits for c-64's
+       merge until it is more than 63 buckets old against the current
+       bucket.
+     - The window of c-64 leaves, then the hit in c's window, and ``LATE``
+       and ``EARLY`` stay 0.
    * - hit waiting behind merge reads
      - A window of 8 hits in partition 0 in bucket b, then a hit on link 1
-       in bucket c, about 61 buckets old at the write stage with its phase
-       just above the current phase, timed to reach the write stage in the
-       first cycle of the merge read of b, with two more hits of bucket c on
-       link 0 behind it.
+       in bucket c that arrives about 60 buckets old, timed to reach the
+       write stage in the first cycle of the merge read of b, with two more
+       hits of bucket c on link 0 behind it.
      - All three hits of c leave in c's window, after b's window, and
        ``LATE`` stays 0.
    * - walker term
      - The case above, with a hit on link 2 (partition 1) in bucket c+1.
      - Partition 0's window of c leaves before partition 1's window of c+1,
        with no drop record.
+   * - walker behind a link wait
+     - A backlog on link 0 of partition 0 behind full-window merge reads,
+       in which a hit of bucket c arrives about 60 buckets old and waits in
+       the link buffer until it is more than 63 buckets old against the
+       current bucket.
+     - The hit leaves in c's window, ``LATE`` stays 0, and
+       ``mrg_closed_bucket`` of partition 0 does not pass c until the hit
+       has been written.
+   * - entry held by the window 64 older
+     - Link 0 of partition 0 idle. A hit on link 1 in bucket c-64 that
+       arrives about 50 buckets old and waits behind a backlog on link 1
+       for about 15 buckets, and a hit on link 0 in bucket c that arrives
+       about 10 buckets old in that time.
+     - The hit of c-64 is taken first and leaves in its own window, then
+       the hit of c in c's window. ``LATE`` and ``EARLY`` stay 0, and
+       ``mrg_closed_bucket`` keeps advancing.
+   * - hit ahead of its arrival
+     - A window of 1 hit in bucket c-64 on link 0 of partition 0, then a
+       backlog on link 0 behind full-window merge reads, in which a hit of
+       bucket c arrives with a timestamp 1 bucket ahead of its arrival
+       stamp plus 2 buckets and waits until ``cur`` has passed c.
+     - The window of c-64 leaves, then the hit in c's window. ``EARLY``
+       and ``LATE`` stay 0, and ``mrg_closed_bucket`` keeps advancing.
+   * - hit behind a hit ahead of its arrival
+     - The case above with the hit of c 4 buckets ahead of its arrival
+       stamp plus 2 buckets, and a hit on link 1 that arrives in the same
+       bucket as it, 62 buckets old against its own arrival stamp plus 2
+       buckets, and waits behind it.
+     - The hit ahead of its arrival leaves in c's window. The hit behind it
+       is counted in ``LATE`` and leaves in no window.

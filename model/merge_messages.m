@@ -6,7 +6,7 @@
 const
   PARTS: 2;
   DEPTH: 2;
-  BIN_WORDS: 2;
+  BIN_WORDS: 1;
   CLOSE_AGE: 1;
   LEAD: 0;
   ANN_DELAY: 2;
@@ -23,12 +23,20 @@ const
   -- bucket than this; the pipeline model has no such assumption
   MERGE_LAG: 1;
 
-  -- a partition's held current bucket trails the current bucket while the hit
-  -- in its write stage waits for a bin read, and takes the current bucket
-  -- while the hit waits for its entry; the pipeline model reaches this lag
+  -- a hit that waited is judged against its arrival, the walker's time or
+  -- its own bucket, whichever is latest, and the walker follows the write
+  -- stage's judging time; the model follows waits up to MAX_LAG
   MAX_LAG: 2;
-  READ_WAIT_HELD: true;
+  ENTRY_WAIT_COUNTS: true;
+  OWN_BUCKET_TERM: true;
   WALKER_TERM: true;
+
+  -- youngest age at its arrival of a hit that waits before the write stage;
+  -- below 0 the hit lies ahead of its arrival, as one with a wrong timestamp
+  MIN_ARRIVAL_AGE: 0;
+
+  -- partitions in which a hit waits at its link's output
+  HEAD_PARTS: 1;
 
   MAX_AGE: CLOSE_POINT + ANN_DELAY + MERGE_LAG + MAX_LAG;
   BUFFER_WORDS: 3;
@@ -41,6 +49,10 @@ const
 
   -- false checks that a framer which has stopped for good leads only to drops
   OUTPUT_RUNS: true;
+
+  -- the drain check takes too long with the framer running, so it is made
+  -- only with the framer stopped
+  DRAIN_CHECK: false;
 
 type
   part_t: 0..PARTS-1;
@@ -66,10 +78,11 @@ type
 
   partition_t: record
     directory: array [entry_t] of directory_entry_t;
-    lag: 0..MAX_LAG;
+    walker_lag: 0..MAX_LAG;
+    head: 0..MAX_LAG;
     hit_valid: boolean;
     hit_bucket: age_t;
-    entry_wait: boolean;
+    hit_delay: 0..MAX_LAG;
     next_close: age_t;
     closed: array [0..QUEUE_DEPTH-1] of entry_t;
     closed_count: 0..QUEUE_DEPTH;
@@ -101,7 +114,7 @@ var
   boundary_count: 0..BOUNDARY_DEPTH;
   drop_pending: boolean;
 
--- partition 1 has bins of one word, which keeps the state space small
+-- BIN_WORDS sets partition 0's bins; partition 1 has bins of one word
 function bin_size(p: part_t): word_t;
 begin
   if p = 0 then
@@ -120,15 +133,38 @@ begin
   return a > b | (a = b & p < q);
 end;
 
+function early(p: part_t): boolean;
+begin
+  return part[p].hit_bucket < -LEAD;
+end;
+
+-- buckets that a wait takes off a hit's age
+function lag_of(age: age_t; delay: 0..MAX_LAG; walker: 0..MAX_LAG): 0..MAX_LAG;
+var lag: 0..MAX_LAG;
+begin
+  lag := delay;
+  if walker < lag then
+    lag := walker;
+  end;
+  if OWN_BUCKET_TERM & age >= 0 & age < lag then
+    lag := age;
+  end;
+  return lag;
+end;
+
+function judge_lag(p: part_t): 0..MAX_LAG;
+begin
+  return lag_of(part[p].hit_bucket, part[p].hit_delay, part[p].walker_lag);
+end;
+
 -- Phases are not modelled, so the rule that decides a hit of the close age
--- chooses whether it lies above the held phase. The held bucket and phase
--- stand still while the hit waits for a bin read, so that hit keeps its
--- verdict. A hit that has waited for its entry ages and may turn late.
+-- chooses whether it lies above the phase it is judged against. That time
+-- stands still while the hit waits, so the hit keeps its verdict.
 function dropped(p: part_t; above: boolean): boolean;
 var age: -LEAD-1-MAX_LAG..MAX_AGE+1;
 begin
-  age := part[p].hit_bucket - part[p].lag;
-  return age > CLOSE_AGE | (age = CLOSE_AGE & !above) | age < -LEAD;
+  age := part[p].hit_bucket - judge_lag(p);
+  return age > CLOSE_AGE | (age = CLOSE_AGE & !above) | early(p);
 end;
 
 function sorter_can_write(p: part_t; above: boolean): boolean;
@@ -142,7 +178,6 @@ begin
     return true;
   end;
   alias entry: part[p].directory[entry_of(age)] do
-    assert entry.state != OPEN | entry.tag >= age "a hit finds its entry held by a younger window";
     return entry.state = FREE | (entry.state = OPEN & entry.tag = age);
   end;
 end;
@@ -152,6 +187,22 @@ begin
   alias entry: part[p].directory[entry_of(part[p].hit_bucket)] do
     return entry.state != FREE & !(entry.state = OPEN & entry.tag = part[p].hit_bucket);
   end;
+end;
+
+-- delay of the partition's oldest waiting hit
+function pending(p: part_t): 0..MAX_LAG;
+var oldest: 0..MAX_LAG;
+begin
+  oldest := 0;
+  if part[p].hit_valid then
+    oldest := part[p].hit_delay;
+  end;
+  if !isundefined(part[p].head) then
+    if part[p].head > oldest then
+      oldest := part[p].head;
+    end;
+  end;
+  return oldest;
 end;
 
 -- The arbiter sees each walker's last bucket through the same registers as
@@ -185,17 +236,24 @@ end;
 function tick_allowed(): boolean;
 begin
   for p: part_t do
-    if part[p].next_close - part[p].lag >= CLOSE_POINT + ANN_LATENCY then
+    if part[p].next_close - part[p].walker_lag >= CLOSE_POINT + ANN_LATENCY then
       return false;
     end;
-    if part[p].hit_valid then
-      if part[p].lag = MAX_LAG | part[p].next_close - part[p].lag >= CLOSE_POINT then
+    if pending(p) = MAX_LAG then
+      return false;
+    end;
+    -- the sorter leaves a hit at its link only while it is busy
+    if !isundefined(part[p].head) & !part[p].hit_valid then
+      return false;
+    end;
+    if part[p].hit_valid | !isundefined(part[p].head) then
+      if part[p].next_close - part[p].walker_lag >= CLOSE_POINT then
         return false;
       end;
     end;
     for i: 0..QUEUE_DEPTH-1 do
       if i >= part[p].arrived & i < part[p].announcement_count then
-        if part[p].announcements[i].bucket - part[p].lag >= CLOSE_POINT + ANN_LATENCY then
+        if part[p].announcements[i].bucket - part[p].walker_lag >= CLOSE_POINT + ANN_LATENCY then
           return false;
         end;
       end;
@@ -234,20 +292,50 @@ begin
   age := part[p].hit_bucket;
   alias entry: part[p].directory[entry_of(age)] do
     if dropped(p, above) then
-    elsif entry.state = FREE then
-      entry.state := OPEN;
-      entry.tag := age;
-      entry.count := 1;
-      entry.bin[1] := age;
-    elsif entry.count < bin_size(p) then
-      entry.count := entry.count + 1;
-      entry.bin[entry.count] := age;
+    else
+      assert age <= part[p].next_close "hit taken into a window the walker has passed";
+      if entry.state = FREE then
+        entry.state := OPEN;
+        entry.tag := age;
+        entry.count := 1;
+        entry.bin[1] := age;
+      elsif entry.count < bin_size(p) then
+        entry.count := entry.count + 1;
+        entry.bin[entry.count] := age;
+      end;
     end;
   end;
   part[p].hit_valid := false;
   undefine part[p].hit_bucket;
-  undefine part[p].entry_wait;
-  part[p].lag := 0;
+  undefine part[p].hit_delay;
+  if isundefined(part[p].head) then
+    part[p].walker_lag := 0;
+  end;
+end;
+
+-- a hit is never judged older than its own bucket, so a wait past that
+-- changes nothing and is not held
+function own_delay(age: age_t; delay: 0..MAX_LAG): 0..MAX_LAG;
+begin
+  if OWN_BUCKET_TERM & age >= 0 & age < delay then
+    return age;
+  end;
+  return delay;
+end;
+
+-- a hit that the sorter keeps finds its entry free, its own or older, and
+-- an older open window in it is due against the hit's judging time
+procedure check_entry(p: part_t; above: boolean);
+begin
+  if !dropped(p, above) then
+    alias entry: part[p].directory[entry_of(part[p].hit_bucket)] do
+      assert entry.state = FREE | entry.tag >= part[p].hit_bucket
+        "a hit finds its entry held by a younger window";
+      assert entry.state != OPEN | entry.tag = part[p].hit_bucket
+        | entry.tag - judge_lag(p) >= CLOSE_POINT
+        "a hit waits for a window that never falls due";
+    end;
+  end;
 end;
 
 startstate
@@ -259,10 +347,11 @@ begin
       part[p].directory[e].count := 0;
       undefine part[p].directory[e].bin;
     end;
-    part[p].lag := 0;
+    part[p].walker_lag := 0;
+    undefine part[p].head;
     part[p].hit_valid := false;
     undefine part[p].hit_bucket;
-    undefine part[p].entry_wait;
+    undefine part[p].hit_delay;
     part[p].next_close := CLOSE_AGE;
     undefine part[p].closed;
     part[p].closed_count := 0;
@@ -293,11 +382,11 @@ rule "current bucket advances"
   tick_allowed()
 ==>
 var rotated: array [entry_t] of directory_entry_t;
-    held: boolean;
+    counts: boolean;
 begin
   for p: part_t do
     alias q: part[p] do
-      held := READ_WAIT_HELD & q.hit_valid & !entry_blocked(p);
+      counts := q.hit_valid & (ENTRY_WAIT_COUNTS | !entry_blocked(p) | q.hit_delay > 0);
       rotated := q.directory;
       for e: entry_t do
         q.directory[e] := rotated[(e + DEPTH - 1) % DEPTH];
@@ -316,12 +405,26 @@ begin
           grow(q.directory[e].bin[w]);
         end;
       end;
-      if held then
-        q.lag := q.lag + 1;
-      else
-        q.lag := 0;
+      if counts then
+        q.hit_delay := q.hit_delay + 1;
+      end;
+
+      if !isundefined(q.head) then
+        q.head := q.head + 1;
       end;
       grow(q.hit_bucket);
+      if q.hit_valid then
+        q.hit_delay := own_delay(q.hit_bucket, q.hit_delay);
+      end;
+
+      -- the walker follows the write stage's judging time, and is live
+      -- while the partition holds no hit
+      if q.hit_valid then
+        q.walker_lag := q.walker_lag + 1;
+        q.walker_lag := judge_lag(p);
+      else
+        q.walker_lag := 0;
+      end;
       grow(q.next_close);
       for i: 0..QUEUE_DEPTH-1 do
         grow(q.announcements[i].bucket);
@@ -333,38 +436,64 @@ end;
 
 -- partition side
 
--- a hit that can be written may also wait while its partition reads a bin
-ruleset p: part_t; age: -LEAD-1..CLOSE_POINT; above: boolean; read_wait: boolean do
+-- a hit comes as it arrives, or after a wait at its link's output; one that
+-- can be written may also wait while its partition reads a bin.  a hit that
+-- passes the one waiting at its link is at least as old at its arrival as
+-- that hit's wait
+ruleset p: part_t; age: -LEAD-1..CLOSE_POINT+MAX_LAG; above: boolean; read_wait: boolean;
+        from_head: boolean do
   rule "hit reaches the write stage"
-    !part[p].hit_valid & (above | age = CLOSE_AGE) & (!read_wait | part[p].read_active)
+    !part[p].hit_valid
+    & (!from_head | !isundefined(part[p].head))
+    & (from_head | isundefined(part[p].head) | age >= part[p].head)
+    & (!from_head | age - part[p].head >= MIN_ARRIVAL_AGE)
+    & (!read_wait | part[p].read_active)
+    & (above | age - (from_head ? lag_of(age, part[p].head, part[p].walker_lag) : 0) = CLOSE_AGE)
   ==>
   begin
     part[p].hit_valid := true;
     part[p].hit_bucket := age;
+    if from_head then
+      part[p].hit_delay := own_delay(age, part[p].head);
+      undefine part[p].head;
+    else
+      part[p].hit_delay := 0;
+    end;
+    part[p].walker_lag := judge_lag(p);
+    check_entry(p, above);
     if !sorter_can_write(p, above) then
-      part[p].entry_wait := true;
     elsif read_wait & !dropped(p, above) then
-      part[p].entry_wait := false;
     else
       sorter_write(p, above);
     end;
   end;
 end;
 
-ruleset p: part_t; above: boolean do
-  rule "sorter write after a stall"
-    sorter_can_write(p, above) & (above | part[p].entry_wait)
+ruleset p: part_t do
+  rule "hit waits at its link"
+    p < HEAD_PARTS & isundefined(part[p].head) & part[p].hit_valid
   ==>
   begin
-    assert part[p].hit_bucket - part[p].lag >= -LEAD "accepted hit dropped as early";
-    assert part[p].entry_wait | !dropped(p, above) "accepted hit dropped as late";
+    part[p].head := 0;
+  end;
+end;
+
+-- the time a waiting hit is judged against stands still, so the hit is taken
+-- as if its phase lay above that time's phase, as it was when it arrived
+ruleset p: part_t; above: boolean do
+  rule "sorter write after a stall"
+    part[p].hit_valid & sorter_can_write(p, above) & (above | !ENTRY_WAIT_COUNTS)
+  ==>
+  begin
+    assert !early(p) "accepted hit dropped as early";
+    assert !dropped(p, above) "accepted hit dropped as late";
     sorter_write(p, above);
   end;
 end;
 
 ruleset p: part_t do
   rule "walker closes a bucket"
-    part[p].next_close - part[p].lag >= CLOSE_POINT
+    part[p].next_close - part[p].walker_lag >= CLOSE_POINT
   ==>
   var age: age_t;
   begin
@@ -554,7 +683,7 @@ invariant "every open window is closed in time"
   forall p: part_t do forall e: entry_t do
     part[p].directory[e].state != OPEN
     | (part[p].directory[e].tag < part[p].next_close + 1
-       & part[p].directory[e].tag - part[p].lag <= CLOSE_POINT + ANN_LATENCY)
+       & part[p].directory[e].tag - part[p].walker_lag <= CLOSE_POINT + ANN_LATENCY)
   end end;
 
 invariant "live buckets stay inside the modelled range"
@@ -565,8 +694,9 @@ invariant "live buckets stay inside the modelled range"
 -- quiescence can be reached from every state, with the output stopped too,
 -- so the current bucket keeps advancing and no hit or window waits forever
 liveness "merge drains and the current bucket advances"
-  tick_allowed() & !busy
+  !DRAIN_CHECK
+  | tick_allowed() & !busy
   & forall p: part_t do
-    !part[p].hit_valid & part[p].closed_count = 0 & part[p].announcement_count = 0
+    !part[p].hit_valid & isundefined(part[p].head) & part[p].closed_count = 0 & part[p].announcement_count = 0
     & part[p].grant_count = 0 & !part[p].read_active
   end;

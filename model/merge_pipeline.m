@@ -14,15 +14,29 @@ const
   -- current phase, so the walker closes a bucket one age later
   CLOSE_POINT: CLOSE_AGE + 1;
 
-  -- the sorter and the walker judge against the held current bucket, which
-  -- stands still while the write stage waits for a bin read or hits queue
-  -- behind a write stage that does not wait for its entry, and the
-  -- closed-through bucket waits for every partition's walker
-  SORTER_HELD: true;
-  WALKER_HELD: true;
-  QUEUE_HELD: true;
-  ENTRY_HELD: false;
+  -- a hit that waited is judged against its arrival, the walker's time or
+  -- its own bucket, whichever is latest; the walker follows the write stage's
+  -- judging time, and the closed-through bucket waits for every partition's
+  -- walker
+  ENTRY_WAIT_COUNTS: true;
+  WALKER_FOLLOWS: true;
+  OWN_BUCKET_TERM: true;
   WALKER_TERM: true;
+
+  -- hits are offered in the order of their arrival
+  ARRIVAL_ORDER: true;
+
+  -- a wait this long counts in full, and the walker no longer follows it
+  WAIT_LIMIT: DEPTH;
+
+  -- youngest age of a new hit at its arrival; a hit below 0 lies ahead of
+  -- its arrival, as one with a wrong timestamp does, and lies outside the
+  -- budget
+  MIN_AGE: 0;
+
+  -- a hit that waits behind one ahead of its arrival can be judged against
+  -- the walker's time past its own arrival; true lets such a late drop pass
+  WALKER_DROPS: false;
 
   QUEUE_PARTS: 2;
   STROBE_PERIOD: 4;
@@ -30,7 +44,7 @@ const
   QUEUE_DEPTH: 4;
   BUFFER_WORDS: 3;
   MAX_AGE: 15;
-  MAX_LAG: 2;
+  MAX_LAG: 3;
 
   -- a walker term this young never holds the grant back, even after a
   -- capture on its way to the decision
@@ -39,7 +53,8 @@ const
 type
   part_t: 0..PARTS-1;
   entry_t: 0..DEPTH-1;
-  age_t: -LEAD-1..MAX_AGE+2;
+  age_t: -LEAD-2..MAX_AGE+2;
+  lag_t: 0..2*MAX_LAG+2;
   count_t: 0..BIN_WORDS;
   word_t: 1..BIN_WORDS;
   words_t: 0..BUFFER_WORDS;
@@ -72,13 +87,14 @@ type
 
   partition_t: record
     directory: array [entry_t] of directory_entry_t;
-    lag: 0..MAX_LAG;
+    walker_lag: lag_t;
+    head: 0..MAX_LAG+2;
     queue_valid: boolean;
     queue_bucket: age_t;
-    queue_aged: boolean;
+    queue_delay: 0..MAX_LAG+2;
     hit_valid: boolean;
     hit_bucket: age_t;
-    hit_aged: boolean;
+    hit_delay: 0..MAX_LAG+2;
     next_close: age_t;
     announcement: announcement_t;
     closed: array [0..QUEUE_DEPTH-1] of entry_t;
@@ -130,19 +146,20 @@ begin
   return a > b | (a = b & p < q);
 end;
 
--- lag of the held current bucket as the sorter and the walker see it
-function sorter_lag(p: part_t): 0..MAX_LAG;
+-- buckets that a waiting hit's wait takes off its age
+function waited(delay: 0..MAX_LAG+2): 0..MAX_LAG+2;
 begin
-  if SORTER_HELD then
-    return part[p].lag;
+  if delay >= WAIT_LIMIT then
+    return 0;
   end;
-  return 0;
+  return delay;
 end;
 
-function walker_lag(p: part_t): 0..MAX_LAG;
+-- lag of the walker's time behind the current bucket, as the walker sees it
+function due_lag(p: part_t): lag_t;
 begin
-  if WALKER_HELD then
-    return part[p].lag;
+  if WALKER_FOLLOWS then
+    return part[p].walker_lag;
   end;
   return 0;
 end;
@@ -229,6 +246,13 @@ begin
   return false;
 end;
 
+-- a hit at its link's output with nothing in front of it is taken in the
+-- next slot, since the sorter waits only while it is busy
+function stranded(p: part_t): boolean;
+begin
+  return !isundefined(part[p].head) & !part[p].hit_valid & !part[p].queue_valid;
+end;
+
 -- the framer either takes one word a cycle or has stopped for good
 ruleset runs: boolean do startstate
 begin
@@ -238,13 +262,14 @@ begin
     for e: entry_t do
       free_entry(part[p].directory[e]);
     end;
-    part[p].lag := 0;
+    part[p].walker_lag := 0;
+    undefine part[p].head;
     part[p].queue_valid := false;
     undefine part[p].queue_bucket;
-    undefine part[p].queue_aged;
+    undefine part[p].queue_delay;
     part[p].hit_valid := false;
     undefine part[p].hit_bucket;
-    undefine part[p].hit_aged;
+    undefine part[p].hit_delay;
     part[p].next_close := CLOSE_AGE;
     clear_announcement(part[p].announcement);
     undefine part[p].closed;
@@ -280,21 +305,40 @@ begin
   written := 0;
 end end;
 
--- one new hit every HIT_SPACING cycles at most, which keeps the input below
--- the merge's rate as the links do; only ages inside the accepted range against
--- the held current bucket are offered (the message model covers late and
--- early hits); a source of PARTS means no new hit
-ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
+-- one new event every HIT_SPACING cycles at most, which keeps the input below
+-- the merge's rate as the links do; a source of PARTS means none.  kind 0 is
+-- a hit that reaches the write stage or the queue as it arrives, kind 1 the
+-- hit that has waited at its link's output since head buckets ago, and kind 2
+-- a hit that arrives and waits at its link's output.  a hit is no older than
+-- the close age and no younger than MIN_AGE at its arrival, which is taken
+-- as the time it would reach the write stage without a wait; with arrival
+-- order, a hit never overtakes the one waiting at the link (the message model
+-- covers late and early hits)
+ruleset source: 0..PARTS; kind: 0..2; arrival_age: MIN_AGE..CLOSE_AGE; advance: 1..2 do
   rule "cycle"
-    (strobe = 2 | advance = 1) & (source < PARTS | arrival = -LEAD)
+    (strobe = 2 | advance = 1)
+    & (source < PARTS | (kind = 0 & arrival_age = MIN_AGE))
     & (source = PARTS | strobe % HIT_SPACING = 1)
+    & (kind != 2 | arrival_age = MIN_AGE)
+    & (arrival_age >= 0 | arrival_age = MIN_AGE)
+    & (source = PARTS
+       | (kind = 1 & !isundefined(part[source].head))
+       | (kind = 2 & isundefined(part[source].head))
+       | (kind = 0 & (isundefined(part[source].head) | !ARRIVAL_ORDER)))
+    & (strobe % HIT_SPACING != 1
+       | (source < PARTS & kind = 1 & stranded(source))
+       | forall p: part_t do !stranded(p) end)
   ==>
   var grant_in: array [part_t] of grant_t;
       announcement_in: array [part_t] of announcement_t;
       hit_in: array [part_t] of hit_t;
-      waiting: array [part_t] of boolean;
+      holds: array [part_t] of boolean;
+      follow: array [part_t] of lag_t;
       blocked: array [part_t] of boolean;
-      lag_before: array [part_t] of 0..MAX_LAG;
+      offered: boolean;
+      in_budget: boolean;
+      delay: 0..MAX_LAG+2;
+      judge_lag: lag_t;
       chosen: part_t;
       found: boolean;
       head: announcement_t;
@@ -305,8 +349,14 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
       w: word_t;
       reading: boolean;
       age: age_t;
-      held_age: -LEAD-1-MAX_LAG..MAX_AGE+2;
+      judged_age: -LEAD-2-MAX_LAG-2..MAX_AGE+2;
   begin
+    -- the walker is live while its partition holds no word
+    for p: part_t do
+      holds[p] := part[p].hit_valid | part[p].queue_valid | !isundefined(part[p].head);
+      follow[p] := part[p].walker_lag;
+    end;
+
     for p: part_t do
       grant_in[p] := queue[p].grant;
       announcement_in[p] := part[p].announcement;
@@ -458,7 +508,7 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
 
         -- closing walker
         clear_announcement(q.announcement);
-        if q.next_close - walker_lag(p) >= CLOSE_POINT then
+        if q.next_close - due_lag(p) >= CLOSE_POINT then
           age := q.next_close;
           e := entry_of(age);
           if q.directory[e].state = OPEN & q.directory[e].tag = age then
@@ -473,24 +523,32 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
           q.next_close := age - 1;
         end;
 
-        -- sorter write stage, judged in every cycle against the held bucket;
-        -- a hit that has waited for its entry ages and may turn late
+        -- sorter write stage, judged in every cycle
         blocked[p] := false;
-        waiting[p] := false;
         if q.hit_valid then
           age := q.hit_bucket;
           e := entry_of(age);
-          held_age := age - sorter_lag(p);
-          if held_age > CLOSE_AGE | held_age < -LEAD then
-            assert held_age <= CLOSE_AGE | q.hit_aged "accepted hit dropped as late";
-            assert held_age >= -LEAD "accepted hit dropped as early";
+          judge_lag := waited(q.hit_delay);
+          if WALKER_FOLLOWS & q.walker_lag < judge_lag then
+            judge_lag := q.walker_lag;
+          end;
+          if OWN_BUCKET_TERM & age >= 0 & age < judge_lag then
+            judge_lag := age;
+          end;
+          follow[p] := judge_lag;
+          judged_age := age - judge_lag;
+          in_budget := age - q.hit_delay >= 0;
+          if age < -LEAD then
+            assert !in_budget "accepted hit dropped as early";
+            q.hit_valid := false;
+          elsif judged_age > CLOSE_AGE then
+            assert WALKER_DROPS & in_budget & judge_lag = q.walker_lag & judge_lag < waited(q.hit_delay)
+              "accepted hit dropped as late";
             q.hit_valid := false;
           else
             assert age <= q.next_close "hit taken into a window the walker has passed";
             if q.directory[e].state = FREE then
-              if reading then
-                waiting[p] := true;
-              else
+              if !reading then
                 q.directory[e].state := OPEN;
                 q.directory[e].tag := age;
                 q.directory[e].count := 1;
@@ -500,48 +558,43 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
             elsif q.directory[e].state = OPEN & q.directory[e].tag = age then
               if q.directory[e].count = bin_size(p) then
                 q.hit_valid := false;
-              elsif reading then
-                waiting[p] := true;
-              else
+              elsif !reading then
                 q.directory[e].count := q.directory[e].count + 1;
                 q.directory[e].bin[q.directory[e].count] := age;
                 q.hit_valid := false;
               end;
             else
-              assert q.directory[e].state != OPEN | q.directory[e].tag > age
-                "a hit finds its entry held by a younger window";
+              assert q.directory[e].tag >= age "a hit finds its entry held by a younger window";
+
+              -- the walker gets no further than the hit's judging time while
+              -- the hit waits
+              assert !WALKER_FOLLOWS | q.directory[e].state != OPEN
+                | q.directory[e].tag - judge_lag >= CLOSE_POINT
+                "a hit waits for a window that never falls due";
               blocked[p] := true;
             end;
           end;
-          if q.hit_valid then
-            if blocked[p] then
-              q.hit_aged := true;
-            end;
-          else
+          if !q.hit_valid then
             undefine q.hit_bucket;
-            undefine q.hit_aged;
+            undefine q.hit_delay;
           end;
-        end;
-        if QUEUE_HELD & q.queue_valid & !blocked[p] then
-          waiting[p] := true;
-        end;
-        if ENTRY_HELD & blocked[p] then
-          waiting[p] := true;
         end;
 
         -- queue in front of the write stage
-        if q.queue_valid & blocked[p] then
-          q.queue_aged := true;
-        end;
         if !q.hit_valid & q.queue_valid then
           q.hit_valid := true;
           q.hit_bucket := q.queue_bucket;
-          q.hit_aged := q.queue_aged;
+          q.hit_delay := q.queue_delay;
           q.queue_valid := false;
           undefine q.queue_bucket;
-          undefine q.queue_aged;
+          undefine q.queue_delay;
         end;
       end;
+    end;
+
+    offered := false;
+    if source < PARTS & kind != 2 then
+      offered := !part[source].hit_valid | (!part[source].queue_valid & source < QUEUE_PARTS);
     end;
 
     -- mapping capture, two cycles after the strobe
@@ -551,17 +604,28 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
       step := 0;
     end;
     strobe := (strobe + 1) % STROBE_PERIOD;
+
+    -- the walker takes the write stage's judging time, which is never
+    -- earlier than its own, and stands still while only later words wait
     for p: part_t do
       alias q: part[p] do
-        lag_before[p] := sorter_lag(p);
-        if waiting[p] then
-          assert q.lag + step <= MAX_LAG "held current bucket lags too far";
-          q.lag := q.lag + step;
+        if holds[p] then
+          q.walker_lag := follow[p] + step;
         else
-          q.lag := 0;
+          q.walker_lag := step;
+        end;
+        if q.hit_valid & (ENTRY_WAIT_COUNTS | !blocked[p] | q.hit_delay > 0) then
+          q.hit_delay := q.hit_delay + step;
+        end;
+        if q.queue_valid then
+          q.queue_delay := q.queue_delay + step;
+        end;
+        if !isundefined(q.head) then
+          q.head := q.head + step;
         end;
       end;
     end;
+
     if step > 0 then
       for p: part_t do
         alias q: part[p] do
@@ -600,25 +664,41 @@ ruleset source: 0..PARTS; arrival: -LEAD..CLOSE_AGE; advance: 1..2 do
       grow_walker_term(walker_through, step);
     end;
 
-    -- new hits from the remap; a hit that bypasses the queue is judged next
-    -- cycle, and one that is queued is judged against the bucket held now
+    -- new hits from the remap, at their age in the next cycle
     if source < PARTS then
       alias q: part[source] do
-        if !q.hit_valid then
-          q.hit_valid := true;
-          q.hit_bucket := arrival + sorter_lag(source);
-          q.hit_aged := false;
-        elsif !q.queue_valid & source < QUEUE_PARTS then
-          q.queue_valid := true;
-          q.queue_bucket := arrival + lag_before[source] + step;
-          q.queue_aged := blocked[source];
+        if kind = 2 then
+          q.head := 0;
+        elsif offered then
+          if kind = 1 then
+            delay := q.head;
+            undefine q.head;
+          else
+            delay := 0;
+          end;
+          if !q.hit_valid then
+            q.hit_valid := true;
+            q.hit_bucket := arrival_age + delay;
+            q.hit_delay := delay;
+          else
+            q.queue_valid := true;
+            q.queue_bucket := arrival_age + delay;
+            q.queue_delay := delay;
+          end;
         end;
       end;
     end;
   end;
 end;
 
--- after a wait the held bucket jumps to the current one, and the walker then
--- catches up one bucket a cycle
-invariant "walker keeps up with the current bucket"
-  forall p: part_t do part[p].next_close <= CLOSE_POINT + 1 + MAX_LAG end;
+-- paths on which a hit waits longer than MAX_LAG are not followed
+assume "waits inside the modelled range"
+  forall p: part_t do
+    (!part[p].hit_valid | part[p].hit_delay <= MAX_LAG)
+    & (!part[p].queue_valid | part[p].queue_delay <= MAX_LAG)
+    & (isundefined(part[p].head) | part[p].head <= MAX_LAG)
+  end;
+
+-- after a jump of its time the walker catches up one bucket a cycle
+invariant "walker keeps up with its own time"
+  forall p: part_t do part[p].next_close - part[p].walker_lag <= CLOSE_POINT + 1 + 2 * MAX_LAG + 2 end;
