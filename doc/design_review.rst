@@ -136,7 +136,8 @@ for none, and the test or run that covers it. Bench runs are named by level
        links in the workload run, at the worst pin age, beside merges of full
        bins, beside one partition's full windows read back to back and beside
        every partition's full windows in the same buckets.
-     - ``ewa_top`` lateness and workload, ``ewa_part`` close_age, reuse
+     - ``ewa_top`` lateness and workload, ``ewa_part`` close_age, reuse,
+       judging
    * - S2
      - Eight full links need 87.5 Mwords/s of hits, and one framing word for
        each bucket adds 40 Mwords/s against an output of 100 Mwords/s.

@@ -787,14 +787,14 @@ drill-signoff`` builds and judges them.
 Open items
 ----------
 
-Nothing is open in release 1.6: both levels pass the sign-off command's
-whole and release runs and every project check passes (run 33). The top is
+Nothing is open in release 1.7: both levels pass the sign-off command's
+whole runs and every project check passes (run 34). The top is
 laid out against the partition's abstract in ``flow/ewa_part/abstract``, whose
 outline and pins the partition keeps, and its layout is release 1.5's. By the
 design's own bench, which alone counts at a release, the top catches 15 of
-its 20 control mutants (75%) and 27 of 30 over all modules (90%). The
-figures with the least margin, from run 33 at the slow corner with on-chip
-variation:
+its 20 control mutants (75%) and 27 of 30 over all modules (90%), and the
+partition 19 of 20 (95%) and 26 of 30 (86.7%). The figures with the least
+margin, from run 34 at the slow corner with on-chip variation:
 
 .. list-table::
    :header-rows: 1
@@ -807,24 +807,30 @@ variation:
      - 0.59984 ns (link 2) against under 0.6 ns
      - met with no margin; the other links 0.556 to 0.593 ns
    * - sys_clk skew
-     - 0.728 ns against 0.8 ns
-     - met, 0.07 ns of margin
+     - 0.772 ns against 0.8 ns
+     - met, 0.03 ns of margin
    * - channels between partitions
      - 29.82 um against 30 um
      - met, 0.18 um of margin
+   * - starting utilisation, partition
+     - 54.0% against 53% +/- 1 point, in release 1.5's outline
+     - met at the edge; logic added to the partition needs a larger outline
+       and a new layout of the top
    * - idle standard-cell power
-     - 13.7% of full load against 15% (9.110 mW idle, 66.618 mW in the
+     - 14.7% of full load against 15% (9.669 mW idle, 65.835 mW in the
        spill, slow corner's Liberty and extraction, spare leakage included)
-     - met, 1.3 points of margin. Every pin's activity is taken from the
+     - met, 0.3 points of margin. Every pin's activity is taken from the
        simulation.
    * - lnk_clk skew within a link
      - 0.295 ns (link 3) against 0.5 ns
      - met, 0.2 ns of margin
-   * - sorter's held current bucket against the youngest real hit
-     - at most 6 buckets behind in the workload run, against about 9
-     - real hits would be taken for early only after about 26 cycles of
-       merge reads with hits queued; see the specification's Lateness
-       budget
+   * - longest wait inside a partition against the 64 buckets beyond which
+       a wait counts in full
+     - 42.4 buckets in the workload run, 63.9 in the top bench's
+       ``crc_backlog`` run
+     - met in every bench run; an entry wait longer than in
+       ``crc_backlog`` would age the hits behind it; see the
+       specification's Lateness budget
    * - surviving mutants
      - in the top's draw 11, 27, 101, 103, 104 and 106 and in the
        partition's 6; at a release also those in clock gate enables that

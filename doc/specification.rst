@@ -296,7 +296,11 @@ about 41 us of link traffic or 32 full frames.
 
 No hit is judged against a value older than the walker's, which follows
 the write stage's word, so a word taken after a younger one can be judged
-older than its own judging time by the time between them. Words of one link
+older than its own judging time by the time between them. A hit whose
+timestamp lies ahead of its judging time, which only a wrong timestamp or a
+step of the mapping gives, is judged at its own bucket, and a hit that
+waits behind it can lose up to that hit's wait from its allowance (the merge
+protocol model shows such a hit lost as late). Words of one link
 are taken in order, and under a backlog the two links' waiting words are
 taken in the order of their judging times, which a frame's words carry to
 within a cycle of the receiver's FIFO and the 4-cycle steps of the mapping
@@ -1390,7 +1394,8 @@ each gate's test enable is ``scan_mode`` or not ``CONTROL[0]``, so
 
 A word that arrives while a gate is shut opens it before the word is needed,
 because the partition's input valid and grant registers, its strobe
-registers and the walker's due flag stay on the free clock. The walker's
+registers, the walker's due flag and the sorter's copy of the walker's
+current time (12 registers) stay on the free clock. The walker's
 position, its copy of the next entry, the announcement registers, the
 closed-queue pointers, the activity monitor, the settings and the status
 outputs are on the free clock too, behind event gates of their own that open

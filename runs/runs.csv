@@ -75,3 +75,6 @@ ewa_top_32,ewa_top,2026-12-25,ebd0ee3,whole sign-off,0.359,0.000,0.112,,0,,recor
 ewa_top_33a,ewa_top,2026-12-25,75d560c with a first draft of the hold,sign-off slack and electrical,0.223,,0.124,,,,record ewa_top_33_late_hits: top laid out again against the changed partition's views; sys_clk 5.525/0.836 ns and link 5 mismatch 0.614 ns missed; not kept
 ewa_part_33,ewa_part,2026-12-25,7d4c2ac,whole sign-off,0.684,0.000,0.021,,0,328236,record ewa_top_33_late_hits: release 1.6; SIGNOFF PASS (29 checks); outline and pins of release 1.5's abstract; 53.6% by the utilisation check
 ewa_top_33,ewa_top,2026-12-25,7d4c2ac,whole sign-off,0.359,0.000,0.112,,0,,record ewa_top_33_late_hits: release 1.6; SIGNOFF PASS (30 checks); release 1.5's layout against the abstract with the new partition merged; every project check passes; idle power 13.7%; sys_clk 4.556/0.728 ns
+ewa_part_34a,ewa_part,2026-12-25,86459d6,whole sign-off,0.769,0.000,0.059,,0,334525,record ewa_top_34_eight_full_links: SIGNOFF PASS (29 checks); mutant 3 (a judging-time bit) survived; run again as ewa_part_34 with case judging
+ewa_part_34,ewa_part,2026-12-25,7c6ea6f,whole sign-off,0.769,0.000,0.059,,0,334525,record ewa_top_34_eight_full_links: release 1.7; SIGNOFF PASS (29 checks); 29 of 30 mutants; outline and pins of release 1.5's abstract; 54.0% by the utilisation check
+ewa_top_34,ewa_top,2026-12-25,86459d6,whole sign-off,0.359,0.000,0.112,,0,,record ewa_top_34_eight_full_links: release 1.7; SIGNOFF PASS (30 checks); release 1.5's layout against the abstract with the new partition merged

@@ -1,17 +1,17 @@
 name,figure,value
-ewa_part,cell_area_um2,328236
+ewa_part,cell_area_um2,334525
 ewa_part,core_area_um2,1.27841e+06
 ewa_part,die_area_um2,1.3273e+06
 ewa_part,excepted_endpoints,156
 ewa_part,exceptions,5
-ewa_part,hold_slack_ns,0.021105
+ewa_part,hold_slack_ns,0.0594
 ewa_part,multicycles,3
 ewa_part,period_ns,8.5
-ewa_part,power_mw,16.2633
-ewa_part,setup_slack_ns,0.683657
-ewa_part,synth_cells,15022
-ewa_part,timed_endpoints,13737
-ewa_part,wire_length_um,1.22785e+06
+ewa_part,power_mw,15.9605
+ewa_part,setup_slack_ns,0.769361
+ewa_part,synth_cells,15703
+ewa_part,timed_endpoints,13697
+ewa_part,wire_length_um,1.27552e+06
 ewa_part-drill,cell_area_um2,323431
 ewa_part-drill,core_area_um2,1.28024e+06
 ewa_part-drill,die_area_um2,1.32916e+06
@@ -30,7 +30,7 @@ ewa_top,bench_idle_start_ns,82643.8
 ewa_top,bench_merge_mhits,117.65
 ewa_top,bench_spill_end_ns,26483.8
 ewa_top,bench_spill_start_ns,10483.8
-ewa_top,bench_stall_kept_hits,101
+ewa_top,bench_stall_kept_hits,102
 ewa_top,bench_worst_hit_age_ns,1440
 ewa_top,cell_area_um2,966075
 ewa_top,core_area_um2,1.08757e+07
@@ -41,7 +41,7 @@ ewa_top,hold_slack_ns,0.111821
 ewa_top,max_delays_ns,8.5
 ewa_top,multicycles,3
 ewa_top,period_ns,8.5
-ewa_top,power_mw,146.941
+ewa_top,power_mw,151.82
 ewa_top,setup_slack_ns,0.359275
 ewa_top,synth_cells,40325
 ewa_top,timed_endpoints,35534
