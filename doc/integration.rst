@@ -788,7 +788,7 @@ Open items
 ----------
 
 Nothing is open in release 1.7: both levels pass the sign-off command's
-whole runs and every project check passes (run 34). The top is
+whole and release runs and every project check passes (run 34). The top is
 laid out against the partition's abstract in ``flow/ewa_part/abstract``, whose
 outline and pins the partition keeps, and its layout is release 1.5's. By the
 design's own bench, which alone counts at a release, the top catches 15 of

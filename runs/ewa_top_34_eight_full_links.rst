@@ -142,6 +142,8 @@ cells. Whole sign-off, slow corner with on-chip variation:
      - 1,321 and 1,321
 
 ``make checks`` passes on these runs; ``make model`` passes (10 min).
+``signoff run --release`` on the same build: ``ewa_part`` SIGNOFF PASS (30
+checks), ``ewa_top`` SIGNOFF PASS (31 checks).
 
 Not run or open
 ---------------
