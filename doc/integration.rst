@@ -353,9 +353,10 @@ PLL and no divided clock.
    * - ``rf_ref``
      - accelerator RF divided on the board, north pad
      - 40 MHz nominal, drifts
-     - tracked by the loop with its registers written for 40 MHz, from 37.0
-       to 44 MHz at a sys_clk of 117.6 MHz, 35.3 to 42.1 MHz at 125.0 MHz
-       and 35.6 to 44 MHz at 133.3 MHz (run 23). Must stay below 44 MHz.
+     - tracked by the loop with its registers written for 40 MHz, and
+       locked from any start, from 37.5 to 44 MHz at a sys_clk of 117.6 MHz,
+       37.0 to 42.1 MHz at 125.0 MHz and 35.6 to 44 MHz at 133.3 MHz (runs
+       23 and 35). Must stay below 44 MHz.
    * - ``out_clk``
      - DAQ board, east pad
      - 100 MHz
