@@ -226,9 +226,10 @@ class Partition:
             self.next_close = (self.next_close + 1) & 0xFFFF
         return announced
 
-    def word(self, link, data=0, eof=False, crc_ok=True, judge=None):
+    def word(self, link, data=0, eof=False, crc_ok=True, judge=None, judging=None):
         """Offer one rx word of a link to the sorter; returns its outcome. A hit that waited in the
-        partition is judged late against the mapping judge, and early against the live one."""
+        partition is judged late against the mapping judge, and early against the live one and the
+        mapping of its own judging time."""
         if eof:
             if not crc_ok:
                 flag = FLAG_CRC1 if link else FLAG_CRC0
@@ -242,18 +243,23 @@ class Partition:
             self.remaining[link] = (data >> 20) & 0xF
             self.in_frame[link] = True
             return "header"
-        outcome = self.hit(link, data, judge)
+        outcome = self.hit(link, data, judge, judging)
         if outcome != "stall":
             self.remaining[link] -= 1
         return outcome
 
-    def hit(self, link, data, judge=None):
+    def hit(self, link, data, judge=None, judging=None):
         timestamp, channel, charge = split_hit(data)
         if charge == 0:
             self.counts["null"] += 1
             return "null"
         bucket, phase = remap(timestamp, self.mapping)
         verdict = classify(self.mapping, bucket, phase, self.close_age)
+
+        # no real hit lies ahead of its own arrival, so a waited hit whose bucket starts after its
+        # judging time has a wrong timestamp and is dropped as early
+        if judging is not None and verdict != "early" and bucket_age(judging.bucket, bucket) < 0:
+            verdict = "early"
         if judge is not None and verdict != "early":
             late = exact_age(judge, bucket, phase) >> 10 >= self.close_age
             late = late or bucket_age(self.next_close, bucket) > 0

@@ -105,6 +105,7 @@ module window_sorter
   logic [10:0]            judge_lag;
   logic [10:0]            wait_lag;
   logic [10:0]            bucket_lag;
+  logic                   ahead_judging;
   logic [10:0]            now_low;
   logic [10:0]            elapsed;
   logic [10:0]            excess;
@@ -288,16 +289,19 @@ module window_sorter
   // the write stage, is judged against the current bucket and phase 2 buckets after its word
   // arrived in its link buffer, so that no wait counts towards its age, or the live value if that
   // is earlier. Every other hit is judged against the live value. No hit is judged against a
-  // value older than the walker's, which follows the write stage's word and never goes back, nor
-  // older than its own bucket, so that its entry's previous window is due. A wait of 64 buckets or
-  // more counts in full.
+  // value older than the walker's, which follows the write stage's word and never goes back. A
+  // waited hit whose bucket starts after its own judging time lies ahead of its arrival, which no
+  // real hit does; it is dropped as early, and the walker takes its judging time, not its bucket.
+  // Every accepted hit is therefore judged against a value at least as late as its own bucket, so
+  // that its entry's previous window is due. A wait of 64 buckets or more counts in full.
   assign now_low = {cur[6:0], cur_phase[9:6]};
   assign elapsed = now_low - w_slot[10:0];
   assign excess = (w_slot[12] && w_slot[11] && !elapsed[10]) ? elapsed : '0;
   assign wait_lag = (excess < walk_lag) ? excess : walk_lag;
   assign bucket_lag = (!w_status && !w_null && (bucket_age[BUCKET_BITS-1:7] == '0)) ?
                       {bucket_age[6:0], cur_phase[9:6]} : '1;
-  assign judge_lag = (bucket_lag < wait_lag) ? bucket_lag : wait_lag;
+  assign ahead_judging = bucket_lag < excess;
+  assign judge_lag = wait_lag;
 
   assign walk_lag = now_low - walk_low;
   assign lag = idle ? '0 : w_valid ? judge_lag : walk_lag;
@@ -326,7 +330,7 @@ module window_sorter
   assign far = !bucket_age[BUCKET_BITS-1] && (bucket_age[BUCKET_BITS-2:7] != '0);
   assign exact_age = {1'b0, bucket_age[6:0], cur_phase} - {8'd0, w_phase} - {1'b0, judge_lag, 6'd0};
   assign ahead = w_bucket - next_close;
-  assign is_early = bucket_age[15] && (bucket_age <= BUCKET_BITS'(65535 - LEAD));
+  assign is_early = (bucket_age[15] && (bucket_age <= BUCKET_BITS'(65535 - LEAD))) || ahead_judging;
   assign is_late = !is_early && (far || (!exact_age[17] && (exact_age[16:10] >= close_age)) || ahead[15]);
 
   assign lookup_index = w_bucket[DIR_BITS-1:0];

@@ -649,25 +649,23 @@ class Trial:
         return mapping
 
     def judged(self, model, word):
-        """Mapping against which a word that waited is judged late, as the write stage forms it from its
-        judging time, the walker's time and its own bucket; the walker follows it while it is held."""
+        """Mappings of a word that waited, as the write stage forms them: the later of its judging time and
+        the walker's time, against which it is judged late and which the walker takes while it is held, and
+        its judging time alone, against which it is judged early."""
         header, index = self.case.waiting[word["record"]]
         judging = ((self.stamp_mapping(self.cycles[header]).phase >> 20) + STAMP_LEAD + index * WORD_TIME) & 0x7FF
         live = model.mapping
         now = (live.phase >> 20) & 0x7FF
         elapsed = (now - judging) & 0x7FF
+        own = 0
         lag = 0
         if self.walker is not None:
-            lag = min(elapsed if elapsed < 0x400 else 0, (now - self.walker) & 0x7FF)
-        if not word["eof"]:
-            timestamp, _, charge = ref.split_hit(word["data"])
-            age = (live.bucket - ref.remap(timestamp, live)[0]) & 0xFFFF
-            if charge != 0 and age < 128:
-                lag = min(lag, age << 4 | (live.phase >> 20) & 0xF)
-        if self.walker is not None:
+            own = elapsed if elapsed < 0x400 else 0
+            lag = min(own, (now - self.walker) & 0x7FF)
             self.walker = (now - lag) & 0x7FF
             self.walker_bucket = (((live.phase >> 20) - lag) >> 4) & 0xFFFF
-        return ref.Mapping((live.phase - (lag << 20)) % (1 << ref.PHASE_BITS), live.time, live.rate)
+        return [ref.Mapping((live.phase - (back << 20)) % (1 << ref.PHASE_BITS), live.time, live.rate)
+                for back in (lag, own)]
 
     def verdict(self, model, data, cycle):
         mapping = self.capture_at(cycle)
@@ -834,7 +832,7 @@ class Trial:
         if self.walker is not None and token and not waiting:
             raise CaseError("case %s: word at %d did not wait while the walker is held" % (self.case.name,
                                                                                              word["send"]))
-        judge = self.judged(model, word) if waiting else None
+        judge, judging = self.judged(model, word) if waiting else (None, None)
         if word["eof"]:
             if not word["crc_ok"]:
                 for bucket in written[link]:
@@ -851,7 +849,7 @@ class Trial:
             last, _ = self.verdict(model, word["data"], high)
             if first != last:
                 raise CaseError("hit at %d is %s or %s by latency" % (word["send"], first, last))
-        outcome = model.word(link, word["data"], judge=judge)
+        outcome = model.word(link, word["data"], judge=judge, judging=judging)
         intended = getattr(self.case.records[word["record"]].fields["data"], "intended", None)
         if intended is not None and outcome not in ("stall", intended):
             raise CaseError("case %s: hit at %d is %s, placed to be %s" % (self.case.name, word["send"], outcome,
@@ -1203,43 +1201,74 @@ def advance(mapping, buckets):
     return Map(mapping.phase + cycles * mapping.rate, mapping.time + cycles, mapping.rate)
 
 
-def case_judging():
-    # the mapping moves on in whole cycles of a fixed rate, so a hit has the same bucket and phase whether
-    # it is remapped before or after the move
-    mapping = Map(0x7700 << 24 | 0x600000, 0x0E00, ref.RATE_NOMINAL)
-    case = Case("judging", 59, mapping)
+def stall_behind_held(case, mapping):
+    """Close a window whose grant is held; returns the mapping 15 buckets on and a hit that needs the
+    window's entry, so that it stalls the sorter in front of every word behind it."""
     case.hold(True)
-
-    # a closed window whose grant is held keeps the entry that the waiting frame's first hit needs
     held = (mapping.bucket - 50) & 0xFFFF
     case.cycle = case.frame(0, [case.hit(case.stamp(mapping, 50, 0.5))]) + LATENCY_MAX
     mapping = advance(mapping, 15)
     case.set_map(mapping)
     case.wait(80)
-    hits = [case.hit(case.stamp(mapping, ref.bucket_age(mapping.bucket, (held + 64) & 0xFFFF), 0.5))]
+    return mapping, case.hit(case.stamp(mapping, ref.bucket_age(mapping.bucket, (held + 64) & 0xFFFF), 0.5))
 
-    # Every word behind that hit waits, and the mapping then moves past all their judging times. A hit
-    # lies a quarter bucket inside the cut where bit 3 of its judging time is clear and a quarter bucket
-    # beyond it where the bit is set, so a judging time half a bucket off changes its outcome.
-    later = advance(mapping, 56)
-    header = (mapping.phase >> 20) + STAMP_LEAD
-    for index in range(2, ref.MAX_FRAME_HITS + 1):
-        judging = header + index * WORD_TIME
-        late = bool(judging & 8)
-        cut = (judging << 6 | (later.phase >> 14) & 0x3F) - (CASE_CLOSE_AGE << 10)
-        place = cut - 256 if late else cut + 256
-        hit = case.hit(case.stamp(mapping, ref.bucket_age(mapping.bucket, (place >> 10) & 0xFFFF),
-                                  (place & 0x3FF) / 1024))
-        hit.intended = "late" if late else "accept"
-        hits.append(hit)
+
+def release_waiting(case, hits, later):
+    """Send a frame that waits behind its first hit, move the mapping past every judging time, then
+    free the entry; returns the mapping once every window has closed."""
     case.cycle = case.frame(0, hits, gap=1, waiting=True) + 20
     case.set_map(later, held=True)
     case.wait(40)
     case.hold(False)
     case.wait(300)
     case.check()
-    close_all(case, later)
+    mapping = close_all(case, later)
     case.check()
+    return mapping
+
+
+def judged_hit(case, mapping, later, judging, offset, intended):
+    """Hit placed offset 1/1024 buckets younger than the close age cut of a judging time."""
+    cut = (judging << 6 | (later.phase >> 14) & 0x3F) - (CASE_CLOSE_AGE << 10)
+    place = cut + offset
+    hit = case.hit(case.stamp(mapping, ref.bucket_age(mapping.bucket, (place >> 10) & 0xFFFF), (place & 0x3FF) / 1024))
+    hit.intended = intended
+    return hit
+
+
+def case_judging():
+    # the mapping moves on in whole cycles of a fixed rate, so a hit has the same bucket and phase whether
+    # it is remapped before or after the move
+    mapping = Map(0x7700 << 24 | 0x600000, 0x0E00, ref.RATE_NOMINAL)
+    case = Case("judging", 59, mapping)
+    mapping, blocker = stall_behind_held(case, mapping)
+
+    # Every word behind that hit waits, and the mapping then moves past all their judging times. A hit
+    # lies a quarter bucket inside the cut where bit 3 of its judging time is clear and a quarter bucket
+    # beyond it where the bit is set, so a judging time half a bucket off changes its outcome.
+    hits = [blocker]
+    later = advance(mapping, 56)
+    header = (mapping.phase >> 20) + STAMP_LEAD
+    for index in range(2, ref.MAX_FRAME_HITS + 1):
+        judging = header + index * WORD_TIME
+        late = bool(judging & 8)
+        hits.append(judged_hit(case, mapping, later, judging, -256 if late else 256, "late" if late else "accept"))
+    mapping = release_waiting(case, hits, later)
+
+    # A waiting hit 24 buckets ahead of its judging time, though behind the live bucket once it is
+    # judged, has a wrong timestamp and is dropped as early. The hits behind it lie inside the close age
+    # at their own judging times and beyond it at the wrong hit's bucket, so they are lost as late if
+    # the walker moves there.
+    mapping, blocker = stall_behind_held(case, mapping)
+    hits = [blocker]
+    later = advance(mapping, 56)
+    header = (mapping.phase >> 20) + STAMP_LEAD
+    wrong = ((header + 2 * WORD_TIME) >> 4) + 24
+    hits.append(case.hit(case.stamp(mapping, ref.bucket_age(mapping.bucket, wrong & 0xFFFF), 0.5)))
+    hits[-1].intended = "early"
+    for index in range(3, 9):
+        hits.append(judged_hit(case, mapping, later, header + index * WORD_TIME, 256, "accept"))
+    release_waiting(case, hits, later)
     return case
 
 
