@@ -24,14 +24,17 @@ term of 2 buckets. A hit's age at its arrival is therefore its age against
 the current bucket less its delay, and a hit inside the budget is one whose
 age at arrival lies from 0 to the close age. A hit below 0 lies ahead of
 its arrival, which only a wrong timestamp or mapping gives. A hit whose
-delay is above 0 has waited, and it is judged against the latest of its arrival, the walker's
-time and its own bucket. Every other hit is judged against the current
-bucket. The walker's time is the current bucket while the partition holds
-no hit. Otherwise it takes the judging time of the hit in the sorter's
-write stage, which is never earlier than its own, and stands still while
-the write stage is empty. Delays and the walker's time are held as lags
-behind the current bucket. Early is judged against the current bucket. A
-hit whose entry holds another bucket, open, closed or merging, waits.
+delay is above 0 has waited, and it is judged against the later of its
+arrival and the walker's time. Every other hit is judged against the
+current bucket. Early is judged against the current bucket, and a hit that
+waited is also early when it lies ahead of its arrival. The walker's time
+is the current bucket while the partition holds no hit. Otherwise it takes
+the judging time of the hit in the sorter's write stage, which is never
+earlier than its own, early hits included, and stands still while the write
+stage is empty. Every hit that is not early is therefore judged against a
+time no earlier than the start of its own bucket. Delays and the walker's
+time are held as lags behind the current bucket. A hit whose entry holds
+another bucket, open, closed or merging, waits.
 
 Message model
 -------------
@@ -58,16 +61,16 @@ write stage's hit, and the current bucket when the partition holds no hit.
 It takes the judging time at once when a hit enters the write stage, and the
 current bucket when the last hit leaves. The current bucket does not
 advance while a hit waits at a link with the write stage empty, because the
-sorter leaves a word at its link only while it is busy. A wait past the hit's own bucket is not held, since it
-changes no judging time. A hit reaches the write stage as it arrives, or from
-the output of its link with the delay it has waited there. Hits of any age
-are offered, late and early ones included, and in any order, with two
-bounds: a hit that waited at its link was not ahead of its arrival (by up
-to 1 bucket in one run), and a hit that passes the hit waiting at its link
-is at least as old at its arrival as that hit's wait. A hit that reaches
-the write stage while its partition reads a bin may wait there although its
-entry can take it, which stands for a wait behind bin reads. Only partition
-0 has a hit waiting at its link, and only while its write stage holds a hit.
+sorter leaves a word at its link only while it is busy. A hit reaches the
+write stage as it arrives, or from the output of its link with the delay it
+has waited there. Hits of any age are offered, late and early ones
+included, and in any order, with two bounds: a hit that waited at its link
+was not ahead of its arrival (by up to 1 bucket in one run), and a hit that
+passes the hit waiting at its link is at least as old at its arrival as
+that hit's wait. A hit that reaches the write stage while its partition
+reads a bin may wait there although its entry can take it, which stands for
+a wait behind bin reads. Only partition 0 has a hit waiting at its link,
+and only while its write stage holds a hit.
 
 The arbiter's closed-through bucket is the oldest of the bucket
 ``CLOSE_AGE + 1 + ANN_DELAY`` behind the current bucket and the last bucket
@@ -155,13 +158,12 @@ In every cycle the walker's time becomes the judging time of the write
 stage's hit, keeps its value while the write stage is empty and the
 partition holds a hit in its queue or at its link, and becomes the current
 bucket otherwise. The write stage judges its hit in every cycle, early
-against the current bucket and late against the latest of its arrival, its
-own bucket and the walker's time of the cycle before. The walker's due test
-uses that same time. A wait of ``WAIT_LIMIT`` buckets or more
-(``DIR_DEPTH``, as in the chip) counts in full. A late drop of any hit is an
-error, and so is an early drop of a hit inside the budget. In the run with
-hits ahead of their arrival, the late drop of a hit inside the budget
-passes where the walker's time decided it (``WALKER_DROPS``, see Results).
+against the current bucket and its arrival, and late against the later of
+its arrival and the walker's time of the cycle before. The walker's due
+test uses that same time. A wait of ``WAIT_LIMIT`` buckets or more
+(``DIR_DEPTH``, as in the chip) counts in full, and the hit is then judged
+against the current bucket alone. A late drop of any hit is an error, and
+so is an early drop of a hit that is not ahead of its arrival.
 
 The walker's last bucket reaches the arbiter through the partition's
 register and the top's input register, as an announcement does, and the
@@ -175,7 +177,7 @@ there, with the delay of that wait. A hit never passes the hit waiting at
 its link. A hit at the link's output with an empty write stage and queue is
 taken in the next such cycle, because the sorter leaves a word at its link
 only while it is busy. Its age at arrival lies between ``MIN_AGE`` (0) and
-the close age. In the run with hits ahead of their arrival, ``MIN_AGE`` is
+the close age. In the runs with hits ahead of their arrival, ``MIN_AGE`` is
 -2, the least at which the window ``DIR_DEPTH`` older is still inside the
 close point against the arrival at this depth (in the chip 1 bucket is
 enough), and ages -1 are left out.
@@ -224,7 +226,7 @@ judging time, is checked where the hit stalls.
      - 2048 words
    * - new hits across the chip
      - at most one every fourth cycle, ages 0 to 2 at arrival, and -2 in
-       one run
+       two runs
      - at most 0.74 a cycle, at least 9 buckets old at the write stage
    * - waits
      - followed up to 3 buckets, counted in full from 4
@@ -255,7 +257,11 @@ What the models leave out
   arrival order to within a cycle of the receiver's FIFO and the 4-cycle
   steps of the mapping snapshot. The pipeline model keeps arrival order
   exactly, and the message model lets a hit pass the one waiting at its
-  link only if it is at least as old at arrival as that wait.
+  link only if it is at least as old at arrival as that wait. Such a hit is
+  judged against the current bucket and takes the walker there, so the
+  message model does not check that a hit inside the budget is never
+  dropped as late when it reaches the write stage. The pipeline model
+  checks it.
 * The walker's stand-still while a word passes the remap pipeline. In the
   chip the partition then holds a word and the walker keeps its time. The
   models fold the pipeline into the arrival, and a hit that reaches the
@@ -317,11 +323,11 @@ What the models check
    * - lateness
      - message model: a hit taken into the sorter inside the close age
        against its judging time is never dropped as early or as late while
-       it waits, for its entry or for a bin read; pipeline model: no hit
-       inside the budget, offered in arrival order, is dropped as early or
-       as late; both: the sorter never takes a hit whose bucket the walker
-       has passed, and a hit that the sorter keeps never finds its entry
-       held by a younger window
+       it waits, for its entry or for a bin read; pipeline model: no hit,
+       offered in arrival order, is dropped as late; both: no hit that is
+       not ahead of its arrival is dropped as early, the sorter never takes
+       a hit whose bucket the walker has passed, and a hit that the sorter
+       keeps never finds its entry held by a younger window
    * - deadlock
      - message model: with the framer stopped, from every state a state
        can be reached in which the current bucket may advance and no hit,
@@ -338,13 +344,15 @@ Results
 -------
 
 ``make model`` builds both models in ``build/model/`` from a clean folder,
-with rumur 2025.02.02, 4 threads, and the C compiled with ``-O2 -mcx16``. It
-fails when a model finds an error or runs past 300 s, and it also runs
-thirteen wrong versions of the protocol, each of which must fail with the
-error given below. The states of a failing run vary from run to run with the
-order in which the threads meet the error, and so do the partitions in its
-counterexample. The whole target took about 10.5 minutes, and the times vary with
-the load on the machine.
+with rumur 2025.02.02 and the C compiled with ``-O2 -mcx16``. It fails when
+a model finds an error or runs past 300 s. The models are searched with 4
+threads and unpacked states. The pipeline model with hits ahead of their
+arrival is searched in two runs, one for each framer mode, to keep each
+inside the limit. ``make model`` also runs fourteen wrong versions of the
+protocol, each of which must fail with the error given below. They are
+searched with one thread, so each gives the same states and counterexample
+in every run. The whole target took about 15 minutes on a shared machine,
+and the times vary with its load.
 
 .. list-table::
    :header-rows: 1
@@ -356,79 +364,87 @@ the load on the machine.
    * - messages, framer running, no drain check
      - no error
      - 4,705,766
-     - 59 s
+     - 88 s
    * - messages, framer stopped
      - no error
      - 768,535
-     - 51 s
+     - 70 s
    * - messages, framer stopped, a waiting hit up to 1 bucket ahead of its
        arrival
      - no error
      - 768,535
-     - 49 s
+     - 67 s
    * - pipeline
      - no error
      - 13,314,090
-     - 103 s
-   * - pipeline, hits up to 2 buckets ahead of their arrival, a late drop
-       decided by the walker's time let pass
+     - 145 s
+   * - pipeline, framer running, hits up to 2 buckets ahead of their arrival
      - no error
-     - 26,239,575
-     - 242 s
+     - 9,183,119
+     - 110 s
+   * - pipeline, framer stopped, hits up to 2 buckets ahead of their arrival
+     - no error
+     - 6,463,296
+     - 78 s
    * - messages, ``ANN_DELAY`` 1 and no walker term
      - announcement arrives after the closed-through bucket passed it
-     - 529
+     - 296
      - below 1 s
    * - messages, no walker term
      - announcement arrives after the closed-through bucket passed it
-     - 352
+     - 2,035
      - below 1 s
    * - messages, entry freed at the grant
      - hit read from a freed or reused entry
-     - 1,450
+     - 4,728
      - below 1 s
    * - messages, walker closing at the close age
      - hit taken into a window the walker has passed
-     - 41
+     - 30
      - below 1 s
    * - messages, entry waits judged against the current bucket
      - accepted hit dropped as late
-     - 317
+     - 287
      - below 1 s
-   * - messages, no own-bucket term, a waiting hit up to 1 bucket ahead of
-       its arrival
+   * - messages, a waiting hit up to 1 bucket ahead of its arrival taken and
+       judged at its arrival
      - a hit waits for a window that never falls due
-     - 28,691
-     - below 1 s
+     - 22,231
+     - 1 s
    * - pipeline, ``ANN_DELAY`` 1 and no walker term
      - announcement arrives after the arbiter passed its bucket
-     - 122
+     - 398
      - below 1 s
    * - pipeline, no walker term
      - announcement arrives after the arbiter passed its bucket
-     - 676
+     - 3,992
      - below 1 s
    * - pipeline, ``CLOSE_AGE`` 4, five accepted ages for a depth of 4
      - a hit waits for a window that never falls due
-     - 153
+     - 836
      - below 1 s
    * - pipeline, walker closing at the close age
      - hit taken into a window the walker has passed
-     - 16
+     - 26
      - below 1 s
    * - pipeline, entry waits judged against the current bucket
      - accepted hit dropped as late
-     - 10,694
+     - 6,693
      - below 1 s
    * - pipeline, walker on the current bucket
      - hit taken into a window the walker has passed
-     - 179
+     - 400
      - below 1 s
-   * - pipeline, no own-bucket term, hits up to 2 buckets ahead of their
-       arrival
+   * - pipeline, hits up to 2 buckets ahead of their arrival taken and judged
+       at their arrival
      - a hit waits for a window that never falls due
-     - 1,052
+     - 4,292
      - below 1 s
+   * - pipeline, hits up to 2 buckets ahead of their arrival taken and judged
+       at their own bucket
+     - accepted hit dropped as late
+     - 205,308
+     - 7 s
 
 The walker term alone keeps the bucket order, because the walker's last
 bucket reaches the arbiter no sooner than the announcement of that bucket.
@@ -448,15 +464,23 @@ unless the judging time is named.
   link and waits there for 1 bucket. It is taken at age 3, which is age 2
   against its arrival and inside the close age, but the walker on the
   current bucket has already closed its bucket.
-* Pipeline, no own-bucket term. A hit arrives at partition 0's link 2
-  buckets ahead of its arrival and waits there for 2 buckets, so it is
-  taken at age 0 and judged at its arrival. Its entry holds the open window
-  of age 4, which is of age 2 against that arrival, inside the close point,
-  and the walker stands at the arrival while the hit waits.
-* Message model, no own-bucket term. A hit 1 bucket ahead of its arrival
-  waits 2 buckets at partition 0's link and is taken at age 1. Its entry
-  holds the open window of age 3, which is of age 1 against the hit's
-  arrival, inside the close point of 2.
+* Pipeline, hits ahead of their arrival judged at their arrival. A hit
+  arrives at partition 0's link 2 buckets ahead of its arrival and waits
+  there for 2 buckets, so it is taken at age 0 and judged at its arrival.
+  Its entry holds the open window of age 4, which is of age 2 against that
+  arrival, inside the close point, and the walker stands at the arrival
+  while the hit waits.
+* Pipeline, hits ahead of their arrival judged at their own bucket. A hit 2
+  buckets ahead of its arrival waits 2 buckets in partition 0's queue
+  behind a hit that stalls for its entry, and is judged at its own bucket,
+  which moves the walker to the current bucket. A hit that arrived 1 bucket
+  later at the close age (2) and waited 1 bucket at the link is then judged
+  against the walker's time and not its arrival, at age 3, and dropped as
+  late.
+* Message model, hits ahead of their arrival judged at their arrival. A hit
+  1 bucket ahead of its arrival waits 1 bucket at partition 0's link and is
+  taken at age 0. Its entry holds the open window of age 2, which is of age
+  1 against the hit's arrival, inside the close point of 2.
 * Pipeline, ``CLOSE_AGE`` 4, five accepted ages for a depth of 4. A hit of
   age 0 finds its entry holding the open window of age 4, which lies inside
   the close age against the hit's own bucket, and the walker gets no further
@@ -482,8 +506,8 @@ unless the judging time is named.
 Further runs on edited copies of the models settle the margins and the
 assumptions below. They are not part of ``make model``. They were made on
 earlier versions of the models, in which the walker followed the oldest
-waiting word and a hit was not judged against its own bucket, and have not
-been repeated with the present rules. The last five were made on a version
+waiting word and a hit ahead of its arrival was taken, and have not been
+repeated with the present rules. The last five were made on a version
 in which no wait is taken off a hit's age, those with relay registers also
 with the walker closing at the close age and a lead of 1.
 
@@ -559,25 +583,18 @@ buckets of merge room for real hits (Newquay-EWA specification, Lateness
 budget) and buckets of 3 cycles, so the model's waits are no measure of the
 chip's.
 
-A hit that is ahead of its arrival and is taken after a wait is judged at
-its own bucket, so it is accepted at age 0, and the window ``DIR_DEPTH``
-buckets older in its entry is due against that time. The walker takes the
-time, closes the window, and the hit is written after its merge. Both
-``*_ahead`` runs find no hang. In the message model such a hit is judged
-exactly as a hit that arrived at its own bucket with a shorter wait, so the
-run with them reaches the same states as the run without them. Without the own-bucket term the same hit is
-judged at its arrival, against which that window is inside the close age,
-and both models find it waiting for a window that never falls due.
-
-The pipeline model with hits ahead of their arrival finds a loss when a late
-drop is an error for every hit inside the budget. A hit 2 buckets ahead of
-its arrival waits 2 buckets in the queue and is judged at its own bucket,
-which moves the walker to the current bucket. A hit that arrived 1 bucket
-later at the close age (2) and waited 1 bucket at its link is then judged
-against the walker's time and not its arrival, at age 3, and dropped as
-late. The ``pipeline_ahead`` run therefore lets a hit inside the budget be
-dropped as late when the walker's time decided it, and checks every other
-property (see Open items).
+A hit that is ahead of its arrival and is taken after a wait is dropped as
+early, and the walker takes the later of its arrival and the walker's time,
+not its bucket. The hits behind it arrived no earlier, so each of them is
+still judged against its own arrival. The runs with such hits find no loss
+and no hang, and the message model reaches exactly the states of the run
+without them. Each of the two other rules for such a hit fails. Taken and
+judged at its arrival, it can find its entry holding the window
+``DIR_DEPTH`` buckets older, which is inside the close age against that
+arrival, and both models find it waiting for a window that never falls
+due. Taken and judged at its own bucket, it moves the walker past the
+arrival of the hits behind it, and the pipeline model finds one of them
+dropped as late.
 
 Rules fixed by the models
 -------------------------
@@ -600,14 +617,24 @@ These rules belong to the specification, and the RTL must keep them.
    than the walker's next bucket, although it lies inside the close age.
 #. A word that waited is judged against the current bucket and phase 2
    buckets after its arrival, or the live value if that is earlier, and
-   never against a value older than the walker's time or than its own
-   bucket with the live phase. A word waits when it
+   never against a value older than the walker's time. A word waits when it
    is taken from its link buffer's output queue, enters the queue in front
    of the write stage, or stalls in the write stage for a bin read or for
    its entry. Every other word is judged against the live value. No wait
    inside the partition then counts towards a hit's age. A stall for the
    entry judged against the live value lets a waiting hit turn late.
-#. Early is judged against the live bucket.
+#. Early is judged against the live bucket. A word that waited is also
+   early when its bucket starts after the current bucket and phase 2
+   buckets after its arrival, because it then lies ahead of its arrival.
+   A real hit is at least the transport latency old when it arrives, about
+   7 buckets older than its arrival stamp plus 2 buckets, so only a wrong
+   timestamp or mapping gives such a word. It is dropped and counted as
+   early, and the walker takes the value that the rule above gives the
+   word, not its bucket. Every word that is kept is then judged against a
+   value no earlier than the start of its own bucket. A walker moved to the
+   bucket of a word ahead of its arrival would have the words behind it,
+   which arrived no earlier, judged against a value past their arrival, and
+   one of them near the close age would be lost as late.
 #. The walker's time is the live value while the partition holds no word.
    Otherwise it is the judging time of the write stage's word, and it
    stands still while the write stage is empty. It is therefore never
@@ -616,15 +643,15 @@ These rules belong to the specification, and the RTL must keep them.
    walker on the live value passes the bucket of a hit that waits while the
    sorter still takes it.
 #. A wait of 64 buckets or more counts in full. The hit is judged against
-   the live value, and so is the walker.
+   the live value, for early and late, and so is the walker.
 #. A hit whose entry holds another bucket, open, ``CLOSED`` or
    ``MERGING``, stalls, and its wait counts towards no age. Because the
-   hit's judging time is never earlier than its own bucket, an open window
-   ``DIR_DEPTH`` buckets older is due against it, and the walker, which
-   takes that time, closes the window. Without the own-bucket term a hit
-   ahead of its arrival finds that window inside the close age against its
-   arrival, the walker stands at the arrival while the hit waits, and the
-   partition hangs until the wait reaches 64 buckets.
+   kept hit's judging time is never earlier than the start of its own
+   bucket, an open window ``DIR_DEPTH`` buckets older is due against it, and
+   the walker, which takes that time, closes the window. A hit ahead of its
+   arrival that is kept and judged at its arrival finds that window inside
+   the close age, the walker stands at the arrival while the hit waits, and
+   the partition hangs until the wait reaches 64 buckets.
 #. With hits in arrival order, a hit never finds its entry held by a
    younger window. The younger window's hit was judged first, the walker
    took a time no earlier than that hit's bucket, and the later hit is
@@ -677,18 +704,6 @@ and every partition's full windows in the same four buckets beside hits of
 1440 ns) lose nothing, and the longest wait measured there was about 44
 buckets. The workload run of the top bench should keep reporting the
 longest wait of every partition.
-
-A hit whose bucket lies ahead of its own arrival stamp plus 2 buckets, such
-as one with a timestamp error, moves the walker to its own bucket when it
-is taken after a wait. Every word that arrived after it and waits behind it
-is judged against that time, so the part of its wait that lies before the
-ahead hit's bucket counts towards its age, and a hit near the close age is
-lost as late and counted. The loss is bounded by the ahead hit's wait
-within the partition, and only a wrong timestamp or mapping starts it,
-because a real hit is at least the transport latency old at its arrival,
-about 7 buckets older than its arrival stamp plus 2 buckets. Real hits in
-arrival order are not affected, and the ``pipeline`` run, whose hits all lie
-inside the budget, finds no loss. No bench case covers the loss yet.
 
 The entry freed at the grant was found only by the message model. In the
 pipeline model the bin read has priority and runs on consecutive cycles, so
@@ -780,12 +795,14 @@ from the first bucket marker of the run, and b is a bucket well past reset.
        backlog on link 0 behind full-window merge reads, in which a hit of
        bucket c arrives with a timestamp 1 bucket ahead of its arrival
        stamp plus 2 buckets and waits until ``cur`` has passed c.
-     - The window of c-64 leaves, then the hit in c's window. ``EARLY``
-       and ``LATE`` stay 0, and ``mrg_closed_bucket`` keeps advancing.
+     - The window of c-64 leaves. The hit of c is counted in ``EARLY`` and
+       leaves in no window, ``LATE`` stays 0, and ``mrg_closed_bucket``
+       keeps advancing.
    * - hit behind a hit ahead of its arrival
      - The case above with the hit of c 4 buckets ahead of its arrival
        stamp plus 2 buckets, and a hit on link 1 that arrives in the same
        bucket as it, 62 buckets old against its own arrival stamp plus 2
        buckets, and waits behind it.
-     - The hit ahead of its arrival leaves in c's window. The hit behind it
-       is counted in ``LATE`` and leaves in no window.
+     - The hit ahead of its arrival is counted in ``EARLY`` and leaves in
+       no window. The hit behind it leaves in its own window, and ``LATE``
+       stays 0.

@@ -23,13 +23,18 @@ const
   -- bucket than this; the pipeline model has no such assumption
   MERGE_LAG: 1;
 
-  -- a hit that waited is judged against its arrival, the walker's time or
-  -- its own bucket, whichever is latest, and the walker follows the write
-  -- stage's judging time; the model follows waits up to MAX_LAG
+  -- a hit that waited is judged against the later of its arrival and the
+  -- walker's time, and the walker follows the write stage's judging time;
+  -- the model follows waits up to MAX_LAG
   MAX_LAG: 2;
   ENTRY_WAIT_COUNTS: true;
-  OWN_BUCKET_TERM: true;
   WALKER_TERM: true;
+
+  -- a hit that waited and whose bucket starts after its arrival is dropped
+  -- as early; without that drop it is taken, and with OWN_BUCKET_TERM it is
+  -- judged at its own bucket
+  AHEAD_EARLY: true;
+  OWN_BUCKET_TERM: false;
 
   -- youngest age at its arrival of a hit that waits before the write stage;
   -- below 0 the hit lies ahead of its arrival, as one with a wrong timestamp
@@ -135,7 +140,8 @@ end;
 
 function early(p: part_t): boolean;
 begin
-  return part[p].hit_bucket < -LEAD;
+  return part[p].hit_bucket < -LEAD
+       | (AHEAD_EARLY & part[p].hit_bucket >= 0 & part[p].hit_bucket < part[p].hit_delay);
 end;
 
 -- buckets that a wait takes off a hit's age
@@ -313,8 +319,8 @@ begin
   end;
 end;
 
--- a hit is never judged older than its own bucket, so a wait past that
--- changes nothing and is not held
+-- with the own-bucket term a wait past the hit's own bucket changes
+-- nothing and is not held
 function own_delay(age: age_t; delay: 0..MAX_LAG): 0..MAX_LAG;
 begin
   if OWN_BUCKET_TERM & age >= 0 & age < delay then
@@ -450,7 +456,9 @@ ruleset p: part_t; age: -LEAD-1..CLOSE_POINT+MAX_LAG; above: boolean; read_wait:
     & (!read_wait | part[p].read_active)
     & (above | age - (from_head ? lag_of(age, part[p].head, part[p].walker_lag) : 0) = CLOSE_AGE)
   ==>
+  var in_budget: boolean;
   begin
+    in_budget := age - (from_head ? part[p].head : 0) >= 0;
     part[p].hit_valid := true;
     part[p].hit_bucket := age;
     if from_head then
@@ -460,6 +468,7 @@ ruleset p: part_t; age: -LEAD-1..CLOSE_POINT+MAX_LAG; above: boolean; read_wait:
       part[p].hit_delay := 0;
     end;
     part[p].walker_lag := judge_lag(p);
+    assert !in_budget | !early(p) "hit inside the budget dropped as early";
     check_entry(p, above);
     if !sorter_can_write(p, above) then
     elsif read_wait & !dropped(p, above) then

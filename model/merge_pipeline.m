@@ -14,14 +14,18 @@ const
   -- current phase, so the walker closes a bucket one age later
   CLOSE_POINT: CLOSE_AGE + 1;
 
-  -- a hit that waited is judged against its arrival, the walker's time or
-  -- its own bucket, whichever is latest; the walker follows the write stage's
-  -- judging time, and the closed-through bucket waits for every partition's
-  -- walker
+  -- a hit that waited is judged against the later of its arrival and the
+  -- walker's time; the walker follows the write stage's judging time, and
+  -- the closed-through bucket waits for every partition's walker
   ENTRY_WAIT_COUNTS: true;
   WALKER_FOLLOWS: true;
-  OWN_BUCKET_TERM: true;
   WALKER_TERM: true;
+
+  -- a hit that waited and whose bucket starts after its arrival is dropped
+  -- as early; without that drop it is taken, and with OWN_BUCKET_TERM it is
+  -- judged at its own bucket
+  AHEAD_EARLY: true;
+  OWN_BUCKET_TERM: false;
 
   -- hits are offered in the order of their arrival
   ARRIVAL_ORDER: true;
@@ -34,9 +38,10 @@ const
   -- budget
   MIN_AGE: 0;
 
-  -- a hit that waits behind one ahead of its arrival can be judged against
-  -- the walker's time past its own arrival; true lets such a late drop pass
-  WALKER_DROPS: false;
+  -- the framer either takes one word a cycle or has stopped for good; a run
+  -- may leave one of the two out
+  OUTPUT_RUNS: true;
+  OUTPUT_STOPS: true;
 
   QUEUE_PARTS: 2;
   STROBE_PERIOD: 4;
@@ -253,10 +258,9 @@ begin
   return !isundefined(part[p].head) & !part[p].hit_valid & !part[p].queue_valid;
 end;
 
--- the framer either takes one word a cycle or has stopped for good
 ruleset runs: boolean do startstate
 begin
-  output_runs := runs;
+  output_runs := (runs & OUTPUT_RUNS) | !OUTPUT_STOPS;
   strobe := 0;
   for p: part_t do
     for e: entry_t do
@@ -337,6 +341,7 @@ ruleset source: 0..PARTS; kind: 0..2; arrival_age: MIN_AGE..CLOSE_AGE; advance: 
       blocked: array [part_t] of boolean;
       offered: boolean;
       in_budget: boolean;
+      ahead: boolean;
       delay: 0..MAX_LAG+2;
       judge_lag: lag_t;
       chosen: part_t;
@@ -532,19 +537,18 @@ ruleset source: 0..PARTS; kind: 0..2; arrival_age: MIN_AGE..CLOSE_AGE; advance: 
           if WALKER_FOLLOWS & q.walker_lag < judge_lag then
             judge_lag := q.walker_lag;
           end;
+          ahead := AHEAD_EARLY & age >= 0 & age < waited(q.hit_delay);
           if OWN_BUCKET_TERM & age >= 0 & age < judge_lag then
             judge_lag := age;
           end;
           follow[p] := judge_lag;
           judged_age := age - judge_lag;
           in_budget := age - q.hit_delay >= 0;
-          if age < -LEAD then
-            assert !in_budget "accepted hit dropped as early";
+          if age < -LEAD | ahead then
+            assert !in_budget "hit inside the budget dropped as early";
             q.hit_valid := false;
           elsif judged_age > CLOSE_AGE then
-            assert WALKER_DROPS & in_budget & judge_lag = q.walker_lag & judge_lag < waited(q.hit_delay)
-              "accepted hit dropped as late";
-            q.hit_valid := false;
+            error "accepted hit dropped as late";
           else
             assert age <= q.next_close "hit taken into a window the walker has passed";
             if q.directory[e].state = FREE then
