@@ -546,20 +546,38 @@ module ewa_top_tb;
   // young hits. With one partition filling, its merge reads four full windows back to back while
   // its young hits queue behind the reads. With every partition filling, the merge of x to x+3
   // takes 128 cycles while bucket x+64 on wants the entries, and old_percent of the frames whose
-  // first slot is free start with a hit 1440 ns old at the pins.
+  // first slot is free start with a hit 1440 ns old at the pins. With bit_errors, the words that
+  // end 72 to 100 buckets after x carry hits 1400 to 1440 ns old instead, and once an x a young
+  // hit of each even link has a coarse timestamp bit flipped on the wire, which puts it ahead of
+  // its own arrival while old hits wait behind it for the entries.
   task automatic full_window_spill(input string name, input bit [3:0] filling, input int old_percent,
-                                   input real length_ns);
+                                   input bit bit_errors, input real length_ns);
     int late[4];
     int early[4];
     int overflow[4];
     int drops[4];
     int seen[4];
     int expected[4];
+    int wrong_missing[4];
+    int crc_errors[LINKS];
+    int error_frames[LINKS];
     int sent[int];
     int received[int];
-    int kind_sent[5];
-    int kind_missing[5];
+    int kind_sent[6];
+    int kind_missing[6];
     int kind;
+    int dropped;
+    int drops_before;
+    int records_before;
+    int failed_sent;
+    int failed_received;
+    int failed_flagged;
+    int unflagged[$];
+    real ahead;
+    real ahead_min;
+    real ahead_max;
+    real old_age_min;
+    string old_label;
     int groups;
     int skipped;
     int slot;
@@ -581,14 +599,24 @@ module ewa_top_tb;
     for (int p = 0; p < 4; p++)
       plan_filling[p] = filling[p];
     plan_old_percent = old_percent;
+    plan_bit_errors = bit_errors;
+    foreach (error_frame[link]) begin
+      error_frame[link] = -2;
+      error_group[link] = -1;
+    end
+    wrong_time.delete();
+    error_frame_end.delete();
     foreach (plan_origin[link])
       plan_origin[link] = next_frame_start(link);
     plan_windows(length_ns, groups, skipped);
+    drops_before = drop_records;
+    records_before = window_records;
     link_planned = 1;
     set_traffic(0, 7, 14, 14);
     #(length_ns);
     stop_traffic();
     link_planned = 0;
+    plan_bit_errors = 0;
     drain(6000);
 
     // counters of every partition
@@ -601,6 +629,14 @@ module ewa_top_tb;
       overflow[p] = data;
       reg_read(FRAME_DROPS + 7'(p), data);
       drops[p] = data;
+      wrong_missing[p] = 0;
+    end
+    reg_read(DROPPED_HITS, data);
+    dropped = data;
+    for (int link = 0; link < LINKS; link++) begin
+      reg_read(CRC_ERRORS + 7'(link), data);
+      crc_errors[link] = data;
+      error_frames[link] = 0;
     end
 
     // hits of the spill by kind, bucket and output bucket
@@ -609,25 +645,34 @@ module ewa_top_tb;
       kind_missing[i] = 0;
     end
     worst_latency = 0.0;
+    old_age_min = bit_errors ? OLD_AGE_MIN_NS : OLD_AGE_NS;
     foreach (hits[key]) begin
       if (hits[key].spill != hit_spill)
         continue;
-      kind = (hits[key].tag >= FULL_TAG && hits[key].tag <= MOVED_TAG) ? hits[key].tag - FULL_TAG + 1 : 0;
+      kind = (hits[key].tag >= FULL_TAG && hits[key].tag <= WRONG_TAG) ? hits[key].tag - FULL_TAG + 1 : 0;
       kind_sent[kind]++;
       age = hits[key].t_arrive - hits[key].t_hit;
       slot = ((hits[key].link / 2) << 16) | (int'($floor(nco_at(hits[key].t_stamp))) & 16'hFFFF);
+      if (hits[key].tag == WRONG_TAG)
+        slot = ((hits[key].link / 2) << 16) | (int'($floor(nco_at(wrong_time[key]))) & 16'hFFFF);
       sent[slot] = sent.exists(slot) ? sent[slot] + 1 : 1;
       if (hits[key].tag == FULL_TAG && (age < FULL_AGE_MIN_NS || age > FULL_AGE_MAX_NS))
         fail($sformatf("%s: hit link %0d seq %0d of a full window is %0.1f ns old at the pins", name,
                        hits[key].link, hits[key].seq, age));
-      if ((hits[key].tag == YOUNG_TAG && (age < YOUNG_AGE_NS - 0.001 || age > YOUNG_AGE_NS + 0.001)) ||
-          (hits[key].tag == OLD_TAG && (age < OLD_AGE_NS - 0.001 || age > OLD_AGE_NS + 0.001)))
+      if (((hits[key].tag == YOUNG_TAG || hits[key].tag == WRONG_TAG) &&
+           (age < YOUNG_AGE_NS - 0.001 || age > YOUNG_AGE_NS + 0.001)) ||
+          (hits[key].tag == OLD_TAG && (age < old_age_min - 0.001 || age > OLD_AGE_NS + 0.001)))
         fail($sformatf("%s: hit link %0d seq %0d is %0.3f ns old at the pins", name, hits[key].link,
                        hits[key].seq, age));
+      if (hits[key].tag == WRONG_TAG) begin
+        error_frames[hits[key].link]++;
+        if (!hits[key].received)
+          wrong_missing[hits[key].link / 2]++;
+      end
       if (hits[key].received) begin
         slot = spill_bin(key);
         received[slot] = received.exists(slot) ? received[slot] + 1 : 1;
-        if (hits[key].t_out - hits[key].t_hit > worst_latency)
+        if (hits[key].tag != WRONG_TAG && hits[key].t_out - hits[key].t_hit > worst_latency)
           worst_latency = hits[key].t_out - hits[key].t_hit;
         if (hits[key].tag == FULL_TAG && (hits[key].bucket & 16'hFFFF) != (planned_bucket[key] & 16'hFFFF))
           fail($sformatf("%s: hit link %0d seq %0d of bucket %04h left in bucket %04h", name, hits[key].link,
@@ -641,6 +686,34 @@ module ewa_top_tb;
     foreach (sent[bin])
       if (sent[bin] > 8)
         crowded++;
+
+    // Hits of the frames with a bit error. The status word is judged within about 7 buckets after
+    // the crc word ends at the pins, so a window less than 50 buckets older than that end is still
+    // open and must carry the mark.
+    failed_sent = 0;
+    failed_received = 0;
+    failed_flagged = 0;
+    ahead_min = 1.0e6;
+    ahead_max = 0.0;
+    foreach (error_frame_end[key]) begin
+      if (!hits.exists(key) || hits[key].spill != hit_spill)
+        continue;
+      if (hits[key].tag == WRONG_TAG) begin
+        ahead = wrong_time[key] - hits[key].t_arrive;
+        if (ahead < ahead_min)
+          ahead_min = ahead;
+        if (ahead > ahead_max)
+          ahead_max = ahead;
+        age = nco_at(error_frame_end[key]) - nco_at(wrong_time[key]);
+      end else begin
+        failed_sent++;
+        failed_received += hits[key].received;
+        failed_flagged += hits[key].flagged;
+        age = nco_at(error_frame_end[key]) - nco_at(hits[key].t_stamp);
+      end
+      if (hits[key].received && !hits[key].flagged && age < 50.0)
+        unflagged.push_back(key);
+    end
 
     // full windows at the output
     for (int p = 0; p < 4; p++) begin
@@ -657,12 +730,22 @@ module ewa_top_tb;
     $display("bench: %s of %0.0f ns: %0d groups of buckets x to x+3, %0d left out, full windows seen %0d %0d %0d %0d of %0d %0d %0d %0d",
              name, length_ns, groups, skipped, seen[0], seen[1], seen[2], seen[3], expected[0], expected[1],
              expected[2], expected[3]);
-    $display("bench: %s: sent %0d hits of full windows, %0d 81 ns old, %0d 1440 ns old, %0d moved clear of a full window, %0d others; missing %0d %0d %0d %0d %0d",
-             name, kind_sent[1], kind_sent[2], kind_sent[3], kind_sent[4], kind_sent[0], kind_missing[1],
+    old_label = bit_errors ? "1400 to 1440 ns old" : "1440 ns old";
+    $display("bench: %s: sent %0d hits of full windows, %0d 81 ns old, %0d %s, %0d moved clear of a full window, %0d others; missing %0d %0d %0d %0d %0d",
+             name, kind_sent[1], kind_sent[2], kind_sent[3], old_label, kind_sent[4], kind_sent[0], kind_missing[1],
              kind_missing[2], kind_missing[3], kind_missing[4], kind_missing[0]);
-    $display("bench: %s: LATE %0d %0d %0d %0d, EARLY %0d %0d %0d %0d, OVERFLOW %0d %0d %0d %0d, FRAME_DROPS %0d %0d %0d %0d, worst hit to output %0.0f ns",
+    $display("bench: %s: LATE %0d %0d %0d %0d, EARLY %0d %0d %0d %0d, OVERFLOW %0d %0d %0d %0d, FRAME_DROPS %0d %0d %0d %0d, DROPPED_HITS %0d, worst hit to output %0.0f ns",
              name, late[0], late[1], late[2], late[3], early[0], early[1], early[2], early[3], overflow[0],
-             overflow[1], overflow[2], overflow[3], drops[0], drops[1], drops[2], drops[3], worst_latency);
+             overflow[1], overflow[2], overflow[3], drops[0], drops[1], drops[2], drops[3], dropped, worst_latency);
+    if (bit_errors) begin
+      $display("bench: %s: frames with a bit error on links 0 2 4 6: %0d %0d %0d %0d, CRC_ERRORS %0d %0d %0d %0d %0d %0d %0d %0d, %0d window records",
+               name, error_frames[0], error_frames[2], error_frames[4], error_frames[6], crc_errors[0], crc_errors[1],
+               crc_errors[2], crc_errors[3], crc_errors[4], crc_errors[5], crc_errors[6], crc_errors[7],
+               window_records - records_before);
+      $display("bench: %s: %0d wrong hits %0.0f to %0.0f ns after the end of their word, %0d %0d %0d %0d not delivered; %0d other hits of those frames, %0d delivered, %0d in marked windows",
+               name, kind_sent[5], ahead_min, ahead_max, wrong_missing[0], wrong_missing[1], wrong_missing[2],
+               wrong_missing[3], failed_sent, failed_received, failed_flagged);
+    end
 
     // the input first, so that a bad plan cannot pass
     if (groups == 0 || skipped != 0)
@@ -672,9 +755,13 @@ module ewa_top_tb;
                      32 * groups * $countones(filling)));
     if (kind_sent[2] == 0)
       fail($sformatf("%s: no hit 81 ns old at the pins was sent", name));
-    if ((old_percent > 0) != (kind_sent[3] > 0))
-      fail($sformatf("%s: %0d hits 1440 ns old at the pins were sent, at %0d%% of frames", name, kind_sent[3],
+    if ((old_percent > 0 || bit_errors) != (kind_sent[3] > 0))
+      fail($sformatf("%s: %0d hits %s at the pins were sent, at %0d%% of frames", name, kind_sent[3], old_label,
                      old_percent));
+    if (bit_errors)
+      for (int link = 0; link < LINKS; link += 2)
+        if (error_frames[link] == 0)
+          fail($sformatf("%s: no frame with a bit error was sent on link %0d", name, link));
     if (crowded != 0)
       fail($sformatf("%s: %0d buckets were sent more than 8 hits of one partition", name, crowded));
     for (int p = 0; p < 4; p++)
@@ -692,10 +779,27 @@ module ewa_top_tb;
     // lost hits are counted in their own spill alone, so that later drains do not wait for them
     foreach (missing[i])
       hits[missing[i]].lossable = 1;
+    // a wrong hit is either delivered or dropped as early
     for (int p = 0; p < 4; p++)
-      if (late[p] != 0 || early[p] != 0 || overflow[p] != 0 || drops[p] != 0)
-        fail($sformatf("%s: partition %0d reads LATE %0d, EARLY %0d, OVERFLOW %0d, FRAME_DROPS %0d", name, p,
-                       late[p], early[p], overflow[p], drops[p]));
+      if (late[p] != 0 || early[p] != wrong_missing[p] || overflow[p] != 0 || drops[p] != 0)
+        fail($sformatf("%s: partition %0d reads LATE %0d, EARLY %0d, OVERFLOW %0d, FRAME_DROPS %0d%s", name, p,
+                       late[p], early[p], overflow[p], drops[p],
+                       bit_errors ? $sformatf(", and %0d of its wrong hits were not delivered",
+                                              wrong_missing[p]) : ""));
+    if (dropped != 0 || drop_records != drops_before)
+      fail($sformatf("%s: DROPPED_HITS reads %0d, %0d drop records, the merge found no room for windows", name,
+                     dropped, drop_records - drops_before));
+    for (int link = 0; link < LINKS; link++)
+      if (crc_errors[link] != error_frames[link])
+        fail($sformatf("%s: CRC_ERRORS[%0d] reads %0d, %0d frames with a bit error were sent", name, link,
+                       crc_errors[link], error_frames[link]));
+    if (unflagged.size() != 0) begin
+      fail($sformatf("%s: %0d hits of frames with a bit error left without the CRC mark in windows that were still open",
+                     name, unflagged.size()));
+      for (int i = 0; i < unflagged.size() && i < 5; i++)
+        $display("  unmarked: link %0d seq %0d in bucket %04h, crc word ended at %0.1f", hits[unflagged[i]].link,
+                 hits[unflagged[i]].seq, hits[unflagged[i]].bucket & 16'hFFFF, error_frame_end[unflagged[i]]);
+    end
     latency_limit_ns = latency_before;
   endtask
 
@@ -716,6 +820,7 @@ module ewa_top_tb;
     real bunch_spill_ns;
     real young_spill_ns;
     real entry_spill_ns;
+    real bit_error_spill_ns;
     int young_partition;
     spill_ns = 16000.0;
     second_spill_ns = 100000.0;
@@ -726,6 +831,8 @@ module ewa_top_tb;
     void'($value$plusargs("young_spill_ns=%f", young_spill_ns));
     entry_spill_ns = 120000.0;
     void'($value$plusargs("entry_spill_ns=%f", entry_spill_ns));
+    bit_error_spill_ns = 120000.0;
+    void'($value$plusargs("bit_error_spill_ns=%f", bit_error_spill_ns));
     young_partition = 0;
     void'($value$plusargs("young_partition=%d", young_partition));
     if (young_partition < 0 || young_partition > 3)
@@ -798,10 +905,11 @@ module ewa_top_tb;
     // full bins merged beside worst-age first hits
     bunch_spill(bunch_spill_ns);
 
-    // full windows read back to back, beside young hits of one partition and beside worst-age
-    // first hits of every partition
-    full_window_spill("young spill", 4'(1 << young_partition), 0, young_spill_ns);
-    full_window_spill("entry spill", 4'hF, 30, entry_spill_ns);
+    // full windows read back to back, beside young hits of one partition, beside worst-age first
+    // hits of every partition, and beside old hits that wait behind a hit with a wrong timestamp
+    full_window_spill("young spill", 4'(1 << young_partition), 0, 0, young_spill_ns);
+    full_window_spill("entry spill", 4'hF, 30, 0, entry_spill_ns);
+    full_window_spill("bit-error spill", 4'hF, 0, 1, bit_error_spill_ns);
     reg_write(CONTROL, 16'h0001);
     finish_run("workload");
   endtask

@@ -149,6 +149,10 @@ package top_bench_pkg;
   real exclude_to[$];
   int exclude_link[$];
 
+  function automatic int coarse_of(real t);
+    return int'($floor((t - epoch_ns) / sys_period_ns));
+  endfunction
+
   function automatic int make_hit(int link, real t);
     hit_t h;
     real cycles;
@@ -158,7 +162,7 @@ package top_bench_pkg;
     int charge;
     int key;
     cycles = (t - epoch_ns) / sys_period_ns;
-    coarse = int'($floor(cycles));
+    coarse = coarse_of(t);
     fine = int'($floor((cycles - coarse) * 16.0));
     if (fine > 15)
       fine = 15;
@@ -224,6 +228,7 @@ package top_bench_pkg;
   bit link_planned;
   bit plan_filling[4];
   int plan_old_percent;
+  bit plan_bit_errors;
   int plan_frames;
   real plan_origin[LINKS];
   real plan_time[int];
@@ -351,6 +356,35 @@ package top_bench_pkg;
     groups = group_bucket.size();
   endfunction
 
+  // bit errors: words that end 72 to 100 buckets after x carry hits 1400 to 1440 ns old, and once
+  // an x a frame of links 0, 2, 4 and 6 carries a young hit in a word that ends 74 to 84 buckets
+  // after x, with a coarse timestamp bit flipped on the wire
+  localparam int WRONG_TAG = 26;
+  localparam real OLD_AGE_MIN_NS = 1400.0;
+  localparam real OLD_WORDS_FROM = 72.0;
+  localparam real OLD_WORDS_TO = 100.0;
+  localparam real WRONG_WORDS_FROM = 74.0;
+  localparam real WRONG_WORDS_TO = 84.0;
+  int error_frame[LINKS];
+  int error_group[LINKS];
+  real wrong_time[int];
+  real error_frame_end[int];
+
+  // the last group whose bucket x lies at or before time t, and t in buckets after x
+  function automatic int group_before(real t, output real after);
+    real position;
+    int group;
+    position = pos_rf(t) + offset_ref;
+    group = -1;
+    after = -1.0;
+    foreach (group_bucket[g])
+      if (position >= group_bucket[g]) begin
+        group = g;
+        after = position - group_bucket[g];
+      end
+    return group;
+  endfunction
+
   // a young or worst-age hit that would share a bucket with a full window, or come within the
   // margin of one, is moved before it
   function automatic real clear_of_groups(int partition, real t);
@@ -362,22 +396,26 @@ package top_bench_pkg;
     return t;
   endfunction
 
-  function automatic void push_frame(int link, int keys[$], bit bad_crc);
+  // the crc covers the true words, so that wrong_bits set in word wrong_index fail it on the wire
+  function automatic void push_frame(int link, int keys[$], bit bad_crc, int wrong_index = -1,
+                                     logic [31:0] wrong_bits = 32'd0);
     logic [31:0] crc;
     logic [31:0] header;
     real start;
     int count;
+    bit failed;
     count = keys.size();
     start = next_frame_start(link);
+    failed = bad_crc || (wrong_index >= 0 && wrong_bits != 32'd0);
     header = {8'hBC, 4'(count), 20'd0};
     crc = crc_word(32'hFFFF_FFFF, header);
     link_words[link].push_back(header);
     for (int k = 0; k < count; k++) begin
       crc = crc_word(crc, hits[keys[k]].word);
-      link_words[link].push_back(hits[keys[k]].word);
+      link_words[link].push_back(hits[keys[k]].word ^ ((k == wrong_index) ? wrong_bits : 32'd0));
       hits[keys[k]].t_arrive = start + (k + 2) * WORD_NS;
-      hits[keys[k]].bad_frame = hits[keys[k]].bad_frame || bad_crc;
-      if (hits[keys[k]].t_arrive - hits[keys[k]].t_hit > worst_age_ns && !bad_crc)
+      hits[keys[k]].bad_frame = hits[keys[k]].bad_frame || failed;
+      if (hits[keys[k]].t_arrive - hits[keys[k]].t_hit > worst_age_ns && !failed)
         worst_age_ns = hits[keys[k]].t_arrive - hits[keys[k]].t_hit;
     end
     link_words[link].push_back(bad_crc ? crc ^ 32'h0000_0100 : crc);
@@ -397,6 +435,18 @@ package top_bench_pkg;
     bit worst_first;
     real arrive;
     real hit_time;
+    real hit_age;
+    int group;
+    real after;
+    int chosen_group;
+    int word_index;
+    int coarse;
+    int wrong_index;
+    logic [31:0] wrong_bits;
+    logic [31:0] bits;
+    real wrong;
+    wrong_index = -1;
+    wrong_bits = 32'd0;
     count = $urandom_range(link_generate_max[link], link_generate_min[link]);
     window = count * FULL_HIT_NS;
     if (link_worst_age && link_bunch && count == 14) begin
@@ -424,6 +474,37 @@ package top_bench_pkg;
                        plan_origin[link]));
       worst_first = plan_old_percent > 0 && !plan_time.exists((link << 20) | (frame * 14)) &&
                     $urandom_range(99) < plan_old_percent;
+
+      // The error goes into the last frame of an even link that has a word ending 74 to 84 buckets
+      // after a new x, so that its words up to 100 buckets after x carry old hits, whose windows
+      // close before its status word. That keeps the window records of the marks within the
+      // output's rate. The latest such word whose coarse bit 6, or else bit 5, is 0 and whose wrong
+      // time stays clear of the full windows, where it would overflow a bin, takes the flip. A link
+      // never carries two frames with a bit error in a row.
+      chosen_group = -1;
+      if (plan_bit_errors && link % 2 == 0 && frame != error_frame[link] + 1) begin
+        for (int i = 0; i < count && wrong_index < 0; i++) begin
+          word_index = count - 1 - i;
+          arrive = start + (word_index + 2) * WORD_NS;
+          group = group_before(arrive, after);
+          if (group <= error_group[link] || after < WRONG_WORDS_FROM || after >= WRONG_WORDS_TO ||
+              plan_time.exists((link << 20) | (frame * 14 + word_index)))
+            continue;
+          if (group_before(start + 1280.0 + 2 * WORD_NS, after) == group && after < WRONG_WORDS_TO)
+            break;
+          hit_time = arrive - YOUNG_AGE_NS;
+          coarse = coarse_of(hit_time);
+          bits = !coarse[6] ? 32'h0100_0000 : !coarse[5] ? 32'h0080_0000 : 32'd0;
+          wrong = hit_time + (bits[24] ? 64.0 : 32.0) * sys_period_ns;
+          if (bits == 32'd0 || clear_of_groups(link / 2, hit_time) != hit_time ||
+              clear_of_groups(link / 2, wrong) != wrong)
+            continue;
+          wrong_index = word_index;
+          wrong_bits = bits;
+          chosen_group = group;
+        end
+      end
+
       for (int k = 0; k < count; k++) begin
         slot = (link << 20) | (frame * 14 + k);
         arrive = start + (k + 2) * WORD_NS;
@@ -435,8 +516,12 @@ package top_bench_pkg;
           hit_tag = 0;
           keys.push_back(make_hit(link, arrive - 240.0 - $urandom_range(1060000) / 1000.0));
         end else begin
-          hit_tag = (k == 0 && worst_first) ? OLD_TAG : YOUNG_TAG;
-          hit_time = arrive - ((hit_tag == OLD_TAG) ? OLD_AGE_NS : YOUNG_AGE_NS);
+          hit_age = (k == 0 && worst_first) ? OLD_AGE_NS : YOUNG_AGE_NS;
+          if (plan_bit_errors && k != wrong_index && group_before(arrive, after) >= 0 &&
+              after >= OLD_WORDS_FROM && after < OLD_WORDS_TO)
+            hit_age = OLD_AGE_MIN_NS + $urandom_range(40000) / 1000.0;
+          hit_tag = (hit_age > YOUNG_AGE_NS) ? OLD_TAG : YOUNG_TAG;
+          hit_time = arrive - hit_age;
           if (hit_tag == OLD_TAG && clear_of_groups(link / 2, hit_time) != hit_time) begin
             hit_tag = YOUNG_TAG;
             hit_time = arrive - YOUNG_AGE_NS;
@@ -449,6 +534,20 @@ package top_bench_pkg;
         end
       end
       hit_tag = 0;
+
+      if (wrong_index >= 0) begin
+        if ((hits[keys[wrong_index]].word & wrong_bits) != 32'd0)
+          fail($sformatf("link %0d frame at %0.3f ns: the bit picked for the error is already 1", link, start));
+        hits[keys[wrong_index]].tag = WRONG_TAG;
+        hits[keys[wrong_index]].lossable = 1;
+        hits[keys[wrong_index]].check_pos = 0;
+        wrong_time[keys[wrong_index]] = hits[keys[wrong_index]].t_stamp +
+                                        (wrong_bits[24] ? 64.0 : 32.0) * sys_period_ns;
+        foreach (keys[k])
+          error_frame_end[keys[k]] = start + (count + 2) * WORD_NS;
+        error_frame[link] = frame;
+        error_group[link] = chosen_group;
+      end
     end else if (link_worst_age && count == 14) begin
       // hits evenly over the frame before, the first as its first byte starts, 1440 ns before the
       // end of its own word
@@ -465,7 +564,7 @@ package top_bench_pkg;
       bad = $urandom_range(99) < link_bad_percent;
     else
       bad = link_generate_bad && ($urandom_range(7) == 0);
-    push_frame(link, keys, bad);
+    push_frame(link, keys, bad, wrong_index, wrong_bits);
   endfunction
 
   // output side

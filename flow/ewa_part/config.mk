@@ -73,18 +73,20 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
                         $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # clock tree
-# The cells' Liberty limits fanout to 8, clock nets included, so clusters stay at 8 sinks.
-# Without a skew limit the tree builder clocks the memories about 0.7 ns ahead of the
-# registers, which breaks the partition's 0.3 ns share of the chip's skew. The limit leaves
-# 0.1 ns for the growth from estimated to extracted wires. No buffer distance is given: a
-# repeater every 160 um made the tree 21 to 25 buffers deep, and the delay that balanced it ran
-# between spills ahead of the clock gates. The gates themselves stand next to the clock pin
+# The cells' Liberty limits fanout to 8, clock nets included. Leaves of 8 sinks and the tree
+# builder's own buffer family put the partition's latest register 0.22 ns later than release
+# 1.7's, and the chip's sys_clk skew over its 0.8 ns, so leaves take 5 sinks and the tree may use
+# every buffer size from 2x to 16x. Without a skew limit the tree builder clocks the memories
+# about 0.7 ns ahead of the registers, which breaks the partition's 0.3 ns share of the chip's
+# skew. The limit leaves 0.1 ns for the growth from estimated to extracted wires. No buffer
+# distance is given: a repeater every 160 um made the tree 21 to 25 buffers deep, and the delay
+# that balanced it ran between spills ahead of the clock gates. The gates themselves stand next to the clock pin
 # (clock_gates.tcl).
-export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_SIZE = 5
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.2
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-                  -max_skew $(CTS_MAX_SKEW)
+                  -max_skew $(CTS_MAX_SKEW) -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PART_FLOW)/clock_tree.tcl
 export PART_TIMING_SDC = $(SDC_FILE)
