@@ -1153,10 +1153,82 @@ module ewa_top_tb;
   endtask
 
   // run: a bad CRC behind a backlog in the link buffer
+  localparam int FULL_WINDOW_TAG = 10;
+
+  // latest link buffer write after a word ends at the pins, from the lateness budget
+  localparam real BUFFER_WRITE_NS = 73.5;
+
+  // room for a real hit of a bucket, 82 to 1438 ns before its word ends at the pins and clear of
+  // the bucket's edges, and the middle of that room
+  function automatic real hit_room(real arrive, int bucket, output real middle);
+    real low;
+    real high;
+    low = time_of_nco(bucket + FULL_MARGIN);
+    if (arrive - FULL_AGE_MAX_NS > low)
+      low = arrive - FULL_AGE_MAX_NS;
+    high = time_of_nco(bucket + 1.0 - FULL_MARGIN);
+    if (arrive - FULL_AGE_MIN_NS < high)
+      high = arrive - FULL_AGE_MIN_NS;
+    middle = (low + high) / 2.0;
+    return high - low;
+  endfunction
+
+  // a hit 100 ns before its word ends at the pins, moved back inside its bucket
+  function automatic real young_position(real arrive);
+    real position;
+    position = nco_at(arrive - 100.0);
+    if (position - $floor(position) < FULL_MARGIN)
+      position = $floor(position) - FULL_MARGIN;
+    else if (position - $floor(position) > 1.0 - FULL_MARGIN)
+      position = $floor(position) + 1.0 - FULL_MARGIN;
+    return position;
+  endfunction
+
+  // A link's share of its partition's full windows is 4 hits of each of buckets x to x+3, in two
+  // frames of 8 after the spacer hits that line the link up with the buckets.
+  function automatic real full_slot_arrival(real start, int spacers, int slot);
+    return start + (spacers + slot + ((slot >= 8) ? 4 : 2)) * WORD_NS;
+  endfunction
+
+  function automatic real full_link_room(real start, int spacers, int first);
+    real room;
+    real slot_room;
+    real middle;
+    room = 1.0e9;
+    for (int slot = 0; slot < 16; slot++) begin
+      slot_room = hit_room(full_slot_arrival(start, spacers, slot), first + slot / 4, middle);
+      if (slot_room < room)
+        room = slot_room;
+    end
+    return room;
+  endfunction
+
   task automatic run_crc_backlog();
     real positions[$];
-    real first;
-    int total;
+    real starts[LINKS];
+    real latest;
+    real room;
+    real link_room;
+    real best_room;
+    real middle;
+    real target;
+    real start;
+    real position;
+    real bad_status;
+    real last_read;
+    real free_from;
+    real waited_ns;
+    int spacers[LINKS];
+    int trial[LINKS];
+    int first;
+    int x;
+    int keys[$];
+    int blocker;
+    int full[16];
+    int window;
+    int ahead;
+    int zero[4];
+    int filling;
     int counts[LINKS];
     logic [15:0] data;
     start_chip();
@@ -1164,29 +1236,151 @@ module ewa_top_tb;
     reg_write(CLOSE_AGE, 16'd63);
     #(300);
 
-    // every hit waits for the window 64 buckets older to be merged, so the link buffer fills
-    first = $floor(nco_at(arrival(0, 0))) - 8.0;
-    for (int frame = 0; frame < 17; frame++) begin
-      positions.delete();
-      for (int k = 0; k < 14; k++)
-        positions.push_back(first + 4.0 * (14 * frame + k) + 0.5);
-      frame_at(0, positions, frame == 14, frame == 14 ? 2 : 1);
+    // Every partition's full windows in buckets x to x+3 make the merge of their 128 hits hold
+    // partition 0's entry of x+3 until about x+102. A real hit of x+67 on link 0 stalls the sorter
+    // on that entry, and the bad frame reaches link 0's buffer behind it. +backlog_filling=1 (a mask
+    // of partitions) fills partition 0 alone, as a bad input for the backlog check.
+    filling = 'hF;
+    void'($value$plusargs("backlog_filling=%h", filling));
+    latest = 0.0;
+    foreach (starts[link]) begin
+      starts[link] = next_frame_start(link);
+      if (starts[link] > latest)
+        latest = starts[link];
     end
-    #(17 * 1280.0);
+    first = int'($ceil(nco_at(latest)));
+    best_room = -1.0e9;
+    x = first;
+    for (int candidate = first; candidate < first + 16; candidate++) begin
+      room = 1.0e9;
+      for (int link = 0; link < LINKS; link++) begin
+        link_room = -1.0e9;
+        for (int count = 0; count <= 6; count++) begin
+          if (full_link_room(starts[link], count, candidate) > link_room) begin
+            link_room = full_link_room(starts[link], count, candidate);
+            trial[link] = count;
+          end
+        end
+        if (link_room < room)
+          room = link_room;
+      end
+      if (room > best_room) begin
+        best_room = room;
+        x = candidate;
+        spacers = trial;
+      end
+    end
+    if (best_room < 5.0)
+      fail($sformatf("backlog: full-window hits of bucket %04h fit their links with %0.1f ns of room", x & 16'hFFFF,
+                     best_room));
+
+    for (int link = 0; link < LINKS; link++) begin
+      if (!filling[link / 2])
+        continue;
+      keys.delete();
+      hit_tag = 1;
+      for (int k = 0; k < spacers[link]; k++) begin
+        position = young_position(starts[link] + (k + 2) * WORD_NS);
+        if (position > x - 8 + 1.0 - FULL_MARGIN)
+          position = x - 8 + 1.0 - FULL_MARGIN;
+        keys.push_back(make_hit(link, time_of_nco(position)));
+      end
+      hit_tag = FULL_WINDOW_TAG;
+      for (int slot = 0; slot < 16; slot++) begin
+        void'(hit_room(full_slot_arrival(starts[link], spacers[link], slot), x + slot / 4, middle));
+        keys.push_back(make_hit(link, middle));
+        if (slot % 8 == 7) begin
+          push_frame(link, keys, 0);
+          keys.delete();
+        end
+      end
+      hit_tag = 0;
+    end
+
+    // young hits below x+64 fill link 0's frame up to the hit of x+67, whose word ends 82 to 162 ns
+    // after its bucket's first fifth
+    target = time_of_nco(x + 67 + FULL_MARGIN) + FULL_AGE_MIN_NS;
+    while (next_frame_start(0) + 15 * WORD_NS < target)
+      idle_frame(0, -1);
+    start = next_frame_start(0);
+    keys.delete();
+    hit_tag = 1;
+    for (int k = 0; start + (k + 2) * WORD_NS < target; k++) begin
+      position = young_position(start + (k + 2) * WORD_NS);
+      if (position > x + 64 - FULL_MARGIN)
+        position = x + 64 - FULL_MARGIN;
+      keys.push_back(make_hit(0, time_of_nco(position)));
+    end
+    position = nco_at(start + (keys.size() + 2) * WORD_NS - FULL_AGE_MIN_NS);
+    if (position > x + 68 - FULL_MARGIN)
+      position = x + 68 - FULL_MARGIN;
+    blocker = make_hit(0, time_of_nco(position));
+    keys.push_back(blocker);
+    push_frame(0, keys, 0);
+    hit_tag = 0;
+
+    // the bad frame and two good ones behind it, young hits of three each
+    bad_status = next_frame_start(0) + 5 * WORD_NS;
+    for (int frame = 0; frame < 3; frame++) begin
+      positions.delete();
+      for (int k = 0; k < 3; k++)
+        positions.push_back(young_position(arrival(0, k)));
+      frame_at(0, positions, frame == 0, frame == 0 ? 2 : 1);
+    end
+    #(next_frame_start(0) - $realtime);
     drain(8000);
     check_no_missing("backlog");
     foreach (hits[key]) begin
       if (hits[key].tag == 2 && hits[key].received && !hits[key].flagged)
         fail($sformatf("hit seq %0d of the bad frame is in a window without its CRC flag", hits[key].seq));
-      if (hits[key].tag == 1 && hits[key].flagged)
-        fail($sformatf("hit seq %0d of a good frame is in a window with a CRC flag", hits[key].seq));
+      if ((hits[key].tag == 1 || hits[key].tag == FULL_WINDOW_TAG) && hits[key].flagged)
+        fail($sformatf("hit link %0d seq %0d of a good frame is in a window with a CRC flag", hits[key].link,
+                       hits[key].seq));
     end
-    reg_read(EARLY, data);
-    if (data != 0)
-      fail($sformatf("EARLY[0] reads %0d: hits reached the sorter before the backlog formed", data));
+    zero = '{0, 0, 0, 0};
+    expect_counters(EARLY, "EARLY", zero, "backlog");
+    expect_counters(LATE, "LATE", zero, "backlog");
+    expect_counters(OVERFLOW, "OVERFLOW", zero, "backlog");
+    expect_counters(FRAME_DROPS, "FRAME_DROPS", zero, "backlog");
     reg_read(CRC_ERRORS, data);
     if (data != 1)
       fail($sformatf("CRC_ERRORS[0] reads %0d, one bad frame was sent", data));
+
+    // full windows at the output, and the hits merged up to partition 0's window of x+3
+    foreach (full[i])
+      full[i] = 0;
+    last_read = 0.0;
+    foreach (hits[key]) begin
+      if (hits[key].tag != FULL_WINDOW_TAG || !hits[key].received)
+        continue;
+      window = (hits[key].bucket - x) & 16'hFFFF;
+      if (window < 4)
+        full[4 * (hits[key].link / 2) + window]++;
+      if (hits[key].link < 2 && window == 3 && hits[key].t_out > last_read)
+        last_read = hits[key].t_out;
+    end
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++)
+        if (full[4 * p + j] != (filling[p] ? 8 : 0))
+          fail($sformatf("backlog: partition %0d gave %0d hits in its window of bucket %04h", p, full[4 * p + j],
+                         (x + j) & 16'hFFFF));
+    ahead = 0;
+    foreach (hits[key])
+      if (hits[key].tag == FULL_WINDOW_TAG && hits[key].received && hits[key].t_out <= last_read)
+        ahead++;
+
+    // The merge takes bucket x once cur reaches x+67 and reads one hit a cycle, so the entry of x+3
+    // is free no earlier than free_from. Every word of link 0 behind the hit of x+67 that reached the
+    // buffer before then has waited.
+    free_from = time_of_nco(x + 67 - position_tolerance) + (ahead - 1) * period_ns;
+    waited_ns = free_from - hits[blocker].t_arrive - BUFFER_WRITE_NS;
+    $display("bench: backlog, %0d full-window hits merged up to partition 0's window of bucket %04h, the hit of bucket %04h waited at least %0.0f ns and at least %0d words of link 0 reached the buffer behind it",
+             ahead, (x + 3) & 16'hFFFF, (x + 67) & 16'hFFFF, waited_ns, int'($floor(waited_ns / WORD_NS)));
+    $display("bench: backlog, the bad frame's status word was in the link buffer at least %0.0f ns before the hit ahead of it could be written",
+             free_from - bad_status - BUFFER_WRITE_NS);
+    if (last_read == 0.0 || bad_status + BUFFER_WRITE_NS > free_from)
+      fail($sformatf("backlog: the bad frame's status word reached link 0's buffer %0.0f ns after the entry of bucket %04h could be free, the backlog did not form",
+                     bad_status + BUFFER_WRITE_NS - free_from, (x + 3) & 16'hFFFF));
 
     // a different number of bad frames on every link, then a clear while frozen
     counts = '{1, 1, 2, 3, 4, 1, 2, 3};
@@ -2757,9 +2951,12 @@ module ewa_top_tb;
     expect_counters(OVERFLOW, "OVERFLOW", zero, "entry reuse");
   endtask
 
-  // a hit in bucket b on link 0, then one in b+64 on link 1 at age 0 or near it while b is still open;
-  // twelve such pairs step the young hit across the lead limit, youngest first, because the first
-  // hit kept stalls on the open entry and holds back the ones behind it
+  // A hit in bucket b on link 0, then one in b+64 on link 1 while b is still open. Twelve such pairs
+  // step the young hit's bucket start from about 5 buckets after the end of its word at the pins to
+  // about half a bucket before it, youngest first. A young hit that finds b's entry held stalls on
+  // it and holds back the ones behind it. A hit that waited is early once its bucket starts after
+  // its own judging time, which lies about 2 to 4 buckets after the end of its word, and not only
+  // once it is ahead of the live bucket.
   task automatic model_walker_behind();
     real start0;
     real start1;
@@ -2773,6 +2970,9 @@ module ewa_top_tb;
     int lost;
     int late_expected[4];
     int early_expected[4];
+    real lead;
+    real accepted_lead;
+    real early_lead;
     reg_write(CONTROL, 16'h0005);
     wait (link_words[0].size() == 0 && link_words[1].size() == 0);
     start0 = next_frame_start(0);
@@ -2783,7 +2983,7 @@ module ewa_top_tb;
       start1 += 2 * WORD_NS;
     end
     for (int j = 0; j < 12; j++) begin
-      target = nco_at(start1 + (j + 2) * WORD_NS) + 5.4 + LEAD - 0.25 * j;
+      target = nco_at(start1 + (j + 2) * WORD_NS) + 5.4 + LEAD - 0.5 * j;
       young = int'($floor(target));
       positions1.push_back(young + 0.5);
       positions0.push_back(young - 64 + 0.3);
@@ -2807,18 +3007,27 @@ module ewa_top_tb;
 
     accepted = 0;
     lost = 0;
+    accepted_lead = -100.0;
+    early_lead = 100.0;
     foreach (keys0[i]) begin
       if (!hits[keys0[i]].received) begin
         fail($sformatf("walker behind: the hit of bucket %04h never left", model_bucket[keys0[i]]));
         continue;
       end
-      if (hits[keys1[i]].received)
+      lead = $floor(positions1[i]) - nco_at(hits[keys1[i]].t_arrive);
+      if (hits[keys1[i]].received) begin
         accepted++;
-      else
+        if (lead > accepted_lead)
+          accepted_lead = lead;
+      end else begin
         lost++;
+        if (lead < early_lead)
+          early_lead = lead;
+      end
     end
     check_model_hits(40, 41, "walker behind");
-    $display("bench: walker behind, %0d of 12 b+64 hits accepted, %0d early", accepted, lost);
+    $display("bench: walker behind, %0d of 12 b+64 hits accepted, %0d early; bucket start after the end of the word at the pins at most %0.2f accepted, at least %0.2f early",
+             accepted, lost, accepted_lead, early_lead);
     if (accepted == 0 || lost == 0)
       fail($sformatf("walker behind: %0d of 12 b+64 hits accepted, the sweep missed the lead limit", accepted));
     late_expected = '{0, 0, 0, 0};
