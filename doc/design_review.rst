@@ -79,9 +79,12 @@ for none, and the test or run that covers it. Bench runs are named by level
        stalled the merge and then every partition.
      - major
      - Hits ahead of the current bucket or at the close age are dropped and
-       counted. Entries carry their bucket tag. The arbiter drops what does
-       not fit in the bucket buffer and reports it.
-     - ``ewa_top`` out_stall, ``ewa_part`` close_age
+       counted, and so is a hit that waited and lies ahead of its arrival,
+       which then moves the judging of no other hit. Entries carry their
+       bucket tag. The arbiter drops what does not fit in the bucket buffer
+       and reports it.
+     - ``ewa_top`` out_stall and workload (bit-error spill), ``ewa_part``
+       close_age and judging
    * - R9
      - With one side of a crossing in reset, an out_clk reset resent FIFO
        words and a sys_clk reset let the read side see stale words. A

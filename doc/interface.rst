@@ -804,6 +804,10 @@ Requests that meet
      - The sorter stalls. The hit is written in the entry's first bin word at
        the earliest in the cycle after the old window's last read, and later
        words wait behind it. The wait adds to no hit's age.
+   * - A waiting hit whose bucket starts more than 2 buckets after its
+       arrival in its link buffer, and the waiting hits behind it
+     - The first is early and holds no entry. Each of the others is judged
+       at its own arrival.
    * - A hit whose age reaches the close age in the cycle its window closes
      - The hit is late.
    * - Failed CRC status and the close of a window it marks

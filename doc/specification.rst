@@ -126,9 +126,10 @@ unit agrees on it. A hit's whole age is ``cur`` less its bucket. Its age is
 bits 39:14 of the snapshot less its bucket and phase[23:14], in buckets with
 ten fraction bits, so that the cut falls at the same time after the hit for
 every place in its bucket. The sorter decides in its write stage, in the
-order of the table. Earliness is judged against the live ``cur``, lateness
-against the hit's judging time described below, a current bucket and phase
-of the snapshot's form.
+order of the table. Earliness is judged against the live ``cur`` and, for a
+hit that waited, against its judging time described below, and lateness
+against a current bucket and phase of the snapshot's form derived from that
+judging time.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +137,12 @@ of the snapshot's form.
 
    * - Condition
      - Outcome
+   * - whole age below minus ``LEAD``, that is, bucket ahead of ``cur``, or
+       a hit that waited whose bucket starts after its judging time
+     - early, dropped and counted
    * - age at least the close age, or bucket older than the walker's next
        bucket
      - late, dropped and counted
-   * - whole age below minus ``LEAD``, that is, bucket ahead of ``cur``
-     - early, dropped and counted
    * - entry free
      - the entry is opened with the hit's bucket as its tag
    * - entry open with the same tag, fewer than 8 hits
@@ -173,13 +175,20 @@ it stalled in the write stage. A flag and the judging time travel with it
 from admission to the write stage.
 
 A hit that waited is judged against its own judging time, or against the
-live value if that is earlier. Every other hit is judged against the live
-value. A hit is never judged against a value older than the walker's
-current bucket and phase, nor older than its own bucket. A wait inside the
-partition, for the other link, for queue space, for a merge read of the bin
-memory or for an entry, therefore counts towards no hit's age. A wait of 64
-buckets or more counts in full, and so does a wait that a jump of the
-mapping makes look like one.
+live value if that is earlier, and never against a value older than the
+walker's current bucket and phase. Every other hit is judged against the
+live value. A wait inside the partition, for the other link, for queue
+space, for a merge read of the bin memory or for an entry, therefore counts
+towards no hit's age. A wait of 64 buckets or more counts in full, and so
+does a wait that a jump of the mapping makes look like one.
+
+A hit that waited and whose bucket starts after its own judging time lies
+ahead of its arrival, which no real hit does (Lateness budget). A bit error
+in a coarse timestamp bit gives such a hit, and so does a forward step of
+the mapping while the hit waits. It is dropped and counted as early, and the
+walker takes the value it is judged against, the later of its judging time
+and the walker's, as for any other word. Such a hit therefore changes the
+judging of no other hit, and holds no entry.
 
 The walker's current bucket and phase are the live values while the
 partition holds no word, in its link buffers, queue or write stage, follow
@@ -296,11 +305,7 @@ about 41 us of link traffic or 32 full frames.
 
 No hit is judged against a value older than the walker's, which follows
 the write stage's word, so a word taken after a younger one can be judged
-older than its own judging time by the time between them. A hit whose
-timestamp lies ahead of its judging time, which only a wrong timestamp or a
-step of the mapping gives, is judged at its own bucket, and a hit that
-waits behind it can lose up to that hit's wait from its allowance (the merge
-protocol model shows such a hit lost as late). Words of one link
+older than its own judging time by the time between them. Words of one link
 are taken in order, and under a backlog the two links' waiting words are
 taken in the order of their judging times, which a frame's words carry to
 within a cycle of the receiver's FIFO and the 4-cycle steps of the mapping
@@ -311,7 +316,13 @@ hit of every frame 1440 ns old at the pins, once with the other hits spread
 over the frame and once with hits 2 to 14 together in one bucket six or
 seven buckets before the frame's header, so that a full window is merged as
 the next frame's first hit arrives. It then sends both inputs above for
-120 us each. None is lost as late or early in any of them.
+120 us each. None is lost as late or early in any of them. Last, it sends
+the second input again for 120 us with a bit error once every 102 buckets
+on links 0, 2, 4 and 6: in a frame of young hits waiting for their entries,
+one hit's coarse timestamp bit 6 (bit 5 where bit 6 is set) is flipped on
+the wire after the CRC was computed, which puts that hit 191 or 463 ns after
+its word ends at the pins. The wrong hits are dropped as early or
+delivered, every real hit is delivered, and none is lost as late.
 
 The figure "none lost as late" holds for hits whose word ends at the pins
 within 1440 ns of the hit. A front end that holds a hit longer, such as the
@@ -320,6 +331,52 @@ later hits of a burst that fills a frame at once, which leave in words 1 to
 latency of its own beyond the frame wait, loses those hits as late beyond
 the cut, and they are counted. The figures hold at the nominal rf_ref of
 40 MHz.
+
+A hit that waited is dropped as early when its bucket starts after its
+judging time (Windows), so the bucket of every real hit must start before
+it. A hit of a frame's k-th word (k from 1 to 14) occurs before that word
+starts at the pins, 80(k - 1) ns after the header word ends there. The
+header is written into its link buffer at least 25 ns and 4 cycles after it
+ends at the pins: the last nibble is captured on a falling edge of lnk_clk,
+the FIFO is written on the second rising edge after it, and two synchroniser
+stages, the receiver's output register and the partition's input register
+follow. The stamp is the snapshot of the cycle before the write, which lags
+the NCO by up to 6 cycles, cut to 1/16 bucket. With the 2 buckets added and
+3.1875 buckets a word, a real hit's bucket starts at least
+
+  M = (105 - 3P) / B + 31/16 + k (51/16 - 80 / B) - d
+
+buckets before its judging time, with the sys_clk period P and the rf_ref
+period B in ns and the mapping's placement error d of the Tracking loop
+section. The word term is least for k = 14 above 39.84 MHz and for k = 1
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - sys_clk
+     - Low end of the rf_ref range
+     - 40 MHz
+     - High end of the rf_ref range
+   * - 117.6 MHz
+     - 5.00 (37.5 MHz)
+     - 4.84
+     - 0.67 (44 MHz)
+   * - 125.0 MHz
+     - 5.06 (37.0 MHz)
+     - 4.90
+     - 2.72 (42.1 MHz)
+   * - 133.3 MHz
+     - 5.03 (35.6 MHz)
+     - 4.88
+     - 0.73 (44 MHz)
+
+In the top bench the least margin of a real hit was 5.0 buckets at 40 MHz
+and 0.94 bucket at 44 MHz, both in the workload run's young hits of a 14th
+word (run 36). No real hit was dropped as early. At the high end of the
+range the margin is less than a bucket, so a placement error above about
+0.7 bucket drops a hit of a frame's last words as early.
 
 The whole ages that a bucket can accept, from minus the lead to the close
 age, must not exceed the directory depth, since every accepted whole age needs
