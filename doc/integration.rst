@@ -788,14 +788,16 @@ drill-signoff`` builds and judges them.
 Open items
 ----------
 
-Nothing is open in release 1.7: both levels pass the sign-off command's
-whole and release runs and every project check passes (run 34). The top is
+In release 1.8 the partition passes the sign-off command's whole run and
+every project check passes (run 36). The top's whole run did not finish for
+it, so its bench, mutant, coverage and gate-level checks are open; its
+layout checks passed. Neither level's release run was made. The top is
 laid out against the partition's abstract in ``flow/ewa_part/abstract``, whose
 outline and pins the partition keeps, and its layout is release 1.5's. By the
-design's own bench, which alone counts at a release, the top catches 15 of
-its 20 control mutants (75%) and 27 of 30 over all modules (90%), and the
-partition 19 of 20 (95%) and 26 of 30 (86.7%). The figures with the least
-margin, from run 34 at the slow corner with on-chip variation:
+design's own bench, which alone counts at a release, the top caught 15 of
+its 20 control mutants (75%) and 27 of 30 over all modules (90%) in run 34,
+and the partition catches 19 of 20 (95%) and 26 of 30 (86.7%) in run 36. The figures with the least
+margin, from run 36 at the slow corner with on-chip variation:
 
 .. list-table::
    :header-rows: 1
@@ -808,8 +810,8 @@ margin, from run 34 at the slow corner with on-chip variation:
      - 0.59984 ns (link 2) against under 0.6 ns
      - met with no margin; the other links 0.556 to 0.593 ns
    * - sys_clk skew
-     - 0.772 ns against 0.8 ns
-     - met, 0.03 ns of margin
+     - 0.703 ns against 0.8 ns
+     - met, 0.1 ns of margin
    * - channels between partitions
      - 29.82 um against 30 um
      - met, 0.18 um of margin
@@ -818,8 +820,8 @@ margin, from run 34 at the slow corner with on-chip variation:
      - met at the edge; logic added to the partition needs a larger outline
        and a new layout of the top
    * - idle standard-cell power
-     - 14.7% of full load against 15% (9.669 mW idle, 65.835 mW in the
-       spill, slow corner's Liberty and extraction, spare leakage included)
+     - 14.7% of full load against 15% (9.795 mW idle, 66.584 mW in the spill, slow corner's Liberty
+       and extraction, spare leakage included)
      - met, 0.3 points of margin. Every pin's activity is taken from the
        simulation.
    * - lnk_clk skew within a link
@@ -827,13 +829,18 @@ margin, from run 34 at the slow corner with on-chip variation:
      - met, 0.2 ns of margin
    * - longest wait inside a partition against the 64 buckets beyond which
        a wait counts in full
-     - 42.4 buckets in the workload run, 63.9 in the top bench's
-       ``crc_backlog`` run
-     - met in every bench run; an entry wait longer than in
-       ``crc_backlog`` would age the hits behind it; see the
-       specification's Lateness budget
+     - 42.4 buckets in the workload run's first two full-window spills
+       (run 34)
+     - met in every bench run; the bit-error spill was not counted; see
+       the specification's Lateness budget
+   * - margin of a real hit's bucket start before its judging time
+     - 4.84 buckets at 40 MHz, 0.67 bucket at 44 MHz with sys_clk at
+       117.6 MHz, for a hit in a frame's 14th word
+     - met in every bench run; a placement error of the loop above the
+       margin drops such a hit as early; see the specification's Lateness
+       budget
    * - surviving mutants
-     - in the top's draw 11, 27, 101, 103, 104 and 106 and in the
-       partition's 6; at a release also those in clock gate enables that
+     - in the top's draw of run 34 11, 27, 101, 103, 104 and 106 and in
+       the partition's 6; at a release also those in clock gate enables that
        only the gate benches catch
      - each listed with its reason in the README

@@ -1,17 +1,17 @@
 name,figure,value
-ewa_part,cell_area_um2,334525
+ewa_part,cell_area_um2,332803
 ewa_part,core_area_um2,1.27841e+06
 ewa_part,die_area_um2,1.3273e+06
 ewa_part,excepted_endpoints,156
 ewa_part,exceptions,5
-ewa_part,hold_slack_ns,0.0594
+ewa_part,hold_slack_ns,0.084485
 ewa_part,multicycles,3
 ewa_part,period_ns,8.5
-ewa_part,power_mw,15.9605
-ewa_part,setup_slack_ns,0.769361
-ewa_part,synth_cells,15703
+ewa_part,power_mw,16.1774
+ewa_part,setup_slack_ns,0.556889
+ewa_part,synth_cells,15537
 ewa_part,timed_endpoints,13697
-ewa_part,wire_length_um,1.27552e+06
+ewa_part,wire_length_um,1.30593e+06
 ewa_part-drill,cell_area_um2,323431
 ewa_part-drill,core_area_um2,1.28024e+06
 ewa_part-drill,die_area_um2,1.32916e+06
