@@ -101,6 +101,14 @@ cells and fillers are added by the floorplan script. The position of every pad a
 database (``flow/ewa_top/pad_coordinates.tcl``). The pad order is set by
 ``flow/ewa_top/pads.tsv``.
 
+The east edge is full, so its pads abut one another and the corner cells.
+The kit's IOVdd pad breaks the contact spacing rule Cnt.b against a Vss pad
+that abuts it on the north side (the right side of the pad cell), so that
+row starts with VSS and then IOVDD. No other pair of pad cells that abut in
+the ring breaks a rule of the kit's main or maximal deck, and on the other
+edges every supply pad has a filler of at least 10 um beside it. ``make
+check-pad-ring`` runs both decks on the ring cut out of the final GDS.
+
 In the tables below a position is the pad's centre along its edge, in um
 from the die's lower left corner. Pad centres lie 230 um from the die edge
 (x on the west and east edges, y on the south and north edges) and bond pad
@@ -178,8 +186,8 @@ centres 105 um from it.
      - Nets
      - Cell
    * - 360, 440
-     - IOVDD, VSS
-     - IOPadIOVdd, IOPadVss
+     - VSS, IOVDD
+     - IOPadVss, IOPadIOVdd
    * - 520 to 1080
      - ``out_data[0]`` to ``[7]``
      - IOPadOut30mA

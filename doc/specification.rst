@@ -985,7 +985,9 @@ The east edge is the longest pad row and sets the die. It holds 34 signal pads
 80 um pad pitch, 3360 um. Two corner cells of 180 um and, at each end, the
 70 um bond pad row and 70 um seal ring offset bring this to 4000 um, so the
 die is 4.0 x 4.0 mm. The other edges need fewer pads (28 west, 28 south, 26
-north).
+north). The east row has no room for fillers, so its pads abut, and its
+supply pads are ordered so that no IOVdd pad has a Vss pad on its right side,
+where the two break the kit's contact spacing rule.
 
 From each die edge, the seal ring offset, the bond pads and the 180 um pad
 cells take 320 um, and the core ring with its clearance about 30 um more. The
