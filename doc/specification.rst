@@ -1117,6 +1117,30 @@ corner, its pins facing down towards the sorter. Each macro has a keep-out of
 and the upper R0, facing a channel that holds the arbiter's write and the
 framer's read logic.
 
+Antenna diodes
+~~~~~~~~~~~~~~
+
+A diode or a driver protects a gate only from the metal layer on which it
+joins the gate's net. The router's antenna check sees a partition from the
+top, and the top from a partition, only through the abstract, and an SRAM
+only through its LEF, which carries no area of the SRAM's own wire. Each
+level therefore places an antenna diode (``sg13g2_antennanp``) before global
+routing beside every pin that the other level or a memory hides:
+
+- in a partition, at each input pin, at each cell input that an input pin
+  drives, and at each SRAM input that logic drives (not a tied one)
+- at the top, at each cell input that a partition output drives, at each
+  partition input that has a row within 20 um of its pin, and at each bucket
+  bank input that logic drives
+
+Detailed placement then takes each diode to the nearest free site. A pin
+that faces a channel has no row beside it, so the top places no diode there,
+and the partition's own diodes at the pin and at its cells serve it. The
+router's antenna repair treats every other net. ``make check-antenna`` runs
+the kit's antenna deck on the top's final GDS, with the partitions and
+memories in it, changed so that a diode or driver counts only from the layer
+on which it joins the net.
+
 Power grid
 ~~~~~~~~~~
 

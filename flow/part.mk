@@ -173,7 +173,7 @@ part-cts: $(PART_STAMPS)/cts.done
 
 # global route with its repair and antenna diodes; judged before detailed routing starts
 $(PART_STAMPS)/grt.sha256: $(PART_STAMPS)/cts.done FORCE
-	$(call part-stamp,grt,$(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/4_cts.sdc $(ROOT)/flow/ewa_part/global_route.tcl \
+	$(call part-stamp,grt,$(PART_RESULTS)/4_cts.odb $(PART_RESULTS)/4_cts.sdc $(ROOT)/flow/ewa_part/global_route.tcl $(ROOT)/flow/antenna_diodes.tcl \
 	  $(ROOT)/flow/ewa_part/report.tcl $(PART_FLOW_FILES))
 
 $(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.sha256

@@ -185,6 +185,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 # global route with antenna repair; judged before detailed routing starts
 $(TOP_STAMPS)/grt.sha256: $(TOP_STAMPS)/cts.done FORCE
 	$(call top-stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(ROOT)/flow/ewa_top/global_route.tcl \
+	  $(ROOT)/flow/antenna_diodes.tcl \
 	  $(ROOT)/flow/ewa_top/link_delay.tcl \
 	  $(ROOT)/flow/ewa_top/report.tcl $(TOP_FLOW_FILES))
 

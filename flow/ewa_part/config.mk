@@ -99,6 +99,7 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/global_route.tcl
+export ANTENNA_DIODES_TCL = $(ROOT)/flow/antenna_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route

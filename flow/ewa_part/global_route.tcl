@@ -31,26 +31,20 @@ dict for {span heights} $spans {
     }
 }
 
-# Antenna diodes at the inputs, because the top's wires reach these pins through an abstract
-# that carries no antenna values, and the checks at either level would miss them.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set core [$block getCoreArea]
+# Antenna diodes at the inputs and at every cell that they drive, because the top's wires reach
+# these pins through an abstract, and a diode at the pin alone joins those cells only on a higher
+# metal. The memories' views carry no area of their own wire, so their inputs take one too.
+source $::env(ANTENNA_DIODES_TCL)
 set count 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set name "antenna_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
-    set inst [odb::dbInst_create $block $diode $name]
-    [$inst findITerm A] connect $net
-    set pin [$bterm getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr count
+    antenna_diode $net "antenna_[$bterm getName]" [$bterm getBBox]
+    incr count [expr {1 + [antenna_cell_inputs $net]}]
 }
-puts "antenna diodes at $count inputs"
+puts "antenna diodes at inputs and their cells: $count"
+puts "antenna diodes at memory inputs: [antenna_macro_inputs RM_IHPSG13_*]"
 global_connect
 detailed_placement
 check_placement -verbose

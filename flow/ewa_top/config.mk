@@ -95,6 +95,7 @@ export SETUP_SLACK_MARGIN = 0.05
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export ANTENNA_DIODES_TCL = $(ROOT)/flow/antenna_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/link_delay.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
