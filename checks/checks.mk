@@ -41,7 +41,8 @@ check_routed = CHECK_LIBS="$(call check_libs,$(1))" CHECK_LEVELS='$(call check_l
 	check-reset-x-fails check-utilisation check-utilisation-fails check-channels check-channels-fails \
 	check-sys-clock check-sys-clock-placed check-sys-clock-part check-sys-clock-fails check-link-clock check-link-clock-placed \
 	check-link-clock-fails check-flat-timing check-flat-timing-fails check-idle-power check-idle-power-fails power-listing \
-	check-spares check-spares-fails spare-lists check-abstract check-abstract-fails
+	check-spares check-spares-fails spare-lists check-abstract check-abstract-fails check-pad-ring check-pad-ring-fails \
+	check-antenna check-antenna-fails
 
 # The hand-off reads the record of a passing run, which names the sign-off reports that the checks
 # read, so views are written only from runs whose checks all passed.
@@ -49,7 +50,7 @@ CHECKS_PASSED := $(CHECKS_BUILD)/passed.sha256
 
 checks: checks-begin check-scan check-scan-top check-reset-x check-utilisation check-channels check-sys-clock \
 	check-sys-clock-fails check-link-clock check-link-clock-fails check-flat-timing check-flat-timing-fails check-idle-power \
-	check-spares check-abstract
+	check-spares check-abstract check-pad-ring check-antenna
 	sha256sum $(CHECK_PART_ROUTED)/report.json $(CHECK_TOP_ROUTED)/report.json > $(CHECKS_PASSED)
 	@echo "checks: every project check passed on these sign-off runs"
 
@@ -59,7 +60,7 @@ checks-begin:
 
 # every check once on an input that it must refuse
 checks-fail: check-scan-fails check-reset-x-fails check-utilisation-fails check-channels-fails check-idle-power-fails \
-	check-spares-fails check-abstract-fails
+	check-spares-fails check-abstract-fails check-pad-ring-fails check-antenna-fails
 
 # the routed partition keeps the outline and pins of the abstract that the top was laid out against
 CHECK_ABSTRACT := $(ROOT)/flow/ewa_part/abstract/ewa_part.lef
@@ -174,6 +175,73 @@ check-spares-fails:
 	  --level part --reach 100 > $(CHECKS_BUILD)/spares_fails/removed.log
 	cat $(CHECKS_BUILD)/spares_fails/removed.log
 	grep -q 'from the nearest module, over 100 um$$' $(CHECKS_BUILD)/spares_fails/removed.log
+
+# The kit's rules on the pad ring: its pad cells, corners, fillers and bond pads as the top's GDS
+# places them. The sign-off command takes the kit's pads as black boxes, so it reads no rule
+# between the shapes of two abutting pads. The kit's clamp cells inside its pads draw their
+# Metal1 pins off the grid, as those cells alone show, and the recommended rules (a name ending
+# in R) are the kit's advice for its bond pad: both are counted and listed, and fail nothing.
+CHECK_TOP_GDS ?= $(BUILD)/flow_top/results/ihp-sg13g2/ewa_top/base/ewa_top.gds
+CHECK_KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+CHECK_PAD_RING_CELLS := sg13g2_\w+|bondpad_\w+
+CHECK_PAD_RING_MARKERS := --recommended --allow metal1_pin_Offgrid
+
+# the kit's main and maximal decks: $(1) GDS, $(2) top cell, $(3) folder
+define check-kit-decks
+	klayout -b -r $(CHECK_KIT_DRC)/ihp-sg13g2.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3)/main.lyrdb \
+	  -rd log=$(3)/main.log -rd threads=4 > $(3)/main.out 2>&1 || { tail -5 $(3)/main.out; exit 1; }
+	klayout -b -r $(CHECK_KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=$(1) -rd topcell=$(2) \
+	  -rd report=$(3)/maximal.lyrdb -rd threads=4 > $(3)/maximal.out 2>&1 || { tail -5 $(3)/maximal.out; exit 1; }
+endef
+
+check-pad-ring:
+	rm -rf $(CHECKS_BUILD)/pad_ring && mkdir -p $(CHECKS_BUILD)/pad_ring
+	klayout -b -r checks/pad_ring_cut.py -rd input=$(CHECK_TOP_GDS) -rd top_cell=ewa_top -rd depth_um=330 \
+	  -rd 'cells=$(CHECK_PAD_RING_CELLS)' -rd output=$(CHECKS_BUILD)/pad_ring/ring.gds
+	$(call check-kit-decks,$(CHECKS_BUILD)/pad_ring/ring.gds,ewa_top_pad_ring,$(CHECKS_BUILD)/pad_ring)
+	python3 checks/drc_markers.py $(CHECKS_BUILD)/pad_ring/main.lyrdb $(CHECKS_BUILD)/pad_ring/maximal.lyrdb $(CHECK_PAD_RING_MARKERS)
+
+# an IOVdd pad abutting a Vss pad on its right
+check-pad-ring-fails:
+	rm -rf $(CHECKS_BUILD)/pad_ring_fails && mkdir -p $(CHECKS_BUILD)/pad_ring_fails
+	klayout -b -r tests/cases/pad_row.py -rd pads=tests/cases/pad_row_abutting.txt -rd output=$(CHECKS_BUILD)/pad_ring_fails/row.gds
+	$(call check-kit-decks,$(CHECKS_BUILD)/pad_ring_fails/row.gds,pad_row,$(CHECKS_BUILD)/pad_ring_fails)
+	! python3 checks/drc_markers.py $(CHECKS_BUILD)/pad_ring_fails/main.lyrdb $(CHECKS_BUILD)/pad_ring_fails/maximal.lyrdb \
+	  $(CHECK_PAD_RING_MARKERS) > $(CHECKS_BUILD)/pad_ring_fails/markers.log
+	cat $(CHECKS_BUILD)/pad_ring_fails/markers.log
+	grep -q '^  Cnt.b: ' $(CHECKS_BUILD)/pad_ring_fails/markers.log
+
+# Antenna ratios on the top's GDS, with the metal and gates inside the partitions and memories,
+# which check_antennas reads only through their views. A stricter copy of the kit's deck counts a
+# driver or diode only from the layer on which it joins the net: the kit's own deck takes any
+# diode on the net as joined from Metal1 on.
+CHECK_ANTENNA_DECK := $(CHECKS_BUILD)/antenna_deck/strict.drc
+
+$(CHECK_ANTENNA_DECK): $(CHECK_KIT_DRC)/rule_decks/antenna.drc checks/antenna_strict.sed
+	mkdir -p $(dir $@)
+	sed -f checks/antenna_strict.sed -e "s|^ *script_dir = .*|script_dir = '$(CHECK_KIT_DRC)/rule_decks'|" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" -eq 4 || { echo "antenna deck: the kit's deck no longer takes the edit"; exit 1; }
+	mv $@.new $@
+
+# $(1) GDS, $(2) top cell, $(3) folder
+define check-antenna-deck
+	klayout -b -r $(CHECK_ANTENNA_DECK) -rd input=$(1) -rd topcell=$(2) -rd report=$(3)/antenna.lyrdb -rd threads=4 \
+	  > $(3)/antenna.out 2>&1 || { tail -5 $(3)/antenna.out; exit 1; }
+endef
+
+check-antenna: $(CHECK_ANTENNA_DECK)
+	rm -rf $(CHECKS_BUILD)/antenna && mkdir -p $(CHECKS_BUILD)/antenna
+	$(call check-antenna-deck,$(CHECK_TOP_GDS),ewa_top,$(CHECKS_BUILD)/antenna)
+	python3 checks/drc_markers.py $(CHECKS_BUILD)/antenna/antenna.lyrdb
+
+# an inverter with a Metal4 plate on its input and no diode
+check-antenna-fails: $(CHECK_ANTENNA_DECK)
+	rm -rf $(CHECKS_BUILD)/antenna_fails && mkdir -p $(CHECKS_BUILD)/antenna_fails
+	klayout -b -r tests/cases/antenna_plate.py -rd output=$(CHECKS_BUILD)/antenna_fails/plate.gds
+	$(call check-antenna-deck,$(CHECKS_BUILD)/antenna_fails/plate.gds,antenna_plate,$(CHECKS_BUILD)/antenna_fails)
+	! python3 checks/drc_markers.py $(CHECKS_BUILD)/antenna_fails/antenna.lyrdb > $(CHECKS_BUILD)/antenna_fails/markers.log
+	cat $(CHECKS_BUILD)/antenna_fails/markers.log
+	grep -q '^  Ant.b_Metal4: 2 at (0.650, 0.590) in antenna_plate ratio 416.1' $(CHECKS_BUILD)/antenna_fails/markers.log
 
 # sys_clk insertion and skew, flat at the slow corner; each skew takes one clock pin late and
 # the other early, with the SDC's derates, less the credit for the path that both share
