@@ -796,16 +796,16 @@ drill-signoff`` builds and judges them.
 Open items
 ----------
 
-In release 1.8 the partition passes the sign-off command's whole run and
-every project check passes (run 36). The top's whole run did not finish for
-it, so its bench, mutant, coverage and gate-level checks are open; its
-layout checks passed. Neither level's release run was made. The top is
-laid out against the partition's abstract in ``flow/ewa_part/abstract``, whose
-outline and pins the partition keeps, and its layout is release 1.5's. By the
-design's own bench, which alone counts at a release, the top caught 15 of
-its 20 control mutants (75%) and 27 of 30 over all modules (90%) in run 34,
-and the partition catches 19 of 20 (95%) and 26 of 30 (86.7%) in run 36. The figures with the least
-margin, from run 36 at the slow corner with on-chip variation:
+In run 37 (commit ``ef463fd``, release 1.8's RTL) the partition passes the
+sign-off command's whole run, and so does the top, on that partition's
+views and GDS; every project check passes. Neither level's release run was
+made. The top is laid out against the partition's abstract in
+``flow/ewa_part/abstract``, whose outline and pins the partition keeps. By
+the design's own bench, which alone counts at a release, the partition
+catches 19 of 20 control mutants (95%) and 26 of 30 over all modules (86.7%)
+in run 37, and the top 15 of its 20 (75%) and 27 of 30 (90%). The figures
+with the least margin, from run 37 at the
+slow corner with on-chip variation:
 
 .. list-table::
    :header-rows: 1
@@ -815,10 +815,10 @@ margin, from run 36 at the slow corner with on-chip variation:
      - Figure
      - State
    * - lnk_clk clock-to-data mismatch
-     - 0.59984 ns (link 2) against under 0.6 ns
-     - met with no margin; the other links 0.556 to 0.593 ns
+     - 0.595 ns (link 3) against under 0.6 ns
+     - met, 5 ps of margin; the other links 0.555 to 0.594 ns
    * - sys_clk skew
-     - 0.703 ns against 0.8 ns
+     - 0.700 ns against 0.8 ns
      - met, 0.1 ns of margin
    * - channels between partitions
      - 29.82 um against 30 um
@@ -828,7 +828,7 @@ margin, from run 36 at the slow corner with on-chip variation:
      - met at the edge; logic added to the partition needs a larger outline
        and a new layout of the top
    * - idle standard-cell power
-     - 14.7% of full load against 15% (9.795 mW idle, 66.584 mW in the spill, slow corner's Liberty
+     - 14.7% of full load against 15% (9.818 mW idle, 66.564 mW in the spill, slow corner's Liberty
        and extraction, spare leakage included)
      - met, 0.3 points of margin. Every pin's activity is taken from the
        simulation.
@@ -848,7 +848,7 @@ margin, from run 36 at the slow corner with on-chip variation:
        margin drops such a hit as early; see the specification's Lateness
        budget
    * - surviving mutants
-     - in the top's draw of run 34 11, 27, 101, 103, 104 and 106 and in
+     - in the top's draw of run 37 11, 27, 101, 103, 104 and 106 and in
        the partition's 6; at a release also those in clock gate enables that
        only the gate benches catch
      - each listed with its reason in the README

@@ -81,3 +81,5 @@ ewa_top_34,ewa_top,2026-12-25,86459d6,whole sign-off,0.359,0.000,0.112,,0,,recor
 ewa_top_35,ewa_top,2026-12-26,a7dc381,bench,,,,,,,record ewa_top_35_loop_starts: three starts a run at the low ends of the rf_ref range; the tracked range in the integration notes narrowed to what locks from any start
 ewa_part_36a,ewa_part,2026-12-26,bee7d45,whole sign-off,0.638,0.000,0.079,,0,333636,record ewa_top_36_ahead_hits: SIGNOFF PASS (29 checks) on the first layout of bee7d45; its clock tree put the chip's sys_clk skew at 0.978 ns; laid out again as ewa_part_36
 ewa_part_36,ewa_part,2026-12-26,a732d7e,whole sign-off,0.557,0.000,0.084,,0,332803,record ewa_top_36_ahead_hits: release 1.8; SIGNOFF PASS (29 checks); 29 of 30 mutants; leaves of 5 sinks; outline and pins of release 1.5's abstract; 54.0% by the utilisation check
+ewa_part_37,ewa_part,2026-12-27,ef463fd,whole sign-off,0.781,0.000,0.081,,0,335156,record ewa_top_37_pad_ring_antennas: SIGNOFF PASS (29 checks); diodes at the inputs' cells and the SRAM inputs (504 diodes); 29 of 30 mutants
+ewa_top_37,ewa_top,2026-12-27,ef463fd,whole sign-off,0.380,0.000,0.102,,0,969995,record ewa_top_37_pad_ring_antennas: SIGNOFF PASS (30 checks); east pad row VSS then IOVDD; antenna diodes at partition pins and bucket bank inputs; pad ring and GDS antenna checks pass
