@@ -362,9 +362,10 @@ PLL and no divided clock.
      - accelerator RF divided on the board, north pad
      - 40 MHz nominal, drifts
      - tracked by the loop with its registers written for 40 MHz, and
-       locked from any start, from 37.5 to 44 MHz at a sys_clk of 117.6 MHz,
-       37.0 to 42.1 MHz at 125.0 MHz and 35.6 to 44 MHz at 133.3 MHz (runs
-       23 and 35). Must stay below 44 MHz.
+       locked from any start made by the start-up sequence, from 37.5 to
+       44 MHz at a sys_clk of 117.6 MHz and 37.5 to 42.1 MHz at 125.0 MHz;
+       at 133.3 MHz only near 40 MHz, 39.8 to 40.3 MHz (runs 23, 35 and 38).
+       Must stay below 44 MHz.
    * - ``out_clk``
      - DAQ board, east pad
      - 100 MHz
@@ -796,9 +797,9 @@ drill-signoff`` builds and judges them.
 Open items
 ----------
 
-In run 37 (commit ``ef463fd``, release 1.8's RTL) the partition passes the
-sign-off command's whole run, and so does the top, on that partition's
-views and GDS; every project check passes. Neither level's release run was
+In run 37 (commit ``ef463fd``, release 1.9, with release 1.8's RTL) the
+partition passes the sign-off command's whole run, and so does the top, on
+that partition's views and GDS; every project check passes. Neither level's release run was
 made. The top is laid out against the partition's abstract in
 ``flow/ewa_part/abstract``, whose outline and pins the partition keeps. By
 the design's own bench, which alone counts at a release, the partition

@@ -364,19 +364,22 @@ below.
      - 4.84
      - 0.67 (44 MHz)
    * - 125.0 MHz
-     - 5.06 (37.0 MHz)
+     - 5.06 (37.5 MHz)
      - 4.90
      - 2.72 (42.1 MHz)
    * - 133.3 MHz
-     - 5.03 (35.6 MHz)
-     - 4.88
-     - 0.73 (44 MHz)
+     - 5.04 (39.8 MHz)
+     - 4.87
+     - 4.56 (40.3 MHz)
 
-In the top bench the least margin of a real hit was 5.0 buckets at 40 MHz
-and 0.94 bucket at 44 MHz, both in the workload run's young hits of a 14th
-word (run 36). No real hit was dropped as early. At the high end of the
-range the margin is less than a bucket, so a placement error above about
-0.7 bucket drops a hit of a frame's last words as early.
+The columns' ends are those of the rf_ref range of the integration notes'
+clocks table, and d is the worst single hit of the Tracking loop section's
+table at each period. In the top bench the least margin of a real hit was
+5.0 buckets at 40 MHz and 0.94 bucket at 44 MHz with sys_clk at 117.6 MHz,
+both in the workload run's young hits of a 14th word (run 36). No real hit
+was dropped as early. At 44 MHz with sys_clk at 117.6 MHz the margin is
+less than a bucket, so a placement error above about 0.7 bucket drops a
+hit of a frame's last words as early.
 
 The whole ages that a bucket can accept, from minus the lead to the close
 age, must not exceed the directory depth, since every accepted whole age needs

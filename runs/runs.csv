@@ -83,3 +83,4 @@ ewa_part_36a,ewa_part,2026-12-26,bee7d45,whole sign-off,0.638,0.000,0.079,,0,333
 ewa_part_36,ewa_part,2026-12-26,a732d7e,whole sign-off,0.557,0.000,0.084,,0,332803,record ewa_top_36_ahead_hits: release 1.8; SIGNOFF PASS (29 checks); 29 of 30 mutants; leaves of 5 sinks; outline and pins of release 1.5's abstract; 54.0% by the utilisation check
 ewa_part_37,ewa_part,2026-12-27,ef463fd,whole sign-off,0.781,0.000,0.081,,0,335156,record ewa_top_37_pad_ring_antennas: SIGNOFF PASS (29 checks); diodes at the inputs' cells and the SRAM inputs (504 diodes); 29 of 30 mutants
 ewa_top_37,ewa_top,2026-12-27,ef463fd,whole sign-off,0.380,0.000,0.102,,0,969995,record ewa_top_37_pad_ring_antennas: SIGNOFF PASS (30 checks); east pad row VSS then IOVDD; antenna diodes at partition pins and bucket bank inputs; pad ring and GDS antenna checks pass
+ewa_top_38,ewa_top,2026-12-27,df52a17,bench,,,,,,,record ewa_top_38_loop_starts_range: three starts a run at every 0.1 MHz step of the rf_ref range; at 133.3 MHz the range that locks from any start is only 39.8-40.3 MHz; 125.0 MHz from 37.5 MHz
